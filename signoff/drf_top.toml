@@ -1,0 +1,49 @@
+include = "signoff/drf_top.limits.toml"
+design = "design.json"
+
+[files]
+synth = "build/drf_top/1_synth.v"
+odb = "build/drf_top/final.odb"
+gds = "build/drf_top/final.gds"
+
+[[macro]]
+name = "fakeram_256x128"
+
+[[macro]]
+name = "fakeram7_256x32"
+
+[[macro]]
+name = "drf_slice"
+lef = "build/drf_slice/abstract/drf_slice.lef"
+gds = "build/drf_slice/final.gds"
+lib = { slow = "build/drf_slice/abstract/drf_slice_slow.lib", fast = "build/drf_slice/abstract/drf_slice_fast.lib", typical = "build/drf_slice/abstract/drf_slice_typical.lib" }
+
+[[macro]]
+name = "drf_ctrl"
+lef = "build/drf_ctrl/abstract/drf_ctrl.lef"
+gds = "build/drf_ctrl/final.gds"
+lib = { slow = "build/drf_ctrl/abstract/drf_ctrl_slow.lib", fast = "build/drf_ctrl/abstract/drf_ctrl_fast.lib", typical = "build/drf_ctrl/abstract/drf_ctrl_typical.lib" }
+
+[[mode]]
+name = "func"
+sdc = ["constraints/drf_top.func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/drf_top.shift.sdc"]
+
+[[inserted]]
+hold = { scan_en = 0, scan_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan chains are stitched after placement; the RTL declares the ports with outputs tied low"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["csr_req"]
+reason = "the register port's request enters the core domain through a two-flop synchronizer"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n", "csr_rst_n"]
+reason = "each domain's reset enters its own reset synchronizer"
