@@ -29,60 +29,60 @@ Issue (``iss_``)
 
 One decoded warp instruction with up to three sources, a, b and c. The fields below repeat for ``x`` = ``a``, ``b``, ``c``.
 
-================== ===== ===================================================================
-Port               Dir   Meaning
-================== ===== ===================================================================
-``iss_valid``      in    an instruction is offered
-``iss_ready``      out   the block can take it
-``iss_warp[3:0]``  in    warp slot
-``iss_tag[5:0]``   in    returned unchanged with the operands
-``iss_x_used``     in    source x is read; an unused source is delivered as zero
-``iss_x_scalar``   in    source x is scalar register ``iss_x_reg[3:0]``; bits 7:4 are ignored
-``iss_x_reg[7:0]`` in    vector register number (0 to 255)
-``iss_x_size[1:0]``in    0 word, 1 half-word, 2 byte, 3 behaves as word
-``iss_x_part[1:0]``in    half-word: bit 0 selects bits 31:16 when set; byte: selects byte 0 to 3
-``iss_x_signed``   in    sign-extend a half-word or byte source, else zero-extend
-================== ===== ===================================================================
+==================== ===== =======================================================================
+Port                 Dir   Meaning
+==================== ===== =======================================================================
+``iss_valid``        in    an instruction is offered
+``iss_ready``        out   the block can take it
+``iss_warp[3:0]``    in    warp slot
+``iss_tag[5:0]``     in    returned unchanged with the operands
+``iss_x_used``       in    source x is read; an unused source is delivered as zero
+``iss_x_scalar``     in    source x is scalar register ``iss_x_reg[3:0]``; bits 7:4 are ignored
+``iss_x_reg[7:0]``   in    vector register number (0 to 255)
+``iss_x_size[1:0]``  in    0 word, 1 half-word, 2 byte, 3 behaves as word
+``iss_x_part[1:0]``  in    half-word: bit 0 selects bits 31:16 when set; byte: selects byte 0 to 3
+``iss_x_signed``     in    sign-extend a half-word or byte source, else zero-extend
+==================== ===== =======================================================================
 
 Release (``rel_``)
 ~~~~~~~~~~~~~~~~~~
 
-==================== ===== ================================================================
-Port                 Dir   Meaning
-==================== ===== ================================================================
-``rel_valid``        in    a release command is offered
-``rel_ready``        out   the block can take it
-``rel_warp[3:0]``    in    warp slot
-``rel_threads[31:0]``in    threads that retire the registers
-``rel_segment[2:0]`` in    the command covers registers 32 x segment to 32 x segment + 31
-``rel_regs[31:0]``   in    bit i releases register 32 x segment + i
-``rel_exit``         in    the warp has finished; ``threads``, ``segment`` and ``regs`` are ignored
-==================== ===== ================================================================
+====================== ===== ========================================================================
+Port                   Dir   Meaning
+====================== ===== ========================================================================
+``rel_valid``          in    a release command is offered
+``rel_ready``          out   the block can take it
+``rel_warp[3:0]``      in    warp slot
+``rel_threads[31:0]``  in    threads that retire the registers
+``rel_segment[2:0]``   in    the command covers registers 32 x segment to 32 x segment + 31
+``rel_regs[31:0]``     in    bit i releases register 32 x segment + i
+``rel_exit``           in    the warp has finished; ``threads``, ``segment`` and ``regs`` are ignored
+====================== ===== ========================================================================
 
 Allocation (``alc_``)
 ~~~~~~~~~~~~~~~~~~~~~
 
-========================== ===== ============================================================
-Port                       Dir   Meaning
-========================== ===== ============================================================
-``alc_req_valid``          in    an allocation request is offered
-``alc_req_ready``          out   the allocator is idle and takes it
-``alc_req_warp[3:0]``      in    warp slot
-``alc_req_batches[4:0]``   in    batches of 16 registers wanted, 1 to 16
-``alc_req_threads[5:0]``   in    launched threads of the warp, 1 to 32
-``alc_gnt_valid``          out   a grant is offered
-``alc_gnt_ready``          in    the launcher takes it
-``alc_gnt_warp[3:0]``      out   warp slot of the request
-``alc_gnt_error``          out   the request was refused and changed nothing
-``alc_free_count[5:0]``    out   free physical batches (0 to 32), registered
-========================== ===== ============================================================
+========================= ===== ===========================================
+Port                      Dir   Meaning
+========================= ===== ===========================================
+``alc_req_valid``         in    an allocation request is offered
+``alc_req_ready``         out   the allocator is idle and takes it
+``alc_req_warp[3:0]``     in    warp slot
+``alc_req_batches[4:0]``  in    batches of 16 registers wanted, 1 to 16
+``alc_req_threads[5:0]``  in    launched threads of the warp, 1 to 32
+``alc_gnt_valid``         out   a grant is offered
+``alc_gnt_ready``         in    the launcher takes it
+``alc_gnt_warp[3:0]``     out   warp slot of the request
+``alc_gnt_error``         out   the request was refused and changed nothing
+``alc_free_count[5:0]``   out   free physical batches (0 to 32), registered
+========================= ===== ===========================================
 
 Operands (``opd_``)
 ~~~~~~~~~~~~~~~~~~~
 
-================== ===== ====================================================================
+================== ===== =============================================================
 Port               Dir   Meaning
-================== ===== ====================================================================
+================== ===== =============================================================
 ``opd_valid``      out   one half-warp of operands is offered
 ``opd_ready``      in    the lanes take it
 ``opd_warp[3:0]``  out   warp slot of the instruction
@@ -91,39 +91,39 @@ Port               Dir   Meaning
 ``opd_a[511:0]``   out   source a, lane L (thread 16 x half + L) in bits 32L+31 to 32L
 ``opd_b[511:0]``   out   source b, same order
 ``opd_c[511:0]``   out   source c, same order
-================== ===== ====================================================================
+================== ===== =============================================================
 
 Write-back (``wb_``)
 ~~~~~~~~~~~~~~~~~~~~
 
-================== ===== ====================================================================
-Port               Dir   Meaning
-================== ===== ====================================================================
-``wb_valid``       in    a result is offered
-``wb_ready``       out   the block can take it
-``wb_warp[3:0]``   in    warp slot
-``wb_scalar``      in    the destination is scalar register ``wb_reg[3:0]``
-``wb_reg[7:0]``    in    vector register number
-``wb_half``        in    half-warp written (vector only)
-``wb_size[1:0]``   in    0 word, 1 half-word, 2 byte, 3 behaves as word
-``wb_part[1:0]``   in    position of a half-word or byte in each lane's word, as for sources
-``wb_lanes[15:0]`` in    lanes written (vector only)
-``wb_data[511:0]`` in    lane L in bits 32L+31 to 32L; a subword value is in the low bits of its lane
-================== ===== ====================================================================
+=================== ===== ============================================================================
+Port                Dir   Meaning
+=================== ===== ============================================================================
+``wb_valid``        in    a result is offered
+``wb_ready``        out   the block can take it
+``wb_warp[3:0]``    in    warp slot
+``wb_scalar``       in    the destination is scalar register ``wb_reg[3:0]``
+``wb_reg[7:0]``     in    vector register number
+``wb_half``         in    half-warp written (vector only)
+``wb_size[1:0]``    in    0 word, 1 half-word, 2 byte, 3 behaves as word
+``wb_part[1:0]``    in    position of a half-word or byte in each lane's word, as for sources
+``wb_lanes[15:0]``  in    lanes written (vector only)
+``wb_data[511:0]``  in    lane L in bits 32L+31 to 32L; a subword value is in the low bits of its lane
+=================== ===== ============================================================================
 
 Register port (``csr_``)
 ~~~~~~~~~~~~~~~~~~~~~~~~
 
-==================== ===== ===================================================================
+==================== ===== ==========================================
 Port                 Dir   Meaning
-==================== ===== ===================================================================
+==================== ===== ==========================================
 ``csr_req``          in    request, four-phase
 ``csr_ack``          out   acknowledge, four-phase
 ``csr_write``        in    1 for a write
 ``csr_addr[7:0]``    in    register number
 ``csr_wdata[31:0]``  in    write data
 ``csr_rdata[31:0]``  out   read data, valid while ``csr_ack`` is high
-==================== ===== ===================================================================
+==================== ===== ==========================================
 
 All register port signals are on ``csr_clk``.
 
