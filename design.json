@@ -13,23 +13,73 @@
   ],
   "inc": [],
   "clocks": [
-    {"port": "clk", "period_ns": 0.943, "target_ns": 0.943},
-    {"port": "csr_clk", "period_ns": 5.0, "target_ns": 5.0}
+    {
+      "port": "clk",
+      "period_ns": 0.943,
+      "target_ns": 0.943
+    },
+    {
+      "port": "csr_clk",
+      "period_ns": 5.0,
+      "target_ns": 5.0
+    }
   ],
-  "reset": {"port": "rst_n", "active": "low", "sync": false},
-  "more_resets": [{"port": "csr_rst_n", "active": "low", "sync": false}],
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": false
+  },
+  "more_resets": [
+    {
+      "port": "csr_rst_n",
+      "active": "low",
+      "sync": false
+    }
+  ],
   "bench": {
     "top": "drf_tb",
-    "files": ["model/drf_model.sv", "tb/drf_tb.sv"],
+    "files": [
+      "model/drf_model.sv",
+      "tb/drf_tb.sv"
+    ],
     "inc": [],
+    "timescale": "1ns/1ps",
     "seconds": 40,
-    "plusargs": ["+test=latency", "+test=workload"]
+    "plusargs": [
+      "+test=latency",
+      "+test=workload",
+      "+test=hazard",
+      "+test=subword",
+      "+test=scalar",
+      "+test=alloc",
+      "+test=backpressure",
+      "+test=reset_core",
+      "+test=reset_csr",
+      "+test=csr",
+      "+test=idle"
+    ]
   },
   "spec": "doc/specification.rst",
   "model": "model/drf_model.sv",
-  "macros": ["fakeram_256x128", "fakeram7_256x32"],
+  "macros": [
+    "fakeram_256x128",
+    "fakeram7_256x32",
+    "drf_slice",
+    "drf_ctrl"
+  ],
   "platform": "asap7",
-  "flow": {"config": "flow/config.tcl", "sdc": ["constraints/drf_top.func.sdc"]},
-  "goal": {"figure": "bench_throughput_pct", "claimed": null},
-  "lineage": {"kind": "own", "documents": []}
+  "flow": {
+    "config": "flow/config.tcl",
+    "sdc": [
+      "constraints/drf_top.func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_throughput_pct",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
 }

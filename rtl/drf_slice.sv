@@ -43,4 +43,151 @@ module drf_slice
   output logic [SLICE_SCAN_CHAINS-1:0]      scan_out
 );
 
+  logic                                  clk_slice;
+  logic                                  clk_free;
+  logic                                  slice_enable;
+
+  logic [NUM_BANKS-1:0]                  bank_busy;
+  logic [NUM_BANKS-1:0][SLOT_W-1:0]      write_slot;
+  logic [NUM_BANKS-1:0][127:0]           write_data;
+  logic [NUM_BANKS-1:0]                  read_valid;
+  logic [NUM_BANKS-1:0][COL_W-1:0]       read_col;
+  logic [NUM_BANKS-1:0][1:0]             read_operand;
+  logic [NUM_BANKS-1:0]                  read_half;
+  logic [NUM_BANKS-1:0][127:0]           read_value;
+  logic [NUM_BANKS-1:0]                  merge_valid;
+  logic [NUM_BANKS-1:0][SLOT_W-1:0]      merge_slot;
+  logic [NUM_BANKS-1:0][127:0]           merge_row;
+
+  logic [NUM_COLLECTORS-1:0][5:0][127:0] records;
+
+  logic                                  dispatch_load;
+  logic [COL_W-1:0]                      dispatch_col;
+  logic                                  dispatch_half;
+  logic [NUM_COLLECTORS-1:0]             dispatch_select;
+  logic [NUM_COLLECTORS-1:0][127:0]      selected_a;
+  logic [NUM_COLLECTORS-1:0][127:0]      selected_b;
+  logic [NUM_COLLECTORS-1:0][127:0]      selected_c;
+
+  // partition and free-branch clock gates
+  // control's command, fill and dispatch registers open the gate for the edge that captures them
+  assign slice_enable = rst | (|cmd_valid) | (|bank_busy) | wb_valid | fill_valid | (disp_valid & opd_stage_ready);
+
+  drf_clock_gate u_gate_slice (
+    .clk         (clk),
+    .enable      (slice_enable),
+    .test_enable (scan_en),
+    .gated_clk   (clk_slice)
+  );
+
+  drf_clock_gate u_gate_free (
+    .clk         (clk_slice),
+    .enable      (1'b1),
+    .test_enable (scan_en),
+    .gated_clk   (clk_free)
+  );
+
+  // banks
+  for (genvar bank = 0; bank < NUM_BANKS; bank++) begin : g_bank
+    drf_slice_bank u_bank (
+      .clk          (clk_slice),
+      .clk_free     (clk_free),
+      .rst          (rst),
+      .scan_en      (scan_en),
+      .cmd_valid    (cmd_valid[bank]),
+      .cmd_write    (cmd_write[bank]),
+      .cmd_merge    (cmd_merge[bank]),
+      .cmd_row      (cmd_row[8*bank +: 8]),
+      .cmd_slot     (cmd_slot[SLOT_W*bank +: SLOT_W]),
+      .cmd_col      (cmd_col[COL_W*bank +: COL_W]),
+      .cmd_operand  (cmd_operand[2*bank +: 2]),
+      .cmd_half     (cmd_half[bank]),
+      .cmd_size     (cmd_size[2*bank +: 2]),
+      .cmd_part     (cmd_part[2*bank +: 2]),
+      .cmd_signed   (cmd_signed[bank]),
+      .write_slot   (write_slot[bank]),
+      .write_data   (write_data[bank]),
+      .read_valid   (read_valid[bank]),
+      .read_col     (read_col[bank]),
+      .read_operand (read_operand[bank]),
+      .read_half    (read_half[bank]),
+      .read_value   (read_value[bank]),
+      .merge_valid  (merge_valid[bank]),
+      .merge_slot   (merge_slot[bank]),
+      .merge_row    (merge_row[bank]),
+      .busy         (bank_busy[bank])
+    );
+  end
+
+  // write buffer
+  drf_slice_wbuf u_wbuf (
+    .clk         (clk_slice),
+    .rst         (rst),
+    .scan_en     (scan_en),
+    .wb_valid    (wb_valid),
+    .wb_data     (wb_data),
+    .wb_lanes    (wb_lanes),
+    .wb_size     (wb_size),
+    .wb_part     (wb_part),
+    .fill_valid  (fill_valid),
+    .fill_slot   (fill_slot),
+    .merge_valid (merge_valid),
+    .merge_slot  (merge_slot),
+    .merge_row   (merge_row),
+    .write_slot  (write_slot),
+    .write_data  (write_data)
+  );
+
+  // collectors
+  for (genvar collector = 0; collector < NUM_COLLECTORS; collector++) begin : g_collector
+    drf_slice_collector #(
+      .INDEX (collector)
+    ) u_collector (
+      .clk          (clk_slice),
+      .rst          (rst),
+      .scan_en      (scan_en),
+      .read_valid   (read_valid),
+      .read_col     (read_col),
+      .read_operand (read_operand),
+      .read_half    (read_half),
+      .read_value   (read_value),
+      .records      (records[collector])
+    );
+  end
+
+  // dispatch register, held while the operand stage is full
+  assign dispatch_load = disp_valid & opd_stage_ready;
+
+  always_ff @(posedge clk_free) begin
+    if (rst) begin
+      dispatch_col <= '0;
+      dispatch_half <= 1'b0;
+    end else if (dispatch_load) begin
+      dispatch_col <= disp_col;
+      dispatch_half <= disp_half;
+    end
+  end
+
+  // collector select
+  for (genvar collector = 0; collector < NUM_COLLECTORS; collector++) begin : g_select
+    assign dispatch_select[collector] = dispatch_col == COL_W'(collector);
+    assign selected_a[collector] = {128{dispatch_select[collector]}} & (dispatch_half ? records[collector][1] : records[collector][0]);
+    assign selected_b[collector] = {128{dispatch_select[collector]}} & (dispatch_half ? records[collector][3] : records[collector][2]);
+    assign selected_c[collector] = {128{dispatch_select[collector]}} & (dispatch_half ? records[collector][5] : records[collector][4]);
+  end
+
+  always_comb begin
+    opd_a = '0;
+    opd_b = '0;
+    opd_c = '0;
+    for (int collector = 0; collector < NUM_COLLECTORS; collector++) begin
+      opd_a = opd_a | selected_a[collector];
+      opd_b = opd_b | selected_b[collector];
+      opd_c = opd_c | selected_c[collector];
+    end
+  end
+
+  // chains are stitched after placement
+  assign scan_out = '0;
+
 endmodule
