@@ -6,6 +6,44 @@ synth = "build/drf_ctrl/1_synth.v"
 odb = "build/drf_ctrl/final.odb"
 gds = "build/drf_ctrl/final.gds"
 
+# drive and load of every port, in every mode
+[[timing.port]]
+name = "*"
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 5.0
+
+# inputs from the top's issue, release and allocation stages and the register access arrive at 25%
+# credits, grant, free count and register answers leave at 30%
+[[timing.port]]
+name = ["iss_*", "rel_*", "alc_*", "reg_*"]
+modes = ["func"]
+input_pct = [0.0, 25.0]
+output_pct = [0.0, 70.0]
+
+# write-back, operand stage ready and reset arrive at 65% from across the die, and the outputs leave at 30%
+[[timing.port]]
+name = ["wb_*", "opd_*", "rst"]
+modes = ["func"]
+input_pct = [0.0, 65.0]
+output_pct = [0.0, 70.0]
+
+[[timing.port]]
+name = ["cmd_*", "fill_*", "disp_*"]
+modes = ["func"]
+output_pct = [0.0, 70.0]
+
+[[timing.port]]
+name = "scan_*"
+modes = ["func"]
+input_pct = [0.0, 40.0]
+output_pct = [0.0, 40.0]
+
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_pct = [0.0, 40.0]
+output_pct = [0.0, 40.0]
+
 [[macro]]
 name = "fakeram7_256x32"
 

@@ -6,6 +6,36 @@ synth = "build/drf_slice/1_synth.v"
 odb = "build/drf_slice/final.odb"
 gds = "build/drf_slice/final.gds"
 
+# drive and load of every port, in every mode
+[[timing.port]]
+name = "*"
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 5.0
+
+# control's commands and the top's write-back, operand stage ready and reset arrive at 65% from across the die
+[[timing.port]]
+name = ["cmd_*", "fill_*", "disp_*", "wb_*", "opd_stage_ready", "rst"]
+modes = ["func"]
+input_pct = [0.0, 65.0]
+
+# operands leave at 55%, after the collector select
+[[timing.port]]
+name = ["opd_a", "opd_b", "opd_c"]
+modes = ["func"]
+output_pct = [0.0, 45.0]
+
+[[timing.port]]
+name = "scan_*"
+modes = ["func"]
+input_pct = [0.0, 40.0]
+output_pct = [0.0, 40.0]
+
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_pct = [0.0, 40.0]
+output_pct = [0.0, 40.0]
+
 [[macro]]
 name = "fakeram_256x128"
 

@@ -40,10 +40,26 @@ reason = "scan chains are stitched after placement; the RTL declares the ports w
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["csr_req"]
-reason = "the register port's request enters the core domain through a two-flop synchronizer"
+from = ["u_register_port.request_reg"]
+reason = "the register port's request, registered on csr_clk, enters a two-flop synchronizer on clk"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_register_port.answered_reg"]
+reason = "the answer flag, registered on clk, returns through a two-flop synchronizer on csr_clk"
+
+[[crossing]]
+scheme = "qualified"
+from = ["csr_write", "csr_addr", "csr_wdata"]
+reason = "the requester holds the words from raising csr_req until csr_ack falls, and clk loads them only on an issue that follows from the request synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_register_port.answer_data*"]
+reason = "held from the answer until the next access, and loaded on csr_clk only when the synchronized answer rises"
 
 [[crossing]]
 scheme = "reset"
 from = ["rst_n", "csr_rst_n"]
-reason = "each domain's reset enters its own reset synchronizer"
+modes = ["func"]
+reason = "each domain's reset enters its own reset synchronizer, which test mode bypasses"
