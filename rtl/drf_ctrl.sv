@@ -92,4 +92,460 @@ module drf_ctrl
   output logic [CTRL_SCAN_CHAINS-1:0]       scan_out
 );
 
+  localparam int AGENTS = NUM_COLLECTORS + WQ_DEPTH;
+
+  // partition clock: runs while a transfer arrives or anything is in flight
+  logic clk_partition;
+  logic clk_activity;
+  logic arrival;
+  logic activity;
+  logic [7:0] module_active;
+
+  assign arrival = iss_valid | rel_valid | alc_req_valid | wb_valid | alc_gnt_taken | reg_req;
+
+  drf_clock_gate u_gate_partition (
+    .clk         (clk),
+    .enable      (rst | arrival | activity),
+    .test_enable (scan_en),
+    .gated_clk   (clk_partition)
+  );
+
+  drf_clock_gate u_gate_activity (
+    .clk         (clk_partition),
+    .enable      (1'b1),
+    .test_enable (scan_en),
+    .gated_clk   (clk_activity)
+  );
+
+  // the gate closes one cycle after every unit went quiet. A quiet unit
+  // keeps its state without edges until the next arrival.
+  always_ff @(posedge clk_activity) begin
+    if (rst) begin
+      activity <= 1'b1;
+    end else begin
+      activity <= arrival | (|module_active);
+    end
+  end
+
+  // rename table
+  logic [2:0]              issue_mapped;
+  logic [2:0][4:0]         issue_batch;
+  logic                    write_mapped;
+  logic [4:0]              write_batch;
+  logic [3:0]              check_warp;
+  logic [3:0]              check_logical;
+  logic [3:0]              row_warp;
+  logic [15:0]             row_valid;
+  logic [15:0][4:0]        row_batch;
+  logic [NUM_WARPS-1:0]    warp_mapped;
+  logic                    alloc_write;
+  logic [3:0]              alloc_warp;
+  logic [15:0]             alloc_valid;
+  logic [15:0][4:0]        alloc_batch;
+  logic                    clear_write;
+  logic [3:0]              clear_warp;
+  logic [15:0]             clear_mask;
+
+  drf_ctrl_rename u_rename (
+    .clk           (clk_partition),
+    .rst           (rst),
+    .scan_en       (scan_en),
+    .issue_warp    (iss_warp),
+    .issue_reg     (iss_reg),
+    .issue_mapped  (issue_mapped),
+    .issue_batch   (issue_batch),
+    .write_warp    (check_warp),
+    .write_logical (check_logical),
+    .write_mapped  (write_mapped),
+    .write_batch   (write_batch),
+    .row_warp      (row_warp),
+    .row_valid     (row_valid),
+    .row_batch     (row_batch),
+    .warp_mapped   (warp_mapped),
+    .alloc_write   (alloc_write),
+    .alloc_warp    (alloc_warp),
+    .alloc_valid   (alloc_valid),
+    .alloc_batch   (alloc_batch),
+    .clear_write   (clear_write),
+    .clear_warp    (clear_warp),
+    .clear_mask    (clear_mask)
+  );
+
+  // collectors
+  logic [NUM_COLLECTORS-1:0]               collector_busy;
+  logic [NUM_COLLECTORS-1:0]               collector_alloc;
+  logic [NUM_COLLECTORS-1:0]               collector_free;
+  logic [NUM_COLLECTORS-1:0][3:0]          collector_warp;
+  logic [NUM_COLLECTORS-1:0][5:0]          collector_tag;
+  logic [NUM_COLLECTORS-1:0][2:0][1:0]     source_sel;
+  logic [NUM_COLLECTORS-1:0][2:0]          source_scalar;
+  logic [NUM_COLLECTORS-1:0][2:0][4:0]     source_batch;
+  logic [NUM_COLLECTORS-1:0][2:0][7:0]     source_reg;
+  logic [NUM_COLLECTORS-1:0][2:0][1:0]     source_size;
+  logic [NUM_COLLECTORS-1:0][2:0][1:0]     source_part;
+  logic [NUM_COLLECTORS-1:0][2:0]          source_signed;
+  logic [NUM_COLLECTORS-1:0][2:0][1:0]     read_pending;
+  logic [NUM_COLLECTORS-1:0][2:0][1:0]     read_request;
+  logic [NUM_COLLECTORS-1:0][2:0][1:0]     read_grant;
+  logic [NUM_COLLECTORS-1:0][2:0][1:0]     bank_read_grant;
+  logic [NUM_COLLECTORS-1:0][2:0][1:0]     scalar_read_grant;
+  logic [NUM_COLLECTORS-1:0][1:0]          half_ready;
+  logic [NUM_COLLECTORS-1:0]               reads_done;
+  logic [NUM_COLLECTORS-1:0][2:0][31:0]    scalar_value;
+  logic [NUM_COLLECTORS-1:0][2:0]          scalar_landing;
+  logic [31:0]                             scalar_extracted;
+  logic [2:0]                              arrival_claim;
+  logic [2:0]                              arrival_ready;
+  logic [2:0]                              arrival_grant;
+  logic [NUM_BATCHES-1:0]                  collector_named;
+  logic                                    read_unmapped;
+
+  // write queue
+  logic [WQ_DEPTH-1:0]                     entry_alloc;
+  logic [WQ_DEPTH-1:0]                     entry_pending;
+  logic [WQ_DEPTH-1:0]                     entry_done;
+  logic [WQ_DEPTH-1:0]                     entry_request;
+  logic [WQ_DEPTH-1:0]                     entry_merge_read;
+  logic [WQ_DEPTH-1:0]                     entry_scalar;
+  logic [WQ_DEPTH-1:0]                     entry_half;
+  logic [WQ_DEPTH-1:0][3:0]                entry_warp;
+  logic [WQ_DEPTH-1:0][7:0]                entry_reg;
+  logic [WQ_DEPTH-1:0][4:0]                entry_batch;
+  logic [WQ_DEPTH-1:0][31:0]               entry_word;
+  logic [WQ_DEPTH-1:0]                     entry_grant;
+  logic [WQ_DEPTH-1:0]                     bank_entry_grant;
+  logic [WQ_DEPTH-1:0]                     scalar_entry_grant;
+  logic [NUM_BATCHES-1:0]                  entry_named;
+  logic [WQ_DEPTH-1:0]                     entry_needed;
+  logic                                    write_urgent;
+  logic                                    write_unmapped;
+  logic                                    scalar_size;
+
+  assign read_grant = bank_read_grant | scalar_read_grant;
+  assign entry_grant = bank_entry_grant | scalar_entry_grant;
+
+  drf_ctrl_collect u_collect (
+    .clk             (clk_partition),
+    .rst             (rst),
+    .scan_en         (scan_en),
+    .iss_valid       (iss_valid),
+    .iss_warp        (iss_warp),
+    .iss_tag         (iss_tag),
+    .iss_used        (iss_used),
+    .iss_scalar      (iss_scalar),
+    .iss_reg         (iss_reg),
+    .iss_size        (iss_size),
+    .iss_part        (iss_part),
+    .iss_signed      (iss_signed),
+    .iss_mapped      (issue_mapped),
+    .iss_batch       (issue_batch),
+    .iss_credit      (iss_credit),
+    .read_unmapped   (read_unmapped),
+    .arrival_claim   (arrival_claim),
+    .arrival_ready   (arrival_ready),
+    .arrival_grant   (arrival_grant),
+    .entry_alloc     (entry_alloc),
+    .entry_pending   (entry_pending),
+    .entry_done      (entry_done),
+    .entry_scalar    (entry_scalar),
+    .entry_half      (entry_half),
+    .entry_warp      (entry_warp),
+    .entry_reg       (entry_reg),
+    .wb_scalar       (wb_scalar),
+    .wb_warp         (wb_warp),
+    .wb_reg          (wb_reg),
+    .read_grant      (read_grant),
+    .collector_free  (collector_free),
+    .collector_busy  (collector_busy),
+    .collector_alloc (collector_alloc),
+    .collector_warp  (collector_warp),
+    .collector_tag   (collector_tag),
+    .source_sel      (source_sel),
+    .source_scalar   (source_scalar),
+    .source_batch    (source_batch),
+    .source_reg      (source_reg),
+    .source_size     (source_size),
+    .source_part     (source_part),
+    .source_signed   (source_signed),
+    .read_pending    (read_pending),
+    .read_request    (read_request),
+    .half_ready      (half_ready),
+    .reads_done      (reads_done),
+    .entry_needed    (entry_needed),
+    .named_batches   (collector_named),
+    .active          (module_active[0])
+  );
+
+  drf_ctrl_wqueue u_wqueue (
+    .clk              (clk_partition),
+    .rst              (rst),
+    .scan_en          (scan_en),
+    .wb_valid         (wb_valid),
+    .wb_warp          (wb_warp),
+    .wb_scalar        (wb_scalar),
+    .wb_reg           (wb_reg),
+    .wb_half          (wb_half),
+    .wb_size          (wb_size),
+    .wb_lanes         (wb_lanes),
+    .wb_word          (wb_word),
+    .check_warp       (check_warp),
+    .check_logical    (check_logical),
+    .check_mapped     (write_mapped),
+    .check_batch      (write_batch),
+    .wb_credit        (wb_credit),
+    .fill_valid       (fill_valid),
+    .fill_slot        (fill_slot),
+    .write_unmapped   (write_unmapped),
+    .scalar_size      (scalar_size),
+    .collector_warp   (collector_warp),
+    .source_scalar    (source_scalar),
+    .source_reg       (source_reg),
+    .read_pending     (read_pending),
+    .read_grant       (read_grant),
+    .entry_grant      (entry_grant),
+    .entry_alloc      (entry_alloc),
+    .entry_pending    (entry_pending),
+    .entry_done       (entry_done),
+    .entry_request    (entry_request),
+    .entry_merge_read (entry_merge_read),
+    .entry_scalar     (entry_scalar),
+    .entry_half       (entry_half),
+    .entry_warp       (entry_warp),
+    .entry_reg        (entry_reg),
+    .entry_batch      (entry_batch),
+    .entry_word       (entry_word),
+    .write_urgent     (write_urgent),
+    .named_batches    (entry_named),
+    .active           (module_active[1])
+  );
+
+  // acceptance order of collectors and write queue entries
+  logic [AGENTS-1:0][AGENTS-1:0]                  older;
+  logic [NUM_COLLECTORS-1:0][NUM_COLLECTORS-1:0]  collector_older;
+
+  drf_ctrl_age u_age (
+    .clk             (clk_partition),
+    .rst             (rst),
+    .scan_en         (scan_en),
+    .collector_alloc (collector_alloc),
+    .entry_alloc     (entry_alloc),
+    .older           (older)
+  );
+
+  for (genvar i = 0; i < NUM_COLLECTORS; i++) begin : g_collector_older
+    assign collector_older[i] = older[i][NUM_COLLECTORS-1:0];
+  end
+
+  // banks
+  drf_ctrl_arbiter u_arbiter (
+    .clk              (clk_partition),
+    .rst              (rst),
+    .scan_en          (scan_en),
+    .read_request     (read_request),
+    .source_scalar    (source_scalar),
+    .source_batch     (source_batch),
+    .source_reg       (source_reg),
+    .source_size      (source_size),
+    .source_part      (source_part),
+    .source_signed    (source_signed),
+    .entry_request    (entry_request),
+    .entry_merge_read (entry_merge_read),
+    .entry_scalar     (entry_scalar),
+    .entry_half       (entry_half),
+    .entry_reg        (entry_reg),
+    .entry_batch      (entry_batch),
+    .entry_needed     (entry_needed),
+    .write_urgent     (write_urgent),
+    .older            (older),
+    .read_grant       (bank_read_grant),
+    .entry_grant      (bank_entry_grant),
+    .cmd_valid        (cmd_valid),
+    .cmd_write        (cmd_write),
+    .cmd_merge        (cmd_merge),
+    .cmd_row          (cmd_row),
+    .cmd_slot         (cmd_slot),
+    .cmd_col          (cmd_col),
+    .cmd_operand      (cmd_operand),
+    .cmd_half         (cmd_half),
+    .cmd_size         (cmd_size),
+    .cmd_part         (cmd_part),
+    .cmd_signed       (cmd_signed),
+    .active           (module_active[2])
+  );
+
+  // scalar store
+  drf_ctrl_scalar u_scalar (
+    .clk              (clk_partition),
+    .rst              (rst),
+    .scan_en          (scan_en),
+    .read_request     (read_request),
+    .collector_warp   (collector_warp),
+    .source_scalar    (source_scalar),
+    .source_reg       (source_reg),
+    .source_size      (source_size),
+    .source_part      (source_part),
+    .source_signed    (source_signed),
+    .iss_valid        (iss_valid),
+    .iss_warp         (iss_warp),
+    .iss_reg          (iss_reg),
+    .iss_size         (iss_size),
+    .iss_part         (iss_part),
+    .iss_signed       (iss_signed),
+    .arrival_claim    (arrival_claim),
+    .arrival_ready    (arrival_ready),
+    .collector_alloc  (collector_alloc),
+    .arrival_grant    (arrival_grant),
+    .entry_request    (entry_request),
+    .entry_scalar     (entry_scalar),
+    .entry_warp       (entry_warp),
+    .entry_reg        (entry_reg),
+    .entry_word       (entry_word),
+    .older            (older),
+    .read_grant       (scalar_read_grant),
+    .entry_grant      (scalar_entry_grant),
+    .scalar_value     (scalar_value),
+    .scalar_landing   (scalar_landing),
+    .scalar_extracted (scalar_extracted),
+    .active           (module_active[3])
+  );
+
+  // dispatch
+  drf_ctrl_dispatch u_dispatch (
+    .clk              (clk_partition),
+    .rst              (rst),
+    .scan_en          (scan_en),
+    .opd_stage_ready  (opd_stage_ready),
+    .iss_warp         (iss_warp),
+    .collector_busy   (collector_busy),
+    .collector_alloc  (collector_alloc),
+    .collector_warp   (collector_warp),
+    .collector_tag    (collector_tag),
+    .source_sel       (source_sel),
+    .scalar_value     (scalar_value),
+    .scalar_landing   (scalar_landing),
+    .scalar_extracted (scalar_extracted),
+    .half_ready       (half_ready),
+    .older            (collector_older),
+    .collector_free   (collector_free),
+    .disp_valid       (disp_valid),
+    .disp_col         (disp_col),
+    .disp_half        (disp_half),
+    .opd_valid        (opd_valid),
+    .opd_warp         (opd_warp),
+    .opd_tag          (opd_tag),
+    .opd_half         (opd_half),
+    .opd_sel          (opd_sel),
+    .opd_scalar       (opd_scalar),
+    .active           (module_active[4])
+  );
+
+  // allocation and release
+  logic                    count_write;
+  logic [4:0]              count_batch;
+  logic [9:0]              count_value;
+  logic [NUM_BATCHES-1:0]  free_set;
+  logic                    alloc_taking;
+  logic                    release_engaged;
+  logic                    request_pending;
+  logic                    alloc_refused;
+  logic                    release_unmapped;
+  logic                    release_saturated;
+
+  drf_ctrl_alloc u_alloc (
+    .clk             (clk_partition),
+    .rst             (rst),
+    .scan_en         (scan_en),
+    .alc_req_valid   (alc_req_valid),
+    .alc_req_warp    (alc_req_warp),
+    .alc_req_batches (alc_req_batches),
+    .alc_req_threads (alc_req_threads),
+    .alc_req_credit  (alc_req_credit),
+    .alc_gnt_push    (alc_gnt_push),
+    .alc_gnt_warp    (alc_gnt_warp),
+    .alc_gnt_error   (alc_gnt_error),
+    .alc_gnt_taken   (alc_gnt_taken),
+    .alc_free_count  (alc_free_count),
+    .warp_mapped     (warp_mapped),
+    .alloc_write     (alloc_write),
+    .alloc_warp      (alloc_warp),
+    .alloc_valid     (alloc_valid),
+    .alloc_batch     (alloc_batch),
+    .count_write     (count_write),
+    .count_batch     (count_batch),
+    .count_value     (count_value),
+    .free_set        (free_set),
+    .named_batches   (collector_named | entry_named),
+    .release_engaged (release_engaged),
+    .alloc_taking    (alloc_taking),
+    .request_pending (request_pending),
+    .alloc_refused   (alloc_refused),
+    .active          (module_active[5])
+  );
+
+  drf_ctrl_release u_release (
+    .clk               (clk_partition),
+    .rst               (rst),
+    .scan_en           (scan_en),
+    .rel_valid         (rel_valid),
+    .rel_warp          (rel_warp),
+    .rel_threads       (rel_threads),
+    .rel_segment       (rel_segment),
+    .rel_regs          (rel_regs),
+    .rel_exit          (rel_exit),
+    .rel_credit        (rel_credit),
+    .iss_warp          (iss_warp),
+    .collector_alloc   (collector_alloc),
+    .collector_busy    (collector_busy),
+    .collector_warp    (collector_warp),
+    .reads_done        (reads_done),
+    .row_warp          (row_warp),
+    .row_valid         (row_valid),
+    .row_batch         (row_batch),
+    .clear_write       (clear_write),
+    .clear_warp        (clear_warp),
+    .clear_mask        (clear_mask),
+    .count_write       (count_write),
+    .count_batch       (count_batch),
+    .count_value       (count_value),
+    .free_set          (free_set),
+    .alloc_taking      (alloc_taking),
+    .release_engaged   (release_engaged),
+    .release_unmapped  (release_unmapped),
+    .release_saturated (release_saturated),
+    .active            (module_active[6])
+  );
+
+  // register access
+  logic [5:0] error_event;
+
+  always_comb begin
+    error_event = '0;
+    error_event[ERR_READ_UNMAPPED] = read_unmapped;
+    error_event[ERR_WRITE_UNMAPPED] = write_unmapped;
+    error_event[ERR_RELEASE_UNMAPPED] = release_unmapped;
+    error_event[ERR_RELEASE_SATURATED] = release_saturated;
+    error_event[ERR_SCALAR_SIZE] = scalar_size;
+    error_event[ERR_ALLOC_REQUEST] = alloc_refused;
+  end
+
+  drf_ctrl_regs u_regs (
+    .clk             (clk_partition),
+    .rst             (rst),
+    .scan_en         (scan_en),
+    .reg_req         (reg_req),
+    .reg_write       (reg_write),
+    .reg_addr        (reg_addr),
+    .reg_wdata       (reg_wdata),
+    .reg_ack         (reg_ack),
+    .reg_rdata       (reg_rdata),
+    .free_count      (alc_free_count),
+    .request_pending (request_pending),
+    .collector_busy  (collector_busy),
+    .error_event     (error_event),
+    .active          (module_active[7])
+  );
+
+  // chains are stitched after placement
+  assign scan_out = '0;
+
 endmodule

@@ -1,0 +1,280 @@
+module drf_ctrl_collect
+  import drf_pkg::*;
+(
+  input  logic                                    clk,
+  input  logic                                    rst,
+  input  logic                                    scan_en,
+
+  // issue arrival with its rename lookup
+  input  logic                                    iss_valid,
+  input  logic [3:0]                              iss_warp,
+  input  logic [5:0]                              iss_tag,
+  input  logic [2:0]                              iss_used,
+  input  logic [2:0]                              iss_scalar,
+  input  logic [23:0]                             iss_reg,
+  input  logic [5:0]                              iss_size,
+  input  logic [5:0]                              iss_part,
+  input  logic [2:0]                              iss_signed,
+  input  logic [2:0]                              iss_mapped,
+  input  logic [2:0][4:0]                         iss_batch,
+  output logic                                    iss_credit,
+  output logic                                    read_unmapped,
+
+  // scalar reads taken by the store in the arrival cycle
+  output logic [2:0]                              arrival_claim,
+  output logic [2:0]                              arrival_ready,
+  input  logic [2:0]                              arrival_grant,
+
+  // write queue, for reads that must follow an older write
+  input  logic [WQ_DEPTH-1:0]                     entry_alloc,
+  input  logic [WQ_DEPTH-1:0]                     entry_pending,
+  input  logic [WQ_DEPTH-1:0]                     entry_done,
+  input  logic [WQ_DEPTH-1:0]                     entry_scalar,
+  input  logic [WQ_DEPTH-1:0]                     entry_half,
+  input  logic [WQ_DEPTH-1:0][3:0]                entry_warp,
+  input  logic [WQ_DEPTH-1:0][7:0]                entry_reg,
+  input  logic                                    wb_scalar,
+  input  logic [3:0]                              wb_warp,
+  input  logic [7:0]                              wb_reg,
+
+  // grants and release of a collector
+  input  logic [NUM_COLLECTORS-1:0][2:0][1:0]     read_grant,
+  input  logic [NUM_COLLECTORS-1:0]               collector_free,
+
+  // collector records
+  output logic [NUM_COLLECTORS-1:0]               collector_busy,
+  output logic [NUM_COLLECTORS-1:0]               collector_alloc,
+  output logic [NUM_COLLECTORS-1:0][3:0]          collector_warp,
+  output logic [NUM_COLLECTORS-1:0][5:0]          collector_tag,
+  output logic [NUM_COLLECTORS-1:0][2:0][1:0]     source_sel,
+  output logic [NUM_COLLECTORS-1:0][2:0]          source_scalar,
+  output logic [NUM_COLLECTORS-1:0][2:0][4:0]     source_batch,
+  output logic [NUM_COLLECTORS-1:0][2:0][7:0]     source_reg,
+  output logic [NUM_COLLECTORS-1:0][2:0][1:0]     source_size,
+  output logic [NUM_COLLECTORS-1:0][2:0][1:0]     source_part,
+  output logic [NUM_COLLECTORS-1:0][2:0]          source_signed,
+
+  // read state
+  output logic [NUM_COLLECTORS-1:0][2:0][1:0]     read_pending,
+  output logic [NUM_COLLECTORS-1:0][2:0][1:0]     read_request,
+  output logic [NUM_COLLECTORS-1:0][1:0]          half_ready,
+  output logic [NUM_COLLECTORS-1:0]               reads_done,
+  output logic [WQ_DEPTH-1:0]                     entry_needed,
+  output logic [NUM_BATCHES-1:0]                  named_batches,
+  output logic                                    active
+);
+
+  logic clk_state;
+
+  drf_clock_gate u_gate_state (
+    .clk         (clk),
+    .enable      (1'b1),
+    .test_enable (scan_en),
+    .gated_clk   (clk_state)
+  );
+
+  // collector choice, lowest free index
+  logic [NUM_COLLECTORS-1:0] free_first;
+
+  always_comb begin
+    free_first = '0;
+    for (int c = NUM_COLLECTORS - 1; c >= 0; c--) begin
+      if (!collector_busy[c]) begin
+        free_first = '0;
+        free_first[c] = 1'b1;
+      end
+    end
+  end
+
+  assign collector_alloc = iss_valid ? free_first : '0;
+
+  // source decode on arrival
+  logic [2:0]      need_read;
+  logic [2:0][1:0] arrival_sel;
+
+  for (genvar x = 0; x < 3; x++) begin : g_arrival
+    assign need_read[x] = iss_used[x] & (iss_scalar[x] | iss_mapped[x]);
+    assign arrival_sel[x] = !iss_used[x] ? SEL_ZERO : iss_scalar[x] ? SEL_SCALAR : iss_mapped[x] ? SEL_VECTOR : SEL_ZERO;
+  end
+
+  assign read_unmapped = iss_valid & (|(iss_used & ~iss_scalar & ~iss_mapped));
+
+  // reads that arrive behind a queued write of the same register. The entry
+  // allocated on this edge is older because write-back orders first.
+  logic [2:0][WQ_DEPTH-1:0] arrival_incoming;
+  logic [2:0][WQ_DEPTH-1:0] arrival_queued;
+  logic [2:0][WQ_DEPTH-1:0] arrival_wait;
+
+  for (genvar x = 0; x < 3; x++) begin : g_arrival_wait
+    for (genvar q = 0; q < WQ_DEPTH; q++) begin : g_entry
+      logic stored_match;
+      logic incoming_match;
+      assign stored_match = (entry_scalar[q] == iss_scalar[x]) && entry_warp[q] == iss_warp && (iss_scalar[x] ? entry_reg[q][3:0] == iss_reg[8*x +: 4] : entry_reg[q] == iss_reg[8*x +: 8]);
+      assign incoming_match = (wb_scalar == iss_scalar[x]) && wb_warp == iss_warp && (iss_scalar[x] ? wb_reg[3:0] == iss_reg[8*x +: 4] : wb_reg == iss_reg[8*x +: 8]);
+      assign arrival_incoming[x][q] = entry_alloc[q] & incoming_match;
+      assign arrival_queued[x][q] = entry_pending[q] & stored_match;
+      assign arrival_wait[x][q] = arrival_incoming[x][q] | (arrival_queued[x][q] & ~entry_done[q]);
+    end
+  end
+
+  // a scalar source may be read on arrival when no write of its register is
+  // queued. The claim leaves out the write-back of the same edge, which
+  // arrives late, and only the grant checks it.
+  for (genvar x = 0; x < 3; x++) begin : g_arrival_ready
+    assign arrival_claim[x] = iss_used[x] & iss_scalar[x] & ~(|arrival_queued[x]);
+    assign arrival_ready[x] = arrival_claim[x] & ~(|arrival_incoming[x]);
+  end
+
+  // records, loaded on allocation
+  for (genvar c = 0; c < NUM_COLLECTORS; c++) begin : g_record
+    logic                clk_record;
+    logic [3:0]          warp_q;
+    logic [5:0]          tag_q;
+    logic [2:0][1:0]     sel_q;
+    logic [2:0]          scalar_q;
+    logic [2:0][4:0]     batch_q;
+    logic [2:0][7:0]     reg_q;
+    logic [2:0][1:0]     size_q;
+    logic [2:0][1:0]     part_q;
+    logic [2:0]          signed_q;
+
+    drf_clock_gate u_gate_record (
+      .clk         (clk),
+      .enable      (rst | collector_alloc[c]),
+      .test_enable (scan_en),
+      .gated_clk   (clk_record)
+    );
+
+    always_ff @(posedge clk_record) begin
+      warp_q <= iss_warp;
+      tag_q <= iss_tag;
+      sel_q <= arrival_sel;
+      scalar_q <= iss_scalar;
+      batch_q <= iss_batch;
+      reg_q <= iss_reg;
+      size_q <= iss_size;
+      part_q <= iss_part;
+      signed_q <= iss_signed;
+    end
+
+    assign collector_warp[c] = warp_q;
+    assign collector_tag[c] = tag_q;
+    assign source_sel[c] = sel_q;
+    assign source_scalar[c] = scalar_q;
+    assign source_batch[c] = batch_q;
+    assign source_reg[c] = reg_q;
+    assign source_size[c] = size_q;
+    assign source_part[c] = part_q;
+    assign source_signed[c] = signed_q;
+  end
+
+  // read state: pending until granted, then granted for one cycle, then
+  // done. A scalar read counts as done on its grant edge because the
+  // dispatch can take its value straight from the store's extract.
+  logic [NUM_COLLECTORS-1:0][2:0][1:0]          read_granted;
+  logic [NUM_COLLECTORS-1:0][2:0][1:0]          read_done;
+  logic [NUM_COLLECTORS-1:0][2:0][WQ_DEPTH-1:0] read_wait;
+  logic [NUM_COLLECTORS-1:0]                    busy_next;
+
+  assign busy_next = (collector_busy & ~collector_free) | collector_alloc;
+
+  always_ff @(posedge clk_state) begin
+    if (rst) begin
+      collector_busy <= '0;
+      read_pending <= '0;
+      read_granted <= '0;
+      read_done <= '0;
+      read_wait <= '0;
+    end else begin
+      collector_busy <= busy_next;
+      for (int c = 0; c < NUM_COLLECTORS; c++) begin
+        for (int x = 0; x < 3; x++) begin
+          if (collector_alloc[c]) begin
+            read_pending[c][x][0] <= need_read[x] & ~arrival_grant[x];
+            read_pending[c][x][1] <= need_read[x] & ~iss_scalar[x];
+            read_granted[c][x] <= {1'b0, arrival_grant[x]};
+            read_done[c][x][0] <= ~need_read[x] | arrival_grant[x];
+            read_done[c][x][1] <= ~need_read[x] | iss_scalar[x];
+            read_wait[c][x] <= arrival_wait[x];
+          end else begin
+            read_pending[c][x] <= read_pending[c][x] & ~read_grant[c][x];
+            read_granted[c][x] <= read_grant[c][x];
+            read_done[c][x] <= read_done[c][x] | read_granted[c][x] | (source_scalar[c][x] ? read_grant[c][x] : 2'b00);
+            read_wait[c][x] <= read_wait[c][x] & ~entry_done;
+          end
+        end
+      end
+    end
+  end
+
+  // a read may go once no older write of its row is queued
+  logic [NUM_COLLECTORS-1:0][2:0][1:0][WQ_DEPTH-1:0] read_blocker;
+
+  for (genvar c = 0; c < NUM_COLLECTORS; c++) begin : g_request
+    for (genvar x = 0; x < 3; x++) begin : g_source
+      for (genvar h = 0; h < 2; h++) begin : g_half
+        logic [WQ_DEPTH-1:0] half_match;
+        assign half_match = entry_scalar | (h == 1 ? entry_half : ~entry_half);
+        assign read_blocker[c][x][h] = read_pending[c][x][h] ? read_wait[c][x] & half_match : '0;
+        assign read_request[c][x][h] = read_pending[c][x][h] & ~(|read_blocker[c][x][h]);
+      end
+    end
+  end
+
+  // writes that hold up a queued read
+  always_comb begin
+    entry_needed = '0;
+    for (int c = 0; c < NUM_COLLECTORS; c++) begin
+      for (int x = 0; x < 3; x++) begin
+        entry_needed = entry_needed | read_blocker[c][x][0] | read_blocker[c][x][1];
+      end
+    end
+  end
+
+  // a half may dispatch once every vector read of it was granted two edges
+  // ago and every scalar read one edge ago. A scalar source counts for both
+  // halves through its single read.
+  for (genvar c = 0; c < NUM_COLLECTORS; c++) begin : g_ready
+    for (genvar h = 0; h < 2; h++) begin : g_half
+      logic [2:0] source_ready;
+      for (genvar x = 0; x < 3; x++) begin : g_source
+        assign source_ready[x] = read_done[c][x][h] & read_done[c][x][0];
+      end
+      assign half_ready[c][h] = &source_ready;
+    end
+    assign reads_done[c] = ~(|read_pending[c]) & ~(|read_granted[c]);
+  end
+
+  // batches still named by a read
+  always_comb begin
+    named_batches = '0;
+    for (int c = 0; c < NUM_COLLECTORS; c++) begin
+      for (int x = 0; x < 3; x++) begin
+        if (!source_scalar[c][x] && (|(read_pending[c][x] | read_granted[c][x]))) begin
+          named_batches[source_batch[c][x]] = 1'b1;
+        end
+      end
+    end
+  end
+
+  // credit, room for the issue already in flight and the next one
+  logic [3:0] free_count;
+
+  always_comb begin
+    free_count = '0;
+    for (int c = 0; c < NUM_COLLECTORS; c++) begin
+      free_count = free_count + {3'b000, ~busy_next[c]};
+    end
+  end
+
+  always_ff @(posedge clk_state) begin
+    if (rst) begin
+      iss_credit <= 1'b0;
+    end else begin
+      iss_credit <= free_count >= (4'd1 + {3'b000, iss_credit});
+    end
+  end
+
+  assign active = (|collector_busy) | ~iss_credit;
+
+endmodule

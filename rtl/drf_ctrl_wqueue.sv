@@ -1,0 +1,304 @@
+module drf_ctrl_wqueue
+  import drf_pkg::*;
+(
+  input  logic                                    clk,
+  input  logic                                    rst,
+  input  logic                                    scan_en,
+
+  // write-back arrival with its rename lookup
+  input  logic                                    wb_valid,
+  input  logic [3:0]                              wb_warp,
+  input  logic                                    wb_scalar,
+  input  logic [7:0]                              wb_reg,
+  input  logic                                    wb_half,
+  input  logic [1:0]                              wb_size,
+  input  logic [15:0]                             wb_lanes,
+  input  logic [31:0]                             wb_word,
+
+  // rename lookup of the entry under check, one cycle after arrival
+  output logic [3:0]                              check_warp,
+  output logic [3:0]                              check_logical,
+  input  logic                                    check_mapped,
+  input  logic [4:0]                              check_batch,
+
+  output logic                                    wb_credit,
+  output logic                                    fill_valid,
+  output logic [SLOT_W-1:0]                       fill_slot,
+  output logic                                    write_unmapped,
+  output logic                                    scalar_size,
+
+  // collector reads, for writes that must follow an older read
+  input  logic [NUM_COLLECTORS-1:0][3:0]          collector_warp,
+  input  logic [NUM_COLLECTORS-1:0][2:0]          source_scalar,
+  input  logic [NUM_COLLECTORS-1:0][2:0][7:0]     source_reg,
+  input  logic [NUM_COLLECTORS-1:0][2:0][1:0]     read_pending,
+  input  logic [NUM_COLLECTORS-1:0][2:0][1:0]     read_grant,
+
+  // grant of the entry's current access
+  input  logic [WQ_DEPTH-1:0]                     entry_grant,
+
+  // entries
+  output logic [WQ_DEPTH-1:0]                     entry_alloc,
+  output logic [WQ_DEPTH-1:0]                     entry_pending,
+  output logic [WQ_DEPTH-1:0]                     entry_done,
+  output logic [WQ_DEPTH-1:0]                     entry_request,
+  output logic [WQ_DEPTH-1:0]                     entry_merge_read,
+  output logic [WQ_DEPTH-1:0]                     entry_scalar,
+  output logic [WQ_DEPTH-1:0]                     entry_half,
+  output logic [WQ_DEPTH-1:0][3:0]                entry_warp,
+  output logic [WQ_DEPTH-1:0][7:0]                entry_reg,
+  output logic [WQ_DEPTH-1:0][4:0]                entry_batch,
+  output logic [WQ_DEPTH-1:0][31:0]               entry_word,
+  output logic                                    write_urgent,
+  output logic [NUM_BATCHES-1:0]                  named_batches,
+  output logic                                    active
+);
+
+  logic clk_state;
+
+  drf_clock_gate u_gate_state (
+    .clk         (clk),
+    .enable      (1'b1),
+    .test_enable (scan_en),
+    .gated_clk   (clk_state)
+  );
+
+  // every write-back takes an entry on arrival, except a scalar write that
+  // is not a word. The rename lookup follows one cycle later because the
+  // write-back inputs arrive late in the cycle.
+  logic word_size;
+  logic accept;
+  logic merge;
+
+  assign word_size = wb_size == SIZE_WORD || wb_size == 2'd3;
+  assign accept = wb_valid & (~wb_scalar | word_size);
+  assign merge = ~wb_scalar & ~(word_size & (&wb_lanes));
+  assign scalar_size = wb_valid & wb_scalar & ~word_size;
+
+  // entry choice, lowest free index
+  logic [WQ_DEPTH-1:0] entry_busy;
+  logic [WQ_DEPTH-1:0] free_first;
+  logic [SLOT_W-1:0]   free_index;
+
+  always_comb begin
+    free_first = '0;
+    free_index = '0;
+    for (int q = WQ_DEPTH - 1; q >= 0; q--) begin
+      if (!entry_busy[q]) begin
+        free_first = '0;
+        free_first[q] = 1'b1;
+        free_index = SLOT_W'(q);
+      end
+    end
+  end
+
+  assign entry_alloc = accept ? free_first : '0;
+
+  always_ff @(posedge clk_state) begin
+    if (rst) begin
+      fill_valid <= 1'b0;
+      fill_slot <= '0;
+    end else begin
+      fill_valid <= accept & ~wb_scalar;
+      fill_slot <= free_index;
+    end
+  end
+
+  // check: a vector write to an unmapped batch leaves its entry again
+  logic                check_valid;
+  logic                check_scalar;
+  logic [WQ_DEPTH-1:0] check_entry;
+  logic                check_pass;
+  logic [WQ_DEPTH-1:0] activate;
+  logic [WQ_DEPTH-1:0] drop;
+
+  always_ff @(posedge clk_state) begin
+    if (rst) begin
+      check_valid <= 1'b0;
+      check_entry <= '0;
+    end else begin
+      check_valid <= accept;
+      check_entry <= entry_alloc;
+    end
+  end
+
+  always_ff @(posedge clk_state) begin
+    check_scalar <= wb_scalar;
+    check_warp <= wb_warp;
+    check_logical <= wb_reg[7:4];
+  end
+
+  assign check_pass = check_scalar | check_mapped;
+  assign activate = (check_valid & check_pass) ? check_entry : '0;
+  assign drop = (check_valid & ~check_pass) ? check_entry : '0;
+  assign write_unmapped = check_valid & ~check_pass;
+
+  logic [WQ_DEPTH-1:0][4:0] batch_q;
+
+  always_ff @(posedge clk_state) begin
+    for (int q = 0; q < WQ_DEPTH; q++) begin
+      if (activate[q]) begin
+        batch_q[q] <= check_batch;
+      end
+    end
+  end
+
+  assign entry_batch = batch_q;
+
+  // older reads of the same row, where a scalar read counts as half 0
+  logic                                  read_half;
+  logic [NUM_COLLECTORS-1:0][2:0]        arrival_wait_read;
+
+  assign read_half = wb_scalar ? 1'b0 : wb_half;
+
+  for (genvar c = 0; c < NUM_COLLECTORS; c++) begin : g_arrival_read
+    for (genvar x = 0; x < 3; x++) begin : g_source
+      logic match;
+      assign match = (source_scalar[c][x] == wb_scalar) && collector_warp[c] == wb_warp && (wb_scalar ? source_reg[c][x][3:0] == wb_reg[3:0] : source_reg[c][x] == wb_reg);
+      assign arrival_wait_read[c][x] = match & read_pending[c][x][read_half] & ~read_grant[c][x][read_half];
+    end
+  end
+
+  // older writes of the same row
+  logic [WQ_DEPTH-1:0] arrival_wait_entry;
+
+  for (genvar q = 0; q < WQ_DEPTH; q++) begin : g_arrival_entry
+    logic match;
+    assign match = (entry_scalar[q] == wb_scalar) && entry_warp[q] == wb_warp && (wb_scalar ? entry_reg[q][3:0] == wb_reg[3:0] : entry_reg[q] == wb_reg && entry_half[q] == wb_half);
+    assign arrival_wait_entry[q] = match & entry_pending[q] & ~entry_done[q];
+  end
+
+  // entry fields, loaded on allocation
+  logic [WQ_DEPTH-1:0] entry_merge;
+
+  for (genvar q = 0; q < WQ_DEPTH; q++) begin : g_record
+    logic        clk_record;
+    logic        scalar_q;
+    logic        merge_q;
+    logic        half_q;
+    logic [3:0]  warp_q;
+    logic [7:0]  reg_q;
+    logic [31:0] word_q;
+
+    drf_clock_gate u_gate_record (
+      .clk         (clk),
+      .enable      (rst | entry_alloc[q]),
+      .test_enable (scan_en),
+      .gated_clk   (clk_record)
+    );
+
+    always_ff @(posedge clk_record) begin
+      scalar_q <= wb_scalar;
+      merge_q <= merge;
+      half_q <= read_half;
+      warp_q <= wb_warp;
+      reg_q <= wb_reg;
+      word_q <= wb_word;
+    end
+
+    assign entry_scalar[q] = scalar_q;
+    assign entry_merge[q] = merge_q;
+    assign entry_half[q] = half_q;
+    assign entry_warp[q] = warp_q;
+    assign entry_reg[q] = reg_q;
+    assign entry_word[q] = word_q;
+  end
+
+  // phases: first access (merge read or plain write), merge write, drain
+  logic [WQ_DEPTH-1:0]                           first_pending;
+  logic [WQ_DEPTH-1:0]                           second_pending;
+  logic [WQ_DEPTH-1:0]                           drain;
+  logic [WQ_DEPTH-1:0][1:0]                      delay;
+  logic [WQ_DEPTH-1:0][NUM_COLLECTORS-1:0][2:0]  wait_read;
+  logic [WQ_DEPTH-1:0][WQ_DEPTH-1:0]             wait_entry;
+  logic [WQ_DEPTH-1:0]                           merge_granted;
+  logic [WQ_DEPTH-1:0]                           busy_next;
+
+  assign entry_merge_read = first_pending & entry_merge;
+  assign merge_granted = entry_grant & entry_merge_read;
+  assign entry_done = (entry_grant & ~entry_merge_read) | drop;
+  assign entry_pending = first_pending | second_pending | (check_valid ? check_entry : '0);
+  assign busy_next = (entry_busy & ~drain & ~drop) | entry_alloc;
+
+  always_ff @(posedge clk_state) begin
+    if (rst) begin
+      entry_busy <= '0;
+      first_pending <= '0;
+      second_pending <= '0;
+      drain <= '0;
+      delay <= '0;
+      wait_read <= '0;
+      wait_entry <= '0;
+    end else begin
+      entry_busy <= busy_next;
+      for (int q = 0; q < WQ_DEPTH; q++) begin
+        if (entry_alloc[q]) begin
+          first_pending[q] <= 1'b0;
+          second_pending[q] <= 1'b0;
+          drain[q] <= 1'b0;
+          delay[q] <= 2'd0;
+          wait_read[q] <= arrival_wait_read;
+          wait_entry[q] <= arrival_wait_entry;
+        end else begin
+          first_pending[q] <= (first_pending[q] & ~entry_grant[q]) | activate[q];
+          second_pending[q] <= (second_pending[q] & ~entry_grant[q]) | merge_granted[q];
+          drain[q] <= entry_grant[q] & ~entry_merge_read[q];
+          // the merged row lands in the slot three edges after the read grant
+          if (merge_granted[q]) begin
+            delay[q] <= 2'd2;
+          end else if (delay[q] != 2'd0) begin
+            delay[q] <= delay[q] - 2'd1;
+          end
+          for (int c = 0; c < NUM_COLLECTORS; c++) begin
+            for (int x = 0; x < 3; x++) begin
+              if (read_grant[c][x][entry_half[q]]) begin
+                wait_read[q][c][x] <= 1'b0;
+              end
+            end
+          end
+          wait_entry[q] <= wait_entry[q] & ~entry_done;
+        end
+      end
+    end
+  end
+
+  // a write may go once every older access of its row has gone. The second
+  // phase of a merge holds the row and only waits for the merged data.
+  for (genvar q = 0; q < WQ_DEPTH; q++) begin : g_request
+    assign entry_request[q] = (first_pending[q] & ~(|wait_read[q]) & ~(|wait_entry[q])) | (second_pending[q] & delay[q] == 2'd0);
+  end
+
+  // batches still named by a queued write
+  always_comb begin
+    named_batches = '0;
+    for (int q = 0; q < WQ_DEPTH; q++) begin
+      if (entry_busy[q] && !entry_scalar[q] && !(check_valid && check_entry[q])) begin
+        named_batches[entry_batch[q]] = 1'b1;
+      end
+    end
+  end
+
+  // credit
+  logic [4:0] free_count;
+
+  always_comb begin
+    free_count = '0;
+    for (int q = 0; q < WQ_DEPTH; q++) begin
+      free_count = free_count + {4'b0000, ~busy_next[q]};
+    end
+  end
+
+  always_ff @(posedge clk_state) begin
+    if (rst) begin
+      wb_credit <= 1'b0;
+    end else begin
+      wb_credit <= free_count >= (5'd1 + {4'b0000, wb_credit});
+    end
+  end
+
+  // writes give way to reads until the queue is full
+  assign write_urgent = &entry_busy;
+
+  assign active = (|entry_busy) | fill_valid | ~wb_credit;
+
+endmodule
