@@ -32,10 +32,20 @@
     ],
     "inc": [],
     "instance": "dut.u_ctrl",
+    "timescale": "1ns/1ps",
     "seconds": 40,
     "plusargs": [
       "+test=latency",
-      "+test=workload"
+      "+test=workload",
+      "+test=hazard",
+      "+test=subword",
+      "+test=scalar",
+      "+test=alloc",
+      "+test=backpressure",
+      "+test=reset_core",
+      "+test=reset_csr",
+      "+test=csr",
+      "+test=idle"
     ]
   },
   "spec": "doc/specification.rst",

@@ -14,8 +14,10 @@
     "files": ["rtl/drf_sync.sv", "rtl/drf_reset_sync.sv", "rtl/drf_sram_scalar.sv", "rtl/drf_ctrl*.sv", "rtl/drf_top*.sv", "model/drf_model.sv", "tb/drf_tb.sv"],
     "inc": [],
     "instance": "dut.u_slice0",
+    "timescale": "1ns/1ps",
     "seconds": 40,
-    "plusargs": ["+test=latency", "+test=workload"]
+    "plusargs": ["+test=latency", "+test=workload", "+test=hazard", "+test=subword", "+test=scalar", "+test=alloc",
+                 "+test=backpressure", "+test=reset_core", "+test=reset_csr", "+test=csr", "+test=idle"]
   },
   "spec": "doc/specification.rst",
   "model": null,

@@ -1,0 +1,2183 @@
+`timescale 1ns/1ps
+
+module drf_tb;
+  import drf_pkg::*;
+
+  localparam int WATCHDOG_CYCLES = 60000;
+  localparam int WAIT_LIMIT = 20000;
+  localparam int CSR_TIMEOUT = 400;
+  localparam real CSR_PERIOD_NS = 5.0;
+
+  localparam logic [1:0] SYNC_NONE = 2'd0;
+  localparam logic [1:0] SYNC_AFTER = 2'd1;
+  localparam logic [1:0] SYNC_WITH = 2'd2;
+  localparam logic [1:0] SYNC_BLOCKED = 2'd3;
+
+  localparam int JOB_PORTS = 0;
+  localparam int JOB_DRAIN = 1;
+  localparam int JOB_ERRORS = 2;
+  localparam int JOB_STATUS = 3;
+  localparam int JOB_ALLOCATE = 4;
+
+  localparam int READY_HIGH = 0;
+  localparam int READY_LOW = 1;
+  localparam int READY_RANDOM = 2;
+
+  // clocks and resets
+  real period_ns;
+  real clk_high_ns;
+  logic clk;
+  logic rst_n;
+  logic csr_clk;
+  logic csr_rst_n;
+
+  // issue
+  logic         iss_valid;
+  logic         iss_ready;
+  logic [3:0]   iss_warp;
+  logic [5:0]   iss_tag;
+  logic         iss_a_used;
+  logic         iss_a_scalar;
+  logic [7:0]   iss_a_reg;
+  logic [1:0]   iss_a_size;
+  logic [1:0]   iss_a_part;
+  logic         iss_a_signed;
+  logic         iss_b_used;
+  logic         iss_b_scalar;
+  logic [7:0]   iss_b_reg;
+  logic [1:0]   iss_b_size;
+  logic [1:0]   iss_b_part;
+  logic         iss_b_signed;
+  logic         iss_c_used;
+  logic         iss_c_scalar;
+  logic [7:0]   iss_c_reg;
+  logic [1:0]   iss_c_size;
+  logic [1:0]   iss_c_part;
+  logic         iss_c_signed;
+
+  // release
+  logic         rel_valid;
+  logic         rel_ready;
+  logic [3:0]   rel_warp;
+  logic [31:0]  rel_threads;
+  logic [2:0]   rel_segment;
+  logic [31:0]  rel_regs;
+  logic         rel_exit;
+
+  // allocation
+  logic         alc_req_valid;
+  logic         alc_req_ready;
+  logic [3:0]   alc_req_warp;
+  logic [4:0]   alc_req_batches;
+  logic [5:0]   alc_req_threads;
+  logic         alc_gnt_valid;
+  logic         alc_gnt_ready;
+  logic [3:0]   alc_gnt_warp;
+  logic         alc_gnt_error;
+  logic [5:0]   alc_free_count;
+
+  // operands
+  logic         opd_valid;
+  logic         opd_ready;
+  logic [3:0]   opd_warp;
+  logic [5:0]   opd_tag;
+  logic         opd_half;
+  logic [511:0] opd_a;
+  logic [511:0] opd_b;
+  logic [511:0] opd_c;
+
+  // write-back
+  logic         wb_valid;
+  logic         wb_ready;
+  logic [3:0]   wb_warp;
+  logic         wb_scalar;
+  logic [7:0]   wb_reg;
+  logic         wb_half;
+  logic [1:0]   wb_size;
+  logic [1:0]   wb_part;
+  logic [15:0]  wb_lanes;
+  logic [511:0] wb_data;
+
+  // register port
+  logic         csr_req;
+  logic         csr_ack;
+  logic         csr_write;
+  logic [7:0]   csr_addr;
+  logic [31:0]  csr_wdata;
+  logic [31:0]  csr_rdata;
+
+  // scan
+  logic                   scan_en;
+  logic                   scan_mode;
+  logic [SCAN_CHAINS-1:0] scan_in;
+  logic [SCAN_CHAINS-1:0] scan_out;
+
+  drf_top dut (.*);
+
+  drf_model model (
+    .clk             (clk),
+    .rst_n           (rst_n),
+    .iss_valid       (iss_valid),
+    .iss_ready       (iss_ready),
+    .iss_warp        (iss_warp),
+    .iss_tag         (iss_tag),
+    .iss_used        ({iss_c_used, iss_b_used, iss_a_used}),
+    .iss_scalar      ({iss_c_scalar, iss_b_scalar, iss_a_scalar}),
+    .iss_reg         ({iss_c_reg, iss_b_reg, iss_a_reg}),
+    .iss_size        ({iss_c_size, iss_b_size, iss_a_size}),
+    .iss_part        ({iss_c_part, iss_b_part, iss_a_part}),
+    .iss_signed      ({iss_c_signed, iss_b_signed, iss_a_signed}),
+    .rel_valid       (rel_valid),
+    .rel_ready       (rel_ready),
+    .rel_warp        (rel_warp),
+    .rel_threads     (rel_threads),
+    .rel_segment     (rel_segment),
+    .rel_regs        (rel_regs),
+    .rel_exit        (rel_exit),
+    .alc_req_valid   (alc_req_valid),
+    .alc_req_ready   (alc_req_ready),
+    .alc_req_warp    (alc_req_warp),
+    .alc_req_batches (alc_req_batches),
+    .alc_req_threads (alc_req_threads),
+    .alc_gnt_valid   (alc_gnt_valid),
+    .alc_gnt_ready   (alc_gnt_ready),
+    .alc_gnt_warp    (alc_gnt_warp),
+    .alc_gnt_error   (alc_gnt_error),
+    .alc_free_count  (alc_free_count),
+    .opd_valid       (opd_valid),
+    .opd_ready       (opd_ready),
+    .opd_warp        (opd_warp),
+    .opd_tag         (opd_tag),
+    .opd_half        (opd_half),
+    .opd_a           (opd_a),
+    .opd_b           (opd_b),
+    .opd_c           (opd_c),
+    .wb_valid        (wb_valid),
+    .wb_ready        (wb_ready),
+    .wb_warp         (wb_warp),
+    .wb_scalar       (wb_scalar),
+    .wb_reg          (wb_reg),
+    .wb_half         (wb_half),
+    .wb_size         (wb_size),
+    .wb_part         (wb_part),
+    .wb_lanes        (wb_lanes),
+    .wb_data         (wb_data)
+  );
+
+  // stimulus items
+  typedef struct packed {
+    logic [31:0] id;
+    logic [1:0]  sync;
+    logic [31:0] sync_id;
+    logic        probe;
+    logic [3:0]  warp;
+    logic [5:0]  tag;
+    logic [2:0]  used;
+    logic [2:0]  scalar;
+    logic [23:0] regs;
+    logic [5:0]  size;
+    logic [5:0]  part;
+    logic [2:0]  sign;
+  } iss_item_t;
+
+  typedef struct packed {
+    logic [31:0]  id;
+    logic [1:0]   sync;
+    logic [31:0]  sync_id;
+    logic         probe;
+    logic [3:0]   warp;
+    logic         scalar;
+    logic [7:0]   register;
+    logic         half;
+    logic [1:0]   size;
+    logic [1:0]   part;
+    logic [15:0]  lanes;
+    logic [31:0]  seed;
+  } wb_item_t;
+
+  typedef struct packed {
+    logic [31:0] id;
+    logic [1:0]  sync;
+    logic [31:0] sync_id;
+    logic        probe;
+    logic [3:0]  warp;
+    logic [31:0] threads;
+    logic [2:0]  segment;
+    logic [31:0] regs;
+    logic        finish;
+  } rel_item_t;
+
+  typedef struct packed {
+    logic [31:0] id;
+    logic        probe;
+    logic [3:0]  warp;
+    logic [4:0]  batches;
+    logic [5:0]  threads;
+  } alc_item_t;
+
+  typedef struct packed {
+    logic [31:0] due;
+    logic [3:0]  warp;
+  } result_t;
+
+  iss_item_t iss_q [$];
+  wb_item_t wb_q [$];
+  wb_item_t wb_fillers [$];
+  rel_item_t rel_q [$];
+  alc_item_t alc_q [$];
+  result_t results [$];
+  result_t due_result;
+
+  iss_item_t iss_cur;
+  wb_item_t wb_cur;
+  rel_item_t rel_cur;
+  alc_item_t alc_cur;
+  bit iss_offer;
+  bit wb_offer;
+  bit rel_offer;
+  bit alc_offer;
+  bit iss_taken;
+  bit wb_taken;
+  bit rel_taken;
+  bit alc_taken;
+
+  int unsigned accepted_at [int unsigned];
+  bit wb_waited [int unsigned];
+  int unsigned cycle;
+  int unsigned errors;
+  int unsigned sync_missed;
+  int unsigned blocked_wait;
+  int unsigned wb_blocked;
+  int unsigned iss_blocked;
+  int unsigned csr_accesses;
+  bit probe_go;
+
+  // background settings
+  int opd_mode;
+  int opd_low_pct;
+  int gnt_mode;
+  bit junk_on;
+  bit workload_on;
+  bit results_on;
+  int scalar_write_floor;
+  int workload_warps [$];
+  int batches_of [16];
+  string test_name;
+
+  // helper processes
+  bit job_go;
+  int job_kind;
+  string job_where;
+  int job_warp;
+  int job_batches;
+  int job_threads;
+  bit job_refused;
+  bit csr_go;
+  bit csr_job_write;
+  logic [7:0] csr_job_addr;
+  logic [31:0] csr_job_wdata;
+  logic [31:0] csr_answer;
+  bit csr_answered;
+
+  // register port monitor
+  bit csr_active;
+  bit csr_ack_seen;
+  bit csr_ack_in_reset_forbidden;
+
+  function automatic void fail(string message);
+    errors++;
+    if (errors <= 20)
+      $display("BENCH FAIL at %0.3f ns (cycle %0d): %s", $realtime, cycle, message);
+  endfunction
+
+  // Item builders live in a class because Verilator compiles class methods
+  // once, where it would copy a module function into every caller.
+  class stimulus;
+    logic [31:0] state;
+    int unsigned next_id;
+    logic [5:0] tag_next [16];
+
+    function new(input logic [31:0] seed);
+      state = seed;
+      next_id = 0;
+      foreach (tag_next[w])
+        tag_next[w] = '0;
+    endfunction
+
+    function logic [31:0] rand32();
+      state ^= state << 13;
+      state ^= state >> 17;
+      state ^= state << 5;
+      return state;
+    endfunction
+
+    function int below(input int n);
+      return int'(rand32() % n);
+    endfunction
+
+    function bit chance(input int percent);
+      return below(100) < percent;
+    endfunction
+
+    function int unsigned new_id();
+      next_id++;
+      return next_id;
+    endfunction
+
+    function iss_item_t issue_item(input int w);
+      iss_item_t item;
+      item = '0;
+      item.id = new_id();
+      item.warp = 4'(w);
+      item.tag = tag_next[w];
+      tag_next[w] = tag_next[w] + 6'd1;
+      return item;
+    endfunction
+
+    function iss_item_t add_vector(input iss_item_t item, input int x, input int r, input int size = 0,
+                                   input int part = 0, input bit sign = 0);
+      item.used[x] = 1'b1;
+      item.scalar[x] = 1'b0;
+      item.regs[8 * x +: 8] = 8'(r);
+      item.size[2 * x +: 2] = 2'(size);
+      item.part[2 * x +: 2] = 2'(part);
+      item.sign[x] = sign;
+      return item;
+    endfunction
+
+    // bits 7:4 of a scalar source are ignored, so they carry noise
+    function iss_item_t add_scalar(input iss_item_t item, input int x, input int s, input int size = 0,
+                                   input int part = 0, input bit sign = 0);
+      item = add_vector(item, x, {below(16), 4'(s)}, size, part, sign);
+      item.scalar[x] = 1'b1;
+      return item;
+    endfunction
+
+    function iss_item_t synced(input iss_item_t item, input logic [1:0] sync, input int unsigned other);
+      item.sync = sync;
+      item.sync_id = other;
+      return item;
+    endfunction
+
+    function iss_item_t random_instruction(input int w, input int nregs);
+      iss_item_t item;
+      item = issue_item(w);
+      for (int x = 0; x < 3; x++) begin
+        if (nregs == 0 || chance(25))
+          item = add_scalar(item, x, below(16));
+        else if (chance(10))
+          item = add_vector(item, x, below(nregs), 1 + below(2), below(4), chance(50));
+        else
+          item = add_vector(item, x, below(nregs));
+      end
+      return item;
+    endfunction
+
+    function wb_item_t vector_write(input int w, input int r, input int h, input logic [15:0] lanes = '1,
+                                    input int size = 0, input int part = 0);
+      wb_item_t item;
+      item = '0;
+      item.id = new_id();
+      item.warp = 4'(w);
+      item.register = 8'(r);
+      item.half = h[0];
+      item.size = 2'(size);
+      item.part = 2'(part);
+      item.lanes = lanes;
+      item.seed = rand32();
+      return item;
+    endfunction
+
+    // half, lanes and bits 7:4 of a scalar write are ignored
+    function wb_item_t scalar_write(input int w, input int s, input int size = 0);
+      wb_item_t item;
+      item = vector_write(w, {below(16), 4'(s)}, below(2), 16'(rand32()), size, below(4));
+      item.scalar = 1'b1;
+      return item;
+    endfunction
+
+    function rel_item_t release_item(input int w, input logic [31:0] threads, input int segment,
+                                     input logic [31:0] regs);
+      rel_item_t item;
+      item = '0;
+      item.id = new_id();
+      item.warp = 4'(w);
+      item.threads = threads;
+      item.segment = 3'(segment);
+      item.regs = regs;
+      return item;
+    endfunction
+
+    function rel_item_t exit_item(input int w);
+      rel_item_t item;
+      item = release_item(w, rand32(), below(8), rand32());
+      item.finish = 1'b1;
+      return item;
+    endfunction
+  endclass
+
+  stimulus gen;
+  stimulus noise;
+
+  // write data grows from the item's seed
+  function automatic logic [511:0] spread(input logic [31:0] seed);
+    logic [511:0] value;
+    logic [31:0] word;
+    word = seed | 32'h1;
+    for (int l = 0; l < 16; l++) begin
+      word ^= word << 13;
+      word ^= word >> 17;
+      word ^= word << 5;
+      value[32 * l +: 32] = word;
+    end
+    return value;
+  endfunction
+
+  // Offers change only on the falling edge of clk. An item marked blocked is
+  // offered only while its ready is low, and fillers go ahead of it until then.
+  function automatic bit may_present(input logic [1:0] sync, input logic [31:0] other, input bit own_ready,
+                                     input bit probe);
+    if (probe && !probe_go)
+      return 0;
+    case (sync)
+      SYNC_AFTER: return accepted_at.exists(other);
+      SYNC_WITH: begin
+        if (accepted_at.exists(other)) begin
+          sync_missed++;
+          return 1;
+        end
+        if (wb_offer && wb_cur.id == other)
+          return wb_ready && own_ready;
+        if (iss_offer && iss_cur.id == other)
+          return iss_ready && own_ready;
+        return 0;
+      end
+      SYNC_BLOCKED: begin
+        blocked_wait++;
+        if (!own_ready || blocked_wait > 50) begin
+          if (own_ready)
+            sync_missed++;
+          blocked_wait = 0;
+          return 1;
+        end
+        return 0;
+      end
+      default: return 1;
+    endcase
+  endfunction
+
+  always @(posedge clk) begin
+    if (iss_valid && iss_ready) begin
+      iss_taken = 1;
+      accepted_at[iss_cur.id] = cycle;
+    end
+    if (wb_valid && wb_ready) begin
+      wb_taken = 1;
+      accepted_at[wb_cur.id] = cycle;
+    end
+    if (rel_valid && rel_ready) begin
+      rel_taken = 1;
+      accepted_at[rel_cur.id] = cycle;
+    end
+    if (alc_req_valid && alc_req_ready) begin
+      alc_taken = 1;
+      accepted_at[alc_cur.id] = cycle;
+    end
+    if (rst_n && wb_valid && !wb_ready) begin
+      wb_blocked++;
+      wb_waited[wb_cur.id] = 1;
+    end
+    if (rst_n && iss_valid && !iss_ready)
+      iss_blocked++;
+    if (results_on && opd_valid && opd_ready && opd_half)
+      results.push_back('{due: cycle + 4 + (noise.rand32() % 6), warp: opd_warp});
+    cycle++;
+    if (cycle > WATCHDOG_CYCLES) begin
+      fail("watchdog: the run did not finish");
+      finish_run();
+    end
+  end
+
+  always @(negedge clk) begin
+    if (workload_on)
+      feed_workload();
+    while (results.size() > 0 && results[0].due <= cycle) begin
+      due_result = results.pop_front();
+      write_result(int'(due_result.warp));
+    end
+
+    if (wb_taken) begin
+      wb_offer = 0;
+      wb_taken = 0;
+    end
+    if (iss_taken) begin
+      iss_offer = 0;
+      iss_taken = 0;
+    end
+    if (rel_taken) begin
+      rel_offer = 0;
+      rel_taken = 0;
+    end
+    if (alc_taken) begin
+      alc_offer = 0;
+      alc_taken = 0;
+    end
+
+    // write-back, issue and release in their same-edge order
+    if (!wb_offer && wb_q.size() > 0 && wb_q[0].sync == SYNC_BLOCKED && wb_ready && wb_fillers.size() > 0) begin
+      wb_cur = wb_fillers.pop_front();
+      wb_offer = 1;
+    end
+    if (!wb_offer && wb_q.size() > 0 && may_present(wb_q[0].sync, wb_q[0].sync_id, wb_ready, wb_q[0].probe)) begin
+      wb_cur = wb_q.pop_front();
+      wb_offer = 1;
+    end
+    if (!iss_offer && iss_q.size() > 0 && may_present(iss_q[0].sync, iss_q[0].sync_id, iss_ready, iss_q[0].probe)) begin
+      iss_cur = iss_q.pop_front();
+      iss_offer = 1;
+    end
+    if (!rel_offer && rel_q.size() > 0 && may_present(rel_q[0].sync, rel_q[0].sync_id, rel_ready, rel_q[0].probe)) begin
+      rel_cur = rel_q.pop_front();
+      rel_offer = 1;
+    end
+    if (!alc_offer && alc_q.size() > 0 && (!alc_q[0].probe || probe_go)) begin
+      alc_cur = alc_q.pop_front();
+      alc_offer = 1;
+    end
+
+    drive_ports();
+  end
+
+  task automatic drive_ports();
+    logic [31:0] junk;
+
+    junk = junk_on ? noise.rand32() : '0;
+
+    wb_valid <= wb_offer;
+    if (wb_offer) begin
+      wb_warp <= wb_cur.warp;
+      wb_scalar <= wb_cur.scalar;
+      wb_reg <= wb_cur.register;
+      wb_half <= wb_cur.half;
+      wb_size <= wb_cur.size;
+      wb_part <= wb_cur.part;
+      wb_lanes <= wb_cur.lanes;
+      wb_data <= spread(wb_cur.seed);
+    end else if (junk_on) begin
+      wb_warp <= junk[3:0];
+      wb_scalar <= junk[4];
+      wb_reg <= junk[12:5];
+      wb_half <= junk[13];
+      wb_size <= junk[15:14];
+      wb_part <= junk[17:16];
+      wb_lanes <= junk[31:16];
+      wb_data <= {16{junk}};
+    end
+
+    iss_valid <= iss_offer;
+    if (iss_offer) begin
+      iss_warp <= iss_cur.warp;
+      iss_tag <= iss_cur.tag;
+      {iss_c_used, iss_b_used, iss_a_used} <= iss_cur.used;
+      {iss_c_scalar, iss_b_scalar, iss_a_scalar} <= iss_cur.scalar;
+      {iss_c_reg, iss_b_reg, iss_a_reg} <= iss_cur.regs;
+      {iss_c_size, iss_b_size, iss_a_size} <= iss_cur.size;
+      {iss_c_part, iss_b_part, iss_a_part} <= iss_cur.part;
+      {iss_c_signed, iss_b_signed, iss_a_signed} <= iss_cur.sign;
+    end else if (junk_on) begin
+      iss_warp <= junk[7:4];
+      iss_tag <= junk[13:8];
+      {iss_c_used, iss_b_used, iss_a_used} <= junk[2:0];
+      {iss_c_scalar, iss_b_scalar, iss_a_scalar} <= junk[5:3];
+      {iss_c_reg, iss_b_reg, iss_a_reg} <= junk[31:8];
+      {iss_c_size, iss_b_size, iss_a_size} <= junk[11:6];
+      {iss_c_part, iss_b_part, iss_a_part} <= junk[17:12];
+      {iss_c_signed, iss_b_signed, iss_a_signed} <= junk[20:18];
+    end
+
+    rel_valid <= rel_offer;
+    if (rel_offer) begin
+      rel_warp <= rel_cur.warp;
+      rel_threads <= rel_cur.threads;
+      rel_segment <= rel_cur.segment;
+      rel_regs <= rel_cur.regs;
+      rel_exit <= rel_cur.finish;
+    end else if (junk_on) begin
+      rel_warp <= junk[11:8];
+      rel_threads <= junk;
+      rel_segment <= junk[14:12];
+      rel_regs <= ~junk;
+      rel_exit <= junk[15];
+    end
+
+    alc_req_valid <= alc_offer;
+    if (alc_offer) begin
+      alc_req_warp <= alc_cur.warp;
+      alc_req_batches <= alc_cur.batches;
+      alc_req_threads <= alc_cur.threads;
+    end else if (junk_on) begin
+      alc_req_warp <= junk[19:16];
+      alc_req_batches <= junk[24:20];
+      alc_req_threads <= junk[30:25];
+    end
+
+    case (opd_mode)
+      READY_LOW: opd_ready <= 1'b0;
+      READY_RANDOM: opd_ready <= (noise.rand32() % 100) >= opd_low_pct;
+      default: opd_ready <= 1'b1;
+    endcase
+    case (gnt_mode)
+      READY_LOW: alc_gnt_ready <= 1'b0;
+      READY_RANDOM: alc_gnt_ready <= noise.rand32() % 100 >= 50;
+      default: alc_gnt_ready <= 1'b1;
+    endcase
+  endtask
+
+  // register port monitor
+  always @(posedge csr_clk) begin
+    if (csr_active) begin
+      if (!csr_rst_n && csr_ack)
+        fail("csr_ack high during the register port reset");
+      if (csr_ack && !csr_ack_seen && !csr_req)
+        fail("csr_ack rose with no request");
+      if (csr_ack && !csr_ack_seen && !rst_n && csr_ack_in_reset_forbidden)
+        fail("csr_ack rose while the core was in reset");
+    end
+    csr_ack_seen = csr_ack;
+  end
+
+  always @(negedge csr_rst_n) begin
+    #0.001;
+    if (csr_active && csr_ack)
+      fail("csr_ack still high 1 ps after csr_rst_n fell");
+  end
+
+  // Long waits and register accesses run in two helper processes, so that
+  // their bodies are compiled once instead of at every call.
+  task automatic run_job(input int kind, input string where, input int w = 0, input int batches = 0,
+                         input int threads = 0);
+    job_kind = kind;
+    job_where = where;
+    job_warp = w;
+    job_batches = batches;
+    job_threads = threads;
+    job_go = 1;
+    wait (!job_go);
+  endtask
+
+  task automatic csr_access(input bit write, input logic [7:0] addr, input logic [31:0] wdata,
+                            output logic [31:0] rdata, output bit acked);
+    csr_job_write = write;
+    csr_job_addr = addr;
+    csr_job_wdata = wdata;
+    csr_go = 1;
+    wait (!csr_go);
+    rdata = csr_answer;
+    acked = csr_answered;
+  endtask
+
+  task automatic wait_ports(input string where);
+    run_job(JOB_PORTS, where);
+  endtask
+
+  task automatic drain(input string where);
+    run_job(JOB_DRAIN, where);
+  endtask
+
+  task automatic check_errors(input string where);
+    run_job(JOB_ERRORS, where);
+  endtask
+
+  task automatic check_status(input string where);
+    run_job(JOB_STATUS, where);
+  endtask
+
+  task automatic allocate(input int w, input int batches, input int threads, output bit refused);
+    run_job(JOB_ALLOCATE, "", w, batches, threads);
+    refused = job_refused;
+  endtask
+
+  task automatic csr_read(input logic [7:0] addr, output logic [31:0] value);
+    bit acked;
+    csr_access(0, addr, '0, value, acked);
+    if (!acked)
+      fail($sformatf("read of register 0x%02h cut off", addr));
+  endtask
+
+  task automatic csr_write_register(input logic [7:0] addr, input logic [31:0] value);
+    bit acked;
+    logic [31:0] ignored;
+    csr_access(1, addr, value, ignored, acked);
+    if (!acked)
+      fail($sformatf("write of register 0x%02h cut off", addr));
+  endtask
+
+  task automatic expect_register(input logic [7:0] addr, input logic [31:0] expected, input string where);
+    logic [31:0] value;
+    csr_read(addr, value);
+    if (value != expected)
+      fail($sformatf("register 0x%02h reads %08h %s, %08h expected", addr, value, where, expected));
+  endtask
+
+  task automatic step(input int n = 1);
+    repeat (n) begin
+      @(posedge clk);
+      #0.1;
+    end
+  endtask
+
+  task automatic wait_accepted(input int unsigned id, input string where);
+    int guard;
+    guard = 0;
+    while (!accepted_at.exists(id)) begin
+      step();
+      guard++;
+      if (guard > WAIT_LIMIT) begin
+        fail($sformatf("transfer never accepted %s", where));
+        return;
+      end
+    end
+  endtask
+
+  task automatic must_allocate(input int w, input int batches, input int threads = 32);
+    bit refused;
+    allocate(w, batches, threads, refused);
+    if (refused)
+      fail($sformatf("allocation of %0d batches to warp %0d refused", batches, w));
+  endtask
+
+  task automatic must_refuse(input int w, input int batches, input int threads, input string why);
+    bit refused;
+    allocate(w, batches, threads, refused);
+    if (!refused)
+      fail($sformatf("allocation of %0d batches, %0d threads to warp %0d granted (%s)", batches, threads, w, why));
+  endtask
+
+  task automatic exit_warp(input int w);
+    rel_q.push_back(gen.exit_item(w));
+    batches_of[w] = 0;
+  endtask
+
+  // register contents
+  task automatic fill_warp(input int w, input int first, input int count);
+    for (int r = first; r < first + count; r++)
+      for (int h = 0; h < 2; h++)
+        wb_q.push_back(gen.vector_write(w, r, h));
+    wait_ports("while filling registers");
+  endtask
+
+  task automatic fill_scalars(input int w);
+    for (int s = 0; s < 16; s++)
+      wb_q.push_back(gen.scalar_write(w, s, gen.chance(20) ? 3 : 0));
+    wait_ports("while filling scalars");
+  endtask
+
+  task automatic read_back(input int w, input int first, input int count);
+    iss_item_t item;
+    for (int r = first; r < first + count; r += 3) begin
+      item = gen.issue_item(w);
+      for (int x = 0; x < 3; x++)
+        if (r + x < first + count)
+          item = gen.add_vector(item, x, r + x);
+      iss_q.push_back(item);
+    end
+    wait_ports("while reading back");
+  endtask
+
+  // job bodies
+  task automatic settle_ports(input string where);
+    int guard;
+    guard = 0;
+    while (iss_q.size() > 0 || wb_q.size() > 0 || rel_q.size() > 0 || alc_q.size() > 0 ||
+           iss_offer || wb_offer || rel_offer || alc_offer) begin
+      step();
+      guard++;
+      if (guard > WAIT_LIMIT) begin
+        fail($sformatf("ports still busy %s (queued %0d %0d %0d %0d, readies iss %0d wb %0d rel %0d alc %0d)", where,
+                       iss_q.size(), wb_q.size(), rel_q.size(), alc_q.size(), iss_ready, wb_ready, rel_ready,
+                       alc_req_ready));
+        return;
+      end
+    end
+  endtask
+
+  // everything delivered and every release applied
+  task automatic settle_all(input string where);
+    int saved;
+    int guard;
+    saved = opd_mode;
+    opd_mode = READY_HIGH;
+    settle_ports(where);
+    guard = 0;
+    while (!model.quiet() || results.size() > 0 || iss_offer || wb_offer || rel_offer || alc_offer ||
+           wb_q.size() > 0 || iss_q.size() > 0) begin
+      step();
+      guard++;
+      if (guard > WAIT_LIMIT) begin
+        fail($sformatf("traffic did not drain %s (%0d instructions outstanding)", where, model.outstanding()));
+        break;
+      end
+    end
+    step(16);
+    opd_mode = saved;
+  endtask
+
+  task automatic compare_errors(input string where);
+    logic [31:0] value;
+    logic [5:0] must;
+    logic [5:0] may;
+    must = model.err_def;
+    may = model.err_def | model.err_pos;
+    csr_read(REG_ERROR, value);
+    if ((value[5:0] & must) != must || (value[5:0] & ~may) != 0 || value[31:6] != 0)
+      fail($sformatf("ERROR reads %02h %s, bits %02h expected and %02h allowed", value, where, must, may));
+    if (value != 0) begin
+      csr_write_register(REG_ERROR, value);
+      expect_register(REG_ERROR, '0, $sformatf("after clearing %s", where));
+    end
+    model.clear_errors('1);
+  endtask
+
+  task automatic compare_status(input string where);
+    logic [31:0] value;
+    int expected;
+    model.check_free_count(where);
+    expected = 32 - model.mapped_batches();
+    csr_read(REG_STATUS, value);
+    if (value != 32'(expected))
+      fail($sformatf("STATUS reads %08h %s, %08h expected", value, where, expected));
+  endtask
+
+  task automatic request_batches();
+    alc_item_t item;
+    int guard;
+    item = '{id: gen.new_id(), probe: 1'b0, warp: 4'(job_warp), batches: 5'(job_batches), threads: 6'(job_threads)};
+    alc_q.push_back(item);
+    wait_accepted(item.id, $sformatf("(allocation request of warp %0d)", job_warp));
+    guard = 0;
+    while (model.alc_busy) begin
+      step();
+      guard++;
+      if (guard > WAIT_LIMIT) begin
+        fail($sformatf("no grant for warp %0d", job_warp));
+        break;
+      end
+    end
+    job_refused = model.last_gnt_error;
+    if (!job_refused)
+      batches_of[job_warp] = job_batches;
+  endtask
+
+  task automatic csr_transfer();
+    int waited;
+    csr_answered = 0;
+    csr_answer = '0;
+    @(negedge csr_clk);
+    csr_write <= csr_job_write;
+    csr_addr <= csr_job_addr;
+    csr_wdata <= csr_job_wdata;
+    csr_req <= 1'b1;
+    waited = 0;
+    do begin
+      @(posedge csr_clk);
+      if (!csr_rst_n)
+        return;
+      waited++;
+      if (waited > CSR_TIMEOUT) begin
+        fail($sformatf("register access to 0x%02h not acknowledged", csr_job_addr));
+        return;
+      end
+    end while (!csr_ack);
+    csr_answered = 1;
+    csr_answer = csr_rdata;
+    csr_accesses++;
+    if (csr_job_write && csr_rdata != 0)
+      fail($sformatf("csr_rdata is %08h after a write", csr_rdata));
+    @(negedge csr_clk);
+    csr_req <= 1'b0;
+    waited = 0;
+    do begin
+      @(posedge csr_clk);
+      if (!csr_rst_n)
+        return;
+      waited++;
+      if (waited > CSR_TIMEOUT) begin
+        fail("csr_ack did not fall after the request was withdrawn");
+        return;
+      end
+    end while (csr_ack);
+  endtask
+
+  initial begin
+    forever begin
+      wait (job_go);
+      case (job_kind)
+        JOB_PORTS: settle_ports(job_where);
+        JOB_DRAIN: settle_all(job_where);
+        JOB_ERRORS: begin
+          settle_all(job_where);
+          compare_errors(job_where);
+        end
+        JOB_STATUS: begin
+          settle_all(job_where);
+          compare_status(job_where);
+        end
+        default: request_batches();
+      endcase
+      job_go = 0;
+    end
+  end
+
+  initial begin
+    forever begin
+      wait (csr_go);
+      csr_transfer();
+      csr_go = 0;
+    end
+  end
+
+  // workload traffic
+  function automatic void feed_workload();
+    int w;
+    while (iss_q.size() < 2 && workload_warps.size() > 0) begin
+      w = workload_warps[gen.below(workload_warps.size())];
+      iss_q.push_back(gen.random_instruction(w, 16 * batches_of[w]));
+    end
+  endfunction
+
+  function automatic void write_result(input int w);
+    int nregs;
+    int size;
+    int part;
+    logic [15:0] lanes;
+    int r;
+    nregs = 16 * batches_of[w];
+    if (nregs == 0)
+      return;
+    if (gen.chance(6)) begin
+      wb_q.push_back(gen.scalar_write(w, scalar_write_floor + gen.below(16 - scalar_write_floor)));
+      return;
+    end
+    r = gen.below(nregs);
+    size = gen.chance(10) ? 1 + gen.below(2) : 0;
+    part = gen.below(4);
+    lanes = gen.chance(3) ? 16'(gen.rand32()) : '1;
+    for (int h = 0; h < 2; h++)
+      wb_q.push_back(gen.vector_write(w, r, h, lanes, size, part));
+  endfunction
+
+  // runs
+  task automatic core_reset_start();
+    rst_n = 1'b0;
+    for (int w = 0; w < 16; w++)
+      batches_of[w] = 0;
+    results.delete();
+  endtask
+
+  task automatic initial_reset();
+    step(1);
+    #0.2;
+    core_reset_start();
+    csr_rst_n = 1'b0;
+    csr_active = 1;
+    repeat (3) @(posedge csr_clk);
+    #0.7;
+    csr_rst_n = 1'b1;
+    step(12);
+    #0.2;
+    rst_n = 1'b1;
+    while (model.rst_high_edges < 6)
+      step();
+  endtask
+
+  task automatic test_latency();
+    iss_item_t item;
+    int w;
+    int nregs;
+    int banks [4];
+    int swap;
+    int other;
+    int kind;
+    int count;
+    bit scalar_taken;
+
+    must_allocate(0, 4);
+    must_allocate(1, 2);
+    fill_warp(0, 0, 64);
+    fill_warp(1, 0, 32);
+    fill_scalars(0);
+    fill_scalars(1);
+    drain("after filling");
+    model.clear_latency();
+    count = 0;
+    for (int n = 0; n < 40; n++) begin
+      w = gen.below(2);
+      nregs = 16 * batches_of[w];
+      for (int b = 0; b < 4; b++)
+        banks[b] = b;
+      for (int b = 3; b > 0; b--) begin
+        other = gen.below(b + 1);
+        swap = banks[b];
+        banks[b] = banks[other];
+        banks[other] = swap;
+      end
+      // the scalar store has one port, so at most one scalar source
+      item = gen.issue_item(w);
+      scalar_taken = 0;
+      for (int x = 0; x < 3; x++) begin
+        kind = (n == 0) ? 0 : (n == 1 && x == 0) ? 1 : (n < 4) ? 2 : gen.below(10);
+        if (kind == 1 && scalar_taken)
+          kind = 2;
+        if (kind == 0)
+          continue;
+        if (kind == 1) begin
+          item = gen.add_scalar(item, x, gen.below(16), gen.below(4), gen.below(4), gen.chance(50));
+          scalar_taken = 1;
+        end else if (kind < 4) begin
+          item = gen.add_vector(item, x, 4 * gen.below(nregs / 4) + banks[x], 1 + gen.below(2), gen.below(4),
+                                gen.chance(50));
+        end else begin
+          item = gen.add_vector(item, x, 4 * gen.below(nregs / 4) + banks[x]);
+        end
+      end
+      iss_q.push_back(item);
+      count++;
+      drain("between latency probes");
+      if (model.latency_last > 7)
+        fail($sformatf("first operands after %0d cycles for warp %0d, used %03b, scalar %03b, registers %06h, sizes %02h",
+                       model.latency_last, item.warp, item.used, item.scalar, item.regs, item.size));
+    end
+    if (model.latency_count != count)
+      fail($sformatf("%0d of %0d instructions showed half 0", model.latency_count, count));
+    if (model.gap_max != 1)
+      fail($sformatf("half 1 followed half 0 after up to %0d cycles with opd_ready high", model.gap_max));
+    $display("latency: %0d instructions, first operands after %0d to %0d cycles", count, model.latency_min,
+             model.latency_max);
+    $display("FIGURE first_operand_cycles %0d", model.latency_max);
+    check_errors("after the latency probes");
+    check_status("after the latency probes");
+  endtask
+
+  task automatic test_workload();
+    int sizes [8] = '{6, 2, 4, 5, 3, 4, 4, 4};
+    int warps [8] = '{0, 2, 4, 5, 7, 9, 12, 15};
+    int unsigned start_cycle;
+    int unsigned start_halves;
+    int unsigned window;
+    real start_ns;
+    real percent;
+
+    junk_on = 0;
+    for (int i = 0; i < 8; i++) begin
+      must_allocate(warps[i], sizes[i]);
+      workload_warps.push_back(warps[i]);
+    end
+    for (int i = 0; i < 8; i++) begin
+      fill_warp(warps[i], 0, 16 * sizes[i]);
+      fill_scalars(warps[i]);
+    end
+    drain("after filling");
+    check_status("with every batch allocated");
+
+    opd_mode = READY_RANDOM;
+    opd_low_pct = 3;
+    results_on = 1;
+    workload_on = 1;
+    step(300);
+    start_cycle = cycle;
+    start_halves = model.halves;
+    start_ns = $realtime;
+    iss_blocked = 0;
+    wb_blocked = 0;
+    step(3000);
+    window = cycle - start_cycle;
+    percent = 100.0 * real'(model.halves - start_halves) / real'(window);
+    $display("workload: %0d operand transfers in %0d cycles, iss_ready low in %0d and wb_ready low in %0d of them",
+             model.halves - start_halves, window, iss_blocked, wb_blocked);
+    $display("FIGURE throughput_pct %0.1f", percent);
+    $display("FIGURE steady_from_ns %0.1f", start_ns);
+    $display("FIGURE steady_to_ns %0.1f", $realtime);
+    workload_on = 0;
+    drain("after the workload");
+    results_on = 0;
+    for (int i = 0; i < 8; i++)
+      exit_warp(warps[i]);
+    workload_warps.delete();
+    check_errors("after the workload");
+    check_status("after every warp exited");
+  endtask
+
+  // the write queue is kept full with bank 2 read-merge-writes of warp 5
+  task automatic flood_bank2();
+    iss_item_t item;
+    for (int i = 0; i < 16; i++)
+      wb_q.push_back(gen.vector_write(5, 4 * gen.below(8) + 2, gen.below(2), 16'(gen.rand32()) | 16'h1));
+    wb_fillers.delete();
+    for (int i = 0; i < 16; i++)
+      wb_fillers.push_back(gen.vector_write(5, 4 * gen.below(8) + 2, gen.below(2), 16'(gen.rand32()) | 16'h1));
+    for (int i = 0; i < 5; i++) begin
+      item = gen.issue_item(5);
+      for (int x = 0; x < 3; x++)
+        item = gen.add_vector(item, x, 4 * gen.below(8) + 2);
+      iss_q.push_back(item);
+    end
+  endtask
+
+  task automatic test_hazard();
+    wb_item_t first;
+    wb_item_t second;
+    iss_item_t reader;
+    wb_item_t late;
+    iss_item_t item;
+    int hits_after;
+    int hits_with;
+    int hits_old;
+    int full_rounds;
+    int set [8] = '{2, 226, 118, 34, 9, 14, 33, 50};
+    int span;
+    int r;
+
+    must_allocate(2, 16);
+    must_allocate(5, 2);
+    fill_warp(2, 0, 64);
+    fill_warp(2, 112, 16);
+    fill_warp(2, 224, 16);
+    fill_warp(5, 0, 32);
+    drain("after filling");
+
+    // dependent issue one edge after, and on the edge of, its write-back
+    hits_after = 0;
+    hits_with = 0;
+    hits_old = 0;
+    full_rounds = 0;
+    for (int round = 0; round < 8; round++) begin
+      flood_bank2();
+      first = gen.vector_write(2, 9, 0);
+      first.sync = SYNC_BLOCKED;
+      second = gen.vector_write(2, 9, 1);
+      wb_q.push_back(first);
+      wb_q.push_back(second);
+      reader = gen.add_vector(gen.issue_item(2), 0, 9);
+      reader = gen.add_vector(reader, 1, 10);
+      reader = gen.add_vector(reader, 2, 9, 1, round % 4, round[0]);
+      reader = gen.synced(reader, round[0] ? SYNC_WITH : SYNC_AFTER, second.id);
+      iss_q.push_back(reader);
+
+      // a bank 2 read, then its write-back on the next edge
+      late = gen.vector_write(2, 10, round % 2, 16'(gen.rand32()), gen.below(3), gen.below(4));
+      late.sync = SYNC_AFTER;
+      late.sync_id = reader.id;
+      wb_q.push_back(late);
+      wait_ports("in a write-back ordering round");
+      if (wb_waited.exists(first.id) || wb_waited.exists(second.id))
+        full_rounds++;
+      if (accepted_at.exists(reader.id) && accepted_at.exists(second.id)) begin
+        if (accepted_at[reader.id] == accepted_at[second.id])
+          hits_with++;
+        if (accepted_at[reader.id] == accepted_at[second.id] + 1)
+          hits_after++;
+      end
+      if (accepted_at.exists(late.id) && accepted_at[late.id] == accepted_at[reader.id] + 1)
+        hits_old++;
+    end
+    $display("hazard: %0d rounds whose write-back met a full write queue, %0d issues on the write-back's edge, %0d one edge after, %0d younger write-backs one edge after their read",
+             full_rounds, hits_with, hits_after, hits_old);
+    if (full_rounds < 4)
+      fail("the write queue was seldom full when the ordering rounds needed it");
+    if (hits_with == 0 || hits_after == 0 || hits_old == 0)
+      fail("an ordering case was never lined up");
+    wb_fillers.delete();
+    drain("after the ordering rounds");
+
+    // random reads and writes of a few rows, then of three rows of bank 2 in batches 0, 7 and 14
+    opd_mode = READY_RANDOM;
+    opd_low_pct = 10;
+    for (int n = 0; n < 3000; n++) begin
+      span = (n < 900) ? 8 : 3;
+      if (wb_q.size() < 4 && gen.chance(80)) begin
+        r = set[gen.below(span)];
+        wb_q.push_back(gen.vector_write(2, r, gen.below(2), gen.chance(50) ? 16'hffff : 16'(gen.rand32()),
+                                        gen.chance(50) ? 0 : gen.below(4), gen.below(4)));
+      end
+      if (iss_q.size() < 3 && gen.chance(60)) begin
+        item = gen.issue_item(2);
+        for (int x = 0; x < 3; x++)
+          if (gen.chance(85))
+            item = gen.add_vector(item, x, set[gen.below(span)], gen.below(4), gen.below(4), gen.chance(50));
+        if (wb_q.size() > 0 && gen.chance(30))
+          item = gen.synced(item, gen.chance(50) ? SYNC_WITH : SYNC_AFTER, wb_q[wb_q.size() - 1].id);
+        iss_q.push_back(item);
+      end
+      step();
+    end
+    opd_mode = READY_HIGH;
+    drain("after the random hazards");
+    read_back(2, 0, 64);
+    read_back(2, 112, 16);
+    read_back(2, 224, 16);
+    read_back(5, 0, 32);
+    check_errors("after the hazard run");
+    check_status("after the hazard run");
+  endtask
+
+  task automatic test_subword();
+    int set [8] = '{0, 4, 8, 12, 16, 20, 1, 5};
+    iss_item_t item;
+    wb_item_t write;
+    int w;
+    int r;
+
+    must_allocate(4, 2);
+    must_allocate(6, 1);
+    fill_warp(4, 0, 32);
+    drain("after filling");
+
+    // a lone read-merge-write on an idle bank
+    wb_q.push_back(gen.vector_write(4, 0, 0));
+    drain("after a word write");
+    write = gen.vector_write(4, 0, 0, '1, 2, 1);
+    wb_q.push_back(write);
+    iss_q.push_back(gen.synced(gen.add_vector(gen.issue_item(4), 0, 0), SYNC_AFTER, write.id));
+    drain("after a lone byte write");
+    read_back(4, 0, 1);
+
+    // every byte and half of one row, back to back, then the same on an unwritten row
+    for (int pass = 0; pass < 2; pass++) begin
+      w = pass == 0 ? 4 : 6;
+      for (int part = 0; part < 4; part++)
+        wb_q.push_back(gen.vector_write(w, 8, 0, '1, 2, part));
+      for (int part = 0; part < 2; part++)
+        wb_q.push_back(gen.vector_write(w, 8, 1, 16'h00ff << (8 * part), 1, part));
+      item = gen.add_vector(gen.issue_item(w), 0, 8);
+      item = gen.add_vector(item, 1, 8, 2, 3, 1);
+      item = gen.add_vector(item, 2, 8, 1, 1, 1);
+      iss_q.push_back(item);
+      wb_q.push_back(gen.vector_write(w, 8, 1, 16'h8001, 1, 1));
+      wb_q.push_back(gen.vector_write(w, 8, 1, 16'h0000, 0, 0));
+      wb_q.push_back(gen.vector_write(w, 8, 1, 16'h7ffe, 3, 0));
+      read_back(w, 8, 1);
+      drain("after the row sequence");
+    end
+
+    // random subword and partial-lane writes of rows that share banks
+    for (int n = 0; n < 1100; n++) begin
+      if (wb_q.size() < 3 && gen.chance(75)) begin
+        w = gen.chance(75) ? 4 : 6;
+        r = set[gen.below(w == 4 ? 8 : 6) % 8] % (16 * batches_of[w]);
+        wb_q.push_back(gen.vector_write(w, r, gen.below(2), gen.chance(30) ? 16'hffff : 16'(gen.rand32()),
+                                    gen.below(4), gen.below(4)));
+      end
+      if (iss_q.size() < 2 && gen.chance(35)) begin
+        w = gen.chance(75) ? 4 : 6;
+        item = gen.issue_item(w);
+        for (int x = 0; x < 3; x++)
+          item = gen.add_vector(item, x, set[gen.below(8)] % (16 * batches_of[w]), gen.below(4), gen.below(4), gen.chance(50));
+        if (wb_q.size() > 0 && gen.chance(25))
+          item = gen.synced(item, SYNC_WITH, wb_q[wb_q.size() - 1].id);
+        iss_q.push_back(item);
+      end
+      step();
+    end
+    drain("after the random subword writes");
+    read_back(4, 0, 32);
+    read_back(6, 0, 16);
+    check_errors("after the subword run");
+    check_status("after the subword run");
+  endtask
+
+  task automatic test_scalar();
+    iss_item_t item;
+    wb_item_t write;
+    int w;
+    int size;
+
+    must_allocate(3, 1);
+    fill_warp(3, 0, 16);
+    fill_scalars(3);
+    fill_scalars(11);
+    fill_scalars(0);
+    drain("after filling");
+
+    // every extract of every scalar register
+    for (int n = 0; n < 48; n++) begin
+      w = (n % 3 == 0) ? 11 : 3;
+      item = gen.issue_item(w);
+      for (int x = 0; x < 3; x++) begin
+        size = gen.below(4);
+        if (w == 3 && gen.chance(30))
+          item = gen.add_vector(item, x, gen.below(16), size, gen.below(4), gen.chance(50));
+        else if (gen.chance(90))
+          item = gen.add_scalar(item, x, (n + 5 * x) % 16, size, gen.below(4), gen.chance(50));
+      end
+      iss_q.push_back(item);
+    end
+    wait_ports("reading scalars");
+
+    // a write and a read of one scalar on one edge, and a read then a write
+    for (int n = 0; n < 8; n++) begin
+      write = gen.scalar_write(3, n, n % 2 == 0 ? 0 : 3);
+      wb_q.push_back(write);
+      item = gen.add_scalar(gen.issue_item(3), 0, n);
+      item = gen.add_scalar(item, 1, n, 1, n % 4, 1);
+      item = gen.add_scalar(item, 2, (n + 1) % 16, 2, n % 4, 0);
+      iss_q.push_back(gen.synced(item, n < 4 ? SYNC_WITH : SYNC_AFTER, write.id));
+      item = gen.add_scalar(gen.issue_item(3), 0, n + 8);
+      iss_q.push_back(item);
+      write = gen.scalar_write(3, n + 8);
+      write.sync = SYNC_AFTER;
+      write.sync_id = item.id;
+      wb_q.push_back(write);
+      wait_ports("in a scalar ordering round");
+    end
+    drain("after the scalar ordering rounds");
+    check_errors("after word-sized scalar writes");
+
+    // scalar writes of a half-word or byte are dropped
+    wb_q.push_back(gen.scalar_write(3, 7, 1));
+    wb_q.push_back(gen.scalar_write(11, 8, 2));
+    item = gen.add_scalar(gen.issue_item(3), 0, 7);
+    item = gen.add_scalar(item, 1, 7, 1, 1, 1);
+    iss_q.push_back(item);
+    item = gen.add_scalar(gen.issue_item(11), 0, 8);
+    item = gen.add_scalar(item, 2, 8, 2, 2, 0);
+    iss_q.push_back(item);
+    drain("after scalar writes of a non-word size");
+    if (!model.err_def[ERR_SCALAR_SIZE])
+      fail("the model missed the scalar size error");
+    check_errors("after scalar writes of a non-word size");
+
+    // scalar-only instructions of a warp without batches
+    for (int n = 0; n < 8; n++) begin
+      item = gen.issue_item(11);
+      for (int x = 0; x < 3; x++)
+        item = gen.add_scalar(item, x, gen.below(16), gen.below(4), gen.below(4), gen.chance(50));
+      iss_q.push_back(item);
+    end
+    check_errors("after scalar reads of a warp without batches");
+    check_status("after the scalar run");
+  endtask
+
+  task automatic test_alloc();
+    iss_item_t item;
+    wb_item_t write;
+    rel_item_t retire;
+    alc_item_t request;
+    bit refused;
+    int tries;
+    int segment;
+    logic [31:0] regs;
+    logic [31:0] threads;
+    logic [31:0] value;
+
+    check_status("after reset");
+
+    // a write-back and the release freeing its batch on one edge, the batch then reused at once
+    must_allocate(1, 1, 1);
+    write = gen.vector_write(1, 0, 0);
+    wb_q.push_back(write);
+    retire = gen.release_item(1, 32'h1, 0, 32'h0000_ffff);
+    retire.sync = SYNC_WITH;
+    retire.sync_id = write.id;
+    rel_q.push_back(retire);
+    wait_accepted(retire.id, "(release on the write-back's edge)");
+    must_allocate(2, 1);
+    if (accepted_at[retire.id] != accepted_at[write.id])
+      fail("the write-back and the release were not accepted on one edge");
+    wb_q.push_back(gen.vector_write(2, 0, 0));
+    wb_q.push_back(gen.vector_write(2, 0, 1));
+    read_back(2, 0, 1);
+    read_back(1, 0, 1);
+    exit_warp(2);
+    check_status("after the write-back and release on one edge");
+    read_back(1, 0, 1);
+    check_errors("after the write-back and release on one edge");
+
+    // a batch freed by its counter is reused and the first warp then exits
+    must_allocate(2, 3);
+    fill_warp(2, 0, 48);
+    rel_q.push_back(gen.release_item(2, '1, 0, 32'h0000_ffff));
+    check_status("after warp 2's batch 0 was freed by its counter");
+    iss_q.push_back(gen.add_vector(gen.add_vector(gen.issue_item(2), 0, 3), 1, 20));
+    check_errors("after reading a freed batch");
+    must_allocate(6, 1);
+    fill_warp(6, 0, 16);
+    exit_warp(2);
+    check_status("after warp 2 exited");
+    must_allocate(7, 1);
+    fill_warp(7, 0, 16);
+    read_back(6, 0, 16);
+    read_back(7, 0, 16);
+    check_status("after warp 7 was allocated");
+    check_errors("after the reuse sequence");
+
+    // refused requests change nothing
+    must_refuse(6, 1, 32, "warp holds a batch");
+    must_refuse(9, 0, 32, "no batches");
+    must_refuse(9, 17, 32, "17 batches");
+    must_refuse(9, 31, 32, "31 batches");
+    must_refuse(9, 1, 0, "no threads");
+    must_refuse(9, 1, 33, "33 threads");
+    must_refuse(9, 1, 63, "63 threads");
+    check_status("after refused requests");
+    check_errors("after refused requests");
+
+    // a 16-thread warp frees its batches by releases alone
+    must_allocate(1, 2, 16);
+    fill_warp(1, 0, 32);
+    rel_q.push_back(gen.release_item(1, 32'h0000_ffff, 0, 32'h0000_00ff));
+    rel_q.push_back(gen.release_item(1, 32'hffff_0000, 0, 32'h0000_ff00));
+    rel_q.push_back(gen.release_item(1, 32'h0000_00ff, 0, 32'hffff_0000));
+    check_status("after the 16-thread warp released batch 0");
+    read_back(1, 14, 4);
+    check_errors("after reading the 16-thread warp");
+    rel_q.push_back(gen.release_item(1, 32'h0000_ff00, 0, 32'hffff_0000));
+    check_status("after the 16-thread warp released batch 1");
+    check_errors("after the 16-thread warp released everything");
+
+    // a release naming one unmapped batch changes nothing
+    must_allocate(4, 3);
+    rel_q.push_back(gen.release_item(4, '1, 1, 32'h0001_0001));
+    check_errors("after a release naming an unmapped batch");
+    rel_q.push_back(gen.release_item(4, '1, 1, 32'h0000_ffff));
+    check_status("after warp 4's batch 2 was released exactly");
+    check_errors("after warp 4's batch 2 was released exactly");
+
+    // a release larger than the counter saturates
+    must_allocate(5, 1, 8);
+    rel_q.push_back(gen.release_item(5, '1, 0, 32'h0000_00ff));
+    check_status("after a saturating release");
+    check_errors("after a saturating release");
+
+    // exits of warps with no batches
+    exit_warp(11);
+    exit_warp(5);
+    check_status("after exits of empty warps");
+    check_errors("after exits of empty warps");
+
+    // release counting with uneven thread and register counts
+    must_allocate(9, 4, 23);
+    fill_warp(9, 0, 64);
+    tries = 0;
+    while (held_by(9) > 0 && tries < 40) begin
+      segment = gen.below(2);
+      regs = '0;
+      for (int k = 0; k < 2; k++)
+        if (model.state_of(9, 2 * segment + k) == 2'd1 && gen.chance(80))
+          regs[16 * k +: 16] = 16'(gen.rand32() & gen.rand32());
+      threads = gen.rand32();
+      if (gen.chance(50))
+        threads &= gen.rand32();
+      if (gen.chance(30))
+        threads &= gen.rand32() & gen.rand32();
+      rel_q.push_back(gen.release_item(9, threads, segment, regs));
+      if (gen.chance(30))
+        iss_q.push_back(gen.add_vector(gen.add_vector(gen.issue_item(9), 0, gen.below(64)), 2, gen.below(64)));
+      check_status("during uneven release counting");
+      tries++;
+    end
+    $display("alloc: %0d uneven releases, %0d of warp 9's batches still mapped", tries, held_by(9));
+    exit_warp(9);
+    check_status("after uneven release counting");
+    check_errors("after uneven release counting");
+
+    // a warp of 16 batches, then a request that waits for batches
+    must_allocate(8, 16);
+    fill_warp(8, 0, 256);
+    read_back(8, 0, 256);
+    must_allocate(10, 32 - model.mapped_batches());
+    check_status("with every batch allocated");
+    request = '{id: gen.new_id(), probe: 1'b0, warp: 4'd12, batches: 5'd5, threads: 6'd32};
+    alc_q.push_back(request);
+    wait_accepted(request.id, "(waiting request)");
+    step(100);
+    if (!model.alc_busy)
+      fail("a request for more batches than are free was answered");
+    csr_read(REG_STATUS, value);
+    if (value[8] != 1'b1 || value[5:0] != 6'd0)
+      fail($sformatf("STATUS reads %08h with a request waiting and no batch free", value));
+    exit_warp(10);
+    while (model.alc_busy)
+      step();
+    if (model.last_gnt_error)
+      fail("the waiting request was refused");
+    batches_of[12] = 5;
+    check_status("after the waiting request was granted");
+
+    // exit then a request of the same warp, repeated until granted
+    exit_warp(8);
+    tries = 0;
+    do begin
+      allocate(8, 4, 32, refused);
+      tries++;
+    end while (refused && tries < 20);
+    if (refused)
+      fail("warp 8 was still refused 20 requests after its exit");
+    fill_warp(8, 0, 64);
+    read_back(8, 0, 64);
+
+    // a grant held by the launcher
+    gnt_mode = READY_LOW;
+    request = '{id: gen.new_id(), probe: 1'b0, warp: 4'd13, batches: 5'd1, threads: 6'd32};
+    alc_q.push_back(request);
+    wait_accepted(request.id, "(held grant)");
+    step(60);
+    gnt_mode = READY_RANDOM;
+    while (model.alc_busy)
+      step();
+    gnt_mode = READY_HIGH;
+    batches_of[13] = 1;
+    fill_warp(13, 0, 16);
+    read_back(13, 0, 16);
+    read_back(6, 0, 16);
+    read_back(7, 0, 16);
+    check_errors("after the allocation run");
+    for (int w = 0; w < 16; w++)
+      exit_warp(w);
+    check_status("after every warp exited");
+    check_errors("after every warp exited");
+
+    // every logical batch of every warp slot, freed segment by segment
+    for (int w = 0; w < 16; w++) begin
+      must_allocate(w, 16);
+      for (int b = 0; b < 16; b++)
+        for (int h = 0; h < 2; h++)
+          wb_q.push_back(gen.vector_write(w, 16 * b + (b + w) % 16, h));
+      for (int b = 0; b < 16; b += 3) begin
+        item = gen.issue_item(w);
+        for (int x = 0; x < 3 && b + x < 16; x++)
+          item = gen.add_vector(item, x, 16 * (b + x) + (b + x + w) % 16);
+        iss_q.push_back(item);
+      end
+      for (int segment_number = 0; segment_number < 8; segment_number++)
+        rel_q.push_back(gen.release_item(w, '1, segment_number, '1));
+      batches_of[w] = 0;
+      check_status("after a warp of 16 batches released every segment");
+    end
+    check_errors("after every warp released 16 batches");
+  endtask
+
+  // fill the collectors with opd_ready low
+  task automatic stall_collectors(input int w);
+    int guard;
+    opd_mode = READY_LOW;
+    guard = 0;
+    while (!(iss_offer && !iss_ready && iss_q.size() > 0) && guard < 400) begin
+      if (iss_q.size() < 2)
+        iss_q.push_back(gen.random_instruction(w, 16 * batches_of[w]));
+      step();
+      guard++;
+    end
+    step(20);
+    if (model.outstanding() < NUM_COLLECTORS)
+      fail($sformatf("only %0d instructions held with opd_ready low", model.outstanding()));
+  endtask
+
+  task automatic test_backpressure();
+    iss_item_t store;
+    rel_item_t finish;
+    alc_item_t request;
+    int unsigned accepted_before;
+    int unsigned halves_before;
+    logic [31:0] value;
+    int guard;
+
+    must_allocate(3, 4);
+    must_allocate(0, 14);
+    must_allocate(1, 14);
+    fill_warp(3, 0, 64);
+    fill_warp(0, 0, 224);
+    fill_warp(1, 0, 224);
+    fill_scalars(0);
+    fill_scalars(1);
+    fill_scalars(3);
+    drain("after filling");
+
+    // collectors held busy while the other ports keep working
+    stall_collectors(0);
+    csr_read(REG_STATUS, value);
+    if (value[16 +: NUM_COLLECTORS] != {NUM_COLLECTORS{1'b1}})
+      fail($sformatf("STATUS reads %08h with every collector held", value));
+    accepted_before = model.wb_count;
+    halves_before = model.halves;
+    for (int n = 0; n < 40; n++)
+      wb_q.push_back(gen.vector_write(1, gen.below(224), gen.below(2), gen.chance(50) ? '1 : 16'(gen.rand32()),
+                                  gen.below(3), gen.below(4)));
+    guard = 0;
+    while (model.wb_count - accepted_before < 40 && guard < 2000) begin
+      step();
+      guard++;
+    end
+    if (model.wb_count - accepted_before != 40)
+      fail($sformatf("%0d of 40 write-backs accepted during the stall", model.wb_count - accepted_before));
+    if (model.halves != halves_before)
+      fail("operands moved with opd_ready low");
+    step(300);
+    $display("backpressure: %0d instructions held with opd_ready low", model.outstanding());
+    opd_mode = READY_HIGH;
+    drain("after the long stall");
+
+    // an issue, then an exit of its warp, with the freed batches reallocated at once
+    for (int round = 0; round < 2; round++) begin
+      stall_collectors(round == 0 ? 0 : 1);
+      store = gen.issue_item(3);
+      store = gen.add_vector(store, 0, 5);
+      store = gen.add_vector(store, 1, 22);
+      store = gen.add_vector(store, 2, 60 + round, 1, round, 1);
+      iss_q.push_back(store);
+      finish = gen.exit_item(3);
+      finish.sync = round == 0 ? SYNC_AFTER : SYNC_WITH;
+      finish.sync_id = store.id;
+      rel_q.push_back(finish);
+      batches_of[3] = 0;
+      request = '{id: gen.new_id(), probe: 1'b0, warp: 4'd8, batches: 5'd4, threads: 6'd32};
+      alc_q.push_back(request);
+      guard = 0;
+      while (!accepted_at.exists(store.id) && guard < 100) begin
+        opd_mode = READY_HIGH;
+        step();
+        opd_mode = READY_LOW;
+        step(3);
+        guard++;
+      end
+      wait_accepted(finish.id, "(exit after the store)");
+      if (round == 0 && accepted_at[finish.id] != accepted_at[store.id] + 1)
+        fail("the exit was not accepted one edge after the store");
+      if (round == 1 && accepted_at[finish.id] != accepted_at[store.id])
+        fail("the exit was not accepted on the store's edge");
+      guard = 0;
+      while (model.alc_busy && guard < 300) begin
+        step();
+        guard++;
+      end
+      if (model.alc_busy)
+        $display("backpressure: no grant for the exited batches while operands were held");
+      else
+        $display("backpressure: grant for the exited batches came while operands were held");
+      opd_mode = model.alc_busy ? READY_HIGH : READY_LOW;
+      while (model.alc_busy)
+        step();
+      batches_of[8] = 4;
+      fill_warp(8, 0, 64);
+      opd_mode = READY_HIGH;
+      drain("after the store was delivered");
+      read_back(8, 0, 64);
+      exit_warp(8);
+      must_allocate(3, 4);
+      fill_warp(3, 0, 64);
+      drain("after reallocating warp 3");
+    end
+
+    // random back-pressure
+    opd_mode = READY_RANDOM;
+    opd_low_pct = 50;
+    workload_warps.push_back(0);
+    workload_warps.push_back(1);
+    workload_warps.push_back(3);
+    results_on = 1;
+    workload_on = 1;
+    step(1200);
+    workload_on = 0;
+    opd_mode = READY_HIGH;
+    drain("after random back-pressure");
+    results_on = 0;
+    workload_warps.delete();
+    check_errors("after the back-pressure run");
+    check_status("after the back-pressure run");
+  endtask
+
+  task automatic test_reset_core();
+    iss_item_t probe_iss;
+    wb_item_t probe_wb;
+    rel_item_t probe_rel;
+    alc_item_t probe_alc;
+    int guard;
+    bit lined_up;
+    logic [31:0] value;
+
+    scalar_write_floor = 8;
+    for (int round = 0; round < 2; round++) begin
+      must_allocate(0, 8);
+      must_allocate(1, 8);
+      must_allocate(2, 8);
+      fill_warp(0, 0, 128);
+      fill_warp(1, 0, 128);
+      fill_warp(2, 0, 128);
+      if (round == 0)
+        for (int w = 0; w < 4; w++)
+          fill_scalars(w);
+      csr_write_register(REG_SCRATCH, 32'h5a5a_1234 + round);
+      drain("before the traffic");
+      step(250);
+
+      workload_warps.push_back(0);
+      workload_warps.push_back(1);
+      workload_warps.push_back(2);
+      opd_mode = READY_RANDOM;
+      opd_low_pct = 10;
+      results_on = 1;
+      workload_on = 1;
+      step(400 + 37 * round);
+      workload_on = 0;
+      results_on = 0;
+      while (results.size() > 0)
+        step();
+
+      // one held offer on every port across the fall of rst_n
+      probe_iss = gen.add_scalar(gen.issue_item(0), 0, 3);
+      probe_iss = gen.add_vector(probe_iss, 1, 5);
+      probe_iss = gen.add_scalar(probe_iss, 2, 7, 1, 1, 1);
+      probe_iss.probe = 1;
+      probe_wb = gen.scalar_write(2, 4);
+      probe_wb.probe = 1;
+      probe_rel = gen.exit_item(1);
+      probe_rel.probe = 1;
+      probe_alc = '{id: gen.new_id(), probe: 1'b1, warp: 4'd9, batches: 5'd2, threads: 6'd32};
+      iss_q.push_back(probe_iss);
+      wb_q.push_back(probe_wb);
+      rel_q.push_back(probe_rel);
+      alc_q.push_back(probe_alc);
+      opd_mode = READY_HIGH;
+      lined_up = 0;
+      guard = 0;
+      while (!lined_up && guard < 500) begin
+        step();
+        guard++;
+        lined_up = !iss_offer && !wb_offer && !rel_offer && !alc_offer && iss_q.size() == 1 && wb_q.size() == 1 &&
+                   rel_q.size() == 1 && alc_q.size() == 1 && results.size() == 0 &&
+                   iss_ready && wb_ready && rel_ready && alc_req_ready;
+      end
+      if (!lined_up)
+        fail($sformatf("the reset probes could not be lined up (offers %0d%0d%0d%0d, queued %0d %0d %0d %0d, readies %0d%0d%0d%0d)",
+                       iss_offer, wb_offer, rel_offer, alc_offer, iss_q.size(), wb_q.size(), rel_q.size(),
+                       alc_q.size(), iss_ready, wb_ready, rel_ready, alc_req_ready));
+      probe_go = 1;
+      opd_mode = READY_RANDOM;
+      @(negedge clk);
+      #(round == 0 ? 0.2 : 0.4);
+      if (!(iss_valid && wb_valid && rel_valid && alc_req_valid && iss_ready && wb_ready && rel_ready && alc_req_ready))
+        fail("not every port offered a transfer with its ready high when rst_n fell");
+      core_reset_start();
+      workload_warps.delete();
+      repeat (10) @(posedge clk);
+      #0.3;
+      rst_n = 1'b1;
+      while (model.rst_high_edges < 6)
+        step();
+      if (accepted_at.exists(probe_iss.id) && accepted_at[probe_iss.id] < model.ready_edge_cycle)
+        fail("the issue offered across the reset was accepted before the reset ended");
+      wait_ports("after the reset");
+      if (accepted_at[probe_iss.id] != model.ready_edge_cycle || accepted_at[probe_wb.id] != model.ready_edge_cycle ||
+          accepted_at[probe_rel.id] != model.ready_edge_cycle || accepted_at[probe_alc.id] != model.ready_edge_cycle)
+        fail($sformatf("held offers accepted on edges %0d %0d %0d %0d, the first edge allowed is %0d",
+                       accepted_at[probe_iss.id], accepted_at[probe_wb.id], accepted_at[probe_rel.id],
+                       accepted_at[probe_alc.id], model.ready_edge_cycle));
+      probe_go = 0;
+      while (model.alc_busy)
+        step();
+      if (model.last_gnt_error)
+        fail("the allocation offered across the reset was refused");
+      batches_of[9] = 2;
+      opd_mode = READY_HIGH;
+      drain("after the reset");
+      expect_register(REG_SCRATCH, '0, "after a core reset");
+      check_errors("after a core reset");
+      check_status("after a core reset");
+      fill_warp(9, 0, 32);
+      read_back(9, 0, 32);
+      exit_warp(9);
+      check_status("after the reset round");
+    end
+  endtask
+
+  task automatic test_reset_csr();
+    logic [31:0] known;
+    logic [31:0] fresh;
+    logic [31:0] value;
+    logic [31:0] ignored;
+    bit acked;
+    int unsigned halves_before;
+    real cut_ns [8] = '{0.6, 2.2, 4.0, 6.5, 9.0, 12.5, 17.0, 24.0};
+
+    must_allocate(0, 6);
+    must_allocate(1, 6);
+    fill_warp(0, 0, 96);
+    fill_warp(1, 0, 96);
+    fill_scalars(0);
+    fill_scalars(1);
+    drain("after filling");
+    known = 32'h0bad_cafe;
+    csr_write_register(REG_SCRATCH, known);
+
+    workload_warps.push_back(0);
+    workload_warps.push_back(1);
+    opd_mode = READY_RANDOM;
+    opd_low_pct = 5;
+    results_on = 1;
+    workload_on = 1;
+    for (int round = 0; round < 16; round++) begin
+      fresh = gen.rand32();
+      halves_before = model.halves;
+      fork
+        csr_access(round % 2 == 0, REG_SCRATCH, fresh, ignored, acked);
+        begin
+          @(negedge csr_clk);
+          #(cut_ns[round / 2] + 0.1);
+          csr_rst_n = 1'b0;
+          csr_req = 1'b0;
+        end
+      join
+      repeat (1 + 2 * (round % 4 / 2)) @(posedge csr_clk);
+      #1.3;
+      csr_rst_n = 1'b1;
+      @(posedge csr_clk);
+      expect_register(REG_CONFIG, config_value(), "in the first access after a register port reset");
+      csr_read(REG_SCRATCH, value);
+      if (round % 2 == 0 && acked && value != fresh)
+        fail($sformatf("SCRATCH reads %08h after an acknowledged write of %08h", value, fresh));
+      if (round % 2 == 0 && !acked && value != fresh && value != known)
+        fail($sformatf("SCRATCH reads %08h after a cut-off write, %08h or %08h expected", value, known, fresh));
+      if (round % 2 == 1 && value != known)
+        fail($sformatf("SCRATCH reads %08h after a cut-off read, %08h expected", value, known));
+      known = value;
+      if (model.halves == halves_before)
+        fail("no operands were delivered across the register port reset");
+    end
+    workload_on = 0;
+    drain("after the register port resets");
+    results_on = 0;
+    workload_warps.delete();
+    check_errors("after the register port resets");
+    check_status("after the register port resets");
+  endtask
+
+  function automatic int held_by(input int w);
+    int n;
+    n = 0;
+    for (int b = 0; b < 16; b++)
+      if (model.state_of(w, b) == 2'd1)
+        n++;
+    return n;
+  endfunction
+
+  function automatic logic [31:0] config_value();
+    logic [31:0] value;
+    value = '0;
+    value[2:0] = 3'(NUM_COLLECTORS);
+    value[11:8] = 4'(WQ_DEPTH);
+    return value;
+  endfunction
+
+  task automatic provoke(input int bit_number);
+    case (bit_number)
+      ERR_READ_UNMAPPED: iss_q.push_back(gen.add_vector(gen.issue_item(14), 1, 7));
+      ERR_WRITE_UNMAPPED: wb_q.push_back(gen.vector_write(14, 40, 0));
+      ERR_RELEASE_UNMAPPED: rel_q.push_back(gen.release_item(14, 32'h1, 2, 32'h0001_0000));
+      ERR_RELEASE_SATURATED: begin
+        must_allocate(13, 1, 1);
+        rel_q.push_back(gen.release_item(13, '1, 0, 32'h1));
+      end
+      ERR_SCALAR_SIZE: wb_q.push_back(gen.scalar_write(14, 2, 2));
+      default: must_refuse(13, 0, 32, "no batches");
+    endcase
+    drain("after provoking an error");
+  endtask
+
+  task automatic test_csr();
+    logic [31:0] value;
+    logic [31:0] expected;
+    logic [7:0] others [6] = '{8'h04, 8'h07, 8'h10, 8'h43, 8'h83, 8'hff};
+    bit acked;
+    logic [31:0] ignored;
+    int first_one;
+    int last_zero;
+
+    expected = config_value();
+    expect_register(REG_CONFIG, expected, "after reset");
+    expect_register(REG_STATUS, 32'd32, "after reset");
+    expect_register(REG_ERROR, '0, "after reset");
+    expect_register(REG_SCRATCH, '0, "after reset");
+
+    // scratch and read-only registers
+    foreach (others[i]) begin
+      csr_write_register(REG_SCRATCH, 32'h1357_9bdf ^ (32'h1 << i));
+      csr_write_register(others[i], '1);
+      expect_register(others[i], '0, "for an unused register number");
+      expect_register(REG_SCRATCH, 32'h1357_9bdf ^ (32'h1 << i), "after a write to an unused number");
+    end
+    csr_write_register(REG_SCRATCH, '1);
+    expect_register(REG_SCRATCH, '1, "after writing all ones");
+    csr_write_register(REG_STATUS, '1);
+    csr_write_register(REG_CONFIG, '0);
+    expect_register(REG_STATUS, 32'd32, "after a write");
+    expect_register(REG_CONFIG, expected, "after a write");
+
+    // each error bit alone, then cleared by a write of one
+    for (int b = 0; b < 6; b++) begin
+      provoke(b);
+      expect_register(REG_ERROR, 32'h1 << b, "after one error event");
+      csr_write_register(REG_ERROR, ~(32'h1 << b));
+      expect_register(REG_ERROR, 32'h1 << b, "after writing ones to the other bits");
+      csr_write_register(REG_ERROR, 32'h0);
+      expect_register(REG_ERROR, 32'h1 << b, "after writing zero");
+      csr_write_register(REG_ERROR, 32'h1 << b);
+      expect_register(REG_ERROR, '0, "after writing one to the bit");
+      model.clear_errors('1);
+      check_status("after an error event");
+    end
+    for (int b = 0; b < 6; b++)
+      provoke(b);
+    expect_register(REG_ERROR, 32'h3f, "after every error event");
+    csr_write_register(REG_ERROR, 32'h3f);
+    expect_register(REG_ERROR, '0, "after clearing every bit");
+    model.clear_errors('1);
+
+    // error events swept across a clearing write: early events are cleared, late ones stay
+    first_one = -1;
+    last_zero = -1;
+    for (int k = 0; k < 24; k++) begin
+      csr_write_register(REG_SCRATCH, 32'(k));
+      fork
+        csr_write_register(REG_ERROR, 32'h1 << ERR_SCALAR_SIZE);
+        begin
+          @(negedge clk);
+          repeat (k * 2) @(negedge clk);
+          wb_q.push_back(gen.scalar_write(14, 3, 1));
+        end
+      join
+      drain("after a swept error event");
+      csr_read(REG_ERROR, value);
+      if (value[ERR_SCALAR_SIZE] && first_one < 0)
+        first_one = k;
+      if (!value[ERR_SCALAR_SIZE])
+        last_zero = k;
+      csr_write_register(REG_ERROR, '1);
+      model.clear_errors('1);
+    end
+    $display("csr: swept events survive the clear from offset %0d, last cleared at offset %0d", first_one,
+             last_zero);
+    if (first_one < 0 || last_zero > 23 - 4)
+      fail("error events after a clearing write were lost");
+
+    // requests that meet a core reset
+    provoke(ERR_SCALAR_SIZE);
+    @(negedge clk);
+    core_reset_start();
+    step(3);
+    csr_ack_in_reset_forbidden = 1;
+    fork
+      csr_write_register(REG_SCRATCH, 32'h00c0_ffee);
+      begin
+        repeat (60) @(posedge clk);
+        #0.3;
+        rst_n = 1'b1;
+      end
+    join
+    csr_ack_in_reset_forbidden = 0;
+    while (model.rst_high_edges < 6)
+      step();
+    expect_register(REG_SCRATCH, 32'h00c0_ffee, "after a write held over a core reset");
+    provoke(ERR_SCALAR_SIZE);
+    @(negedge clk);
+    core_reset_start();
+    step(2);
+    csr_ack_in_reset_forbidden = 1;
+    fork
+      expect_register(REG_ERROR, '0, "in a read held over a core reset");
+      begin
+        repeat (60) @(posedge clk);
+        #0.3;
+        rst_n = 1'b1;
+      end
+    join
+    csr_ack_in_reset_forbidden = 0;
+    while (model.rst_high_edges < 6)
+      step();
+    expect_register(REG_SCRATCH, '0, "after a core reset");
+
+    // a request raised just before a core reset
+    csr_write_register(REG_SCRATCH, 32'h0000_0777);
+    fork
+      csr_access(1, REG_SCRATCH, 32'h0000_0888, ignored, acked);
+      begin
+        @(posedge csr_req);
+        #3.2;
+        core_reset_start();
+        repeat (20) @(posedge clk);
+        #0.3;
+        rst_n = 1'b1;
+      end
+    join
+    if (!acked)
+      fail("a request raised before a core reset was never acknowledged");
+    while (model.rst_high_edges < 6)
+      step();
+    csr_read(REG_SCRATCH, value);
+    if (value != 32'h0000_0888 && value != '0)
+      fail($sformatf("SCRATCH reads %08h after a write that met a core reset", value));
+    check_status("after the register port run");
+    check_errors("after the register port run");
+  endtask
+
+  task automatic test_idle();
+    real start_ns;
+    int unsigned halves_before;
+    int unsigned low_readies [4];
+
+    junk_on = 0;
+    step(20);
+    start_ns = $realtime;
+    halves_before = model.halves;
+    low_readies = '{0, 0, 0, 0};
+    for (int n = 0; n < 2000; n++) begin
+      step();
+      low_readies[0] += int'(!iss_ready);
+      low_readies[1] += int'(!rel_ready);
+      low_readies[2] += int'(!wb_ready);
+      low_readies[3] += int'(!alc_req_ready);
+    end
+    if (model.halves != halves_before || opd_valid || alc_gnt_valid)
+      fail("outputs became valid with no traffic");
+    if (low_readies.sum() > 0)
+      fail($sformatf("readies low in idle cycles: iss_ready %0d, rel_ready %0d, wb_ready %0d, alc_req_ready %0d of 2000",
+                     low_readies[0], low_readies[1], low_readies[2], low_readies[3]));
+    $display("FIGURE idle_from_ns %0.1f", start_ns);
+    $display("FIGURE idle_to_ns %0.1f", $realtime);
+  endtask
+
+  task automatic finish_run();
+    if (model.outstanding() != 0)
+      fail($sformatf("%0d issued instructions were never delivered", model.outstanding()));
+    $display("summary: test=%s cycles=%0d issued=%0d delivered=%0d halves=%0d write-backs=%0d releases=%0d grants=%0d refusals=%0d register accesses=%0d words checked=%0d most outstanding=%0d missed pairings=%0d",
+             test_name, cycle, model.issued, model.delivered, model.halves, model.wb_count, model.rel_count,
+             model.grants, model.refusals, csr_accesses, model.checked_words, model.outstanding_max, sync_missed);
+    if (errors == 0 && model.errors == 0) begin
+      $display("BENCH PASS");
+    end else begin
+      $display("%0d bench and %0d model failures", errors, model.errors);
+      $display("BENCH FAIL");
+    end
+    $finish;
+  endtask
+
+  // clocks
+  initial begin
+    if (!$value$plusargs("period_ns=%f", period_ns))
+      period_ns = 0.943;
+    clk_high_ns = real'(int'(period_ns * 500.0)) / 1000.0;
+    clk = 1'b0;
+    forever begin
+      #(period_ns - clk_high_ns);
+      clk = 1'b1;
+      #(clk_high_ns);
+      clk = 1'b0;
+    end
+  end
+
+  initial begin
+    csr_clk = 1'b0;
+    #0.13;
+    forever begin
+      #(CSR_PERIOD_NS / 2.0);
+      csr_clk = ~csr_clk;
+    end
+  end
+
+  initial begin
+    int unsigned seed;
+
+    rst_n = 1'b1;
+    csr_rst_n = 1'b1;
+    scan_en = 1'b0;
+    scan_mode = 1'b0;
+    scan_in = '0;
+    csr_req = 1'b0;
+    csr_write = 1'b0;
+    csr_addr = '0;
+    csr_wdata = '0;
+    iss_valid = 1'b0;
+    rel_valid = 1'b0;
+    alc_req_valid = 1'b0;
+    wb_valid = 1'b0;
+    opd_ready = 1'b1;
+    alc_gnt_ready = 1'b1;
+    {iss_warp, iss_tag} = '0;
+    {iss_a_used, iss_a_scalar, iss_a_reg, iss_a_size, iss_a_part, iss_a_signed} = '0;
+    {iss_b_used, iss_b_scalar, iss_b_reg, iss_b_size, iss_b_part, iss_b_signed} = '0;
+    {iss_c_used, iss_c_scalar, iss_c_reg, iss_c_size, iss_c_part, iss_c_signed} = '0;
+    {rel_warp, rel_threads, rel_segment, rel_regs, rel_exit} = '0;
+    {alc_req_warp, alc_req_batches, alc_req_threads} = '0;
+    {wb_warp, wb_scalar, wb_reg, wb_half, wb_size, wb_part, wb_lanes, wb_data} = '0;
+
+    iss_offer = 0;
+    wb_offer = 0;
+    rel_offer = 0;
+    alc_offer = 0;
+    iss_taken = 0;
+    wb_taken = 0;
+    rel_taken = 0;
+    alc_taken = 0;
+    iss_cur = '0;
+    wb_cur = '0;
+    rel_cur = '0;
+    alc_cur = '0;
+    cycle = 0;
+    errors = 0;
+    sync_missed = 0;
+    blocked_wait = 0;
+    wb_blocked = 0;
+    iss_blocked = 0;
+    csr_accesses = 0;
+    probe_go = 0;
+    opd_mode = READY_HIGH;
+    opd_low_pct = 0;
+    gnt_mode = READY_HIGH;
+    junk_on = 1;
+    workload_on = 0;
+    results_on = 0;
+    scalar_write_floor = 0;
+    job_go = 0;
+    job_kind = 0;
+    job_warp = 0;
+    job_batches = 0;
+    job_threads = 0;
+    job_refused = 0;
+    csr_go = 0;
+    csr_job_write = 0;
+    csr_job_addr = '0;
+    csr_job_wdata = '0;
+    csr_answer = '0;
+    csr_answered = 0;
+    csr_active = 0;
+    csr_ack_seen = 0;
+    csr_ack_in_reset_forbidden = 0;
+    for (int w = 0; w < 16; w++)
+      batches_of[w] = 0;
+
+    if (!$value$plusargs("test=%s", test_name))
+      test_name = "workload";
+    if (!$value$plusargs("seed=%d", seed))
+      seed = 1;
+    gen = new(32'h2545_f491 ^ (seed * 32'h9e37_79b9));
+    noise = new(32'h7a3d_1c05 ^ (seed * 32'h85eb_ca6b));
+    if (test_name == "workload" || test_name == "idle")
+      junk_on = 0;
+
+    initial_reset();
+    case (test_name)
+      "latency": test_latency();
+      "workload": test_workload();
+      "hazard": test_hazard();
+      "subword": test_subword();
+      "scalar": test_scalar();
+      "alloc": test_alloc();
+      "backpressure": test_backpressure();
+      "reset_core": test_reset_core();
+      "reset_csr": test_reset_csr();
+      "csr": test_csr();
+      "idle": test_idle();
+      default: fail($sformatf("unknown test %s", test_name));
+    endcase
+    finish_run();
+  end
+
+endmodule
