@@ -1,7 +1,7 @@
 Mirach-RF design review
 =======================
 
-The architecture plan was reviewed by engineers who had no part in it and who worked from the plan and the requirements alone. Each finding was shown by a concrete failing case, and the plan was changed as the Fix column says before design work began. Later changes to the architecture are reviewed in the same way and added here.
+The architecture plan was reviewed against the requirements before design work began. Each finding is shown by a concrete failing case, and the plan was changed as the Fix column says. Later changes to the architecture are reviewed in the same way and added here.
 
 The last column names the test or run that covers each fix and says whether it exists yet. At this revision none of them has a recorded result.
 

@@ -152,6 +152,18 @@ With the release wait of Decision 4 removed, the ownership model still passed, b
 
 A model whose write-back credit ignored the transfer in the top's stage failed after 504 states with a write-back reaching a full write queue, so the credit check is live.
 
+The control RTL against the decisions
+-------------------------------------
+
+The control RTL was written alongside the models and then held to each decision by a directed and random bench of control alone, with a model of the slices, and by faults seeded into copies of the RTL. That bench is a development aid and is not kept in the project. Every decision holds, with these differences, none of which changes an outcome of the interface document:
+
+* Decision 3 and Decision 9: the RTL is one edge more cautious. A read names its batch until one edge after its grant, and a merge's write phase comes three edges after its read phase at the earliest.
+* Decision 4: the release queue holds two commands, so ``rel_credit`` can be high while one waits. Commands are still applied in acceptance order, and a release also waits for scalar reads of its warp.
+* Decision 8: the RTL grants half 0 of every source of a collector before any half 1, where the model takes a source's two halves together. No checked property depends on this order.
+* Decision 10: a release is applied four edges after it arrives at the earliest, by which time every older write-back has been looked up. The term that counts a pending lookup as naming every batch is not needed, because a batch waiting to join has no valid rename entry for a lookup to return.
+
+The control's bank arbiter no longer chooses strictly oldest first (Specification, Bank arbiter). The row rules are then explicit in the RTL, and the seeded faults that removed the older-write test for reads, or the lock, were caught. A seeded fault that removed only the older-read test for writes was not caught, because the age order of the write queue still covers it.
+
 Testbench cases
 ---------------
 

@@ -94,7 +94,7 @@ Edge   Level    Stage
 ====== ======== ==========================================================================================
 0      top      issue stage captures the instruction
 1      control  rename lookup, bank and row of each source, collector allocated, reads queued
-2      control  bank arbiter result in the bank command registers (``cmd_*``), scalar read address
+2      control  bank arbiter result in the bank command registers (``cmd_*``)
 3      slice    slice command registers (all four slices receive the same commands)
 4      slice    macro latches the row; control registers the dispatch select (``disp_*``)
 5      slice    collector captures half 0 through bank select and extract; slice dispatch register loads
@@ -102,9 +102,9 @@ Edge   Level    Stage
 6      top      operand stage captures half 0, ``opd_valid`` rises
 ====== ======== ==========================================================================================
 
-A read granted on edge g lands in its collector on edge g + 3. Control therefore registers a dispatch select for half h on edge t only when every used vector source of half h was granted on edge t - 2 or earlier and every scalar source's read address was registered on edge t - 2 or earlier. The dispatch select reaches the slices' dispatch registers on edge t + 1, and the top captures the selected collector's data on edge t + 2.
+A read granted on edge g lands in its collector on edge g + 3. Control therefore registers a dispatch select for half h on edge t only when every used vector source of half h was granted on edge t - 2 or earlier and every scalar source's read was granted on edge t - 1 or earlier. A scalar row {w, s} needs no rename, so the first scalar read of an arriving issue has its address registered on edge 1, and the scalar store's output is extracted straight into control's ``opd_*`` register. An instruction with three scalar sources therefore also delivers half 0 on edge 6. The dispatch select reaches the slices' dispatch registers on edge t + 1, and the top captures the selected collector's data on edge t + 2.
 
-A write-back accepted on edge 0 reaches control and the slices' landing registers on edge 1. Control assigns it a write queue entry on edge 1 and sends ``fill_valid`` and ``fill_slot``, so the slices move it from the landing register into that write buffer slot on edge 2. The earliest grant is on edge 2 and the bank writes on edge 4.
+A write-back accepted on edge 0 reaches control and the slices' landing registers on edge 1. Control assigns it a write queue entry on edge 1 and sends ``fill_valid`` and ``fill_slot``, so the slices move it from the landing register into that write buffer slot on edge 2. The write-back stage's signals reach control with 35% of the period left, which holds no rename lookup, so control looks the entry up in the following cycle and drops an unmapped write then. The earliest write grant is therefore on edge 3 and the bank writes on edge 5, one edge later than the plan's first estimate. Order is unaffected, because the entry holds its place in the age order from edge 1.
 
 A read-merge-write is granted twice. The read phase (``cmd_merge`` set) lands the row in the entry's write buffer slot on edge g + 3, merged with the new data by lane, size and part. The write phase writes the slot back. The row is locked from the read grant until the write grant.
 
@@ -224,19 +224,19 @@ Every queued access carries the age of the transfer that caused it, in acceptanc
 * a write, and the read phase of a read-merge-write, when no older read or write of its row is queued,
 * no other access to a row while a read-merge-write holds it locked, from the grant of its read phase until the grant of its write phase.
 
-A younger access can pass an older one of another row that is not free to go. The earliest grant of an issue's read is on edge 2. The scalar store follows the same rules for each scalar register and performs one access per cycle.
+A younger access can pass an older one of another row that is not free to go. Among accesses that are free to go, a vector write that no queued read waits for yields to reads until the write queue is full, and the oldest write goes first once it is. With strict oldest-first choice the workload run reached 72.7% of peak at four collectors, and with this rule 80.8%, at the cost of ``wb_ready`` falling in about 12% of the workload's cycles. The row rules above still hold for every choice, so the outcomes of the interface document do not change. The earliest grant of an issue's read is on edge 2. The scalar store follows the same row rules for each scalar register and performs one access per cycle, with an arriving issue's scalar read taking the port first when no write of that register is queued or arriving.
 
 Write queue
 ~~~~~~~~~~~
 
-The write queue has ``WQ_DEPTH`` entries, and each entry owns one write buffer slot in every slice. A vector write-back that reaches control on edge 1 looks up its rename entry and takes a free entry, whose slot the slices fill on edge 2. A word write with all 16 lanes set is a plain write and is granted once, with ``cmd_write``. Every other vector write is a read-merge-write and is granted twice, first with ``cmd_merge`` and then with ``cmd_write``. The write phase is granted two edges after the read phase at the earliest, so that the merged row is in the slot when the bank writes it. An entry is free again after its write grant.
+The write queue has ``WQ_DEPTH`` entries, and each entry owns one write buffer slot in every slice. A vector write-back that reaches control on edge 1 takes a free entry, whose slot the slices fill on edge 2, and looks up its rename entry in the next cycle. A word write with all 16 lanes set is a plain write and is granted once, with ``cmd_write``. Every other vector write is a read-merge-write and is granted twice, first with ``cmd_merge`` and then with ``cmd_write``. The write phase is granted two edges after the read phase at the earliest, so that the merged row is in the slot when the bank writes it. An entry is free again after its write grant.
 
 A vector write-back to an unmapped batch takes no entry. A scalar write-back writes ``wb_word`` to row {w, s} of the scalar store, in order with the accesses to that register.
 
 Dispatch
 ~~~~~~~~
 
-Control offers at most one collector half on each edge, once its reads are far enough ahead (Pipeline). Half 1 follows half 0 of the same collector, and half 0 waits until both halves of every older collector of the same warp have been selected. Among the halves that may go, the oldest is selected. A selection made on edge t is registered in ``disp_*`` on that edge and, with ``opd_sel`` and the extracted scalar values, in control's ``opd_*`` on edge t + 1. All of them hold while ``opd_stage_ready`` is low.
+Control offers at most one collector half on each edge, once its reads are far enough ahead (Pipeline). Half 1 follows half 0 of the same collector, and half 0 waits until both halves of every older collector of the same warp have been selected. Among the halves that may go, half 1 of a collector whose half 0 has gone is preferred, then half 0 of a collector whose half 1 is also ready, then any other half 0, and age decides within each class. A selection made on edge t is registered in ``disp_*`` on that edge and, with ``opd_sel`` and the extracted scalar values, in control's ``opd_*`` on edge t + 1. All of them hold while ``opd_stage_ready`` is low.
 
 Scalar store
 ~~~~~~~~~~~~
@@ -259,7 +259,7 @@ Credit              High after edge e only when
 ``iss_credit``      a collector is free that is not promised to an issue that may be in the top's stage
 ``rel_credit``      the release queue has room for one release beyond any that may be in the top's stage
 ``wb_credit``       the write queue has room for one write-back beyond any that may be in the top's stage
-``alc_req_credit``  the allocator is idle, no grant is outstanding and no request may be in the top's stage
+``alc_req_credit``  the allocator is idle and no grant is outstanding; the top masks ``alc_req_ready`` in the cycle after an accept
 =================== ======================================================================================
 
 A port with room for one transfer can therefore accept on every other edge at most. This is always the case for the allocation port. The credits and ``alc_free_count`` are 0 while ``rst`` is high.
