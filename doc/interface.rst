@@ -153,7 +153,7 @@ Each instruction is delivered as two transfers on the operand port, half 0 and t
 
 Instructions of one warp are delivered in issue order: both halves of an instruction before any half of a younger instruction of that warp. Instructions of different warps are delivered in any order, and their halves may interleave.
 
-An instruction whose sources lie in distinct banks and meet no other traffic has ``opd_valid`` high with half 0 after edge 6, and half 1 follows one cycle later when ``opd_ready`` is high. The longest such latency, counted from the accepting edge to the edge after which ``opd_valid`` first shows half 0, is the figure ``first_operand_cycles`` and must not exceed 7. At most one instruction is delivered every two cycles, and the sustained rate on the workload of the specification is at least 80% of that.
+An instruction whose vector sources lie in distinct banks, with at most one scalar source (the scalar store has one port and counts as one more bank), and which meets no other traffic, has ``opd_valid`` high with half 0 after edge 6, and half 1 follows one cycle later when ``opd_ready`` is high. The longest such latency, counted from the accepting edge to the edge after which ``opd_valid`` first shows half 0, is the figure ``first_operand_cycles`` and must not exceed 7. At most one instruction is delivered every two cycles, and the sustained rate on the workload of the specification is at least 80% of that.
 
 Write-back
 ~~~~~~~~~~

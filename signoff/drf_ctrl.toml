@@ -47,6 +47,10 @@ output_pct = [0.0, 40.0]
 [[macro]]
 name = "fakeram7_256x32"
 
+# the bench builds the whole top, so the other level's memory needs its model too
+[[macro]]
+name = "fakeram_256x128"
+
 [[mode]]
 name = "func"
 sdc = ["constraints/drf_ctrl.func.sdc"]

@@ -39,6 +39,10 @@ output_pct = [0.0, 40.0]
 [[macro]]
 name = "fakeram_256x128"
 
+# the bench builds the whole top, so the other level's memory needs its model too
+[[macro]]
+name = "fakeram7_256x32"
+
 [[mode]]
 name = "func"
 sdc = ["constraints/drf_slice.func.sdc"]

@@ -1830,6 +1830,8 @@ module drf_tb;
       #1.3;
       csr_rst_n = 1'b1;
       @(posedge csr_clk);
+      if (round % 4 == 3)
+        repeat (8) @(posedge csr_clk);
       expect_register(REG_CONFIG, config_value(), "in the first access after a register port reset");
       csr_read(REG_SCRATCH, value);
       if (round % 2 == 0 && acked && value != fresh)
