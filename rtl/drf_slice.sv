@@ -46,6 +46,7 @@ module drf_slice
   logic                                  clk_slice;
   logic                                  clk_free;
   logic                                  slice_enable;
+  logic                                  rst_local;
 
   logic [NUM_BANKS-1:0]                  bank_busy;
   logic [NUM_BANKS-1:0][SLOT_W-1:0]      write_slot;
@@ -71,7 +72,7 @@ module drf_slice
 
   // partition and free-branch clock gates
   // control's command, fill and dispatch registers open the gate for the edge that captures them
-  assign slice_enable = rst | (|cmd_valid) | (|bank_busy) | wb_valid | fill_valid | (disp_valid & opd_stage_ready);
+  assign slice_enable = rst | rst_local | (|cmd_valid) | (|bank_busy) | wb_valid | fill_valid | (disp_valid & opd_stage_ready);
 
   drf_clock_gate u_gate_slice (
     .clk         (clk),
@@ -87,12 +88,18 @@ module drf_slice
     .gated_clk   (clk_free)
   );
 
+  // local reset stage
+  // the reset port arrives late in the cycle, so only this flop and the partition gate see it directly
+  always_ff @(posedge clk_free) begin
+    rst_local <= rst;
+  end
+
   // banks
   for (genvar bank = 0; bank < NUM_BANKS; bank++) begin : g_bank
     drf_slice_bank u_bank (
       .clk          (clk_slice),
       .clk_free     (clk_free),
-      .rst          (rst),
+      .rst          (rst_local),
       .scan_en      (scan_en),
       .cmd_valid    (cmd_valid[bank]),
       .cmd_write    (cmd_write[bank]),
@@ -122,7 +129,7 @@ module drf_slice
   // write buffer
   drf_slice_wbuf u_wbuf (
     .clk         (clk_slice),
-    .rst         (rst),
+    .rst         (rst_local),
     .scan_en     (scan_en),
     .wb_valid    (wb_valid),
     .wb_data     (wb_data),
@@ -144,7 +151,7 @@ module drf_slice
       .INDEX (collector)
     ) u_collector (
       .clk          (clk_slice),
-      .rst          (rst),
+      .rst          (rst_local),
       .scan_en      (scan_en),
       .read_valid   (read_valid),
       .read_col     (read_col),
@@ -159,7 +166,7 @@ module drf_slice
   assign dispatch_load = disp_valid & opd_stage_ready;
 
   always_ff @(posedge clk_free) begin
-    if (rst) begin
+    if (rst_local) begin
       dispatch_col <= '0;
       dispatch_half <= 1'b0;
     end else if (dispatch_load) begin
