@@ -185,6 +185,7 @@ module drf_tb;
     logic [1:0]   sync;
     logic [31:0]  sync_id;
     logic         probe;
+    logic         paired;
     logic [3:0]   warp;
     logic         scalar;
     logic [7:0]   register;
@@ -247,6 +248,7 @@ module drf_tb;
   int unsigned errors;
   int unsigned sync_missed;
   int unsigned blocked_wait;
+  int unsigned pair_wait;
   int unsigned wb_blocked;
   int unsigned iss_blocked;
   int unsigned csr_accesses;
@@ -466,6 +468,21 @@ module drf_tb;
     endcase
   endfunction
 
+  // A paired write-back waits for its issue (sync_id) to head the issue
+  // queue with both readies high, so that the two are offered together.
+  function automatic bit partner_ready(input wb_item_t item);
+    if (!item.paired)
+      return 1;
+    pair_wait++;
+    if (pair_wait > 50 || (wb_ready && iss_ready && !iss_offer && iss_q.size() > 0 && iss_q[0].id == item.sync_id)) begin
+      if (pair_wait > 50)
+        sync_missed++;
+      pair_wait = 0;
+      return 1;
+    end
+    return 0;
+  endfunction
+
   always @(posedge clk) begin
     if (iss_valid && iss_ready) begin
       iss_taken = 1;
@@ -528,7 +545,8 @@ module drf_tb;
       wb_cur = wb_fillers.pop_front();
       wb_offer = 1;
     end
-    if (!wb_offer && wb_q.size() > 0 && may_present(wb_q[0].sync, wb_q[0].sync_id, wb_ready, wb_q[0].probe)) begin
+    if (!wb_offer && wb_q.size() > 0 && may_present(wb_q[0].sync, wb_q[0].sync_id, wb_ready, wb_q[0].probe) &&
+        partner_ready(wb_q[0])) begin
       wb_cur = wb_q.pop_front();
       wb_offer = 1;
     end
@@ -1123,6 +1141,72 @@ module drf_tb;
     end
   endtask
 
+  // Reads that meet a read-merge-write of their row, swept over the number of
+  // instructions held ahead (holders) and of write-backs queued ahead
+  // (fillers). Each source reads a row whose merge is still in flight, so a
+  // read that slipped past the row lock would return the row before the merge.
+  task automatic lock_round(input int holders, input int fillers, input int turn, input int h, input int round);
+    iss_item_t item;
+    iss_item_t reader;
+    wb_item_t merge [3];
+    wb_item_t rewrite;
+    int filler_bank;
+    int bank;
+    int r;
+
+    // operand stage filled, then the holders keep their collectors
+    opd_mode = READY_LOW;
+    item = gen.issue_item(5);
+    for (int x = 0; x < 3; x++)
+      item = gen.add_scalar(item, x, gen.below(16));
+    iss_q.push_back(item);
+    wait_ports("while filling the operand stage");
+    step(16);
+    for (int n = 0; n < holders; n++) begin
+      item = gen.issue_item(5);
+      for (int x = 0; x < 3; x++)
+        item = gen.add_scalar(item, x, gen.below(16));
+      iss_q.push_back(item);
+    end
+    wait_ports("while holding collectors");
+    step(10);
+
+    // fillers queue behind each other on one row of the fourth bank
+    filler_bank = round % 4;
+    r = 4 * (round % 16) + filler_bank;
+    for (int n = 0; n < fillers; n++)
+      wb_q.push_back(gen.vector_write(2, r, h, 16'(gen.rand32()) | 16'h1));
+
+    reader = gen.issue_item(2);
+    for (int k = 0; k < 3; k++) begin
+      bank = (filler_bank + 1 + k) % 4;
+      merge[k] = gen.vector_write(2, 4 * ((3 * round + k) % 16) + bank, h, 16'(gen.rand32()) | 16'h1,
+                                  gen.below(3), gen.below(4));
+    end
+    for (int x = 0; x < 3; x++)
+      reader = gen.add_vector(reader, x, merge[(x + turn) % 3].register);
+    merge[2].paired = 1;
+    merge[2].sync_id = reader.id;
+    reader = gen.synced(reader, SYNC_WITH, merge[2].id);
+    for (int k = 0; k < 3; k++)
+      wb_q.push_back(merge[k]);
+    iss_q.push_back(reader);
+
+    // a younger write of the row of source turn, which the reader has only half read
+    rewrite = gen.vector_write(2, merge[(2 * turn) % 3].register, h);
+    rewrite.sync = SYNC_AFTER;
+    rewrite.sync_id = reader.id;
+    wb_q.push_back(rewrite);
+    wait_ports("in a row lock round");
+    step(12);
+    opd_mode = READY_HIGH;
+    item = gen.issue_item(2);
+    for (int x = 0; x < 3; x++)
+      item = gen.add_vector(item, x, merge[(x + turn + 1) % 3].register);
+    iss_q.push_back(item);
+    drain("after a row lock round");
+  endtask
+
   task automatic test_hazard();
     wb_item_t first;
     wb_item_t second;
@@ -1212,6 +1296,14 @@ module drf_tb;
     end
     opd_mode = READY_HIGH;
     drain("after the random hazards");
+
+    // row locks with 0 to 3 collectors and 0 to 6 write queue entries in use ahead
+    for (int holders = 0; holders < NUM_COLLECTORS; holders++)
+      for (int fillers = 0; fillers <= 4; fillers += 2)
+        for (int turn = 0; turn < 3; turn++)
+          for (int h = 0; h < 2; h++)
+            lock_round(holders, fillers, turn, h, 18 * holders + 6 * (fillers / 2) + 2 * turn + h);
+    drain("after the row lock rounds");
     read_back(2, 0, 64);
     read_back(2, 112, 16);
     read_back(2, 224, 16);
@@ -1357,6 +1449,70 @@ module drf_tb;
     check_status("after the scalar run");
   endtask
 
+  // one register in every logical batch of a warp, written and read back
+  task automatic mark_batches(input int w, input int batches, input int turn);
+    for (int b = 0; b < batches; b++)
+      for (int h = 0; h < 2; h++)
+        wb_q.push_back(gen.vector_write(w, 16 * b + (b + w + turn) % 16, h));
+  endtask
+
+  task automatic check_batches(input int w, input int batches, input int turn);
+    iss_item_t item;
+    for (int b = 0; b < batches; b += 3) begin
+      item = gen.issue_item(w);
+      for (int x = 0; x < 3 && b + x < batches; x++)
+        item = gen.add_vector(item, x, 16 * (b + x) + (b + x + w + turn) % 16);
+      iss_q.push_back(item);
+    end
+  endtask
+
+  // Every segment is released in two parts whose sizes differ from batch to
+  // batch, so a counter reaches exactly zero only if it kept its own count.
+  task automatic release_in_parts(input int w, input int batches, input int turn, input bit second);
+    logic [31:0] regs;
+    logic [15:0] bits;
+    for (int s = 0; 2 * s < batches; s++) begin
+      regs = '0;
+      for (int k = 0; k < 2; k++) begin
+        if (2 * s + k >= batches)
+          continue;
+        bits = (16'h1 << (1 + (7 * (2 * s + k) + 3 * w + turn) % 15)) - 16'h1;
+        regs[16 * k +: 16] = second ? ~bits : bits;
+      end
+      rel_q.push_back(gen.release_item(w, '1, s, regs));
+    end
+  endtask
+
+  // Warps allocated in turn take the lowest free batches, so the counts
+  // place each warp's logical batches at a chosen offset in the free list.
+  task automatic placement_step(input int warps [3], input int counts [3], input int turn, input bit parts);
+    for (int i = 0; i < 3; i++)
+      if (counts[i] > 0)
+        must_allocate(warps[i], counts[i]);
+    for (int i = 0; i < 3; i++)
+      mark_batches(warps[i], counts[i], turn);
+    wait_ports("while marking every logical batch");
+    for (int i = 0; i < 3; i++)
+      check_batches(warps[i], counts[i], turn);
+    wait_ports("while reading every logical batch");
+    if (parts) begin
+      for (int i = 0; i < 3; i++)
+        release_in_parts(warps[i], counts[i], turn, 0);
+      check_status("after the first part of every release");
+      for (int i = 0; i < 3; i++) begin
+        release_in_parts(warps[i], counts[i], turn, 1);
+        batches_of[warps[i]] = 0;
+      end
+      check_status("after the second part of every release");
+      check_errors("after releases in two parts");
+    end else begin
+      for (int i = 0; i < 3; i++)
+        if (counts[i] > 0)
+          exit_warp(warps[i]);
+      check_status("after a placement step");
+    end
+  endtask
+
   task automatic test_alloc();
     iss_item_t item;
     wb_item_t write;
@@ -1441,6 +1597,17 @@ module drf_tb;
     rel_q.push_back(gen.release_item(4, '1, 1, 32'h0000_ffff));
     check_status("after warp 4's batch 2 was released exactly");
     check_errors("after warp 4's batch 2 was released exactly");
+
+    // unmapped lower batches, alone and beside a mapped upper batch
+    rel_q.push_back(gen.release_item(4, '1, 2, 32'h0000_0001));
+    check_errors("after a release naming an unmapped lower batch");
+    rel_q.push_back(gen.release_item(4, '1, 0, 32'h0000_ffff));
+    check_status("after warp 4's batch 0 was released exactly");
+    rel_q.push_back(gen.release_item(4, '1, 0, 32'h0001_0001));
+    check_errors("after a release naming an unmapped lower and a mapped upper batch");
+    rel_q.push_back(gen.release_item(4, '1, 0, 32'hffff_0000));
+    check_status("after warp 4's batch 1 was released exactly");
+    check_errors("after warp 4's batch 1 was released exactly");
 
     // a release larger than the counter saturates
     must_allocate(5, 1, 8);
@@ -1554,6 +1721,20 @@ module drf_tb;
       check_status("after a warp of 16 batches released every segment");
     end
     check_errors("after every warp released 16 batches");
+
+    // Every warp's rename entries at offsets 0, 16, 5 and 10 in the free list,
+    // which set each bit of every physical batch number both ways. Offset 1
+    // adds the even batches as the upper batch of a segment.
+    for (int i = 0; i < 8; i++)
+      placement_step('{i, i + 8, 0}, '{16, 16, 0}, 0, i == 0);
+    for (int i = 0; i < 8; i++)
+      placement_step('{i + 8, i, 0}, '{16, 16, 0}, 1, 0);
+    for (int w = 0; w < 16; w++)
+      placement_step('{(w + 5) % 16, w, (w + 11) % 16}, '{5, 16, 11}, 2, w == 0);
+    for (int w = 0; w < 16; w++)
+      placement_step('{(w + 5) % 16, w, (w + 11) % 16}, '{10, 16, 6}, 3, w == 0);
+    placement_step('{3, 6, 9}, '{1, 16, 15}, 4, 1);
+    check_errors("after the placement sweep");
   endtask
 
   // fill the collectors with opd_ready low
@@ -2126,6 +2307,7 @@ module drf_tb;
     errors = 0;
     sync_missed = 0;
     blocked_wait = 0;
+    pair_wait = 0;
     wb_blocked = 0;
     iss_blocked = 0;
     csr_accesses = 0;
