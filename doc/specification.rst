@@ -183,7 +183,7 @@ Slices to the top
 Resets
 ~~~~~~
 
-``rst_n`` enters a reset synchronizer in the top (two flops, asynchronous assertion). Its output forces the port readies, valids and ``alc_free_count`` to 0 at once. Two further registers form the distribution, and their output is ``rst`` of every partition and of the top's own logic. Every clock gate's functional enable is ORed with its domain's reset, so every flop sees clock edges during reset.
+``rst_n`` enters a reset synchronizer in the top (two flops, asynchronous assertion). Its output forces the port readies, valids and ``alc_free_count`` to 0 at once. Two further registers form the distribution, and their output is ``rst`` of every partition and of the top's own logic. Every clock gate's functional enable is ORed with its domain's reset, so every flop sees clock edges during reset. The reset port arrives late in the cycle, so each partition registers it once more for its own state and clock gates. Control keeps its credit registers and ``alc_free_count`` on ``rst`` itself, so the readies still rise on the edge the interface document states, and its state, which leaves reset one edge later, runs before any transfer accepted after the credits rise can reach it.
 
 Control partition
 -----------------
@@ -229,7 +229,7 @@ A younger access can pass an older one of another row that is not free to go. Am
 Write queue
 ~~~~~~~~~~~
 
-The write queue has ``WQ_DEPTH`` entries, and each entry owns one write buffer slot in every slice. A vector write-back that reaches control on edge 1 takes a free entry, whose slot the slices fill on edge 2, and looks up its rename entry in the next cycle. A word write with all 16 lanes set is a plain write and is granted once, with ``cmd_write``. Every other vector write is a read-merge-write and is granted twice, first with ``cmd_merge`` and then with ``cmd_write``. The write phase is granted two edges after the read phase at the earliest, so that the merged row is in the slot when the bank writes it. An entry is free again after its write grant.
+The write queue has ``WQ_DEPTH`` entries, and each entry owns one write buffer slot in every slice. A vector write-back that reaches control on edge 1 takes a free entry, whose slot the slices fill on edge 2, and looks up its rename entry in the next cycle (the check cycle). In the arrival cycle control only captures the fields, because the write-back stage's signals leave it 35% of the period. The entry takes its place in the age order in the check cycle, still ahead of the issue and the release that arrived on its own edge, and makes no request before then. A non-word scalar write is dropped, and ``scalar_size`` set, in the check cycle. A word write with all 16 lanes set is a plain write and is granted once, with ``cmd_write``. Every other vector write is a read-merge-write and is granted twice, first with ``cmd_merge`` and then with ``cmd_write``. The write phase is granted two edges after the read phase at the earliest, so that the merged row is in the slot when the bank writes it. An entry is free again after its write grant.
 
 A vector write-back to an unmapped batch takes no entry. A scalar write-back writes ``wb_word`` to row {w, s} of the scalar store, in order with the accesses to that register.
 

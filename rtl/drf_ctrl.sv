@@ -94,6 +94,33 @@ module drf_ctrl
 
   localparam int AGENTS = NUM_COLLECTORS + WQ_DEPTH;
 
+  // reset stage and credits, on a free branch
+  // rst arrives late and fans out to every flop, so the state and the
+  // partition gate take it one edge later. The credits and the free count
+  // keep rst and see every edge, so they still rise on the first edge at
+  // which rst is low, one edge before any transfer can reach the state.
+  logic clk_free_root;
+  logic clk_free;
+  logic rst_state;
+
+  drf_clock_gate u_gate_free_root (
+    .clk         (clk),
+    .enable      (1'b1),
+    .test_enable (scan_en),
+    .gated_clk   (clk_free_root)
+  );
+
+  drf_clock_gate u_gate_free (
+    .clk         (clk_free_root),
+    .enable      (1'b1),
+    .test_enable (scan_en),
+    .gated_clk   (clk_free)
+  );
+
+  always_ff @(posedge clk_free) begin
+    rst_state <= rst;
+  end
+
   // partition clock: runs while a transfer arrives or anything is in flight
   logic clk_partition;
   logic clk_activity;
@@ -105,7 +132,7 @@ module drf_ctrl
 
   drf_clock_gate u_gate_partition (
     .clk         (clk),
-    .enable      (rst | arrival | activity),
+    .enable      (rst_state | arrival | activity),
     .test_enable (scan_en),
     .gated_clk   (clk_partition)
   );
@@ -148,7 +175,7 @@ module drf_ctrl
 
   drf_ctrl_rename u_rename (
     .clk           (clk_partition),
-    .rst           (rst),
+    .rst           (rst_state),
     .scan_en       (scan_en),
     .issue_warp    (iss_warp),
     .issue_reg     (iss_reg),
@@ -174,7 +201,8 @@ module drf_ctrl
   // collectors
   logic [NUM_COLLECTORS-1:0]               collector_busy;
   logic [NUM_COLLECTORS-1:0]               collector_alloc;
-  logic [NUM_COLLECTORS-1:0]               collector_free;
+  logic [NUM_COLLECTORS-1:0]               collector_new;
+  logic [NUM_COLLECTORS-1:0]               collector_leaving;
   logic [NUM_COLLECTORS-1:0][3:0]          collector_warp;
   logic [NUM_COLLECTORS-1:0][5:0]          collector_tag;
   logic [NUM_COLLECTORS-1:0][2:0][1:0]     source_sel;
@@ -195,13 +223,16 @@ module drf_ctrl
   logic [NUM_COLLECTORS-1:0][2:0]          scalar_landing;
   logic [31:0]                             scalar_extracted;
   logic [2:0]                              arrival_claim;
-  logic [2:0]                              arrival_ready;
+  logic                                    arrival_blocked;
   logic [2:0]                              arrival_grant;
   logic [NUM_BATCHES-1:0]                  collector_named;
   logic                                    read_unmapped;
 
   // write queue
-  logic [WQ_DEPTH-1:0]                     entry_alloc;
+  logic                                    check_valid;
+  logic [WQ_DEPTH-1:0]                     check_entry;
+  logic [NUM_COLLECTORS-1:0][2:0]          check_match;
+  logic [WQ_DEPTH-1:0]                     entry_insert;
   logic [WQ_DEPTH-1:0]                     entry_pending;
   logic [WQ_DEPTH-1:0]                     entry_done;
   logic [WQ_DEPTH-1:0]                     entry_request;
@@ -225,60 +256,64 @@ module drf_ctrl
   assign entry_grant = bank_entry_grant | scalar_entry_grant;
 
   drf_ctrl_collect u_collect (
-    .clk             (clk_partition),
-    .rst             (rst),
-    .scan_en         (scan_en),
-    .iss_valid       (iss_valid),
-    .iss_warp        (iss_warp),
-    .iss_tag         (iss_tag),
-    .iss_used        (iss_used),
-    .iss_scalar      (iss_scalar),
-    .iss_reg         (iss_reg),
-    .iss_size        (iss_size),
-    .iss_part        (iss_part),
-    .iss_signed      (iss_signed),
-    .iss_mapped      (issue_mapped),
-    .iss_batch       (issue_batch),
-    .iss_credit      (iss_credit),
-    .read_unmapped   (read_unmapped),
-    .arrival_claim   (arrival_claim),
-    .arrival_ready   (arrival_ready),
-    .arrival_grant   (arrival_grant),
-    .entry_alloc     (entry_alloc),
-    .entry_pending   (entry_pending),
-    .entry_done      (entry_done),
-    .entry_scalar    (entry_scalar),
-    .entry_half      (entry_half),
-    .entry_warp      (entry_warp),
-    .entry_reg       (entry_reg),
-    .wb_scalar       (wb_scalar),
-    .wb_warp         (wb_warp),
-    .wb_reg          (wb_reg),
-    .read_grant      (read_grant),
-    .collector_free  (collector_free),
-    .collector_busy  (collector_busy),
-    .collector_alloc (collector_alloc),
-    .collector_warp  (collector_warp),
-    .collector_tag   (collector_tag),
-    .source_sel      (source_sel),
-    .source_scalar   (source_scalar),
-    .source_batch    (source_batch),
-    .source_reg      (source_reg),
-    .source_size     (source_size),
-    .source_part     (source_part),
-    .source_signed   (source_signed),
-    .read_pending    (read_pending),
-    .read_request    (read_request),
-    .half_ready      (half_ready),
-    .reads_done      (reads_done),
-    .entry_needed    (entry_needed),
-    .named_batches   (collector_named),
-    .active          (module_active[0])
+    .clk               (clk_partition),
+    .clk_free          (clk_free),
+    .rst               (rst_state),
+    .rst_port          (rst),
+    .scan_en           (scan_en),
+    .iss_valid         (iss_valid),
+    .iss_warp          (iss_warp),
+    .iss_tag           (iss_tag),
+    .iss_used          (iss_used),
+    .iss_scalar        (iss_scalar),
+    .iss_reg           (iss_reg),
+    .iss_size          (iss_size),
+    .iss_part          (iss_part),
+    .iss_signed        (iss_signed),
+    .iss_mapped        (issue_mapped),
+    .iss_batch         (issue_batch),
+    .iss_credit        (iss_credit),
+    .read_unmapped     (read_unmapped),
+    .arrival_claim     (arrival_claim),
+    .arrival_grant     (arrival_grant),
+    .entry_pending     (entry_pending),
+    .entry_done        (entry_done),
+    .entry_scalar      (entry_scalar),
+    .entry_half        (entry_half),
+    .entry_warp        (entry_warp),
+    .entry_reg         (entry_reg),
+    .check_valid       (check_valid),
+    .check_entry       (check_entry),
+    .check_match       (check_match),
+    .read_grant        (read_grant),
+    .opd_stage_ready   (opd_stage_ready),
+    .collector_leaving (collector_leaving),
+    .collector_busy    (collector_busy),
+    .collector_alloc   (collector_alloc),
+    .collector_new     (collector_new),
+    .collector_warp    (collector_warp),
+    .collector_tag     (collector_tag),
+    .source_sel        (source_sel),
+    .source_scalar     (source_scalar),
+    .source_batch      (source_batch),
+    .source_reg        (source_reg),
+    .source_size       (source_size),
+    .source_part       (source_part),
+    .source_signed     (source_signed),
+    .read_pending      (read_pending),
+    .read_request      (read_request),
+    .half_ready        (half_ready),
+    .reads_done        (reads_done),
+    .entry_needed      (entry_needed),
+    .named_batches     (collector_named),
+    .active            (module_active[0])
   );
 
   drf_ctrl_wqueue u_wqueue (
     .clk              (clk_partition),
-    .rst              (rst),
+    .clk_free         (clk_free),
+    .rst              (rst_state),
+    .rst_port         (rst),
     .scan_en          (scan_en),
     .wb_valid         (wb_valid),
     .wb_warp          (wb_warp),
@@ -288,6 +323,9 @@ module drf_ctrl
     .wb_size          (wb_size),
     .wb_lanes         (wb_lanes),
     .wb_word          (wb_word),
+    .check_valid      (check_valid),
+    .check_entry      (check_entry),
+    .check_match      (check_match),
     .check_warp       (check_warp),
     .check_logical    (check_logical),
     .check_mapped     (write_mapped),
@@ -297,13 +335,14 @@ module drf_ctrl
     .fill_slot        (fill_slot),
     .write_unmapped   (write_unmapped),
     .scalar_size      (scalar_size),
+    .collector_new    (collector_new),
     .collector_warp   (collector_warp),
     .source_scalar    (source_scalar),
     .source_reg       (source_reg),
     .read_pending     (read_pending),
     .read_grant       (read_grant),
     .entry_grant      (entry_grant),
-    .entry_alloc      (entry_alloc),
+    .entry_insert     (entry_insert),
     .entry_pending    (entry_pending),
     .entry_done       (entry_done),
     .entry_request    (entry_request),
@@ -325,10 +364,11 @@ module drf_ctrl
 
   drf_ctrl_age u_age (
     .clk             (clk_partition),
-    .rst             (rst),
+    .rst             (rst_state),
     .scan_en         (scan_en),
     .collector_alloc (collector_alloc),
-    .entry_alloc     (entry_alloc),
+    .collector_new   (collector_new),
+    .entry_insert    (entry_insert),
     .older           (older)
   );
 
@@ -339,7 +379,7 @@ module drf_ctrl
   // banks
   drf_ctrl_arbiter u_arbiter (
     .clk              (clk_partition),
-    .rst              (rst),
+    .rst              (rst_state),
     .scan_en          (scan_en),
     .read_request     (read_request),
     .source_scalar    (source_scalar),
@@ -374,9 +414,11 @@ module drf_ctrl
   );
 
   // scalar store
+  assign arrival_blocked = wb_valid & wb_scalar & (wb_warp == iss_warp);
+
   drf_ctrl_scalar u_scalar (
     .clk              (clk_partition),
-    .rst              (rst),
+    .rst              (rst_state),
     .scan_en          (scan_en),
     .read_request     (read_request),
     .collector_warp   (collector_warp),
@@ -392,7 +434,7 @@ module drf_ctrl
     .iss_part         (iss_part),
     .iss_signed       (iss_signed),
     .arrival_claim    (arrival_claim),
-    .arrival_ready    (arrival_ready),
+    .arrival_blocked  (arrival_blocked),
     .collector_alloc  (collector_alloc),
     .arrival_grant    (arrival_grant),
     .entry_request    (entry_request),
@@ -411,32 +453,32 @@ module drf_ctrl
 
   // dispatch
   drf_ctrl_dispatch u_dispatch (
-    .clk              (clk_partition),
-    .rst              (rst),
-    .scan_en          (scan_en),
-    .opd_stage_ready  (opd_stage_ready),
-    .iss_warp         (iss_warp),
-    .collector_busy   (collector_busy),
-    .collector_alloc  (collector_alloc),
-    .collector_warp   (collector_warp),
-    .collector_tag    (collector_tag),
-    .source_sel       (source_sel),
-    .scalar_value     (scalar_value),
-    .scalar_landing   (scalar_landing),
-    .scalar_extracted (scalar_extracted),
-    .half_ready       (half_ready),
-    .older            (collector_older),
-    .collector_free   (collector_free),
-    .disp_valid       (disp_valid),
-    .disp_col         (disp_col),
-    .disp_half        (disp_half),
-    .opd_valid        (opd_valid),
-    .opd_warp         (opd_warp),
-    .opd_tag          (opd_tag),
-    .opd_half         (opd_half),
-    .opd_sel          (opd_sel),
-    .opd_scalar       (opd_scalar),
-    .active           (module_active[4])
+    .clk               (clk_partition),
+    .rst               (rst_state),
+    .scan_en           (scan_en),
+    .opd_stage_ready   (opd_stage_ready),
+    .iss_warp          (iss_warp),
+    .collector_busy    (collector_busy),
+    .collector_alloc   (collector_alloc),
+    .collector_warp    (collector_warp),
+    .collector_tag     (collector_tag),
+    .source_sel        (source_sel),
+    .scalar_value      (scalar_value),
+    .scalar_landing    (scalar_landing),
+    .scalar_extracted  (scalar_extracted),
+    .half_ready        (half_ready),
+    .older             (collector_older),
+    .collector_leaving (collector_leaving),
+    .disp_valid        (disp_valid),
+    .disp_col          (disp_col),
+    .disp_half         (disp_half),
+    .opd_valid         (opd_valid),
+    .opd_warp          (opd_warp),
+    .opd_tag           (opd_tag),
+    .opd_half          (opd_half),
+    .opd_sel           (opd_sel),
+    .opd_scalar        (opd_scalar),
+    .active            (module_active[4])
   );
 
   // allocation and release
@@ -453,7 +495,9 @@ module drf_ctrl
 
   drf_ctrl_alloc u_alloc (
     .clk             (clk_partition),
-    .rst             (rst),
+    .clk_free        (clk_free),
+    .rst             (rst_state),
+    .rst_port        (rst),
     .scan_en         (scan_en),
     .alc_req_valid   (alc_req_valid),
     .alc_req_warp    (alc_req_warp),
@@ -484,7 +528,9 @@ module drf_ctrl
 
   drf_ctrl_release u_release (
     .clk               (clk_partition),
-    .rst               (rst),
+    .clk_free          (clk_free),
+    .rst               (rst_state),
+    .rst_port          (rst),
     .scan_en           (scan_en),
     .rel_valid         (rel_valid),
     .rel_warp          (rel_warp),
@@ -530,7 +576,7 @@ module drf_ctrl
 
   drf_ctrl_regs u_regs (
     .clk             (clk_partition),
-    .rst             (rst),
+    .rst             (rst_state),
     .scan_en         (scan_en),
     .reg_req         (reg_req),
     .reg_write       (reg_write),

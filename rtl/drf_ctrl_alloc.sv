@@ -2,7 +2,9 @@ module drf_ctrl_alloc
   import drf_pkg::*;
 (
   input  logic                          clk,
+  input  logic                          clk_free,
   input  logic                          rst,
+  input  logic                          rst_port,
   input  logic                          scan_en,
 
   // request and grant
@@ -104,8 +106,8 @@ module drf_ctrl_alloc
     .count (free_total)
   );
 
-  always_ff @(posedge clk_state) begin
-    if (rst) begin
+  always_ff @(posedge clk_free) begin
+    if (rst_port) begin
       alc_free_count <= '0;
     end else begin
       alc_free_count <= free_total;
@@ -204,8 +206,8 @@ module drf_ctrl_alloc
 
   // credit. The top masks its ready in the cycle after an acceptance, so the
   // credit only has to fall once the request has arrived.
-  always_ff @(posedge clk_state) begin
-    if (rst) begin
+  always_ff @(posedge clk_free) begin
+    if (rst_port) begin
       alc_req_credit <= 1'b0;
     end else begin
       alc_req_credit <= (state == ALLOC_IDLE && !alc_req_valid) || (state == ALLOC_HOLD && alc_gnt_taken);

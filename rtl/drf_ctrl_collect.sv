@@ -2,7 +2,9 @@ module drf_ctrl_collect
   import drf_pkg::*;
 (
   input  logic                                    clk,
+  input  logic                                    clk_free,
   input  logic                                    rst,
+  input  logic                                    rst_port,
   input  logic                                    scan_en,
 
   // issue arrival with its rename lookup
@@ -22,28 +24,30 @@ module drf_ctrl_collect
 
   // scalar reads taken by the store in the arrival cycle
   output logic [2:0]                              arrival_claim,
-  output logic [2:0]                              arrival_ready,
   input  logic [2:0]                              arrival_grant,
 
   // write queue, for reads that must follow an older write
-  input  logic [WQ_DEPTH-1:0]                     entry_alloc,
   input  logic [WQ_DEPTH-1:0]                     entry_pending,
   input  logic [WQ_DEPTH-1:0]                     entry_done,
   input  logic [WQ_DEPTH-1:0]                     entry_scalar,
   input  logic [WQ_DEPTH-1:0]                     entry_half,
   input  logic [WQ_DEPTH-1:0][3:0]                entry_warp,
   input  logic [WQ_DEPTH-1:0][7:0]                entry_reg,
-  input  logic                                    wb_scalar,
-  input  logic [3:0]                              wb_warp,
-  input  logic [7:0]                              wb_reg,
+
+  // write-back of the previous edge under check, older than the issue of that edge
+  input  logic                                    check_valid,
+  input  logic [WQ_DEPTH-1:0]                     check_entry,
+  input  logic [NUM_COLLECTORS-1:0][2:0]          check_match,
 
   // grants and release of a collector
   input  logic [NUM_COLLECTORS-1:0][2:0][1:0]     read_grant,
-  input  logic [NUM_COLLECTORS-1:0]               collector_free,
+  input  logic                                    opd_stage_ready,
+  input  logic [NUM_COLLECTORS-1:0]               collector_leaving,
 
   // collector records
   output logic [NUM_COLLECTORS-1:0]               collector_busy,
   output logic [NUM_COLLECTORS-1:0]               collector_alloc,
+  output logic [NUM_COLLECTORS-1:0]               collector_new,
   output logic [NUM_COLLECTORS-1:0][3:0]          collector_warp,
   output logic [NUM_COLLECTORS-1:0][5:0]          collector_tag,
   output logic [NUM_COLLECTORS-1:0][2:0][1:0]     source_sel,
@@ -99,30 +103,26 @@ module drf_ctrl_collect
 
   assign read_unmapped = iss_valid & (|(iss_used & ~iss_scalar & ~iss_mapped));
 
-  // reads that arrive behind a queued write of the same register. The entry
-  // allocated on this edge is older because write-back orders first.
-  logic [2:0][WQ_DEPTH-1:0] arrival_incoming;
+  // reads that arrive behind a queued write of the same register. A
+  // write-back of the same edge is older as well, but its fields are only
+  // compared in the next cycle (read_incoming below).
   logic [2:0][WQ_DEPTH-1:0] arrival_queued;
   logic [2:0][WQ_DEPTH-1:0] arrival_wait;
 
   for (genvar x = 0; x < 3; x++) begin : g_arrival_wait
     for (genvar q = 0; q < WQ_DEPTH; q++) begin : g_entry
       logic stored_match;
-      logic incoming_match;
       assign stored_match = (entry_scalar[q] == iss_scalar[x]) && entry_warp[q] == iss_warp && (iss_scalar[x] ? entry_reg[q][3:0] == iss_reg[8*x +: 4] : entry_reg[q] == iss_reg[8*x +: 8]);
-      assign incoming_match = (wb_scalar == iss_scalar[x]) && wb_warp == iss_warp && (iss_scalar[x] ? wb_reg[3:0] == iss_reg[8*x +: 4] : wb_reg == iss_reg[8*x +: 8]);
-      assign arrival_incoming[x][q] = entry_alloc[q] & incoming_match;
       assign arrival_queued[x][q] = entry_pending[q] & stored_match;
-      assign arrival_wait[x][q] = arrival_incoming[x][q] | (arrival_queued[x][q] & ~entry_done[q]);
+      assign arrival_wait[x][q] = arrival_queued[x][q] & ~entry_done[q];
     end
   end
 
   // a scalar source may be read on arrival when no write of its register is
-  // queued. The claim leaves out the write-back of the same edge, which
-  // arrives late, and only the grant checks it.
-  for (genvar x = 0; x < 3; x++) begin : g_arrival_ready
+  // queued. The store also holds the read back when a scalar write-back of
+  // the same warp arrives on the same edge.
+  for (genvar x = 0; x < 3; x++) begin : g_arrival_claim
     assign arrival_claim[x] = iss_used[x] & iss_scalar[x] & ~(|arrival_queued[x]);
-    assign arrival_ready[x] = arrival_claim[x] & ~(|arrival_incoming[x]);
   end
 
   // records, loaded on allocation
@@ -174,19 +174,32 @@ module drf_ctrl_collect
   logic [NUM_COLLECTORS-1:0][2:0][1:0]          read_granted;
   logic [NUM_COLLECTORS-1:0][2:0][1:0]          read_done;
   logic [NUM_COLLECTORS-1:0][2:0][WQ_DEPTH-1:0] read_wait;
+  logic [NUM_COLLECTORS-1:0][2:0][WQ_DEPTH-1:0] read_incoming;
+  logic [NUM_COLLECTORS-1:0][2:0][WQ_DEPTH-1:0] read_wait_now;
   logic [NUM_COLLECTORS-1:0]                    busy_next;
 
-  assign busy_next = (collector_busy & ~collector_free) | collector_alloc;
+  // the collector taken on the previous edge waits for the write-back of
+  // that edge when it names the same register
+  for (genvar c = 0; c < NUM_COLLECTORS; c++) begin : g_incoming
+    for (genvar x = 0; x < 3; x++) begin : g_source
+      assign read_incoming[c][x] = (collector_new[c] & check_valid & check_match[c][x]) ? check_entry : '0;
+      assign read_wait_now[c][x] = read_wait[c][x] | read_incoming[c][x];
+    end
+  end
+
+  assign busy_next = (opd_stage_ready ? collector_busy & ~collector_leaving : collector_busy) | collector_alloc;
 
   always_ff @(posedge clk_state) begin
     if (rst) begin
       collector_busy <= '0;
+      collector_new <= '0;
       read_pending <= '0;
       read_granted <= '0;
       read_done <= '0;
       read_wait <= '0;
     end else begin
       collector_busy <= busy_next;
+      collector_new <= collector_alloc;
       for (int c = 0; c < NUM_COLLECTORS; c++) begin
         for (int x = 0; x < 3; x++) begin
           if (collector_alloc[c]) begin
@@ -200,7 +213,7 @@ module drf_ctrl_collect
             read_pending[c][x] <= read_pending[c][x] & ~read_grant[c][x];
             read_granted[c][x] <= read_grant[c][x];
             read_done[c][x] <= read_done[c][x] | read_granted[c][x] | (source_scalar[c][x] ? read_grant[c][x] : 2'b00);
-            read_wait[c][x] <= read_wait[c][x] & ~entry_done;
+            read_wait[c][x] <= read_wait_now[c][x] & ~entry_done;
           end
         end
       end
@@ -215,7 +228,7 @@ module drf_ctrl_collect
       for (genvar h = 0; h < 2; h++) begin : g_half
         logic [WQ_DEPTH-1:0] half_match;
         assign half_match = entry_scalar | (h == 1 ? entry_half : ~entry_half);
-        assign read_blocker[c][x][h] = read_pending[c][x][h] ? read_wait[c][x] & half_match : '0;
+        assign read_blocker[c][x][h] = read_pending[c][x][h] ? read_wait_now[c][x] & half_match : '0;
         assign read_request[c][x][h] = read_pending[c][x][h] & ~(|read_blocker[c][x][h]);
       end
     end
@@ -258,20 +271,31 @@ module drf_ctrl_collect
   end
 
   // credit, room for the issue already in flight and the next one
-  logic [3:0] free_count;
+  // both outcomes of the late opd_stage_ready are counted ahead
+  logic [NUM_COLLECTORS-1:0] busy_held;
+  logic [NUM_COLLECTORS-1:0] busy_left;
+  logic [3:0]                free_held;
+  logic [3:0]                free_left;
+
+  assign busy_held = collector_busy | collector_alloc;
+  assign busy_left = (collector_busy & ~collector_leaving) | collector_alloc;
 
   always_comb begin
-    free_count = '0;
+    free_held = '0;
+    free_left = '0;
     for (int c = 0; c < NUM_COLLECTORS; c++) begin
-      free_count = free_count + {3'b000, ~busy_next[c]};
+      free_held = free_held + {3'b000, ~busy_held[c]};
+      free_left = free_left + {3'b000, ~busy_left[c]};
     end
   end
 
-  always_ff @(posedge clk_state) begin
-    if (rst) begin
+  always_ff @(posedge clk_free) begin
+    if (rst_port) begin
       iss_credit <= 1'b0;
+    end else if (opd_stage_ready) begin
+      iss_credit <= free_left >= (4'd1 + {3'b000, iss_credit});
     end else begin
-      iss_credit <= free_count >= (4'd1 + {3'b000, iss_credit});
+      iss_credit <= free_held >= (4'd1 + {3'b000, iss_credit});
     end
   end
 

@@ -19,7 +19,7 @@ module drf_ctrl_dispatch
   input  logic [31:0]                                      scalar_extracted,
   input  logic [NUM_COLLECTORS-1:0][1:0]                   half_ready,
   input  logic [NUM_COLLECTORS-1:0][NUM_COLLECTORS-1:0]    older,
-  output logic [NUM_COLLECTORS-1:0]                        collector_free,
+  output logic [NUM_COLLECTORS-1:0]                        collector_leaving,
 
   // dispatch select to the slices
   output logic                                             disp_valid,
@@ -180,8 +180,9 @@ module drf_ctrl_dispatch
     end
   end
 
-  // a collector is free once its half 1 enters the operand stage
-  assign collector_free = (opd_valid & opd_half & opd_stage_ready) ? opd_select : '0;
+  // a collector is free once its half 1 enters the operand stage, on an edge
+  // at which opd_stage_ready is high
+  assign collector_leaving = (opd_valid & opd_half) ? opd_select : '0;
 
   assign active = disp_valid | opd_valid;
 

@@ -2,7 +2,9 @@ module drf_ctrl_release
   import drf_pkg::*;
 (
   input  logic                                    clk,
+  input  logic                                    clk_free,
   input  logic                                    rst,
+  input  logic                                    rst_port,
   input  logic                                    scan_en,
 
   // release arrival
@@ -158,8 +160,8 @@ module drf_ctrl_release
 
   assign free_slots = 2'd2 - {1'b0, kept_valid[0] | push_slot[0]} - {1'b0, kept_valid[1] | push_slot[1]};
 
-  always_ff @(posedge clk_state) begin
-    if (rst) begin
+  always_ff @(posedge clk_free) begin
+    if (rst_port) begin
       rel_credit <= 1'b0;
     end else begin
       rel_credit <= free_slots >= (2'd1 + {1'b0, rel_credit});

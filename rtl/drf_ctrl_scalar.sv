@@ -24,7 +24,7 @@ module drf_ctrl_scalar
   input  logic [5:0]                              iss_part,
   input  logic [2:0]                              iss_signed,
   input  logic [2:0]                              arrival_claim,
-  input  logic [2:0]                              arrival_ready,
+  input  logic                                    arrival_blocked,
   input  logic [NUM_COLLECTORS-1:0]               collector_alloc,
   output logic [2:0]                              arrival_grant,
 
@@ -92,12 +92,17 @@ module drf_ctrl_scalar
 
   assign entry_grant = agent_grant[AGENTS-1:NUM_COLLECTORS];
 
+  // a scalar write-back of the same edge and warp holds the arrival read
+  // back without a look at its register, because it arrives late. The pick
+  // is made without it and only the grant is masked.
   logic [2:0] arrival_candidate;
+  logic [2:0] arrival_pick;
 
-  assign arrival_candidate = iss_valid ? arrival_ready : 3'b000;
-  assign arrival_grant[0] = arrival_candidate[0];
-  assign arrival_grant[1] = arrival_candidate[1] & ~arrival_candidate[0];
-  assign arrival_grant[2] = arrival_candidate[2] & ~arrival_candidate[1] & ~arrival_candidate[0];
+  assign arrival_candidate = iss_valid ? arrival_claim : 3'b000;
+  assign arrival_pick[0] = arrival_candidate[0];
+  assign arrival_pick[1] = arrival_candidate[1] & ~arrival_candidate[0];
+  assign arrival_pick[2] = arrival_candidate[2] & ~arrival_candidate[1] & ~arrival_candidate[0];
+  assign arrival_grant = arrival_blocked ? 3'b000 : arrival_pick;
 
   // access of the winner
   logic                           next_read;
@@ -131,8 +136,8 @@ module drf_ctrl_scalar
       end
     end
     for (int x = 0; x < 3; x++) begin
-      if (arrival_grant[x]) begin
-        next_read = 1'b1;
+      if (arrival_pick[x]) begin
+        next_read = next_read | ~arrival_blocked;
         next_address = next_address | {iss_warp, iss_reg[8*x +: 4]};
         for (int c = 0; c < NUM_COLLECTORS; c++) begin
           next_target[c][x] = collector_alloc[c];

@@ -2,10 +2,12 @@ module drf_ctrl_wqueue
   import drf_pkg::*;
 (
   input  logic                                    clk,
+  input  logic                                    clk_free,
   input  logic                                    rst,
+  input  logic                                    rst_port,
   input  logic                                    scan_en,
 
-  // write-back arrival with its rename lookup
+  // write-back arrival
   input  logic                                    wb_valid,
   input  logic [3:0]                              wb_warp,
   input  logic                                    wb_scalar,
@@ -15,7 +17,10 @@ module drf_ctrl_wqueue
   input  logic [15:0]                             wb_lanes,
   input  logic [31:0]                             wb_word,
 
-  // rename lookup of the entry under check, one cycle after arrival
+  // entry under check in the cycle after arrival, with its rename lookup
+  output logic                                    check_valid,
+  output logic [WQ_DEPTH-1:0]                     check_entry,
+  output logic [NUM_COLLECTORS-1:0][2:0]          check_match,
   output logic [3:0]                              check_warp,
   output logic [3:0]                              check_logical,
   input  logic                                    check_mapped,
@@ -28,6 +33,7 @@ module drf_ctrl_wqueue
   output logic                                    scalar_size,
 
   // collector reads, for writes that must follow an older read
+  input  logic [NUM_COLLECTORS-1:0]               collector_new,
   input  logic [NUM_COLLECTORS-1:0][3:0]          collector_warp,
   input  logic [NUM_COLLECTORS-1:0][2:0]          source_scalar,
   input  logic [NUM_COLLECTORS-1:0][2:0][7:0]     source_reg,
@@ -38,7 +44,7 @@ module drf_ctrl_wqueue
   input  logic [WQ_DEPTH-1:0]                     entry_grant,
 
   // entries
-  output logic [WQ_DEPTH-1:0]                     entry_alloc,
+  output logic [WQ_DEPTH-1:0]                     entry_insert,
   output logic [WQ_DEPTH-1:0]                     entry_pending,
   output logic [WQ_DEPTH-1:0]                     entry_done,
   output logic [WQ_DEPTH-1:0]                     entry_request,
@@ -63,20 +69,13 @@ module drf_ctrl_wqueue
     .gated_clk   (clk_state)
   );
 
-  // every write-back takes an entry on arrival, except a scalar write that
-  // is not a word. The rename lookup follows one cycle later because the
-  // write-back inputs arrive late in the cycle.
-  logic word_size;
-  logic accept;
-  logic merge;
-
-  assign word_size = wb_size == SIZE_WORD || wb_size == 2'd3;
-  assign accept = wb_valid & (~wb_scalar | word_size);
-  assign merge = ~wb_scalar & ~(word_size & (&wb_lanes));
-  assign scalar_size = wb_valid & wb_scalar & ~word_size;
-
-  // entry choice, lowest free index
+  // arrival: every write-back takes the lowest free entry, whose record
+  // follows the write-back inputs while it is free. Nothing else is decoded
+  // in this cycle, because the write-back inputs arrive late. The scalar size
+  // check, the merge decode, the rename lookup and the row waits all follow
+  // in the check cycle.
   logic [WQ_DEPTH-1:0] entry_busy;
+  logic [WQ_DEPTH-1:0] entry_alloc;
   logic [WQ_DEPTH-1:0] free_first;
   logic [SLOT_W-1:0]   free_index;
 
@@ -92,70 +91,83 @@ module drf_ctrl_wqueue
     end
   end
 
-  assign entry_alloc = accept ? free_first : '0;
+  assign entry_alloc = wb_valid ? free_first : '0;
 
   always_ff @(posedge clk_state) begin
     if (rst) begin
       fill_valid <= 1'b0;
       fill_slot <= '0;
-    end else begin
-      fill_valid <= accept & ~wb_scalar;
-      fill_slot <= free_index;
-    end
-  end
-
-  // check: a vector write to an unmapped batch leaves its entry again
-  logic                check_valid;
-  logic                check_scalar;
-  logic [WQ_DEPTH-1:0] check_entry;
-  logic                check_pass;
-  logic [WQ_DEPTH-1:0] activate;
-  logic [WQ_DEPTH-1:0] drop;
-
-  always_ff @(posedge clk_state) begin
-    if (rst) begin
       check_valid <= 1'b0;
       check_entry <= '0;
     end else begin
-      check_valid <= accept;
-      check_entry <= entry_alloc;
+      fill_valid <= wb_valid & ~wb_scalar;
+      fill_slot <= free_index;
+      check_valid <= wb_valid;
+      check_entry <= free_first;
     end
   end
+
+  logic        check_scalar;
+  logic [7:0]  check_reg;
+  logic        check_half;
+  logic [1:0]  check_size;
+  logic [15:0] check_lanes;
 
   always_ff @(posedge clk_state) begin
     check_scalar <= wb_scalar;
     check_warp <= wb_warp;
-    check_logical <= wb_reg[7:4];
+    check_reg <= wb_reg;
+    check_half <= wb_half;
+    check_size <= wb_size;
+    check_lanes <= wb_lanes;
   end
 
-  assign check_pass = check_scalar | check_mapped;
-  assign activate = (check_valid & check_pass) ? check_entry : '0;
-  assign drop = (check_valid & ~check_pass) ? check_entry : '0;
-  assign write_unmapped = check_valid & ~check_pass;
+  assign check_logical = check_reg[7:4];
+
+  // check: a scalar write that is not a word, or a vector write to an
+  // unmapped batch, leaves its entry again
+  logic                word_size;
+  logic                check_merge;
+  logic                check_pass;
+  logic [WQ_DEPTH-1:0] checked;
+  logic [WQ_DEPTH-1:0] activate;
+  logic [WQ_DEPTH-1:0] drop;
+
+  assign word_size = check_size == SIZE_WORD || check_size == 2'd3;
+  assign check_merge = ~check_scalar & ~(word_size & (&check_lanes));
+  assign check_pass = check_scalar ? word_size : check_mapped;
+  assign checked = check_valid ? check_entry : '0;
+  assign activate = check_pass ? checked : '0;
+  assign drop = check_pass ? '0 : checked;
+  assign write_unmapped = check_valid & ~check_scalar & ~check_mapped;
+  assign scalar_size = check_valid & check_scalar & ~word_size;
+  assign entry_insert = checked;
 
   logic [WQ_DEPTH-1:0][4:0] batch_q;
+  logic [WQ_DEPTH-1:0]      entry_merge;
 
   always_ff @(posedge clk_state) begin
     for (int q = 0; q < WQ_DEPTH; q++) begin
       if (activate[q]) begin
         batch_q[q] <= check_batch;
+        entry_merge[q] <= check_merge;
       end
     end
   end
 
   assign entry_batch = batch_q;
 
-  // older reads of the same row, where a scalar read counts as half 0
-  logic                                  read_half;
-  logic [NUM_COLLECTORS-1:0][2:0]        arrival_wait_read;
+  // older reads of the same row, where a scalar read counts as half 0. The
+  // collector taken on the arrival edge is younger and waits for this entry.
+  logic                           read_half;
+  logic [NUM_COLLECTORS-1:0][2:0] arrival_wait_read;
 
-  assign read_half = wb_scalar ? 1'b0 : wb_half;
+  assign read_half = check_scalar ? 1'b0 : check_half;
 
   for (genvar c = 0; c < NUM_COLLECTORS; c++) begin : g_arrival_read
     for (genvar x = 0; x < 3; x++) begin : g_source
-      logic match;
-      assign match = (source_scalar[c][x] == wb_scalar) && collector_warp[c] == wb_warp && (wb_scalar ? source_reg[c][x][3:0] == wb_reg[3:0] : source_reg[c][x] == wb_reg);
-      assign arrival_wait_read[c][x] = match & read_pending[c][x][read_half] & ~read_grant[c][x][read_half];
+      assign check_match[c][x] = (source_scalar[c][x] == check_scalar) && collector_warp[c] == check_warp && (check_scalar ? source_reg[c][x][3:0] == check_reg[3:0] : source_reg[c][x] == check_reg);
+      assign arrival_wait_read[c][x] = check_match[c][x] & ~collector_new[c] & read_pending[c][x][read_half] & ~read_grant[c][x][read_half];
     end
   end
 
@@ -164,17 +176,15 @@ module drf_ctrl_wqueue
 
   for (genvar q = 0; q < WQ_DEPTH; q++) begin : g_arrival_entry
     logic match;
-    assign match = (entry_scalar[q] == wb_scalar) && entry_warp[q] == wb_warp && (wb_scalar ? entry_reg[q][3:0] == wb_reg[3:0] : entry_reg[q] == wb_reg && entry_half[q] == wb_half);
-    assign arrival_wait_entry[q] = match & entry_pending[q] & ~entry_done[q];
+    assign match = (entry_scalar[q] == check_scalar) && entry_warp[q] == check_warp && (check_scalar ? entry_reg[q][3:0] == check_reg[3:0] : entry_reg[q] == check_reg && entry_half[q] == check_half);
+    assign arrival_wait_entry[q] = match & entry_pending[q] & ~entry_done[q] & ~check_entry[q];
   end
 
-  // entry fields, loaded on allocation
-  logic [WQ_DEPTH-1:0] entry_merge;
-
+  // entry records, loaded from the write-back inputs on every edge while the
+  // entry is the next free one
   for (genvar q = 0; q < WQ_DEPTH; q++) begin : g_record
     logic        clk_record;
     logic        scalar_q;
-    logic        merge_q;
     logic        half_q;
     logic [3:0]  warp_q;
     logic [7:0]  reg_q;
@@ -182,23 +192,21 @@ module drf_ctrl_wqueue
 
     drf_clock_gate u_gate_record (
       .clk         (clk),
-      .enable      (rst | entry_alloc[q]),
+      .enable      (rst | free_first[q]),
       .test_enable (scan_en),
       .gated_clk   (clk_record)
     );
 
     always_ff @(posedge clk_record) begin
       scalar_q <= wb_scalar;
-      merge_q <= merge;
-      half_q <= read_half;
+      half_q <= wb_half;
       warp_q <= wb_warp;
       reg_q <= wb_reg;
       word_q <= wb_word;
     end
 
     assign entry_scalar[q] = scalar_q;
-    assign entry_merge[q] = merge_q;
-    assign entry_half[q] = half_q;
+    assign entry_half[q] = half_q & ~scalar_q;
     assign entry_warp[q] = warp_q;
     assign entry_reg[q] = reg_q;
     assign entry_word[q] = word_q;
@@ -217,7 +225,7 @@ module drf_ctrl_wqueue
   assign entry_merge_read = first_pending & entry_merge;
   assign merge_granted = entry_grant & entry_merge_read;
   assign entry_done = (entry_grant & ~entry_merge_read) | drop;
-  assign entry_pending = first_pending | second_pending | (check_valid ? check_entry : '0);
+  assign entry_pending = first_pending | second_pending | checked;
   assign busy_next = (entry_busy & ~drain & ~drop) | entry_alloc;
 
   always_ff @(posedge clk_state) begin
@@ -232,23 +240,19 @@ module drf_ctrl_wqueue
     end else begin
       entry_busy <= busy_next;
       for (int q = 0; q < WQ_DEPTH; q++) begin
-        if (entry_alloc[q]) begin
-          first_pending[q] <= 1'b0;
-          second_pending[q] <= 1'b0;
-          drain[q] <= 1'b0;
-          delay[q] <= 2'd0;
+        first_pending[q] <= (first_pending[q] & ~entry_grant[q]) | activate[q];
+        second_pending[q] <= (second_pending[q] & ~entry_grant[q]) | merge_granted[q];
+        drain[q] <= entry_grant[q] & ~entry_merge_read[q];
+        // the merged row lands in the slot three edges after the read grant
+        if (merge_granted[q]) begin
+          delay[q] <= 2'd2;
+        end else if (delay[q] != 2'd0) begin
+          delay[q] <= delay[q] - 2'd1;
+        end
+        if (checked[q]) begin
           wait_read[q] <= arrival_wait_read;
           wait_entry[q] <= arrival_wait_entry;
         end else begin
-          first_pending[q] <= (first_pending[q] & ~entry_grant[q]) | activate[q];
-          second_pending[q] <= (second_pending[q] & ~entry_grant[q]) | merge_granted[q];
-          drain[q] <= entry_grant[q] & ~entry_merge_read[q];
-          // the merged row lands in the slot three edges after the read grant
-          if (merge_granted[q]) begin
-            delay[q] <= 2'd2;
-          end else if (delay[q] != 2'd0) begin
-            delay[q] <= delay[q] - 2'd1;
-          end
           for (int c = 0; c < NUM_COLLECTORS; c++) begin
             for (int x = 0; x < 3; x++) begin
               if (read_grant[c][x][entry_half[q]]) begin
@@ -279,20 +283,30 @@ module drf_ctrl_wqueue
   end
 
   // credit
-  logic [4:0] free_count;
+  // both outcomes of an arrival are counted ahead, so that the late wb_valid
+  // only selects between them
+  logic [WQ_DEPTH-1:0] kept;
+  logic [4:0]          free_count;
+  logic                room_idle;
+  logic                room_taken;
+
+  assign kept = entry_busy & ~drain & ~drop;
 
   always_comb begin
     free_count = '0;
     for (int q = 0; q < WQ_DEPTH; q++) begin
-      free_count = free_count + {4'b0000, ~busy_next[q]};
+      free_count = free_count + {4'b0000, ~kept[q]};
     end
   end
 
-  always_ff @(posedge clk_state) begin
-    if (rst) begin
+  assign room_idle = free_count >= (5'd1 + {4'b0000, wb_credit});
+  assign room_taken = (&entry_busy) ? room_idle : free_count >= (5'd2 + {4'b0000, wb_credit});
+
+  always_ff @(posedge clk_free) begin
+    if (rst_port) begin
       wb_credit <= 1'b0;
     end else begin
-      wb_credit <= free_count >= (5'd1 + {4'b0000, wb_credit});
+      wb_credit <= wb_valid ? room_taken : room_idle;
     end
   end
 
