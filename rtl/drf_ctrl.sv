@@ -224,14 +224,13 @@ module drf_ctrl
   logic [31:0]                             scalar_extracted;
   logic [2:0]                              arrival_claim;
   logic                                    arrival_blocked;
-  logic [2:0]                              arrival_grant;
+  logic [2:0]                              arrival_pick;
   logic [NUM_BATCHES-1:0]                  collector_named;
   logic                                    read_unmapped;
 
   // write queue
   logic                                    check_valid;
   logic [WQ_DEPTH-1:0]                     check_entry;
-  logic [NUM_COLLECTORS-1:0][2:0]          check_match;
   logic [WQ_DEPTH-1:0]                     entry_insert;
   logic [WQ_DEPTH-1:0]                     entry_pending;
   logic [WQ_DEPTH-1:0]                     entry_done;
@@ -275,16 +274,19 @@ module drf_ctrl
     .iss_credit        (iss_credit),
     .read_unmapped     (read_unmapped),
     .arrival_claim     (arrival_claim),
-    .arrival_grant     (arrival_grant),
+    .arrival_pick      (arrival_pick),
+    .arrival_blocked   (arrival_blocked),
     .entry_pending     (entry_pending),
     .entry_done        (entry_done),
     .entry_scalar      (entry_scalar),
     .entry_half        (entry_half),
     .entry_warp        (entry_warp),
     .entry_reg         (entry_reg),
+    .wb_warp           (wb_warp),
+    .wb_scalar         (wb_scalar),
+    .wb_reg            (wb_reg),
     .check_valid       (check_valid),
     .check_entry       (check_entry),
-    .check_match       (check_match),
     .read_grant        (read_grant),
     .opd_stage_ready   (opd_stage_ready),
     .collector_leaving (collector_leaving),
@@ -325,7 +327,6 @@ module drf_ctrl
     .wb_word          (wb_word),
     .check_valid      (check_valid),
     .check_entry      (check_entry),
-    .check_match      (check_match),
     .check_warp       (check_warp),
     .check_logical    (check_logical),
     .check_mapped     (write_mapped),
@@ -436,7 +437,7 @@ module drf_ctrl
     .arrival_claim    (arrival_claim),
     .arrival_blocked  (arrival_blocked),
     .collector_alloc  (collector_alloc),
-    .arrival_grant    (arrival_grant),
+    .arrival_pick     (arrival_pick),
     .entry_request    (entry_request),
     .entry_scalar     (entry_scalar),
     .entry_warp       (entry_warp),

@@ -22,9 +22,10 @@ module drf_ctrl_collect
   output logic                                    iss_credit,
   output logic                                    read_unmapped,
 
-  // scalar reads taken by the store in the arrival cycle
+  // scalar reads taken by the store in the arrival cycle, unless held back
   output logic [2:0]                              arrival_claim,
-  input  logic [2:0]                              arrival_grant,
+  input  logic [2:0]                              arrival_pick,
+  input  logic                                    arrival_blocked,
 
   // write queue, for reads that must follow an older write
   input  logic [WQ_DEPTH-1:0]                     entry_pending,
@@ -34,10 +35,13 @@ module drf_ctrl_collect
   input  logic [WQ_DEPTH-1:0][3:0]                entry_warp,
   input  logic [WQ_DEPTH-1:0][7:0]                entry_reg,
 
-  // write-back of the previous edge under check, older than the issue of that edge
+  // write-back arrival, and the write-back of the previous edge under check,
+  // older than the issue of that edge
+  input  logic [3:0]                              wb_warp,
+  input  logic                                    wb_scalar,
+  input  logic [7:0]                              wb_reg,
   input  logic                                    check_valid,
   input  logic [WQ_DEPTH-1:0]                     check_entry,
-  input  logic [NUM_COLLECTORS-1:0][2:0]          check_match,
 
   // grants and release of a collector
   input  logic [NUM_COLLECTORS-1:0][2:0][1:0]     read_grant,
@@ -104,17 +108,15 @@ module drf_ctrl_collect
   assign read_unmapped = iss_valid & (|(iss_used & ~iss_scalar & ~iss_mapped));
 
   // reads that arrive behind a queued write of the same register. A
-  // write-back of the same edge is older as well, but its fields are only
-  // compared in the next cycle (read_incoming below).
+  // write-back of the same edge is older as well, but its wait only takes
+  // effect in the next cycle (read_incoming below).
   logic [2:0][WQ_DEPTH-1:0] arrival_queued;
-  logic [2:0][WQ_DEPTH-1:0] arrival_wait;
 
   for (genvar x = 0; x < 3; x++) begin : g_arrival_wait
     for (genvar q = 0; q < WQ_DEPTH; q++) begin : g_entry
       logic stored_match;
       assign stored_match = (entry_scalar[q] == iss_scalar[x]) && entry_warp[q] == iss_warp && (iss_scalar[x] ? entry_reg[q][3:0] == iss_reg[8*x +: 4] : entry_reg[q] == iss_reg[8*x +: 8]);
       assign arrival_queued[x][q] = entry_pending[q] & stored_match;
-      assign arrival_wait[x][q] = arrival_queued[x][q] & ~entry_done[q];
     end
   end
 
@@ -179,15 +181,47 @@ module drf_ctrl_collect
   logic [NUM_COLLECTORS-1:0]                    busy_next;
 
   // the collector taken on the previous edge waits for the write-back of
-  // that edge when it names the same register
+  // that edge when it names the same register. The two are compared on
+  // arrival, so that the check cycle starts from a flop.
+  logic [2:0] incoming_match;
+  logic [2:0] incoming_match_q;
+
+  for (genvar x = 0; x < 3; x++) begin : g_incoming_match
+    assign incoming_match[x] = (iss_scalar[x] == wb_scalar) && iss_warp == wb_warp && (wb_scalar ? iss_reg[8*x +: 4] == wb_reg[3:0] : iss_reg[8*x +: 8] == wb_reg);
+  end
+
+  always_ff @(posedge clk_state) begin
+    incoming_match_q <= incoming_match;
+  end
+
   for (genvar c = 0; c < NUM_COLLECTORS; c++) begin : g_incoming
     for (genvar x = 0; x < 3; x++) begin : g_source
-      assign read_incoming[c][x] = (collector_new[c] & check_valid & check_match[c][x]) ? check_entry : '0;
+      assign read_incoming[c][x] = (collector_new[c] & check_valid & incoming_match_q[x]) ? check_entry : '0;
       assign read_wait_now[c][x] = read_wait[c][x] | read_incoming[c][x];
     end
   end
 
   assign busy_next = (opd_stage_ready ? collector_busy & ~collector_leaving : collector_busy) | collector_alloc;
+
+  // next read state of the low half, worked out for both outcomes of the
+  // late scalar write-back hold, and the write waits ahead of the late grants
+  logic [NUM_COLLECTORS-1:0][2:0][1:0]          pending_low_next;
+  logic [NUM_COLLECTORS-1:0][2:0][1:0]          granted_low_next;
+  logic [NUM_COLLECTORS-1:0][2:0][1:0]          done_low_next;
+  logic [NUM_COLLECTORS-1:0][2:0][WQ_DEPTH-1:0] wait_kept;
+
+  for (genvar c = 0; c < NUM_COLLECTORS; c++) begin : g_low
+    for (genvar x = 0; x < 3; x++) begin : g_source
+      for (genvar blocked = 0; blocked < 2; blocked++) begin : g_blocked
+        logic granted;
+        assign granted = blocked == 0 && arrival_pick[x];
+        assign pending_low_next[c][x][blocked] = collector_alloc[c] ? need_read[x] & ~granted : read_pending[c][x][0] & ~read_grant[c][x][0];
+        assign granted_low_next[c][x][blocked] = collector_alloc[c] ? granted : read_grant[c][x][0];
+        assign done_low_next[c][x][blocked] = collector_alloc[c] ? ~need_read[x] | granted : read_done[c][x][0] | read_granted[c][x][0] | (source_scalar[c][x] & read_grant[c][x][0]);
+      end
+      assign wait_kept[c][x] = collector_alloc[c] ? arrival_queued[x] : read_wait_now[c][x];
+    end
+  end
 
   always_ff @(posedge clk_state) begin
     if (rst) begin
@@ -202,19 +236,19 @@ module drf_ctrl_collect
       collector_new <= collector_alloc;
       for (int c = 0; c < NUM_COLLECTORS; c++) begin
         for (int x = 0; x < 3; x++) begin
+          read_pending[c][x][0] <= pending_low_next[c][x][arrival_blocked];
+          read_granted[c][x][0] <= granted_low_next[c][x][arrival_blocked];
+          read_done[c][x][0] <= done_low_next[c][x][arrival_blocked];
           if (collector_alloc[c]) begin
-            read_pending[c][x][0] <= need_read[x] & ~arrival_grant[x];
             read_pending[c][x][1] <= need_read[x] & ~iss_scalar[x];
-            read_granted[c][x] <= {1'b0, arrival_grant[x]};
-            read_done[c][x][0] <= ~need_read[x] | arrival_grant[x];
+            read_granted[c][x][1] <= 1'b0;
             read_done[c][x][1] <= ~need_read[x] | iss_scalar[x];
-            read_wait[c][x] <= arrival_wait[x];
           end else begin
-            read_pending[c][x] <= read_pending[c][x] & ~read_grant[c][x];
-            read_granted[c][x] <= read_grant[c][x];
-            read_done[c][x] <= read_done[c][x] | read_granted[c][x] | (source_scalar[c][x] ? read_grant[c][x] : 2'b00);
-            read_wait[c][x] <= read_wait_now[c][x] & ~entry_done;
+            read_pending[c][x][1] <= read_pending[c][x][1] & ~read_grant[c][x][1];
+            read_granted[c][x][1] <= read_grant[c][x][1];
+            read_done[c][x][1] <= read_done[c][x][1] | read_granted[c][x][1] | (source_scalar[c][x] & read_grant[c][x][1]);
           end
+          read_wait[c][x] <= wait_kept[c][x] & ~entry_done;
         end
       end
     end

@@ -120,13 +120,25 @@ module drf_ctrl_dispatch
     end
   end
 
-  always_ff @(posedge clk_state) begin
+  // stage registers hold while the operand stage stalls. Their clock is gated
+  // on opd_stage_ready, because the late ready cannot fan out to every
+  // register in time.
+  logic clk_stage;
+
+  drf_clock_gate u_gate_stage (
+    .clk         (clk),
+    .enable      (rst | opd_stage_ready),
+    .test_enable (scan_en),
+    .gated_clk   (clk_stage)
+  );
+
+  always_ff @(posedge clk_stage) begin
     if (rst) begin
       disp_valid <= 1'b0;
       disp_select <= '0;
       disp_col <= '0;
       disp_half <= 1'b0;
-    end else if (opd_stage_ready) begin
+    end else begin
       disp_valid <= |winner;
       disp_select <= winner;
       disp_col <= winner_index;
@@ -160,7 +172,7 @@ module drf_ctrl_dispatch
     end
   end
 
-  always_ff @(posedge clk_state) begin
+  always_ff @(posedge clk_stage) begin
     if (rst) begin
       opd_valid <= 1'b0;
       opd_select <= '0;
@@ -169,7 +181,7 @@ module drf_ctrl_dispatch
       opd_half <= 1'b0;
       opd_sel <= '0;
       opd_scalar <= '0;
-    end else if (opd_stage_ready) begin
+    end else begin
       opd_valid <= disp_valid;
       opd_select <= disp_select;
       opd_warp <= next_warp;

@@ -58,7 +58,7 @@ module drf_ctrl_release
   );
 
   // arrival: counts instead of masks
-  logic [5:0]                arrival_threads;
+  logic [3:0][3:0]           arrival_threads;
   logic [4:0]                arrival_low;
   logic [4:0]                arrival_high;
   logic [NUM_COLLECTORS-1:0] arrival_wait;
@@ -66,10 +66,21 @@ module drf_ctrl_release
   logic [5:0] low_count;
   logic [5:0] high_count;
 
-  drf_ctrl_popcount u_count_threads (
-    .bits  (rel_threads),
-    .count (arrival_threads)
-  );
+  // the thread count is kept in quarters and added in the look step
+  for (genvar part = 0; part < 4; part++) begin : g_count_threads
+    logic [3:0][1:0] pair_count;
+    logic [1:0][2:0] nibble_count;
+
+    for (genvar i = 0; i < 4; i++) begin : g_pair
+      assign pair_count[i] = {1'b0, rel_threads[8*part+2*i]} + {1'b0, rel_threads[8*part+2*i+1]};
+    end
+
+    for (genvar i = 0; i < 2; i++) begin : g_nibble
+      assign nibble_count[i] = {1'b0, pair_count[2*i]} + {1'b0, pair_count[2*i+1]};
+    end
+
+    assign arrival_threads[part] = {1'b0, nibble_count[0]} + {1'b0, nibble_count[1]};
+  end
 
   drf_ctrl_popcount u_count_low (
     .bits  ({16'd0, rel_regs[15:0]}),
@@ -93,7 +104,7 @@ module drf_ctrl_release
   logic [1:0][3:0]                     queue_warp;
   logic [1:0][2:0]                     queue_segment;
   logic [1:0]                          queue_exit;
-  logic [1:0][5:0]                     queue_threads;
+  logic [1:0][3:0][3:0]                queue_threads;
   logic [1:0][4:0]                     queue_low;
   logic [1:0][4:0]                     queue_high;
   logic [1:0][NUM_COLLECTORS-1:0]      queue_wait;
@@ -202,13 +213,16 @@ module drf_ctrl_release
   logic [15:0][4:0] look_batch;
   logic [9:0]       look_decrease_low;
   logic [9:0]       look_decrease_high;
+  logic [5:0]       look_threads;
+
+  assign look_threads = (6'(queue_threads[0][0]) + 6'(queue_threads[0][1])) + (6'(queue_threads[0][2]) + 6'(queue_threads[0][3]));
 
   always_ff @(posedge clk_state) begin
     if (step == STEP_LOOK) begin
       look_valid <= row_valid;
       look_batch <= row_batch;
-      look_decrease_low <= 10'(queue_threads[0] * queue_low[0]);
-      look_decrease_high <= 10'(queue_threads[0] * queue_high[0]);
+      look_decrease_low <= 10'(look_threads * queue_low[0]);
+      look_decrease_high <= 10'(look_threads * queue_high[0]);
     end
   end
 

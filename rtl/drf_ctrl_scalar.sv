@@ -26,7 +26,7 @@ module drf_ctrl_scalar
   input  logic [2:0]                              arrival_claim,
   input  logic                                    arrival_blocked,
   input  logic [NUM_COLLECTORS-1:0]               collector_alloc,
-  output logic [2:0]                              arrival_grant,
+  output logic [2:0]                              arrival_pick,
 
   // write queue
   input  logic [WQ_DEPTH-1:0]                     entry_request,
@@ -71,18 +71,23 @@ module drf_ctrl_scalar
   assign agent_request[AGENTS-1:NUM_COLLECTORS] = entry_request & entry_scalar;
 
   // the arriving issue goes first, because reads of other registers may
-  // pass each other and its claim already excludes queued writes of its own
-  logic arrival_first;
+  // pass each other and its claim already excludes queued writes of its own.
+  // The late claim masks the grant rather than the requests, so the age
+  // compare runs on registered state alone.
+  logic              arrival_first;
+  logic [AGENTS-1:0] queued_grant;
 
   assign arrival_first = iss_valid & (|arrival_claim);
 
   drf_ctrl_oldest #(
     .COUNT (AGENTS)
   ) u_oldest (
-    .request (arrival_first ? '0 : agent_request),
+    .request (agent_request),
     .older   (older),
-    .grant   (agent_grant)
+    .grant   (queued_grant)
   );
+
+  assign agent_grant = arrival_first ? '0 : queued_grant;
 
   for (genvar c = 0; c < NUM_COLLECTORS; c++) begin : g_grant
     for (genvar x = 0; x < 3; x++) begin : g_source
@@ -94,17 +99,82 @@ module drf_ctrl_scalar
 
   // a scalar write-back of the same edge and warp holds the arrival read
   // back without a look at its register, because it arrives late. The pick
-  // is made without it and only the grant is masked.
+  // is made without it, and the hold is applied last by the collector and
+  // by the store access below.
   logic [2:0] arrival_candidate;
-  logic [2:0] arrival_pick;
 
   assign arrival_candidate = iss_valid ? arrival_claim : 3'b000;
   assign arrival_pick[0] = arrival_candidate[0];
   assign arrival_pick[1] = arrival_candidate[1] & ~arrival_candidate[0];
   assign arrival_pick[2] = arrival_candidate[2] & ~arrival_candidate[1] & ~arrival_candidate[0];
-  assign arrival_grant = arrival_blocked ? 3'b000 : arrival_pick;
 
   // access of the winner
+  // the queued access and the arrival read are built apart, so that the late
+  // claim only selects between them
+  logic                           queued_read;
+  logic                           queued_write;
+  logic [7:0]                     queued_address;
+  logic [31:0]                    queued_data;
+  logic [NUM_COLLECTORS-1:0][2:0] queued_target;
+  logic [1:0]                     queued_size;
+  logic [1:0]                     queued_part;
+  logic                           queued_signed;
+  logic [7:0]                     arrival_address;
+  logic [NUM_COLLECTORS-1:0][2:0] arrival_target;
+  logic [1:0]                     arrival_size;
+  logic [1:0]                     arrival_part;
+  logic                           arrival_signed;
+
+  always_comb begin
+    queued_read = 1'b0;
+    queued_write = 1'b0;
+    queued_address = '0;
+    queued_data = '0;
+    queued_target = '0;
+    queued_size = '0;
+    queued_part = '0;
+    queued_signed = 1'b0;
+    for (int c = 0; c < NUM_COLLECTORS; c++) begin
+      for (int x = 0; x < 3; x++) begin
+        if (queued_grant[c] && pick[c][x]) begin
+          queued_read = 1'b1;
+          queued_address = queued_address | {collector_warp[c], source_reg[c][x][3:0]};
+          queued_target[c][x] = 1'b1;
+          queued_size = queued_size | source_size[c][x];
+          queued_part = queued_part | source_part[c][x];
+          queued_signed = queued_signed | source_signed[c][x];
+        end
+      end
+    end
+    for (int q = 0; q < WQ_DEPTH; q++) begin
+      if (queued_grant[NUM_COLLECTORS+q]) begin
+        queued_write = 1'b1;
+        queued_address = queued_address | {entry_warp[q], entry_reg[q][3:0]};
+        queued_data = queued_data | entry_word[q];
+      end
+    end
+  end
+
+  always_comb begin
+    arrival_address = '0;
+    arrival_target = '0;
+    arrival_size = '0;
+    arrival_part = '0;
+    arrival_signed = 1'b0;
+    for (int x = 0; x < 3; x++) begin
+      if (arrival_pick[x]) begin
+        arrival_address = arrival_address | {iss_warp, iss_reg[8*x +: 4]};
+        for (int c = 0; c < NUM_COLLECTORS; c++) begin
+          arrival_target[c][x] = collector_alloc[c];
+        end
+        arrival_size = arrival_size | iss_size[2*x +: 2];
+        arrival_part = arrival_part | iss_part[2*x +: 2];
+        arrival_signed = arrival_signed | iss_signed[x];
+      end
+    end
+  end
+
+  // the store ignores the data of a read, so the queued word goes straight on
   logic                           next_read;
   logic                           next_write;
   logic [7:0]                     next_address;
@@ -114,47 +184,14 @@ module drf_ctrl_scalar
   logic [1:0]                     next_part;
   logic                           next_signed;
 
-  always_comb begin
-    next_read = 1'b0;
-    next_write = 1'b0;
-    next_address = '0;
-    next_data = '0;
-    next_target = '0;
-    next_size = '0;
-    next_part = '0;
-    next_signed = 1'b0;
-    for (int c = 0; c < NUM_COLLECTORS; c++) begin
-      for (int x = 0; x < 3; x++) begin
-        if (read_grant[c][x][0]) begin
-          next_read = 1'b1;
-          next_address = next_address | {collector_warp[c], source_reg[c][x][3:0]};
-          next_target[c][x] = 1'b1;
-          next_size = next_size | source_size[c][x];
-          next_part = next_part | source_part[c][x];
-          next_signed = next_signed | source_signed[c][x];
-        end
-      end
-    end
-    for (int x = 0; x < 3; x++) begin
-      if (arrival_pick[x]) begin
-        next_read = next_read | ~arrival_blocked;
-        next_address = next_address | {iss_warp, iss_reg[8*x +: 4]};
-        for (int c = 0; c < NUM_COLLECTORS; c++) begin
-          next_target[c][x] = collector_alloc[c];
-        end
-        next_size = next_size | iss_size[2*x +: 2];
-        next_part = next_part | iss_part[2*x +: 2];
-        next_signed = next_signed | iss_signed[x];
-      end
-    end
-    for (int q = 0; q < WQ_DEPTH; q++) begin
-      if (entry_grant[q]) begin
-        next_write = 1'b1;
-        next_address = next_address | {entry_warp[q], entry_reg[q][3:0]};
-        next_data = next_data | entry_word[q];
-      end
-    end
-  end
+  assign next_read = arrival_first ? ~arrival_blocked : queued_read;
+  assign next_write = ~arrival_first & queued_write;
+  assign next_address = arrival_first ? arrival_address : queued_address;
+  assign next_data = queued_data;
+  assign next_target = arrival_first ? arrival_target : queued_target;
+  assign next_size = arrival_first ? arrival_size : queued_size;
+  assign next_part = arrival_first ? arrival_part : queued_part;
+  assign next_signed = arrival_first ? arrival_signed : queued_signed;
 
   // macro inputs straight from flops, read tracked until the data returns
   logic                           store_enable;

@@ -20,7 +20,6 @@ module drf_ctrl_wqueue
   // entry under check in the cycle after arrival, with its rename lookup
   output logic                                    check_valid,
   output logic [WQ_DEPTH-1:0]                     check_entry,
-  output logic [NUM_COLLECTORS-1:0][2:0]          check_match,
   output logic [3:0]                              check_warp,
   output logic [3:0]                              check_logical,
   input  logic                                    check_mapped,
@@ -160,6 +159,7 @@ module drf_ctrl_wqueue
   // older reads of the same row, where a scalar read counts as half 0. The
   // collector taken on the arrival edge is younger and waits for this entry.
   logic                           read_half;
+  logic [NUM_COLLECTORS-1:0][2:0] check_match;
   logic [NUM_COLLECTORS-1:0][2:0] arrival_wait_read;
 
   assign read_half = check_scalar ? 1'b0 : check_half;
@@ -167,7 +167,7 @@ module drf_ctrl_wqueue
   for (genvar c = 0; c < NUM_COLLECTORS; c++) begin : g_arrival_read
     for (genvar x = 0; x < 3; x++) begin : g_source
       assign check_match[c][x] = (source_scalar[c][x] == check_scalar) && collector_warp[c] == check_warp && (check_scalar ? source_reg[c][x][3:0] == check_reg[3:0] : source_reg[c][x] == check_reg);
-      assign arrival_wait_read[c][x] = check_match[c][x] & ~collector_new[c] & read_pending[c][x][read_half] & ~read_grant[c][x][read_half];
+      assign arrival_wait_read[c][x] = check_match[c][x] & ~collector_new[c] & read_pending[c][x][read_half];
     end
   end
 
@@ -177,7 +177,7 @@ module drf_ctrl_wqueue
   for (genvar q = 0; q < WQ_DEPTH; q++) begin : g_arrival_entry
     logic match;
     assign match = (entry_scalar[q] == check_scalar) && entry_warp[q] == check_warp && (check_scalar ? entry_reg[q][3:0] == check_reg[3:0] : entry_reg[q] == check_reg && entry_half[q] == check_half);
-    assign arrival_wait_entry[q] = match & entry_pending[q] & ~entry_done[q] & ~check_entry[q];
+    assign arrival_wait_entry[q] = match & entry_pending[q] & ~check_entry[q];
   end
 
   // entry records, loaded from the write-back inputs on every edge while the
@@ -228,6 +228,23 @@ module drf_ctrl_wqueue
   assign entry_pending = first_pending | second_pending | checked;
   assign busy_next = (entry_busy & ~drain & ~drop) | entry_alloc;
 
+  // waits ahead of the late grants, which clear them last
+  logic [WQ_DEPTH-1:0][NUM_COLLECTORS-1:0][2:0]  wait_read_kept;
+  logic [WQ_DEPTH-1:0][NUM_COLLECTORS-1:0][2:0]  wait_read_granted;
+  logic [WQ_DEPTH-1:0][WQ_DEPTH-1:0]             wait_entry_kept;
+
+  for (genvar q = 0; q < WQ_DEPTH; q++) begin : g_wait
+    logic wait_half;
+    assign wait_half = checked[q] ? read_half : entry_half[q];
+    assign wait_read_kept[q] = checked[q] ? arrival_wait_read : wait_read[q];
+    assign wait_entry_kept[q] = checked[q] ? arrival_wait_entry : wait_entry[q];
+    for (genvar c = 0; c < NUM_COLLECTORS; c++) begin : g_collector
+      for (genvar x = 0; x < 3; x++) begin : g_source
+        assign wait_read_granted[q][c][x] = read_grant[c][x][wait_half];
+      end
+    end
+  end
+
   always_ff @(posedge clk_state) begin
     if (rst) begin
       entry_busy <= '0;
@@ -249,19 +266,8 @@ module drf_ctrl_wqueue
         end else if (delay[q] != 2'd0) begin
           delay[q] <= delay[q] - 2'd1;
         end
-        if (checked[q]) begin
-          wait_read[q] <= arrival_wait_read;
-          wait_entry[q] <= arrival_wait_entry;
-        end else begin
-          for (int c = 0; c < NUM_COLLECTORS; c++) begin
-            for (int x = 0; x < 3; x++) begin
-              if (read_grant[c][x][entry_half[q]]) begin
-                wait_read[q][c][x] <= 1'b0;
-              end
-            end
-          end
-          wait_entry[q] <= wait_entry[q] & ~entry_done;
-        end
+        wait_read[q] <= wait_read_kept[q] & ~wait_read_granted[q];
+        wait_entry[q] <= wait_entry_kept[q] & ~entry_done;
       end
     end
   end
@@ -283,24 +289,34 @@ module drf_ctrl_wqueue
   end
 
   // credit
-  // both outcomes of an arrival are counted ahead, so that the late wb_valid
-  // only selects between them
-  logic [WQ_DEPTH-1:0] kept;
-  logic [4:0]          free_count;
+  // both outcomes of an arrival and of the check are counted ahead, so that
+  // the late wb_valid and rename lookup only select between them
+  logic [WQ_DEPTH-1:0] kept_pass;
+  logic [WQ_DEPTH-1:0] kept_drop;
+  logic [1:0][4:0]     free_count;
+  logic [1:0]          room_idle_for;
+  logic [1:0]          room_taken_for;
   logic                room_idle;
   logic                room_taken;
 
-  assign kept = entry_busy & ~drain & ~drop;
+  assign kept_pass = entry_busy & ~drain;
+  assign kept_drop = kept_pass & ~checked;
 
   always_comb begin
     free_count = '0;
     for (int q = 0; q < WQ_DEPTH; q++) begin
-      free_count = free_count + {4'b0000, ~kept[q]};
+      free_count[1] = free_count[1] + {4'b0000, ~kept_pass[q]};
+      free_count[0] = free_count[0] + {4'b0000, ~kept_drop[q]};
     end
   end
 
-  assign room_idle = free_count >= (5'd1 + {4'b0000, wb_credit});
-  assign room_taken = (&entry_busy) ? room_idle : free_count >= (5'd2 + {4'b0000, wb_credit});
+  for (genvar pass = 0; pass < 2; pass++) begin : g_room
+    assign room_idle_for[pass] = free_count[pass] >= (5'd1 + {4'b0000, wb_credit});
+    assign room_taken_for[pass] = (&entry_busy) ? room_idle_for[pass] : free_count[pass] >= (5'd2 + {4'b0000, wb_credit});
+  end
+
+  assign room_idle = room_idle_for[check_pass];
+  assign room_taken = room_taken_for[check_pass];
 
   always_ff @(posedge clk_free) begin
     if (rst_port) begin
