@@ -48,8 +48,8 @@ The sizes are set in ``drf_pkg``.
      - 4
      - operand collectors, accepted range 2 to 6 (see Collector count under Sizes and margins)
    * - ``COL_W``
-     - 3
-     - width of a collector number
+     - 2
+     - width of a collector number, the base-2 logarithm of ``NUM_COLLECTORS`` rounded up, so that no bit between levels is constant
    * - ``WQ_DEPTH``
      - 8
      - write queue entries, and write buffer slots in each slice

@@ -2,7 +2,7 @@ package drf_pkg;
 
   // sizing
   localparam int NUM_COLLECTORS = 4;
-  localparam int COL_W = 3;
+  localparam int COL_W = $clog2(NUM_COLLECTORS);
   localparam int NUM_WARPS = 16;
   localparam int NUM_BATCHES = 32;
   localparam int NUM_BANKS = 4;
