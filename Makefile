@@ -1,0 +1,135 @@
+SHELL := bash
+.SHELLFLAGS := -eo pipefail -c
+.DELETE_ON_ERROR:
+.SECONDARY:
+
+export FLOW_HOME ?= /opt/orfs/flow
+export THREADS ?= 4
+export TMPDIR ?= /tmp
+RTL_DIR ?= rtl
+
+PARTITIONS := drf_slice drf_ctrl
+LEVELS := $(PARTITIONS) drf_top
+CORNERS := slow typical fast
+
+YOSYS_VERSION := $(shell yosys -V 2>/dev/null)
+OPENROAD_VERSION := $(shell openroad -version 2>/dev/null)
+
+design_json = $(if $(filter drf_top,$1),design.json,designs/$1.json)
+rtl_files = $(shell python3 -c 'import glob, json; files = json.load(open("$(call design_json,$1)"))["files"]; \
+  print(" ".join(f for p in files for f in sorted(glob.glob(p.replace("rtl/", "$(RTL_DIR)/", 1)))))')
+
+FLOW_COMMON := flow/config.tcl flow/open.tcl
+KIT_LIBS := $(foreach vt,LVT RVT SLVT,$(foreach corner,SS TT FF,build/kit/asap7sc7p5t_SEQ_$(vt)_$(corner)_nldm_220123.lib))
+OPENROAD := openroad -no_init -no_splash -exit
+IMAGE := QT_QPA_PLATFORM=offscreen timeout 600 openroad -no_init -no_splash -exit
+
+# A stage reruns when the content of its inputs changes. The stamp is rewritten only then,
+# so a fresh checkout with new file dates leaves a kept build folder alone.
+define stamp
+	@mkdir -p $(@D)
+	@sum=$$( { echo "$(2)"; for f in $(1); do if [ -f "$$f" ]; then sha256sum "$$f"; else echo "missing $$f"; fi; done; } | sha256sum ); \
+	if [ ! -f $@ ] || [ "$$(cat $@)" != "$$sum" ]; then echo "$$sum" > $@; fi
+endef
+
+# run a tool for a stage with its log in the level's logs folder
+define run
+	@mkdir -p build/$(1)/logs
+	@echo "[$(1)] $(2)"
+	@LEVEL=$(1) BUILD_DIR=build/$(1) $(3) > build/$(1)/logs/$(2).log 2>&1 || { tail -30 build/$(1)/logs/$(2).log; exit 1; }
+endef
+
+.PHONY: all place model ci-flow clean-flow FORCE $(addsuffix -place,$(LEVELS)) $(addsuffix -check,$(LEVELS)) \
+  $(addsuffix -synth,$(LEVELS)) check
+
+all: place
+
+place: $(addsuffix -place,$(LEVELS))
+
+check: $(addsuffix -check,$(LEVELS))
+
+model:
+	$(MAKE) -C model
+
+build/kit/.stamp: FORCE
+	$(call stamp,flow/kit.tcl,$(OPENROAD_VERSION) $(FLOW_HOME))
+$(KIT_LIBS) &: build/kit/.stamp
+	@echo "[kit] sequential libraries"
+	@KIT_DIR=build/kit $(OPENROAD) flow/kit.tcl > build/kit/kit.log 2>&1 || { cat build/kit/kit.log; exit 1; }
+
+define level_rules
+$(1)-synth: build/$(1)/1_synth.v
+$(1)-place: build/$(1)/5_place.odb build/$(1)/reports/5_place.txt build/$(1)/reports/5_place.png
+$(1)-check: build/$(1)/5_place.odb
+	$$(call run,$(1),check_floorplan,$(OPENROAD) scripts/check_floorplan.tcl)
+
+build/$(1)/.synth.stamp: $(KIT_LIBS) FORCE
+	$$(call stamp,$$(call rtl_files,$(1)) $(call design_json,$(1)) $(KIT_LIBS) flow/synth.tcl flow/abc.script flow/config.tcl flow/$(1).tcl,$(YOSYS_VERSION) $(RTL_DIR))
+build/$(1)/1_synth.v: build/$(1)/.synth.stamp
+	$$(call run,$(1),1_synth,RTL_FILES="$$(call rtl_files,$(1))" yosys -c flow/synth.tcl)
+
+build/$(1)/.floorplan.stamp: build/$(1)/1_synth.v $(2) $(KIT_LIBS) FORCE
+	$$(call stamp,$$(filter-out FORCE,$$^) flow/floorplan.tcl flow/floorplan/$(1).tcl $(FLOW_COMMON) flow/$(1).tcl,$(OPENROAD_VERSION))
+build/$(1)/2_floorplan.odb: build/$(1)/.floorplan.stamp
+	$$(call run,$(1),2_floorplan,$(OPENROAD) flow/floorplan.tcl)
+
+build/$(1)/.pdn.stamp: build/$(1)/2_floorplan.odb $(KIT_LIBS) FORCE
+	$$(call stamp,$$(filter-out FORCE,$$^) flow/pdn.tcl $(FLOW_COMMON) flow/$(1).tcl,$(OPENROAD_VERSION))
+build/$(1)/3_pdn.odb: build/$(1)/.pdn.stamp
+	$$(call run,$(1),3_pdn,$(OPENROAD) flow/pdn.tcl)
+
+build/$(1)/.scan.stamp: build/$(1)/3_pdn.odb $(KIT_LIBS) FORCE
+	$$(call stamp,$$(filter-out FORCE,$$^) flow/scan.tcl $(FLOW_COMMON) flow/$(1).tcl,$(OPENROAD_VERSION))
+build/$(1)/4_scan.odb: build/$(1)/.scan.stamp
+	$$(call run,$(1),4_scan,$(OPENROAD) flow/scan.tcl)
+
+build/$(1)/.gplace.stamp: build/$(1)/4_scan.odb $(KIT_LIBS) FORCE
+	$$(call stamp,$$(filter-out FORCE,$$^) constraints/$(1).func.sdc flow/global_place.tcl $(FLOW_COMMON) flow/$(1).tcl,$(OPENROAD_VERSION))
+build/$(1)/5_1_gplace.odb: build/$(1)/.gplace.stamp
+	$$(call run,$(1),5_1_gplace,$(OPENROAD) flow/global_place.tcl)
+
+build/$(1)/.place.stamp: build/$(1)/5_1_gplace.odb $(KIT_LIBS) FORCE
+	$$(call stamp,$$(filter-out FORCE,$$^) constraints/$(1).func.sdc flow/place.tcl $(FLOW_COMMON) flow/$(1).tcl,$(OPENROAD_VERSION))
+build/$(1)/5_place.odb: build/$(1)/.place.stamp
+	$$(call run,$(1),5_place,$(OPENROAD) flow/place.tcl)
+
+build/$(1)/.report.stamp: build/$(1)/5_place.odb $(KIT_LIBS) FORCE
+	$$(call stamp,$$(filter-out FORCE,$$^) constraints/$(1).func.sdc flow/report.tcl $(FLOW_COMMON) flow/$(1).tcl,$(OPENROAD_VERSION))
+build/$(1)/reports/5_place.txt: build/$(1)/.report.stamp
+	$$(call run,$(1),5_report,STAGE=5_place $(OPENROAD) flow/report.tcl)
+
+build/$(1)/.image.stamp: build/$(1)/5_place.odb $(KIT_LIBS) FORCE
+	$$(call stamp,$$(filter-out FORCE,$$^) flow/image.tcl $(FLOW_COMMON),$(OPENROAD_VERSION))
+build/$(1)/reports/5_place.png: build/$(1)/.image.stamp
+	$$(call run,$(1),5_image,STAGE=5_place $(IMAGE) flow/image.tcl)
+endef
+
+define abstract_rules
+build/$(1)/.abstract.stamp: build/$(1)/5_place.odb $(KIT_LIBS) FORCE
+	$$(call stamp,$$(filter-out FORCE,$$^) constraints/$(1).func.sdc flow/abstract.tcl $(FLOW_COMMON) flow/$(1).tcl,$(OPENROAD_VERSION))
+build/$(1)/abstract/$(1).lef: build/$(1)/.abstract.stamp
+	$$(call run,$(1),6_abstract_lef,CORNER=lef $(OPENROAD) flow/abstract.tcl)
+build/$(1)/abstract/$(1)_%.lib: build/$(1)/.abstract.stamp
+	$$(call run,$(1),6_abstract_$$*,CORNER=$$* $(OPENROAD) flow/abstract.tcl)
+endef
+
+PARTITION_VIEWS := $(foreach p,$(PARTITIONS),build/$(p)/abstract/$(p).lef $(foreach c,$(CORNERS),build/$(p)/abstract/$(p)_$(c).lib))
+
+$(foreach p,$(PARTITIONS),$(eval $(call level_rules,$(p),)))
+$(foreach p,$(PARTITIONS),$(eval $(call abstract_rules,$(p))))
+$(eval $(call level_rules,drf_top,$(PARTITION_VIEWS)))
+
+# CI: the slice through global placement, its constraints, macros, supplies, floorplan and chains checked
+ci-flow: build/drf_slice/5_1_gplace.odb
+	@status=0; \
+	for check in check_constraints check_floorplan; do \
+	  LEVEL=drf_slice BUILD_DIR=build/drf_slice STAGE=5_1_gplace $(OPENROAD) scripts/$$check.tcl \
+	    > build/drf_slice/logs/ci_$$check.log 2>&1 || status=1; \
+	  grep -h "^\(PASS\|FAIL\|INFO\|  \)" build/drf_slice/logs/ci_$$check.log || status=1; \
+	done; \
+	exit $$status
+
+clean-flow:
+	rm -rf $(addprefix build/,$(LEVELS) kit)
+
+-include ci.mk

@@ -1,0 +1,40 @@
+# continuous integration: function at every level, the slice through global placement, early
+# constraint checks at every level and the floorplan check on a bad input
+CI_DIR := build/ci
+SIGNOFF_RUN := signoff run
+
+.PHONY: ci ci-function ci-early ci-floorplan-bad $(addprefix ci-function-,$(LEVELS)) $(addprefix ci-early-,$(LEVELS))
+
+ci: ci-function ci-flow ci-early ci-floorplan-bad
+
+ci-function: $(addprefix ci-function-,$(LEVELS))
+
+ci-function-drf_top:
+	$(SIGNOFF_RUN) signoff/drf_top.toml --only lock,design,bench,mutants --out $(CI_DIR)/drf_top -j 4
+
+ci-function-drf_slice:
+	$(SIGNOFF_RUN) signoff/drf_slice.toml --only lock,design,bench,mutants --out $(CI_DIR)/drf_slice -j 3
+
+ci-function-drf_ctrl:
+	$(SIGNOFF_RUN) signoff/drf_ctrl.toml --only lock,design,bench,mutants --out $(CI_DIR)/drf_ctrl -j 3
+
+ci-early: $(addprefix ci-early-,$(LEVELS))
+
+ci-early-drf_slice: ci-flow
+	$(SIGNOFF_RUN) signoff/drf_slice.toml --early build/drf_slice/5_1_gplace.odb --out $(CI_DIR)/early_drf_slice -j 2
+
+ci-early-drf_ctrl: build/drf_ctrl/1_synth.v
+	$(SIGNOFF_RUN) signoff/drf_ctrl.toml --early build/drf_ctrl/1_synth.v --out $(CI_DIR)/early_drf_ctrl -j 2
+
+ci-early-drf_top: build/drf_top/1_synth.v
+	$(SIGNOFF_RUN) signoff/drf_top.toml --early build/drf_top/1_synth.v --out $(CI_DIR)/early_drf_top -j 2
+
+# the floorplan check must fail when it is told to expect an orientation that the slice's macros do not have
+ci-floorplan-bad: ci-flow
+	@if LEVEL=drf_slice BUILD_DIR=build/drf_slice STAGE=5_1_gplace EXPECT_MACRO_ORIENTS="R0 R0 R0 R0" \
+	    $(OPENROAD) scripts/check_floorplan.tcl > build/drf_slice/logs/ci_check_floorplan_bad.log 2>&1; then \
+	  echo "FAIL the floorplan check passed a wrong macro orientation"; exit 1; \
+	else \
+	  grep -h "^FAIL" build/drf_slice/logs/ci_check_floorplan_bad.log | head -3; \
+	  echo "PASS the floorplan check fails on a wrong macro orientation"; \
+	fi

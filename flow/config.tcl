@@ -1,0 +1,81 @@
+set level $::env(LEVEL)
+set build_dir $::env(BUILD_DIR)
+set flow_dir [file dirname [file normalize [info script]]]
+set platform_dir $::env(FLOW_HOME)/platforms/asap7
+set lib_dir $platform_dir/lib/NLDM
+set kit_dir build/kit
+set threads [expr {[info exists ::env(THREADS)] ? $::env(THREADS) : 4}]
+
+# libraries
+set vt_list {L R SL}
+set vt_names {L LVT R RVT SL SLVT}
+set corner_tags {slow SS typical TT fast FF}
+set macro_masters {fakeram_256x128 fakeram7_256x32}
+
+proc liberty_files {corner} {
+  global vt_list vt_names corner_tags lib_dir kit_dir macro_masters
+  set tag [dict get $corner_tags $corner]
+  set files {}
+  foreach vt $vt_list {
+    set name [dict get $vt_names $vt]
+    foreach {group release} {AO 211120 INVBUF 220122 OA 211120 SIMPLE 211120} {
+      lappend files $lib_dir/asap7sc7p5t_${group}_${name}_${tag}_nldm_$release.lib.gz
+    }
+    lappend files $kit_dir/asap7sc7p5t_SEQ_${name}_${tag}_nldm_220123.lib
+  }
+  foreach master $macro_masters {
+    lappend files $lib_dir/$master.lib
+  }
+  return $files
+}
+
+set tech_lef $platform_dir/lef/asap7_tech_1x_201209.lef
+set cell_lefs {}
+foreach vt $vt_list {
+  lappend cell_lefs $platform_dir/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef
+}
+foreach master $macro_masters {
+  lappend cell_lefs $platform_dir/lef/$master.lef
+}
+
+# cells
+set primary_vt [lindex $vt_list 0]
+set site asap7sc7p5t
+set row_height 0.270
+set site_width 0.054
+set tap_cell TAPCELL_ASAP7_75t_$primary_vt
+set tie_hi TIEHIx1_ASAP7_75t_$primary_vt
+set tie_lo TIELOx1_ASAP7_75t_$primary_vt
+set buffer_cell BUFx2_ASAP7_75t_$primary_vt
+set clock_buffers [lmap size {4 8 12} {string cat BUFx${size}_ASAP7_75t_ $primary_vt}]
+set scan_cell SDFHx1_ASAP7_75t
+set dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*}
+
+# synthesis
+set clock_period_ps 943
+set abc_load_ff 3.898
+set slvt_share_max 0.35
+
+# floorplan
+set die_margin 1.08
+set macro_halo 1.0
+set tap_distance 25
+set pin_layer_vertical M5
+set pin_layer_horizontal M4
+
+# placement
+set place_density 0.62
+set place_displacement {0 0}
+set min_routing_layer M2
+set min_clock_layer M4
+
+# scan
+set scan_chain_max 1000
+set sync_first_stage *sync*stage1*
+
+# timing
+set setup_uncertainty_ps 30
+set ocv_derate 0.05
+set macro_derate 0.10
+
+source $flow_dir/$level.tcl

@@ -1,0 +1,26 @@
+init_partition_outline
+lassign [ord::get_core_area] core_left core_bottom core_right core_top
+
+# scalar macro in the middle of the north edge
+set macros [instances_of $scalar_master]
+if {[llength $macros] != 1} {
+  utl::error FLW 4 "expected one $scalar_master macro, found [llength $macros]"
+}
+set macro [lindex $macros 0]
+set macro_width [ord::dbu_to_microns [[$macro getMaster] getWidth]]
+set macro_height [ord::dbu_to_microns [[$macro getMaster] getHeight]]
+set macro_x [expr {$core_left + [snap [expr {($core_right - $core_left - $macro_width) / 2.0}] $site_width]}]
+set macro_y [expr {$core_bottom + floor(($core_top - $core_bottom - $macro_height) / $row_height) * $row_height}]
+place_macro -macro_name [$macro getName] -location [list $macro_x $macro_y] -orientation $scalar_orient -exact
+set blocked [list [list [expr {$macro_x - $macro_halo}] [expr {$macro_x + $macro_width + $macro_halo}]]]
+
+# commands and operands leave south, everything else enters north
+set south [ports_matching $south_pins]
+set north {}
+foreach name [ports_matching *] {
+  if {[lsearch -exact $south $name] < 0} {
+    lappend north $name
+  }
+}
+place_edge_pins north $north [free_spans $core_left $core_right $blocked] $pin_layer_vertical
+place_edge_pins south $south [list [list $core_left $core_right]] $pin_layer_vertical

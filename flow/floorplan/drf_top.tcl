@@ -1,0 +1,76 @@
+# outline from the partitions: slices in a row on the south strip, control across the north band
+set block [ord::get_db_block]
+set slices [lmap name $slice_instances {$block findInst $name}]
+set ctrl [$block findInst $ctrl_instance]
+set slice_master [[lindex $slices 0] getMaster]
+set slice_width [ord::dbu_to_microns [$slice_master getWidth]]
+set slice_height [ord::dbu_to_microns [$slice_master getHeight]]
+set ctrl_width [ord::dbu_to_microns [[$ctrl getMaster] getWidth]]
+set ctrl_height [ord::dbu_to_microns [[$ctrl getMaster] getHeight]]
+set core_width [expr {[llength $slices] * $slice_width + ([llength $slices] - 1) * $partition_channel}]
+set core_height [snap [expr {$strip_height + $slice_height + $band_gap + $ctrl_height}] $row_height]
+set core_left $die_margin
+set core_bottom $die_margin
+set core_right [expr {$core_left + $core_width}]
+set core_top [expr {$core_bottom + $core_height}]
+initialize_floorplan -site $site \
+  -die_area [list 0 0 [expr {$core_right + $die_margin}] [expr {$core_top + $die_margin}]] \
+  -core_area [list $core_left $core_bottom $core_right $core_top]
+source $platform_dir/openRoad/make_tracks.tcl
+utl::info FLW 3 [format "partitions %.2f x %.2f and %.2f x %.2f um; core %.2f x %.2f um" \
+  $slice_width $slice_height $ctrl_width $ctrl_height $core_width $core_height]
+
+# partitions
+set slice_y [expr {$core_bottom + $strip_height}]
+set index 0
+foreach slice $slices {
+  set x [expr {$core_left + $index * ($slice_width + $partition_channel)}]
+  place_macro -macro_name [$slice getName] -location [list $x $slice_y] -orientation R0 -exact
+  incr index
+}
+set ctrl_x [expr {$core_left + [snap [expr {($core_width - $ctrl_width) / 2.0}] $site_width]}]
+set ctrl_y [expr {$core_top - $ctrl_height}]
+place_macro -macro_name [$ctrl getName] -location [list $ctrl_x $ctrl_y] -orientation R0 -exact
+
+# north: issue west of control, release and allocation east of it, clock and reset at its west corner,
+# where their buffers find rows
+set ctrl_right [expr {$ctrl_x + $ctrl_width}]
+set corner_left [expr {$ctrl_x - $macro_halo - $clock_pin_span}]
+place_edge_pins north [ports_matching $north_west_pins] [list [list $core_left $corner_left]] $pin_layer_vertical
+place_edge_pins north [ports_matching $north_middle_pins] [list [list $corner_left [expr {$ctrl_x - $macro_halo}]]] $pin_layer_vertical
+place_edge_pins north [ports_matching $north_east_pins] [list [list $ctrl_right $core_right]] $pin_layer_vertical
+
+# west: the register port beside the band, scan beside the slices
+set band_bottom [expr {$slice_y + $slice_height}]
+set csr [ports_matching {csr_*}]
+place_edge_pins west $csr [list [list $band_bottom $core_top]] $pin_layer_horizontal
+place_edge_pins west [ports_matching {scan_*}] [list [list $core_bottom $band_bottom]] $pin_layer_horizontal
+
+# south: each lane's bits straight under the slice pins they feed, the rest under the middle channel
+set placed {}
+foreach port [$block getBTerms] {
+  set name [$port getName]
+  if {![regexp {^(\w+)\[(\d+)\]$} $name -> bus bit]} {
+    continue
+  }
+  if {$bus in $lane_buses} {
+    set width [expr {32 * $lanes_per_slice}]
+  } elseif {$bus eq $lane_select} {
+    set width $lanes_per_slice
+  } else {
+    continue
+  }
+  set slice [lindex $slices [expr {$bit / $width}]]
+  set box [[$slice findITerm "$bus\[[expr {$bit % $width}]\]"] getBBox]
+  place_side_pin south $name [ord::dbu_to_microns [expr {([$box xMin] + [$box xMax]) / 2}]] $pin_layer_vertical
+  lappend placed $name
+}
+set rest {}
+foreach name [ports_matching {opd_* wb_*}] {
+  if {$name ni $placed} {
+    lappend rest $name
+  }
+}
+set middle [expr {[llength $slices] / 2}]
+set channel_left [expr {$core_left + $middle * $slice_width + ($middle - 1) * $partition_channel}]
+place_edge_pins south $rest [list [list $channel_left [expr {$channel_left + $partition_channel}]]] $pin_layer_vertical
