@@ -3,9 +3,13 @@
 CI_DIR := build/ci
 SIGNOFF_RUN := signoff run
 
-.PHONY: ci ci-function ci-early ci-floorplan-bad $(addprefix ci-function-,$(LEVELS)) $(addprefix ci-early-,$(LEVELS))
+.PHONY: ci ci-all ci-function ci-early ci-floorplan-bad $(addprefix ci-function-,$(LEVELS)) $(addprefix ci-early-,$(LEVELS))
 
-ci: ci-function ci-flow ci-early ci-floorplan-bad
+# the checks run side by side, about 15 cores in all
+ci:
+	$(MAKE) -j 4 ci-all
+
+ci-all: ci-function ci-flow ci-early ci-floorplan-bad
 
 ci-function: $(addprefix ci-function-,$(LEVELS))
 
