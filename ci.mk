@@ -14,13 +14,13 @@ ci-all: ci-function ci-flow ci-early ci-floorplan-bad
 ci-function: $(addprefix ci-function-,$(LEVELS))
 
 ci-function-drf_top:
-	$(SIGNOFF_RUN) signoff/drf_top.toml --only lock,design,bench,mutants --out $(CI_DIR)/drf_top -j 4
+	$(SIGNOFF_RUN) signoff/drf_top.toml --only lock,design,bench,mutants --out $(CI_DIR)/function_drf_top -j 4
 
 ci-function-drf_slice:
-	$(SIGNOFF_RUN) signoff/drf_slice.toml --only lock,design,bench,mutants --out $(CI_DIR)/drf_slice -j 3
+	$(SIGNOFF_RUN) signoff/drf_slice.toml --only lock,design,bench,mutants --out $(CI_DIR)/function_drf_slice -j 3
 
 ci-function-drf_ctrl:
-	$(SIGNOFF_RUN) signoff/drf_ctrl.toml --only lock,design,bench,mutants --out $(CI_DIR)/drf_ctrl -j 3
+	$(SIGNOFF_RUN) signoff/drf_ctrl.toml --only lock,design,bench,mutants --out $(CI_DIR)/function_drf_ctrl -j 3
 
 ci-early: $(addprefix ci-early-,$(LEVELS))
 
