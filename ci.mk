@@ -38,7 +38,9 @@ ci-floorplan-bad: ci-flow
 	@if LEVEL=drf_slice BUILD_DIR=build/drf_slice STAGE=5_1_gplace EXPECT_MACRO_ORIENTS="R0 R0 R0 R0" \
 	    $(OPENROAD) scripts/check_floorplan.tcl > build/drf_slice/logs/ci_check_floorplan_bad.log 2>&1; then \
 	  echo "FAIL the floorplan check passed a wrong macro orientation"; exit 1; \
-	else \
-	  grep -h "^FAIL" build/drf_slice/logs/ci_check_floorplan_bad.log | head -3; \
+	elif grep -q "^FAIL macro_orientation" build/drf_slice/logs/ci_check_floorplan_bad.log; then \
+	  grep -h "^FAIL" build/drf_slice/logs/ci_check_floorplan_bad.log; \
 	  echo "PASS the floorplan check fails on a wrong macro orientation"; \
+	else \
+	  echo "FAIL the floorplan check failed, but not on the macro orientation"; exit 1; \
 	fi
