@@ -61,7 +61,9 @@ define level_rules
 $(1)-synth: build/$(1)/1_synth.v
 $(1)-place: build/$(1)/5_place.odb build/$(1)/reports/5_place.txt build/$(1)/reports/5_place.png
 $(1)-check: build/$(1)/5_place.odb
-	$$(call run,$(1),check_floorplan,$(OPENROAD) scripts/check_floorplan.tcl)
+	@status=0; LEVEL=$(1) BUILD_DIR=build/$(1) $(OPENROAD) scripts/check_floorplan.tcl \
+	  > build/$(1)/logs/check_floorplan.log 2>&1 || status=1; \
+	grep -h "^\(PASS\|FAIL\|INFO\|  \)" build/$(1)/logs/check_floorplan.log; exit $$$$status
 
 build/$(1)/.synth.stamp: $(KIT_LIBS) FORCE
 	$$(call stamp,$$(call rtl_files,$(1)) $(call design_json,$(1)) $(KIT_LIBS) flow/synth.tcl flow/abc.script flow/config.tcl flow/$(1).tcl,$(YOSYS_VERSION) $(RTL_DIR))

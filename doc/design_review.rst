@@ -3,7 +3,7 @@ Mirach-RF design review
 
 The architecture plan was reviewed against the requirements before design work began. Each finding is shown by a concrete failing case, and the plan was changed as the Fix column says. Later changes to the architecture are reviewed in the same way and added here.
 
-The last column names the test or run that covers each fix and says whether it exists yet. At this revision none of them has a recorded result.
+The last column names the test or run that covers each fix and the run that last passed it. R7 and R10 have no result yet.
 
 .. list-table::
    :header-rows: 1
@@ -18,32 +18,32 @@ The last column names the test or run that covers each fix and says whether it e
      - The write queue is full of bank 2 writes, so a write-back to warp 2's r9 waits in the top's stage while ``wb_ready`` stays high. An issue reading r9, accepted one edge later or on the same edge, reaches control first and reads the old value. An issue held for a collector can likewise be overtaken by a younger write-back.
      - serious
      - The readies of issue, release, allocation request and write-back are credits kept by control, so no accepted transfer waits in the top and control sees every port in acceptance order. Transfers accepted on one edge are ordered write-back, issue, release.
-     - Testbench run ``test=hazard``, with the write queue full and a dependent issue one edge after and on the same edge as the write-back. Not written yet.
+     - Testbench run ``test=hazard``, with the write queue full and a dependent issue one edge after and on the same edge as the write-back. Passes in run ``ci-0242``.
    * - R2
      - All collectors are busy and a store of warp 3 waits. An exit of warp 3 then frees its batches, warp 8 is granted them, and the store reads zeros or warp 8's data.
      - serious
      - R1's in-order arrival and same-edge order, and a release is applied only after every older issue of its warp has its operands read.
-     - Testbench run ``test=backpressure``, with the collectors held busy by ``opd_ready`` low and an issue then an exit of the same warp, also on one edge. Not written yet. The Murphi ownership model (``model/ownership.m``) is in the repository, with no checked result yet.
+     - Testbench run ``test=backpressure``, with the collectors held busy by ``opd_ready`` low and an issue then an exit of the same warp, also on one edge; passes in run ``ci-0242``. The Murphi ownership model finds no error (Murphi models document).
    * - R3
      - Warp 2's batch 0 reaches zero and is freed, and warp 6 is allocated it. Warp 2 exits and frees batch 0 again through its stale entry, and warp 7 is granted it too.
      - serious
      - The rename entry is cleared in the same step that frees its batch (count, saturation or exit). Exit frees only valid entries, and a release, read or write through a cleared entry takes the unmapped path.
-     - The Murphi ownership model, with no checked result yet, and testbench run ``test=alloc`` (early free, reallocation to another warp, exit). Not written yet.
+     - The Murphi ownership model, which finds no error, and testbench run ``test=alloc`` (early free, reallocation to another warp, exit), which passes in run ``ci-0242``.
    * - R4
      - A collector is held for at least 6 cycles, so 2 collectors reach at most 67% of peak, and 3 fail once bank conflicts (about 0.8 cycles an instruction) and queueing are added. A collector count chosen by cell total alone can miss the 80% target.
      - serious
      - ``NUM_COLLECTORS`` is the value nearest the planned size among those whose workload run reaches 80% of peak, and a collector is reallocated on the edge at which its half 1 enters the operand stage.
-     - The workload run's ``throughput_pct`` at the chosen count and at the next smaller one, recorded in runs/ with the first synthesis. Not run yet.
+     - The workload run's ``throughput_pct``: 80.8 at four collectors and 64.0 at three (runs ``bench-c4`` and ``bench-c3``, recorded in runs/ with the first synthesis).
    * - R5
      - A warp launched with 16 threads releases all 16 registers of a batch, and the counter stops at 256, so the batch is held until exit.
      - moderate
      - The allocation request carries ``req_threads``, and each counter starts at 16 times that. An exit means the whole warp has finished and ignores ``threads``.
-     - Testbench run ``test=alloc``, with a 16-thread warp whose batch is freed by releases alone. Not written yet.
+     - Testbench run ``test=alloc``, with a 16-thread warp whose batch is freed by releases alone. Passes in run ``ci-0242``.
    * - R6
      - ``alc_req_ready`` is a register with a synchronous reset. With ``alc_req_valid`` high and ``rst_n`` falling 300 ps after an edge, the next edge both accepts the request and clears it, and no grant ever comes.
      - serious
      - Each domain's reset synchronizer asserts at once, and its output forces every ready, every valid and ``free_count`` of that domain's ports to 0 without waiting for an edge.
-     - Testbench runs ``test=reset_core`` and ``test=reset_csr``, holding valid high on every port across the fall of each reset, each reset alone in mid-traffic, with an access in the first cycle after each reset ends. Not written yet.
+     - Testbench runs ``test=reset_core`` and ``test=reset_csr``, holding valid high on every port across the fall of each reset, each reset alone in mid-traffic, with an access in the first cycle after each reset ends. Both pass in run ``ci-0242``.
    * - R7
      - A partition-level clock gate takes its enable from state behind it. At power-up it can read idle, and the free list, rename valid bits and counters never see a reset edge.
      - moderate
@@ -53,14 +53,39 @@ The last column names the test or run that covers each fix and says whether it e
      - With a 30/35/35 split control keeps 330 ps for the issue path, about 265 ps of logic after setup and uncertainty, while three 256-entry rename reads take about 420 ps in LVT at SS.
      - serious
      - The top's issue, release and allocation stages sit beside control and take 25% including the wire, which leaves control 75%.
-     - Control's placed timing at SS on the rename path. Not run yet.
+     - Control's placed timing at SS on the rename path: control places with no failing endpoint in run ``place-0254``.
    * - R9
      - Outlines sized at 52% from the plain synthesized netlist put placed slices near 54% and control near 60% once scan flops are in, 7 to 16 more points come with the tree and repair, and the top's stack left only 7 um.
      - moderate
      - Utilization is counted on the placed database with scan flops and clock gates, before the tree, and the top's height is derived from the partitions' outlines (about 550 x 220 um).
-     - The floorplan check in CI on each level's placed database. Not in the repository yet.
+     - The floorplan check (``scripts/check_floorplan.tcl``), in CI on the slice's placed database (run ``ci-0242``) and on each level's in run ``place-0254``.
    * - R10
      - The 16 bank macros put about 1.5 W/mm² into the slices' macro row before any standard cell. A top grid with bumps 50 um apart is estimated to drop 2.7% at 1.6 W/mm², while a partition's own drop is about 0.2%, so the top needs most of the 3%.
      - moderate
      - The drop limit is split as 2.4% for the top and 0.6% for each partition. The top is fed from bumps on M9, given to the analysis as pads, with a bump of each rail over every slice's macro row.
      - The drop analysis of each level at the first routed database. Not run yet.
+
+Changes after the review
+------------------------
+
+These changes to the plan came from runs of the RTL and were checked against the same requirements. None changes an outcome of the interface document.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 40 30
+
+   * - Change
+     - Reason
+     - Covered by
+   * - A write-back's rename lookup is one cycle after it reaches control, so the earliest write grant is on edge 3, not edge 2.
+     - The write-back stage's signals leave control 35% of the period, which holds no rename lookup.
+     - ``test=hazard`` and the Murphi ordering model's Decision 10; the write keeps its age from arrival.
+   * - Among accesses that are free to go, a vector write that no queued read waits for yields to reads until the write queue is full.
+     - Strict oldest-first gave 72.7% of peak at four collectors.
+     - ``test=workload`` (80.8%) and ``test=hazard``; the row rules stay explicit in the RTL.
+   * - A scalar read is issued on edge 1 and its value goes straight into control's operand register.
+     - Three scalar sources took 8 cycles to first operands.
+     - ``test=latency`` and ``test=scalar``.
+   * - Each partition registers its reset once more; control keeps its credits on the incoming reset.
+     - The reset port arrives at 65% of the period and fans out to some 4,500 flops.
+     - ``test=reset_core`` and the readies' rise on the stated edge.

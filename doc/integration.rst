@@ -145,7 +145,7 @@ The block's static drop limit is 3% per rail, counted from its bumps to its cell
 Scan
 ----
 
-The block has 35 scan chains, from ``scan_in[34:0]`` to ``scan_out[34:0]``: 6 in each lane slice, 4 in control, 6 in the top on ``clk`` and 1 in the top on ``csr_clk``. Each chain holds at most 1,000 flops and stays in one clock domain. Shift runs at 100 MHz with ``scan_en`` and ``scan_mode`` at 1, and the functional mode holds both at 0.
+The block has 36 scan chains, from ``scan_in[35:0]`` to ``scan_out[35:0]``: 6 in each lane slice, 5 in control, 6 in the top on ``clk`` and 1 in the top on ``csr_clk``. Each chain holds at most 1,000 flops and stays in one clock domain. Shift runs at 100 MHz with ``scan_en`` and ``scan_mode`` at 1, and the functional mode holds both at 0.
 
 Every scan flop (``SDFHx1``) passes its data on inverted, so a chain inverts its data when it holds an odd number of flops. The length, polarity and pin of each chain come with scan stitching and are to come.
 

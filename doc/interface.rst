@@ -20,7 +20,7 @@ Port            Dir   Meaning
 ``csr_rst_n``   in    register port reset, active low, asynchronous assertion
 ``scan_en``     in    scan shift enable, 0 in functional mode
 ``scan_mode``   in    scan test mode, 0 in functional mode
-``scan_in``     in    scan chain inputs, 35 chains
+``scan_in``     in    scan chain inputs, 36 chains
 ``scan_out``    out   scan chain outputs
 =============== ===== ========================================================================
 

@@ -66,8 +66,8 @@ The sizes are set in ``drf_pkg``.
      - 4, 4, 4
      - banks, lane slices, lanes in each slice
    * - ``SLICE_SCAN_CHAINS``, ``CTRL_SCAN_CHAINS``, ``TOP_CLK_SCAN_CHAINS``, ``TOP_CSR_SCAN_CHAINS``
-     - 6, 4, 6, 1
-     - scan chains of each level (35 at the top's pins)
+     - 6, 5, 6, 1
+     - scan chains of each level (36 at the top's pins)
 
 ``NUM_COLLECTORS`` is the only sizing parameter. After the first synthesis it is set to the value whose total comes nearest 112,000 cells among the values whose workload run reaches 80% of peak.
 
@@ -442,12 +442,12 @@ Every flop has a synchronous reset or none, except the two flops of each reset s
 Level        Domain       Chains   Flops at most
 ============ ============ ======== ================
 each slice   ``clk``      6        6,000
-control      ``clk``      4        4,000
+control      ``clk``      5        5,000
 top          ``clk``      6        6,000
 top          ``csr_clk``  1        1,000
 ============ ============ ======== ================
 
-The 35 chains run from ``scan_in[34:0]`` to ``scan_out[34:0]`` at the top. Scan flops are in the netlist before placement and count in utilization. The chains are stitched in the layout flow, so the RTL declares the scan ports with their outputs tied low. Every clock gate is open during shift because its test enable is ``scan_en``. The length, polarity and pin of each chain come from stitching and are recorded in runs/.
+The 36 chains run from ``scan_in[35:0]`` to ``scan_out[35:0]`` at the top. Control has five chains because its 4,351 scan flops overfilled four. Scan flops are in the netlist before placement and count in utilization. The chains are stitched in the layout flow, so the RTL declares the scan ports with their outputs tied low. Every clock gate is open during shift because its test enable is ``scan_en``. The length, polarity and pin of each chain come from stitching and are recorded in runs/.
 
 Floorplan
 ---------
@@ -557,7 +557,7 @@ Collectors  Collector flops  Write buffer and landing  Total   Chain capacity
 6           4,608            1,224                     5,832   6,000
 =========== ================ ========================= ======= ================
 
-At 6 collectors the slice's chains are nearly full before the command and dispatch registers are counted. Control's largest stores are the rename table (256 x 6 = 1,536 flops) and the release counters (32 x 10 = 320), well inside its 4,000. The top's stages hold about 3,640 flops in 6,000.
+At 6 collectors the slice's chains are nearly full before the command and dispatch registers are counted. Control's largest stores are the rename table (256 x 6 = 1,536 flops) and the release counters (32 x 10 = 320), inside its 5,000. The top's stages hold about 3,640 flops in 6,000.
 
 ECO instance budget
 ~~~~~~~~~~~~~~~~~~~

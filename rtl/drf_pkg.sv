@@ -13,7 +13,7 @@ package drf_pkg;
 
   // scan chains per level
   localparam int SLICE_SCAN_CHAINS = 6;
-  localparam int CTRL_SCAN_CHAINS = 4;
+  localparam int CTRL_SCAN_CHAINS = 5;
   localparam int TOP_CLK_SCAN_CHAINS = 6;
   localparam int TOP_CSR_SCAN_CHAINS = 1;
   localparam int SCAN_CHAINS = NUM_SLICES * SLICE_SCAN_CHAINS + CTRL_SCAN_CHAINS + TOP_CLK_SCAN_CHAINS + TOP_CSR_SCAN_CHAINS;

@@ -322,7 +322,7 @@ for {set index 0} {[set input [$block findBTerm "scan_in\[$index\]"]] ne "NULL"}
   set length 0
   set clocks {}
   set iterm $first
-  while {$iterm ne "" && $length <= $chain_max + 1} {
+  while {$iterm ne "" && $length <= $scan_flops} {
     set inst [$iterm getInst]
     incr length
     lappend clocks [clock_port [[$inst findITerm CLK] getNet]]
