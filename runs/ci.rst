@@ -1,0 +1,20 @@
+Continuous integration
+======================
+
+``bash .ci/run`` installs ``make``, ``git`` and ``python3`` from Debian's packages and runs ``make ci``, which runs four jobs side by side. Run ``ci-0242`` (2026-12-20, commit ec49d36) ran it on a clean clone with an empty ``HOME`` and only ``PATH`` set, and finished in 18 min 51 s (84 min of processor time).
+
+================================================== ==================================================================
+Job                                                Result in ``ci-0242``
+================================================== ==================================================================
+lock, design, bench, mutants of drf_top            PARTIAL, nothing failed; 11 runs pass; mutants 28 of 30 and 18 of 20
+lock, design, bench, mutants of drf_slice          PARTIAL, nothing failed; mutants 30 of 30 and 20 of 20
+lock, design, bench, mutants of drf_ctrl           PARTIAL, nothing failed; mutants 27 of 30 and 20 of 20
+drf_slice to global placement, with checks         every constraint, macro, supply, floorplan and scan item passes
+``--early`` on drf_slice's placed database         PARTIAL; lock, placement, sdc, constrained, exceptions pass
+``--early`` on drf_ctrl's and drf_top's netlists   PARTIAL; sdc, constrained, exceptions pass
+floorplan check told to expect R0 for every macro  fails on ``macro_orientation``, as it must
+================================================== ==================================================================
+
+In a clone outside the project's home the lock check reads N/A, because there is no locked copy to compare with. In the working checkout it passes (``signoff lock``: 0 of 3 locked files missing or changed).
+
+The slice's flow takes about 15 minutes of the run, most of it synthesis and global placement; the top's mutant check about 10.

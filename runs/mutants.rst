@@ -1,0 +1,27 @@
+Mutants
+=======
+
+Run ``ci-0242`` (2026-12-20, commit ec49d36, CI on a clean clone) ran the sign-off command's mutant check at every level, each drawing its own mutants, with the bench's 11 runs.
+
+=========== ============== ====================== ========================== =========
+Level       bench          all modules (bar 26)   control logic (bar 14)     survivors
+=========== ============== ====================== ========================== =========
+drf_top     PASS           28 of 30               18 of 20                   4
+drf_slice   PASS           30 of 30               20 of 20                   0
+drf_ctrl    PASS           27 of 30               20 of 20                   3
+=========== ============== ====================== ========================== =========
+
+Every level passed its bars. Survivors that proofs showed to change no output are not counted above.
+
+An earlier development run left 5 survivors at the top and 9 in control. Each was answered by a better test in the hazard and allocation runs (row-lock sweep with same-edge issues and merges; batch placement sweep with uneven releases; releases naming unmapped batches), except these, which the bench does not and, for the reasons given, cannot reach through the ports:
+
+* ``drf_top_register_port.sv``, the dropped-answer flag: it matters only if the synchronized request falls for a single ``clk`` cycle while control answers, and the request flop changes only on ``csr_clk`` edges, 5 ns apart. Not reachable at the specified clock rates.
+* ``drf_ctrl_wqueue.sv``, a merge delay counter bit inverted: the counter then counts 2, 3, 0 instead of 2, 1, 0, the same number of cycles, and only its zero is used. Equivalent.
+* ``drf_ctrl_collect.sv``, ``~busy_left`` stuck at 0 in the issue credit: the credit becomes more cautious, which can lower throughput but breaks no rule of the interface document. The sign-off goal on ``throughput_pct`` is the check that would see it.
+* ``drf_ctrl_release.sv``, the same-edge issue left out of a release's wait: the issue has already looked its batches up, and a freed batch joins the free list only once no read names it, so nothing changes at the ports.
+
+Open, with no test yet (found by run ``ci-0242`` after the last control timing changes):
+
+* ``drf_ctrl_scalar.sv``, priority between two claimed scalar sources of one arriving issue (control's draw).
+* ``drf_ctrl_wqueue.sv``, the check-cycle register compare stuck at 0 (top's draw).
+* ``drf_ctrl_collect.sv``, a low-half grant term stuck at 0 in the read-done logic (top's draw).

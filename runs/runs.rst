@@ -1,0 +1,29 @@
+Runs
+====
+
+One row for each run that reached a stage. WNS and TNS are setup at SS (0.63 V, 100 C) with the functional constraints, 5% derates, 30 ps setup uncertainty, 10% more on the SRAM macros, scan flops and clock gates in, ideal clocks and placement parasitics. Hold, overflow and DRC come with the clock tree and routing, so they are dashes here. Cells are placed cells without taps. A run is named by its kind and the time it started on 2026-12-20.
+
+=============== ========= ========== ================ ============ ============ ========= ====== ========== ====== ===================
+Run             Commit    Level      Stage            WNS (ps)     TNS (ps)     Failing   Hold   Overflow   DRC    Cells, utilization
+=============== ========= ========== ================ ============ ============ ========= ====== ========== ====== ===================
+place-0030      (tree)    drf_slice  placement        -70.1 (1)    -901         25        --     --         --     34,438, 51.9%
+place-0030      (tree)    drf_ctrl   placement        -112.9 (1)   -32,385      425       --     --         --     26,461, 54.9%
+place-0030      (tree)    drf_top    placement        -1,168 (2)   -19,255      24        --     --         --     19,669, 68.6%
+place-0115      (tree)    drf_slice  placement        -3.1 (3)     -8.4         11        --     --         --     34,683, 52.2%
+place-0115      (tree)    drf_ctrl   placement        -64.5 (3)    -16,963      534       --     --         --     28,730, 55.8%
+ctrl-round3     d6ccb16   drf_ctrl   placement        -1.2         -2.1         4         --     --         --     28,121, 53.4%
+ci-0242         ec49d36   drf_slice  global place.    --           --           --        --     --         --     35,146 (synthesis)
+place-0254      ec49d36   drf_slice  placement        0.0          0.0          0         --     --         --     36,586, 52.0%
+place-0254      ec49d36   drf_ctrl   placement        0.0          0.0          0         --     --         --     27,511, 53.0%
+place-0254      ec49d36   drf_top    placement        -339.7       -4,748       44        --     --         --     19,692, 68.6%
+=============== ========= ========== ================ ============ ============ ========= ====== ========== ====== ===================
+
+(1) Flops behind always-enabled clock gates were not timed: OpenSTA drops an ASAP7 ICG's clock arc once its enable is tied high. The flow now reads library copies without those arc conditions (``flow/kit.tcl``).
+
+(2) The partitions' timing views were written from their unbuffered placed netlists, with clock latencies of 1.0 to 1.8 ns. From ``place-0254`` on, each view is written after a trial clock tree in that corner's own session.
+
+(3) The flow's library copies and its timing repair were added while these runs were under way, so which flops they timed is not certain. They are not comparable with ``place-0254``.
+
+``(tree)`` marks a run on a working tree between commits; those rows show where the figures came from and are not reproducible from a commit. ``ctrl-round3`` ran the flow in a scratch build on the RTL of commit d6ccb16. ``place-0254`` is ``make -j 3 place THREADS=4`` from an empty build folder on a clean clone.
+
+Records: collector count (``collectors.rst``), control timing (``control-timing.rst``), placement of every level (``placement.rst``), mutants (``mutants.rst``), continuous integration (``ci.rst``).
