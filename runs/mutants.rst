@@ -20,8 +20,7 @@ An earlier development run left 5 survivors at the top and 9 in control. Each wa
 * ``drf_ctrl_collect.sv``, ``~busy_left`` stuck at 0 in the issue credit: the credit becomes more cautious, which can lower throughput but breaks no rule of the interface document. The sign-off goal on ``throughput_pct`` is the check that would see it.
 * ``drf_ctrl_release.sv``, the same-edge issue left out of a release's wait: the issue has already looked its batches up, and a freed batch joins the free list only once no read names it, so nothing changes at the ports.
 
-Open, with no test yet (found by run ``ci-0242`` after the last control timing changes):
+Three survivors found by run ``ci-0242`` after the last control timing changes got tests in the latency and hazard runs:
 
-* ``drf_ctrl_scalar.sv``, priority between two claimed scalar sources of one arriving issue (control's draw).
-* ``drf_ctrl_wqueue.sv``, the check-cycle register compare stuck at 0 (top's draw).
-* ``drf_ctrl_collect.sv``, a low-half grant term stuck at 0 in the read-done logic (top's draw).
+* ``drf_ctrl_scalar.sv``, priority between two claimed scalar sources of one arriving issue, and ``drf_ctrl_collect.sv``, a low-half grant term stuck at 0: the latency run now times 28 scalar-only instructions, whose first operands must come exactly 3 + (number of scalar sources) cycles after acceptance (Specification, Pipeline). Both mutants add a cycle and were caught in development runs of the mutant check.
+* ``drf_ctrl_wqueue.sv``, the check cycle's vector compare stuck at 0: it changes no data, only which write counts as oldest once the write queue is full, so ``wb_ready`` stays low longer. The hazard run now requires the next write-back to be accepted at most 4 cycles after the queue fills. The design meets this exactly, so a legitimate one-cycle change in the credit or write queue path would also fail it. The mutant is caught in the project's own mutated copies; the sign-off mutant run on this bench is the next CI run.

@@ -11,7 +11,7 @@ drf_ctrl   133.9 x 62.4   120 x 56    27,511           53.0% (54%)   13.1%      
 drf_top    599.0 x 235.2  550 x 220   19,692 (own)     68.6%         19.8%      -339.7 / -4,748 44         missed
 ========== ============== =========== ================ ============= ========== =============== ========== =========
 
-Placed cells exclude taps (slice 4,186, control 1,286, top 7,536). Utilization is cells, taps and macros over the core, with scan flops and clock gates in, as the specification counts it. The outlines are larger than the plan's because the cell counts are (Collector count record); the top's height follows from the partitions' outlines. The floorplan check passed on the slice and the top (channels at most 9.72 um, 7 top chains); on control it failed with 4 chains of up to 1,088 flops, which led to the fifth control chain in commit 8dbe849 (not yet placed in this run).
+Placed cells exclude taps (slice 4,186, control 1,286, top 7,536). Utilization is cells, taps and macros over the core, with scan flops and clock gates in, as the specification counts it. The outlines are larger than the plan's because the cell counts are (Collector count record); the top's height follows from the partitions' outlines. The floorplan check passed on the slice and the top (channels at most 9.72 um, 7 top chains); on control it failed with 4 chains of up to 1,088 flops, which led to the fifth control chain in commit 8dbe849. Run ``place-0328`` placed control again with it: five chains of 870 and 871 flops, WNS -1.2 ps on one endpoint, 27,351 cells, 52.8%.
 
 The block totals 4 x 36,586 + 27,511 + 19,692 = 193,547 placed cells without taps, against the requirement's 112,000. This is recorded as a miss against the plan's estimate.
 

@@ -1072,6 +1072,26 @@ module drf_tb;
     $display("latency: %0d instructions, first operands after %0d to %0d cycles", count, model.latency_min,
              model.latency_max);
     $display("FIGURE first_operand_cycles %0d", model.latency_max);
+
+    // Scalar-only instructions, every arrangement of one to three sources. The
+    // store reads one source per edge from edge 1, and half 0 follows the last
+    // read by three edges, whichever slots the sources take.
+    for (int n = 0; n < 28; n++) begin
+      w = n % 2;
+      item = gen.issue_item(w);
+      count = 0;
+      for (int x = 0; x < 3; x++) begin
+        if (((n % 7 + 1) >> x) & 1) begin
+          item = gen.add_scalar(item, x, gen.below(16), gen.below(4), gen.below(4), gen.chance(50));
+          count++;
+        end
+      end
+      iss_q.push_back(item);
+      drain("between scalar latency probes");
+      if (model.latency_last != 3 + count)
+        fail($sformatf("first operands after %0d cycles, not %0d, for scalar sources %03b of warp %0d",
+                       model.latency_last, 3 + count, item.used, w));
+    end
     check_errors("after the latency probes");
     check_status("after the latency probes");
   endtask
@@ -1207,6 +1227,52 @@ module drf_tb;
     drain("after a row lock round");
   endtask
 
+  // Once the write queue is full, its oldest write that is free to go takes
+  // its turn ahead of younger reads. Row 10's rewrite is older but waits for
+  // the read of row 10 queued ahead of it, so the oldest free write is the
+  // one to bank 3, which must not wait behind the bank 3 reads of the two
+  // younger instructions.
+  task automatic urgent_round(input int turn, output int unsigned held);
+    iss_item_t item;
+    iss_item_t reader;
+    wb_item_t rewrite;
+    wb_item_t oldest_free;
+    wb_item_t filler;
+    wb_item_t probe;
+
+    item = gen.issue_item(5);
+    for (int x = 0; x < 3; x++)
+      item = gen.add_vector(item, x, 2 + 4 * x);
+    iss_q.push_back(item);
+    reader = gen.issue_item(5);
+    for (int x = 0; x < 3; x++)
+      reader = gen.add_vector(reader, (x + turn) % 3, 10 + 4 * x);
+    iss_q.push_back(reader);
+
+    rewrite = gen.vector_write(5, 10, 1);
+    rewrite.sync = SYNC_AFTER;
+    rewrite.sync_id = reader.id;
+    wb_q.push_back(rewrite);
+    oldest_free = gen.vector_write(5, 3, 0);
+    wb_q.push_back(oldest_free);
+    for (int n = 0; n < 6; n++) begin
+      filler = gen.vector_write(5, 22 + 4 * (n % 3), n % 2);
+      wb_q.push_back(filler);
+    end
+    probe = gen.vector_write(5, 0, 0);
+    wb_q.push_back(probe);
+
+    for (int n = 0; n < 2; n++) begin
+      item = gen.issue_item(5);
+      for (int x = 0; x < 3; x++)
+        item = gen.add_vector(item, x, 7 + 4 * x + 12 * n);
+      iss_q.push_back(gen.synced(item, SYNC_AFTER, oldest_free.id));
+    end
+    wait_ports("in the full queue round");
+    held = accepted_at[probe.id] - accepted_at[filler.id];
+    drain("after the full queue round");
+  endtask
+
   task automatic test_hazard();
     wb_item_t first;
     wb_item_t second;
@@ -1217,6 +1283,7 @@ module drf_tb;
     int hits_with;
     int hits_old;
     int full_rounds;
+    int unsigned held;
     int set [8] = '{2, 226, 118, 34, 9, 14, 33, 50};
     int span;
     int r;
@@ -1272,6 +1339,18 @@ module drf_tb;
       fail("an ordering case was never lined up");
     wb_fillers.delete();
     drain("after the ordering rounds");
+
+    // The last filler fills the queue on the edge after its acceptance, the
+    // oldest free write is granted on the next edge and frees its entry, and
+    // the credit lets the next write-back in two edges later.
+    for (int round = 0; round < 4; round++) begin
+      urgent_round(round % 3, held);
+      if (held < 3)
+        fail("the full queue round never filled the write queue");
+      if (held > 4)
+        fail($sformatf("a write-back waited %0d cycles behind a full write queue whose oldest free write had the way",
+                       held));
+    end
 
     // random reads and writes of a few rows, then of three rows of bank 2 in batches 0, 7 and 14
     opd_mode = READY_RANDOM;

@@ -21,7 +21,7 @@ The block is not signed off. Every level has been placed on its floorplan at ful
 
 ## Targets and results
 
-Figures from run `ci-0242` (CI, commit ec49d36), run `place-0254` (every level placed from an empty build, commit ec49d36) and runs `bench-c3`/`bench-c4` (commit 5717ce9); `runs/` holds the records. Placed timing is setup at SS with ideal clocks and placement parasitics.
+Figures from run `ci-0242` (CI, commit ec49d36), run `place-0254` (every level placed from an empty build, commit ec49d36), run `place-0328` (control placed again at commit 8dbe849) and runs `bench-c3`/`bench-c4` (commit 5717ce9); `runs/` holds the records. Placed timing is setup at SS with ideal clocks and placement parasitics.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
@@ -30,11 +30,11 @@ Figures from run `ci-0242` (CI, commit ec49d36), run `place-0254` (every level p
 | Testbench runs at every level | pass | 11 of 11 at each level | ci-0242 |
 | Mutants caught (all / control logic) | 26 of 30 / 14 of 20 | top 28 / 18, slice 30 / 20, control 27 / 20 | ci-0242 |
 | Placed setup at SS, slice | WNS no worse than -47 ps | 0.0 ps | place-0254 |
-| Placed setup at SS, control (rename path, R8) | WNS no worse than -47 ps | 0.0 ps | place-0254 |
+| Placed setup at SS, control (rename path, R8) | WNS no worse than -47 ps | 0.0 ps; -1.2 ps, 1 endpoint with the fifth scan chain | place-0254, place-0328 |
 | Placed setup at SS, top | WNS no worse than -47 ps | **-339.7 ps, 44 endpoints (missed)** | place-0254 |
 | Utilization, slice / control | 52% / 54% | 52.0% / 53.0% | place-0254 |
 | Channels between partitions | at most 10 um | 9.72 um | place-0254 (floorplan check) |
-| Scan chains | at most 1,000 flops, one domain | slice 6 of at most 754; control failed at 4 chains (fifth chain added in 8dbe849, not yet placed) | ci-0242, place-0254 |
+| Scan chains | at most 1,000 flops, one domain | slice 6 of at most 754, control 5 of at most 871, top 7 | ci-0242, place-0254, place-0328 |
 | SLVT share (placed) | at most 35% | slice 33.0%, control 13.1%, top 19.8% | place-0254 |
 | Placed cells | about 112,000 | **193,547 (missed)** | place-0254 |
 | Clock, hold at FF, transition, skew, insertion, IR drop, idle power, hold buffers | see the specification | not run yet | |
