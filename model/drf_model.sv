@@ -258,7 +258,7 @@ module drf_model
     hold_gnt_error = 0;
   endfunction
 
-  // helpers
+  // utilities
   function automatic int popcount(input logic [31:0] value);
     int n = 0;
     for (int i = 0; i < 32; i++)

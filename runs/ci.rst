@@ -18,3 +18,5 @@ floorplan check told to expect R0 for every macro  fails on ``macro_orientation`
 In a clone outside the project's home the lock check reads N/A, because there is no locked copy to compare with. In the working checkout it passes (``signoff lock``: 0 of 3 locked files missing or changed).
 
 The slice's flow takes about 15 minutes of the run, most of it synthesis and global placement; the top's mutant check about 10.
+
+Run ``ci-0342`` (commit 8ae5554) ran the same way after the bench's last additions, passed every job and finished in 18 min 48 s; its mutant figures are in the mutants record.

@@ -23,4 +23,4 @@ An earlier development run left 5 survivors at the top and 9 in control. Each wa
 Three survivors found by run ``ci-0242`` after the last control timing changes got tests in the latency and hazard runs:
 
 * ``drf_ctrl_scalar.sv``, priority between two claimed scalar sources of one arriving issue, and ``drf_ctrl_collect.sv``, a low-half grant term stuck at 0: the latency run now times 28 scalar-only instructions, whose first operands must come exactly 3 + (number of scalar sources) cycles after acceptance (Specification, Pipeline). Both mutants add a cycle and were caught in development runs of the mutant check.
-* ``drf_ctrl_wqueue.sv``, the check cycle's vector compare stuck at 0: it changes no data, only which write counts as oldest once the write queue is full, so ``wb_ready`` stays low longer. The hazard run now requires the next write-back to be accepted at most 4 cycles after the queue fills. The design meets this exactly, so a legitimate one-cycle change in the credit or write queue path would also fail it. The mutant is caught in the project's own mutated copies; the sign-off mutant run on this bench is the next CI run.
+* ``drf_ctrl_wqueue.sv``, the check cycle's vector compare stuck at 0: it changes no data, only which write counts as oldest once the write queue is full, so ``wb_ready`` stays low longer. The hazard run now requires the next write-back to be accepted at most 4 cycles after the queue fills. The design meets this exactly, so a legitimate one-cycle change in the credit or write queue path would also fail it. The sign-off mutant run of CI run ``ci-0342`` (commit 8ae5554) caught it: the top then caught 30 of 30 over all modules and 18 of 20 in control logic, control 28 of 30 and 20 of 20, with only the register-port flag and the merge delay counter bit above left.

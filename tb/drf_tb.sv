@@ -266,7 +266,7 @@ module drf_tb;
   int batches_of [16];
   string test_name;
 
-  // helper processes
+  // side processes
   bit job_go;
   int job_kind;
   string job_where;
@@ -670,7 +670,7 @@ module drf_tb;
       fail("csr_ack still high 1 ps after csr_rst_n fell");
   end
 
-  // Long waits and register accesses run in two helper processes, so that
+  // Long waits and register accesses run in two side processes, so that
   // their bodies are compiled once instead of at every call.
   task automatic run_job(input int kind, input string where, input int w = 0, input int batches = 0,
                          input int threads = 0);

@@ -21,17 +21,17 @@ The block is not signed off. Every level has been placed on its floorplan at ful
 
 ## Targets and results
 
-Figures from run `ci-0242` (CI, commit ec49d36), run `place-0254` (every level placed from an empty build, commit ec49d36), run `place-0328` (control placed again at commit 8dbe849) and runs `bench-c3`/`bench-c4` (commit 5717ce9); `runs/` holds the records. Placed timing is setup at SS with ideal clocks and placement parasitics.
+Figures from run `ci-0242` (CI, commit ec49d36), run `place-0254` (every level placed from an empty build, commit ec49d36), run `place-0328` (control and the top placed again at commit 8dbe849), run `ci-0342` (CI, commit 8ae5554) and runs `bench-c3`/`bench-c4` (commit 5717ce9); `runs/` holds the records. Placed timing is setup at SS with ideal clocks and placement parasitics.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
 | Issue to first operands, no bank conflict | at most 7 cycles | 6 | ci-0242 |
 | Sustained workload | at least 80% of peak | 80.8% (64.0% with three collectors) | ci-0242, bench-c3 |
 | Testbench runs at every level | pass | 11 of 11 at each level | ci-0242 |
-| Mutants caught (all / control logic) | 26 of 30 / 14 of 20 | top 28 / 18, slice 30 / 20, control 27 / 20 | ci-0242 |
+| Mutants caught (all / control logic) | 26 of 30 / 14 of 20 | top 30 / 18, slice 30 / 20, control 28 / 20 | ci-0342 (top, control), ci-0242 (slice) |
 | Placed setup at SS, slice | WNS no worse than -47 ps | 0.0 ps | place-0254 |
 | Placed setup at SS, control (rename path, R8) | WNS no worse than -47 ps | 0.0 ps; -1.2 ps, 1 endpoint with the fifth scan chain | place-0254, place-0328 |
-| Placed setup at SS, top | WNS no worse than -47 ps | **-339.7 ps, 44 endpoints (missed)** | place-0254 |
+| Placed setup at SS, top | WNS no worse than -47 ps | **-339.7 ps, 44 endpoints; -339.0 ps, 45 endpoints at 8dbe849 (missed)** | place-0254, place-0328 |
 | Utilization, slice / control | 52% / 54% | 52.0% / 53.0% | place-0254 |
 | Channels between partitions | at most 10 um | 9.72 um | place-0254 (floorplan check) |
 | Scan chains | at most 1,000 flops, one domain | slice 6 of at most 754, control 5 of at most 871, top 7 | ci-0242, place-0254, place-0328 |
