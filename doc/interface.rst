@@ -151,7 +151,7 @@ Issue and operand delivery
 
 Each instruction is delivered as two transfers on the operand port, half 0 and then half 1, with its warp and tag. A scalar source is replicated to all 16 lanes of both halves. An unused source is zero. A source whose batch is not mapped reads zero and sets the error bit ``read_unmapped``.
 
-Instructions of one warp are delivered in issue order: both halves of an instruction before any half of a younger instruction of that warp. Instructions of different warps are delivered in any order, and their halves may interleave.
+The two halves of one instruction are successive transfers on the operand port: half 1 is the next transfer after half 0, and no half of another instruction comes between them. Instructions of one warp are delivered in issue order. Instructions of different warps are delivered in any order, the older first when both are ready.
 
 An instruction whose vector sources lie in distinct banks, with at most one scalar source (the scalar store has one port and counts as one more bank), and which meets no other traffic, has ``opd_valid`` high with half 0 after edge 6, and half 1 follows one cycle later when ``opd_ready`` is high. The longest such latency, counted from the accepting edge to the edge after which ``opd_valid`` first shows half 0, is the figure ``first_operand_cycles`` and must not exceed 7. At most one instruction is delivered every two cycles, and the sustained rate on the workload of the specification is at least 80% of that.
 
@@ -176,7 +176,7 @@ A release is applied only after every older accepted issue of its warp has its o
 Order of requests
 -----------------
 
-Every transfer accepted on the issue, release and write-back ports takes effect in acceptance order. Transfers accepted on one edge are ordered write-back first, then issue, then release. Accesses to one row of one bank, or to one scalar register, take effect in that order:
+Every transfer accepted on the issue, release, allocation request and write-back ports takes effect in acceptance order. Transfers accepted on one edge are ordered write-back first, then issue, then release, then allocation request. An allocation request is checked against the rename table only after every release and exit accepted on its edge or earlier has been applied. Accesses to one row of one bank, or to one scalar register, take effect in that order:
 
 =================================================== ===========================================================
 Requests that meet                                  Outcome
@@ -192,10 +192,11 @@ write-back and release freeing its batch, same edge  the write is performed, the
 release freeing a batch, then issue reading it       unspecified: zero with ``read_unmapped``, or the old value
 release freeing a batch, then write-back to it       unspecified: dropped with ``write_unmapped``, or written
 two releases of one warp                             applied in acceptance order
-exit, then allocation of that warp                   order free: the request is refused until the exit has cleared every entry
-allocation and release of one warp                   order free: the allocator checks the rename table when it takes the request
+exit, then allocation request of that warp           the exit is applied first, also on one edge, and the request is granted
+allocation request, then release of that warp       order free: the release may find the warp unmapped
 two warps' instructions ready together               order free: the older is delivered first when both are ready
 one warp's instructions                              issue order, both halves of one before the next
+halves of two instructions                           never interleaved: half 1 directly follows half 0
 error event and a write of 1 to its error bit        the event wins: the bit stays set
 =================================================== ===========================================================
 
@@ -211,15 +212,15 @@ While ``opd_ready`` is low the offered half-warp stays on the port, unchanged. C
 Resets
 ------
 
-``rst_n`` resets the core domain alone and ``csr_rst_n`` the register port domain alone. Each passes through a reset synchronizer that asserts as soon as its reset input falls and releases on its own clock.
+``rst_n`` resets the core domain alone and ``csr_rst_n`` the register port domain alone. Each passes through a reset synchronizer of two flops on its own clock, so the domain enters and leaves reset on rising edges of that clock, and the clock must run while its reset is low.
 
-While the core reset is asserted, ``iss_ready``, ``rel_ready``, ``alc_req_ready``, ``wb_ready``, ``opd_valid``, ``alc_gnt_valid`` and ``alc_free_count`` are 0. They fall together with ``rst_n``, before any clock edge, so no transfer is accepted on the edge at which the reset begins. A core reset clears the rename table, the release counters, every collector and queued access, the error bits and the scratch register, and fills the free list. It does not clear the banks or the scalar store.
+While the core is in reset, ``iss_ready``, ``rel_ready``, ``alc_req_ready``, ``wb_ready``, ``opd_valid``, ``alc_gnt_valid`` and ``alc_free_count`` are 0. They fall after the second rising edge of ``clk`` at which ``rst_n`` is low, and they change only after rising edges of ``clk``, so a neighbour on ``clk`` never sees them move between edges. A transfer offered on the first or second of those edges is accepted if its ready is high. The reset discards every accepted instruction whose operands were not delivered, every release and exit not yet applied and an allocation request without a grant. A write-back accepted before the readies fall may or may not be performed, so the register that it names holds either its old or its new value after the reset. This matters for scalar registers, which keep their values through a core reset, and for the banks' rows. A core reset clears the rename table, the release counters, every collector and queued access, the error bits and the scratch register, and fills the free list. It does not clear the banks or the scalar store.
 
-``rst_n`` must stay low for at least 8 rising edges of ``clk``. The readies rise after the fifth rising edge of ``clk`` at which ``rst_n`` is high, and a transfer offered in the cycle that follows is accepted. ``alc_free_count`` shows 32 from the same edge.
+``rst_n`` must stay low for at least 10 rising edges of ``clk``. The readies rise after the fifth rising edge of ``clk`` at which ``rst_n`` is high, and a transfer offered in the cycle that follows is accepted. ``alc_free_count`` shows 32 from the same edge.
 
-While the register port reset is asserted, ``csr_ack`` is 0. It affects only the register port's handshake. A request may be raised in the first ``csr_clk`` cycle after ``csr_rst_n`` is sampled high.
+While the register port is in reset, ``csr_ack`` is 0. It falls after the second rising edge of ``csr_clk`` at which ``csr_rst_n`` is low and changes only after rising edges of ``csr_clk``. The register port reset affects only the register port's handshake. A request may be raised in the first ``csr_clk`` cycle after the second rising edge at which ``csr_rst_n`` is high.
 
-A register request that meets a core reset is held without acknowledge until the core has left reset, and is then performed. A register access already passed to the core when ``csr_rst_n`` falls completes inside the core, and its answer is dropped: no acknowledge follows from it.
+A register request that meets a core reset before the core has performed it is held without acknowledge until the core has left reset, and is then performed once. An access that the core has already performed keeps its answer through a core reset: ``csr_ack`` rises with the read data from before the reset, and the access is not performed again. A register access already passed to the core when ``csr_rst_n`` falls completes inside the core, and its answer is dropped: no acknowledge follows from it.
 
 Register port
 -------------

@@ -121,13 +121,13 @@ The top's issue, release, allocation and write-back stages register each accepte
 =========================== ======================================================================
 Signal                      Meaning
 =========================== ======================================================================
-``iss_credit``              registered; the top's ``iss_ready`` is this, forced low in reset
+``iss_credit``              registered; the top's ``iss_ready`` is this, held low in reset
 ``rel_credit``              registered; ``rel_ready``
 ``alc_req_credit``          registered; ``alc_req_ready``
 ``wb_credit``               registered; ``wb_ready``
 ``alc_gnt_push``            one-cycle pulse that loads the top's grant register
 ``alc_gnt_taken``           one-cycle pulse from the top, registered, after the launcher took the grant
-``alc_free_count``          registered free batch count, forced to 0 in reset at the port
+``alc_free_count``          registered free batch count, held at 0 in reset at the port
 ``reg_req``                 one-cycle pulse with ``reg_write``, ``reg_addr``, ``reg_wdata``
 ``reg_ack``                 registered one-cycle pulse with ``reg_rdata``, one or more cycles after ``reg_req``
 =========================== ======================================================================
@@ -173,7 +173,7 @@ Signal                      Meaning
 ``opd_stage_ready``         registered in the top; while low, control's ``disp_*`` and ``opd_*`` registers and the slices' dispatch registers hold
 =========================== ======================================================================
 
-The top captures the offer on every edge at which ``opd_stage_ready`` was high and ``opd_valid`` is high. The operand stage has two entries, and ``opd_stage_ready`` is high when at most one is occupied after the edge. A collector is free again on the edge at which its half 1 passes into the operand stage.
+The top captures the offer on every edge at which ``opd_stage_ready`` was high and ``opd_valid`` is high. The operand stage has two entries, and ``opd_stage_ready`` is high when at most one is occupied after the edge. A collector is free again on the edge at which its half 1 passes from control's dispatch stage into its ``opd_*`` command, one edge before the top takes that half. A new occupant can be taken on that edge, and its reads wait while the old half 1 is still in the ``opd_*`` command, so that a read granted on edge g, which lands on edge g + 3, never overwrites data that the top has not yet taken, however long ``opd_ready`` stays low.
 
 Slices to the top
 ~~~~~~~~~~~~~~~~~
@@ -183,7 +183,7 @@ Slices to the top
 Resets
 ~~~~~~
 
-``rst_n`` enters a reset synchronizer in the top (two flops, asynchronous assertion). Its output forces the port readies, valids and ``alc_free_count`` to 0 at once. Two further registers form the distribution, and their output is ``rst`` of every partition and of the top's own logic. Every clock gate's functional enable is ORed with its domain's reset, so every flop sees clock edges during reset. The reset port arrives late in the cycle, so each partition registers it once more for its own state and clock gates. Control keeps its credit registers and ``alc_free_count`` on ``rst`` itself, so the readies still rise on the edge the interface document states, and its state, which leaves reset one edge later, runs before any transfer accepted after the credits rise can reach it.
+``rst_n`` enters a reset synchronizer in the top, a ``drf_sync`` of two flops on ``clk`` that both asserts and releases on the clock. Its output is a flop, and it holds the port readies, valids and ``alc_free_count`` at 0, so the neighbours on ``clk`` see them change only after a clock edge. Two further registers form the distribution, and their output is ``rst`` of every partition and of the top's own logic. Every clock gate's functional enable is ORed with its domain's reset, so every flop sees clock edges during reset. The reset port arrives late in the cycle, so each partition registers it once more for its own state and clock gates. Control keeps its credit registers and ``alc_free_count`` on ``rst`` itself, so the readies still rise on the edge the interface document states, and its state, which leaves reset one edge later, runs before any transfer accepted after the credits rise can reach it.
 
 Control partition
 -----------------
@@ -203,7 +203,7 @@ The free list has one bit for each physical batch. A freed batch is draining at 
 Allocator
 ~~~~~~~~~
 
-The allocator takes one request at a time. When it takes a request, it checks the refusal conditions of the interface document (Allocation) against the rename table, and a refused request gets its grant at once. Otherwise the allocator waits until enough batches are free, writes the warp's entries and counters in one step and pushes the grant. It is idle again when ``alc_gnt_taken`` arrives. It has no time-out, so a request waits as long as other warps hold the batches it needs.
+The allocator takes one request at a time. When it takes a request, it first waits until the release queue holds no command of the request's warp, so that every release and exit accepted on the request's edge or earlier has been applied. Then it checks the refusal conditions of the interface document (Allocation) against the rename table, and a refused request gets its grant at once. Otherwise the allocator waits until enough batches are free, writes the warp's entries and counters in one step and pushes the grant. It is idle again when ``alc_gnt_taken`` arrives. It has no time-out, so a request waits as long as other warps hold the batches it needs.
 
 Release queue
 ~~~~~~~~~~~~~
@@ -236,7 +236,7 @@ A vector write-back to an unmapped batch takes no entry. A scalar write-back wri
 Dispatch
 ~~~~~~~~
 
-Control offers at most one collector half on each edge, once its reads are far enough ahead (Pipeline). Half 1 follows half 0 of the same collector, and half 0 waits until both halves of every older collector of the same warp have been selected. Among the halves that may go, half 1 of a collector whose half 0 has gone is preferred, then half 0 of a collector whose half 1 is also ready, then any other half 0, and age decides within each class. A selection made on edge t is registered in ``disp_*`` on that edge and, with ``opd_sel`` and the extracted scalar values, in control's ``opd_*`` on edge t + 1. All of them hold while ``opd_stage_ready`` is low.
+Control offers at most one collector half on each edge, once its reads are far enough ahead (Pipeline). The two halves of one collector are selected on successive selections: half 0 may go only when its own reads allow it and every vector read of half 1 has been granted, one edge earlier at the latest, so that half 1 can follow on the next edge. Half 1 of a collector whose half 0 has gone is always the next selection. Half 0 waits until both halves of every older collector of the same warp have been selected, and among the collectors whose half 0 may go the oldest is taken. With conflict-free reads the half 1 reads are granted one edge after the half 0 reads, so the rule costs no latency. A selection made on edge t is registered in ``disp_*`` on that edge and, with ``opd_sel`` and the extracted scalar values, in control's ``opd_*`` on edge t + 1. All of them hold while ``opd_stage_ready`` is low.
 
 Scalar store
 ~~~~~~~~~~~~
@@ -293,9 +293,9 @@ Top
 Port stages
 ~~~~~~~~~~~
 
-The issue, release, allocation request and write-back ports each have one register stage. It captures an accepted transfer and presents it to control for exactly one cycle with a valid. The write-back stage also presents the transfer to every slice, slice k receiving bits 128k+127 to 128k of ``wb_data`` and bits 4k+3 to 4k of ``wb_lanes``. Each port's ready is control's credit, forced low by the output of the core reset synchronizer.
+The issue, release, allocation request and write-back ports each have one register stage. It captures an accepted transfer and presents it to control for exactly one cycle with a valid. The write-back stage also presents the transfer to every slice, slice k receiving bits 128k+127 to 128k of ``wb_data`` and bits 4k+3 to 4k of ``wb_lanes``. Each port's ready is control's credit, held low by the output of the core reset synchronizer.
 
-The grant register is loaded by ``alc_gnt_push`` and drives ``alc_gnt_valid``, ``alc_gnt_warp`` and ``alc_gnt_error`` until the launcher takes the grant. It then sends control a registered ``alc_gnt_taken`` pulse. ``alc_free_count`` is control's register, forced to 0 in the same way as the readies.
+The grant register is loaded by ``alc_gnt_push`` and drives ``alc_gnt_valid``, ``alc_gnt_warp`` and ``alc_gnt_error`` until the launcher takes the grant. It then sends control a registered ``alc_gnt_taken`` pulse. ``alc_free_count`` is control's register, held at 0 in the same way as the readies.
 
 Operand stage
 ~~~~~~~~~~~~~
@@ -410,13 +410,15 @@ The core reset's path is given under Partition interfaces (Resets). Counting ris
 
    * - Edge
      - Effect
-   * - ``rst_n`` falls
-     - the synchronizer output falls at once, and the readies, ``opd_valid``, ``alc_gnt_valid`` and ``alc_free_count`` are 0 before the next edge
    * - 1st with ``rst_n`` low
-     - the first distribution register is set
+     - the synchronizer's first flop samples the reset
    * - 2nd with ``rst_n`` low
+     - the synchronizer output falls, and the readies, ``opd_valid``, ``alc_gnt_valid`` and ``alc_free_count`` are 0 after this edge; a transfer can still be accepted on this edge
+   * - 3rd with ``rst_n`` low
+     - the first distribution register is set
+   * - 4th with ``rst_n`` low
      - ``rst`` is high in every partition and in the top
-   * - 3rd to 8th with ``rst_n`` low
+   * - 5th to 10th with ``rst_n`` low
      - the synchronous resets take effect, and every clock gate is open because ``rst`` is ORed into its enable
    * - 1st and 2nd with ``rst_n`` high
      - the synchronizer releases after the 2nd, and the ports stay 0 because the credits, ``alc_free_count``, the grant register and the operand stage are still in reset
@@ -427,16 +429,16 @@ The core reset's path is given under Partition interfaces (Resets). Counting ris
    * - 6th with ``rst_n`` high
      - the first transfer can be accepted
 
-The minimum pulse of 8 edges thus gives ``rst`` 6 edges high before ``rst_n`` rises, and ``rst`` stays high for 4 more edges after it.
+The minimum pulse of 10 edges thus gives ``rst`` 6 edges high before ``rst_n`` rises, and ``rst`` stays high for 4 more edges after it. The two synchronizer edges are part of the pulse, so a pulse shorter than 10 edges can leave state that is not reset.
 
-``csr_rst_n`` enters a ``drf_reset_sync`` on ``csr_clk`` in the register port. Its output forces ``csr_ack`` to 0 at once and resets the register port side of the crossing only. How a reset of either domain meets a register access in flight is given in the interface document (Resets).
+``csr_rst_n`` enters a ``drf_reset_sync`` on ``csr_clk`` in the register port. Its output, a flop, holds ``csr_ack`` at 0 from the second ``csr_clk`` edge of the reset and resets the register port side of the crossing only. The core side keeps the answer to an access that it has performed through a core reset: its answer flag and answer word have no reset and are cleared only by the fall of the synchronized request, so a core reset can neither drop nor repeat an access that was already performed. How a reset of either domain meets a register access in flight is given in the interface document (Resets).
 
 While ``scan_mode`` is 1, each reset synchronizer passes its reset pin straight through, so the tester controls both domains' resets directly.
 
 Scan
 ----
 
-Every flop has a synchronous reset or none, except the two flops of each reset synchronizer, which have an asynchronous reset and stay out of the chains. Every other flop is a scan flop (``SDFHx1``). Its only output is inverted, so every flop of a chain inverts the data passing along it, and a chain of n flops inverts its data when n is odd. Chains hold at most 1,000 flops and each stays in one clock domain.
+Every flop has a synchronous reset or none, the reset synchronizers included, and every flop is a scan flop (``SDFHx1``). Its only output is inverted, so every flop of a chain inverts the data passing along it, and a chain of n flops inverts its data when n is odd. Chains hold at most 1,000 flops and each stays in one clock domain.
 
 ============ ============ ======== ================
 Level        Domain       Chains   Flops at most
@@ -482,19 +484,19 @@ Sizes and margins
 Collector count
 ~~~~~~~~~~~~~~~
 
-Peak is one three-source warp instruction every two cycles (0.5 a cycle), and the target is 80% of it (0.4 a cycle). A collector is held from edge 1 until its half 1 passes into the operand stage on edge 7, so for at least 6 cycles. By Little's law, N collectors at 0.4 instructions a cycle allow a mean hold of N / 0.4 cycles.
+Peak is one three-source warp instruction every two cycles (0.5 a cycle), and the target is 80% of it (0.4 a cycle). A collector is held from edge 1 until its half 1 passes into control's ``opd_*`` command on edge 6, so for at least 5 cycles, and the credit loop through the issuer (the credit, the issuer's acceptance and the top's stage) keeps it idle for 2 more cycles before the next occupant arrives, so each instruction takes a collector for at least 7 cycles. By Little's law, N collectors at 0.4 instructions a cycle allow a mean hold of N / 0.4 cycles.
 
 =========== ================== =================================
-Collectors  Mean hold allowed  Cycles beyond the 6-cycle minimum
+Collectors  Mean hold allowed  Cycles beyond the 7-cycle minimum
 =========== ================== =================================
-2           5                  none (at most 2 / 6 = 0.33 a cycle, 67% of peak)
-3           7.5                1.5
-4           10                 4
-5           12.5               6.5
-6           15                 9
+2           5                  none (at most 2 / 7 = 0.29 a cycle, 57% of peak)
+3           7.5                0.5
+4           10                 3
+5           12.5               5.5
+6           15                 8
 =========== ================== =================================
 
-Two collectors cannot reach the target. Three leave 1.5 cycles for bank conflicts, estimated at about 0.8 cycles an instruction on the workload, and for queueing, which is too little. Four leave 4 cycles. The count is fixed after the first synthesis as the one whose cell total comes nearest 112,000 among those whose workload run reaches 80% of peak. The workload's ``throughput_pct`` at the chosen count and at the next smaller one is recorded in runs/ with that synthesis.
+Two collectors cannot reach the target. Three leave half a cycle for bank conflicts, estimated at about 0.8 cycles an instruction on the workload, and for queueing, which is too little. Four leave 3 cycles. The count is fixed after the first synthesis as the one whose cell total comes nearest 112,000 among those whose workload run reaches 80% of peak. The workload's ``throughput_pct`` at the chosen count and at the next smaller one is recorded in runs/ with that synthesis.
 
 Bank bandwidth
 ~~~~~~~~~~~~~~

@@ -203,6 +203,7 @@ module drf_ctrl
   logic [NUM_COLLECTORS-1:0]               collector_alloc;
   logic [NUM_COLLECTORS-1:0]               collector_new;
   logic [NUM_COLLECTORS-1:0]               collector_leaving;
+  logic [NUM_COLLECTORS-1:0]               collector_draining;
   logic [NUM_COLLECTORS-1:0][3:0]          collector_warp;
   logic [NUM_COLLECTORS-1:0][5:0]          collector_tag;
   logic [NUM_COLLECTORS-1:0][2:0][1:0]     source_sel;
@@ -290,6 +291,7 @@ module drf_ctrl
     .read_grant        (read_grant),
     .opd_stage_ready   (opd_stage_ready),
     .collector_leaving (collector_leaving),
+    .collector_draining (collector_draining),
     .collector_busy    (collector_busy),
     .collector_alloc   (collector_alloc),
     .collector_new     (collector_new),
@@ -453,6 +455,13 @@ module drf_ctrl
   );
 
   // dispatch
+  // collectors with a half 1 read not yet granted
+  logic [NUM_COLLECTORS-1:0] second_pending;
+
+  for (genvar c = 0; c < NUM_COLLECTORS; c++) begin : g_second_pending
+    assign second_pending[c] = read_pending[c][0][1] | read_pending[c][1][1] | read_pending[c][2][1];
+  end
+
   drf_ctrl_dispatch u_dispatch (
     .clk               (clk_partition),
     .rst               (rst_state),
@@ -468,8 +477,10 @@ module drf_ctrl
     .scalar_landing    (scalar_landing),
     .scalar_extracted  (scalar_extracted),
     .half_ready        (half_ready),
+    .second_pending    (second_pending),
     .older             (collector_older),
     .collector_leaving (collector_leaving),
+    .collector_draining (collector_draining),
     .disp_valid        (disp_valid),
     .disp_col          (disp_col),
     .disp_half         (disp_half),
@@ -489,6 +500,7 @@ module drf_ctrl
   logic [NUM_BATCHES-1:0]  free_set;
   logic                    alloc_taking;
   logic                    release_engaged;
+  logic [NUM_WARPS-1:0]    release_queued;
   logic                    request_pending;
   logic                    alloc_refused;
   logic                    release_unmapped;
@@ -521,6 +533,7 @@ module drf_ctrl
     .free_set        (free_set),
     .named_batches   (collector_named | entry_named),
     .release_engaged (release_engaged),
+    .release_queued  (release_queued),
     .alloc_taking    (alloc_taking),
     .request_pending (request_pending),
     .alloc_refused   (alloc_refused),
@@ -557,6 +570,7 @@ module drf_ctrl
     .free_set          (free_set),
     .alloc_taking      (alloc_taking),
     .release_engaged   (release_engaged),
+    .release_queued    (release_queued),
     .release_unmapped  (release_unmapped),
     .release_saturated (release_saturated),
     .active            (module_active[6])

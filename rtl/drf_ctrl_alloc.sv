@@ -36,6 +36,7 @@ module drf_ctrl_alloc
   input  logic [NUM_BATCHES-1:0]        named_batches,
 
   input  logic                          release_engaged,
+  input  logic [NUM_WARPS-1:0]          release_queued,
   output logic                          alloc_taking,
   output logic                          request_pending,
   output logic                          alloc_refused,
@@ -138,7 +139,10 @@ module drf_ctrl_alloc
         end
         ALLOC_CHECK: begin
           index <= '0;
-          if (refuse) begin
+          // releases and exits of the warp accepted up to the request's edge are applied first
+          if (release_queued[request_warp]) begin
+            state <= ALLOC_CHECK;
+          end else if (refuse) begin
             state <= ALLOC_HOLD;
             alc_gnt_push <= 1'b1;
             alc_gnt_warp <= request_warp;
@@ -201,7 +205,7 @@ module drf_ctrl_alloc
   assign count_batch = lowest_index;
   assign count_value = {request_threads, 4'b0000};
 
-  assign alloc_refused = state == ALLOC_CHECK && refuse;
+  assign alloc_refused = state == ALLOC_CHECK && !release_queued[request_warp] && refuse;
   assign request_pending = state != ALLOC_IDLE;
 
   // credit. The top masks its ready in the cycle after an acceptance, so the

@@ -47,6 +47,7 @@ module drf_ctrl_collect
   input  logic [NUM_COLLECTORS-1:0][2:0][1:0]     read_grant,
   input  logic                                    opd_stage_ready,
   input  logic [NUM_COLLECTORS-1:0]               collector_leaving,
+  input  logic [NUM_COLLECTORS-1:0]               collector_draining,
 
   // collector records
   output logic [NUM_COLLECTORS-1:0]               collector_busy,
@@ -263,7 +264,7 @@ module drf_ctrl_collect
         logic [WQ_DEPTH-1:0] half_match;
         assign half_match = entry_scalar | (h == 1 ? entry_half : ~entry_half);
         assign read_blocker[c][x][h] = read_pending[c][x][h] ? read_wait_now[c][x] & half_match : '0;
-        assign read_request[c][x][h] = read_pending[c][x][h] & ~(|read_blocker[c][x][h]);
+        assign read_request[c][x][h] = read_pending[c][x][h] & ~(|read_blocker[c][x][h]) & ~collector_draining[c];
       end
     end
   end

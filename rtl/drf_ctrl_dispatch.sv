@@ -18,8 +18,10 @@ module drf_ctrl_dispatch
   input  logic [NUM_COLLECTORS-1:0][2:0]                   scalar_landing,
   input  logic [31:0]                                      scalar_extracted,
   input  logic [NUM_COLLECTORS-1:0][1:0]                   half_ready,
+  input  logic [NUM_COLLECTORS-1:0]                        second_pending,
   input  logic [NUM_COLLECTORS-1:0][NUM_COLLECTORS-1:0]    older,
   output logic [NUM_COLLECTORS-1:0]                        collector_leaving,
+  output logic [NUM_COLLECTORS-1:0]                        collector_draining,
 
   // dispatch select to the slices
   output logic                                             disp_valid,
@@ -56,23 +58,21 @@ module drf_ctrl_dispatch
   logic [NUM_COLLECTORS-1:0]                     send_first;
   logic [NUM_COLLECTORS-1:0]                     send_second;
 
+  // half 0 goes only once every half 1 read is granted, so that half 1 is
+  // ready for the next transfer and no other half comes between the two
   for (genvar c = 0; c < NUM_COLLECTORS; c++) begin : g_eligible
-    assign eligible[c] = collector_busy[c] & ~sent_second[c] & ~(|ahead[c]) & (sent_first[c] ? half_ready[c][1] : half_ready[c][0]);
+    assign eligible[c] = collector_busy[c] & ~sent_second[c] & ~(|ahead[c]) & (sent_first[c] ? half_ready[c][1] : half_ready[c][0] & ~second_pending[c]);
   end
 
-  // half 1 of a started collector goes first, then half 0 of a collector
-  // whose half 1 is ready as well, so that collectors are free again sooner.
-  // Age decides within each class.
+  // half 1 of a started collector is always next. Age decides among the rest.
   logic [NUM_COLLECTORS-1:0] second;
-  logic [NUM_COLLECTORS-1:0] complete;
   logic [NUM_COLLECTORS-1:0] preferred;
 
   for (genvar c = 0; c < NUM_COLLECTORS; c++) begin : g_class
     assign second[c] = eligible[c] & sent_first[c];
-    assign complete[c] = eligible[c] & half_ready[c][1];
   end
 
-  assign preferred = second != '0 ? second : complete != '0 ? complete : eligible;
+  assign preferred = second != '0 ? second : eligible;
 
   drf_ctrl_oldest #(
     .COUNT (NUM_COLLECTORS)
@@ -192,9 +192,12 @@ module drf_ctrl_dispatch
     end
   end
 
-  // a collector is free once its half 1 enters the operand stage, on an edge
-  // at which opd_stage_ready is high
-  assign collector_leaving = (opd_valid & opd_half) ? opd_select : '0;
+  // a collector is free once its half 1 passes from the dispatch stage into
+  // the operand command, on an edge at which opd_stage_ready is high. Its data
+  // is still read until the top takes that half, so a new occupant's reads
+  // wait while the half stays in the operand command.
+  assign collector_leaving = (disp_valid & disp_half) ? disp_select : '0;
+  assign collector_draining = (opd_valid & opd_half) ? opd_select : '0;
 
   assign active = disp_valid | opd_valid;
 

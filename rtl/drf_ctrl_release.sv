@@ -42,6 +42,7 @@ module drf_ctrl_release
   // the allocator and the release unit never change the table together
   input  logic                                    alloc_taking,
   output logic                                    release_engaged,
+  output logic [NUM_WARPS-1:0]                    release_queued,
 
   output logic                                    release_unmapped,
   output logic                                    release_saturated,
@@ -163,6 +164,16 @@ module drf_ctrl_release
       queue_threads[1] <= arrival_threads;
       queue_low[1] <= arrival_low;
       queue_high[1] <= arrival_high;
+    end
+  end
+
+  // warps with a queued release or exit
+  always_comb begin
+    release_queued = '0;
+    for (int e = 0; e < 2; e++) begin
+      if (queue_valid[e]) begin
+        release_queued[queue_warp[e]] = 1'b1;
+      end
     end
   end
 

@@ -5,20 +5,17 @@ module drf_reset_sync (
   output logic rst_sync_n
 );
 
-  logic stage1;
-  logic stage2;
+  logic synced_n;
 
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      stage1 <= 1'b0;
-      stage2 <= 1'b0;
-    end else begin
-      stage1 <= 1'b1;
-      stage2 <= stage1;
-    end
-  end
+  // asserts and releases on the clock, so every output that the reset holds
+  // low changes only after a clock edge
+  drf_sync u_sync (
+    .clk (clk),
+    .d   (rst_n),
+    .q   (synced_n)
+  );
 
   // the tester drives the reset directly while scan is on
-  assign rst_sync_n = scan_mode ? rst_n : stage2;
+  assign rst_sync_n = scan_mode ? rst_n : synced_n;
 
 endmodule
