@@ -15,9 +15,9 @@ Clocks, resets and scan
 Port            Dir   Meaning
 =============== ===== ========================================================================
 ``clk``         in    core clock, 1.06 GHz
-``rst_n``       in    core reset, active low, asynchronous assertion
+``rst_n``       in    core reset, active low, asynchronous to ``clk``, synchronized inside
 ``csr_clk``     in    register port clock, 200 MHz, asynchronous to ``clk``
-``csr_rst_n``   in    register port reset, active low, asynchronous assertion
+``csr_rst_n``   in    register port reset, active low, asynchronous, synchronized inside
 ``scan_en``     in    scan shift enable, 0 in functional mode
 ``scan_mode``   in    scan test mode, 0 in functional mode
 ``scan_in``     in    scan chain inputs, 36 chains

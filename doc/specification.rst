@@ -173,7 +173,7 @@ Signal                      Meaning
 ``opd_stage_ready``         registered in the top; while low, control's ``disp_*`` and ``opd_*`` registers and the slices' dispatch registers hold
 =========================== ======================================================================
 
-The top captures the offer on every edge at which ``opd_stage_ready`` was high and ``opd_valid`` is high. The operand stage has two entries, and ``opd_stage_ready`` is high when at most one is occupied after the edge. A collector is free again on the edge at which its half 1 passes from control's dispatch stage into its ``opd_*`` command, one edge before the top takes that half. A new occupant can be taken on that edge, and its reads wait while the old half 1 is still in the ``opd_*`` command, so that a read granted on edge g, which lands on edge g + 3, never overwrites data that the top has not yet taken, however long ``opd_ready`` stays low.
+The top captures the offer on every edge at which ``opd_stage_ready`` was high and ``opd_valid`` is high. The operand stage has two entries, and ``opd_stage_ready`` is high when at most one is occupied after the edge. A collector is free again on the edge at which its half 1 passes from control's dispatch stage into its ``opd_*`` command, one edge before the top takes that half. An issue can take it from the next edge on, and its reads wait while the old half 1 is still in the ``opd_*`` command, so that a read granted on edge g, which lands on edge g + 3, never overwrites data that the top has not yet taken, however long ``opd_ready`` stays low.
 
 Slices to the top
 ~~~~~~~~~~~~~~~~~

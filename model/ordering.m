@@ -76,6 +76,15 @@ type
     half: half_t;
   end;
 
+  -- half 1 in control's operand command has left its collector, so it keeps its own sources
+  command_t: record
+    valid: boolean;
+    collector: collector_t;
+    half: half_t;
+    used: array [source_t] of boolean;
+    overwritten: boolean;
+  end;
+
   state_t: record
     iss_stage: issue_stage_t;
     wb_stage: wb_stage_t;
@@ -84,7 +93,9 @@ type
     collector: array [collector_t] of collector_rec_t;
     entry: array [write_t] of entry_t;
     disp: select_t;
-    opd: select_t;
+    opd: command_t;
+    between_halves: boolean;
+    captured: collector_t;
     row: array [bank_t] of array [half_t] of version_t;
     last: array [bank_t] of array [half_t] of version_t;
     stall: 0..STALL_LIMIT;
@@ -136,6 +147,11 @@ begin
   end end;
 end;
 
+function behind_half1(var t: state_t; c: collector_t): boolean;
+begin
+  return t.opd.valid & t.opd.half = 1 & t.opd.collector = c;
+end;
+
 function gap_met(m: merge_phase_t): boolean;
 begin
   switch m
@@ -158,6 +174,15 @@ begin
             t.collector[c].valid & t.collector[c].source[x].used & t.collector[c].source[x].phase[h] = Wait
           end end end)
        | (exists q: write_t do t.entry[q].valid & t.entry[q].write = Queued end);
+end;
+
+-- a read held behind an old half 1 waits for the top, which may hold it for any number of edges
+function held_by_top(var t: state_t): boolean;
+begin
+  return t.opd.valid & t.opd.half = 1 & t.collector[t.opd.collector].valid
+         & (exists x: source_t do exists h: half_t do
+              t.collector[t.opd.collector].source[x].used & t.collector[t.opd.collector].source[x].phase[h] = Wait
+            end end);
 end;
 
 function free_collectors(var t: state_t): 0..COLLECTORS;
@@ -202,6 +227,14 @@ end;
 
 function clear_select(): select_t;
 var d: select_t;
+begin
+  undefine d;
+  d.valid := false;
+  return d;
+end;
+
+function clear_command(): command_t;
+var d: command_t;
 begin
   undefine d;
   d.valid := false;
@@ -257,6 +290,10 @@ begin
               undefine n.collector[cc].source[x].expect[hx];
             case T2:
               n.collector[cc].source[x].phase[hx] := Landed;
+              if s.opd.valid & s.opd.collector = cc & s.opd.half = hx & s.opd.half = 1
+                 & s.opd.used[x] & !stage_ready then
+                n.opd.overwritten := true;
+              end;
             else
             end;
           end;
@@ -324,6 +361,7 @@ begin
             if !(found & s.collector[cc].age >= best_age)
                & s.collector[cc].source[x].used & s.collector[cc].source[x].bank = bb
                & s.collector[cc].source[x].phase[hx] = Wait
+               & !behind_half1(s, cc)
                & !locked(s, bb, hx)
                & !older_write(s, bb, hx, s.collector[cc].age) then
               found := true;
@@ -371,36 +409,81 @@ begin
     end;
   end;
 
-  -- operand stage capture and dispatch select
-  if stage_ready then
-    if s.opd.valid then
-      c := s.opd.collector;
-      hh := s.opd.half;
+  -- operand stage capture
+  if stage_ready & s.opd.valid then
+    c := s.opd.collector;
+    hh := s.opd.half;
+    if hh = 0 then
       for x: source_t do
         if s.collector[c].source[x].used then
-          assert s.collector[c].source[x].phase[hh] = Landed "operand stage captures a collector before its data lands";
+          assert s.collector[c].source[x].phase[0] = Landed "operand stage captures a collector before its data lands";
         end;
       end;
       assert !(exists d: collector_t do
                  s.collector[d].valid & d != c & s.collector[d].warp = s.collector[c].warp
                  & s.collector[d].age < s.collector[c].age end)
         "instructions of one warp delivered out of issue order";
-      if hh = 1 then
+      assert !s.between_halves "operand stage captures another half between the two halves of one instruction";
+      n.between_halves := true;
+      n.captured := c;
+    else
+      assert !s.opd.overwritten "operand stage captures a half overwritten by a newer occupant";
+      assert s.between_halves & s.captured = c "operand stage captures a half 1 that does not follow its half 0";
+      n.between_halves := false;
+      undefine n.captured;
+    end;
+  end;
+
+  -- dispatch stage into control's operand command, which frees a collector on its half 1
+  if stage_ready then
+    n.opd := clear_command();
+    if s.disp.valid then
+      c := s.disp.collector;
+      n.opd.valid := true;
+      n.opd.collector := c;
+      n.opd.half := s.disp.half;
+      if s.disp.half = 1 then
+        for x: source_t do
+          n.opd.used[x] := s.collector[c].source[x].used;
+          if s.collector[c].source[x].used then
+            assert s.collector[c].source[x].phase[1] = T2 | s.collector[c].source[x].phase[1] = Landed
+              "collector freed before its half 1 has landed";
+          end;
+        end;
+        n.opd.overwritten := false;
+        assert !(exists d: collector_t do
+                   s.collector[d].valid & d != c & s.collector[d].warp = s.collector[c].warp
+                   & s.collector[d].age < s.collector[c].age end)
+          "instructions of one warp delivered out of issue order";
         n.collector[c] := clear_collector();
       end;
     end;
+  end;
 
-    n.opd := s.disp;
-
+  -- dispatch select, half 1 of a started collector first
+  if stage_ready then
     n.disp := clear_select();
     found := false;
+    for cc: collector_t do
+      if s.collector[cc].valid & s.collector[cc].progress = 1 then
+        assert !found "two collectors with half 0 gone and half 1 waiting";
+        for x: source_t do
+          if s.collector[cc].source[x].used then
+            assert granted_early(s.collector[cc].source[x].phase[1]) "half 1 is not ready when its turn comes";
+          end;
+        end;
+        found := true;
+        pick_collector := cc;
+      end;
+    end;
+
     best_age := COLLECTORS + WRITES + 1;
     for cc: collector_t do
-      if s.collector[cc].valid & s.collector[cc].progress < 2 & s.collector[cc].age < best_age then
-        hh := s.collector[cc].progress;
+      if !found & s.collector[cc].valid & s.collector[cc].progress = 0 & s.collector[cc].age < best_age then
         ready := true;
         for x: source_t do
-          if s.collector[cc].source[x].used & !granted_early(s.collector[cc].source[x].phase[hh]) then
+          if s.collector[cc].source[x].used
+             & (!granted_early(s.collector[cc].source[x].phase[0]) | s.collector[cc].source[x].phase[1] = Wait) then
             ready := false;
           end;
         end;
@@ -410,12 +493,15 @@ begin
           ready := false;
         end;
         if ready then
-          found := true;
           best_age := s.collector[cc].age;
           pick_collector := cc;
         end;
       end;
     end;
+    if !found & best_age < COLLECTORS + WRITES + 1 then
+      found := true;
+    end;
+
     if found then
       n.disp.valid := true;
       n.disp.collector := pick_collector;
@@ -451,7 +537,7 @@ begin
   if s.iss_stage.valid then
     placed := false;
     for cc: collector_t do
-      if !placed & !s.collector[cc].valid then
+      if !placed & !n.collector[cc].valid then
         placed := true;
         n.collector[cc].valid := true;
         n.collector[cc].warp := s.iss_stage.warp;
@@ -542,7 +628,7 @@ begin
   end;
 
   -- deadlock watchdog
-  if granted | !waiting(s) then
+  if granted | !waiting(s) | held_by_top(s) then
     n.stall := 0;
   else
     assert s.stall + 1 < STALL_LIMIT "accesses wait and none is granted";
@@ -609,6 +695,7 @@ begin
   s.disp.valid := false;
   s.stall := 0;
   s.opd.valid := false;
+  s.between_halves := false;
   for b: bank_t do
     for h: half_t do
       s.row[b][h] := 0;

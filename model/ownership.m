@@ -57,13 +57,15 @@ type
     older: array [collector_t] of boolean;
   end;
 
-  allocator_state_t: enum { Idle, Waiting, Granting };
+  allocator_state_t: enum { Idle, Ordering, Waiting, Granting };
 
   allocator_t: record
     state: allocator_state_t;
     warp: warp_t;
     batches: batches_t;
     threads: threads_t;
+    bad: boolean;
+    after_exit: boolean;
     refused: boolean;
   end;
 
@@ -103,6 +105,16 @@ end;
 function holds_entry(w: warp_t): boolean;
 begin
   return exists l: logical_t do rename[w][l].valid end;
+end;
+
+function queued_command(w: warp_t): boolean;
+begin
+  return exists r: release_t do r < release_count & release_queue[r].warp = w end;
+end;
+
+function queued_exit(w: warp_t): boolean;
+begin
+  return exists r: release_t do r < release_count & release_queue[r].exit & release_queue[r].warp = w end;
 end;
 
 procedure clear_batch(p: batch_t);
@@ -152,6 +164,21 @@ begin
   undefine release_queue[release_count];
 end;
 
+procedure check_request();
+begin
+  if allocator.bad | holds_entry(allocator.warp) then
+    assert allocator.bad | !allocator.after_exit "allocation after an exit refused for valid entries";
+    allocator.state := Granting;
+    allocator.refused := true;
+    undefine allocator.batches;
+    undefine allocator.threads;
+  else
+    allocator.state := Waiting;
+  end;
+  undefine allocator.bad;
+  undefine allocator.after_exit;
+end;
+
 procedure apply_release();
 var head: release_rec_t;
 var named: boolean;
@@ -192,6 +219,11 @@ begin
   end;
 
   pop_release();
+
+  -- a waiting request is checked as soon as the last command of its warp is applied
+  if allocator.state = Ordering & !queued_command(allocator.warp) then
+    check_request();
+  end;
 end;
 
 -- lookups at control
@@ -253,19 +285,22 @@ end;
 
 -- allocation
 
+-- a release or exit accepted on the request's edge reaches control in an earlier step
 ruleset w: warp_t; n: batches_t; t: threads_t; bad: boolean do
   rule "allocation request"
     allocator.state = Idle
   ==>
   begin
+    allocator.state := Ordering;
     allocator.warp := w;
-    if bad | holds_entry(w) then
-      allocator.state := Granting;
-      allocator.refused := true;
-    else
-      allocator.state := Waiting;
+    allocator.bad := bad;
+    if !bad then
       allocator.batches := n;
       allocator.threads := t;
+      allocator.after_exit := queued_exit(w);
+    end;
+    if !queued_command(w) then
+      check_request();
     end;
   end;
 end;
