@@ -71,8 +71,11 @@ module drf_model
   // own margin.
   localparam int SETTLE_CYCLES = 32;
 
-  // A core reset may cut a queued scalar write, so only scalars written this
-  // long before the reset are still expected afterwards.
+  // A core reset may or may not perform a write-back still in flight. A
+  // scalar write accepted less than this many cycles before the reset took
+  // effect counts as in flight, so its register may afterwards hold the value
+  // from before the write as well as the written one. The interface gives no
+  // bound, so this is the model's own margin.
   localparam int SCALAR_KEEP_CYCLES = 200;
 
   localparam logic [1:0] UNMAPPED = 2'd0;
@@ -85,9 +88,15 @@ module drf_model
 
   int unsigned cycle;
   bit active;
+  bit seen_reset;
   int unsigned errors;
   int unsigned rst_high_edges;
+  int unsigned rst_low_edges;
   int unsigned ready_edge_cycle;
+  int unsigned discarded;
+  int unsigned reset_writes;
+  int unsigned settled_written;
+  int unsigned settled_earlier;
 
   // rename state by warp and logical batch
   logic [1:0] map_state [16][16];
@@ -99,12 +108,26 @@ module drf_model
   logic [31:0] vdef [16][256][2][16];
   logic [31:0] sdata [16][16];
   logic [31:0] sdef [16][16];
-  int unsigned swrite_cycle [16][16];
+
+  // A scalar holds sdata, or after a reset one of its other values, each
+  // kept as {defined bits, data}. sprior keeps the value that each recent
+  // write replaced, and sgen counts the changes to the set.
+  typedef struct packed {
+    logic [31:0] since;
+    logic [31:0] def;
+    logic [31:0] data;
+  } prior_t;
+
+  logic [63:0] sother [16][16][$];
+  prior_t sprior [16][16][$];
+  int unsigned sgen [16][16];
 
   // instructions awaiting delivery, slot = issue sequence number mod SLOTS
   logic [31:0] exp_data [SLOTS][2][3][16];
   logic [31:0] exp_def [SLOTS][2][3][16];
   bit exp_zero_ok [SLOTS][3];
+  logic [63:0] exp_other [SLOTS][3][$];
+  int unsigned exp_gen [SLOTS][3];
   logic [7:0] exp_source [SLOTS][3];
   logic [7:0] exp_reg [SLOTS][3];
   logic [5:0] exp_tag [SLOTS];
@@ -133,11 +156,18 @@ module drf_model
 
   // allocation request in flight
   bit alc_busy;
+  bit alc_held;
+  int unsigned alc_cycle;
   logic [3:0] alc_warp;
   logic [4:0] alc_batches;
   logic [5:0] alc_threads;
   logic [1:0] alc_expect;
   bit last_gnt_error;
+
+  // the half 0 whose half 1 must be the next transfer
+  bit pair_open;
+  logic [3:0] pair_warp;
+  logic [5:0] pair_tag;
 
   // output stability
   bit opd_hold;
@@ -170,9 +200,15 @@ module drf_model
   initial begin
     cycle = 0;
     active = 0;
+    seen_reset = 0;
     errors = 0;
     rst_high_edges = 0;
+    rst_low_edges = 0;
     ready_edge_cycle = 0;
+    discarded = 0;
+    reset_writes = 0;
+    settled_written = 0;
+    settled_earlier = 0;
     issue_seq = 0;
     rel_next_id = 1;
     rel_settled_id = 0;
@@ -180,7 +216,7 @@ module drf_model
       for (int s = 0; s < 16; s++) begin
         sdata[w][s] = '0;
         sdef[w][s] = '0;
-        swrite_cycle[w][s] = 0;
+        sgen[w][s] = 0;
         map_state[w][s] = UNMAPPED;
         free_id[w][s] = 0;
         counter[w][s] = 0;
@@ -223,6 +259,24 @@ module drf_model
     gap_max = 0;
   endfunction
 
+  // values of a scalar after a reset
+  function automatic void add_other(input int w, input int s, input logic [63:0] value);
+    if (value == {sdef[w][s], sdata[w][s]})
+      return;
+    foreach (sother[w][s][k])
+      if (sother[w][s][k] == value)
+        return;
+    sother[w][s].push_back(value);
+    sgen[w][s]++;
+  endfunction
+
+  function automatic void keep_prior_values(input int w, input int s);
+    foreach (sprior[w][s][k])
+      if (cycle - sprior[w][s][k].since < SCALAR_KEEP_CYCLES)
+        add_other(w, s, {sprior[w][s][k].def, sprior[w][s][k].data});
+    sprior[w][s].delete();
+  endfunction
+
   // state cleared by a core reset
   function automatic void clear_core_state();
     for (int w = 0; w < 16; w++) begin
@@ -233,19 +287,23 @@ module drf_model
         free_id[w][b] = 0;
       end
       for (int s = 0; s < 16; s++)
-        if (cycle - swrite_cycle[w][s] < SCALAR_KEEP_CYCLES)
-          sdef[w][s] = '0;
+        keep_prior_values(w, s);
     end
     rel_pending.delete();
     rel_settled_id = rel_next_id - 1;
     err_def = '0;
     err_pos = '0;
     alc_busy = 0;
+    alc_held = 0;
+    alc_cycle = 0;
     alc_warp = '0;
     alc_batches = '0;
     alc_threads = '0;
     alc_expect = EXPECT_GRANT;
     last_gnt_error = 0;
+    pair_open = 0;
+    pair_warp = '0;
+    pair_tag = '0;
     opd_hold = 0;
     gnt_hold = 0;
     hold_warp = '0;
@@ -366,6 +424,7 @@ module drf_model
       part = iss_part[2 * x +: 2];
       sign = iss_signed[x];
       exp_zero_ok[slot][x] = 0;
+      exp_other[slot][x].delete();
       exp_source[slot][x] = {iss_used[x], iss_scalar[x], size, part, sign, 1'b0};
       exp_reg[slot][x] = r;
       for (int h = 0; h < 2; h++)
@@ -378,6 +437,10 @@ module drf_model
       if (iss_scalar[x]) begin
         value = extract(sdata[w][r[3:0]], size, part, sign);
         mask = extract_def(sdef[w][r[3:0]], size, part);
+        exp_gen[slot][x] = sgen[w][r[3:0]];
+        foreach (sother[w][r[3:0]][k])
+          exp_other[slot][x].push_back({extract_def(sother[w][r[3:0]][k][63:32], size, part),
+                                        extract(sother[w][r[3:0]][k][31:0], size, part, sign)});
         for (int h = 0; h < 2; h++)
           for (int l = 0; l < 16; l++) begin
             exp_data[slot][h][x][l] = value;
@@ -426,9 +489,15 @@ module drf_model
         err_def[ERR_SCALAR_SIZE] = 1'b1;
         return;
       end
+      while (sprior[w][r[3:0]].size() > 0 && cycle - sprior[w][r[3:0]][0].since >= SCALAR_KEEP_CYCLES)
+        void'(sprior[w][r[3:0]].pop_front());
+      sprior[w][r[3:0]].push_back('{since: cycle, def: sdef[w][r[3:0]], data: sdata[w][r[3:0]]});
+      foreach (sother[w][r[3:0]][k])
+        sprior[w][r[3:0]].push_back('{since: cycle, def: sother[w][r[3:0]][k][63:32], data: sother[w][r[3:0]][k][31:0]});
+      sother[w][r[3:0]].delete();
       sdata[w][r[3:0]] = wb_data[31:0];
       sdef[w][r[3:0]] = '1;
-      swrite_cycle[w][r[3:0]] = cycle;
+      sgen[w][r[3:0]]++;
       return;
     end
     state = state_of(w, int'(r[7:4]));
@@ -505,35 +574,37 @@ module drf_model
       end
     end
     rel_pending.push_back('{id: id, mark: issue_seq, since: 0, counting: 0});
+
+    // The allocator may wait for this younger release of the warp as well
+    // before it checks the rename table, so a refusal for held batches may
+    // turn into a grant.
+    if (alc_busy && alc_held && alc_warp == rel_warp && cycle > alc_cycle)
+      alc_expect = EXPECT_EITHER;
   endfunction
 
-  // allocation
+  // Allocation. Releases and exits of the same edge were applied before this
+  // call, and the allocator checks only after they have taken effect, so a
+  // batch freed by them counts as unmapped.
   function automatic void accept_request();
-    bit held;
-    bit freeing;
-
     if (alc_busy)
       fail("allocation request accepted while another is in flight");
     alc_busy = 1;
+    alc_cycle = cycle;
     alc_warp = alc_req_warp;
     alc_batches = alc_req_batches;
     alc_threads = alc_req_threads;
-    held = 0;
-    freeing = 0;
-    for (int b = 0; b < 16; b++) begin
+    alc_held = 0;
+    for (int b = 0; b < 16; b++)
       if (state_of(int'(alc_req_warp), b) == MAPPED)
-        held = 1;
-      if (state_of(int'(alc_req_warp), b) == FREED)
-        freeing = 1;
-    end
-    if (alc_req_batches == 0 || alc_req_batches > 16 || alc_req_threads == 0 || alc_req_threads > 32)
+        alc_held = 1;
+    if (alc_req_batches == 0 || alc_req_batches > 16 || alc_req_threads == 0 || alc_req_threads > 32) begin
+      alc_held = 0;
       alc_expect = EXPECT_REFUSAL;
-    else if (held)
+    end else if (alc_held) begin
       alc_expect = EXPECT_REFUSAL;
-    else if (freeing)
-      alc_expect = EXPECT_EITHER;
-    else
+    end else begin
       alc_expect = EXPECT_GRANT;
+    end
   endfunction
 
   function automatic void take_grant();
@@ -576,6 +647,7 @@ module drf_model
     int first;
     logic [31:0] word;
     logic [7:0] source;
+    string others;
 
     lanes = 0;
     first = -1;
@@ -589,10 +661,38 @@ module drf_model
     end
     source = exp_source[slot][x];
     word = got[32 * first +: 32];
-    fail($sformatf("warp %0d tag %0d half %0d source %s (%s %0d, size %0d part %0d signed %0d): %0d lanes differ, lane %0d got %08h, expected %08h (defined bits %08h)",
+    others = "";
+    foreach (exp_other[slot][x][k])
+      others = {others, $sformatf(" or %08h (defined bits %08h)", exp_other[slot][x][k][31:0],
+                                  exp_other[slot][x][k][63:32])};
+    fail($sformatf("warp %0d tag %0d half %0d source %s (%s %0d, size %0d part %0d signed %0d): %0d lanes differ, lane %0d got %08h, expected %08h (defined bits %08h)%s",
                    opd_warp, opd_tag, h, (x == 0) ? "a" : (x == 1) ? "b" : "c", source[6] ? "scalar" : "register",
                    source[6] ? exp_reg[slot][x][3:0] : exp_reg[slot][x], source[5:4], source[3:2], source[1],
-                   lanes, first, word, exp_data[slot][h][x][first], exp_def[slot][h][x][first]));
+                   lanes, first, word, exp_data[slot][h][x][first], exp_def[slot][h][x][first], others));
+  endfunction
+
+  // every lane matches one value the scalar may hold after a reset
+  function automatic bit fits_other(input int unsigned slot, input int x, input int k, input logic [511:0] got);
+    logic [63:0] value;
+    value = exp_other[slot][x][k];
+    for (int l = 0; l < 16; l++)
+      if (((got[32 * l +: 32] ^ value[31:0]) & value[63:32]) != 0)
+        return 0;
+    return 1;
+  endfunction
+
+  // The first read that tells the values of a scalar apart settles which one
+  // it holds, pick -1 being the written value, so later reads expect only
+  // that one.
+  function automatic void settle_scalar(input int w, input int s, input int pick);
+    if (pick >= 0) begin
+      {sdef[w][s], sdata[w][s]} = sother[w][s][pick];
+      settled_earlier++;
+    end else begin
+      settled_written++;
+    end
+    sother[w][s].delete();
+    sgen[w][s]++;
   endfunction
 
   // operand delivery
@@ -605,9 +705,20 @@ module drf_model
     logic [31:0] word;
     bit mismatch;
     bit all_zero;
+    int fits;
+    int pick;
+    int s;
 
     w = int'(opd_warp);
     halves++;
+    if (pair_open && !(opd_half && opd_warp == pair_warp && opd_tag == pair_tag))
+      fail($sformatf("warp %0d tag %0d half %0d delivered between half 0 and half 1 of warp %0d tag %0d",
+                     opd_warp, opd_tag, opd_half, pair_warp, pair_tag));
+    else if (!pair_open && opd_half)
+      fail($sformatf("half 1 of warp %0d tag %0d delivered without its half 0 just before", opd_warp, opd_tag));
+    pair_open = !opd_half;
+    pair_warp = opd_warp;
+    pair_tag = opd_tag;
     if (warp_q[w].size() == 0) begin
       fail($sformatf("operands delivered for warp %0d tag %0d half %0d with nothing outstanding",
                      opd_warp, opd_tag, opd_half));
@@ -631,7 +742,17 @@ module drf_model
           mismatch = 1;
         checked_words++;
       end
-      if (mismatch && !(exp_zero_ok[slot][x] && all_zero))
+      fits = int'(!mismatch);
+      pick = -1;
+      foreach (exp_other[slot][x][k])
+        if (fits_other(slot, x, k, got)) begin
+          fits++;
+          pick = k;
+        end
+      s = int'(exp_reg[slot][x][3:0]);
+      if (fits == 1 && exp_other[slot][x].size() > 0 && exp_gen[slot][x] == sgen[w][s])
+        settle_scalar(w, s, pick);
+      if (fits == 0 && !(exp_zero_ok[slot][x] && all_zero))
         report_mismatch(slot, h, x, got);
     end
     if (h == 0) begin
@@ -712,17 +833,23 @@ module drf_model
   endfunction
 
   always @(negedge rst_n) begin
-    clear_core_state();
     active = 1;
     rst_high_edges = 0;
-    #0.001;
-    check_reset_outputs("1 ps after rst_n falls");
+    rst_low_edges = 0;
   end
 
+  // The core runs on for two edges after rst_n falls. Issues, releases and
+  // allocation requests accepted on those edges are discarded with the rest
+  // of the core state after the second, and write-backs are in flight like
+  // those accepted before. Deliveries and grants taken on them are real. The
+  // outputs mean nothing before the first reset has taken effect.
   always @(posedge clk) begin
     if (active && !rst_n) begin
-      check_reset_outputs("at a clock edge in reset");
+      if (rst_low_edges < 1000)
+        rst_low_edges++;
       rst_high_edges = 0;
+      if (rst_low_edges > 2)
+        check_reset_outputs($sformatf("at rising edge %0d of clk with rst_n low", rst_low_edges));
     end else if (active) begin
       if (rst_high_edges < 1000)
         rst_high_edges++;
@@ -740,7 +867,9 @@ module drf_model
         if (opd_valid || alc_gnt_valid)
           fail("a valid is high after reset with no request");
       end
+    end
 
+    if (active && (rst_n || (seen_reset && rst_low_edges <= 2))) begin
       // held offers
       if (opd_hold && !(opd_valid && opd_warp == hold_warp && opd_tag == hold_tag &&
                         opd_half == hold_half && opd_a == hold_a && opd_b == hold_b && opd_c == hold_c))
@@ -762,15 +891,20 @@ module drf_model
       if (alc_gnt_valid && alc_gnt_ready)
         take_grant();
 
-      // transfers of one edge: write-back, issue, release
+      // transfers of one edge: write-back, issue, release, allocation request
       if (wb_valid && wb_ready)
         accept_write();
-      if (iss_valid && iss_ready)
-        accept_issue();
-      if (rel_valid && rel_ready)
-        accept_release();
-      if (alc_req_valid && alc_req_ready)
-        accept_request();
+      if (!rst_n) begin
+        reset_writes += int'(wb_valid && wb_ready);
+        discarded += int'(iss_valid && iss_ready) + int'(rel_valid && rel_ready) + int'(alc_req_valid && alc_req_ready);
+      end else begin
+        if (iss_valid && iss_ready)
+          accept_issue();
+        if (rel_valid && rel_ready)
+          accept_release();
+        if (alc_req_valid && alc_req_ready)
+          accept_request();
+      end
 
       // the operand stage can hold half 1 of two instructions whose collectors are free
       if (outstanding() > NUM_COLLECTORS + 2)
@@ -790,6 +924,10 @@ module drf_model
       gnt_hold = alc_gnt_valid && !alc_gnt_ready;
       hold_gnt_warp = alc_gnt_warp;
       hold_gnt_error = alc_gnt_error;
+    end
+    if (active && !rst_n && rst_low_edges == 2) begin
+      clear_core_state();
+      seen_reset = 1;
     end
     cycle++;
   end

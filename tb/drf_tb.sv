@@ -194,6 +194,8 @@ module drf_tb;
     logic [1:0]   part;
     logic [15:0]  lanes;
     logic [31:0]  seed;
+    logic         exact;
+    logic [31:0]  word;
   } wb_item_t;
 
   typedef struct packed {
@@ -210,6 +212,8 @@ module drf_tb;
 
   typedef struct packed {
     logic [31:0] id;
+    logic [1:0]  sync;
+    logic [31:0] sync_id;
     logic        probe;
     logic [3:0]  warp;
     logic [4:0]  batches;
@@ -283,8 +287,25 @@ module drf_tb;
 
   // register port monitor
   bit csr_active;
-  bit csr_ack_seen;
   bit csr_ack_in_reset_forbidden;
+  int unsigned csr_low_edges;
+  int unsigned ack_rises;
+  realtime ack_rise_ns;
+  bit ack_core_down;
+
+  // edges and reset windows
+  realtime clk_rise_ns;
+  realtime csr_rise_ns;
+  bit core_down;
+  int unsigned reset_first_edge;
+
+  // operand transfers recorded by directed cases
+  bit trace_on;
+  logic [10:0] trace [$];
+  bit watch_on;
+  logic [3:0] watch_warp;
+  logic [5:0] watch_tag;
+  logic [511:0] watched [2][3];
 
   function automatic void fail(string message);
     errors++;
@@ -452,6 +473,8 @@ module drf_tb;
           return wb_ready && own_ready;
         if (iss_offer && iss_cur.id == other)
           return iss_ready && own_ready;
+        if (rel_offer && rel_cur.id == other)
+          return rel_ready && own_ready;
         return 0;
       end
       SYNC_BLOCKED: begin
@@ -508,6 +531,10 @@ module drf_tb;
       iss_blocked++;
     if (results_on && opd_valid && opd_ready && opd_half)
       results.push_back('{due: cycle + 4 + (noise.rand32() % 6), warp: opd_warp});
+    if (trace_on && opd_valid && opd_ready)
+      trace.push_back({opd_warp, opd_tag, opd_half});
+    if (watch_on && opd_valid && opd_ready && opd_warp == watch_warp && opd_tag == watch_tag)
+      watched[opd_half] = '{opd_a, opd_b, opd_c};
     cycle++;
     if (cycle > WATCHDOG_CYCLES) begin
       fail("watchdog: the run did not finish");
@@ -558,7 +585,7 @@ module drf_tb;
       rel_cur = rel_q.pop_front();
       rel_offer = 1;
     end
-    if (!alc_offer && alc_q.size() > 0 && (!alc_q[0].probe || probe_go)) begin
+    if (!alc_offer && alc_q.size() > 0 && may_present(alc_q[0].sync, alc_q[0].sync_id, alc_req_ready, alc_q[0].probe)) begin
       alc_cur = alc_q.pop_front();
       alc_offer = 1;
     end
@@ -580,7 +607,7 @@ module drf_tb;
       wb_size <= wb_cur.size;
       wb_part <= wb_cur.part;
       wb_lanes <= wb_cur.lanes;
-      wb_data <= spread(wb_cur.seed);
+      wb_data <= wb_cur.exact ? {16{wb_cur.word}} : spread(wb_cur.seed);
     end else if (junk_on) begin
       wb_warp <= junk[3:0];
       wb_scalar <= junk[4];
@@ -654,21 +681,73 @@ module drf_tb;
   // register port monitor
   always @(posedge csr_clk) begin
     if (csr_active) begin
-      if (!csr_rst_n && csr_ack)
-        fail("csr_ack high during the register port reset");
-      if (csr_ack && !csr_ack_seen && !csr_req)
-        fail("csr_ack rose with no request");
-      if (csr_ack && !csr_ack_seen && !rst_n && csr_ack_in_reset_forbidden)
-        fail("csr_ack rose while the core was in reset");
+      if (!csr_rst_n && csr_low_edges < 1000)
+        csr_low_edges++;
+      if (csr_rst_n)
+        csr_low_edges = 0;
+      if (csr_low_edges > 2 && csr_ack)
+        fail($sformatf("csr_ack high at rising edge %0d of csr_clk in the register port reset", csr_low_edges));
     end
-    csr_ack_seen = csr_ack;
   end
 
-  always @(negedge csr_rst_n) begin
-    #0.001;
-    if (csr_active && csr_ack)
-      fail("csr_ack still high 1 ps after csr_rst_n fell");
+  // csr_req moves only between edges of csr_clk, so its value is settled here
+  always @(posedge csr_ack) begin
+    if (csr_active && !csr_req)
+      fail("csr_ack rose with no request");
+    if (csr_active && !rst_n && csr_ack_in_reset_forbidden)
+      fail("csr_ack rose while the core was in reset");
+    ack_rises++;
+    ack_rise_ns = $realtime;
+    ack_core_down = core_down;
   end
+
+  // The check waits 1 ps so that an acknowledge rising or falling in the
+  // same time step as the data is already settled.
+  always @(csr_rdata) begin
+    realtime changed_ns;
+    changed_ns = $realtime;
+    #0.001;
+    if (csr_active && csr_ack && ack_rise_ns < changed_ns)
+      fail($sformatf("csr_rdata changed to %08h while csr_ack was high", csr_rdata));
+  end
+
+  // core window from the fall of rst_n until the readies are back
+  always @(posedge iss_ready)
+    if (rst_n)
+      core_down = 0;
+
+  // port outputs move only in the time step of a rising edge of their clock
+  always @(posedge clk)
+    clk_rise_ns = $realtime;
+
+  always @(posedge csr_clk)
+    csr_rise_ns = $realtime;
+
+  function automatic void between_edges(input string name, input bit on_csr_clk);
+    realtime last;
+    string clock;
+    last = on_csr_clk ? csr_rise_ns : clk_rise_ns;
+    clock = on_csr_clk ? "csr_clk" : "clk";
+    if ($realtime > 0 && $realtime != last)
+      fail($sformatf("%s changed %0.3f ns after the last rising edge of %s", name, $realtime - last, clock));
+  endfunction
+
+  always @(iss_ready) between_edges("iss_ready", 0);
+  always @(rel_ready) between_edges("rel_ready", 0);
+  always @(alc_req_ready) between_edges("alc_req_ready", 0);
+  always @(wb_ready) between_edges("wb_ready", 0);
+  always @(alc_gnt_valid) between_edges("alc_gnt_valid", 0);
+  always @(alc_gnt_warp) between_edges("alc_gnt_warp", 0);
+  always @(alc_gnt_error) between_edges("alc_gnt_error", 0);
+  always @(alc_free_count) between_edges("alc_free_count", 0);
+  always @(opd_valid) between_edges("opd_valid", 0);
+  always @(opd_warp) between_edges("opd_warp", 0);
+  always @(opd_tag) between_edges("opd_tag", 0);
+  always @(opd_half) between_edges("opd_half", 0);
+  always @(opd_a) between_edges("opd_a", 0);
+  always @(opd_b) between_edges("opd_b", 0);
+  always @(opd_c) between_edges("opd_c", 0);
+  always @(csr_ack) between_edges("csr_ack", 1);
 
   // Long waits and register accesses run in two side processes, so that
   // their bodies are compiled once instead of at every call.
@@ -869,7 +948,7 @@ module drf_tb;
   task automatic request_batches();
     alc_item_t item;
     int guard;
-    item = '{id: gen.new_id(), probe: 1'b0, warp: 4'(job_warp), batches: 5'(job_batches), threads: 6'(job_threads)};
+    item = '{id: gen.new_id(), sync: SYNC_NONE, sync_id: 0, probe: 1'b0, warp: 4'(job_warp), batches: 5'(job_batches), threads: 6'(job_threads)};
     alc_q.push_back(item);
     wait_accepted(item.id, $sformatf("(allocation request of warp %0d)", job_warp));
     guard = 0;
@@ -895,6 +974,7 @@ module drf_tb;
     csr_addr <= csr_job_addr;
     csr_wdata <= csr_job_wdata;
     csr_req <= 1'b1;
+    ack_rises = 0;
     waited = 0;
     do begin
       @(posedge csr_clk);
@@ -924,6 +1004,8 @@ module drf_tb;
         return;
       end
     end while (csr_ack);
+    if (ack_rises != 1)
+      fail($sformatf("csr_ack rose %0d times for one request to 0x%02h", ack_rises, csr_job_addr));
   endtask
 
   initial begin
@@ -985,8 +1067,15 @@ module drf_tb;
   endfunction
 
   // runs
+
+  // rst_n never moves in the time step of a clock edge, where it would race
+  // the synchronizer
   task automatic core_reset_start();
+    if ($realtime == clk_rise_ns || $realtime - clk_rise_ns > period_ns - 0.002)
+      #0.01;
     rst_n = 1'b0;
+    core_down = 1;
+    reset_first_edge = cycle;
     for (int w = 0; w < 16; w++)
       batches_of[w] = 0;
     results.delete();
@@ -1018,6 +1107,10 @@ module drf_tb;
     int kind;
     int count;
     bit scalar_taken;
+    iss_item_t slow;
+    iss_item_t quick;
+    int order [4];
+    int overtaken;
 
     must_allocate(0, 4);
     must_allocate(1, 2);
@@ -1092,6 +1185,46 @@ module drf_tb;
         fail($sformatf("first operands after %0d cycles, not %0d, for scalar sources %03b of warp %0d",
                        model.latency_last, 3 + count, item.used, w));
     end
+
+    // Instruction A of warp 0 reads three registers of bank 2, so its half 1
+    // reads finish after its half 0 reads, in later rounds behind a full
+    // write queue of bank 2 read-merge-writes. Instruction B of warp 1 reads
+    // banks 0, 1 and 3 and is complete first. The port must show A0 A1 B0 B1
+    // or B0 B1 A0 A1.
+    overtaken = 0;
+    for (int round = 0; round < 12; round++) begin
+      slow = gen.issue_item(0);
+      for (int x = 0; x < 3; x++)
+        slow = gen.add_vector(slow, x, 2 + 4 * ((5 * round + 3 * x) % 16));
+      quick = gen.issue_item(1);
+      for (int x = 0; x < 3; x++)
+        quick = gen.add_vector(quick, x, 4 * gen.below(8) + ((x == 2) ? 3 : x));
+      if (round >= 6)
+        for (int n = 0; n < 12; n++)
+          wb_q.push_back(gen.vector_write(0, 4 * gen.below(16) + 2, gen.below(2), 16'(gen.rand32()) | 16'h1));
+      trace.delete();
+      trace_on = 1;
+      iss_q.push_back(slow);
+      wait_accepted(slow.id, "(instruction with a slow half 1)");
+      step(round % 6 / 2);
+      iss_q.push_back(quick);
+      drain("after a half ordering round");
+      trace_on = 0;
+      order = '{-1, -1, -1, -1};
+      foreach (trace[i]) begin
+        if (trace[i] == {4'd0, slow.tag, 1'b0}) order[0] = i;
+        if (trace[i] == {4'd0, slow.tag, 1'b1}) order[1] = i;
+        if (trace[i] == {4'd1, quick.tag, 1'b0}) order[2] = i;
+        if (trace[i] == {4'd1, quick.tag, 1'b1}) order[3] = i;
+      end
+      if (order[1] != order[0] + 1 || order[3] != order[2] + 1 || order[0] < 0 || order[2] < 0)
+        fail($sformatf("halves delivered in positions A0 %0d A1 %0d B0 %0d B1 %0d", order[0], order[1], order[2],
+                       order[3]));
+      if (order[2] < order[0])
+        overtaken++;
+    end
+    $display("latency: the complete instruction went ahead of the one waiting for half 1 reads in %0d of 12 rounds",
+             overtaken);
     check_errors("after the latency probes");
     check_status("after the latency probes");
   endtask
@@ -1461,6 +1594,10 @@ module drf_tb;
     wb_item_t write;
     int w;
     int size;
+    int extract_size [4] = '{2, 1, 1, 2};
+    int extract_part [4] = '{0, 1, 0, 3};
+    bit extract_signed [4] = '{1, 0, 1, 0};
+    logic [31:0] extract_result [4] = '{32'hffff_ffff, 32'h0000_1234, 32'hffff_80ff, 32'h0000_0012};
 
     must_allocate(3, 1);
     fill_warp(3, 0, 16);
@@ -1516,6 +1653,36 @@ module drf_tb;
     if (!model.err_def[ERR_SCALAR_SIZE])
       fail("the model missed the scalar size error");
     check_errors("after scalar writes of a non-word size");
+
+    // Scalar 2 of warp 3 holds 123480ff. Each instruction takes four extracts
+    // of it in turn on sources a, b and c: byte 0 signed, half 1 unsigned,
+    // half 0 signed and byte 3 unsigned.
+    write = gen.scalar_write(3, 2);
+    write.exact = 1'b1;
+    write.word = 32'h1234_80ff;
+    wb_q.push_back(write);
+    drain("after writing the extract pattern");
+    for (int n = 0; n < 4; n++) begin
+      item = gen.issue_item(3);
+      for (int x = 0; x < 3; x++)
+        item = gen.add_scalar(item, x, 2, extract_size[(n + x) % 4], extract_part[(n + x) % 4],
+                              extract_signed[(n + x) % 4]);
+      watch_warp = item.warp;
+      watch_tag = item.tag;
+      for (int h = 0; h < 2; h++)
+        for (int x = 0; x < 3; x++)
+          watched[h][x] = '1;
+      watch_on = 1;
+      iss_q.push_back(item);
+      drain("after an extract of the pattern");
+      watch_on = 0;
+      for (int h = 0; h < 2; h++)
+        for (int x = 0; x < 3; x++)
+          if (watched[h][x] != {16{extract_result[(n + x) % 4]}})
+            fail($sformatf("scalar 123480ff, size %0d part %0d signed %0d, source %0d half %0d: lane 0 %08h, %08h in every lane expected",
+                           extract_size[(n + x) % 4], extract_part[(n + x) % 4], extract_signed[(n + x) % 4], x, h,
+                           watched[h][x][31:0], extract_result[(n + x) % 4]));
+    end
 
     // scalar-only instructions of a warp without batches
     for (int n = 0; n < 8; n++) begin
@@ -1590,6 +1757,57 @@ module drf_tb;
           exit_warp(warps[i]);
       check_status("after a placement step");
     end
+  endtask
+
+  // Warp w holds four batches, which an exit or two releases free. The
+  // allocation request of the same warp is accepted on the edge of the exit
+  // or last release, or one edge later, and must be granted. A reader of the
+  // warp on the release's edge makes the release wait for its operands.
+  task automatic reallocate_round(input int w, input bit by_release, input int lag, input bit reader);
+    rel_item_t finish;
+    iss_item_t item;
+    alc_item_t request;
+    int guard;
+
+    must_allocate(w, 4);
+    fill_warp(w, 0, 64);
+    drain("before a reallocation round");
+    if (by_release) begin
+      rel_q.push_back(gen.release_item(w, '1, 0, '1));
+      finish = gen.release_item(w, '1, 1, '1);
+    end else begin
+      finish = gen.exit_item(w);
+    end
+    if (reader) begin
+      item = gen.issue_item(w);
+      for (int x = 0; x < 3; x++)
+        item = gen.add_vector(item, x, 4 * gen.below(16) + x);
+      iss_q.push_back(item);
+      finish.sync = SYNC_WITH;
+      finish.sync_id = item.id;
+    end
+    rel_q.push_back(finish);
+    request = '{id: gen.new_id(), sync: (lag == 0) ? SYNC_WITH : SYNC_AFTER, sync_id: finish.id, probe: 1'b0,
+                warp: 4'(w), batches: 5'd4, threads: 6'd32};
+    alc_q.push_back(request);
+    batches_of[w] = 0;
+    wait_accepted(request.id, "(request after an exit or release)");
+    if (accepted_at[request.id] != accepted_at[finish.id] + lag)
+      fail($sformatf("the request of warp %0d was accepted on edge %0d, its %s on edge %0d", w, accepted_at[request.id],
+                     by_release ? "release" : "exit", accepted_at[finish.id]));
+    guard = 0;
+    while (model.alc_busy && guard < WAIT_LIMIT) begin
+      step();
+      guard++;
+    end
+    if (model.alc_busy || model.last_gnt_error)
+      fail($sformatf("request of warp %0d %0d edges after its %s not granted", w, lag,
+                     by_release ? "last release" : "exit"));
+    batches_of[w] = 4;
+    fill_warp(w, 0, 64);
+    read_back(w, 0, 64);
+    exit_warp(w);
+    drain("after a reallocation round");
   endtask
 
   task automatic test_alloc();
@@ -1732,7 +1950,7 @@ module drf_tb;
     read_back(8, 0, 256);
     must_allocate(10, 32 - model.mapped_batches());
     check_status("with every batch allocated");
-    request = '{id: gen.new_id(), probe: 1'b0, warp: 4'd12, batches: 5'd5, threads: 6'd32};
+    request = '{id: gen.new_id(), sync: SYNC_NONE, sync_id: 0, probe: 1'b0, warp: 4'd12, batches: 5'd5, threads: 6'd32};
     alc_q.push_back(request);
     wait_accepted(request.id, "(waiting request)");
     step(100);
@@ -1749,21 +1967,15 @@ module drf_tb;
     batches_of[12] = 5;
     check_status("after the waiting request was granted");
 
-    // exit then a request of the same warp, repeated until granted
+    // exit then a request of the same warp
     exit_warp(8);
-    tries = 0;
-    do begin
-      allocate(8, 4, 32, refused);
-      tries++;
-    end while (refused && tries < 20);
-    if (refused)
-      fail("warp 8 was still refused 20 requests after its exit");
+    must_allocate(8, 4);
     fill_warp(8, 0, 64);
     read_back(8, 0, 64);
 
     // a grant held by the launcher
     gnt_mode = READY_LOW;
-    request = '{id: gen.new_id(), probe: 1'b0, warp: 4'd13, batches: 5'd1, threads: 6'd32};
+    request = '{id: gen.new_id(), sync: SYNC_NONE, sync_id: 0, probe: 1'b0, warp: 4'd13, batches: 5'd1, threads: 6'd32};
     alc_q.push_back(request);
     wait_accepted(request.id, "(held grant)");
     step(60);
@@ -1776,6 +1988,14 @@ module drf_tb;
     read_back(13, 0, 16);
     read_back(6, 0, 16);
     read_back(7, 0, 16);
+
+    // requests ordered after the exit or release of their edge
+    reallocate_round(3, 0, 0, 0);
+    reallocate_round(3, 0, 1, 0);
+    reallocate_round(3, 0, 0, 1);
+    reallocate_round(3, 1, 0, 0);
+    reallocate_round(3, 1, 1, 1);
+    check_status("after the reallocation rounds");
     check_errors("after the allocation run");
     for (int w = 0; w < 16; w++)
       exit_warp(w);
@@ -1889,7 +2109,7 @@ module drf_tb;
       finish.sync_id = store.id;
       rel_q.push_back(finish);
       batches_of[3] = 0;
-      request = '{id: gen.new_id(), probe: 1'b0, warp: 4'd8, batches: 5'd4, threads: 6'd32};
+      request = '{id: gen.new_id(), sync: SYNC_NONE, sync_id: 0, probe: 1'b0, warp: 4'd8, batches: 5'd4, threads: 6'd32};
       alc_q.push_back(request);
       guard = 0;
       while (!accepted_at.exists(store.id) && guard < 100) begin
@@ -1946,16 +2166,30 @@ module drf_tb;
   endtask
 
   task automatic test_reset_core();
-    iss_item_t probe_iss;
-    wb_item_t probe_wb;
-    rel_item_t probe_rel;
-    alc_item_t probe_alc;
+    iss_item_t cut_iss;
+    wb_item_t cut_wb;
+    rel_item_t cut_rel;
+    alc_item_t cut_alc;
+    iss_item_t held_iss;
+    wb_item_t held_wb;
+    rel_item_t held_rel;
+    alc_item_t held_alc;
+    iss_item_t item;
+    logic [511:0] cut_data;
+    logic [31:0] old_word;
+    logic [31:0] new_word;
+    bit kept;
+    bit taken;
     int guard;
+    int cut_edge;
+    int cut_scalar;
+    int unsigned first_edge;
     bit lined_up;
-    logic [31:0] value;
+    real lead_ns [3] = '{0.2, 0.6, 0.02};
+    int low_edges [3] = '{10, 13, 11};
 
     scalar_write_floor = 8;
-    for (int round = 0; round < 2; round++) begin
+    for (int round = 0; round < 3; round++) begin
       must_allocate(0, 8);
       must_allocate(1, 8);
       must_allocate(2, 8);
@@ -1967,6 +2201,21 @@ module drf_tb;
           fill_scalars(w);
       csr_write_register(REG_SCRATCH, 32'h5a5a_1234 + round);
       drain("before the traffic");
+
+      // The workload writes only scalars 8 to 15, so the scalar that this
+      // round writes across the reset holds the value read here until then.
+      cut_edge = 1 + round % 2;
+      cut_scalar = (round == 0) ? 4 : 5 + round;
+      item = gen.add_scalar(gen.issue_item(2), 0, cut_scalar);
+      watch_warp = item.warp;
+      watch_tag = item.tag;
+      watch_on = 1;
+      iss_q.push_back(item);
+      drain("after reading a scalar before the reset");
+      watch_on = 0;
+      old_word = watched[0][0][31:0];
+      if (watched[0][0] != {16{old_word}} || watched[1][0] != {16{old_word}})
+        fail($sformatf("scalar %0d of warp 2 differs between lanes or halves before the reset", cut_scalar));
       step(250);
 
       workload_warps.push_back(0);
@@ -1982,20 +2231,23 @@ module drf_tb;
       while (results.size() > 0)
         step();
 
-      // one held offer on every port across the fall of rst_n
-      probe_iss = gen.add_scalar(gen.issue_item(0), 0, 3);
-      probe_iss = gen.add_vector(probe_iss, 1, 5);
-      probe_iss = gen.add_scalar(probe_iss, 2, 7, 1, 1, 1);
-      probe_iss.probe = 1;
-      probe_wb = gen.scalar_write(2, 4);
-      probe_wb.probe = 1;
-      probe_rel = gen.exit_item(1);
-      probe_rel.probe = 1;
-      probe_alc = '{id: gen.new_id(), probe: 1'b1, warp: 4'd9, batches: 5'd2, threads: 6'd32};
-      iss_q.push_back(probe_iss);
-      wb_q.push_back(probe_wb);
-      rel_q.push_back(probe_rel);
-      alc_q.push_back(probe_alc);
+      // One offer on every port, accepted on the first or the second edge
+      // with rst_n low. The issue delivers nothing and no grant follows. The
+      // scalar written holds its old value or the written one afterwards.
+      // Each round writes its own scalar so that the rounds are judged apart.
+      cut_iss = gen.add_scalar(gen.issue_item(0), 0, 3);
+      cut_iss = gen.add_vector(cut_iss, 1, 5);
+      cut_iss = gen.add_scalar(cut_iss, 2, 7, 1, 1, 1);
+      cut_iss.probe = 1;
+      cut_wb = gen.scalar_write(2, cut_scalar);
+      cut_wb.probe = 1;
+      cut_rel = (round == 1) ? gen.release_item(9, '1, 0, '1) : gen.exit_item(1);
+      cut_rel.probe = 1;
+      cut_alc = '{id: gen.new_id(), sync: SYNC_NONE, sync_id: 0, probe: 1'b1, warp: 4'd10, batches: 5'd3, threads: 6'd32};
+      iss_q.push_back(cut_iss);
+      wb_q.push_back(cut_wb);
+      rel_q.push_back(cut_rel);
+      alc_q.push_back(cut_alc);
       opd_mode = READY_HIGH;
       lined_up = 0;
       guard = 0;
@@ -2010,43 +2262,97 @@ module drf_tb;
         fail($sformatf("the reset probes could not be lined up (offers %0d%0d%0d%0d, queued %0d %0d %0d %0d, readies %0d%0d%0d%0d)",
                        iss_offer, wb_offer, rel_offer, alc_offer, iss_q.size(), wb_q.size(), rel_q.size(),
                        alc_q.size(), iss_ready, wb_ready, rel_ready, alc_req_ready));
-      probe_go = 1;
       opd_mode = READY_RANDOM;
-      @(negedge clk);
-      #(round == 0 ? 0.2 : 0.4);
-      if (!(iss_valid && wb_valid && rel_valid && alc_req_valid && iss_ready && wb_ready && rel_ready && alc_req_ready))
-        fail("not every port offered a transfer with its ready high when rst_n fell");
+
+      // rst_n falls lead_ns before the first edge, between edges
+      if (cut_edge == 1)
+        probe_go = 1;
+      #(period_ns - 0.1 - lead_ns[round]);
       core_reset_start();
       workload_warps.delete();
-      repeat (10) @(posedge clk);
-      #0.3;
+      first_edge = reset_first_edge;
+      if (cut_edge == 2) begin
+        step();
+        probe_go = 1;
+      end
+
+      // offers made once the readies are low wait for the end of the reset
+      while (cycle < first_edge + 3)
+        step();
+      held_iss = gen.add_scalar(gen.issue_item(2), 0, cut_scalar);
+      held_iss = gen.add_scalar(held_iss, 1, 5);
+      held_iss = gen.add_scalar(held_iss, 2, cut_scalar, 2, round, round[0]);
+      held_wb = gen.scalar_write(2, 5);
+      held_rel = gen.exit_item(1);
+      held_alc = '{id: gen.new_id(), sync: SYNC_NONE, sync_id: 0, probe: 1'b0, warp: 4'd9, batches: 5'd2, threads: 6'd32};
+      iss_q.push_back(held_iss);
+      wb_q.push_back(held_wb);
+      rel_q.push_back(held_rel);
+      alc_q.push_back(held_alc);
+
+      // exactly 10 edges low in the first round
+      while (cycle < first_edge + low_edges[round])
+        step();
+      if (round == 1)
+        #(period_ns - 0.1 - 0.2);
+      else
+        #0.2;
       rst_n = 1'b1;
       while (model.rst_high_edges < 6)
         step();
-      if (accepted_at.exists(probe_iss.id) && accepted_at[probe_iss.id] < model.ready_edge_cycle)
-        fail("the issue offered across the reset was accepted before the reset ended");
       wait_ports("after the reset");
-      if (accepted_at[probe_iss.id] != model.ready_edge_cycle || accepted_at[probe_wb.id] != model.ready_edge_cycle ||
-          accepted_at[probe_rel.id] != model.ready_edge_cycle || accepted_at[probe_alc.id] != model.ready_edge_cycle)
-        fail($sformatf("held offers accepted on edges %0d %0d %0d %0d, the first edge allowed is %0d",
-                       accepted_at[probe_iss.id], accepted_at[probe_wb.id], accepted_at[probe_rel.id],
-                       accepted_at[probe_alc.id], model.ready_edge_cycle));
       probe_go = 0;
+
+      if (accepted_at[cut_iss.id] != first_edge + cut_edge - 1 || accepted_at[cut_wb.id] != first_edge + cut_edge - 1 ||
+          accepted_at[cut_rel.id] != first_edge + cut_edge - 1 || accepted_at[cut_alc.id] != first_edge + cut_edge - 1)
+        fail($sformatf("offers for edge %0d of the reset accepted on edges %0d %0d %0d %0d, edge %0d expected",
+                       cut_edge, accepted_at[cut_iss.id], accepted_at[cut_wb.id], accepted_at[cut_rel.id],
+                       accepted_at[cut_alc.id], first_edge + cut_edge - 1));
+      if (accepted_at[held_iss.id] != model.ready_edge_cycle || accepted_at[held_wb.id] != model.ready_edge_cycle ||
+          accepted_at[held_rel.id] != model.ready_edge_cycle || accepted_at[held_alc.id] != model.ready_edge_cycle)
+        fail($sformatf("held offers accepted on edges %0d %0d %0d %0d, the first edge allowed is %0d",
+                       accepted_at[held_iss.id], accepted_at[held_wb.id], accepted_at[held_rel.id],
+                       accepted_at[held_alc.id], model.ready_edge_cycle));
       while (model.alc_busy)
         step();
       if (model.last_gnt_error)
-        fail("the allocation offered across the reset was refused");
+        fail("the allocation offered during the reset was refused");
       batches_of[9] = 2;
       opd_mode = READY_HIGH;
       drain("after the reset");
+      item = gen.add_scalar(gen.add_scalar(gen.issue_item(2), 0, cut_scalar), 1, 5);
+      watch_warp = item.warp;
+      watch_tag = item.tag;
+      watch_on = 1;
+      iss_q.push_back(item);
+      drain("after reading the scalars written across the reset");
+      watch_on = 0;
+      cut_data = spread(cut_wb.seed);
+      new_word = cut_data[31:0];
+      kept = watched[0][0] == {16{old_word}} && watched[1][0] == {16{old_word}};
+      taken = watched[0][0] == {16{new_word}} && watched[1][0] == {16{new_word}};
+      if (!kept && !taken)
+        fail($sformatf("scalar %0d of warp 2 reads %08h in lane 0 of half 0 and %08h in lane 15 of half 1 after a write-back accepted on edge %0d of the reset, %08h (old) or %08h (written) in every lane expected",
+                       cut_scalar, watched[0][0][31:0], watched[1][0][511:480], cut_edge, old_word, new_word));
+      else
+        $display("reset_core: scalar %0d of warp 2, written on edge %0d of the reset, holds its %s value %08h (old %08h, written %08h)",
+                 cut_scalar, cut_edge, taken ? "written" : "old", watched[0][0][31:0], old_word, new_word);
       expect_register(REG_SCRATCH, '0, "after a core reset");
       check_errors("after a core reset");
       check_status("after a core reset");
       fill_warp(9, 0, 32);
       read_back(9, 0, 32);
+      check_errors("after using warp 9 again");
       exit_warp(9);
       check_status("after the reset round");
     end
+    $display("reset_core: %0d transfers accepted on the first two edges of a reset and discarded, %0d write-backs in flight",
+             model.discarded, model.reset_writes);
+    $display("reset_core: scalars read after a reset held the written value %0d times and the earlier one %0d times",
+             model.settled_written, model.settled_earlier);
+    if (model.discarded != 9 || model.reset_writes != 3)
+      fail($sformatf("%0d transfers discarded by the resets and %0d write-backs left in flight, 9 and 3 expected",
+                     model.discarded, model.reset_writes));
   endtask
 
   task automatic test_reset_csr();
@@ -2056,7 +2362,7 @@ module drf_tb;
     logic [31:0] ignored;
     bit acked;
     int unsigned halves_before;
-    real cut_ns [8] = '{0.6, 2.2, 4.0, 6.5, 9.0, 12.5, 17.0, 24.0};
+    real cut_ns [12] = '{0.7, 2.3, 4.1, 7.3, 9.1, 12.3, 14.6, 17.3, 19.6, 22.3, 24.8, 27.3};
 
     must_allocate(0, 6);
     must_allocate(1, 6);
@@ -2074,14 +2380,15 @@ module drf_tb;
     opd_low_pct = 5;
     results_on = 1;
     workload_on = 1;
-    for (int round = 0; round < 16; round++) begin
+    for (int round = 0; round < 24; round++) begin
       fresh = gen.rand32();
       halves_before = model.halves;
+      // csr_rst_n falls between edges, most often 200 ps before one
       fork
         csr_access(round % 2 == 0, REG_SCRATCH, fresh, ignored, acked);
         begin
           @(negedge csr_clk);
-          #(cut_ns[round / 2] + 0.1);
+          #(cut_ns[round / 2]);
           csr_rst_n = 1'b0;
           csr_req = 1'b0;
         end
@@ -2150,8 +2457,15 @@ module drf_tb;
     logic [7:0] others [6] = '{8'h04, 8'h07, 8'h10, 8'h43, 8'h83, 8'hff};
     bit acked;
     logic [31:0] ignored;
+    logic [31:0] old_value;
+    logic [31:0] new_value;
     int first_one;
     int last_zero;
+    int kind;
+    int before_hits;
+    int after_hits;
+    int window_hits;
+    bit in_reset;
 
     expected = config_value();
     expect_register(REG_CONFIG, expected, "after reset");
@@ -2256,26 +2570,71 @@ module drf_tb;
       step();
     expect_register(REG_SCRATCH, '0, "after a core reset");
 
-    // a request raised just before a core reset
-    csr_write_register(REG_SCRATCH, 32'h0000_0777);
-    fork
-      csr_access(1, REG_SCRATCH, 32'h0000_0888, ignored, acked);
-      begin
-        @(posedge csr_req);
-        #3.2;
-        core_reset_start();
-        repeat (20) @(posedge clk);
-        #0.3;
-        rst_n = 1'b1;
+    // Accesses that meet a core reset started 0 to 26 ns after csr_req rises.
+    // SCRATCH reads 0x3c00_00nn before the reset and 0 after it, and STATUS
+    // 27 with warp 4's five batches and 32 after.
+    before_hits = 0;
+    after_hits = 0;
+    window_hits = 0;
+    for (int k = 0; k < 42; k++) begin
+      kind = k % 3;
+      if (kind == 2) begin
+        must_allocate(4, 5);
+        step(4);
+        old_value = 32'd27;
+        new_value = 32'd32;
+      end else begin
+        old_value = 32'h3c00_0000 + 32'(k);
+        new_value = '0;
+        csr_write_register(REG_SCRATCH, old_value);
       end
-    join
-    if (!acked)
-      fail("a request raised before a core reset was never acknowledged");
-    while (model.rst_high_edges < 6)
-      step();
-    csr_read(REG_SCRATCH, value);
-    if (value != 32'h0000_0888 && value != '0)
-      fail($sformatf("SCRATCH reads %08h after a write that met a core reset", value));
+      fork
+        csr_access(kind == 1, (kind == 2) ? REG_STATUS : REG_SCRATCH, 32'h0a5a_0000 + 32'(k), value, acked);
+        begin
+          @(posedge csr_req);
+          #(2.0 * real'(k / 3));
+          core_reset_start();
+          while (cycle < reset_first_edge + 10 + 3 * (k % 4))
+            step();
+          #0.3;
+          rst_n = 1'b1;
+        end
+      join
+      in_reset = ack_core_down;
+      while (core_down || model.rst_high_edges < 6)
+        step();
+      batches_of[4] = 0;
+      if (!acked) begin
+        fail($sformatf("an access that met a core reset %0d ns after csr_req was never acknowledged", 2 * (k / 3)));
+        continue;
+      end
+      if (kind == 1) begin
+        csr_read(REG_SCRATCH, value);
+        if (value != '0 && value != 32'h0a5a_0000 + 32'(k))
+          fail($sformatf("SCRATCH reads %08h after a write of %08h that met a core reset", value,
+                         32'h0a5a_0000 + 32'(k)));
+        if (in_reset && value != '0)
+          fail($sformatf("a write acknowledged during a core reset %0d ns after csr_req was performed again after it",
+                         2 * (k / 3)));
+        continue;
+      end
+      if (value != old_value && value != new_value)
+        fail($sformatf("register 0x%02h answered %08h across a core reset, %08h or %08h expected",
+                       (kind == 2) ? REG_STATUS : REG_SCRATCH, value, old_value, new_value));
+      if (in_reset && value != old_value)
+        fail($sformatf("register 0x%02h answered %08h during a core reset started %0d ns after csr_req, %08h expected",
+                       (kind == 2) ? REG_STATUS : REG_SCRATCH, value, 2 * (k / 3), old_value));
+      if (value == old_value)
+        before_hits++;
+      else
+        after_hits++;
+      if (in_reset && value == old_value)
+        window_hits++;
+    end
+    $display("csr: reads across a core reset answered %0d times from before it (%0d of them during it) and %0d times after it",
+             before_hits, window_hits, after_hits);
+    if (window_hits == 0 || after_hits == 0)
+      fail("the core reset sweep never lined up an answer during the reset or a request held over it");
     check_status("after the register port run");
     check_errors("after the register port run");
   endtask
@@ -2411,8 +2770,19 @@ module drf_tb;
     csr_answer = '0;
     csr_answered = 0;
     csr_active = 0;
-    csr_ack_seen = 0;
     csr_ack_in_reset_forbidden = 0;
+    csr_low_edges = 0;
+    ack_rises = 0;
+    ack_rise_ns = 0.0;
+    ack_core_down = 0;
+    clk_rise_ns = 0.0;
+    csr_rise_ns = 0.0;
+    core_down = 0;
+    reset_first_edge = 0;
+    trace_on = 0;
+    watch_on = 0;
+    watch_warp = '0;
+    watch_tag = '0;
     for (int w = 0; w < 16; w++)
       batches_of[w] = 0;
 
