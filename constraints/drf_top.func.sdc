@@ -68,8 +68,9 @@ for {set chain 0} {$chain < $csr_chain} {incr chain} {
 port_budget $core [expr {0.40 * $period}] $core_chains
 port_budget $csr [expr {0.40 * $csr_period}] [list "scan_in\[$csr_chain\]" "scan_out\[$csr_chain\]"]
 
-# rst_n and csr_rst_n are asynchronous and reach only the clear pins of their own reset synchronizers,
-# so their paths are bounded to one period of the clock that they enter, and hold is not timed
+# rst_n and csr_rst_n are asynchronous and reach only the data pin of the first flop of their own reset
+# synchronizers, besides the scan_mode bypass that case analysis holds off here. their paths are bounded to
+# one period of the clock that they enter, and hold is not timed
 set_max_delay $period -ignore_clock_latency -from [get_ports rst_n]
 set_max_delay $csr_period -ignore_clock_latency -from [get_ports csr_rst_n]
 set_false_path -hold -from [get_ports {rst_n csr_rst_n}]

@@ -438,7 +438,9 @@ While ``scan_mode`` is 1, each reset synchronizer passes its reset pin straight 
 Scan
 ----
 
-Every flop has a synchronous reset or none, the reset synchronizers included, and every flop is a scan flop (``SDFHx1``). Its only output is inverted, so every flop of a chain inverts the data passing along it, and a chain of n flops inverts its data when n is odd. Chains hold at most 1,000 flops and each stays in one clock domain.
+Every flop has a synchronous reset or none, the reset synchronizers included, and every flop but the top's scan stage is a scan flop (``SDFHx1``). Its only output is inverted, so every flop of a chain inverts the data passing along it, and a chain of n scan flops inverts its data when n is odd. Chains hold at most 1,000 flops and each stays in one clock domain.
+
+The partitions' chains end deep inside them, up to 500 um from the top's west edge, and the specification gives the scan ports 40% of the period in the functional mode as well. Each of the 29 partition chains therefore passes a scan stage at the top: one plain flop on ``clk`` between ``scan_in`` and the partition's scan input and one between the partition's scan output and ``scan_out``, each placed beside its port. A stage flop is a ``DFFHQN`` with an inverter, so it does not invert, and it lengthens its chain by one flop at each end. The stage flops are neither replaced by scan flops nor stitched into the top's own chains.
 
 ============ ============ ======== ================
 Level        Domain       Chains   Flops at most
@@ -449,7 +451,7 @@ top          ``clk``      6        6,000
 top          ``csr_clk``  1        1,000
 ============ ============ ======== ================
 
-The 36 chains run from ``scan_in[35:0]`` to ``scan_out[35:0]`` at the top. Control has five chains because its 4,351 scan flops overfilled four. Scan flops are in the netlist before placement and count in utilization. The chains are stitched in the layout flow, so the RTL declares the scan ports with their outputs tied low. Every clock gate is open during shift because its test enable is ``scan_en``. The length, polarity and pin of each chain come from stitching and are recorded in runs/.
+The 36 chains run from ``scan_in[35:0]`` to ``scan_out[35:0]`` at the top, the slices' in 0 to 23, control's in 24 to 28, the top's own ``clk`` chains in 29 to 34 and the ``csr_clk`` chain in 35. Control has five chains because its 4,351 scan flops overfilled four. Scan flops are in the netlist before placement and count in utilization. The chains are stitched in the layout flow, so the RTL declares the scan ports with their outputs tied low. Every clock gate is open during shift because its test enable is ``scan_en``. The length, polarity and pin of each chain come from stitching and are recorded in runs/.
 
 Floorplan
 ---------
@@ -457,7 +459,7 @@ Floorplan
 Top level
 ~~~~~~~~~
 
-The top is about 550 x 220 um (2.5:1). A strip about 12 um high along the south edge holds the top's operand and write-back stages, with the south pins in lane order under their slices. Above it, slices 0 to 3 stand in a row from west to east, each above its lanes, with channels of at most 10 um. A band across the north, as high as control, holds control in the middle, at most 10 um above the slices, the issue, release and allocation stages beside it under their north pins, and the register port with its synchronizers and the ``csr_clk`` tree at the west end. Exact outlines follow from the first synthesis, and the top's height is derived from the partitions' outlines (Outlines under Sizes and margins), never squeezed to fit. The top routes to M7, and over the partitions on M7 only.
+The top is about 550 x 220 um (2.5:1). A strip about 12 um high along the south edge holds the top's operand and write-back stages, with the south pins in lane order under their slices. Above it, slices 0 to 3 stand in a row from west to east, each above its lanes, with channels of at most 10 um. A band across the north, as high as control, holds control in the middle, at most 10 um above the slices, the issue, release and allocation stages beside it under their north pins, and the register port with its synchronizers and the ``csr_clk`` tree at the west end. The west edge carries the register port beside the band. No cell stands beside slice 0, so the scan ports lie where their scan stages and partition pins are: those of the slices' and the top's ``clk`` chains by the south strip, and control's chains, the ``csr_clk`` chain, ``scan_en`` and ``scan_mode`` by the channel under control. The allocation pins lie between the issue pins and the clock corner, beside control's allocation pins at its west end. Exact outlines follow from the first synthesis, and the top's height is derived from the partitions' outlines (Outlines under Sizes and margins), never squeezed to fit. The top routes to M7, and over the partitions on M7 only.
 
 Slice
 ~~~~~

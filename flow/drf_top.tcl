@@ -15,13 +15,25 @@ set place_displacement {100 100}
 
 # pins
 set north_west_pins {iss_*}
+set north_alloc_pins {alc_*}
+set alloc_pin_span 30.0
 set north_middle_pins {clk rst_n}
 set clock_pin_span 4.32
-set north_east_pins {rel_* alc_*}
+set north_east_pins {rel_*}
 set west_pins {csr_* scan_*}
+set scan_pin_rise 12.0
 set lane_buses {opd_a opd_b opd_c wb_data}
 set lane_select wb_lanes
 set lanes_per_slice 4
 
 # scan: the top's own chains take the last scan ports, in this order
 set scan_domains {clk 6 csr_clk 1}
+
+# scan stage: plain flops between the partition chains and their ports, kept out of the top's chains.
+# synthesis names the output stage after its port (scan_out[3]_reg)
+set scan_stage_flops {scan_in_stage?[0-9]* scan_out?[0-9]*}
+set scan_stage_reach 20.0
+
+# placement: registers that drive a pin of every slice wait in the row by those pins, midway between them.
+# control reads the operand stage's ready with over 300 ps to spare, so the slices set its place
+set slice_fanout_registers {opd_stage_ready_reg writeback_valid_slices_reg}

@@ -3,7 +3,95 @@ open_stage $build_dir/4_scan.odb
 set_dont_use $dont_use
 set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_clock_layer-$max_routing_layer
 
+# top registers wait at fixed homes through global placement, so that its timing buffers see them there:
+# each scan stage flop beside its port on the west row nearest the pin, and each register that drives
+# every slice in the row nearest its slice pins, midway between them. detailed placement legalizes them
+set homes {}
+set block [ord::get_db_block]
+proc nearest_row {x y {west ""}} {
+  set nearest ""
+  foreach row [[ord::get_db_block] getRows] {
+    set box [$row getBBox]
+    if {$west ne "" ? [$box xMin] > $west : ([$box xMin] > $x || [$box xMax] < $x)} {
+      continue
+    }
+    set distance [expr {abs([$box yMin] - $y)}]
+    if {$nearest eq "" || $distance < $best} {
+      set nearest $box
+      set best $distance
+    }
+  }
+  return $nearest
+}
+if {[info exists scan_stage_flops]} {
+  set west [expr {[[$block getCoreArea] xMin] + [block_dbu 1.0]}]
+  foreach inst [$block getInsts] {
+    set name [string map {\\ {}} [$inst getName]]
+    set stage_flop 0
+    foreach pattern $scan_stage_flops {
+      if {[string match $pattern $name]} {
+        set stage_flop 1
+      }
+    }
+    if {!$stage_flop || ![regexp {^(\w+?)(?:_stage)?(\[\d+\])} $name -> bus bit]} {
+      continue
+    }
+    set port [$block findBTerm $bus$bit]
+    if {$port eq "NULL"} {
+      utl::warn FLW 15 "scan stage flop $name has no port $bus$bit"
+      continue
+    }
+    set pin [[lindex [$port getBPins] 0] getBBox]
+    set row [nearest_row 0 [expr {([$pin yMin] + [$pin yMax]) / 2}] $west]
+    lappend homes $inst [expr {[$row xMin] + [block_dbu 1.0]}] [$row yMin]
+  }
+}
+if {[info exists slice_fanout_registers]} {
+  foreach name $slice_fanout_registers {
+    set inst [$block findInst $name]
+    if {$inst eq "NULL"} {
+      utl::warn FLW 17 "no register $name"
+      continue
+    }
+    set xs {}
+    set ys {}
+    set nets [list [[$inst findITerm QN] getNet]]
+    while {[llength $nets]} {
+      set nets [lassign $nets net]
+      foreach iterm [$net getITerms] {
+        set load [$iterm getInst]
+        if {[$iterm isOutputSignal]} {
+          continue
+        } elseif {[$load getName] in $slice_instances} {
+          lassign [$iterm getAvgXY] found x y
+          lappend xs $x
+          lappend ys $y
+        } elseif {[regexp {^(BUF|INV)} [[$load getMaster] getName]]} {
+          lappend nets [[$load findITerm Y] getNet]
+        }
+      }
+    }
+    if {[llength $xs] != [llength $slice_instances]} {
+      utl::warn FLW 18 "$name reaches [llength $xs] slice pins"
+      continue
+    }
+    set x [expr {([tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$xs]) / 2}]
+    set row [nearest_row $x [tcl::mathfunc::min {*}$ys]]
+    lappend homes $inst [expr {$x - $x % [block_dbu $site_width]}] [$row yMin]
+  }
+}
+foreach {inst x y} $homes {
+  $inst setLocation $x $y
+  $inst setPlacementStatus FIRM
+}
+if {[llength $homes]} {
+  utl::info FLW 16 "[expr {[llength $homes] / 3}] registers placed at their homes"
+}
+
 global_placement -density $place_density -timing_driven
+foreach {inst x y} $homes {
+  $inst setPlacementStatus PLACED
+}
 estimate_parasitics -placement
 
 # ties next to their loads

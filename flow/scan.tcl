@@ -14,13 +14,26 @@ if {$enable_net eq "NULL"} {
   $scan_enable connect $enable_net
 }
 
+# the top's scan stage flops belong to the partitions' chains, so they stay plain flops
+set stage_patterns [expr {[info exists scan_stage_flops] ? $scan_stage_flops : {}}]
 set replaced 0
+set kept 0
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
   if {![regexp {^DFFHQNx\d+_ASAP7_75t_(L|R|SL)$} [$master getName] -> vt]} {
     continue
   }
   set name [$inst getName]
+  set stage_flop 0
+  foreach pattern $stage_patterns {
+    if {[string match $pattern [string map {\\ {}} $name]]} {
+      set stage_flop 1
+    }
+  }
+  if {$stage_flop} {
+    incr kept
+    continue
+  }
   set nets {}
   foreach pin {D CLK QN} {
     dict set nets $pin [[$inst findITerm $pin] getNet]
@@ -39,6 +52,9 @@ foreach inst [$block getInsts] {
 global_connect
 set file [open $build_dir/reports/scan_replace.txt w]
 puts $file "scan flops $replaced"
+if {[llength $stage_patterns]} {
+  puts $file "scan stage flops $kept"
+}
 close $file
 utl::info FLW 11 "replaced $replaced flops by $scan_cell"
 

@@ -91,6 +91,7 @@ module drf_top
   localparam int CTRL_SCAN_FIRST = NUM_SLICES * SLICE_SCAN_CHAINS;
   localparam int TOP_SCAN_FIRST = CTRL_SCAN_FIRST + CTRL_SCAN_CHAINS;
   localparam int TOP_SCAN_CHAINS = TOP_CLK_SCAN_CHAINS + TOP_CSR_SCAN_CHAINS;
+  localparam int PARTITION_SCAN_CHAINS = TOP_SCAN_FIRST;
 
   logic                        clk_core;
   logic                        clk_free;
@@ -143,6 +144,7 @@ module drf_top
 
   logic                        wb_accept;
   logic                        writeback_valid;
+  logic                        writeback_valid_slices;
   logic [3:0]                  writeback_warp;
   logic                        writeback_scalar;
   logic [7:0]                  writeback_reg;
@@ -182,6 +184,10 @@ module drf_top
   logic [511:0]                slice_c;
   logic                        operand_valid;
   logic                        operand_taken;
+
+  logic [PARTITION_SCAN_CHAINS-1:0] scan_in_stage;
+  logic [PARTITION_SCAN_CHAINS-1:0] scan_out_stage;
+  logic [PARTITION_SCAN_CHAINS-1:0] partition_scan_out;
 
   logic                        reg_req;
   logic                        reg_write;
@@ -341,11 +347,15 @@ module drf_top
   // write-back stage
   assign wb_accept = wb_valid & wb_ready;
 
+  // control and the slices take separate copies of the valid, each placed by its own pins. the slices'
+  // copy spells out wb_ready, or synthesis merges the two registers
   always_ff @(posedge clk_free) begin
     if (rst) begin
       writeback_valid <= 1'b0;
+      writeback_valid_slices <= 1'b0;
     end else begin
       writeback_valid <= wb_accept;
+      writeback_valid_slices <= wb_valid & wb_credit & rst_sync_n;
     end
   end
 
@@ -431,8 +441,8 @@ module drf_top
     .reg_ack         (reg_ack),
     .reg_rdata       (reg_rdata),
     .scan_en         (scan_en),
-    .scan_in         (scan_in[CTRL_SCAN_FIRST +: CTRL_SCAN_CHAINS]),
-    .scan_out        (scan_out[CTRL_SCAN_FIRST +: CTRL_SCAN_CHAINS])
+    .scan_in         (scan_in_stage[CTRL_SCAN_FIRST +: CTRL_SCAN_CHAINS]),
+    .scan_out        (partition_scan_out[CTRL_SCAN_FIRST +: CTRL_SCAN_CHAINS])
   );
 
   // lane slices, slice k with lanes 4k to 4k+3
@@ -456,7 +466,7 @@ module drf_top
     .disp_valid      (disp_valid),
     .disp_col        (disp_col),
     .disp_half       (disp_half),
-    .wb_valid        (writeback_valid),
+    .wb_valid        (writeback_valid_slices),
     .wb_data         (writeback_data[128*0 +: 128]),
     .wb_lanes        (writeback_lanes[4*0 +: 4]),
     .wb_size         (writeback_size),
@@ -466,8 +476,8 @@ module drf_top
     .opd_b           (slice_b[128*0 +: 128]),
     .opd_c           (slice_c[128*0 +: 128]),
     .scan_en         (scan_en),
-    .scan_in         (scan_in[0*SLICE_SCAN_CHAINS +: SLICE_SCAN_CHAINS]),
-    .scan_out        (scan_out[0*SLICE_SCAN_CHAINS +: SLICE_SCAN_CHAINS])
+    .scan_in         (scan_in_stage[0*SLICE_SCAN_CHAINS +: SLICE_SCAN_CHAINS]),
+    .scan_out        (partition_scan_out[0*SLICE_SCAN_CHAINS +: SLICE_SCAN_CHAINS])
   );
 
   drf_slice u_slice1 (
@@ -489,7 +499,7 @@ module drf_top
     .disp_valid      (disp_valid),
     .disp_col        (disp_col),
     .disp_half       (disp_half),
-    .wb_valid        (writeback_valid),
+    .wb_valid        (writeback_valid_slices),
     .wb_data         (writeback_data[128*1 +: 128]),
     .wb_lanes        (writeback_lanes[4*1 +: 4]),
     .wb_size         (writeback_size),
@@ -499,8 +509,8 @@ module drf_top
     .opd_b           (slice_b[128*1 +: 128]),
     .opd_c           (slice_c[128*1 +: 128]),
     .scan_en         (scan_en),
-    .scan_in         (scan_in[1*SLICE_SCAN_CHAINS +: SLICE_SCAN_CHAINS]),
-    .scan_out        (scan_out[1*SLICE_SCAN_CHAINS +: SLICE_SCAN_CHAINS])
+    .scan_in         (scan_in_stage[1*SLICE_SCAN_CHAINS +: SLICE_SCAN_CHAINS]),
+    .scan_out        (partition_scan_out[1*SLICE_SCAN_CHAINS +: SLICE_SCAN_CHAINS])
   );
 
   drf_slice u_slice2 (
@@ -522,7 +532,7 @@ module drf_top
     .disp_valid      (disp_valid),
     .disp_col        (disp_col),
     .disp_half       (disp_half),
-    .wb_valid        (writeback_valid),
+    .wb_valid        (writeback_valid_slices),
     .wb_data         (writeback_data[128*2 +: 128]),
     .wb_lanes        (writeback_lanes[4*2 +: 4]),
     .wb_size         (writeback_size),
@@ -532,8 +542,8 @@ module drf_top
     .opd_b           (slice_b[128*2 +: 128]),
     .opd_c           (slice_c[128*2 +: 128]),
     .scan_en         (scan_en),
-    .scan_in         (scan_in[2*SLICE_SCAN_CHAINS +: SLICE_SCAN_CHAINS]),
-    .scan_out        (scan_out[2*SLICE_SCAN_CHAINS +: SLICE_SCAN_CHAINS])
+    .scan_in         (scan_in_stage[2*SLICE_SCAN_CHAINS +: SLICE_SCAN_CHAINS]),
+    .scan_out        (partition_scan_out[2*SLICE_SCAN_CHAINS +: SLICE_SCAN_CHAINS])
   );
 
   drf_slice u_slice3 (
@@ -555,7 +565,7 @@ module drf_top
     .disp_valid      (disp_valid),
     .disp_col        (disp_col),
     .disp_half       (disp_half),
-    .wb_valid        (writeback_valid),
+    .wb_valid        (writeback_valid_slices),
     .wb_data         (writeback_data[128*3 +: 128]),
     .wb_lanes        (writeback_lanes[4*3 +: 4]),
     .wb_size         (writeback_size),
@@ -565,8 +575,8 @@ module drf_top
     .opd_b           (slice_b[128*3 +: 128]),
     .opd_c           (slice_c[128*3 +: 128]),
     .scan_en         (scan_en),
-    .scan_in         (scan_in[3*SLICE_SCAN_CHAINS +: SLICE_SCAN_CHAINS]),
-    .scan_out        (scan_out[3*SLICE_SCAN_CHAINS +: SLICE_SCAN_CHAINS])
+    .scan_in         (scan_in_stage[3*SLICE_SCAN_CHAINS +: SLICE_SCAN_CHAINS]),
+    .scan_out        (partition_scan_out[3*SLICE_SCAN_CHAINS +: SLICE_SCAN_CHAINS])
   );
 
   // operand stage
@@ -618,6 +628,16 @@ module drf_top
     .scan_en   (scan_en),
     .scan_mode (scan_mode)
   );
+
+  // scan stage
+  // each partition chain passes a plain flop at either end, placed by its west pins, so that the tester's
+  // 40% and the wire across the die fall in different cycles. a chain is two flops longer, polarity kept
+  always_ff @(posedge clk_free) begin
+    scan_in_stage <= scan_in[PARTITION_SCAN_CHAINS-1:0];
+    scan_out_stage <= partition_scan_out;
+  end
+
+  assign scan_out[PARTITION_SCAN_CHAINS-1:0] = scan_out_stage;
 
   // the top's own chains are stitched after placement
   assign scan_out[TOP_SCAN_FIRST +: TOP_SCAN_CHAINS] = '0;

@@ -74,6 +74,8 @@ set macros {}
 set cells {}
 set scan_flops 0
 set plain_flops 0
+set stage_flops {}
+set stage_patterns [expr {[info exists scan_stage_flops] ? $scan_stage_flops : {}}]
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
   set area [expr {$area + [um [$master getWidth]] * [um [$master getHeight]]}]
@@ -82,8 +84,16 @@ foreach inst [$block getInsts] {
   } else {
     lappend cells $inst
   }
+  set stage_flop 0
+  foreach pattern $stage_patterns {
+    if {[string match $pattern [string map {\\ {}} [$inst getName]]]} {
+      set stage_flop 1
+    }
+  }
   if {[string match ${scan_cell}_* [$master getName]]} {
     incr scan_flops
+  } elseif {$stage_flop} {
+    lappend stage_flops $inst
   } elseif {[string match DFFHQN* [$master getName]]} {
     incr plain_flops
   }
@@ -100,6 +110,63 @@ if {[dict exists $target utilization]} {
   puts [format "INFO utilization             %.1f%% (no target at this level)" $measured]
 }
 result [expr {$plain_flops == 0}] scan_flops "$scan_flops scan flops, $plain_flops flops left unscanned"
+
+# scan stage: one plain flop on each side of every partition chain, by the west edge, between a port and a
+# partition pin with an even number of inverters besides its own
+proc stage_end {net direction} {
+  set inversions 0
+  for {set depth 0} {$depth < 64 && $net ne "NULL"} {incr depth} {
+    if {[llength [$net getBTerms]]} {
+      return [list port $inversions]
+    }
+    set next NULL
+    foreach iterm [$net getITerms] {
+      if {($direction eq "in") != [$iterm isOutputSignal]} {
+        continue
+      }
+      set master [[$iterm getInst] getMaster]
+      if {[$master isBlock]} {
+        return [list partition $inversions]
+      }
+      if {[regexp {^(BUF|HB|INV)} [$master getName]]} {
+        incr inversions [string match INV* [$master getName]]
+        set next [[[$iterm getInst] findITerm [expr {$direction eq "in" ? "A" : "Y"}]] getNet]
+      }
+    }
+    set net $next
+  }
+  return [list none $inversions]
+}
+if {[llength $stage_patterns]} {
+  set partition_chains 0
+  foreach inst $macros {
+    foreach mterm [[$inst getMaster] getMTerms] {
+      if {[string match {scan_in*} [$mterm getName]]} {
+        incr partition_chains
+      }
+    }
+  }
+  set stage_problems {}
+  foreach inst $stage_flops {
+    set name [$inst getName]
+    if {[um [expr {[[$inst getBBox] xMax] - [$core xMin]}]] > $scan_stage_reach} {
+      lappend stage_problems "$name over $scan_stage_reach um from the west edge"
+    }
+    lassign [stage_end [[$inst findITerm D] getNet] in] source source_inversions
+    lassign [stage_end [[$inst findITerm QN] getNet] out] sink sink_inversions
+    if {[lsort [list $source $sink]] ne {partition port}} {
+      lappend stage_problems "$name runs from $source to $sink"
+    }
+    if {($source_inversions + $sink_inversions) % 2 == 0} {
+      lappend stage_problems "$name inverts"
+    }
+  }
+  result [expr {[llength $stage_flops] == 2 * $partition_chains && [llength $stage_problems] == 0}] scan_stage \
+    "[llength $stage_flops] non-inverting stage flops for $partition_chains partition chains, [llength $stage_problems] problems"
+  foreach problem [lrange $stage_problems 0 9] {
+    puts "  $problem"
+  }
+}
 
 # keep-outs: no cell closer to a macro than the halo
 set halo $macro_halo

@@ -32,19 +32,48 @@ set ctrl_x [expr {$core_left + [snap [expr {($core_width - $ctrl_width) / 2.0}] 
 set ctrl_y [expr {$core_top - $ctrl_height}]
 place_macro -macro_name [$ctrl getName] -location [list $ctrl_x $ctrl_y] -orientation R0 -exact
 
-# north: issue west of control, release and allocation east of it, clock and reset at its west corner,
-# where their buffers find rows
+# north: issue west of control, release east of it, clock and reset at its west corner, where their buffers
+# find rows. allocation sits between issue and the corner, because control's allocation pins are at its
+# west end
 set ctrl_right [expr {$ctrl_x + $ctrl_width}]
 set corner_left [expr {$ctrl_x - $macro_halo - $clock_pin_span}]
-place_edge_pins north [ports_matching $north_west_pins] [list [list $core_left $corner_left]] $pin_layer_vertical
+set alloc_left [expr {$corner_left - $alloc_pin_span}]
+place_edge_pins north [ports_matching $north_west_pins] [list [list $core_left $alloc_left]] $pin_layer_vertical
+place_edge_pins north [ports_matching $north_alloc_pins] [list [list $alloc_left $corner_left]] $pin_layer_vertical
 place_edge_pins north [ports_matching $north_middle_pins] [list [list $corner_left [expr {$ctrl_x - $macro_halo}]]] $pin_layer_vertical
 place_edge_pins north [ports_matching $north_east_pins] [list [list $ctrl_right $core_right]] $pin_layer_vertical
 
-# west: the register port beside the band, scan beside the slices
+# west: the register port beside the band. no cell stands beside slice 0, so each chain's ports go where
+# its scan stage and its partition's pins are: the slices' and the top's clk chains by the strip, control's
+# and the csr_clk chain by the channel under control
+proc chain_count {master} {
+  set count 0
+  foreach mterm [$master getMTerms] {
+    if {[string match {scan_in*} [$mterm getName]]} {
+      incr count
+    }
+  }
+  return $count
+}
+set slice_chains [expr {[llength $slices] * [chain_count $slice_master]}]
+set ctrl_chains [chain_count [$ctrl getMaster]]
+set chain_total [llength [get_ports scan_in*]]
+set strip_scan {}
+set channel_scan {}
+for {set chain 0} {$chain < $chain_total} {incr chain} {
+  set pair [list "scan_in\[$chain\]" "scan_out\[$chain\]"]
+  if {$chain < $slice_chains || ($chain >= $slice_chains + $ctrl_chains && $chain < $chain_total - 1)} {
+    lappend strip_scan {*}$pair
+  } else {
+    lappend channel_scan {*}$pair
+  }
+}
+lappend channel_scan scan_en scan_mode
 set band_bottom [expr {$slice_y + $slice_height}]
-set csr [ports_matching {csr_*}]
-place_edge_pins west $csr [list [list $band_bottom $core_top]] $pin_layer_horizontal
-place_edge_pins west [ports_matching {scan_*}] [list [list $core_bottom $band_bottom]] $pin_layer_horizontal
+set channel_top [expr {$band_bottom + $band_gap}]
+place_edge_pins west $strip_scan [list [list $core_bottom [expr {$slice_y + $scan_pin_rise}]]] $pin_layer_horizontal
+place_edge_pins west $channel_scan [list [list [expr {$band_bottom - $scan_pin_rise}] $channel_top]] $pin_layer_horizontal
+place_edge_pins west [ports_matching {csr_*}] [list [list $channel_top $core_top]] $pin_layer_horizontal
 
 # south: each lane's bits straight under the slice pins they feed, the rest under the middle channel
 set placed {}
