@@ -2355,6 +2355,75 @@ module drf_tb;
                      model.discarded, model.reset_writes));
   endtask
 
+  // csr_req stays high through a register port reset, so only the reset can
+  // hold csr_ack low. The request falls on the first edge after csr_rst_n rises.
+  task automatic held_request_round(input bit answered, input bit write, input int low_edges, input int lag,
+                                    inout logic [31:0] known);
+    logic [31:0] fresh;
+    logic [31:0] value;
+    int waited;
+    int edges;
+    int high_ack;
+
+    fresh = gen.rand32();
+    @(negedge csr_clk);
+    csr_write = write;
+    csr_addr = write ? REG_SCRATCH : REG_CONFIG;
+    csr_wdata = fresh;
+    csr_req = 1'b1;
+    if (answered) begin
+      waited = 0;
+      while (!csr_ack && waited < CSR_TIMEOUT) begin
+        @(posedge csr_clk);
+        waited++;
+      end
+      if (!csr_ack)
+        fail("held request not acknowledged before the register port reset");
+      repeat (1 + low_edges % 2) @(posedge csr_clk);
+    end else begin
+      @(posedge csr_clk);
+    end
+    #(1.1 + 0.6 * lag);
+    csr_rst_n = 1'b0;
+
+    // edges 1 and 2 of the reset may still show the acknowledge
+    high_ack = 0;
+    edges = 0;
+    repeat (low_edges) begin
+      @(posedge csr_clk);
+      edges++;
+      if (edges > 2 && csr_ack)
+        high_ack++;
+    end
+    #1.3;
+    csr_rst_n = 1'b1;
+
+    // the port leaves reset on the second edge with csr_rst_n high
+    @(posedge csr_clk);
+    if (csr_ack)
+      high_ack++;
+    @(negedge csr_clk);
+    csr_req = 1'b0;
+    @(posedge csr_clk);
+    if (csr_ack)
+      high_ack++;
+    if (high_ack > 0)
+      fail($sformatf("csr_ack high at %0d edges of csr_clk in a register port reset held with csr_req high", high_ack));
+    repeat (lag) @(posedge csr_clk);
+
+    csr_read(REG_SCRATCH, value);
+    if (answered && write && value != fresh)
+      fail($sformatf("SCRATCH reads %08h after a write answered before a register port reset, %08h expected",
+                     value, fresh));
+    if (!answered && write && value != fresh && value != known)
+      fail($sformatf("SCRATCH reads %08h after a write cut off with csr_req held, %08h or %08h expected", value, known,
+                     fresh));
+    if (!write && value != known)
+      fail($sformatf("SCRATCH reads %08h after a read cut off with csr_req held, %08h expected", value, known));
+    known = value;
+    expect_register(REG_CONFIG, config_value(), "after a register port reset held with csr_req high");
+  endtask
+
   task automatic test_reset_csr();
     logic [31:0] known;
     logic [31:0] fresh;
@@ -2411,6 +2480,8 @@ module drf_tb;
       if (model.halves == halves_before)
         fail("no operands were delivered across the register port reset");
     end
+    for (int round = 0; round < 8; round++)
+      held_request_round(round % 2 == 0, round % 4 < 2, 3 + round % 3, round / 4 * 3, known);
     workload_on = 0;
     drain("after the register port resets");
     results_on = 0;
