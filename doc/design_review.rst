@@ -1,7 +1,7 @@
 Mirach-RF design review
 =======================
 
-The architecture plan was reviewed against the requirements before design work began. Each finding is shown by a concrete failing case, and the plan was changed as the Fix column says. Later changes to the architecture are reviewed in the same way and added here.
+The architecture plan was reviewed against the requirements before design work began, and read again later against the same requirements (R11 to R15). Each finding is shown by a concrete failing case, and the plan was changed as the Fix column says. Later changes to the architecture are reviewed in the same way and added here.
 
 The last column names the test or run that covers each fix and the run that last passed it. R7 and R10 have no result yet.
 
@@ -42,8 +42,8 @@ The last column names the test or run that covers each fix and the run that last
    * - R6
      - ``alc_req_ready`` is a register with a synchronous reset. With ``alc_req_valid`` high and ``rst_n`` falling 300 ps after an edge, the next edge both accepts the request and clears it, and no grant ever comes.
      - serious
-     - Each domain's reset synchronizer asserts at once, and its output forces every ready, every valid and ``free_count`` of that domain's ports to 0 without waiting for an edge.
-     - Testbench runs ``test=reset_core`` and ``test=reset_csr``, holding valid high on every port across the fall of each reset, each reset alone in mid-traffic, with an access in the first cycle after each reset ends. Both pass in run ``ci-0242``.
+     - Each domain's reset synchronizer asserts at once, and its output forces every ready, every valid and ``free_count`` of that domain's ports to 0 without waiting for an edge. Replaced by R11's fix, under which no port accepts a transfer once the internal reset has started.
+     - Testbench runs ``test=reset_core`` and ``test=reset_csr``, holding valid high on every port across the fall of each reset, each reset alone in mid-traffic, with an access in the first cycle after each reset ends. Both pass in run ``ci-0242`` with the first fix and in run ``mut-0636`` with R11's.
    * - R7
      - A partition-level clock gate takes its enable from state behind it. At power-up it can read idle, and the free list, rename valid bits and counters never see a reset edge.
      - moderate
@@ -64,6 +64,31 @@ The last column names the test or run that covers each fix and the run that last
      - moderate
      - The drop limit is split as 2.4% for the top and 0.6% for each partition. The top is fed from bumps on M9, given to the analysis as pads, with a bump of each rail over every slice's macro row.
      - The drop analysis of each level at the first routed database. Not run yet.
+   * - R11
+     - The core is reset alone while the issuer and launcher keep running. ``rst_n`` falls 200 ps before an edge, and a synchronizer that asserts at once drops ``iss_ready``, ``opd_valid``, ``alc_gnt_valid`` and ``alc_free_count`` well inside their neighbours' setup window, so some of their flops see the transfer and others do not. Timing analysis starts such a change at an asynchronous pin and zero-delay simulation cannot show it.
+     - serious
+     - Both reset synchronizers assert and release on their clock (a ``drf_sync``), so the port readies, valids, ``alc_free_count`` and ``csr_ack`` change only after clock edges. The minimum ``rst_n`` pulse grows by the two synchronizer edges to 10. This replaces R6's fix: R6's case stays covered because the internal reset starts only after the readies have fallen, and a transfer accepted before they fall is discarded by the reset.
+     - Testbench runs ``test=reset_core`` (``rst_n`` falling 200 ps and 20 ps before edges, a 10-edge pulse, offers on the first two edges discarded or, for write-backs, leaving the old or the new value) and ``test=reset_csr``, and a monitor in every run that fails any change of a port output away from a rising edge of its clock. Pass in run ``mut-0636``. The four-state reset simulation (``scripts/reset_sim.sh``) finds no output unknown after a 10-edge reset.
+   * - R12
+     - A register read has been performed and its acknowledge is on its way through the ``csr_clk`` synchronizer when a core reset starts. If the reset cleared the answer, the port would acknowledge with cleared data, and after a short reset the still-raised request would be performed a second time.
+     - moderate
+     - The core side's answer flag and answer word have no reset and are cleared only by the fall of the synchronized request, so an access that was performed keeps its answer, and only an access not yet performed is held until the core leaves reset.
+     - Testbench run ``test=csr``: 42 register accesses with a core reset started 0 to 26 ns after ``csr_req``, each acknowledged exactly once, with the value from before the reset when the acknowledge rises during it. Passes in run ``mut-0636``.
+   * - R13
+     - Warp 3's exit and the launcher's request to refill slot 3 are accepted on the same edge or one edge apart. The request is checked while the exit is still in the release queue, finds valid entries and is refused, so a legal launch fails and the result depends on the release unit's latency.
+     - serious
+     - An allocation request is ordered after every release and exit accepted on its edge or earlier: the allocator waits until the release queue holds no command of the request's warp before it checks the rename table.
+     - Testbench run ``test=alloc``: warp 3's exit, or two releases freeing its batches, with a request for warp 3 on the same edge and on the next, each granted without error; the Murphi ownership model's property that a request behind an exit is never refused. Pass in run ``mut-0636`` and ``make model`` on commit e7b41bf.
+   * - R14
+     - Instruction A has half 0 ready but one of its half 1 reads is delayed by a bank conflict while instruction B of another warp is complete. Oldest-ready-first then delivers A0, B0, B1, A1, and lanes that take a warp as two successive halves pair A0 with B0.
+     - serious
+     - The two halves of an instruction are successive transfers on the operand port. Half 0 is selected only once every half 1 read has been granted, so half 1 is ready for the next transfer, and half 1 of a started instruction is always the next selection.
+     - A check in every testbench run that the transfer after a half 0 is half 1 of the same instruction, and 12 rounds in ``test=latency`` with a half 1 read held behind bank 2 conflicts; the Murphi ordering model's property that no other half is captured between the two. Pass in run ``mut-0636`` and ``make model`` on commit e7b41bf.
+   * - R15
+     - Scalar register s2 holds 0x123480FF and a source asks for byte 0, signed. The plan extracts only in the slices, between bank and collector, so a scalar source would reach the lanes unextracted as 0x123480FF instead of 0xFFFFFFFF.
+     - moderate
+     - Control extracts a scalar source by its size, part and sign between the scalar store and its operand register, with the same rules as the slices. The interface document states this for scalar sources.
+     - Testbench run ``test=scalar``: byte and half-word extracts of 0x123480FF, signed and unsigned, on sources a, b and c, compared in all 16 lanes of both halves. Passes in run ``mut-0636``.
 
 Changes after the review
 ------------------------
@@ -89,3 +114,6 @@ These changes to the plan came from runs of the RTL and were checked against the
    * - Each partition registers its reset once more; control keeps its credits on the incoming reset.
      - The reset port arrives at 65% of the period and fans out to some 4,500 flops.
      - ``test=reset_core`` and the readies' rise on the stated edge.
+   * - A collector is free again when its half 1 passes into control's operand command, one edge before the top takes it, and a new occupant's reads wait while that half is still there.
+     - Keeping half 1 directly behind half 0 (R14) lowered the workload to 80.0% of peak at four collectors. Freeing the collector one edge sooner shortens every hold by a cycle.
+     - ``test=workload`` (85.3% in run ``mut-0636``), ``test=backpressure``, and the Murphi ordering model's check that the top never takes data overwritten by a newer occupant's read.

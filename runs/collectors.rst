@@ -15,3 +15,5 @@ The total counts four slices. Three collectors miss the throughput target, so fo
 Every synthesized total is well above the planned 112,000. A slice comes to 33,210 cells against the planned 21,000, mostly in the bank-to-collector crossbar and collector storage (3,072 flops with their bank selects) and in the write buffer's eight slots and per-bank write data selects. Control comes to 24,974 against 19,000. The locked size bars (twice the plan, with synthesis allowed 1.5 times that) still hold. The excess is recorded here as a miss against the plan's estimate and is not worked round by removing function.
 
 At four collectors the workload's margin is thin. Seeds 1 to 6 of the workload gave 80.8, 79.6, 81.0, 81.3, 79.9 and 80.9 in a development run of the same RTL, so two of six seeds fall short of 80. The sign-off figure comes from the bench's fixed seed.
+
+After the dispatch rule that keeps half 1 directly behind half 0 (commit 2d67f86), the workload run gave 80.0% at four collectors, on the bench of commit 9c29b66 with its two reset checks taken out (a local Verilator build, run ``bench-0520``). Freeing a collector one edge sooner, when its half 1 enters control's operand command, raised it to 85.3% (seeds 0 to 6: 83.5% to 85.4%). The same build with ``NUM_COLLECTORS`` set to 3 in a copy of the package gave 70.0% (seeds 1 to 3: 70.3% to 71.4%), so four collectors remain the only count near the planned size that reaches 80%. The current bench gives 85.3% at four (run ``mut-0636``).

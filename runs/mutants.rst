@@ -24,3 +24,7 @@ Three survivors found by run ``ci-0242`` after the last control timing changes g
 
 * ``drf_ctrl_scalar.sv``, priority between two claimed scalar sources of one arriving issue, and ``drf_ctrl_collect.sv``, a low-half grant term stuck at 0: the latency run now times 28 scalar-only instructions, whose first operands must come exactly 3 + (number of scalar sources) cycles after acceptance (Specification, Pipeline). Both mutants add a cycle and were caught in development runs of the mutant check.
 * ``drf_ctrl_wqueue.sv``, the check cycle's vector compare stuck at 0: it changes no data, only which write counts as oldest once the write queue is full, so ``wb_ready`` stays low longer. The hazard run now requires the next write-back to be accepted at most 4 cycles after the queue fills. The design meets this exactly, so a legitimate one-cycle change in the credit or write queue path would also fail it. The sign-off mutant run of CI run ``ci-0342`` (commit 8ae5554) caught it: the top then caught 30 of 30 over all modules and 18 of 20 in control logic, control 28 of 30 and 20 of 20, with only the register-port flag and the merge delay counter bit above left.
+
+The bench was extended with synchronous resets, register answers across a core reset, allocation after same-edge exits, back-to-back halves and scalar extracts, and the mutant check was run again on the working tree of commit 6dc525b (runs ``mut-0552``, top and control with ``--only lock,design,bench,mutants``). Control caught 29 of 30 and 20 of 20, with the release unit's same-edge wait above as the one survivor. The top caught its bars, with one new survivor: ``drf_sync.sv``, the register port's reset synchronizer held released. The reset_csr run let the requester drop ``csr_req`` with its reset, so the acknowledge fell in either case. The run now keeps ``csr_req`` high through eight register port resets and requires ``csr_ack`` low from the reset's third ``csr_clk`` edge, which catches the mutant on a hand-made copy of the RTL. With that bench (run ``mut-0636``, on the bench of commit 5713f5c, the top's run on a copy two edits older, which changed a comment and dropped an unread counter reset) the top caught 30 of 30 and 18 of 20, and control 29 of 30 and 20 of 20. The remaining survivors are the register-port flag and the merge delay counter bit at the top and the release unit's same-edge wait in control, each with its reason above.
+
+For the same-edge wait, a probe bench held an issue's reads behind 2 to 7 queued read-merge-writes of its row while a release freed the batch and another warp's request took it and wrote the row. The design and the mutant delivered the same data, and only the edge on which ``alc_free_count`` rose differed (16 to 22 edges after the release with the mutant, 21 to 27 without), which the interface document leaves free. The probe is not part of the bench.

@@ -4,7 +4,7 @@ Mirach-RF is the dynamically allocated vector register file of one GPU processin
 
 ![drf_top placed on its floorplan](runs/pictures/drf_top_place.png)
 
-The block is not signed off. Every level has been placed on its floorplan at full size; the partitions meet setup at SS and the top misses it (see below). Clock trees, routing, GDS and the full sign-off run come next.
+The block is not signed off. Every level has been placed on its floorplan at full size and meets setup at SS within 5% of the period at placement (see below). Clock trees, routing, GDS and the full sign-off run come next.
 
 ## Test command
 
@@ -12,33 +12,33 @@ The block is not signed off. Every level has been placed on its floorplan at ful
 
 `.ci/run` installs what the checks use and runs it. It runs, for every level, the sign-off command's lock, design, bench and mutant checks; the flow for `drf_slice` through global placement with its constraint, macro, supply, floorplan and scan checks; `signoff run --early` on every level; and the floorplan check against a deliberately wrong orientation, which must fail.
 
-`make model` runs the Murphi models (Debian package rumur), outside CI. `make place` builds every level to a placed database, partitions first.
+`make model` runs the Murphi models (Debian package rumur), outside CI. `make place` builds every level to a placed database, partitions first. `scripts/reset_sim.sh` runs the four-state reset simulation in Icarus Verilog, and `scripts/slvt_share.tcl` and `scripts/hold_buffers.tcl` measure the SLVT share and the hold-buffer area of a level's database.
 
 ## Tools
 
 - `signoff`, the machine's sign-off command, which judges every level (`signoff/*.toml`). Only SIGNOFF PASS counts as signed off.
-- Yosys with read_slang, OpenROAD and OpenSTA, Verilator, the ASAP7 platform of OpenROAD-flow-scripts (`$FLOW_HOME/platforms/asap7`), and rumur for the models.
+- Yosys with read_slang, OpenROAD and OpenSTA, Verilator, Icarus Verilog, the ASAP7 platform of OpenROAD-flow-scripts (`$FLOW_HOME/platforms/asap7`), and rumur for the models.
 
 ## Targets and results
 
-Figures from run `ci-0242` (CI, commit ec49d36), run `place-0254` (every level placed from an empty build, commit ec49d36), run `place-0328` (control and the top placed again at commit 8dbe849), run `ci-0342` (CI, commit 8ae5554) and runs `bench-c3`/`bench-c4` (commit 5717ce9); `runs/` holds the records. Placed timing is setup at SS with ideal clocks and placement parasitics.
+Figures from run `place-0632` (every level placed from an empty build, commit fde09be), runs `mut-0552` and `mut-0636` (mutants on the current bench), the local bench runs of commit 6dc525b and later, run `place-0254` (commit ec49d36) and runs `bench-c3`/`bench-c4`; `runs/` holds the records. Placed timing is setup at SS with ideal clocks and placement parasitics.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Issue to first operands, no bank conflict | at most 7 cycles | 6 | ci-0242 |
-| Sustained workload | at least 80% of peak | 80.8% (64.0% with three collectors) | ci-0242, bench-c3 |
-| Testbench runs at every level | pass | 11 of 11 at each level | ci-0242 |
-| Mutants caught (all / control logic) | 26 of 30 / 14 of 20 | top 30 / 18, slice 30 / 20, control 28 / 20 | ci-0342 (top, control), ci-0242 (slice) |
-| Placed setup at SS, slice | WNS no worse than -47 ps | 0.0 ps | place-0254 |
-| Placed setup at SS, control (rename path, R8) | WNS no worse than -47 ps | 0.0 ps; -1.2 ps, 1 endpoint with the fifth scan chain | place-0254, place-0328 |
-| Placed setup at SS, top | WNS no worse than -47 ps | **-339.7 ps, 44 endpoints; -339.0 ps, 45 endpoints at 8dbe849 (missed)** | place-0254, place-0328 |
-| Utilization, slice / control | 52% / 54% | 52.0% / 53.0% | place-0254 |
-| Channels between partitions | at most 10 um | 9.72 um | place-0254 (floorplan check) |
-| Scan chains | at most 1,000 flops, one domain | slice 6 of at most 754, control 5 of at most 871, top 7 | ci-0242, place-0254, place-0328 |
-| SLVT share (placed) | at most 35% | slice 33.0%, control 13.1%, top 19.8% | place-0254 |
-| Placed cells | about 112,000 | **193,547 (missed)** | place-0254 |
+| Issue to first operands, no bank conflict | at most 7 cycles | 6 | mut-0636 (bench) |
+| Sustained workload | at least 80% of peak | 85.3% (70.0% with three collectors) | mut-0636 (bench), local run of commit 2d67f86 |
+| Testbench runs at every level | pass | 11 of 11 at each level | mut-0636 |
+| Mutants caught (all / control logic) | 26 of 30 / 14 of 20 | top 30 / 18, control 29 / 20, slice 30 / 20 | mut-0636, ci-0242 (slice) |
+| Placed setup at SS, slice | WNS no worse than -47 ps | 0.0 ps | place-0632 |
+| Placed setup at SS, control (rename path, R8) | WNS no worse than -47 ps | -3.6 ps, 23 endpoints | place-0632 |
+| Placed setup at SS, top | WNS no worse than -47 ps | -33.6 ps, 2 endpoints | place-0632 |
+| Utilization, slice / control | 52% / 54% | 52.0% / 53.5% | place-0632 |
+| Channels between partitions | at most 10 um | 9.72 um | place-0632 (floorplan check) |
+| Scan chains | at most 1,000 flops, one domain | slice 6 of at most 754, control 5 of at most 871, top 7 own chains; partition chains 2 flops longer at the top | place-0632 |
+| SLVT share (placed) | at most 35% | slice 33.0%, control 12.2%, top 18.0% | place-0632 |
+| Four-state reset simulation | no output unknown after reset | none unknown over 300 cycles | reset_sim on commit dd4c500 |
+| Placed cells | about 112,000 | **193,555 (missed)** | place-0632 |
 | Clock, hold at FF, transition, skew, insertion, IR drop, idle power, hold buffers | see the specification | not run yet | |
-
 
 ## Layout of the repository
 
