@@ -3,13 +3,13 @@
 CI_DIR := build/ci
 SIGNOFF_RUN := signoff run
 
-.PHONY: ci ci-all ci-function ci-early ci-floorplan-bad $(addprefix ci-function-,$(LEVELS)) $(addprefix ci-early-,$(LEVELS))
+.PHONY: ci ci-all ci-function ci-early ci-floorplan-bad ci-reset-sim ci-reset-sim-bad $(addprefix ci-function-,$(LEVELS)) $(addprefix ci-early-,$(LEVELS))
 
 # the checks run side by side, about 15 cores in all
 ci:
 	$(MAKE) -j 4 ci-all
 
-ci-all: ci-function ci-flow ci-early ci-floorplan-bad
+ci-all: ci-function ci-flow ci-early ci-floorplan-bad ci-reset-sim ci-reset-sim-bad
 
 ci-function: $(addprefix ci-function-,$(LEVELS))
 
@@ -44,3 +44,18 @@ ci-floorplan-bad: ci-flow
 	else \
 	  echo "FAIL the floorplan check failed, but not on the macro orientation"; exit 1; \
 	fi
+
+# four-state reset simulation, and the same with a reset too short to clear the outputs, which must fail
+ci-reset-sim:
+	BUILD_DIR=$(CI_DIR)/reset_sim scripts/reset_sim.sh
+
+ci-reset-sim-bad:
+	@if BUILD_DIR=$(CI_DIR)/reset_sim_bad scripts/reset_sim.sh +reset_edges=2 > $(CI_DIR)/reset_sim_bad.log 2>&1; then \
+	  echo "FAIL the reset simulation passed a 2-edge reset"; exit 1; \
+	elif grep -q "^FAIL reset_sim: .*unknown" $(CI_DIR)/reset_sim_bad.log; then \
+	  grep -h "^FAIL" $(CI_DIR)/reset_sim_bad.log; \
+	  echo "PASS the reset simulation fails on a 2-edge reset"; \
+	else \
+	  echo "FAIL the reset simulation failed, but not on an unknown output"; tail -5 $(CI_DIR)/reset_sim_bad.log; exit 1; \
+	fi
+
