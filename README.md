@@ -10,7 +10,7 @@ The block is not signed off. Every level has been placed on its floorplan at ful
 
     make ci
 
-`.ci/run` installs what the checks use and runs it. It runs, for every level, the sign-off command's lock, design, bench and mutant checks; the flow for `drf_slice` through global placement with its constraint, macro, supply, floorplan and scan checks; `signoff run --early` on every level; and the floorplan check against a deliberately wrong orientation, which must fail.
+`.ci/run` installs what the checks use and runs it. It runs, for every level, the sign-off command's lock, design, bench and mutant checks; the flow for `drf_slice` through global placement with its constraint, macro, supply, floorplan and scan checks; `signoff run --early` on every level; the floorplan check against a deliberately wrong orientation, which must fail; and the four-state reset simulation, also with a reset too short, which must fail. Run `ci-0656` (commit a7d2d38) passed in 18 min 42 s.
 
 `make model` runs the Murphi models (Debian package rumur), outside CI. `make place` builds every level to a placed database, partitions first. `scripts/reset_sim.sh` runs the four-state reset simulation in Icarus Verilog, and `scripts/slvt_share.tcl` and `scripts/hold_buffers.tcl` measure the SLVT share and the hold-buffer area of a level's database.
 
@@ -21,14 +21,15 @@ The block is not signed off. Every level has been placed on its floorplan at ful
 
 ## Targets and results
 
-Figures from run `place-0632` (every level placed from an empty build, commit fde09be), runs `mut-0552` and `mut-0636` (mutants on the current bench), the local bench runs of commit 6dc525b and later, run `place-0254` (commit ec49d36) and runs `bench-c3`/`bench-c4`; `runs/` holds the records. Placed timing is setup at SS with ideal clocks and placement parasitics.
+Figures from run `ci-0656` (CI, commit a7d2d38), run `cov-0702` (coverage, commit a7d2d38's RTL and bench), run `scan-0712` (scan shift simulation), run `place-0632` (every level placed from an empty build, commit fde09be), runs `mut-0552` and `mut-0636` (mutants on the current bench), the local bench runs of commit 6dc525b and later, run `place-0254` (commit ec49d36) and runs `bench-c3`/`bench-c4`; `runs/` holds the records. Placed timing is setup at SS with ideal clocks and placement parasitics.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
 | Issue to first operands, no bank conflict | at most 7 cycles | 6 | mut-0636 (bench) |
 | Sustained workload | at least 80% of peak | 85.3% (70.0% with three collectors) | mut-0636 (bench), local run of commit 2d67f86 |
-| Testbench runs at every level | pass | 11 of 11 at each level | mut-0636 |
-| Mutants caught (all / control logic) | 26 of 30 / 14 of 20 | top 30 / 18, control 29 / 20, slice 30 / 20 | mut-0636, ci-0242 (slice) |
+| Testbench runs at every level | pass | 11 of 11 at each level | ci-0656 |
+| Mutants caught (all / control logic) | 26 of 30 / 14 of 20 | top 30 / 18, control 29 / 20, slice 30 / 20 | ci-0656 |
+| Coverage of the top's bench | 90% of lines and branches | 100% of lines, 99.7% of branches | cov-0702 |
 | Placed setup at SS, slice | WNS no worse than -47 ps | 0.0 ps | place-0632 |
 | Placed setup at SS, control (rename path, R8) | WNS no worse than -47 ps | -3.6 ps, 23 endpoints | place-0632 |
 | Placed setup at SS, top | WNS no worse than -47 ps | -33.6 ps, 2 endpoints | place-0632 |
@@ -37,6 +38,7 @@ Figures from run `place-0632` (every level placed from an empty build, commit fd
 | Scan chains | at most 1,000 flops, one domain | slice 6 of at most 754, control 5 of at most 871, top 7 own chains; partition chains 2 flops longer at the top | place-0632 |
 | SLVT share (placed) | at most 35% | slice 33.0%, control 12.2%, top 18.0% | place-0632 |
 | Four-state reset simulation | no output unknown after reset | none unknown over 300 cycles | reset_sim on commit dd4c500 |
+| Scan shift simulation | every chain shifts | 36 of 36 chains | scan-0712 on place-0632's databases |
 | Placed cells | about 112,000 | **193,555 (missed)** | place-0632 |
 | Clock, hold at FF, transition, skew, insertion, IR drop, idle power, hold buffers | see the specification | not run yet | |
 
