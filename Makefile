@@ -6,6 +6,7 @@ SHELL := bash
 export FLOW_HOME ?= /opt/orfs/flow
 export THREADS ?= 4
 export TMPDIR ?= /tmp
+export PYTHON_EXE ?= python3
 RTL_DIR ?= rtl
 
 PARTITIONS := drf_slice drf_ctrl
@@ -40,7 +41,7 @@ define run
 endef
 
 .PHONY: all place model ci-flow clean-flow FORCE $(addsuffix -place,$(LEVELS)) $(addsuffix -check,$(LEVELS)) \
-  $(addsuffix -synth,$(LEVELS)) check
+  $(addsuffix -synth,$(LEVELS)) check $(foreach stage,cts route final,$(addsuffix -$(stage),$(PARTITIONS)))
 
 all: place
 
@@ -106,18 +107,56 @@ build/$(1)/reports/5_place.png: build/$(1)/.image.stamp
 	$$(call run,$(1),5_image,STAGE=5_place $(IMAGE) flow/image.tcl)
 endef
 
+# clock tree, routing and the final layout of a partition
+define route_rules
+$(1)-cts: build/$(1)/6_cts.odb
+$(1)-route: build/$(1)/7_route.odb
+$(1)-final: build/$(1)/final.odb build/$(1)/final.gds build/$(1)/reports/final.png
+
+build/$(1)/.cts.stamp: build/$(1)/5_place.odb $(KIT_LIBS) FORCE
+	$$(call stamp,$$(filter-out FORCE,$$^) constraints/$(1).func.sdc flow/cts.tcl $(FLOW_COMMON) flow/$(1).tcl,$(OPENROAD_VERSION))
+build/$(1)/6_cts.odb: build/$(1)/.cts.stamp
+	$$(call run,$(1),6_cts,$(OPENROAD) flow/cts.tcl)
+
+build/$(1)/.groute.stamp: build/$(1)/6_cts.odb $(KIT_LIBS) FORCE
+	$$(call stamp,$$(filter-out FORCE,$$^) constraints/$(1).func.sdc flow/global_route.tcl $(FLOW_COMMON) flow/$(1).tcl,$(OPENROAD_VERSION))
+build/$(1)/7_1_groute.odb: build/$(1)/.groute.stamp
+	$$(call run,$(1),7_1_groute,$(OPENROAD) flow/global_route.tcl)
+
+build/$(1)/.droute.stamp: build/$(1)/7_1_groute.odb $(KIT_LIBS) FORCE
+	$$(call stamp,$$(filter-out FORCE,$$^) flow/detail_route.tcl $(FLOW_COMMON) flow/$(1).tcl,$(OPENROAD_VERSION))
+build/$(1)/7_route.odb: build/$(1)/.droute.stamp
+	$$(call run,$(1),7_route,$(OPENROAD) flow/detail_route.tcl)
+
+build/$(1)/.final.stamp: build/$(1)/7_route.odb $(KIT_LIBS) FORCE
+	$$(call stamp,$$(filter-out FORCE,$$^) constraints/$(1).func.sdc flow/finish.tcl flow/gds.py $(FLOW_COMMON) flow/$(1).tcl,$(OPENROAD_VERSION) $(FLOW_HOME))
+build/$(1)/final.odb build/$(1)/final.gds build/$(1)/final.spef &: build/$(1)/.final.stamp
+	$$(call run,$(1),8_final,$(OPENROAD) flow/finish.tcl)
+
+build/$(1)/.final_image.stamp: build/$(1)/final.odb $(KIT_LIBS) FORCE
+	$$(call stamp,$$(filter-out FORCE,$$^) flow/image.tcl $(FLOW_COMMON),$(OPENROAD_VERSION))
+build/$(1)/reports/final.png: build/$(1)/.final_image.stamp
+	$$(call run,$(1),8_image,STAGE=final $(IMAGE) flow/image.tcl)
+endef
+
+# timing views and LEF of a partition, from its placed database with a trial tree until routing
+# closes, or from its routed layout and parasitics with ABSTRACT_STAGE=final
+ABSTRACT_STAGE ?= 5_place
+ABSTRACT_INPUTS_5_place = build/$(1)/5_place.odb
+ABSTRACT_INPUTS_final = build/$(1)/final.odb build/$(1)/final.spef
 define abstract_rules
-build/$(1)/.abstract.stamp: build/$(1)/5_place.odb $(KIT_LIBS) FORCE
-	$$(call stamp,$$(filter-out FORCE,$$^) constraints/$(1).func.sdc flow/abstract.tcl $(FLOW_COMMON) flow/$(1).tcl,$(OPENROAD_VERSION))
+build/$(1)/.abstract.stamp: $(ABSTRACT_INPUTS_$(ABSTRACT_STAGE)) $(KIT_LIBS) FORCE
+	$$(call stamp,$$(filter-out FORCE,$$^) constraints/$(1).func.sdc flow/abstract.tcl $(FLOW_COMMON) flow/$(1).tcl,$(OPENROAD_VERSION) $(ABSTRACT_STAGE))
 build/$(1)/abstract/$(1).lef: build/$(1)/.abstract.stamp
-	$$(call run,$(1),6_abstract_lef,CORNER=lef $(OPENROAD) flow/abstract.tcl)
+	$$(call run,$(1),9_abstract_lef,ABSTRACT_STAGE=$(ABSTRACT_STAGE) CORNER=lef $(OPENROAD) flow/abstract.tcl)
 build/$(1)/abstract/$(1)_%.lib: build/$(1)/.abstract.stamp
-	$$(call run,$(1),6_abstract_$$*,CORNER=$$* $(OPENROAD) flow/abstract.tcl)
+	$$(call run,$(1),9_abstract_$$*,ABSTRACT_STAGE=$(ABSTRACT_STAGE) CORNER=$$* $(OPENROAD) flow/abstract.tcl)
 endef
 
 PARTITION_VIEWS := $(foreach p,$(PARTITIONS),build/$(p)/abstract/$(p).lef $(foreach c,$(CORNERS),build/$(p)/abstract/$(p)_$(c).lib))
 
 $(foreach p,$(PARTITIONS),$(eval $(call level_rules,$(p),)))
+$(foreach p,$(PARTITIONS),$(eval $(call route_rules,$(p))))
 $(foreach p,$(PARTITIONS),$(eval $(call abstract_rules,$(p))))
 $(eval $(call level_rules,drf_top,$(PARTITION_VIEWS)))
 

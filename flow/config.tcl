@@ -47,7 +47,8 @@ set tap_cell TAPCELL_ASAP7_75t_$primary_vt
 set tie_hi TIEHIx1_ASAP7_75t_$primary_vt
 set tie_lo TIELOx1_ASAP7_75t_$primary_vt
 set buffer_cell BUFx2_ASAP7_75t_$primary_vt
-set clock_buffers [lmap size {4 8 12} {string cat BUFx${size}_ASAP7_75t_ $primary_vt}]
+# SLVT clock buffers take about 40 ps off the insertion delay at the slow corner
+set clock_buffers [lmap size {4 8 12} {string cat BUFx${size}_ASAP7_75t_SL}]
 set scan_cell SDFHx1_ASAP7_75t
 set dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*}
 
@@ -77,5 +78,47 @@ set sync_first_stage *sync*stage1*
 set setup_uncertainty_ps 30
 set ocv_derate 0.05
 set macro_derate 0.10
+
+# clock tree
+set clock_wire_layer M5
+set clock_root_buffer [lindex $clock_buffers end]
+set hold_margin_ps 5
+set macro_clock_lead_ps 0
+set clock_tap_delay_ps 40
+
+# routing
+set scan_enable scan_en
+set route_adjustment 0.25
+# fill of every threshold voltage, since the placer fills each implant with its own kind
+set fill_cells {}
+foreach vt $vt_list {
+  foreach name {FILLERxp5 FILLER DECAPx1 DECAPx2 DECAPx4 DECAPx6 DECAPx10} {
+    lappend fill_cells ${name}_ASAP7_75t_$vt
+  }
+}
+set rc_rules $platform_dir/rcx_patterns.rules
+
+# layout stream
+set klayout_tech $platform_dir/KLayout/asap7.lyt
+set cell_gds [lmap vt $vt_list {string cat $platform_dir/gds/asap7sc7p5t_28_ $vt _220121a.gds}]
+# the platform ships no layout for its fakeram macros
+set empty_layouts {fakeram.*}
+
+# stages after the tree repair setup at the slow corner and hold at the fast one in one session
+proc open_corners {file} {
+  global tech_lef cell_lefs platform_dir
+  source $platform_dir/liberty_suppressions.tcl
+  define_corners slow fast
+  read_lef $tech_lef
+  foreach lef $cell_lefs {
+    read_lef $lef
+  }
+  foreach corner {slow fast} {
+    foreach lib [liberty_files $corner] {
+      read_liberty -corner $corner $lib
+    }
+  }
+  read_db $file
+}
 
 source $flow_dir/$level.tcl

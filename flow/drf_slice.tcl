@@ -23,3 +23,11 @@ set lanes 4
 
 # scan
 set scan_domains {clk all}
+
+# clock tree
+# the banks' clock pins run ahead of the flops, which helps the read path and the banks' input hold
+set macro_clock_lead_ps 40
+
+# routing
+# logic packed between the two bank pairs overflowed global routing at the platform's 0.25
+set route_adjustment 0.10
