@@ -12,7 +12,7 @@ The block is not signed off. Every level has been placed on its floorplan at ful
 
 `.ci/run` installs what the checks use and runs it. It runs, for every level, the sign-off command's lock, design, bench and mutant checks; the flow for `drf_slice` through global placement with its constraint, macro, supply, floorplan and scan checks; `signoff run --early` on every level; the floorplan check against a deliberately wrong orientation, which must fail; and the four-state reset simulation, also with a reset too short, which must fail. Run `ci-0656` (commit a7d2d38) passed in 18 min 42 s.
 
-`make model` runs the Murphi models (Debian package rumur), outside CI. `make place` builds every level to a placed database, partitions first. `scripts/reset_sim.sh` runs the four-state reset simulation in Icarus Verilog, and `scripts/slvt_share.tcl` and `scripts/hold_buffers.tcl` measure the SLVT share and the hold-buffer area of a level's database.
+`make model` runs the Murphi models (Debian package rumur), outside CI. `make place` builds every level to a placed database, partitions first, the top on the partitions' views from their placed databases. `make drf_slice-final` and `make drf_ctrl-final` take a partition on through its clock tree, global and detailed routing to `final.odb`, `final.gds` and `final.spef`; these stages are a first version that does not yet close (runs/clock-tree.rst). `scripts/reset_sim.sh` runs the four-state reset simulation in Icarus Verilog, and `scripts/slvt_share.tcl` and `scripts/hold_buffers.tcl` measure the SLVT share and the hold-buffer area of a level's database.
 
 ## Tools
 
@@ -21,7 +21,7 @@ The block is not signed off. Every level has been placed on its floorplan at ful
 
 ## Targets and results
 
-Figures from run `ci-0656` (CI, commit a7d2d38), run `cov-0702` (coverage, commit a7d2d38's RTL and bench), run `scan-0712` (scan shift simulation), run `place-0632` (every level placed from an empty build, commit fde09be), runs `mut-0552` and `mut-0636` (mutants on the current bench), the local bench runs of commit 6dc525b and later, run `place-0254` (commit ec49d36) and runs `bench-c3`/`bench-c4`; `runs/` holds the records. Placed timing is setup at SS with ideal clocks and placement parasitics.
+Figures from run `ci-0656` (CI, commit a7d2d38), run `cov-0702` (coverage, commit a7d2d38's RTL and bench), run `scan-0712` (scan shift simulation), run `cts-0526` (the partitions' clock trees and global routes, in a scratch build), run `place-0632` (every level placed from an empty build, commit fde09be), runs `mut-0552` and `mut-0636` (mutants on the current bench), the local bench runs of commit 6dc525b and later, run `place-0254` (commit ec49d36) and runs `bench-c3`/`bench-c4`; `runs/` holds the records. Placed timing is setup at SS with ideal clocks and placement parasitics.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
@@ -40,7 +40,10 @@ Figures from run `ci-0656` (CI, commit a7d2d38), run `cov-0702` (coverage, commi
 | Four-state reset simulation | no output unknown after reset | none unknown over 300 cycles | reset_sim on commit dd4c500 |
 | Scan shift simulation | every chain shifts | 36 of 36 chains | scan-0712 on place-0632's databases |
 | Placed cells | about 112,000 | **193,555 (missed)** | place-0632 |
-| Clock, hold at FF, transition, skew, insertion, IR drop, idle power, hold buffers | see the specification | not run yet | |
+| Flop clock arrival spread in a partition, at SS | skew at most 100 ps through the hierarchy | slice 38.6 ps, control 43.7 ps (partition only) | cts-0526 |
+| Insertion delay inside a partition, at SS | at most 300 ps (595 ps through the hierarchy) | **slice 334 ps, control 336 ps mean (missed)** | cts-0526 |
+| Setup at SS after the partitions' trees | no negative slack | **slice -289.8 ps, control -184.7 ps, at the partition gate's enable (missed)** | cts-0526 |
+| Hold at FF, transition, IR drop, idle power, routed hold buffers, flat timing | see the specification | not run yet | |
 
 ## Layout of the repository
 
