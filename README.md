@@ -10,7 +10,7 @@ The block is not signed off. Every level has been placed on its floorplan at ful
 
     make ci
 
-`.ci/run` installs what the checks use and runs it. It runs, for every level, the sign-off command's lock, design, bench and mutant checks; the flow for `drf_slice` through global placement with its constraint, macro, supply, floorplan and scan checks; `signoff run --early` on every level; the floorplan check against a deliberately wrong orientation, which must fail; and the four-state reset simulation, also with a reset too short, which must fail. Run `ci-0656` (commit a7d2d38) passed in 18 min 42 s.
+`.ci/run` installs what the checks use and runs it. It runs, for every level, the sign-off command's lock, design, bench and mutant checks; the flow for `drf_slice` through global placement with its constraint, macro, supply, floorplan and scan checks; `signoff run --early` on every level; the floorplan check against a deliberately wrong orientation, which must fail; and the four-state reset simulation, also with a reset too short, which must fail. Run `ci-0656` (commit a7d2d38) passed in 18 min 42 s, and run `ci-0851` (commit e795f12) in 19 min 5 s.
 
 `make model` runs the Murphi models (Debian package rumur), outside CI. `make place` builds every level to a placed database, partitions first, the top on the partitions' views from their placed databases. `make drf_slice-final` and `make drf_ctrl-final` take a partition on through its clock tree, global and detailed routing to `final.odb`, `final.gds` and `final.spef`; these stages are a first version that does not yet close (runs/clock-tree.rst). `scripts/reset_sim.sh` runs the four-state reset simulation in Icarus Verilog, and `scripts/slvt_share.tcl` and `scripts/hold_buffers.tcl` measure the SLVT share and the hold-buffer area of a level's database.
 
