@@ -32,7 +32,7 @@ Causes
 * In the slice, global routing with the stock adjustment of 0.25 left 1,662 overflows, over bank 2 and in the logic packed between the two bank pairs; an adjustment of 0.10 routed without overflow but leaves the detailed router less room.
 * Control's detailed route stopped at 70% of its first pass with ``DRT-0255`` (no path) on nets of the scalar macro's read data along the macro's pin edge. The macro's 1 um keep-out leaves too little room to leave its M4 pins.
 * The slice's detailed route, restarted with eight threads in run ``droute-0733``, stopped in its first pass with ``DRT-0255`` on 11 nets at bank 1's pin edge (``merge_row`` write data, the macro's clock tap). A scratch run with the pin channels widened from 10.8 to 21.6 um (``slice-rt-0800``, placed at -0.6 ps, no global route overflow) stopped the same way on 11 nets at bank 0's pin edge, so the channel's width is not the cause.
-* The macros' M4 pins lie between the M4 tracks: a pin's centre is 60 nm above its macro's origin, the tracks run at 12 nm plus multiples of 48 nm, and the floorplans put the macros on row boundaries (slice at y = 63.45 um, control at 21.06 um), 42 nm off the tracks. Scratch runs started at 08:38 (``slice-rt2``, ``ctrl-rt2``) lower each macro to the nearest row boundary that puts its pins on the tracks (0.81 um lower in the slice); they place at -0.1 ps (slice) and -4.1 ps (control), but the floorplan check's ``macro_edge`` item then fails, since the macros are three rows below the north edge. The outline must grow by up to seven rows instead, so that a macro at the north edge is on the tracks. Control's runs also keep cells off a 5.4 um strip along the scalar macro's pin side. Their routing results are not in this record.
+* The macros' M4 pins lie between the M4 tracks: a pin's centre is 60 nm above its macro's origin, the tracks run at 12 nm plus multiples of 48 nm, and the floorplans put the macros on row boundaries (slice at y = 63.45 um, control at 21.06 um), 42 nm off the tracks. Scratch runs started at 08:38 (``slice-rt2``, ``ctrl-rt2``) lower each macro to the nearest row boundary that puts its pins on the tracks (0.81 um lower in the slice); they place at -0.1 ps (slice) and -4.1 ps (control), but the floorplan check's ``macro_edge`` item then fails, since the macros are three rows below the north edge. The outline must grow by up to seven rows instead, so that a macro at the north edge is on the tracks. Control's runs also keep cells off a 5.4 um strip along the scalar macro's pin side. In ``slice-rt2`` the detailed router passed 30% of its first pass without any ``DRT-0255`` (8,886 violations open at that point, to be worked off in later passes), where the earlier slice runs had stopped; its end and control's are not in this record.
 * The slice's macros pass only the slice gate, not two gates, and about four sinks in control hang directly under its partition gate, against the plan's two gates for every sink.
 
 Nothing here is signed off, no ``final.odb`` or GDS exists for either partition, and the sign-off command has not been run on a routed database. The top has not been taken past placement.
