@@ -47,6 +47,8 @@ drf_top    599.0 x 234.9  19,468 (own)     68.6%         18.0%      -33.6 / -48.
 
 The floorplan check passes on every level (top: channels at most 9.72 um, 58 non-inverting stage flops for 29 partition chains, 7 top chains of 3,918 flops). The top's worst endpoints are ``wb_ready`` (-33.6 ps: ``wb_credit`` leaves control's north edge at about 243 ps and runs some 330 um around control and down the middle channel to its south pin) and ``u_ctrl/wb_word[0]`` (-14.8 ps). ``u_slice3/cmd_valid`` has 0.6 to 6 ps left. Control's misses are write queue waits fed by the issue's register fields (``iss_reg`` to ``u_wqueue.wait_read``), 3.6 ps at most. A second ``repair_design`` pass after the first legalization took the top from -42.1 to -26.1 ps in a development run and is not yet in the flow, and ``wb_credit`` would gain from a pin on control's south edge.
 
+Run ``place-0930`` rebuilt every level at commit 7859739, whose partition views take SLVT clock buffers in their trial trees: slice and control came out the same, and the top at -43.5 ps on one endpoint (``u_ctrl/rel_regs[0]``, the release stage to control), with ``wb_ready`` at +8.1 ps. The top's floorplan check passes.
+
 The block now totals 4 x 36,586 + 27,743 + 19,468 = 193,555 placed cells without taps, still against the requirement's 112,000.
 
 Not run at placement: clock trees, routing, hold at FF, drop analysis and flat timing.

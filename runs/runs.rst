@@ -21,6 +21,9 @@ place-0328      8dbe849   drf_top    placement        -339.0       -4,790       
 place-0632      fde09be   drf_slice  placement        0.0          0.0          0         --     --         --     36,586, 52.0%
 place-0632      fde09be   drf_ctrl   placement        -3.6         -23.7        23        --     --         --     27,743, 53.5%
 place-0632      fde09be   drf_top    placement        -33.6        -48.4        2         --     --         --     19,468, 68.6%
+place-0930      7859739   drf_slice  placement        0.0          0.0          0         --     --         --     36,586, 52.0%
+place-0930      7859739   drf_ctrl   placement        -3.6         -23.7        23        --     --         --     27,743, 53.5%
+place-0930      7859739   drf_top    placement        -43.5        -43.5        1         --     --         --     19,619, 68.6%
 =============== ========= ========== ================ ============ ============ ========= ====== ========== ====== ===================
 
 (1) Flops behind always-enabled clock gates were not timed: OpenSTA drops an ASAP7 ICG's clock arc once its enable is tied high. The flow now reads library copies without those arc conditions (``flow/kit.tcl``).
@@ -29,6 +32,6 @@ place-0632      fde09be   drf_top    placement        -33.6        -48.4        
 
 (3) The flow's library copies and its timing repair were added while these runs were under way, so which flops they timed is not certain. They are not comparable with ``place-0254``.
 
-``(tree)`` marks a run on a working tree between commits; those rows show where the figures came from and are not reproducible from a commit. ``ctrl-round3`` ran the flow in a scratch build on the RTL of commit d6ccb16. ``place-0254`` is ``make -j 3 place THREADS=4`` from an empty build folder on a clean clone. ``place-0328`` rebuilt control, and the top on its new views, in the same folder after the fifth control scan chain (commit 8dbe849); its floorplan check passes with five chains of 870 and 871 flops. ``place-0632`` is ``make -j 2 place THREADS=4`` from an empty build folder on a clean clone of commit fde09be, with the synchronous resets, the new dispatch and allocation rules and the top's scan stage, in 23 minutes.
+``(tree)`` marks a run on a working tree between commits; those rows show where the figures came from and are not reproducible from a commit. ``ctrl-round3`` ran the flow in a scratch build on the RTL of commit d6ccb16. ``place-0254`` is ``make -j 3 place THREADS=4`` from an empty build folder on a clean clone. ``place-0328`` rebuilt control, and the top on its new views, in the same folder after the fifth control scan chain (commit 8dbe849); its floorplan check passes with five chains of 870 and 871 flops. ``place-0632`` is ``make -j 2 place THREADS=4`` from an empty build folder on a clean clone of commit fde09be, with the synchronous resets, the new dispatch and allocation rules and the top's scan stage, in 23 minutes. ``place-0930`` rebuilt every level in the same clone at commit 7859739, whose flow gives the partitions' trial trees SLVT clock buffers, in 25 minutes: the partitions came out the same, and the top at -43.5 ps on one endpoint (``u_ctrl/rel_regs[0]``), within the 47 ps target with less room.
 
 Records: collector count (``collectors.rst``), control timing (``control-timing.rst``), placement of every level (``placement.rst``), mutants (``mutants.rst``), continuous integration (``ci.rst``).

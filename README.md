@@ -32,7 +32,7 @@ Figures from run `ci-0656` (CI, commit a7d2d38), run `cov-0702` (coverage, commi
 | Coverage of the top's bench | 90% of lines and branches | 100% of lines, 99.7% of branches | cov-0702 |
 | Placed setup at SS, slice | WNS no worse than -47 ps | 0.0 ps | place-0632 |
 | Placed setup at SS, control (rename path, R8) | WNS no worse than -47 ps | -3.6 ps, 23 endpoints | place-0632 |
-| Placed setup at SS, top | WNS no worse than -47 ps | -33.6 ps, 2 endpoints | place-0632 |
+| Placed setup at SS, top | WNS no worse than -47 ps | -33.6 ps, 2 endpoints; -43.5 ps, 1 endpoint at commit 7859739 | place-0632, place-0930 |
 | Utilization, slice / control | 52% / 54% | 52.0% / 53.5% | place-0632 |
 | Channels between partitions | at most 10 um | 9.72 um | place-0632 (floorplan check) |
 | Scan chains | at most 1,000 flops, one domain | slice 6 of at most 754, control 5 of at most 871, top 7 own chains; partition chains 2 flops longer at the top | place-0632 |
