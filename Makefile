@@ -41,7 +41,7 @@ define run
 endef
 
 .PHONY: all place model ci-flow clean-flow FORCE $(addsuffix -place,$(LEVELS)) $(addsuffix -check,$(LEVELS)) \
-  $(addsuffix -synth,$(LEVELS)) check $(foreach stage,cts route final,$(addsuffix -$(stage),$(PARTITIONS)))
+  $(addsuffix -synth,$(LEVELS)) check $(foreach stage,cts route final,$(addsuffix -$(stage),$(LEVELS)))
 
 all: place
 
@@ -107,13 +107,13 @@ build/$(1)/reports/5_place.png: build/$(1)/.image.stamp
 	$$(call run,$(1),5_image,STAGE=5_place $(IMAGE) flow/image.tcl)
 endef
 
-# clock tree, routing and the final layout of a partition
+# clock tree, routing and the final layout of a level; the top's take the partitions' routed views
 define route_rules
 $(1)-cts: build/$(1)/6_cts.odb
 $(1)-route: build/$(1)/7_route.odb
 $(1)-final: build/$(1)/final.odb build/$(1)/final.gds build/$(1)/reports/final.png
 
-build/$(1)/.cts.stamp: build/$(1)/5_place.odb $(KIT_LIBS) FORCE
+build/$(1)/.cts.stamp: build/$(1)/5_place.odb $(2) $(KIT_LIBS) FORCE
 	$$(call stamp,$$(filter-out FORCE,$$^) constraints/$(1).func.sdc flow/cts.tcl $(FLOW_COMMON) flow/$(1).tcl,$(OPENROAD_VERSION))
 build/$(1)/6_cts.odb: build/$(1)/.cts.stamp
 	$$(call run,$(1),6_cts,$(OPENROAD) flow/cts.tcl)
@@ -128,9 +128,9 @@ build/$(1)/.droute.stamp: build/$(1)/7_1_groute.odb $(KIT_LIBS) FORCE
 build/$(1)/7_route.odb: build/$(1)/.droute.stamp
 	$$(call run,$(1),7_route,$(OPENROAD) flow/detail_route.tcl)
 
-build/$(1)/.final.stamp: build/$(1)/7_route.odb $(KIT_LIBS) FORCE
+build/$(1)/.final.stamp: build/$(1)/7_route.odb $(3) $(KIT_LIBS) FORCE
 	$$(call stamp,$$(filter-out FORCE,$$^) constraints/$(1).func.sdc flow/finish.tcl flow/gds.py $(FLOW_COMMON) flow/$(1).tcl,$(OPENROAD_VERSION) $(FLOW_HOME))
-build/$(1)/final.odb build/$(1)/final.gds build/$(1)/final.spef &: build/$(1)/.final.stamp
+build/$(1)/final.odb build/$(1)/final.gds build/$(1)/final.spef build/$(1)/reports/clock_latency.txt &: build/$(1)/.final.stamp
 	$$(call run,$(1),8_final,$(OPENROAD) flow/finish.tcl)
 
 build/$(1)/.final_image.stamp: build/$(1)/final.odb $(KIT_LIBS) FORCE
@@ -139,9 +139,9 @@ build/$(1)/reports/final.png: build/$(1)/.final_image.stamp
 	$$(call run,$(1),8_image,STAGE=final $(IMAGE) flow/image.tcl)
 endef
 
-# timing views and LEF of a partition, from its placed database with a trial tree until routing
-# closes, or from its routed layout and parasitics with ABSTRACT_STAGE=final
-ABSTRACT_STAGE ?= 5_place
+# timing views and LEF of a partition, from its routed layout and parasitics, or with
+# ABSTRACT_STAGE=5_place from its placed database with a trial tree, to start the top early
+ABSTRACT_STAGE ?= final
 ABSTRACT_INPUTS_5_place = build/$(1)/5_place.odb
 ABSTRACT_INPUTS_final = build/$(1)/final.odb build/$(1)/final.spef
 define abstract_rules
@@ -156,9 +156,13 @@ endef
 PARTITION_VIEWS := $(foreach p,$(PARTITIONS),build/$(p)/abstract/$(p).lef $(foreach c,$(CORNERS),build/$(p)/abstract/$(p)_$(c).lib))
 
 $(foreach p,$(PARTITIONS),$(eval $(call level_rules,$(p),)))
-$(foreach p,$(PARTITIONS),$(eval $(call route_rules,$(p))))
+PARTITION_LATENCY := $(foreach p,$(PARTITIONS),build/$(p)/reports/clock_latency.txt)
+PARTITION_LAYOUTS := $(foreach p,$(PARTITIONS),build/$(p)/final.gds)
+
+$(foreach p,$(PARTITIONS),$(eval $(call route_rules,$(p),,)))
 $(foreach p,$(PARTITIONS),$(eval $(call abstract_rules,$(p))))
 $(eval $(call level_rules,drf_top,$(PARTITION_VIEWS)))
+$(eval $(call route_rules,drf_top,$(PARTITION_VIEWS) $(PARTITION_LATENCY),$(PARTITION_VIEWS) $(PARTITION_LAYOUTS)))
 
 # CI: the slice through global placement, its constraints, macros, supplies, floorplan and chains checked
 ci-flow: build/drf_slice/5_1_gplace.odb
@@ -169,6 +173,27 @@ ci-flow: build/drf_slice/5_1_gplace.odb
 	  grep -h "^\(PASS\|FAIL\|INFO\|  \)" build/drf_slice/logs/ci_$$check.log || status=1; \
 	done; \
 	exit $$status
+
+# sign-off of every level from its routed layout: the partitions side by side, then the top, whose
+# levels check reads the partitions' runs. Every level runs even when another fails, and the verdicts
+# are listed at the end
+SIGNOFF_JOBS ?= 4
+.PHONY: signoff layouts
+
+layouts: $(foreach l,$(LEVELS),build/$(l)/final.gds build/$(l)/reports/final.png)
+
+signoff-%: layouts
+	@mkdir -p build/signoff
+	@echo "[signoff] $*"
+	@signoff run signoff/$*.toml -j $(SIGNOFF_JOBS) > build/signoff/$*.log 2>&1; echo $$? > build/signoff/$*.status; tail -1 build/signoff/$*.log
+
+signoff-drf_top: signoff-drf_slice signoff-drf_ctrl
+
+signoff: signoff-drf_top
+	@status=0; for level in $(LEVELS); do \
+	  echo "$$level: $$(tail -1 build/signoff/$$level.log)"; \
+	  [ "$$(cat build/signoff/$$level.status)" = 0 ] || status=1; \
+	done; exit $$status
 
 clean-flow:
 	rm -rf $(addprefix build/,$(LEVELS) kit)

@@ -59,6 +59,10 @@ set slvt_share_max 0.35
 
 # floorplan
 set die_margin 1.08
+# the macros' pins lie on M4, whose tracks the platform lays at 12 nm plus multiples of 48 nm
+set pin_track_layer M4
+set pin_track_offset 0.012
+set pin_track_pitch 0.048
 set macro_halo 1.0
 set tap_distance 25
 set pin_layer_vertical M5
@@ -82,6 +86,14 @@ set macro_derate 0.10
 # clock tree
 set clock_wire_layer M5
 set clock_root_buffer [lindex $clock_buffers end]
+# the partition-level gates drive whole trees from beside the clock pin, and every gate is SLVT
+set partition_gate_cell ICGx4_ASAP7_75t_SL
+set leaf_gate_cell ICGx1_ASAP7_75t_SL
+# the top's tree is delayed in steps of one small clock buffer to meet the partitions' flops
+set clock_delay_buffer [lindex $clock_buffers 0]
+set clock_delay_step_ps 15
+set clock_delay_stages_max 40
+set partition_clock_wire 100
 set hold_margin_ps 5
 set macro_clock_lead_ps 0
 set clock_tap_delay_ps 40
@@ -106,16 +118,22 @@ set empty_layouts {fakeram.*}
 
 # stages after the tree repair setup at the slow corner and hold at the fast one in one session
 proc open_corners {file} {
-  global tech_lef cell_lefs platform_dir
+  global tech_lef cell_lefs platform_dir partitions
   source $platform_dir/liberty_suppressions.tcl
   define_corners slow fast
   read_lef $tech_lef
   foreach lef $cell_lefs {
     read_lef $lef
   }
+  foreach module $partitions {
+    read_lef [partition_view $module lef]
+  }
   foreach corner {slow fast} {
     foreach lib [liberty_files $corner] {
       read_liberty -corner $corner $lib
+    }
+    foreach module $partitions {
+      read_liberty -corner $corner [partition_view $module $corner]
     }
   }
   read_db $file

@@ -7,9 +7,45 @@ set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_clo
 set_wire_rc -clock -layer $clock_wire_layer
 estimate_parasitics -placement
 
-# the tree builder would give the macros a tree of their own, far ahead of the flops,
-# so their clock pins leave the netlist here and join the finished tree below
+# clock gates: the partition-level ones, clocked straight from the port, stand beside the clock pin
 set block [ord::get_db_block]
+set port [$block findBTerm clk]
+set port_net [$port getNet]
+set pin_box [[lindex [$port getBPins] 0] getBBox]
+set core [$block getCoreArea]
+set pin_x [expr {min(max(([$pin_box xMin] + [$pin_box xMax]) / 2, [$core xMin]), [$core xMax])}]
+set pin_y [expr {min(max(([$pin_box yMin] + [$pin_box yMax]) / 2, [$core yMin]), [$core yMax])}]
+set partition_gate [[ord::get_db] findMaster $partition_gate_cell]
+set leaf_gate [[ord::get_db] findMaster $leaf_gate_cell]
+foreach inst [$block getInsts] {
+  if {![string match ICG* [[$inst getMaster] getName]]} {
+    continue
+  }
+  if {[[$inst findITerm CLK] getNet] eq $port_net} {
+    $inst swapMaster $partition_gate
+    $inst setLocation $pin_x $pin_y
+    $inst setPlacementStatus PLACED
+    utl::info FLW 23 "partition gate [$inst getName] placed at the clock pin"
+  } else {
+    $inst swapMaster $leaf_gate
+  }
+}
+detailed_placement
+estimate_parasitics -placement
+
+# at the top, the partitions' clock pins leave the port's net here and get their own distribution
+# once the top's tree is built
+set partition_clocks {}
+foreach iterm [$port_net getITerms] {
+  if {[[[$iterm getInst] getMaster] getName] in $partitions} {
+    lappend partition_clocks $iterm
+    $iterm disconnect
+  }
+}
+
+# the tree builder would give the macros a tree of their own, far ahead of the flops,
+# so a macro whose clock net also reaches flops leaves the netlist here and joins the
+# finished tree below. A macro alone behind a leaf gate of its own keeps it.
 set macro_clocks {}
 foreach inst [$block getInsts] {
   if {![[$inst getMaster] isBlock]} {
@@ -18,6 +54,16 @@ foreach inst [$block getInsts] {
   foreach iterm [$inst getITerms] {
     set net [$iterm getNet]
     if {[[$iterm getMTerm] getSigType] ne "CLOCK" || $net eq "NULL"} {
+      continue
+    }
+    set shared 0
+    foreach load [$net getITerms] {
+      if {[$load isInputSignal] && ![[[$load getInst] getMaster] isBlock]} {
+        set shared 1
+      }
+    }
+    if {!$shared} {
+      utl::info FLW 22 "[$inst getName] keeps its own clock gate"
       continue
     }
     foreach driver [$net getITerms] {
@@ -32,14 +78,6 @@ foreach inst [$block getInsts] {
 clock_tree_synthesis -sink_clustering_enable -balance_levels -repair_clock_nets \
   -buf_list $clock_buffers -root_buf $clock_root_buffer
 
-# the clock port drives a long wire to the partition gate, so it gets a strong buffer at the pin
-set port [$block findBTerm clk]
-set pin_box [[lindex [$port getBPins] 0] getBBox]
-set core [$block getCoreArea]
-set x [expr {min(max(([$pin_box xMin] + [$pin_box xMax]) / 2, [$core xMin]), [$core xMax])}]
-set y [expr {min(max(([$pin_box yMin] + [$pin_box yMax]) / 2, [$core yMin]), [$core yMax])}]
-insert_buffer -net [[$port getNet] getName] -buffer_cell $clock_root_buffer \
-  -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] -buffer_name clkbuf_port -net_name clk_port
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
@@ -56,6 +94,99 @@ foreach pin [get_pins [all_registers -clock_pins]] {
 set macro_target [expr {$total / max(1, $count) - $macro_clock_lead_ps}]
 utl::info FLW 20 [format "mean clock arrival %.1f ps over %d flops, macro target %.1f ps" \
   [expr {$total / max(1, $count)}] $count $macro_target]
+
+# partitions' clock distribution: a buffer beside the port drives every partition pin, and the wire
+# is buffered along its length. The top's own tree is then delayed until its flops meet the
+# partitions' flops, whose latency inside the partition comes from the partition's routed layout,
+# and a partition still early gets buffers at its pin.
+if {[llength $partition_clocks]} {
+  set latency [dict create]
+  foreach module $partitions {
+    set file [open build/$module/reports/clock_latency.txt]
+    dict set latency $module [lindex [regexp -inline -line {^mean_ps (\S+)} [read $file]] 1]
+    close $file
+  }
+  set master [[ord::get_db] findMaster $clock_root_buffer]
+  set buffer [odb::dbInst_create $block $master clkbuf_partitions]
+  $buffer setLocation $pin_x $pin_y
+  $buffer setPlacementStatus PLACED
+  set net [odb::dbNet_create $block clk_partitions]
+  $net setSigType CLOCK
+  [$buffer findITerm A] connect $port_net
+  [$buffer findITerm Y] connect $net
+  foreach iterm $partition_clocks {
+    $iterm connect $net
+  }
+  detailed_placement
+  repair_clock_nets -max_wire_length $partition_clock_wire
+  estimate_parasitics -placement
+
+  proc partition_flop_arrival {iterm latency} {
+    set module [[[$iterm getInst] getMaster] getName]
+    return [expr {[get_property [get_pins [$iterm getName]] arrival_max_rise] + [dict get $latency $module]}]
+  }
+  proc top_flop_arrival {} {
+    set total 0.0
+    set count 0
+    foreach pin [get_pins [all_registers -clock clk -clock_pins]] {
+      set arrival [get_property $pin arrival_max_rise]
+      if {[string is double -strict $arrival]} {
+        set total [expr {$total + $arrival}]
+        incr count
+      }
+    }
+    return [expr {$total / max(1, $count)}]
+  }
+
+  set target 0.0
+  foreach iterm $partition_clocks {
+    set target [expr {$target + [partition_flop_arrival $iterm $latency]}]
+  }
+  set target [expr {$target / [llength $partition_clocks]}]
+  set delay_master [[ord::get_db] findMaster $clock_delay_buffer]
+  set gates {}
+  foreach iterm [$port_net getITerms] {
+    if {[$iterm isInputSignal] && [$iterm getInst] ne $buffer} {
+      lappend gates $iterm
+    }
+  }
+  for {set stage 0} {$stage < $clock_delay_stages_max && [top_flop_arrival] < $target - $clock_delay_step_ps / 2} {incr stage} {
+    set delay [odb::dbInst_create $block $delay_master clkbuf_top_delay_$stage]
+    $delay setLocation $pin_x $pin_y
+    $delay setPlacementStatus PLACED
+    set net [odb::dbNet_create $block clk_top_delay_$stage]
+    $net setSigType CLOCK
+    foreach iterm $gates {
+      set source [$iterm getNet]
+      $iterm disconnect
+      $iterm connect $net
+    }
+    [$delay findITerm A] connect $source
+    [$delay findITerm Y] connect $net
+    estimate_parasitics -placement
+  }
+  utl::info FLW 24 [format "top flops at %.1f ps after %d delay stages, partitions' flops at %.1f ps" \
+    [top_flop_arrival] $stage $target]
+  set top_arrival [top_flop_arrival]
+  foreach iterm $partition_clocks {
+    set name [string map {\\ "" [ _ ] _ . _} [[$iterm getInst] getName]]
+    for {set stage 0} {$stage < $clock_delay_stages_max && [partition_flop_arrival $iterm $latency] < $top_arrival - $clock_delay_step_ps} {incr stage} {
+      set delay [odb::dbInst_create $block $delay_master clkbuf_${name}_delay_$stage]
+      lassign [$iterm getAvgXY] -> x y
+      $delay setLocation $x $y
+      $delay setPlacementStatus PLACED
+      set net [odb::dbNet_create $block clknet_${name}_delay_$stage]
+      $net setSigType CLOCK
+      [$delay findITerm A] connect [$iterm getNet]
+      $iterm disconnect
+      $iterm connect $net
+      [$delay findITerm Y] connect $net
+      estimate_parasitics -placement
+    }
+    utl::info FLW 25 [format "%s pin at %.1f ps, its flops at %.1f ps" [[$iterm getInst] getName] \
+      [get_property [get_pins [$iterm getName]] arrival_max_rise] [partition_flop_arrival $iterm $latency]]
+  }
+}
 
 # each macro takes a buffer of its own on the net of its branch that brings it nearest its target,
 # and further buffers next to the macro while it still runs more than a few ps ahead;

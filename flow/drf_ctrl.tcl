@@ -12,6 +12,8 @@ set supply_pin_layer M6
 # scalar macro on the north edge, pins facing the logic to its west
 set scalar_master fakeram7_256x32
 set scalar_orient R0
+# width of the cell-free strip along the scalar macro's pin side
+set pin_strip_width 5.4
 
 # pins
 set south_pins {cmd_* fill_* disp_* opd_valid opd_warp* opd_tag* opd_half opd_sel* opd_scalar* scan_out*}

@@ -12,9 +12,12 @@ write_def $build_dir/final.def
 write_verilog -remove_cells [concat $fill_cells $tap_cell] $build_dir/final.v
 
 # layout stream with the cells' own GDS
+# the top takes each partition's abstract and routed layout
+set lefs [concat $tech_lef $cell_lefs [lmap module $partitions {partition_view $module lef}]]
+set layouts [concat $cell_gds [lmap module $partitions {string cat build/$module/final.gds}]]
 set python [expr {[info exists ::env(PYTHON_EXE)] ? $::env(PYTHON_EXE) : "python3"}]
 exec $python $flow_dir/gds.py --def $build_dir/final.def --top $level --tech $klayout_tech \
-  --lef $tech_lef {*}$cell_lefs --gds {*}$cell_gds --allow-empty $empty_layouts --out $build_dir/final.tmp.gds >@ stdout 2>@ stderr
+  --lef {*}$lefs --gds {*}$layouts --allow-empty $empty_layouts --out $build_dir/final.tmp.gds >@ stdout 2>@ stderr
 file rename -force $build_dir/final.tmp.gds $build_dir/final.gds
 
 extract_parasitics -ext_model_file $rc_rules
@@ -22,6 +25,19 @@ write_spef $build_dir/final.spef
 foreach corner {slow fast} {
   read_spef -corner $corner $build_dir/final.spef
 }
+
+# mean clock arrival at the flops at the slow corner, which the top's tree allows for
+set arrivals {}
+foreach pin [get_pins [all_registers -clock clk -clock_pins]] {
+  set arrival [get_property $pin arrival_max_rise]
+  if {[string is double -strict $arrival]} {
+    lappend arrivals $arrival
+  }
+}
+set file [open $build_dir/reports/clock_latency.txt w]
+puts $file [format "mean_ps %.1f\nmin_ps %.1f\nmax_ps %.1f\nflops %d" [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}] \
+  [tcl::mathfunc::min {*}$arrivals] [tcl::mathfunc::max {*}$arrivals] [llength $arrivals]]
+close $file
 
 set report $build_dir/reports/final.txt
 set file [open $report w]

@@ -208,10 +208,29 @@ proc compare_names {a b} {
   return [expr {[lindex $pair 0] eq [$a getName] ? -1 : 1}]
 }
 
-# partition outline from the netlist, with the scan flops counted in
-proc init_partition_outline {} {
+# centre of a macro's first horizontal signal pin above the macro's origin, in dbu
+proc macro_pin_offset {master layer} {
+  foreach mterm [$master getMTerms] {
+    if {[$mterm getSigType] in {POWER GROUND}} {
+      continue
+    }
+    foreach mpin [$mterm getMPins] {
+      foreach box [$mpin getGeometry] {
+        if {[[$box getTechLayer] getName] eq $layer} {
+          return [expr {([$box yMin] + [$box yMax]) / 2}]
+        }
+      }
+    }
+  }
+  utl::error FLW 6 "[$master getName] has no signal pin on $layer"
+}
+
+# partition outline from the netlist, with the scan flops counted in. With north_master, the
+# core grows by up to seven rows until that macro, put on the highest row that it fits under the
+# north edge, has its M4 pins on the M4 tracks: a pin between two tracks has no access point.
+proc init_partition_outline {{north_master ""}} {
   global utilization aspect_ratio min_core_height place_growth scan_cell primary_vt site site_width row_height \
-    die_margin platform_dir
+    die_margin platform_dir pin_track_layer pin_track_offset pin_track_pitch
   set area [netlist_area]
   set scan_growth [expr {[master_area ${scan_cell}_$primary_vt] - [master_area DFFHQNx1_ASAP7_75t_$primary_vt]}]
   set cell_area [expr {([dict get $area cells] + [dict get $area flops] * $scan_growth) * (1 + $place_growth)}]
@@ -219,6 +238,28 @@ proc init_partition_outline {} {
   set core_height [expr {max(sqrt($core_area * $aspect_ratio), $min_core_height)}]
   set core_width [snap [expr {$core_area / $core_height}] $site_width]
   set core_height [snap [expr {$core_area / $core_width}] $row_height]
+  if {$north_master ne ""} {
+    set master [[ord::get_db] findMaster $north_master]
+    set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+    set row [expr {round($row_height * $dbu)}]
+    set rows [expr {round($core_height / $row_height)}]
+    set macro_height [$master getHeight]
+    set pin [macro_pin_offset $master $pin_track_layer]
+    set offset [expr {round($pin_track_offset * $dbu)}]
+    set pitch [expr {round($pin_track_pitch * $dbu)}]
+    set margin [expr {round($die_margin * $dbu)}]
+    for {set grow 0} {$grow < 8} {incr grow} {
+      set macro_row [expr {(($rows + $grow) * $row - $macro_height) / $row}]
+      if {($margin + $macro_row * $row + $pin - $offset) % $pitch == 0} {
+        break
+      }
+    }
+    if {$grow == 8} {
+      utl::error FLW 7 "no row puts the $pin_track_layer pins of $north_master on the tracks"
+    }
+    utl::info FLW 8 "core grown by $grow rows to put the $pin_track_layer pins of $north_master on the tracks"
+    set core_height [expr {($rows + $grow) * $row_height}]
+  }
   set die_width [expr {$core_width + 2 * $die_margin}]
   set die_height [expr {$core_height + 2 * $die_margin}]
   initialize_floorplan -site $site \

@@ -121,18 +121,26 @@ module drf_ctrl
     rst_state <= rst;
   end
 
-  // partition clock: runs while a transfer arrives or anything is in flight
+  // partition clock: runs while a transfer arrives from the north or anything is in flight
+  // this gate is clocked well ahead of the flops, so its enable takes only the north stages'
+  // valids, which arrive early, and flops. The write-back valid arrives late: the write queue
+  // captures it under the always-enabled free root, and its flags open this gate for the next edge.
   logic clk_partition;
   logic clk_activity;
   logic arrival;
+  logic arrival_north;
   logic activity;
+  logic partition_enable;
+  logic check_valid;
   logic [7:0] module_active;
 
-  assign arrival = iss_valid | rel_valid | alc_req_valid | wb_valid | alc_gnt_taken | reg_req;
+  assign arrival_north = iss_valid | rel_valid | alc_req_valid | alc_gnt_taken | reg_req;
+  assign arrival = arrival_north | wb_valid;
+  assign partition_enable = rst_state | arrival_north | activity | module_active[1] | check_valid;
 
   drf_clock_gate u_gate_partition (
     .clk         (clk),
-    .enable      (rst_state | arrival | activity),
+    .enable      (partition_enable),
     .test_enable (scan_en),
     .gated_clk   (clk_partition)
   );
@@ -230,7 +238,6 @@ module drf_ctrl
   logic                                    read_unmapped;
 
   // write queue
-  logic                                    check_valid;
   logic [WQ_DEPTH-1:0]                     check_entry;
   logic [WQ_DEPTH-1:0]                     entry_insert;
   logic [WQ_DEPTH-1:0]                     entry_pending;
@@ -314,8 +321,9 @@ module drf_ctrl
   );
 
   drf_ctrl_wqueue u_wqueue (
-    .clk              (clk_partition),
+    .clk              (clk_free_root),
     .clk_free         (clk_free),
+    .partition_enable (partition_enable),
     .rst              (rst_state),
     .rst_port         (rst),
     .scan_en          (scan_en),

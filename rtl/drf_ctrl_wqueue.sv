@@ -3,6 +3,7 @@ module drf_ctrl_wqueue
 (
   input  logic                                    clk,
   input  logic                                    clk_free,
+  input  logic                                    partition_enable,
   input  logic                                    rst,
   input  logic                                    rst_port,
   input  logic                                    scan_en,
@@ -61,9 +62,12 @@ module drf_ctrl_wqueue
 
   logic clk_state;
 
+  // the queue hangs on the free root, since the late write-back valid must reach its state
+  // while the partition gate is shut. Its state sees every edge that the partition sees, and
+  // the edge that takes a write-back.
   drf_clock_gate u_gate_state (
     .clk         (clk),
-    .enable      (1'b1),
+    .enable      (rst | wb_valid | partition_enable),
     .test_enable (scan_en),
     .gated_clk   (clk_state)
   );
@@ -180,8 +184,8 @@ module drf_ctrl_wqueue
     assign arrival_wait_entry[q] = match & entry_pending[q] & ~check_entry[q];
   end
 
-  // entry records, loaded from the write-back inputs on every edge while the
-  // entry is the next free one
+  // entry records, loaded from the write-back inputs on an edge that takes a write-back
+  // while the entry is the next free one
   for (genvar q = 0; q < WQ_DEPTH; q++) begin : g_record
     logic        clk_record;
     logic        scalar_q;
@@ -192,7 +196,7 @@ module drf_ctrl_wqueue
 
     drf_clock_gate u_gate_record (
       .clk         (clk),
-      .enable      (rst | free_first[q]),
+      .enable      (rst | (free_first[q] & wb_valid)),
       .test_enable (scan_en),
       .gated_clk   (clk_record)
     );

@@ -44,7 +44,9 @@ module drf_slice
 );
 
   logic                                  clk_slice;
+  logic                                  clk_free_root;
   logic                                  clk_free;
+  logic                                  clk_dispatch;
   logic                                  slice_enable;
   logic                                  rst_local;
 
@@ -70,9 +72,11 @@ module drf_slice
   logic [NUM_COLLECTORS-1:0][127:0]      selected_b;
   logic [NUM_COLLECTORS-1:0][127:0]      selected_c;
 
-  // partition and free-branch clock gates
-  // control's command, fill and dispatch registers open the gate for the edge that captures them
-  assign slice_enable = rst | rst_local | (|cmd_valid) | (|bank_busy) | wb_valid | fill_valid | (disp_valid & opd_stage_ready);
+  // partition-level clock gates, near the clock pin
+  // the slice gate's enable comes from flops only, since this gate is clocked well ahead of the
+  // flops: it opens while a bank holds a command or a read result. Every input is first captured
+  // under the always-enabled free gate, by a leaf gate that its own valid opens.
+  assign slice_enable = rst_local | (|bank_busy);
 
   drf_clock_gate u_gate_slice (
     .clk         (clk),
@@ -81,15 +85,23 @@ module drf_slice
     .gated_clk   (clk_slice)
   );
 
+  drf_clock_gate u_gate_free_root (
+    .clk         (clk),
+    .enable      (1'b1),
+    .test_enable (scan_en),
+    .gated_clk   (clk_free_root)
+  );
+
+  // leaf gate of the free flops: the reset stage and the banks' valid flags
   drf_clock_gate u_gate_free (
-    .clk         (clk_slice),
+    .clk         (clk_free_root),
     .enable      (1'b1),
     .test_enable (scan_en),
     .gated_clk   (clk_free)
   );
 
   // local reset stage
-  // the reset port arrives late in the cycle, so only this flop and the partition gate see it directly
+  // the reset port arrives late in the cycle, so only this flop sees it directly
   always_ff @(posedge clk_free) begin
     rst_local <= rst;
   end
@@ -98,6 +110,7 @@ module drf_slice
   for (genvar bank = 0; bank < NUM_BANKS; bank++) begin : g_bank
     drf_slice_bank u_bank (
       .clk          (clk_slice),
+      .clk_free_root (clk_free_root),
       .clk_free     (clk_free),
       .rst          (rst_local),
       .scan_en      (scan_en),
@@ -128,7 +141,7 @@ module drf_slice
 
   // write buffer
   drf_slice_wbuf u_wbuf (
-    .clk         (clk_slice),
+    .clk         (clk_free_root),
     .rst         (rst_local),
     .scan_en     (scan_en),
     .wb_valid    (wb_valid),
@@ -165,11 +178,18 @@ module drf_slice
   // dispatch register, held while the operand stage is full
   assign dispatch_load = disp_valid & opd_stage_ready;
 
-  always_ff @(posedge clk_free) begin
+  drf_clock_gate u_gate_dispatch (
+    .clk         (clk_free_root),
+    .enable      (dispatch_load | rst_local),
+    .test_enable (scan_en),
+    .gated_clk   (clk_dispatch)
+  );
+
+  always_ff @(posedge clk_dispatch) begin
     if (rst_local) begin
       dispatch_col <= '0;
       dispatch_half <= 1'b0;
-    end else if (dispatch_load) begin
+    end else begin
       dispatch_col <= disp_col;
       dispatch_half <= disp_half;
     end

@@ -2,6 +2,7 @@ module drf_slice_bank
   import drf_pkg::*;
 (
   input  logic               clk,
+  input  logic               clk_free_root,
   input  logic               clk_free,
   input  logic               rst,
   input  logic               scan_en,
@@ -50,6 +51,7 @@ module drf_slice_bank
   logic [1:0]         command_part;
   logic               command_signed;
   logic               command_clk;
+  logic               macro_clk;
 
   logic               command_read;
   logic               tag_clk;
@@ -67,8 +69,9 @@ module drf_slice_bank
     end
   end
 
+  // the command arrives late from control, so its gate hangs on the free root
   drf_clock_gate u_gate_command (
-    .clk         (clk),
+    .clk         (clk_free_root),
     .enable      (cmd_valid | rst),
     .test_enable (scan_en),
     .gated_clk   (command_clk)
@@ -87,11 +90,18 @@ module drf_slice_bank
     command_signed <= cmd_signed;
   end
 
-  // macro, clocked ahead of the flops
+  // macro, behind a leaf gate of its own with no tree below it, so it is clocked ahead of the flops
   assign write_slot = command_slot;
 
+  drf_clock_gate u_gate_macro (
+    .clk         (clk),
+    .enable      (command_valid | rst),
+    .test_enable (scan_en),
+    .gated_clk   (macro_clk)
+  );
+
   drf_sram_bank u_sram (
-    .clk   (clk),
+    .clk   (macro_clk),
     .ce    (command_valid),
     .we    (command_write),
     .addr  (command_row),

@@ -1,4 +1,4 @@
-init_partition_outline
+init_partition_outline $scalar_master
 lassign [ord::get_core_area] core_left core_bottom core_right core_top
 
 # scalar macro in the middle of the north edge
@@ -13,6 +13,14 @@ set macro_x [expr {$core_left + [snap [expr {($core_right - $core_left - $macro_
 set macro_y [expr {$core_bottom + floor(($core_top - $core_bottom - $macro_height) / $row_height) * $row_height}]
 place_macro -macro_name [$macro getName] -location [list $macro_x $macro_y] -orientation $scalar_orient -exact
 set blocked [list [list [expr {$macro_x - $macro_halo}] [expr {$macro_x + $macro_width + $macro_halo}]]]
+
+# the macro's pins face west: keep cells off a strip beside its keep-out, so that the read data
+# leaves the pins on M4 before it turns, and leave the strip's first 0.216 um to the end caps
+set strip_right [expr {$macro_x - $macro_halo - 0.216}]
+set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+odb::dbBlockage_create [ord::get_db_block] \
+  [expr {round(($strip_right - $pin_strip_width) * $dbu)}] [expr {round($macro_y * $dbu)}] \
+  [expr {round($strip_right * $dbu)}] [expr {round($core_top * $dbu)}]
 
 # commands and operands leave south, everything else enters north
 set south [ports_matching $south_pins]

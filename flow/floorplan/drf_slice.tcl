@@ -1,4 +1,4 @@
-init_partition_outline
+init_partition_outline $bank_master
 lassign [ord::get_core_area] core_left core_bottom core_right core_top
 set core_width [expr {$core_right - $core_left}]
 
