@@ -71,7 +71,7 @@ The sizes are set in ``drf_pkg``.
 
 ``NUM_COLLECTORS`` is the only sizing parameter. After the first synthesis it is set to the value whose total comes nearest 112,000 cells among the values whose workload run reaches 80% of peak.
 
-Every SRAM, clock gate and synchronizer is instantiated through its wrapper: ``drf_sram_bank``, ``drf_sram_scalar``, ``drf_clock_gate`` (``ICGx1_ASAP7_75t_R``), ``drf_sync`` and ``drf_reset_sync``.
+Every SRAM, clock gate and synchronizer is instantiated through its wrapper: ``drf_sram_bank``, ``drf_sram_scalar``, ``drf_clock_gate`` (``ICGx1_ASAP7_75t_R``, which the clock tree stage replaces with ``ICGx4_ASAP7_75t_SL`` at the first level and ``ICGx1_ASAP7_75t_SL`` at the leaves), ``drf_sync`` and ``drf_reset_sync``.
 
 Storage and addressing
 ----------------------
@@ -384,7 +384,17 @@ Clock tree
 
 ``clk`` enters the top on its north edge. The top's tree carries it to the clock pins of the five partitions and to the top's own sinks, and each partition's tree carries it on to its sinks. Every sink passes exactly two clock gates: a first-level gate near the root of its level (by the partition's clock pin, or near the clock root for the top's own sinks) and a leaf gate. Branches that are never gated pass two always-enabled gates, so that gated and free branches have the same cells and match in delay. ``csr_clk`` has a small tree of its own at the top's west end with the same two levels. Every gate is a ``drf_clock_gate``, whose test enable is ``scan_en`` and whose functional enable is ORed with its domain's reset.
 
-The first-level gate of a partition stops its clock while it is idle, which is what the idle power target needs. Its clock arrives up to a partition insertion delay (300 ps) before the sinks' clock, so its enable, launched by a flop behind the gate, has about 943 - 300 = 643 ps less the gate's setup.
+The first-level gate of a partition stops its clock while it is idle, which is what the idle power target needs. Its clock arrives up to a partition insertion delay (300 ps) before the sinks' clock, so its enable must come from flops: an input that arrives at 65% of the period after the sinks' clock is about 300 ps too late for it. Each partition therefore has two first-level gates at its clock pin, a gated one and an always-enabled free root. Every flop that captures an input hangs on the free root behind a leaf gate that the input's own valid opens, and the leaf gate, clocked a leaf tree's delay before its flops, has time for the late valid. The gated first-level gate opens for work already captured:
+
+=============== ================================================ =====================================================
+Partition       Gated first-level gate opens on                   Inputs captured under the free root
+=============== ================================================ =====================================================
+``drf_slice``   a bank's command, read or merge-read flag         bank commands, write-back landing and slot fills, dispatch select
+``drf_ctrl``    the north stages' valids, the activity flag,      write queue (state, records and credit)
+                the write queue's busy and check flags
+=============== ================================================ =====================================================
+
+The north stages' valids reach control at 25% of the period, early enough for the gated gate. Each bank macro in the slice hangs behind a leaf gate of its own, opened by the bank's command flag, with no tree below the gate.
 
 =================================================== ================
 Budget                                              Limit

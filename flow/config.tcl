@@ -88,7 +88,8 @@ set clock_wire_layer M5
 set clock_root_buffer [lindex $clock_buffers end]
 # the partition-level gates drive whole trees from beside the clock pin, and every gate is SLVT
 set partition_gate_cell ICGx4_ASAP7_75t_SL
-set leaf_gate_cell ICGx1_ASAP7_75t_SL
+set leaf_gate_cell ICGx3_ASAP7_75t_SL
+set leaf_gate_fanout 12
 # the top's tree is delayed in steps of one small clock buffer to meet the partitions' flops
 set clock_delay_buffer [lindex $clock_buffers 0]
 set clock_delay_step_ps 15

@@ -21,15 +21,84 @@ foreach inst [$block getInsts] {
   if {![string match ICG* [[$inst getMaster] getName]]} {
     continue
   }
-  if {[[$inst findITerm CLK] getNet] eq $port_net} {
+  set clock_ports [[[$inst findITerm CLK] getNet] getBTerms]
+  if {[llength $clock_ports]} {
+    set box [[lindex [[lindex $clock_ports 0] getBPins] 0] getBBox]
+    set x [expr {min(max(([$box xMin] + [$box xMax]) / 2, [$core xMin]), [$core xMax])}]
+    set y [expr {min(max(([$box yMin] + [$box yMax]) / 2, [$core yMin]), [$core yMax])}]
     $inst swapMaster $partition_gate
-    $inst setLocation $pin_x $pin_y
+    $inst setLocation $x $y
     $inst setPlacementStatus PLACED
-    utl::info FLW 23 "partition gate [$inst getName] placed at the clock pin"
+    utl::info FLW 23 "first-level gate [$inst getName] placed at the clock pin"
   } else {
     $inst swapMaster $leaf_gate
   }
 }
+
+# leaf gates: the tree builder hangs a leaf gate straight on its first-level gate and balances
+# below it, which clocks the gate up to 170 ps ahead of its flops, too early for enables from late
+# inputs. So each leaf gate is split into copies that drive at most leaf_gate_fanout sinks, each
+# copy beside its sinks, and the tree is built to the copies.
+proc split_sinks {sinks limit} {
+  if {[llength $sinks] <= $limit} {
+    return [list $sinks]
+  }
+  set xs [lmap sink $sinks {lindex $sink 1}]
+  set ys [lmap sink $sinks {lindex $sink 2}]
+  set index [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >= \
+    [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 1 : 2}]
+  set sorted [lsort -integer -index $index $sinks]
+  set half [expr {[llength $sorted] / 2}]
+  return [concat [split_sinks [lrange $sorted 0 [expr {$half - 1}]] $limit] \
+    [split_sinks [lrange $sorted $half end] $limit]]
+}
+
+set copies 0
+foreach inst [$block getInsts] {
+  if {[$inst getMaster] ne $leaf_gate} {
+    continue
+  }
+  set output [[$inst findITerm GCLK] getNet]
+  set sinks {}
+  foreach iterm [$output getITerms] {
+    if {[$iterm isInputSignal]} {
+      lassign [$iterm getAvgXY] -> x y
+      lappend sinks [list $iterm $x $y]
+    }
+  }
+  if {![llength $sinks]} {
+    continue
+  }
+  set groups [split_sinks $sinks $leaf_gate_fanout]
+  set copy 0
+  foreach group $groups {
+    set xs [lmap sink $group {lindex $sink 1}]
+    set ys [lmap sink $group {lindex $sink 2}]
+    set x [expr {round([tcl::mathop::+ {*}$xs] / double([llength $xs]))}]
+    set y [expr {round([tcl::mathop::+ {*}$ys] / double([llength $ys]))}]
+    if {$copy == 0} {
+      set gate $inst
+    } else {
+      set gate [odb::dbInst_create $block $leaf_gate [$inst getName]_copy$copy]
+      foreach pin {CLK ENA SE} {
+        [$gate findITerm $pin] connect [[$inst findITerm $pin] getNet]
+      }
+      set net [odb::dbNet_create $block [$output getName]_copy$copy]
+      $net setSigType CLOCK
+      [$gate findITerm GCLK] connect $net
+      foreach sink $group {
+        set iterm [lindex $sink 0]
+        $iterm disconnect
+        $iterm connect $net
+      }
+      incr copies
+    }
+    $gate setLocation $x $y
+    $gate setPlacementStatus PLACED
+    incr copy
+  }
+}
+utl::info FLW 26 "$copies leaf gate copies added"
 detailed_placement
 estimate_parasitics -placement
 
@@ -43,50 +112,149 @@ foreach iterm [$port_net getITerms] {
   }
 }
 
-# the tree builder would give the macros a tree of their own, far ahead of the flops,
-# so a macro whose clock net also reaches flops leaves the netlist here and joins the
-# finished tree below. A macro alone behind a leaf gate of its own keeps it.
-set macro_clocks {}
+# the tree builder builds only the trees below the first-level gates, to the leaf gate copies, since
+# the gates stand at the clock pin and each copy drives its few sinks directly
+set tree_nets {}
 foreach inst [$block getInsts] {
-  if {![[$inst getMaster] isBlock]} {
-    continue
-  }
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {[[$iterm getMTerm] getSigType] ne "CLOCK" || $net eq "NULL"} {
-      continue
-    }
-    set shared 0
-    foreach load [$net getITerms] {
-      if {[$load isInputSignal] && ![[[$load getInst] getMaster] isBlock]} {
-        set shared 1
-      }
-    }
-    if {!$shared} {
-      utl::info FLW 22 "[$inst getName] keeps its own clock gate"
-      continue
-    }
-    foreach driver [$net getITerms] {
-      if {[$driver isOutputSignal]} {
-        lappend macro_clocks [list $iterm [$driver getInst] [[$driver getMTerm] getName]]
-      }
-    }
-    $iterm disconnect
+  if {[$inst getMaster] eq $partition_gate} {
+    lappend tree_nets [[[$inst findITerm GCLK] getNet] getName]
   }
 }
 
-clock_tree_synthesis -sink_clustering_enable -balance_levels -repair_clock_nets \
+proc net_driver {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return $iterm
+    }
+  }
+  return ""
+}
+
+# a macro alone behind a leaf gate of its own: the gate leaves the tree here and is tapped below,
+# ahead of the flops
+set macro_clocks {}
+if {$macro_clock_lead_ps > 0} {
+  foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} {
+      continue
+    }
+    foreach iterm [$inst getITerms] {
+      if {[[$iterm getMTerm] getSigType] ne "CLOCK" || [$iterm getNet] eq "NULL"} {
+        continue
+      }
+      set driver [net_driver [$iterm getNet]]
+      if {$driver eq "" || [[$driver getInst] getMaster] ne $leaf_gate || [llength [[$iterm getNet] getITerms]] != 2} {
+        continue
+      }
+      set gate_clock [[$driver getInst] findITerm CLK]
+      set upper [net_driver [$gate_clock getNet]]
+      lappend macro_clocks [list $gate_clock [$upper getInst] [[$upper getMTerm] getName] $iterm]
+      $gate_clock disconnect
+    }
+  }
+}
+
+clock_tree_synthesis -clk_nets $tree_nets -sink_clustering_enable -balance_levels -repair_clock_nets \
   -buf_list $clock_buffers -root_buf $clock_root_buffer
 
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
-# mean flop arrival at the slow corner
+# sinks below a net, through clock buffers and gates
+proc branch_sinks {net} {
+  set sinks {}
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    set inst [$iterm getInst]
+    set name [[$inst getMaster] getName]
+    if {[string match ICG* $name]} {
+      set output [$inst findITerm GCLK]
+    } elseif {[string match BUF* $name]} {
+      set output [$inst findITerm Y]
+    } else {
+      lappend sinks $iterm
+      continue
+    }
+    if {[$output getNet] ne "NULL"} {
+      lappend sinks {*}[branch_sinks [$output getNet]]
+    }
+  }
+  return $sinks
+}
+
+proc mean_arrival {iterms} {
+  set total 0.0
+  set count 0
+  foreach iterm $iterms {
+    set arrival [get_property [get_pins [$iterm getName]] arrival_max_rise]
+    if {[string is double -strict $arrival] && $arrival < 1e4} {
+      set total [expr {$total + $arrival}]
+      incr count
+    }
+  }
+  return [expr {$count ? $total / $count : 0.0}]
+}
+
+# a chain of small clock buffers in front of a pin, one stage at a time
+proc delay_pin {iterm name} {
+  global block clock_delay_buffer
+  set master [[ord::get_db] findMaster $clock_delay_buffer]
+  set stage 0
+  while {[$block findInst ${name}_$stage] ne "NULL"} {
+    incr stage
+  }
+  set buffer [odb::dbInst_create $block $master ${name}_$stage]
+  lassign [$iterm getAvgXY] -> x y
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+  set net [odb::dbNet_create $block ${name}_$stage]
+  $net setSigType CLOCK
+  [$buffer findITerm A] connect [$iterm getNet]
+  $iterm disconnect
+  $iterm connect $net
+  [$buffer findITerm Y] connect $net
+}
+
+# the first-level gates of a clock are balanced by delay in front of the earlier ones
+foreach port [$block getBTerms] {
+  set first_level {}
+  foreach iterm [[$port getNet] getITerms] {
+    if {[$iterm isInputSignal] && [[$iterm getInst] getMaster] eq $partition_gate} {
+      lappend first_level $iterm
+    }
+  }
+  if {[llength $first_level] < 2} {
+    continue
+  }
+  for {set round 0} {$round < $clock_delay_stages_max} {incr round} {
+    set arrivals [lmap iterm $first_level {mean_arrival [branch_sinks [[[$iterm getInst] findITerm GCLK] getNet]]}]
+    set latest [tcl::mathfunc::max {*}$arrivals]
+    set added 0
+    foreach iterm $first_level arrival $arrivals {
+      if {$arrival < $latest - $clock_delay_step_ps / 2} {
+        set name [string map {\\ "" [ _ ] _ . _} [[$iterm getInst] getName]]
+        delay_pin $iterm clkbuf_${name}_delay
+        incr added
+      }
+    }
+    if {!$added} {
+      break
+    }
+    estimate_parasitics -placement
+  }
+  foreach iterm $first_level arrival $arrivals {
+    utl::info FLW 27 [format "%s: sinks at %.1f ps" [[$iterm getInst] getName] $arrival]
+  }
+}
+
+# mean flop arrival at the slow corner; a macro's gate is tapped for the macro's own clock pin
 set total 0.0
 set count 0
 foreach pin [get_pins [all_registers -clock_pins]] {
   set arrival [get_property $pin arrival_max_rise]
-  if {[string is double -strict $arrival]} {
+  if {[string is double -strict $arrival] && abs($arrival) < 1e4} {
     set total [expr {$total + $arrival}]
     incr count
   }
@@ -194,7 +362,7 @@ if {[llength $partition_clocks]} {
 set master [[ord::get_db] findMaster $clock_root_buffer]
 set taps {}
 foreach entry $macro_clocks {
-  lassign $entry iterm driver driver_pin
+  lassign $entry iterm driver driver_pin macro_pin
   set nets [list [[$driver findITerm $driver_pin] getNet]]
   set arrivals [dict create]
   for {set index 0} {$index < [llength $nets]} {incr index} {
@@ -227,7 +395,7 @@ foreach entry $macro_clocks {
   $net setSigType CLOCK
   [$buffer findITerm Y] connect $net
   $iterm connect $net
-  lappend taps [dict create iterm $iterm name $name buffer $buffer candidates $candidates \
+  lappend taps [dict create iterm $iterm macro $macro_pin name $name buffer $buffer candidates $candidates \
     delay $clock_tap_delay_ps tried {} done 0 tap NULL tap_arrival 0.0]
 }
 
@@ -273,7 +441,7 @@ for {set trial 0} {$trial < 4} {incr trial} {
   estimate_parasitics -placement
   for {set index 0} {$index < [llength $taps]} {incr index} {
     set tap [lindex $taps $index]
-    set arrival [get_property [get_pins [[dict get $tap iterm] getName]] arrival_max_rise]
+    set arrival [get_property [get_pins [[dict get $tap macro] getName]] arrival_max_rise]
     if {abs($arrival - $macro_target) < 8} {
       dict set tap done 1
     }
@@ -286,7 +454,7 @@ for {set stage 1} {$stage < 8} {incr stage} {
   set added 0
   foreach tap $taps {
     set iterm [dict get $tap iterm]
-    if {[get_property [get_pins [$iterm getName]] arrival_max_rise] >= $macro_target - 8} {
+    if {[get_property [get_pins [[dict get $tap macro] getName]] arrival_max_rise] >= $macro_target - 8} {
       continue
     }
     lassign [$iterm getAvgXY] -> x y
@@ -310,8 +478,10 @@ for {set stage 1} {$stage < 8} {incr stage} {
 
 foreach tap $taps {
   set pin [get_pins [[dict get $tap iterm] getName]]
-  utl::info FLW 21 [format "%s taps %s at %.1f ps, arrives at %.1f ps" [get_full_name $pin] \
-    [[dict get $tap tap] getName] [dict get $tap tap_arrival] [get_property $pin arrival_max_rise]]
+  set macro [get_pins [[dict get $tap macro] getName]]
+  utl::info FLW 21 [format "%s taps %s at %.1f ps, arrives at %.1f ps, macro clock at %.1f ps" [get_full_name $pin] \
+    [[dict get $tap tap] getName] [dict get $tap tap_arrival] [get_property $pin arrival_max_rise] \
+    [get_property $macro arrival_max_rise]]
 }
 detailed_placement
 estimate_parasitics -placement

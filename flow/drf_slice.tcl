@@ -15,7 +15,7 @@ set bank_orients {MY R0 MY R0}
 set pin_channel 10.8
 
 # pins
-set north_pins {clk rst cmd_* fill_* disp_*}
+set north_pins {rst cmd_* fill_* disp_*}
 set south_head_pins {scan_en scan_in* scan_out* opd_stage_ready wb_valid wb_size* wb_part*}
 set lane_buses {opd_a opd_b opd_c wb_data}
 set lane_select wb_lanes

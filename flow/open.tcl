@@ -105,6 +105,25 @@ proc place_edge_pins {side pins spans layer} {
   }
 }
 
+# spans less a gap around one position, which a pin placed alone keeps for itself
+proc spans_without {spans position gap} {
+  set kept {}
+  foreach span $spans {
+    lassign $span low high
+    if {$position + $gap <= $low || $position - $gap >= $high} {
+      lappend kept $span
+      continue
+    }
+    if {$position - $gap > $low} {
+      lappend kept [list $low [expr {$position - $gap}]]
+    }
+    if {$position + $gap < $high} {
+      lappend kept [list [expr {$position + $gap}] $high]
+    }
+  }
+  return $kept
+}
+
 proc place_side_pin {side pin position layer} {
   set block [ord::get_db_block]
   set tech_layer [[ord::get_db_tech] findLayer $layer]

@@ -323,7 +323,6 @@ module drf_ctrl
   drf_ctrl_wqueue u_wqueue (
     .clk              (clk_free_root),
     .clk_free         (clk_free),
-    .partition_enable (partition_enable),
     .rst              (rst_state),
     .rst_port         (rst),
     .scan_en          (scan_en),

@@ -3,7 +3,6 @@ module drf_ctrl_wqueue
 (
   input  logic                                    clk,
   input  logic                                    clk_free,
-  input  logic                                    partition_enable,
   input  logic                                    rst,
   input  logic                                    rst_port,
   input  logic                                    scan_en,
@@ -62,12 +61,11 @@ module drf_ctrl_wqueue
 
   logic clk_state;
 
-  // the queue hangs on the free root, since the late write-back valid must reach its state
-  // while the partition gate is shut. Its state sees every edge that the partition sees, and
-  // the edge that takes a write-back.
+  // the queue hangs on the free root and sees every edge, since the write-back valid arrives too
+  // late for any gate's enable
   drf_clock_gate u_gate_state (
     .clk         (clk),
-    .enable      (rst | wb_valid | partition_enable),
+    .enable      (1'b1),
     .test_enable (scan_en),
     .gated_clk   (clk_state)
   );
@@ -184,8 +182,8 @@ module drf_ctrl_wqueue
     assign arrival_wait_entry[q] = match & entry_pending[q] & ~check_entry[q];
   end
 
-  // entry records, loaded from the write-back inputs on an edge that takes a write-back
-  // while the entry is the next free one
+  // entry records, loaded from the write-back inputs on every edge while the
+  // entry is the next free one
   for (genvar q = 0; q < WQ_DEPTH; q++) begin : g_record
     logic        clk_record;
     logic        scalar_q;
@@ -196,7 +194,7 @@ module drf_ctrl_wqueue
 
     drf_clock_gate u_gate_record (
       .clk         (clk),
-      .enable      (rst | (free_first[q] & wb_valid)),
+      .enable      (rst | free_first[q]),
       .test_enable (scan_en),
       .gated_clk   (clk_record)
     );

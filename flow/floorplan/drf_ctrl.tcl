@@ -30,5 +30,11 @@ foreach name [ports_matching *] {
     lappend north $name
   }
 }
-place_edge_pins north $north [free_spans $core_left $core_right $blocked] $pin_layer_vertical
+
+# the clock pin just east of the macro, near the middle of the north edge, where the tree starts
+set spans [free_spans $core_left $core_right $blocked]
+set clock_x [snap [expr {$macro_x + $macro_width + $macro_halo + 1.0}] $site_width]
+place_side_pin north clk $clock_x $pin_layer_vertical
+set north [lsearch -all -inline -not -exact $north clk]
+place_edge_pins north $north [spans_without $spans $clock_x 1.0] $pin_layer_vertical
 place_edge_pins south $south [list [list $core_left $core_right]] $pin_layer_vertical

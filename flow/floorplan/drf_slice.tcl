@@ -25,8 +25,12 @@ foreach {west east} $banks {west_orient east_orient} $bank_orients {
   incr pair
 }
 
+# the clock pin in the middle of the north edge, between the bank pairs, where the tree starts;
 # command pins between the macros, facing their address pins
-place_edge_pins north [ports_matching $north_pins] [free_spans $core_left $core_right $blocked] $pin_layer_vertical
+set spans [free_spans $core_left $core_right $blocked]
+set clock_x [snap [expr {$core_left + $core_width / 2.0}] $site_width]
+place_side_pin north clk $clock_x $pin_layer_vertical
+place_edge_pins north [ports_matching $north_pins] [spans_without $spans $clock_x 1.0] $pin_layer_vertical
 
 # south edge: test and control first, then each lane's bits interleaved across the buses
 set lane_pins {}
