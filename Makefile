@@ -162,7 +162,7 @@ PARTITION_LAYOUTS := $(foreach p,$(PARTITIONS),build/$(p)/final.gds)
 $(foreach p,$(PARTITIONS),$(eval $(call route_rules,$(p),,)))
 $(foreach p,$(PARTITIONS),$(eval $(call abstract_rules,$(p))))
 $(eval $(call level_rules,drf_top,$(PARTITION_VIEWS)))
-$(eval $(call route_rules,drf_top,$(PARTITION_VIEWS) $(PARTITION_LATENCY),$(PARTITION_VIEWS) $(PARTITION_LAYOUTS)))
+$(eval $(call route_rules,drf_top,$(PARTITION_VIEWS) $(PARTITION_LATENCY) flow/cts_partitions.tcl,$(PARTITION_VIEWS) $(PARTITION_LAYOUTS)))
 
 # CI: the slice through global placement, its constraints, macros, supplies, floorplan and chains checked
 ci-flow: build/drf_slice/5_1_gplace.odb

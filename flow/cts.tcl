@@ -100,6 +100,11 @@ foreach inst [$block getInsts] {
 }
 utl::info FLW 26 "$copies leaf gate copies added"
 detailed_placement
+
+# each enable now reaches every copy of its gate, so its net is buffered again
+estimate_parasitics -placement
+repair_design
+detailed_placement
 estimate_parasitics -placement
 
 # at the top, the partitions' clock pins leave the port's net here and get their own distribution
@@ -228,22 +233,26 @@ foreach port [$block getBTerms] {
   if {[llength $first_level] < 2} {
     continue
   }
-  for {set round 0} {$round < $clock_delay_stages_max} {incr round} {
-    set arrivals [lmap iterm $first_level {mean_arrival [branch_sinks [[[$iterm getInst] findITerm GCLK] getNet]]}]
-    set latest [tcl::mathfunc::max {*}$arrivals]
-    set added 0
-    foreach iterm $first_level arrival $arrivals {
-      if {$arrival < $latest - $clock_delay_step_ps / 2} {
-        set name [string map {\\ "" [ _ ] _ . _} [[$iterm getInst] getName]]
-        delay_pin $iterm clkbuf_${name}_delay
-        incr added
-      }
+  # one stage first, to measure its delay, then the rest at once
+  set arrivals [lmap iterm $first_level {mean_arrival [branch_sinks [[[$iterm getInst] findITerm GCLK] getNet]]}]
+  set latest [tcl::mathfunc::max {*}$arrivals]
+  foreach iterm $first_level arrival $arrivals {
+    utl::info FLW 28 [format "%s: sinks at %.1f ps before balancing" [[$iterm getInst] getName] $arrival]
+    if {$arrival >= $latest - $clock_delay_step_ps / 2} {
+      continue
     }
-    if {!$added} {
-      break
+    set name [string map {\\ "" [ _ ] _ . _} [[$iterm getInst] getName]]
+    set sinks [branch_sinks [[[$iterm getInst] findITerm GCLK] getNet]]
+    delay_pin $iterm clkbuf_${name}_delay
+    estimate_parasitics -placement
+    set stage [expr {max(5.0, [mean_arrival $sinks] - $arrival)}]
+    set more [expr {min($clock_delay_stages_max, round(($latest - $arrival) / $stage) - 1)}]
+    for {set index 0} {$index < $more} {incr index} {
+      delay_pin $iterm clkbuf_${name}_delay
     }
     estimate_parasitics -placement
   }
+  set arrivals [lmap iterm $first_level {mean_arrival [branch_sinks [[[$iterm getInst] findITerm GCLK] getNet]]}]
   foreach iterm $first_level arrival $arrivals {
     utl::info FLW 27 [format "%s: sinks at %.1f ps" [[$iterm getInst] getName] $arrival]
   }
@@ -263,97 +272,9 @@ set macro_target [expr {$total / max(1, $count) - $macro_clock_lead_ps}]
 utl::info FLW 20 [format "mean clock arrival %.1f ps over %d flops, macro target %.1f ps" \
   [expr {$total / max(1, $count)}] $count $macro_target]
 
-# partitions' clock distribution: a buffer beside the port drives every partition pin, and the wire
-# is buffered along its length. The top's own tree is then delayed until its flops meet the
-# partitions' flops, whose latency inside the partition comes from the partition's routed layout,
-# and a partition still early gets buffers at its pin.
+# at the top, the partitions' clock pins get their distribution and the top's tree its delay
 if {[llength $partition_clocks]} {
-  set latency [dict create]
-  foreach module $partitions {
-    set file [open build/$module/reports/clock_latency.txt]
-    dict set latency $module [lindex [regexp -inline -line {^mean_ps (\S+)} [read $file]] 1]
-    close $file
-  }
-  set master [[ord::get_db] findMaster $clock_root_buffer]
-  set buffer [odb::dbInst_create $block $master clkbuf_partitions]
-  $buffer setLocation $pin_x $pin_y
-  $buffer setPlacementStatus PLACED
-  set net [odb::dbNet_create $block clk_partitions]
-  $net setSigType CLOCK
-  [$buffer findITerm A] connect $port_net
-  [$buffer findITerm Y] connect $net
-  foreach iterm $partition_clocks {
-    $iterm connect $net
-  }
-  detailed_placement
-  repair_clock_nets -max_wire_length $partition_clock_wire
-  estimate_parasitics -placement
-
-  proc partition_flop_arrival {iterm latency} {
-    set module [[[$iterm getInst] getMaster] getName]
-    return [expr {[get_property [get_pins [$iterm getName]] arrival_max_rise] + [dict get $latency $module]}]
-  }
-  proc top_flop_arrival {} {
-    set total 0.0
-    set count 0
-    foreach pin [get_pins [all_registers -clock clk -clock_pins]] {
-      set arrival [get_property $pin arrival_max_rise]
-      if {[string is double -strict $arrival]} {
-        set total [expr {$total + $arrival}]
-        incr count
-      }
-    }
-    return [expr {$total / max(1, $count)}]
-  }
-
-  set target 0.0
-  foreach iterm $partition_clocks {
-    set target [expr {$target + [partition_flop_arrival $iterm $latency]}]
-  }
-  set target [expr {$target / [llength $partition_clocks]}]
-  set delay_master [[ord::get_db] findMaster $clock_delay_buffer]
-  set gates {}
-  foreach iterm [$port_net getITerms] {
-    if {[$iterm isInputSignal] && [$iterm getInst] ne $buffer} {
-      lappend gates $iterm
-    }
-  }
-  for {set stage 0} {$stage < $clock_delay_stages_max && [top_flop_arrival] < $target - $clock_delay_step_ps / 2} {incr stage} {
-    set delay [odb::dbInst_create $block $delay_master clkbuf_top_delay_$stage]
-    $delay setLocation $pin_x $pin_y
-    $delay setPlacementStatus PLACED
-    set net [odb::dbNet_create $block clk_top_delay_$stage]
-    $net setSigType CLOCK
-    foreach iterm $gates {
-      set source [$iterm getNet]
-      $iterm disconnect
-      $iterm connect $net
-    }
-    [$delay findITerm A] connect $source
-    [$delay findITerm Y] connect $net
-    estimate_parasitics -placement
-  }
-  utl::info FLW 24 [format "top flops at %.1f ps after %d delay stages, partitions' flops at %.1f ps" \
-    [top_flop_arrival] $stage $target]
-  set top_arrival [top_flop_arrival]
-  foreach iterm $partition_clocks {
-    set name [string map {\\ "" [ _ ] _ . _} [[$iterm getInst] getName]]
-    for {set stage 0} {$stage < $clock_delay_stages_max && [partition_flop_arrival $iterm $latency] < $top_arrival - $clock_delay_step_ps} {incr stage} {
-      set delay [odb::dbInst_create $block $delay_master clkbuf_${name}_delay_$stage]
-      lassign [$iterm getAvgXY] -> x y
-      $delay setLocation $x $y
-      $delay setPlacementStatus PLACED
-      set net [odb::dbNet_create $block clknet_${name}_delay_$stage]
-      $net setSigType CLOCK
-      [$delay findITerm A] connect [$iterm getNet]
-      $iterm disconnect
-      $iterm connect $net
-      [$delay findITerm Y] connect $net
-      estimate_parasitics -placement
-    }
-    utl::info FLW 25 [format "%s pin at %.1f ps, its flops at %.1f ps" [[$iterm getInst] getName] \
-      [get_property [get_pins [$iterm getName]] arrival_max_rise] [partition_flop_arrival $iterm $latency]]
-  }
+  source $flow_dir/cts_partitions.tcl
 }
 
 # each macro takes a buffer of its own on the net of its branch that brings it nearest its target,
