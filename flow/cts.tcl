@@ -26,10 +26,36 @@ foreach inst [$block getInsts] {
     set box [[lindex [[lindex $clock_ports 0] getBPins] 0] getBBox]
     set x [expr {min(max(([$box xMin] + [$box xMax]) / 2, [$core xMin]), [$core xMax])}]
     set y [expr {min(max(([$box yMin] + [$box yMax]) / 2, [$core yMin]), [$core yMax])}]
+    set where "at the clock pin"
+
+    # a level whose sinks lie far from its clock pin has its gates at their sinks' centre instead
+    if {[info exists first_gate_at_sinks] && $first_gate_at_sinks} {
+      set points {}
+      foreach load [[[$inst findITerm GCLK] getNet] getITerms] {
+        if {![$load isInputSignal]} {
+          continue
+        }
+        set below [expr {[string match ICG* [[[$load getInst] getMaster] getName]] ? [[[$load getInst] findITerm GCLK] getNet] : "NULL"}]
+        if {$below ne "NULL"} {
+          foreach sink [$below getITerms] {
+            if {[$sink isInputSignal]} {
+              lappend points [lrange [$sink getAvgXY] 1 2]
+            }
+          }
+        } else {
+          lappend points [lrange [$load getAvgXY] 1 2]
+        }
+      }
+      if {[llength $points]} {
+        set x [expr {round([tcl::mathop::+ {*}[lmap point $points {lindex $point 0}]] / double([llength $points]))}]
+        set y [expr {round([tcl::mathop::+ {*}[lmap point $points {lindex $point 1}]] / double([llength $points]))}]
+        set where "at its sinks' centre"
+      }
+    }
     $inst swapMaster $partition_gate
     $inst setLocation $x $y
     $inst setPlacementStatus PLACED
-    utl::info FLW 23 "first-level gate [$inst getName] placed at the clock pin"
+    utl::info FLW 23 "first-level gate [$inst getName] placed $where"
   } else {
     $inst swapMaster $leaf_gate
   }
@@ -123,6 +149,19 @@ set tree_nets {}
 foreach inst [$block getInsts] {
   if {[$inst getMaster] eq $partition_gate} {
     lappend tree_nets [[[$inst findITerm GCLK] getNet] getName]
+  }
+}
+
+# a level whose leaf gate copies drive more sinks (leaf_tree_sinks) gets trees below them too
+if {[info exists leaf_tree_sinks]} {
+  foreach inst [$block getInsts] {
+    if {[$inst getMaster] ne $leaf_gate} {
+      continue
+    }
+    set net [[$inst findITerm GCLK] getNet]
+    if {[llength [$net getITerms]] - 1 > $leaf_tree_sinks} {
+      lappend tree_nets [$net getName]
+    }
   }
 }
 
@@ -226,7 +265,7 @@ proc delay_pin {iterm name} {
 foreach port [$block getBTerms] {
   set first_level {}
   foreach iterm [[$port getNet] getITerms] {
-    if {[$iterm isInputSignal] && [[$iterm getInst] getMaster] eq $partition_gate} {
+    if {[[$iterm getMTerm] getName] eq "CLK" && [[$iterm getInst] getMaster] eq $partition_gate} {
       lappend first_level $iterm
     }
   }
@@ -420,7 +459,7 @@ report_tns -max
 report_tns -min
 
 # setup at the slow corner, then hold at the fast one with a margin for timing at the top
-repair_timing -setup
+repair_timing -setup {*}[expr {[info exists repair_setup_args] ? $repair_setup_args : {}}]
 repair_timing -hold -hold_margin $hold_margin_ps
 detailed_placement
 check_placement -verbose
