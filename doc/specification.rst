@@ -396,6 +396,15 @@ Partition       Gated first-level gate opens on                   Inputs capture
 
 The north stages' valids reach control at 25% of the period, early enough for the gated gate. Each bank macro in the slice hangs behind a leaf gate of its own, opened by the bank's command flag, with no tree below the gate.
 
+A leaf gate must also be clocked close to its flops, since its enable can come from a late input. The tree builder balances below each gate, which clocked leaf gates up to 170 ps ahead of their flops in a trial, so the clock tree stage builds the tree differently:
+
+* The first-level gates stand at the partition's clock pin, which lies in the middle of the north edge (the slice) or just east of the scalar macro (control).
+* Each leaf gate is split into copies of at most 12 sinks, each copy placed at its sinks' centre and driving them directly. The copies share the gate's enable, so they are one gate in the logic.
+* Trees are built only below the first-level gates, to the copies, and the first-level branches are balanced by buffers in front of the earlier gate.
+* Each bank macro's gate is hung on the slice's tree where it brings the macro clock about 40 ps ahead of the flops.
+
+The top keeps its first-level gate at the centre of its own sinks, since those lie mostly in the south strip, and splits its leaf gates into copies of 48 sinks with trees below them: copies of 12 would spread the operand stage's late enables over 550 um. Each partition's clock pin gets a net of its own from a buffer beside the top's clock port, and the top's own tree is delayed until its flops meet the partitions' flops, whose latency inside the partition is read from the partition's routed layout.
+
 =================================================== ================
 Budget                                              Limit
 =================================================== ================

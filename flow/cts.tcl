@@ -7,8 +7,39 @@ set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_clo
 set_wire_rc -clock -layer $clock_wire_layer
 estimate_parasitics -placement
 
-# clock gates: the partition-level ones, clocked straight from the port, stand beside the clock pin
+# clock gates that placement's repair cloned are merged back, since a clone hangs its share of the
+# sinks on a branch of its own that no tree balances
 set block [ord::get_db_block]
+set clones {}
+foreach inst [$block getInsts] {
+  if {[string match ICG* [[$inst getMaster] getName]] && [string match clone_* [$inst getName]]} {
+    lappend clones $inst
+  }
+}
+for {set pass 0} {$pass < 4 && [llength $clones]} {incr pass} {
+  set left {}
+  foreach inst $clones {
+    regexp {^clone_[0-9]+_(.*)$} [$inst getName] -> name
+    set original [$block findInst $name]
+    if {$original eq "NULL" || [[$original findITerm CLK] getNet] ne [[$inst findITerm CLK] getNet]} {
+      lappend left $inst
+      continue
+    }
+    set output [[$inst findITerm GCLK] getNet]
+    foreach iterm [$output getITerms] {
+      if {[$iterm isInputSignal]} {
+        $iterm disconnect
+        $iterm connect [[$original findITerm GCLK] getNet]
+      }
+    }
+    utl::info FLW 29 "clock gate [$inst getName] merged into $name"
+    odb::dbInst_destroy $inst
+    odb::dbNet_destroy $output
+  }
+  set clones $left
+}
+
+# clock gates: the partition-level ones, clocked straight from the port, stand beside the clock pin
 set port [$block findBTerm clk]
 set port_net [$port getNet]
 set pin_box [[lindex [$port getBPins] 0] getBBox]
@@ -261,14 +292,31 @@ proc delay_pin {iterm name} {
   [$buffer findITerm Y] connect $net
 }
 
-# the first-level gates of a clock are balanced by delay in front of the earlier ones
-foreach port [$block getBTerms] {
-  set first_level {}
-  foreach iterm [[$port getNet] getITerms] {
-    if {[[$iterm getMTerm] getName] eq "CLK" && [[$iterm getInst] getMaster] eq $partition_gate} {
-      lappend first_level $iterm
+# first-level gates reached from a net through buffers, which the tree builder's repairs and its
+# copies of a gate put there
+proc first_level_gates {net} {
+  global partition_gate
+  set gates {}
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    set inst [$iterm getInst]
+    if {[$inst getMaster] eq $partition_gate && [[$iterm getMTerm] getName] eq "CLK"} {
+      lappend gates $iterm
+    } elseif {[string match BUF* [[$inst getMaster] getName]] && [[$inst findITerm Y] getNet] ne "NULL"} {
+      lappend gates {*}[first_level_gates [[$inst findITerm Y] getNet]]
     }
   }
+  return $gates
+}
+
+# the first-level gates of a clock are balanced by delay in front of the earlier ones
+foreach port [$block getBTerms] {
+  if {[$port getSigType] eq "POWER" || [$port getSigType] eq "GROUND" || [$port getNet] eq "NULL"} {
+    continue
+  }
+  set first_level [first_level_gates [$port getNet]]
   if {[llength $first_level] < 2} {
     continue
   }
