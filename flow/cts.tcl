@@ -508,7 +508,7 @@ report_tns -min
 
 # setup at the slow corner, then hold at the fast one with a margin for timing at the top
 repair_timing -setup {*}[expr {[info exists repair_setup_args] ? $repair_setup_args : {}}]
-repair_timing -hold -hold_margin $hold_margin_ps
+repair_timing -hold -hold_margin $hold_margin_ps {*}[expr {[info exists repair_hold_args] ? $repair_hold_args : {}}]
 detailed_placement
 check_placement -verbose
 global_connect

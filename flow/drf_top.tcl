@@ -43,10 +43,8 @@ set slice_fanout_registers {opd_stage_ready_reg writeback_valid_slices_reg}
 set first_gate_at_sinks 1
 # the top's clock wires run up to 550 um, estimated on M7, whose resistance is two thirds of M5's
 set clock_wire_layer M7
-# the operand stage's gates hold 1,536 flops each along the south strip, and a copy for every 12 of
-# them spread one late enable over 550 um, so here a copy drives 48 sinks through a tree of its own
-set leaf_gate_fanout 48
-set leaf_tree_sinks 16
 # the first full pass misses setup by hundreds of ps at the operand stage's enables, and repair
 # stops after a bounded effort there rather than run for hours
 set repair_setup_args {-max_passes 3 -repair_tns 50}
+# hold repair at the top may need more buffers than the default fifth of the instances
+set repair_hold_args {-max_buffer_percent 40}
