@@ -6,6 +6,15 @@ source $platform_dir/setRC.tcl
 set_propagated_clock [all_clocks]
 global_connect
 
+# the tree stage named some delay buffers and their output nets alike, which a Verilog netlist
+# can't hold, so such nets take a suffix
+set block [ord::get_db_block]
+foreach net [$block getNets] {
+  if {[$block findInst [$net getName]] ne "NULL"} {
+    $net rename [$net getName]_net
+  }
+}
+
 # the database and DEF go out before extraction, which drops the router's patches
 write_stage final.odb
 write_def $build_dir/final.def
