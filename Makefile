@@ -174,20 +174,23 @@ ci-flow: build/drf_slice/5_1_gplace.odb
 	done; \
 	exit $$status
 
-# sign-off of every level from its routed layout: the partitions side by side, then the top, whose
-# levels check reads the partitions' runs. Every level runs even when another fails, and the verdicts
-# are listed at the end
+# sign-off of every level from its routed layout: each partition as soon as its layout exists, then
+# the top, whose levels check reads the partitions' runs. Every level runs even when another fails,
+# and the verdicts are listed at the end
 SIGNOFF_JOBS ?= 4
 .PHONY: signoff layouts
 
 layouts: $(foreach l,$(LEVELS),build/$(l)/final.gds build/$(l)/reports/final.png)
 
-signoff-%: layouts
+define signoff_rules
+signoff-$(1): build/$(1)/final.gds build/$(1)/reports/final.png $(2)
 	@mkdir -p build/signoff
-	@echo "[signoff] $*"
-	@signoff run signoff/$*.toml -j $(SIGNOFF_JOBS) > build/signoff/$*.log 2>&1; echo $$? > build/signoff/$*.status; tail -1 build/signoff/$*.log
-
-signoff-drf_top: signoff-drf_slice signoff-drf_ctrl
+	@echo "[signoff] $(1)"
+	@signoff run signoff/$(1).toml -j $(SIGNOFF_JOBS) > build/signoff/$(1).log 2>&1; echo $$$$? > build/signoff/$(1).status; \
+	  tail -1 build/signoff/$(1).log
+endef
+$(foreach p,$(PARTITIONS),$(eval $(call signoff_rules,$(p),)))
+$(eval $(call signoff_rules,drf_top,$(addprefix signoff-,$(PARTITIONS))))
 
 signoff: signoff-drf_top
 	@status=0; for level in $(LEVELS); do \
