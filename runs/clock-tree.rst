@@ -1,38 +1,52 @@
-Clock trees and routing of the partitions
-=========================================
+Clock trees and routing
+=======================
 
-The stages after placement are ``flow/cts.tcl`` (``6_cts.odb``), ``flow/global_route.tcl`` (``7_1_groute.odb``), ``flow/detail_route.tcl`` (``7_route.odb``) and ``flow/finish.tcl`` (``final.odb``, ``final.gds``, ``final.spef``, ``final.v``), run by ``make LEVEL-cts``, ``LEVEL-route`` and ``LEVEL-final`` for the partitions. Run ``cts-0526`` ran them in a scratch build from the placed databases of commit 9c29b66's flow (slice and control, four threads each, the two side by side on a loaded machine). The partitions' RTL has not changed in the slice since, and control's has changed in dispatch, allocation and collector reuse.
+The stages after placement are ``flow/cts.tcl`` (``6_cts.odb``), ``flow/global_route.tcl`` (``7_1_groute.odb``), ``flow/detail_route.tcl`` (``7_route.odb``) and ``flow/finish.tcl`` (``final.odb``, ``final.gds``, ``final.spef``, ``final.v``), run by ``make LEVEL-cts``, ``LEVEL-route`` and ``LEVEL-final`` for every level. The top's stages read the partitions' timing views and clock latencies from their routed layouts, and its GDS takes their routed layouts.
 
-The tree stage takes the macros' clock pins off before ``clock_tree_synthesis``, builds the tree with SLVT clock buffers and clock wires estimated on M5, then hangs each macro on the tree net that brings it nearest its target (40 ps ahead of the flops' mean in the slice) with buffers of its own, reads the constraints again once the tree is built, and repairs setup at SS and hold at FF with a 5 ps margin. Global routing first buffers ``scan_en``, whose 4,564 loads were left unbuffered because the constraints hold it at 0.
+Structure of the trees
+----------------------
+
+The first trees (run ``cts-0526``, earlier RTL) missed setup by about 300 ps at the partition-level gate, whose enable came from late inputs while the gate sat at the root. After the RTL change of commit 54fb4d3 (partition gates enabled from flops only, inputs captured under an always-enabled free root), a trial tree still missed by 85 to 170 ps: the tree builder hangs every leaf gate straight on its first-level gate and balances below it, so leaf gates with enables from the 65% inputs were clocked up to 170 ps ahead of their flops. The tree stage therefore:
+
+* merges back any clock gate that placement's repair or the tree builder copied, or balances such a copy with its original where the tree builder made it;
+* puts the first-level gates, now ``ICGx4_ASAP7_75t_SL``, at the clock pin (the top: at its sinks' centre);
+* splits each leaf gate into ``ICGx3_ASAP7_75t_SL`` copies of at most 12 sinks, placed at their sinks' centre, and buffers the enables again;
+* builds trees only below the first-level gates, to the copies, and balances the first-level branches by delay in front of the earlier gate;
+* hangs each bank macro's own gate on the slice's tree where it brings the macro clock about 40 ps ahead of the flops.
+
+Both partitions' clock pins moved to the middle of their north edges. In the slice the pin had been at the north-west corner, 100 ps of wire from where the tree starts.
+
+Partitions, run route-1156
+--------------------------
+
+Run ``route-1156`` took both partitions from their placed databases of run ``place-1112`` (commit e1e8c74) through the tree, global and detailed routing and the final stage, six threads each, side by side. It started from the working tree that became commit 2cde1a3. Control's tree stage was run again by ``make`` at commits 6617a5e and 69ddbac (runs ``ctrl-1304`` and ``ctrl-1345``), and gave a database byte-identical to route-1156's each time, so its later stages were kept. Its final stage was rerun at commit 1c6f113 for the net names (below).
 
 ================================================ ===================== ====================
 Figure                                           drf_slice             drf_ctrl
 ================================================ ===================== ====================
-cells, utilization after the tree                41,004, 54.3%         29,178, 55.9%
-flop clock arrival at SS (mean)                  307 to 345 ps (334)   317 to 360 ps (336)
-flop arrival spread at SS / FF                   38.6 / 23.5 ps        43.7 / 24.1 ps
-macro clock arrival at SS                        284 to 298 ps         334 ps
-setup WNS at SS after the tree (TNS)             -289.8 ps (-1,175)    -184.7 ps (-946)
-hold WNS after the tree                          +5.0 ps               +4.75 ps
-hold buffers                                     3,295                 685
-global route overflow                            0 (adjustment 0.10)   0 (adjustment 0.25)
-setup WNS after global route (TNS)               -310.7 ps (-1,456)    -193.0 ps (-1,246)
-hold WNS after global route                      -1.94 ps (1)          +2.08 ps
-antenna violations                               0                     0
-detailed route                                   see below             stopped, DRT-0255
+leaf gate copies added                           504                   392
+mean flop clock arrival at SS after the tree     260.8 ps              206.6 ps
+first-level branches (gated / free root)         253.9 / 275.4 ps      206.2 / 206.2 ps
+macro clock arrival at SS                        214.6 to 235.5 ps     taken with the flops
+setup WNS at SS after the tree (TNS)             -20.65 ps (-352.7)    -29.63 ps (-512.7)
+hold WNS after the tree                          +5.01 ps              +5.01 ps
+global route overflow                            0                     0
+setup WNS after global route (TNS)               -37.58 ps (-1,262)    -53.75 ps (-1,681)
+hold WNS after global route                      -14.64 ps             +0.54 ps
+detailed route violations after each pass        35,940 / 13,829 /     0 at the end
+                                                 12,686 / 1,605 /
+                                                 255 / ...
+antenna violations                               see final             0
+setup WNS at SS, final layout (TNS)              see final             -54.7 ps (-2,367.8)
+hold WNS at FF, final layout                     see final             0.0 ps
+flop clock arrival at SS, final (mean, range)    see final             200.9 ps, 184.8 to 250.2
 ================================================ ===================== ====================
 
-The spread is measured over the flops' own arrivals; ``report_clock_skew`` gives 284 ps in the slice because it counts the partition gate's clock pin as a sink.
+Against the previous trees (``cts-0526``), mean insertion fell from 334 to 261 ps in the slice and from 336 to 201 ps in control, within the partition's 300 ps. The slice's first-level branches differ by 21.5 ps, because the single delay stage put in front of the free root (25 ps) was larger than the 9 ps it had to make up. No ``DRT-0255`` (pin access) occurred in either partition once the macros' M4 pins were on the tracks.
 
-Causes
-------
+Open after this run
+-------------------
 
-* Setup fails at the partition-level clock gate's enable in both partitions (``u_gate_slice``, ``u_gate_partition``). The enable is formed from input ports (``wb_valid``, ``cmd_valid``, ``fill_valid``, ``disp_valid`` and ``opd_stage_ready`` in the slice; the write-back valid in control), which arrive at 65% of the period after the flops' mean clock, while the gate sits at the root of the partition's tree and is clocked about 300 ps before the flops. No layout closes this. The enable of each partition-level gate must come from flops, with the first capture of every input either under an always-enabled first-level gate or announced one cycle ahead by its sender. This is an RTL change in both partitions and at the top, to be made before RTL freeze.
-* Insertion delay is about 334 ps at SS against the partition's 300 ps: two ICGx1 cells and the wire from the clock pin at the die corner. The clock slew at the partition gate is 137 ps against 120 ps; ``repair_clock_nets -max_wire_length 50`` brought it to 34 ps in a trial at the cost of 21 ps elsewhere, and is not in the flow yet.
-* In the slice, global routing with the stock adjustment of 0.25 left 1,662 overflows, over bank 2 and in the logic packed between the two bank pairs; an adjustment of 0.10 routed without overflow but leaves the detailed router less room.
-* Control's detailed route stopped at 70% of its first pass with ``DRT-0255`` (no path) on nets of the scalar macro's read data along the macro's pin edge. The macro's 1 um keep-out leaves too little room to leave its M4 pins.
-* The slice's detailed route, restarted with eight threads in run ``droute-0733``, stopped in its first pass with ``DRT-0255`` on 11 nets at bank 1's pin edge (``merge_row`` write data, the macro's clock tap). A scratch run with the pin channels widened from 10.8 to 21.6 um (``slice-rt-0800``, placed at -0.6 ps, no global route overflow) stopped the same way on 11 nets at bank 0's pin edge, so the channel's width is not the cause.
-* The macros' M4 pins lie between the M4 tracks: a pin's centre is 60 nm above its macro's origin, the tracks run at 12 nm plus multiples of 48 nm, and the floorplans put the macros on row boundaries (slice at y = 63.45 um, control at 21.06 um), 42 nm off the tracks. Scratch runs started at 08:38 (``slice-rt2``, ``ctrl-rt2``) lower each macro to the nearest row boundary that puts its pins on the tracks (0.81 um lower in the slice); they place at -0.1 ps (slice) and -4.1 ps (control), but the floorplan check's ``macro_edge`` item then fails, since the macros are three rows below the north edge. The outline must grow by up to seven rows instead, so that a macro at the north edge is on the tracks. Control's runs also keep cells off a 5.4 um strip along the scalar macro's pin side. In ``slice-rt2`` the detailed router passed 30% of its first pass without any ``DRT-0255`` (8,886 violations open at that point, to be worked off in later passes), where the earlier slice runs had stopped; its end and control's are not in this record.
-* The slice's macros pass only the slice gate, not two gates, and about four sinks in control hang directly under its partition gate, against the plan's two gates for every sink.
-
-Nothing here is signed off, no ``final.odb`` or GDS exists for either partition, and the sign-off command has not been run on a routed database. The top has not been taken past placement.
+* Control misses setup at SS by 54.7 ps on 256 endpoints, from ``wb_warp`` through the collector's incoming-write match (``u_collect ... source_ready``, ``read_pending``): 613 ps of the 65% budget, then about 280 ps of logic, with a capture flop about 30 ps ahead of the mean.
+* Control's first sign-off run (``signoff-ctrl-1315``) found enable pins of leaf gate copies over the 120 ps slew limit (52 pins at SS, worst 144 ps, on ``u_alloc.u_gate_state`` copies), and clock slew at the flops over the check's 60 ps at TT (84 pins, worst 90.5 ps): an ``ICGx3`` copy driving 12 flops directly is too weak. It also stopped on a delay buffer and its output net named alike, which a Verilog netlist can't hold; the final stage now renames such nets.
+* The first-level balancing overshoots by up to one delay stage.

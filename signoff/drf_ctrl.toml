@@ -59,6 +59,11 @@ sdc = ["constraints/drf_ctrl.func.sdc"]
 name = "shift"
 sdc = ["constraints/drf_ctrl.shift.sdc"]
 
+[[allow]]
+what = "unread_input"
+names = ["wb_part"]
+reason = "control takes the whole write-back stage as the slices do, but the part select only places bytes inside the slices"
+
 [[inserted]]
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
