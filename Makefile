@@ -176,7 +176,7 @@ ci-flow: build/drf_slice/5_1_gplace.odb
 
 # sign-off of every level from its routed layout: each partition as soon as its layout exists, then
 # the top, whose levels check reads the partitions' runs. Every level runs even when another fails,
-# and the verdicts are listed at the end
+# and the verdicts are listed at the end. Each run records its figures in runs/signoff.csv
 SIGNOFF_JOBS ?= 4
 .PHONY: signoff layouts
 
@@ -186,7 +186,7 @@ define signoff_rules
 signoff-$(1): build/$(1)/final.gds build/$(1)/reports/final.png $(2)
 	@mkdir -p build/signoff
 	@echo "[signoff] $(1)"
-	@signoff run signoff/$(1).toml -j $(SIGNOFF_JOBS) > build/signoff/$(1).log 2>&1; echo $$$$? > build/signoff/$(1).status; \
+	@signoff run signoff/$(1).toml --record -j $(SIGNOFF_JOBS) > build/signoff/$(1).log 2>&1; echo $$$$? > build/signoff/$(1).status; \
 	  tail -1 build/signoff/$(1).log
 endef
 $(foreach p,$(PARTITIONS),$(eval $(call signoff_rules,$(p),)))
