@@ -186,8 +186,8 @@ define signoff_rules
 signoff-$(1): build/$(1)/final.gds build/$(1)/reports/final.png $(2)
 	@mkdir -p build/signoff
 	@echo "[signoff] $(1)"
-	@signoff run signoff/$(1).toml --record -j $(SIGNOFF_JOBS) > build/signoff/$(1).log 2>&1; echo $$$$? > build/signoff/$(1).status; \
-	  tail -1 build/signoff/$(1).log
+	@status=0; signoff run signoff/$(1).toml --record -j $(SIGNOFF_JOBS) > build/signoff/$(1).log 2>&1 || status=$$$$?; \
+	  echo $$$$status > build/signoff/$(1).status; tail -1 build/signoff/$(1).log
 endef
 $(foreach p,$(PARTITIONS),$(eval $(call signoff_rules,$(p),)))
 $(eval $(call signoff_rules,drf_top,$(addprefix signoff-,$(PARTITIONS))))
