@@ -192,11 +192,20 @@ endef
 $(foreach p,$(PARTITIONS),$(eval $(call signoff_rules,$(p),)))
 $(eval $(call signoff_rules,drf_top,$(addprefix signoff-,$(PARTITIONS))))
 
-signoff: signoff-drf_top
+# the project's own checks on the routed levels, and each of them on its bad input
+.PHONY: own-checks own-checks-bad
+own-checks: signoff-drf_top
+	@status=0; THREADS=$(THREADS) scripts/own_checks.sh > build/own_checks.log 2>&1 || status=$$?; \
+	  echo $$status > build/own_checks.status; grep -h "^\(PASS\|FAIL\)" build/own_checks.log
+
+own-checks-bad: own-checks
+	tests/cases/own_checks/bad_inputs.sh
+
+signoff: signoff-drf_top own-checks
 	@status=0; for level in $(LEVELS); do \
 	  echo "$$level: $$(tail -1 build/signoff/$$level.log)"; \
 	  [ "$$(cat build/signoff/$$level.status)" = 0 ] || status=1; \
-	done; exit $$status
+	done; [ "$$(cat build/own_checks.status)" = 0 ] || status=1; exit $$status
 
 clean-flow:
 	rm -rf $(addprefix build/,$(LEVELS) kit)
