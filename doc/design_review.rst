@@ -117,3 +117,12 @@ These changes to the plan came from runs of the RTL and were checked against the
    * - A collector is free again when its half 1 passes into control's operand command, one edge before the top takes it, and a new occupant's reads wait while that half is still there.
      - Keeping half 1 directly behind half 0 (R14) lowered the workload to 80.0% of peak at four collectors. Freeing the collector one edge sooner shortens every hold by a cycle.
      - ``test=workload`` (85.3% in run ``mut-0636``), ``test=backpressure``, and the Murphi ordering model's check that the top never takes data overwritten by a newer occupant's read.
+   * - A partition's gated first-level gate opens only on flops (a bank's command or read flag in the slice; the north stages' valids, the activity flag and the write queue's flags in control). Every input is captured under an always-enabled free root by a leaf gate that its own valid opens, and control's write queue sees every edge.
+     - The gate stands at the partition's clock pin, up to 300 ps ahead of its flops, and its enable came from inputs that arrive at 65% of the period: setup failed there by 290 ps (slice) and 185 ps (control) in run ``cts-0526``.
+     - Every bench run at every level (``ci-1350``); setup at the first-level gates after the tree in run ``route-1156``.
+   * - Each bank macro hangs behind a leaf gate of its own, opened by the bank's command flag.
+     - The plan asks for two gates on every sink, and the macros passed only one.
+     - Every bench run; the clock tree check of ``scripts/clock_tree.tcl`` (every sink behind exactly two gates).
+   * - The clock tree stage splits each leaf gate into copies of at most 12 sinks beside them, with no tree below, and builds trees only to the copies.
+     - The tree builder balanced below each gate, which clocked leaf gates up to 170 ps ahead of their flops, too early for enables from the 65% inputs.
+     - Equivalence of the final netlists with the RTL (sign-off ``equiv`` and ``rtl``, run ``signoff-1405``), setup after the tree in run ``route-1156``.

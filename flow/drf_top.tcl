@@ -8,6 +8,9 @@ set ctrl_instance u_ctrl
 set partition_channel 9.72
 set strip_height 12.15
 set band_gap 9.72
+# rows above control for the wires between its north pins and the north stages beside it; flush with
+# the edge, global routing overflowed there by 17,323 (run signoff-1405)
+set north_channel 9.72
 set macro_halo 1.08
 
 # placement: repair buffers on wires across a partition have to move off it

@@ -27,22 +27,28 @@ Figure                                           drf_slice             drf_ctrl
 leaf gate copies added                           504                   392
 mean flop clock arrival at SS after the tree     260.8 ps              206.6 ps
 first-level branches (gated / free root)         253.9 / 275.4 ps      206.2 / 206.2 ps
-macro clock arrival at SS                        214.6 to 235.5 ps     taken with the flops
+macro clock arrival at SS after the tree         214.6 to 235.5 ps     taken with the flops
 setup WNS at SS after the tree (TNS)             -20.65 ps (-352.7)    -29.63 ps (-512.7)
 hold WNS after the tree                          +5.01 ps              +5.01 ps
 global route overflow                            0                     0
 setup WNS after global route (TNS)               -37.58 ps (-1,262)    -53.75 ps (-1,681)
 hold WNS after global route                      -14.64 ps             +0.54 ps
-detailed route violations after each pass        35,940 / 13,829 /     0 at the end
-                                                 12,686 / 1,605 /
-                                                 255 / ...
-antenna violations                               see final             0
-setup WNS at SS, final layout (TNS)              see final             -54.7 ps (-2,367.8)
-hold WNS at FF, final layout                     see final             0.0 ps
-flop clock arrival at SS, final (mean, range)    see final             200.9 ps, 184.8 to 250.2
+detailed route, violations after each pass       40,147, 13,829,       0 at the end
+                                                 12,686, 1,605, 660,
+                                                 255, 129, 104, 65,
+                                                 59, 29, 14, 13, 13, 0
+detailed route time (six threads)                1 h 42 min            33 min
+antenna violations                               0                     0
+utilization after routing                        54%                   57%
+setup WNS at SS, final layout (TNS)              -61.5 ps (-2,700.5)   -54.7 ps (-2,367.8)
+hold WNS at FF, final layout (TNS)               -9.4 ps (-21.1)       0.0 ps
+flop clock arrival at SS, final (mean, range)    301.0 ps, 255.9 to    200.9 ps, 184.8 to
+                                                 420.8                 250.2
 ================================================ ===================== ====================
 
-Against the previous trees (``cts-0526``), mean insertion fell from 334 to 261 ps in the slice and from 336 to 201 ps in control, within the partition's 300 ps. The slice's first-level branches differ by 21.5 ps, because the single delay stage put in front of the free root (25 ps) was larger than the 9 ps it had to make up. No ``DRT-0255`` (pin access) occurred in either partition once the macros' M4 pins were on the tracks.
+The final figures come from the flow's own report with the extracted parasitics (``reports/final.txt``, ``reports/clock_latency.txt``); the sign-off command's figures are in ``signoff.rst``.
+
+Against the previous trees (``cts-0526``), mean insertion after the tree fell from 334 to 261 ps in the slice and from 336 to 207 ps in control. On the routed slice it is 301.0 ps, 1 ps over the partition's 300 ps, and the flat measurement of ``scripts/clock_tree.tcl`` gives 337.8 ps (see ``signoff.rst``). The slice's first-level branches differ by 21.5 ps, because the single delay stage put in front of the free root (25 ps) was larger than the 9 ps it had to make up. No ``DRT-0255`` (pin access) occurred in either partition once the macros' M4 pins were on the tracks.
 
 Open after this run
 -------------------
@@ -50,3 +56,30 @@ Open after this run
 * Control misses setup at SS by 54.7 ps on 256 endpoints, from ``wb_warp`` through the collector's incoming-write match (``u_collect ... source_ready``, ``read_pending``): 613 ps of the 65% budget, then about 280 ps of logic, with a capture flop about 30 ps ahead of the mean.
 * Control's first sign-off run (``signoff-ctrl-1315``) found enable pins of leaf gate copies over the 120 ps slew limit (52 pins at SS, worst 144 ps, on ``u_alloc.u_gate_state`` copies), and clock slew at the flops over the check's 60 ps at TT (84 pins, worst 90.5 ps): an ``ICGx3`` copy driving 12 flops directly is too weak. It also stopped on a delay buffer and its output net named alike, which a Verilog netlist can't hold; the final stage now renames such nets.
 * The first-level balancing overshoots by up to one delay stage.
+
+Top, run signoff-1405
+---------------------
+
+Run ``signoff-1405`` is ``make -j 3 signoff THREADS=6`` at commit 8d2ac81, in the build folder of route-1156. It reran the slice's tree stage, whose script had changed since route-1156, and got a byte-identical database, so the slice's routing was kept; it then wrote the partitions' views from their routed layouts, one corner a session, and built the top on them. It stopped at the top's global route, and at control's sign-off verdict, which the recipe then passed on as an error (fixed in aa1c8b0).
+
+=================================================== ===================================
+Figure                                              drf_top
+=================================================== ===================================
+core                                                600.70 x 236.79 um
+placed cells, utilization                           19,848, 68.6%
+setup WNS at SS after placement, ideal clocks       -25.6 ps (TNS -56.6, 4 endpoints)
+leaf gate copies                                    372
+top flops' mean clock arrival at SS                 578.4 ps
+partition pins' clock arrival at SS                 slices 267.2 to 282.8 ps, control 386.4 ps
+partition flops' clock arrival (pin + latency)      568.2 to 587.4 ps
+setup WNS at SS after the tree, before repair       -352.1 ps
+setup WNS after the tree and repair (TNS)           -92.5 ps (-9,425)
+hold WNS after the tree, hold buffers               +5.01 ps, 2,151
+global route                                        stopped, GRT-0116, overflow 17,323
+=================================================== ===================================
+
+The tree builder copied the top's first-level gate twice; the copies' branches arrived at 285 and 247 ps against 555 ps and were balanced to 527 to 552 ps. The top's own flops and the partitions' flops meet within 20 ps, and every sink is within the 595 ps insertion limit, but the partition pins are reached at 267 to 386 ps, over the top's 250 ps.
+
+Global routing overflows on M2 and M3 (5,604 and 11,417) in a region 200 to 400 um across and 160 to 237 um up: over and around the control partition, which stands flush with the north edge of the core, so every top-level wire to its north pins and to the north stages beside it must pass in the rows between the partition and the edge, or over it on M7. The top's floorplan needs a routing channel there, or control's north pins moved, before the top can be routed. No routed database, GDS or sign-off of the top's layout exists yet.
+
+Trial runs in a scratch build on the partitions' placed views (12:00 to 13:20) chose this structure: copies of 48 sinks with trees below them gave the top's own branches 100 ps apart, and copies of 12 with a single enable chained by buffer repair across the 550 um south strip gave -543 to -614 ps on the operand stage's enables, which remains the top's worst setup path.

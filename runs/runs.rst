@@ -1,7 +1,7 @@
 Runs
 ====
 
-One row for each run that reached a stage. WNS and TNS are setup at SS (0.63 V, 100 C) with the functional constraints, 5% derates, 30 ps setup uncertainty, 10% more on the SRAM macros, scan flops and clock gates in, ideal clocks and placement parasitics. Hold, overflow and DRC come with the clock tree and routing, so they are dashes here. Cells are placed cells without taps. A run is named by its kind and the time it started on 2026-12-20.
+One row for each run that reached a stage. WNS and TNS are setup at SS (0.63 V, 100 C) with the functional constraints, 5% derates, 30 ps setup uncertainty, 10% more on the SRAM macros and scan flops and clock gates in: at placement with ideal clocks and placement parasitics, after the tree with the built tree and placement parasitics, after global routing with its estimate, and on the final layout with extracted parasitics. Hold is at FF, and hold, overflow and DRC are dashes before the clock tree and routing. Cells are placed cells without taps. A run is named by its kind and the time it started on 2026-12-20.
 
 =============== ========= ========== ================ ============ ============ ========= ====== ========== ====== ===================
 Run             Commit    Level      Stage            WNS (ps)     TNS (ps)     Failing   Hold   Overflow   DRC    Cells, utilization
@@ -24,6 +24,17 @@ place-0632      fde09be   drf_top    placement        -33.6        -48.4        
 place-0930      7859739   drf_slice  placement        0.0          0.0          0         --     --         --     36,586, 52.0%
 place-0930      7859739   drf_ctrl   placement        -3.6         -23.7        23        --     --         --     27,743, 53.5%
 place-0930      7859739   drf_top    placement        -43.5        -43.5        1         --     --         --     19,619, 68.6%
+place-1112      e1e8c74   drf_slice  placement        -2.2         -8.7         7         --     --         --     37,688, 51.7%
+place-1112      e1e8c74   drf_ctrl   placement        -4.5         -33.4        20        --     --         --     27,310, 52.8%
+route-1156      (tree)    drf_slice  clock tree       -20.7        -353         --        +5.0   --         --     --
+route-1156      (tree)    drf_slice  global route     -37.6        -1,262       --        -14.6  0          --     --
+route-1156      (tree)    drf_slice  final            -61.5        -2,701       --        -9.4   0          0      54% routed
+route-1156      (tree)    drf_ctrl   clock tree       -29.6        -513         --        +5.0   --         --     --
+route-1156      (tree)    drf_ctrl   global route     -53.8        -1,681       --        +0.5   0          --     --
+route-1156      (tree)    drf_ctrl   final            -54.7        -2,368       --        0.0    0          0      57% routed
+signoff-1405    8d2ac81   drf_top    placement        -25.6        -56.6        4         --     --         --     19,848, 68.6%
+signoff-1405    8d2ac81   drf_top    clock tree       -92.5        -9,425       --        +5.0   --         --     --
+signoff-1405    8d2ac81   drf_top    global route     --           --           --        --     17,323     --     stopped
 =============== ========= ========== ================ ============ ============ ========= ====== ========== ====== ===================
 
 (1) Flops behind always-enabled clock gates were not timed: OpenSTA drops an ASAP7 ICG's clock arc once its enable is tied high. The flow now reads library copies without those arc conditions (``flow/kit.tcl``).
@@ -33,5 +44,7 @@ place-0930      7859739   drf_top    placement        -43.5        -43.5        
 (3) The flow's library copies and its timing repair were added while these runs were under way, so which flops they timed is not certain. They are not comparable with ``place-0254``.
 
 ``(tree)`` marks a run on a working tree between commits; those rows show where the figures came from and are not reproducible from a commit. ``ctrl-round3`` ran the flow in a scratch build on the RTL of commit d6ccb16. ``place-0254`` is ``make -j 3 place THREADS=4`` from an empty build folder on a clean clone. ``place-0328`` rebuilt control, and the top on its new views, in the same folder after the fifth control scan chain (commit 8dbe849); its floorplan check passes with five chains of 870 and 871 flops. ``place-0632`` is ``make -j 2 place THREADS=4`` from an empty build folder on a clean clone of commit fde09be, with the synchronous resets, the new dispatch and allocation rules and the top's scan stage, in 23 minutes. ``place-0930`` rebuilt every level in the same clone at commit 7859739, whose flow gives the partitions' trial trees SLVT clock buffers, in 25 minutes: the partitions came out the same, and the top at -43.5 ps on one endpoint (``u_ctrl/rel_regs[0]``), within the 47 ps target with less room.
+
+``place-1112`` placed the partitions with the RTL of commit 54fb4d3 as amended in e1e8c74 (partition gates enabled from flops, the write queue always clocked) and the macros' pins on the M4 tracks; its placement reports were written again at 14:40 from the same databases. ``route-1156`` and ``signoff-1405`` are described in ``clock-tree.rst`` and ``signoff.rst``: route-1156 started from the working tree that became commit 2cde1a3, and the partitions' tree stages were rerun by ``make`` at later commits with byte-identical results.
 
 Records: collector count (``collectors.rst``), control timing (``control-timing.rst``), placement of every level (``placement.rst``), mutants (``mutants.rst``), continuous integration (``ci.rst``).

@@ -8,7 +8,7 @@ set slice_height [ord::dbu_to_microns [$slice_master getHeight]]
 set ctrl_width [ord::dbu_to_microns [[$ctrl getMaster] getWidth]]
 set ctrl_height [ord::dbu_to_microns [[$ctrl getMaster] getHeight]]
 set core_width [expr {[llength $slices] * $slice_width + ([llength $slices] - 1) * $partition_channel}]
-set core_height [snap [expr {$strip_height + $slice_height + $band_gap + $ctrl_height}] $row_height]
+set core_height [snap [expr {$strip_height + $slice_height + $band_gap + $ctrl_height + $north_channel}] $row_height]
 set core_left $die_margin
 set core_bottom $die_margin
 set core_right [expr {$core_left + $core_width}]
@@ -29,7 +29,7 @@ foreach slice $slices {
   incr index
 }
 set ctrl_x [expr {$core_left + [snap [expr {($core_width - $ctrl_width) / 2.0}] $site_width]}]
-set ctrl_y [expr {$core_top - $ctrl_height}]
+set ctrl_y [expr {$core_top - $ctrl_height - $north_channel}]
 place_macro -macro_name [$ctrl getName] -location [list $ctrl_x $ctrl_y] -orientation R0 -exact
 
 # north: issue west of control, release east of it, clock and reset at its west corner, where their buffers

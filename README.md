@@ -2,48 +2,52 @@
 
 Mirach-RF is the dynamically allocated vector register file of one GPU processing block, in ASAP7 at 1.06 GHz. It holds 64 KB of vector registers and 16 scalar registers per warp for 16 warp slots, collects up to three source operands for each issued warp instruction, delivers them to 16 lanes as two half-warps of 512 bits, and frees a warp's registers in batches of 16 once release commands show that every thread has retired them. The block is a top (`drf_top`) over four copies of a lane slice (`drf_slice`, four 256x128 SRAM macros each) and one control partition (`drf_ctrl`, with the 256x32 scalar SRAM).
 
-![drf_top placed on its floorplan](runs/pictures/drf_top_place.png)
+![drf_slice routed](runs/pictures/drf_slice_final.png)
 
-The block is not signed off. Every level has been placed on its floorplan at full size and meets setup at SS within 5% of the period at placement (see below). Clock trees, routing, GDS and the full sign-off run come next.
+The block is not signed off. Both partitions are routed to GDS with no DRC or antenna violation and have a full sign-off run, which fails on setup slack (about -60 ps at SS), clock slew and pin slew; those misses stand in `signoff/pending`. The top is placed and has its clock tree on the partitions' routed views, but its global route overflows over the control partition, so it has no routed database, GDS or layout sign-off yet. The RTL is not frozen: control's setup miss runs through the write-back inputs and may need a logic change.
 
 ## Test command
 
     make ci
 
-`.ci/run` installs what the checks use and runs it. It runs, for every level, the sign-off command's lock, design, bench and mutant checks; the flow for `drf_slice` through global placement with its constraint, macro, supply, floorplan and scan checks; `signoff run --early` on every level; the floorplan check against a deliberately wrong orientation, which must fail; and the four-state reset simulation, also with a reset too short, which must fail. Run `ci-0656` (commit a7d2d38) passed in 18 min 42 s, and run `ci-0851` (commit e795f12) in 19 min 5 s.
+`.ci/run` installs what the checks use and runs it. It runs, for every level, the sign-off command's lock, design, bench and mutant checks; the flow for `drf_slice` through global placement with its constraint, macro, supply, floorplan and scan checks; `signoff run --early` on every level; the floorplan check against a deliberately wrong orientation, which must fail; and the four-state reset simulation, also with a reset too short, which must fail. Run `ci-1350` (commit 5b98bf3) passed in 14 min 44 s.
 
-`make model` runs the Murphi models (Debian package rumur), outside CI. `make place` builds every level to a placed database, partitions first, the top on the partitions' views from their placed databases. `make drf_slice-final` and `make drf_ctrl-final` take a partition on through its clock tree, global and detailed routing to `final.odb`, `final.gds` and `final.spef`; these stages are a first version that does not yet close (runs/clock-tree.rst). `scripts/reset_sim.sh` runs the four-state reset simulation in Icarus Verilog, and `scripts/slvt_share.tcl` and `scripts/hold_buffers.tcl` measure the SLVT share and the hold-buffer area of a level's database.
+`make signoff` builds every level to its final layout, partitions first and the top on the partitions' routed views, runs the sign-off command on each level with `--record`, and then the project's own checks (`scripts/own_checks.sh`). `make LEVEL-final` takes one level to `final.odb`, `final.gds`, `final.spef` and `final.v`. `make own-checks-bad` runs each own check on its bad input (`tests/cases/own_checks`). `make model` runs the Murphi models (Debian package rumur), outside CI. `scripts/reset_sim.sh` runs the four-state reset simulation in Icarus Verilog and `scripts/scan_sim.sh` the scan shift simulation through every chain.
 
 ## Tools
 
 - `signoff`, the machine's sign-off command, which judges every level (`signoff/*.toml`). Only SIGNOFF PASS counts as signed off.
-- Yosys with read_slang, OpenROAD and OpenSTA, Verilator, Icarus Verilog, the ASAP7 platform of OpenROAD-flow-scripts (`$FLOW_HOME/platforms/asap7`), and rumur for the models.
+- Yosys with read_slang, OpenROAD and OpenSTA, Verilator, Icarus Verilog, KLayout's Python module, the ASAP7 platform of OpenROAD-flow-scripts (`$FLOW_HOME/platforms/asap7`), and rumur for the models.
 
 ## Targets and results
 
-Figures from run `ci-0656` (CI, commit a7d2d38), run `cov-0702` (coverage, commit a7d2d38's RTL and bench), run `scan-0712` (scan shift simulation), run `cts-0526` (the partitions' clock trees and global routes, in a scratch build), run `place-0632` (every level placed from an empty build, commit fde09be), runs `mut-0552` and `mut-0636` (mutants on the current bench), the local bench runs of commit 6dc525b and later, run `place-0254` (commit ec49d36) and runs `bench-c3`/`bench-c4`; `runs/` holds the records. Placed timing is setup at SS with ideal clocks and placement parasitics.
+Figures from run `ci-1350` (CI, commit 5b98bf3), run `cov-1040` (coverage, RTL of commit 54fb4d3), run `route-1156` (the partitions' trees, routes and final layouts), run `signoff-1405` (`make signoff`: the partitions' sign-off and the top's placement and tree), the own checks' runs on route-1156's layouts, and earlier runs where named; `runs/` holds the records (`runs.rst`, `clock-tree.rst`, `signoff.rst`). Timing is at SS (0.63 V, 100 C) for setup and FF for hold.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Issue to first operands, no bank conflict | at most 7 cycles | 6 | mut-0636 (bench) |
-| Sustained workload | at least 80% of peak | 85.3% (70.0% with three collectors) | mut-0636 (bench), local run of commit 2d67f86 |
-| Testbench runs at every level | pass | 11 of 11 at each level | ci-0656 |
-| Mutants caught (all / control logic) | 26 of 30 / 14 of 20 | top 30 / 18, control 29 / 20, slice 30 / 20 | ci-0656 |
-| Coverage of the top's bench | 90% of lines and branches | 100% of lines, 99.7% of branches | cov-0702 |
-| Placed setup at SS, slice | WNS no worse than -47 ps | 0.0 ps | place-0632 |
-| Placed setup at SS, control (rename path, R8) | WNS no worse than -47 ps | -3.6 ps, 23 endpoints | place-0632 |
-| Placed setup at SS, top | WNS no worse than -47 ps | -33.6 ps, 2 endpoints; -43.5 ps, 1 endpoint at commit 7859739 | place-0632, place-0930 |
-| Utilization, slice / control | 52% / 54% | 52.0% / 53.5% | place-0632 |
-| Channels between partitions | at most 10 um | 9.72 um | place-0632 (floorplan check) |
-| Scan chains | at most 1,000 flops, one domain | slice 6 of at most 754, control 5 of at most 871, top 7 own chains; partition chains 2 flops longer at the top | place-0632 |
-| SLVT share (placed) | at most 35% | slice 33.0%, control 12.2%, top 18.0% | place-0632 |
-| Four-state reset simulation | no output unknown after reset | none unknown over 300 cycles | reset_sim on commit dd4c500 |
-| Scan shift simulation | every chain shifts | 36 of 36 chains | scan-0712 on place-0632's databases |
-| Placed cells | about 112,000 | **193,555 (missed)** | place-0632 |
-| Flop clock arrival spread in a partition, at SS | skew at most 100 ps through the hierarchy | slice 38.6 ps, control 43.7 ps (partition only) | cts-0526 |
-| Insertion delay inside a partition, at SS | at most 300 ps (595 ps through the hierarchy) | **slice 334 ps, control 336 ps mean (missed)** | cts-0526 |
-| Setup at SS after the partitions' trees | no negative slack | **slice -289.8 ps, control -184.7 ps, at the partition gate's enable (missed)** | cts-0526 |
-| Hold at FF, transition, IR drop, idle power, routed hold buffers, flat timing | see the specification | not run yet | |
+| Issue to first operands, no bank conflict | at most 7 cycles | 6 | ci-1350 (bench) |
+| Sustained workload | at least 80% of peak | 85.3% (70.0% with three collectors) | ci-1350 (bench), local run of commit 2d67f86 |
+| Mutants caught (all / control logic) | 26 of 30 / 14 of 20 | top 29 / 18, control 29 / 20, slice 30 / 20 | ci-1350 |
+| Coverage of the top's bench | 90% of lines and branches | 100% of lines (896), 99.7% of branches (290 of 291) | cov-1040 |
+| Routed, DRC and antenna, slice / control | no violation | 0 / 0 after detailed routing; sign-off drc and routing pass | route-1156, signoff-1405 |
+| Setup at SS, routed, slice | no negative slack | **-64.6 ps, 276 endpoints (missed)** | signoff-1405 |
+| Setup at SS, routed, control | no negative slack | **-54.5 ps, 257 endpoints (missed)** | signoff-1405 |
+| Hold, routed, slice / control | no negative slack | **-9.4 ps at FF, 6 scan endpoints (missed)** / +0.8 ps | signoff-1405 |
+| Clock slew at the flops (sign-off, TT) | at most 60 ps | **slice 186.5 ps, control 90.5 ps (missed)** | signoff-1405 |
+| Insertion delay inside a partition, at SS | at most 300 ps | **slice 301.0 ps mean (337.8 ps on flat timing, missed)**, control 200.9 ps mean | route-1156 |
+| Insertion delay through the hierarchy | at most 595 ps | top flops 578 ps, partition flops 568 to 587 ps (after the top's tree, before routing) | signoff-1405 |
+| Top's tree to the partition pins | at most 250 ps | **267 to 386 ps (missed)** | signoff-1405 |
+| ECO headroom | at most 4% of instances | slice 2.46%, control 0.74% | own checks on route-1156 |
+| Idle standard-cell power | at most 15% of full load | control 13.79%; slice and top not run | own checks on route-1156 |
+| IR drop, partition share | at most 0.6% | control 0.552%; slice and top not run by the split script | own checks on route-1156 |
+| Utilization, slice / control | 52% / 54% at placement | 51.4% / 53.1% placed; 54% / 57% routed | ci-1350, route-1156 |
+| Placed setup at SS, top | WNS no worse than -47 ps | -25.6 ps, 4 endpoints | signoff-1405 |
+| Top global route | no overflow | **17,323 overflows over control (missed)**; a channel above control is being tried | signoff-1405 |
+| Placed cells | about 112,000 | **193,555 at place-0632 (missed)** | place-0632 |
+| Scan chains | at most 1,000 flops, one domain | slice 6 of at most 754, control 5 of at most 871, top 7 own chains | ci-1350 (slice), place-0632 |
+| Four-state reset simulation | no output unknown after reset | none unknown over 300 cycles | ci-1350 |
+| Scan shift simulation | every chain shifts | 36 of 36 chains on the placed databases of place-0632; not run on this RTL | scan-0712 |
+| Flat timing through the hierarchy, top sign-off, GDS of the top | see the specification | not run: the top has no routed layout | |
 
 ## Layout of the repository
 
