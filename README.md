@@ -4,7 +4,7 @@ Mirach-RF is the dynamically allocated vector register file of one GPU processin
 
 ![drf_slice routed](runs/pictures/drf_slice_final.png)
 
-The block is not signed off. Both partitions are routed to GDS with no DRC or antenna violation and have a full sign-off run, which fails on setup slack (about -60 ps at SS), clock slew and pin slew; those misses stand in `signoff/pending`. The top is placed and has its clock tree on the partitions' routed views, but its global route overflows over the control partition, so it has no routed database, GDS or layout sign-off yet. The RTL is not frozen: control's setup miss runs through the write-back inputs and may need a logic change.
+The block is not signed off. Both partitions are routed to GDS with no DRC or antenna violation and have a full sign-off run, which fails on setup slack (about -60 ps at SS), clock slew and pin slew; those misses stand in `signoff/pending`. The top is placed, has its clock tree on the partitions' routed views and routes globally without overflow since a channel was left above the control partition (run top-1440); its detailed routing, GDS and layout sign-off are still to come. The RTL is not frozen: control's setup miss runs through the write-back inputs and may need a logic change.
 
 ## Test command
 
@@ -21,7 +21,7 @@ The block is not signed off. Both partitions are routed to GDS with no DRC or an
 
 ## Targets and results
 
-Figures from run `ci-1350` (CI, commit 5b98bf3), run `cov-1040` (coverage, RTL of commit 54fb4d3), run `route-1156` (the partitions' trees, routes and final layouts), run `signoff-1405` (`make signoff`: the partitions' sign-off and the top's placement and tree), the own checks' runs on route-1156's layouts, and earlier runs where named; `runs/` holds the records (`runs.rst`, `clock-tree.rst`, `signoff.rst`). Timing is at SS (0.63 V, 100 C) for setup and FF for hold.
+Figures from run `ci-1350` (CI, commit 5b98bf3), run `top-1440` (the top placed, its tree and global route, with the channel above control, commit 30083b4), run `cov-1040` (coverage, RTL of commit 54fb4d3), run `route-1156` (the partitions' trees, routes and final layouts), run `signoff-1405` (`make signoff`: the partitions' sign-off and the top's placement and tree), the own checks' runs on route-1156's layouts, and earlier runs where named; `runs/` holds the records (`runs.rst`, `clock-tree.rst`, `signoff.rst`). Timing is at SS (0.63 V, 100 C) for setup and FF for hold.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
@@ -36,13 +36,14 @@ Figures from run `ci-1350` (CI, commit 5b98bf3), run `cov-1040` (coverage, RTL o
 | Clock slew at the flops (sign-off, TT) | at most 60 ps | **slice 186.5 ps, control 90.5 ps (missed)** | signoff-1405 |
 | Insertion delay inside a partition, at SS | at most 300 ps | **slice 301.0 ps mean (337.8 ps on flat timing, missed)**, control 200.9 ps mean | route-1156 |
 | Insertion delay through the hierarchy | at most 595 ps | top flops 578 ps, partition flops 568 to 587 ps (after the top's tree, before routing) | signoff-1405 |
-| Top's tree to the partition pins | at most 250 ps | **267 to 386 ps (missed)** | signoff-1405 |
+| Top's tree to the partition pins | at most 250 ps | slices 241 ps, **control 352 ps (missed)** | top-1440 |
 | ECO headroom | at most 4% of instances | slice 2.46%, control 0.74% | own checks on route-1156 |
 | Idle standard-cell power | at most 15% of full load | control 13.79%; slice and top not run | own checks on route-1156 |
 | IR drop, partition share | at most 0.6% | control 0.552%; slice and top not run by the split script | own checks on route-1156 |
 | Utilization, slice / control | 52% / 54% at placement | 51.4% / 53.1% placed; 54% / 57% routed | ci-1350, route-1156 |
-| Placed setup at SS, top | WNS no worse than -47 ps | -25.6 ps, 4 endpoints | signoff-1405 |
-| Top global route | no overflow | **17,323 overflows over control (missed)**; a channel above control is being tried | signoff-1405 |
+| Placed setup at SS, top | WNS no worse than -47 ps | -12.6 ps, 2 endpoints (65.9% utilization) | top-1440 |
+| Top global route | no overflow | 0, with 9.72 um of rows above control (17,323 without them, signoff-1405) | top-1440 |
+| Setup at SS after the top's global route | no negative slack | **-166.2 ps, TNS -30,131 ps (missed)**; hold +5.0 ps | top-1440 |
 | Placed cells | about 112,000 | **193,555 at place-0632 (missed)** | place-0632 |
 | Scan chains | at most 1,000 flops, one domain | slice 6 of at most 754, control 5 of at most 871, top 7 own chains | ci-1350 (slice), place-0632 |
 | Four-state reset simulation | no output unknown after reset | none unknown over 300 cycles | ci-1350 |
