@@ -4,7 +4,7 @@ Mirach-RF is the dynamically allocated vector register file of one GPU processin
 
 ![drf_slice routed](runs/pictures/drf_slice_final.png)
 
-The block is not signed off. Both partitions are routed to GDS with no DRC or antenna violation and have a full sign-off run, which fails on setup slack (about -60 ps at SS), clock slew and pin slew; those misses stand in `signoff/pending`. The top is placed, has its clock tree on the partitions' routed views and routes globally without overflow since a channel was left above the control partition (run top-1440); its detailed routing, GDS and layout sign-off are still to come. The RTL is not frozen: control's setup miss runs through the write-back inputs and may need a logic change.
+The block is not signed off. Both partitions are routed to GDS with no DRC or antenna violation and have a full sign-off run, which fails on setup slack (about -60 ps at SS), clock slew and pin slew; those misses stand in `signoff/pending`. The top is placed, has its clock tree on the partitions' routed views and routes globally without overflow since a channel was left above the control partition (run top-1440); its detailed routing stopped in pin access on four partition pins that lie half a track off the top's M5 tracks, so the top's GDS and layout sign-off are still to come. The RTL is not frozen: control's setup miss runs through the write-back inputs and may need a logic change.
 
 ## Test command
 
