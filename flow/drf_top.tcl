@@ -6,6 +6,9 @@ set supply_pin_layer M9
 set slice_instances {u_slice0 u_slice1 u_slice2 u_slice3}
 set ctrl_instance u_ctrl
 set partition_channel 9.72
+# the partitions' M5 pins lie on their own M5 tracks, so each partition's origin is a multiple of
+# 0.432 um, which is both the M5 pitch (0.048) and the site width (0.054) times a whole number
+set partition_grid 0.432
 set strip_height 12.15
 set band_gap 9.72
 # rows above control for the wires between its north pins and the north stages beside it; flush with

@@ -7,7 +7,11 @@ set slice_width [ord::dbu_to_microns [$slice_master getWidth]]
 set slice_height [ord::dbu_to_microns [$slice_master getHeight]]
 set ctrl_width [ord::dbu_to_microns [[$ctrl getMaster] getWidth]]
 set ctrl_height [ord::dbu_to_microns [[$ctrl getMaster] getHeight]]
-set core_width [expr {[llength $slices] * $slice_width + ([llength $slices] - 1) * $partition_channel}]
+# partitions stand on the partition grid, where their M5 pins meet the top's M5 tracks
+set first_x [expr {ceil($die_margin / $partition_grid - 1e-6) * $partition_grid}]
+set step [expr {floor(($slice_width + $partition_channel) / $partition_grid + 1e-6) * $partition_grid}]
+set partition_channel [expr {$step - $slice_width}]
+set core_width [expr {ceil(($first_x - $die_margin + ([llength $slices] - 1) * $step + $slice_width) / $site_width - 1e-6) * $site_width}]
 set core_height [snap [expr {$strip_height + $slice_height + $band_gap + $ctrl_height + $north_channel}] $row_height]
 set core_left $die_margin
 set core_bottom $die_margin
@@ -24,11 +28,11 @@ utl::info FLW 3 [format "partitions %.2f x %.2f and %.2f x %.2f um; core %.2f x 
 set slice_y [expr {$core_bottom + $strip_height}]
 set index 0
 foreach slice $slices {
-  set x [expr {$core_left + $index * ($slice_width + $partition_channel)}]
+  set x [expr {$first_x + $index * $step}]
   place_macro -macro_name [$slice getName] -location [list $x $slice_y] -orientation R0 -exact
   incr index
 }
-set ctrl_x [expr {$core_left + [snap [expr {($core_width - $ctrl_width) / 2.0}] $site_width]}]
+set ctrl_x [expr {round(($core_left + ($core_width - $ctrl_width) / 2.0) / $partition_grid) * $partition_grid}]
 set ctrl_y [expr {$core_top - $ctrl_height - $north_channel}]
 place_macro -macro_name [$ctrl getName] -location [list $ctrl_x $ctrl_y] -orientation R0 -exact
 
@@ -101,5 +105,5 @@ foreach name [ports_matching {opd_* wb_*}] {
   }
 }
 set middle [expr {[llength $slices] / 2}]
-set channel_left [expr {$core_left + $middle * $slice_width + ($middle - 1) * $partition_channel}]
+set channel_left [expr {$first_x + $middle * $slice_width + ($middle - 1) * $partition_channel}]
 place_edge_pins south $rest [list [list $channel_left [expr {$channel_left + $partition_channel}]]] $pin_layer_vertical
