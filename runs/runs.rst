@@ -38,6 +38,8 @@ signoff-1405    8d2ac81   drf_top    global route     --           --           
 top-1440        30083b4   drf_top    placement        -12.6        -13.6        2         --     --         --     19,251, 65.9%
 top-1440        30083b4   drf_top    clock tree       -171.6       -24,249      --        +5.0   --         --     --
 top-1440        30083b4   drf_top    global route     -166.2       -30,131      --        +5.0   0          --     --
+top-1512        1df2dea   drf_top    clock tree       -307.1       -31,473      --        +5.0   --         --     --
+top-1512        1df2dea   drf_top    global route     -528.3       -49,597      --        +5.0   0          --     --
 =============== ========= ========== ================ ============ ============ ========= ====== ========== ====== ===================
 
 (1) Flops behind always-enabled clock gates were not timed: OpenSTA drops an ASAP7 ICG's clock arc once its enable is tied high. The flow now reads library copies without those arc conditions (``flow/kit.tcl``).

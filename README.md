@@ -4,13 +4,13 @@ Mirach-RF is the dynamically allocated vector register file of one GPU processin
 
 ![drf_slice routed](runs/pictures/drf_slice_final.png)
 
-The block is not signed off. Both partitions are routed to GDS with no DRC or antenna violation and have a full sign-off run, which fails on setup slack (about -60 ps at SS), clock slew and pin slew; those misses stand in `signoff/pending`. The top is placed, has its clock tree on the partitions' routed views and routes globally without overflow since a channel was left above the control partition (run top-1440); its detailed routing stopped in pin access on four partition pins that lie half a track off the top's M5 tracks, so the top's GDS and layout sign-off are still to come. The RTL is not frozen: control's setup miss runs through the write-back inputs and may need a logic change.
+The block is not signed off. Both partitions are routed to GDS with no DRC or antenna violation and have a full sign-off run, which fails on setup slack (about -60 ps at SS), clock slew and pin slew; those misses stand in `signoff/pending`. The top is placed, has its clock tree on the partitions' routed views and routes globally without overflow since a channel was left above the control partition (run top-1440); its detailed routing first stopped in pin access on four partition pins half a track off the top's M5 tracks, and with the partitions on a 0.432 um grid (run top-1512) it passes pin access; the top's final layout, GDS and layout sign-off are still to come, and its setup after global route is -528 ps. The RTL is not frozen: control's setup miss runs through the write-back inputs and may need a logic change.
 
 ## Test command
 
     make ci
 
-`.ci/run` installs what the checks use and runs it. It runs, for every level, the sign-off command's lock, design, bench and mutant checks; the flow for `drf_slice` through global placement with its constraint, macro, supply, floorplan and scan checks; `signoff run --early` on every level; the floorplan check against a deliberately wrong orientation, which must fail; and the four-state reset simulation, also with a reset too short, which must fail. Run `ci-1350` (commit 5b98bf3) passed in 14 min 44 s.
+`.ci/run` installs what the checks use and runs it. It runs, for every level, the sign-off command's lock, design, bench and mutant checks; the flow for `drf_slice` through global placement with its constraint, macro, supply, floorplan and scan checks; `signoff run --early` on every level; the floorplan check against a deliberately wrong orientation, which must fail; and the four-state reset simulation, also with a reset too short, which must fail. Run `ci-1350` (commit 5b98bf3) passed in 14 min 44 s, run `ci-1458` (commit 03cfcc8) in 14 min 18 s and run `ci-1514` (commit 1df2dea) in 12 min 33 s, each on a clean clone with an empty HOME.
 
 `make signoff` builds every level to its final layout, partitions first and the top on the partitions' routed views, runs the sign-off command on each level with `--record`, and then the project's own checks (`scripts/own_checks.sh`). `make LEVEL-final` takes one level to `final.odb`, `final.gds`, `final.spef` and `final.v`. `make own-checks-bad` runs each own check on its bad input (`tests/cases/own_checks`). `make model` runs the Murphi models (Debian package rumur), outside CI. `scripts/reset_sim.sh` runs the four-state reset simulation in Icarus Verilog and `scripts/scan_sim.sh` the scan shift simulation through every chain.
 
