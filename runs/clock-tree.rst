@@ -80,7 +80,7 @@ global route                                        stopped, GRT-0116, overflow 
 
 The tree builder copied the top's first-level gate twice; the copies' branches arrived at 285 and 247 ps against 555 ps and were balanced to 527 to 552 ps. The top's own flops and the partitions' flops meet within 20 ps, and every sink is within the 595 ps insertion limit, but the partition pins are reached at 267 to 386 ps, over the top's 250 ps.
 
-Global routing overflows on M2 and M3 (5,604 and 11,417) in a region 200 to 400 um across and 160 to 237 um up: over and around the control partition, which stands flush with the north edge of the core, so every top-level wire to its north pins and to the north stages beside it must pass in the rows between the partition and the edge, or over it on M7. Commit 30083b4 leaves 9.72 um of rows between control and the north edge. Run ``top-1440`` (``make drf_top-place`` and the global route, six threads) then placed the top at -12.6 ps (2 endpoints, 65.9% utilization, the floorplan check passing), built its tree with the slices' pins at 241 to 242 ps and control's at 352 ps, all partitions' flops at 542 to 553 ps and the top's own at 547 ps, and routed globally with no overflow: setup -166.2 ps (TNS -30,131 ps), hold +5.0 ps after global route. The bounded setup repair of the top (three passes, half of the failing endpoints) leaves the operand stage's enables failing. Detailed routing of the top (run ``top-route-1501``) stopped in pin access with ``DRT-0073``, no access point, on the clock pins of slices 0, 1 and 3 and on control's ``alc_free_count[0]``. The partitions' M5 pins lie on their own M5 tracks (12 nm plus multiples of 48 nm), but the slices stand at x = 1.08 um plus multiples of 152.60 um in the top, which puts each of their pins 24 nm off the top's M5 tracks, and control stands at a multiple of the site width only; most pins still found an access point, these four did not. The partitions' origins must sit on multiples of 0.432 um, a common multiple of the M5 pitch and the site width, before the top can be routed.
+Global routing overflows on M2 and M3 (5,604 and 11,417) in a region 200 to 400 um across and 160 to 237 um up: over and around the control partition, which stands flush with the north edge of the core, so every top-level wire to its north pins and to the north stages beside it must pass in the rows between the partition and the edge, or over it on M7. Commit 30083b4 leaves 9.72 um of rows between control and the north edge. Run ``top-1440`` (``make drf_top-place`` and the global route, six threads) then placed the top at -12.6 ps (2 endpoints, 65.9% utilization, the floorplan check passing), built its tree with the slices' pins at 241 to 242 ps and control's at 352 ps, all partitions' flops at 542 to 553 ps and the top's own at 547 ps, and routed globally with no overflow: setup -166.2 ps (TNS -30,131 ps), hold +5.0 ps after global route. The top's setup repair is bounded (three passes, half of the failing endpoints). On signoff-1405's tree, read again with placement parasitics, the worst paths ran from ``opd_ready`` to the copies of the operand stage's skid gate (-161.2 ps) and from ``rel_valid`` to the release stage's gate copies (-155.7 ps); the later runs' paths were not read. Detailed routing of the top (run ``top-route-1501``) stopped in pin access with ``DRT-0073``, no access point, on the clock pins of slices 0, 1 and 3 and on control's ``alc_free_count[0]``. The partitions' M5 pins lie on their own M5 tracks (12 nm plus multiples of 48 nm), but the slices stand at x = 1.08 um plus multiples of 152.60 um in the top, which puts each of their pins 24 nm off the top's M5 tracks, and control stands at a multiple of the site width only; most pins still found an access point, these four did not. The partitions' origins must sit on multiples of 0.432 um, a common multiple of the M5 pitch and the site width, before the top can be routed.
 
 Trial runs in a scratch build on the partitions' placed views (12:00 to 13:20) chose this structure: copies of 48 sinks with trees below them gave the top's own branches 100 ps apart, and copies of 12 with a single enable chained by buffer repair across the 550 um south strip gave -543 to -614 ps on the operand stage's enables, which remains the top's worst setup path.
 
