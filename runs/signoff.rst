@@ -41,19 +41,20 @@ Own checks
 
 ``make signoff`` then runs ``scripts/own_checks.sh``: ECO headroom, flat timing at SS and FF, skew and insertion through the hierarchy, the IR-drop split, idle against full-load power, SLVT share, hold-buffer area and the scan shift simulation. Each check fails on its bad input in ``tests/cases/own_checks`` (``bad_inputs.sh``). The checks that need the top's routed layout (flat timing, skew and insertion through the hierarchy, the top's ECO headroom, IR split and power, and the scan simulation on final netlists) fail for want of it, as they must.
 
-Results on the routed partitions, from the checks' development runs at 13:31 (control) and 13:57 (slice) on route-1156's layouts:
+Run ``own-1440`` ran ``scripts/own_checks.sh`` by hand at commit 5378a97 on route-1156's layouts and the partitions' sign-off runs of signoff-1405 (``make signoff`` had stopped before it):
 
 ======================================================= =================== ===================
 Check                                                   drf_slice           drf_ctrl
 ======================================================= =================== ===================
 ECO headroom (slow-slew drivers and hold endpoints       2.46%, pass         0.74%, pass
 failing at 10 ps uncertainty, share of instances, 4%)
-idle against full-load standard-cell power (15%)        not run             13.79% (1.123 of
-                                                                            8.146 mW), pass
-IR drop against the level's 0.6% share                  not run             0.552% on each
-                                                                            rail, pass
-insertion delay inside the partition (300 ps)           337.8 ps, fail      231.1 ps, pass
-every clk sink behind exactly two clock gates           all 26,386 sinks of the stand-in top
+idle against full-load standard-cell power (15%)        7.4% (1.071 of      13.8% (1.123 of
+                                                        14.385 mW), pass    8.146 mW), pass
+IR drop against the level's 0.6% share                  0.345%, pass        0.552%, pass
+SLVT share of cells (35%)                               28.2%, pass         15.9%, pass
+hold buffers, share of standard-cell area (10%)         2.41%, pass         0.86%, pass
 ======================================================= =================== ===================
 
-The insertion and two-gate figures come from ``scripts/clock_tree.tcl`` on the routed partitions under a stand-in top without a tree, so only the partition figures count. The power figure is the standard cells' internal, switching and leakage power at TT, fill and taps in, macros out, over the idle and workload runs of the bench.
+Every check of the top, and the block's idle power, flat timing, skew and insertion through the hierarchy and the scan shift simulation, failed in own-1440 for want of the top's final layout. The checks' development runs (13:31 on control, 13:57 on the slice) also measured the insertion delay inside each partition with ``scripts/clock_tree.tcl`` under a stand-in top without a tree: 337.8 ps in the slice, over 300 ps, and 231.1 ps in control, with every ``clk`` sink behind exactly two clock gates. The power figure is the standard cells' internal, switching and leakage power at TT, fill and taps in, macros out, over the bench's idle and workload runs.
+
+The top's own sign-off run ``signoff-top-1435`` (by hand at commit 5378a97, without ``--record``) passed design, bench, coverage, mutants, size and goals, and every check that reads the layout failed on the missing ``final.odb``; each stands in ``signoff/pending``.
