@@ -21,7 +21,7 @@ The block is not signed off. Both partitions are routed to GDS with no DRC or an
 
 ## Targets and results
 
-Figures from run `ci-1350` (CI, commit 5b98bf3), run `top-1440` (the top placed, its tree and global route, with the channel above control, commit 30083b4), run `cov-1040` (coverage, RTL of commit 54fb4d3), run `route-1156` (the partitions' trees, routes and final layouts), run `signoff-1405` (`make signoff`: the partitions' sign-off and the top's placement and tree), the own checks' runs on route-1156's layouts, and earlier runs where named; `runs/` holds the records (`runs.rst`, `clock-tree.rst`, `signoff.rst`). Timing is at SS (0.63 V, 100 C) for setup and FF for hold.
+Figures from run `ci-1350` (CI, commit 5b98bf3), run `top-1440` (the top placed, its tree and global route, with the channel above control, commit 30083b4), run `cov-1040` (coverage, RTL of commit 54fb4d3), run `route-1156` (the partitions' trees, routes and final layouts), run `signoff-1405` (`make signoff`: the partitions' sign-off and the top's placement and tree), run `own-1440` (the own checks on route-1156's layouts), and earlier runs where named; `runs/` holds the records (`runs.rst`, `clock-tree.rst`, `signoff.rst`). Timing is at SS (0.63 V, 100 C) for setup and FF for hold.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
@@ -37,9 +37,10 @@ Figures from run `ci-1350` (CI, commit 5b98bf3), run `top-1440` (the top placed,
 | Insertion delay inside a partition, at SS | at most 300 ps | **slice 301.0 ps mean (337.8 ps on flat timing, missed)**, control 200.9 ps mean | route-1156 |
 | Insertion delay through the hierarchy | at most 595 ps | top flops 578 ps, partition flops 568 to 587 ps (after the top's tree, before routing) | signoff-1405 |
 | Top's tree to the partition pins | at most 250 ps | slices 241 ps, **control 352 ps (missed)** | top-1440 |
-| ECO headroom | at most 4% of instances | slice 2.46%, control 0.74% | own checks on route-1156 |
-| Idle standard-cell power | at most 15% of full load | control 13.79%; slice and top not run | own checks on route-1156 |
-| IR drop, partition share | at most 0.6% | control 0.552%; slice and top not run by the split script | own checks on route-1156 |
+| ECO headroom | at most 4% of instances | slice 2.46%, control 0.74% | own-1440 |
+| Idle standard-cell power | at most 15% of full load | slice 7.4%, control 13.8%; the block's figure needs the top's layout | own-1440 |
+| IR drop, partition share | at most 0.6% | slice 0.345%, control 0.552% | own-1440 |
+| SLVT share, routed | at most 35% of cells | slice 28.2%, control 15.9% | own-1440 |
 | Utilization, slice / control | 52% / 54% at placement | 51.4% / 53.1% placed; 54% / 57% routed | ci-1350, route-1156 |
 | Placed setup at SS, top | WNS no worse than -47 ps | -12.6 ps, 2 endpoints (65.9% utilization) | top-1440 |
 | Top global route | no overflow | 0, with 9.72 um of rows above control (17,323 without them, signoff-1405) | top-1440 |
