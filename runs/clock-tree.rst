@@ -84,4 +84,4 @@ Global routing overflows on M2 and M3 (5,604 and 11,417) in a region 200 to 400 
 
 Trial runs in a scratch build on the partitions' placed views (12:00 to 13:20) chose this structure: copies of 48 sinks with trees below them gave the top's own branches 100 ps apart, and copies of 12 with a single enable chained by buffer repair across the 550 um south strip gave -543 to -614 ps on the operand stage's enables, which remains the top's worst setup path.
 
-Run ``top-1512`` rebuilt the top at commit 1df2dea, with each partition's origin on a multiple of 0.432 um (channels 9.62 um, core 600.59 x 246.51 um). The slices' clock pins were reached at 241 to 263 ps and control's at 354 ps; the partitions' flops came at 542 to 564 ps and the top's own at 557 ps. Setup after the tree and its bounded repair was -307.1 ps (TNS -31,473 ps), hold +5.0 ps; global routing had no overflow and left -528.3 ps (TNS -49,597 ps) after its bounded repair. Detailed routing then completed pin access for all 2,384 pins with no ``DRT-0073`` and was in its first pass at the stop of this session; the top's final layout, GDS and sign-off are not in this record.
+Run ``top-1512`` rebuilt the top at commit 1df2dea, with each partition's origin on a multiple of 0.432 um (channels 9.62 um, core 600.59 x 246.51 um). The slices' clock pins were reached at 241 to 263 ps and control's at 354 ps; the partitions' flops came at 542 to 564 ps and the top's own at 557 ps. Setup after the tree and its bounded repair was -307.1 ps (TNS -31,473 ps), hold +5.0 ps; global routing had no overflow and left -528.3 ps (TNS -49,597 ps) after its bounded repair. Detailed routing then completed pin access for all 2,384 pins with no ``DRT-0073``, ended its first pass with 5,854 violations after about 17 minutes, and was in its second pass at the stop of this session; the top's final layout, GDS and sign-off are not in this record.
