@@ -110,6 +110,10 @@ build/$(1)/reports/5_place.png: build/$(1)/.image.stamp
 	$$(call run,$(1),5_image,STAGE=5_place $(IMAGE) flow/image.tcl)
 endef
 
+# the ECO stage's scripts, set before the rules that name them: set inside them, the first level's
+# stamp was made before the list existed and left them out
+ECO_SCRIPTS := flow/eco_extract.tcl flow/eco.tcl flow/eco_route.tcl flow/eco_common.tcl scripts/eco_route.sh
+
 # clock tree, routing and the final layout of a level; the top's take the partitions' routed views
 define route_rules
 $(1)-cts: build/$(1)/6_cts.odb
@@ -141,7 +145,6 @@ build/$(1)/final.odb build/$(1)/final.gds build/$(1)/final.spef build/$(1)/repor
 # starts from the one before and from the extraction that its route session wrote, so that it sees the
 # wires of that round's new nets. A round that finds nothing to mend leaves the wires and skips the
 # router. The final layout takes the fourth round's database
-ECO_SCRIPTS := flow/eco_extract.tcl flow/eco.tcl flow/eco_route.tcl flow/eco_common.tcl scripts/eco_route.sh
 $(1)-eco: build/$(1)/8_eco.odb
 build/$(1)/.eco.stamp: build/$(1)/7_route.odb $(KIT_LIBS) FORCE
 	$$(call stamp,$$(filter-out FORCE,$$^) constraints/$(1).func.sdc $(ECO_SCRIPTS) $(FLOW_COMMON) flow/$(1).tcl,$(OPENROAD_VERSION))

@@ -92,6 +92,64 @@ foreach inst [$block getInsts] {
 }
 utl::info FLW 53 "$moved_ties tie cells move beside their loads"
 
+# a clock buffer whose sinks see more than the slew limit moves to the middle of its sinks. The tree
+# stage left the free branch's north leaf buffer 70 um south of its ten gate copies, which saw up to
+# 122.6 ps at SS through that wire while the buffer's own output switched in 36.7 ps (run top-eco-1000,
+# read on top-final-1059's extraction); its input net, one pin, takes the length instead. The ECO rounds
+# do not otherwise change the clock tree, and the next round times the move on its extraction. A level
+# may turn the step off with eco_move_clock_buffers 0
+if {![info exists eco_move_clock_buffers]} {
+  set eco_move_clock_buffers 1
+}
+set clock_slew_report ""
+if {$eco_move_clock_buffers} {
+  with_output_to_variable clock_slew_report { report_check_types -max_slew -violators }
+}
+set moved_clock_buffers {}
+foreach line [split $clock_slew_report "\n"] {
+  if {![regexp {^(\S+)\s+[0-9.]+\s+[0-9.]+\s+-[0-9.]+ \(VIOLATED\)} $line -> pin_name]} {
+    continue
+  }
+  set net [get_nets -quiet -of_objects [get_pins -quiet $pin_name]]
+  if {$net eq ""} {
+    continue
+  }
+  set drivers [get_pins -quiet -of_objects $net -filter "direction == output"]
+  if {[llength $drivers] != 1} {
+    continue
+  }
+  set driver [[ord::get_db_block] findInst [get_full_name [get_cells -of_objects $drivers]]]
+  if {$driver eq "NULL" || ![string match clkbuf_* [$driver getName]] ||
+      [dict exists $moved_clock_buffers [$driver getName]]} {
+    continue
+  }
+  set xs {}
+  set ys {}
+  foreach iterm [[[$driver getFirstOutput] getNet] getITerms] {
+    if {[$iterm isInputSignal]} {
+      lassign [$iterm getAvgXY] found x y
+      if {$found && [$iterm getInst] ne $driver} {
+        lappend xs $x
+        lappend ys $y
+      }
+    }
+  }
+  if {![llength $xs]} {
+    continue
+  }
+  set x [expr {([tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$xs]) / 2}]
+  set y [expr {([tcl::mathfunc::min {*}$ys] + [tcl::mathfunc::max {*}$ys]) / 2}]
+  lassign [$driver getLocation] driver_x driver_y
+  if {abs($x - $driver_x) + abs($y - $driver_y) > [block_dbu 10.0]} {
+    $driver setLocation $x $y
+    dict set moved_clock_buffers [$driver getName] [list $driver_x $driver_y $x $y]
+  }
+}
+dict for {name move} $moved_clock_buffers {
+  utl::info FLW 54 "clock buffer $name moves from ([join [lrange $move 0 1] {, }]) to ([join [lrange $move 2 3] {, }]) dbu"
+}
+utl::info FLW 55 "[dict size $moved_clock_buffers] clock buffers move to the middle of their sinks"
+
 # a register that misses setup takes a later clock when every register on its leaf clock net has
 # room for it: a clock buffer goes in ahead of them all. Control's activity_reg, alone behind its own
 # gate, was clocked 44 ps before the mean and missed by 5.1 ps after the third round of eco-0600, with
@@ -206,6 +264,31 @@ if {![info exists eco_setup_margin]} {
 }
 repair_timing -setup -skip_gate_cloning -skip_buffering -skip_buffer_removal -setup_margin $eco_setup_margin \
   -max_passes 200 {*}$eco_setup_args
+
+# shift mode times hold from the reset ports, which the tester drives on the clock there and test mode's
+# bypass takes to the registers; the func constraints that the rounds read leave it untimed, since the
+# resets are asynchronous in operation. In run top-timing-1130 rst_n reached the first flop of its
+# synchronizer 32.1 ps short of hold at SS in shift mode, the only hold miss. Before it repairs hold,
+# the round takes back the func constraints' hold exception on those ports and gives them shift mode's
+# hold budget, no delay after the clock's mean arrival (constraints/drf_top.shift.sdc). OpenROAD has no
+# reset_path command, so the exception is taken back through OpenSTA's own call
+namespace eval ::sta {
+  proc eco_reset_hold_from {ports} {
+    array set keys [list -from $ports]
+    set arg_error 0
+    set from [parse_from_arg keys arg_error]
+    reset_path_cmd $from {} NULL min
+  }
+}
+set shift_hold_ports {}
+foreach {port clock} {rst_n clk csr_rst_n csr_clk} {
+  if {[llength [get_ports -quiet $port]] && [llength [get_clocks -quiet $clock]]} {
+    sta::eco_reset_hold_from [get_ports $port]
+    set_input_delay {*}[at_mean_arrival $clock] -min 0 [get_ports $port]
+    lappend shift_hold_ports $port
+  }
+}
+utl::info FLW 56 "hold timed from [llength $shift_hold_ports] reset ports as in shift mode: $shift_hold_ports"
 repair_timing -hold -hold_margin $hold_margin_ps {*}$eco_hold_args
 legalise
 check_placement -verbose
