@@ -31,14 +31,22 @@ foreach mode {func shift} {
 set ::env(BUILD_DIR) $build_dir
 
 # repair bounds of the ECO
-# hold buffers stop at 1% of the instances (fill included, about 2% of the placed cells) so that
-# the round stays well inside the 4% of cells that the stepping may add, resize or move
+# hold buffers stop at 2% of the instances, so that the round stays inside the 4% of cells that the
+# stepping may add, resize or move
 set eco_settings {
-  drf_slice {setup {} hold {-max_buffer_percent 1}}
-  drf_ctrl  {setup {} hold {-max_buffer_percent 1}}
-  drf_top   {setup {-max_passes 3 -repair_tns 50} hold {-max_buffer_percent 1}}
+  drf_slice {setup {} hold {-max_buffer_percent 2}}
+  drf_ctrl  {setup {} hold {-max_buffer_percent 2}}
+  drf_top   {setup {-max_passes 3 -repair_tns 50} hold {-max_buffer_percent 2}}
 }
 set eco_setup_args [dict get $eco_settings $level setup]
 set eco_hold_args [dict get $eco_settings $level hold]
+
+# the stepping may change 4% of a level's cells, and the base's rounds' margins (10% of the slew limit,
+# 5 ps of hold) cost more than that at the slice: repair_design took every net between 81 and 90 ps and
+# added 842 buffers after the drivers' sizing had mended 288 nets, and hold repair then stopped at its
+# 1% cap with 558 endpoints under 5 ps of margin (probe slice-rev-1215). The single round keeps 3% of
+# the slew limit and 2 ps of hold over the stepping's 10 ps uncertainty
+set eco_slew_margin 3
+set eco_hold_margin 2
 
 source $root/flow/$script

@@ -209,35 +209,96 @@ utl::info FLW 51 "[dict size $skewed] leaf clock nets take a clock buffer ahead 
 if {![info exists eco_slew_margin]} {
   set eco_slew_margin 10
 }
-# a buffer or inverter that drives a net over the limit is first swapped for the strongest of its kind:
-# that mends the slew without a new net, which the round could not time until the next extraction. In
-# run eco-0400 control's issue inputs, a BUFx2 each for 14 loads at 188.7 ps, got slew buffers from
-# repair_design instead, and its setup went from -7.3 to -32.4 ps on those paths
+# a cell that drives a net over the limit is first swapped for a stronger one of its kind: that mends the
+# slew without a new net, which the round could not time until the next extraction. In run eco-0400
+# control's issue inputs, a BUFx2 each for 14 loads at 188.7 ps, got slew buffers from repair_design
+# instead, and its setup went from -7.3 to -32.4 ps on those paths. Each driver takes the smallest size
+# of its kind and threshold that brings every load under the target without taking its own inputs over
+# it; a buffer or inverter that no size mends takes the strongest (BUFx12f, INVx8), and other cells stay
+# for repair_design. Scan flops and clock gates count as their kind, though synthesis may not pick them. The next stepping's 90 ps limit found 331 nets over it in the slice, 119 of them
+# driven by scan flops and 135 by buffers, and taking every buffer to the strongest loaded the nets
+# before them: 742 pins were then over the target and repair_design added 1,179 buffers (eco-rev-1146)
+proc pins_slew {pins} {
+  set worst 0.0
+  foreach pin $pins {
+    set slew [get_property $pin slew_max]
+    if {[string is double -strict $slew]} {
+      set worst [expr {max($worst, $slew)}]
+    }
+  }
+  return $worst
+}
+proc size_ladder {master} {
+  if {![regexp {^([A-Z][A-Z0-9]*?)x([0-9p]+f?)_ASAP7_75t_(\w+)$} $master -> kind size vt]} {
+    return {}
+  }
+  set area [get_property [lindex [get_lib_cells */$master] 0] area]
+  set ladder {}
+  foreach cell [get_lib_cells */${kind}x*_ASAP7_75t_$vt] {
+    set name [get_property $cell name]
+    if {![regexp "^${kind}x\[0-9p\]+f?_ASAP7_75t_${vt}\$" $name] || [dict exists $ladder $name]} {
+      continue
+    }
+    if {![string match SDF* $name] && ![string match ICG* $name] &&
+        [llength [lmap pattern $::dont_use {expr {[string match $pattern $name] ? 1 : [continue]}}]]} {
+      continue
+    }
+    set cell_area [get_property $cell area]
+    if {$cell_area > $area} {
+      dict set ladder $name $cell_area
+    }
+  }
+  return [lmap {name cell_area} [lsort -stride 2 -index 1 -real $ladder] {set name}]
+}
 with_output_to_variable slew_report { report_check_types -max_slew -violators }
 set strong_drivers {}
+set left_drivers 0
 foreach line [split $slew_report "\n"] {
-  if {![regexp {^(\S+)\s+[0-9.]+\s+[0-9.]+\s+-[0-9.]+ \(VIOLATED\)} $line -> pin_name]} {
+  if {![regexp {^(\S+)\s+([0-9.]+)\s+[0-9.]+\s+-[0-9.]+ \(VIOLATED\)} $line -> pin_name limit]} {
     continue
   }
+  set target [expr {$limit * (1.0 - $eco_slew_margin / 100.0)}]
   set net [get_nets -quiet -of_objects [get_pins -quiet $pin_name]]
   if {$net eq ""} {
     continue
   }
+  set loads [get_pins -quiet -of_objects $net -filter "direction == input"]
   foreach driver [get_pins -quiet -of_objects $net -filter "direction == output"] {
     set inst [get_cells -of_objects $driver]
+    set name [get_full_name $inst]
+    if {[dict exists $strong_drivers $name] || [dict exists $moved_clock_buffers $name]} {
+      continue
+    }
     set master [get_property [get_lib_cells -of_objects $inst] name]
-    if {[regexp {^(BUF|INV)x[0-9]+[a-z]*_ASAP7_75t_(\w+)$} $master -> kind vt]} {
-      set target [expr {$kind eq "BUF" ? "BUFx12f" : "INVx8"}]_ASAP7_75t_$vt
-      if {$master ne $target && ![dict exists $strong_drivers [get_full_name $inst]]} {
-        dict set strong_drivers [get_full_name $inst] $target
+    set inputs [get_pins -of_objects $inst -filter "direction == input"]
+    set input_before [pins_slew $inputs]
+    set chosen ""
+    set ladder [size_ladder $master]
+    foreach candidate $ladder {
+      replace_cell $inst [lindex [get_lib_cells */$candidate] 0]
+      if {[pins_slew $loads] <= $target && [pins_slew $inputs] <= max($target, $input_before)} {
+        set chosen $candidate
+        break
       }
+    }
+    if {$chosen eq "" && [regexp {^(BUF|INV)x[0-9]+[a-z]*_ASAP7_75t_(\w+)$} $master -> kind vt]} {
+      set chosen [expr {$kind eq "BUF" ? "BUFx12f" : "INVx8"}]_ASAP7_75t_$vt
+      if {$chosen eq $master} {
+        set chosen ""
+      }
+    }
+    if {$chosen eq ""} {
+      replace_cell $inst [lindex [get_lib_cells */$master] 0]
+      if {[llength $ladder]} {
+        incr left_drivers
+      }
+    } else {
+      replace_cell $inst [lindex [get_lib_cells */$chosen] 0]
+      dict set strong_drivers $name $chosen
     }
   }
 }
-dict for {name target} $strong_drivers {
-  replace_cell [get_cells $name] [lindex [get_lib_cells */$target] 0]
-}
-utl::info FLW 48 "[dict size $strong_drivers] slew drivers swapped for the strongest of their kind"
+utl::info FLW 48 "[dict size $strong_drivers] slew drivers take a stronger size of their kind, $left_drivers are left to repair_design"
 repair_design -slew_margin $eco_slew_margin
 
 # repair_design sizes its new buffers for nets it sees without wire; once routed, a BUFx3 that it put
@@ -289,7 +350,10 @@ foreach {port clock} {rst_n clk csr_rst_n csr_clk} {
   }
 }
 utl::info FLW 56 "hold timed from [llength $shift_hold_ports] reset ports as in shift mode: $shift_hold_ports"
-repair_timing -hold -hold_margin $hold_margin_ps {*}$eco_hold_args
+if {![info exists eco_hold_margin]} {
+  set eco_hold_margin $hold_margin_ps
+}
+repair_timing -hold -hold_margin $eco_hold_margin {*}$eco_hold_args
 legalise
 check_placement -verbose
 
@@ -331,7 +395,16 @@ foreach net [$block getNets] {
     incr kept
   }
 }
-utl::info FLW 43 "$rerouted nets lose their wires, $kept keep them"
+# the repairs' own moves and reconnections take the wires off some nets before this point, so the
+# count is of every net that was routed at the start and has no wire now
+set unwired 0
+dict for {name pins} $routed_pins {
+  set net [$block findNet $name]
+  if {$net eq "NULL" || [$net getWire] eq "NULL"} {
+    incr unwired
+  }
+}
+utl::info FLW 43 "$unwired routed nets lose their wires ($rerouted here), $kept keep them"
 # the level's own router settings hold here too: given the lowest free layers, the top's first round
 # took its repeated wires over the slices round by the channels, up to 88.7 fF (run top-0552)
 if {![info exists global_route_args]} {

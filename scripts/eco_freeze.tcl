@@ -1,5 +1,7 @@
 # what the ECO keeps that the sign-off's frozen check does not compare: the power grid's special
-# wires and vias, and the macros' places
+# wires and vias, the macros' places, and the clock tree's topology. The stepping may size and move
+# clock cells to meet its 90 ps limit, which the frozen check's clock_tree item (cells and places)
+# would refuse, so the topology is compared here: each clock net's driver pin and sink pins by name
 set level $::env(LEVEL)
 
 proc open_database {path} {
@@ -44,6 +46,30 @@ proc macro_places {block} {
   return [lsort $places]
 }
 
+proc clock_topology {block} {
+  set nets {}
+  foreach net [$block getNets] {
+    if {[$net isSpecial] || [$net getSigType] ne "CLOCK"} {
+      continue
+    }
+    set drivers {}
+    set sinks {}
+    foreach iterm [$net getITerms] {
+      set pin [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
+      if {[$iterm isOutputSignal]} {
+        lappend drivers $pin
+      } else {
+        lappend sinks $pin
+      }
+    }
+    foreach bterm [$net getBTerms] {
+      lappend drivers [$bterm getName]
+    }
+    lappend nets [list [lsort $drivers] [lsort $sinks]]
+  }
+  return [lsort $nets]
+}
+
 # items of the first list that the second lacks, up to three of them
 proc missing_from {first second} {
   set found {}
@@ -84,4 +110,5 @@ set eco [[open_database $::env(ECO_ODB)] getBlock]
 set status 0
 incr status [compare grid "grid shapes" [grid_shapes $base] [grid_shapes $eco]]
 incr status [compare macros "macro places" [macro_places $base] [macro_places $eco]]
+incr status [compare clocks "clock nets" [clock_topology $base] [clock_topology $eco]]
 exit [expr {$status ? 1 : 0}]

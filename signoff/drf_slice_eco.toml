@@ -60,8 +60,8 @@ reason = "scan chains are stitched after placement, so the RTL declares the port
 
 [frozen]
 start = "build/drf_slice/$base.odb"
-keep = ["ports", "pins", "pin_order", "outline", "logic", "clock_tree"]
-reason = "the next stepping changes only margins, so the ECO keeps the outline, pins, clock tree and logic of the base and may only size, buffer and legalise"
+keep = ["ports", "pins", "pin_order", "outline", "logic"]
+reason = "the next stepping changes only margins, so the ECO keeps the outline, pins and logic of the base and may only size, buffer, move and legalise; the clock tree keeps its topology but its cells may be sized and moved to meet the 90 ps limit, which the clock_tree item (cells and places) would refuse, so the project's own freeze check compares each clock net's driver and sinks with the base's"
 
 [vars]
 base = "final"

@@ -69,10 +69,10 @@ reason = "each domain's reset enters its own reset synchronizer, which test mode
 
 [frozen]
 start = "build/drf_top/$base.odb"
-keep = ["ports", "pins", "pin_order", "outline", "logic", "clock_tree"]
+keep = ["ports", "pins", "pin_order", "outline", "logic"]
 # the top routes signals up to M7, so V7 and above hold only the grid
 layers = ["V7", "M8", "V8", "M9"]
-reason = "the next stepping changes only margins, so the ECO keeps the outline, pins, clock tree and logic of the base and may only size, buffer and legalise"
+reason = "the next stepping changes only margins, so the ECO keeps the outline, pins and logic of the base and may only size, buffer, move and legalise; the clock tree keeps its topology but its cells may be sized and moved to meet the 90 ps limit, which the clock_tree item (cells and places) would refuse, so the project's own freeze check compares each clock net's driver and sinks with the base's"
 
 [vars]
 base = "final"

@@ -36,7 +36,7 @@ damaged() {
   LEVEL=$level BASE_ODB=$base_odb ECO_ODB=$out/$what.odb $openroad_run scripts/eco_freeze.tcl
 }
 
-for name in ${*:-targets_base share_over share_missing grid_removed macro_moved}; do
+for name in ${*:-targets_base share_over share_missing grid_removed macro_moved clock_rewired}; do
   case $name in
     targets_base)
       expect_fail $name "^FAIL targets/.*hold uncertainty \\[5.0\\] ps" \
@@ -51,6 +51,8 @@ for name in ${*:-targets_base share_over share_missing grid_removed macro_moved}
       expect_fail $name "^FAIL grid/$level" damaged grid ;;
     macro_moved)
       expect_fail $name "^FAIL macros/$level" damaged macro ;;
+    clock_rewired)
+      expect_fail $name "^FAIL clocks/$level" damaged clock ;;
     *)
       echo "FAIL $name: no such case"
       status=1 ;;

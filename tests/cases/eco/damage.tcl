@@ -1,4 +1,5 @@
-# a copy of a database with one grid shape removed (WHAT=grid) or one macro moved by a site (WHAT=macro)
+# a copy of a database with one grid shape removed (WHAT=grid), one macro moved by a site (WHAT=macro)
+# or one clock sink moved to another clock net (WHAT=clock)
 set db [odb::dbDatabase_create]
 odb::read_db $db $::env(IN_ODB)
 set block [[$db getChip] getBlock]
@@ -23,6 +24,27 @@ switch $::env(WHAT) {
         $inst setLocation [expr {$x + 54}] $y
         $inst setPlacementStatus $status
         puts "[$inst getName] moved by one site"
+        break
+      }
+    }
+  }
+  clock {
+    set from ""
+    foreach net [$block getNets] {
+      if {[$net isSpecial] || [$net getSigType] ne "CLOCK"} {
+        continue
+      }
+      set sinks [lmap iterm [$net getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
+      if {![llength $sinks]} {
+        continue
+      }
+      if {$from eq ""} {
+        set from [list $net [lindex $sinks 0]]
+      } else {
+        set iterm [lindex $from 1]
+        $iterm disconnect
+        $iterm connect $net
+        puts "[[$iterm getInst] getName]/[[$iterm getMTerm] getName] moved from [[lindex $from 0] getName] to [$net getName]"
         break
       }
     }
