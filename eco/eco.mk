@@ -17,6 +17,14 @@ define eco_run
 	  { tail -30 build/eco/$(1)/logs/$(2)$(4).log; exit 1; }
 endef
 
+# the route session of a round, through the wrapper that retries a router stop on a pin without access
+define eco_route
+	@mkdir -p build/eco/$(1)/logs
+	@echo "[$(1) eco] route$(3)"
+	@LEVEL=$(1) ECO_STEP=route $(2) scripts/eco_route.sh build/eco/$(1)/round/access$(3).txt \
+	  build/eco/$(1)/logs/route$(3).log $(OPENROAD) eco/eco.tcl || { tail -30 build/eco/$(1)/logs/route$(3).log; exit 1; }
+endef
+
 # the level's ECO folder: constraints patched on a copy, the kit, and at the top the partitions' ECO
 # views and layouts in the places where the flow looks for the base's
 define eco_rules
@@ -31,17 +39,23 @@ build/eco/$(1)/constraints/$(1).func.sdc build/eco/$(1)/constraints/$(1).shift.s
 	@ln -sfn ../../../kit build/eco/$(1)/build/kit
 	@for module in $(2); do ln -sfn ../../$$$$module build/eco/$(1)/build/$$$$module; done
 
-build/eco/$(1)/round/8_eco.odb: build/$(1)/$(ECO_START) build/eco/$(1)/constraints/$(1).func.sdc \
+# three rounds, as the base's stage has four: each later round repairs, on the extraction that the round
+# before wrote after its route, what that round's new nets brought. One round alone left control at
+# -14.6 ps of setup (run eco-rev-1215), since its 148 slew and 66 hold buffers were timed without wire
+build/eco/$(1)/round/8_eco_1.odb: build/$(1)/$(ECO_START) build/eco/$(1)/constraints/$(1).func.sdc \
   build/eco/$(1)/constraints/$(1).shift.sdc $(ECO_SCRIPTS_ALL) flow/$(1).tcl $(3)
 	@rm -rf build/eco/$(1)/round
 	@mkdir -p build/eco/$(1)/round
 	@cp build/$(1)/$(ECO_START) build/eco/$(1)/round/7_route.odb
-	$$(call eco_run,$(1),extract)
-	$$(call eco_run,$(1),repair)
-	@mkdir -p build/eco/$(1)/logs
-	@echo "[$(1) eco] route"
-	@LEVEL=$(1) ECO_STEP=route scripts/eco_route.sh build/eco/$(1)/round/access.txt build/eco/$(1)/logs/route.log \
-	  $(OPENROAD) eco/eco.tcl || { tail -30 build/eco/$(1)/logs/route.log; exit 1; }
+	$$(call eco_run,$(1),extract,ECO_OUT=8_eco_1)
+	$$(call eco_run,$(1),repair,ECO_OUT=8_eco_1,_1)
+	$$(call eco_route,$(1),ECO_OUT=8_eco_1,_1)
+build/eco/$(1)/round/8_eco_2.odb: build/eco/$(1)/round/8_eco_1.odb
+	$$(call eco_run,$(1),repair,ECO_IN=8_eco_1.odb ECO_OUT=8_eco_2 ECO_SPEF=reports/8_eco_1_out.spef,_2)
+	$$(call eco_route,$(1),ECO_OUT=8_eco_2,_2)
+build/eco/$(1)/round/8_eco.odb: build/eco/$(1)/round/8_eco_2.odb
+	$$(call eco_run,$(1),repair,ECO_IN=8_eco_2.odb ECO_OUT=8_eco ECO_SPEF=reports/8_eco_2_out.spef,_3)
+	$$(call eco_route,$(1),ECO_OUT=8_eco,_3)
 
 # finish.tcl takes 8_eco.odb, which here is the round's result
 build/eco/$(1)/final.odb build/eco/$(1)/final.gds build/eco/$(1)/final.spef build/eco/$(1)/final.v \
