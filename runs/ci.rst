@@ -36,3 +36,5 @@ Run ``ci-0212`` (commit 6fc0269; clean clone, empty HOME) passed every job and f
 Run ``ci-0645`` (commit e98a4e4: the ECO stage in the chain, the top's crossing step, the kept reset copies and the slice's gating simulation; clean clone, empty HOME) passed every job and finished with exit 0 in 1,319 s (21 min 59 s), while ECO rounds and the top's detailed route used most of the other cores. Benches pass at every level (top 16 of 16 items, slice and control 15 of 15), the mutant bars hold, the reset simulation passes and fails as it must on a 2-edge reset, the gating simulation passes and fails as it must on each of its three edited copies, and the slice's flow checks pass, the floorplan check failing on the wrong orientation as it must.
 
 Run ``ci-0837`` (commit 40203ef: the ECO rounds' later commits, which CI does not exercise, and the records; clean clone, empty HOME) passed every job the same way and finished with exit 0 in 1,390 s (23 min 10 s), while the top's ECO round used eight cores.
+
+Run ``ci-1330`` (commit 2b7c265: the ECO rounds' clock buffer moves, the reset ports' hold, the revision's three rounds and the freeze check's clock topology; clean clone, empty HOME) passed every job and finished with exit 0 in 503 s (8 min 23 s). Its log went with the machine that was replaced at about 13:50; only its exit status and time were read from it.

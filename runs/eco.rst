@@ -89,13 +89,13 @@ worst pin slew at SS (limit 120 ps)           188.7 ps         128.3 ps
 
 Slew and hold improved, setup got worse. The worst path after the round runs from ``iss_reg[9]`` through ``load_slew9163``, one of the slew buffers that ``repair_design`` put on the issue inputs' nets, which the repair judged without wire. The round therefore still makes new nets that it cannot time until the next extraction. A second pass on the round's own extraction, or buffers placed with an estimate of their wire, is needed before the stage can go into the chain. The slice's round (80 slew buffers on 47 nets, 63 hold buffers, no setup miss before it; 110 nets rerouted, 62,215 of 62,403 fill cells back) ended its router's passes with 867, 73, 61, 14, 2, 2 and 0 violations in 30 min on four threads:
 
-============================================= ================ ==================
-Figure, drf_slice (the round's own extraction) before          after
-============================================= ================ ==================
-setup WNS at SS                               +15.02 ps        +14.08 ps
-hold WNS at FF (TNS)                          -3.01 ps (-17.5) -0.92 ps (-0.9)
-worst pin slew at SS (limit 120 ps)           141.8 ps         **178.4 ps**
-============================================= ================ ==================
+============================================== ================ ==================
+Figure, drf_slice (the round's own extraction) before           after
+============================================== ================ ==================
+setup WNS at SS                                +15.02 ps        +14.08 ps
+hold WNS at FF (TNS)                           -3.01 ps (-17.5) -0.92 ps (-0.9)
+worst pin slew at SS (limit 120 ps)            141.8 ps         **178.4 ps**
+============================================== ================ ==================
 
 Here the worst slew grew: the input of ``place10359``, a buffer that the round did not touch, is driven over a longer wire once the round's buffers were placed and routed. One round thus mends what its own extraction shows and leaves new misses that only the next extraction shows.
 
@@ -113,22 +113,22 @@ Run ``eco-0440`` is ``make drf_ctrl-eco THREADS=4`` and ``make drf_slice-eco THR
 
 First round:
 
-============================================= ========================= =========================
-Figure                                        drf_ctrl                  drf_slice
-============================================= ========================= =========================
-setup WNS before                              -7.30 ps                  +15.02 ps
-hold WNS before                               +1.97 ps                  -3.01 ps
-pins over 120 ps before (worst)               108 (188.7 ps)            274 (141.8 ps)
-drivers swapped                               9                         10
-slew buffers (nets)                           19 (14)                   198 (111)
-setup repair                                  29 resized, -3.3 ps est.  none needed
-hold buffers                                  19                        63
-nets rerouted / kept                          145 / 29,177              200 / 34,664
-router                                        22 min 21 s               30 min 55 s
-setup WNS after                               **-19.65 ps** (TNS -1,110) +14.68 ps
-hold WNS after                                +4.85 ps                  +4.37 ps
-pins over 120 ps after (worst)                0                         **12 (217.8 ps)**
-============================================= ========================= =========================
+============================================= =========================== =========================
+Figure                                        drf_ctrl                    drf_slice
+============================================= =========================== =========================
+setup WNS before                              -7.30 ps                    +15.02 ps
+hold WNS before                               +1.97 ps                    -3.01 ps
+pins over 120 ps before (worst)               108 (188.7 ps)              274 (141.8 ps)
+drivers swapped                               9                           10
+slew buffers (nets)                           19 (14)                     198 (111)
+setup repair                                  29 resized, -3.3 ps est.    none needed
+hold buffers                                  19                          63
+nets rerouted / kept                          145 / 29,177                200 / 34,664
+router                                        22 min 21 s                 30 min 55 s
+setup WNS after                               **-19.65 ps** (TNS -1,110)   +14.68 ps
+hold WNS after                                +4.85 ps                    +4.37 ps
+pins over 120 ps after (worst)                0                           **12 (217.8 ps)**
+============================================= =========================== =========================
 
 Control's setup misses after the first round start at the issue inputs and pass ``wire9169``, a BUFx4f slew buffer with 11 loads that the round judged without wire (44.1 ps, 53.7 ps slew at the XOR behind it); the slice's worst slew is again at ``place10359``, a buffer that the round did not touch, whose input net came back longer from the router.
 
@@ -192,3 +192,45 @@ Run ``top-eco-0825`` repeated that first round by hand at commit aaef5ed, on the
     wire19410/A     120.00  784.32 -664.32 (VIOLATED)
 
 The slew buffers that ``repair_design`` put on the upright legs stood over the slices, were moved to the slices' edges by legalising, and drive the legs from there; with the router's layers chosen by resistance the worst slew fell from 1,548 to 784 ps, but the round cannot mend legs that no cell can stand beside. The legs were moved into the channels between the slices in the top's crossing step (run ``top-0915``).
+
+The next stepping's revision
+----------------------------
+
+The revision (``eco/eco.mk``, ``make LEVEL-eco-final``) runs on a copy of each level's final routed base database, in ``build/eco/LEVEL``, with the constraints of ``eco/LEVEL.patch`` applied to copies: a hold uncertainty of 10 ps and a maximum transition of 90 ps. The base keeps 5 ps and 120 ps. The rounds are the base's (``flow/eco.tcl``), with the bounds of ``eco/eco.tcl``.
+
+First tries, runs eco-rev-1146 and eco-rev-1215
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Run ``eco-rev-1146`` (one round, the base's margins of 10% of the slew limit and 5 ps of hold) stopped at the slice with ``RSZ-0060``: ``repair_design`` wanted 1,179 slew buffers, since every net between 81 and 90 ps fell inside the margin, and hold repair stopped at its cap. Probe ``slice-rev-1215b`` repeated the slice's repair with drivers taking the smallest stronger size of their kind, 3% of slew margin and 2 ps of hold margin (commit 7a236c8): some 640 changes, of which 288 drivers sized, 216 slew buffers, 132 hold buffers and 2 clock buffers moved, or 1.9% of the slice's 34,470 placed cells against the 4% (1,379 cells) that the stepping allows. No route followed the probe.
+
+Run ``eco-rev-1215`` ran that one round on control's final base (commit 7a236c8). It sized 118 drivers, added 148 slew buffers and 66 hold buffers, resized 15 cells, swapped 8 pins and moved one tie. After its route, by its own extraction with the revision's constraints:
+
+::
+
+    setup WNS at SS -14.57 ps    hold WNS at FF +0.30 ps    worst slew 91.1 ps (limit 90 ps)
+
+The 148 slew buffers and 66 hold buffers were timed without wire, as in the base's first rounds. The slice's run in eco-rev-1215 was stopped by the machine's memory (three detailed routes at once).
+
+Three rounds, run eco-rev-1254
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Commit 2b7c265 gives the revision three rounds, each repairing on the extraction that the round before wrote after its route. Run ``eco-rev-1254`` ran the second and third rounds on eco-rev-1215's control result (renamed as the first round's):
+
+============================================= ========================= =========================
+Figure (the round's own extraction)           second round              third round
+============================================= ========================= =========================
+drivers sized                                 1                         0
+slew buffers                                  16                        2
+cells resized for setup                       63                        2
+pin swaps                                     20                        9
+hold buffers                                  2                         1
+setup WNS at SS after                         +0.84 ps                  +3.95 ps
+hold WNS at FF after (10 ps uncertainty)      +1.94 ps                  +2.02 ps
+pins over 90 ps after                         --                        0
+============================================= ========================= =========================
+
+Over the three rounds control's revision sized 119 drivers, resized 80 cells, added 166 slew buffers and 69 hold buffers and moved one tie: 435 instances, 1.5% of its 29,135 placed cells against the 4% (1,165). Pin swaps change no instance and are not counted there; the sign-off command's frozen check gives the share that ``scripts/eco_share.py`` holds to 4%, and it has not run on the revision.
+
+Control's final stage of eco-rev-1254 and the slice's three rounds (run ``eco-rev-1345``, ``make drf_slice-eco-final``) were under way when the machine was stopped at about 13:50, and their databases and logs were lost. The counts of nets over 90 ps and of hold endpoints under 10 ps before each level's revision, which those logs held, are therefore not in this record; the clean run ``clean-1352`` rebuilds the revision of every level and gives them again. The top's revision has not run: it needs the partitions' revision views.
+
+A fault in the Makefile came to light here: ``ECO_SCRIPTS`` was set inside the route rules, so the first level's ECO stamp (the slice's) had been made before the list existed and left the ECO scripts out. Commit 6c0f562 sets it before the rules.

@@ -81,6 +81,12 @@ top-0915        7047f6a   drf_top    detailed route   -39.3        -1,246       
 top-eco-1000    481462b   drf_top    ECO round 1      +16.3        0            0         +4.3   --         0      --
 top-eco-1000    481462b   drf_top    ECO round 2      +16.5        0            0         +5.1   --         0      --
 top-final-1059  ad04699   drf_top    final            0.0          0            0         0.0    --         --     --
+top-timing-1130 ad04699   drf_top    sign-off timing  met          0            0         -23.8  --         --     -- (4)
+top-eco-1242    7a236c8   drf_top    ECO round 3      +16.4        0            0         +1.7   --         --     --
+eco-rev-1215    7a236c8   drf_ctrl   revision rnd 1   -14.6        --           --        +0.3   --         --     -- (5)
+eco-rev-1254    (tree)    drf_ctrl   revision rnd 2   +0.8         0            0         +1.9   --         --     -- (5)
+eco-rev-1254    (tree)    drf_ctrl   revision rnd 3   +4.0         0            0         +2.0   --         --     -- (5)
+ci-1330         2b7c265   drf_slice  global place.    --           --           --        --     --         --     --
 =============== ========= ========== ================ ============ ============ ========= ====== ========== ====== ===================
 
 (1) Flops behind always-enabled clock gates were not timed: OpenSTA drops an ASAP7 ICG's clock arc once its enable is tied high. The flow now reads library copies without those arc conditions (``flow/kit.tcl``).
@@ -88,6 +94,12 @@ top-final-1059  ad04699   drf_top    final            0.0          0            
 (2) The partitions' timing views were written from their unbuffered placed netlists, with clock latencies of 1.0 to 1.8 ns. From ``place-0254`` on, each view is written after a trial clock tree in that corner's own session.
 
 (3) The flow's library copies and its timing repair were added while these runs were under way, so which flops they timed is not certain. They are not comparable with ``place-0254``.
+
+(4) The sign-off command's slack item on the top's final layout (``top-timing-1130``, ``runs/top-setup.rst``): setup met in both modes; the hold figure is shift mode's at FF, on the one failing endpoint (``rst_n`` to the reset synchronizer's first stage), -32.1 ps at SS.
+
+(5) The next stepping's revision, timed with its own constraints: hold is the slack with 10 ps of hold uncertainty at FF, and the slew limit is 90 ps (``runs/eco.rst``).
+
+The machine that held the build folder was replaced at about 13:50 on 2026-12-21, during top-eco-1242's fourth round and the revision's runs; every database and log of the runs above went with it. Run ``clean-1352`` (``make -k -j2 THREADS=7 signoff`` on a clean clone of commit 2b7c265 with an empty build folder) rebuilds every level of both revisions from the start.
 
 ``(tree)`` marks a run on a working tree between commits; those rows show where the figures came from and are not reproducible from a commit. ``ctrl-round3`` ran the flow in a scratch build on the RTL of commit d6ccb16. ``place-0254`` is ``make -j 3 place THREADS=4`` from an empty build folder on a clean clone. ``place-0328`` rebuilt control, and the top on its new views, in the same folder after the fifth control scan chain (commit 8dbe849); its floorplan check passes with five chains of 870 and 871 flops. ``place-0632`` is ``make -j 2 place THREADS=4`` from an empty build folder on a clean clone of commit fde09be, with the synchronous resets, the new dispatch and allocation rules and the top's scan stage, in 23 minutes. ``place-0930`` rebuilt every level in the same clone at commit 7859739, whose flow gives the partitions' trial trees SLVT clock buffers, in 25 minutes: the partitions came out the same, and the top at -43.5 ps on one endpoint (``u_ctrl/rel_regs[0]``), within the 47 ps target with less room.
 

@@ -100,3 +100,28 @@ The ECO stage's first round on it (run ``top-eco-1000``, ``make drf_top-eco THRE
 
 The clock pins of four gate copies on the top's free branch are over the limit by up to 2.6 ps; the ECO rounds leave clock nets to the tree stage, so those need the tree stage or a round that may resize clock buffers. The second round swapped one driver, added 9 slew buffers and 2 hold buffers and routed 13 nets; after it, setup +16.46 ps, hold +5.07 ps, and only the four clock pins over the limit (122.6 ps at most). The third round found nothing to mend and skipped the router ("no net lost its wires"); the fourth did the same. The final stage (run ``top-final-1059``, ``make drf_top-final THREADS=12`` at commit ad04699) then wrote the top's final layout; its own report shows no negative setup or hold slack at SS and FF. The sign-off has not run on it.
 
+
+Sign-off timing on the final layout, run top-timing-1130
+--------------------------------------------------------
+
+Run ``top-timing-1130`` is ``signoff run signoff/drf_top.toml --only slack,clocks,electrical,corners,parasitics,sdc,constrained,exceptions -j 4`` in a folder of its own, on top-final-1059's layout (commit ad04699). Of its checks, parasitics and corners passed; slack and electrical were open; the verdicts of clocks, sdc, constrained and exceptions were not read before the machine that held the run was stopped, and the run's reports went with it.
+
+- **slack**: setup met in both modes at every corner. Hold failed at one endpoint of 9,456, in shift mode only: ``rst_n`` to ``u_reset_sync.u_sync.stage1_reg/D``, at -32.1 ps (SS), -23.1 ps (TT) and -23.8 ps (FF). Functional mode holds the reset ports' hold paths false, and the ECO rounds timed hold with the functional constraints, so no round saw this path.
+- **electrical**: the four clock pins of ``u_gate_free.u_icg_copy56`` to ``copy59`` at up to 122.6 ps against 120 ps. Their driver, the BUFx12f ``clkbuf_2_1_0_clk_core_north``, stands at (227, 173) um, some 70 um from its ten gate copies; its own output slew is 36.7 ps, so the wire, not the cell, is the cause.
+
+Probe ``top-rst`` read the final database with the reset ports' hold timed as shift mode times it (the functional false path taken back, input delay -min 0 at the ports): it showed -31.7 ps on the same endpoint, and three hold buffers placed by ``repair_timing -hold`` there mended it by the probe's own estimate. The probe's script was not kept.
+
+Commit 6c0f562 adds both fixes to the ECO rounds (``flow/eco.tcl``): a clock buffer whose sinks are over the slew limit moves to the middle of those sinks (``eco_move_clock_buffers``), and hold is timed from ``rst_n`` and ``csr_rst_n`` as shift mode times it. Commit 7a236c8 makes a slew driver take the smallest stronger size of its kind in place of the strongest.
+
+Rounds three and four again, run top-eco-1242
+---------------------------------------------
+
+Run ``top-eco-1242`` is ``make drf_top-final THREADS=4`` at commit 7a236c8, on top-eco-1000's second round (the base's ECO stamp was refreshed by hand, so that rounds one and two were kept and rounds three and four ran with the new script). Its third round moved the BUFx12f to (255.6, 241.6) um, among its gate copies, and added three hold buffers. Its own extraction after that round's route:
+
+::
+
+    worst slack max 16.36    worst slack min 1.71    slew violations: 0
+
+The fourth round added two hold buffers; its route was under way when the machine was stopped, and the run, the database and its logs were lost. The hold of +1.71 ps is under the rounds' 5 ps margin but met. No final stage or sign-off ran on this layout.
+
+The clean run ``clean-1352`` (``make -k -j2 THREADS=7 signoff`` on a clean clone of commit 2b7c265 with an empty build folder) rebuilds every level with these rounds from the start.
