@@ -3,7 +3,7 @@
 
 # the routed database that the round starts from
 ECO_START ?= final.odb
-ECO_SCRIPTS_ALL := eco/eco.tcl $(ECO_SCRIPTS) flow/finish.tcl flow/gds.py $(FLOW_COMMON)
+ECO_SCRIPTS_ALL := eco/eco.tcl $(ECO_SCRIPTS) $(FLOW_COMMON)
 ECO_VIEWS := $(foreach p,$(PARTITIONS),build/eco/$(p)/abstract/$(p).lef $(foreach c,$(CORNERS),build/eco/$(p)/abstract/$(p)_$(c).lib))
 ECO_LAYOUTS := $(foreach p,$(PARTITIONS),build/eco/$(p)/final.gds)
 
@@ -30,8 +30,10 @@ endef
 define eco_rules
 $(1)-eco-final: build/eco/$(1)/final.odb build/eco/$(1)/final.gds
 
-build/eco/$(1)/constraints/$(1).func.sdc build/eco/$(1)/constraints/$(1).shift.sdc &: \
-  constraints/$(1).func.sdc constraints/$(1).shift.sdc eco/$(1).patch
+# each step reruns when the content of its inputs changes, not their dates, as the base's stages do
+build/eco/$(1)/.constraints.stamp: FORCE
+	$$(call stamp,constraints/$(1).func.sdc constraints/$(1).shift.sdc eco/$(1).patch,)
+build/eco/$(1)/constraints/$(1).func.sdc build/eco/$(1)/constraints/$(1).shift.sdc &: build/eco/$(1)/.constraints.stamp
 	@rm -rf build/eco/$(1)/constraints
 	@mkdir -p build/eco/$(1)/constraints build/eco/$(1)/build
 	@cp constraints/$(1).func.sdc constraints/$(1).shift.sdc build/eco/$(1)/constraints/
@@ -42,8 +44,10 @@ build/eco/$(1)/constraints/$(1).func.sdc build/eco/$(1)/constraints/$(1).shift.s
 # three rounds, as the base's stage has four: each later round repairs, on the extraction that the round
 # before wrote after its route, what that round's new nets brought. One round alone left control at
 # -14.6 ps of setup (run eco-rev-1215), since its 148 slew and 66 hold buffers were timed without wire
-build/eco/$(1)/round/8_eco_1.odb: build/$(1)/$(ECO_START) build/eco/$(1)/constraints/$(1).func.sdc \
-  build/eco/$(1)/constraints/$(1).shift.sdc $(ECO_SCRIPTS_ALL) flow/$(1).tcl $(3)
+build/eco/$(1)/.round.stamp: build/$(1)/$(ECO_START) build/eco/$(1)/constraints/$(1).func.sdc \
+  build/eco/$(1)/constraints/$(1).shift.sdc $(3) $(KIT_LIBS) FORCE
+	$$(call stamp,$$(filter-out FORCE,$$^) $(ECO_SCRIPTS_ALL) flow/$(1).tcl,$(OPENROAD_VERSION))
+build/eco/$(1)/round/8_eco_1.odb: build/eco/$(1)/.round.stamp
 	@rm -rf build/eco/$(1)/round
 	@mkdir -p build/eco/$(1)/round
 	@cp build/$(1)/$(ECO_START) build/eco/$(1)/round/7_route.odb
@@ -58,8 +62,11 @@ build/eco/$(1)/round/8_eco.odb: build/eco/$(1)/round/8_eco_2.odb
 	$$(call eco_route,$(1),ECO_OUT=8_eco,_3)
 
 # finish.tcl takes 8_eco.odb, which here is the round's result
+build/eco/$(1)/.final.stamp: build/eco/$(1)/round/8_eco.odb build/eco/$(1)/constraints/$(1).func.sdc $(4) \
+  $(KIT_LIBS) FORCE
+	$$(call stamp,$$(filter-out FORCE,$$^) eco/eco.tcl flow/finish.tcl flow/gds.py $(FLOW_COMMON) flow/$(1).tcl,$(OPENROAD_VERSION) $(FLOW_HOME))
 build/eco/$(1)/final.odb build/eco/$(1)/final.gds build/eco/$(1)/final.spef build/eco/$(1)/final.v \
-  build/eco/$(1)/reports/clock_latency.txt &: build/eco/$(1)/round/8_eco.odb $(4)
+  build/eco/$(1)/reports/clock_latency.txt &: build/eco/$(1)/.final.stamp
 	@ln -sfn round/8_eco.odb build/eco/$(1)/8_eco.odb
 	$$(call eco_run,$(1),final)
 endef
@@ -73,9 +80,12 @@ $(eval $(call eco_rules,drf_top,$(PARTITIONS),$(ECO_VIEWS),$(ECO_LAYOUTS)))
 # timing views and LEF of a partition's ECO layout, one corner a session
 eco-views: $(ECO_VIEWS)
 define eco_view_rules
-build/eco/$(1)/abstract/$(1).lef: build/eco/$(1)/final.odb build/eco/$(1)/final.spef
+build/eco/$(1)/.abstract.stamp: build/eco/$(1)/final.odb build/eco/$(1)/final.spef \
+  build/eco/$(1)/constraints/$(1).func.sdc $(KIT_LIBS) FORCE
+	$$(call stamp,$$(filter-out FORCE,$$^) eco/eco.tcl flow/abstract.tcl $(FLOW_COMMON) flow/$(1).tcl,$(OPENROAD_VERSION))
+build/eco/$(1)/abstract/$(1).lef: build/eco/$(1)/.abstract.stamp
 	$$(call eco_run,$(1),abstract,ABSTRACT_STAGE=final CORNER=lef,_lef)
-build/eco/$(1)/abstract/$(1)_%.lib: build/eco/$(1)/final.odb build/eco/$(1)/final.spef
+build/eco/$(1)/abstract/$(1)_%.lib: build/eco/$(1)/.abstract.stamp
 	$$(call eco_run,$(1),abstract,ABSTRACT_STAGE=final CORNER=$$*,_$$*)
 endef
 $(foreach p,$(PARTITIONS),$(eval $(call eco_view_rules,$(p))))
