@@ -128,11 +128,16 @@ signoff-eco: signoff-drf_top_eco eco-own-checks
 signoff: signoff-eco
 
 # hand-off views of both revisions from their final databases: layout, abstract, Liberty at each
-# corner, netlist, parasitics and the constraints of each mode
+# corner, netlist, parasitics and the constraints of each mode, written as plain SDC on the final layout
 handoff_base = build/$(1)
 handoff_eco = build/eco/$(1)
 handoff_sdc_base = constraints
 handoff_sdc_eco = build/eco/$(1)/constraints
+# the folder that a revision's flow runs in, and its build folder from there
+handoff_root_base = .
+handoff_root_eco = build/eco/$(1)
+handoff_build_base = build/$(1)
+handoff_build_eco = .
 HANDOFF := $(foreach r,base eco,$(foreach l,$(LEVELS),build/handoff/$(r)/$(l)/.done))
 handoff: $(HANDOFF)
 
@@ -142,14 +147,31 @@ build/handoff/$(1)/$(2)/.done: $(call handoff_$(1),$(2))/final.gds $(call handof
   $(foreach c,$(CORNERS),$(call handoff_$(1),$(2))/abstract/$(2)_$(c).lib) \
   $(foreach m,func shift,$(call handoff_sdc_$(1),$(2))/$(2).$(m).sdc)
 	@rm -rf $$(@D)
-	@mkdir -p $$(@D)
+	@mkdir -p $$(@D) build/handoff/logs
 	@echo "[handoff] $(1) $(2)"
 	@cp $(call handoff_$(1),$(2))/final.gds $$(@D)/$(2).gds
 	@cp $(call handoff_$(1),$(2))/final.v $$(@D)/$(2).v
 	@cp $(call handoff_$(1),$(2))/final.spef $$(@D)/$(2).spef
 	@cp $(call handoff_$(1),$(2))/abstract/$(2).lef $$(@D)/$(2).lef
 	@for corner in $(CORNERS); do cp $(call handoff_$(1),$(2))/abstract/$(2)_$$$$corner.lib $$(@D)/; done
-	@for mode in func shift; do cp $(call handoff_sdc_$(1),$(2))/$(2).$$$$mode.sdc $$(@D)/; done
+	@for mode in func shift; do \
+	  out=$$$$(realpath $$(@D))/$(2).$$$$mode.sdc; root=$$$$(pwd); \
+	  ( cd $(call handoff_root_$(1),$(2)) && LEVEL=$(2) BUILD_DIR=$(call handoff_build_$(1),$(2)) MODE=$$$$mode SDC_OUT=$$$$out \
+	    $(OPENROAD) $$$$root/flow/handoff_sdc.tcl ) > build/handoff/logs/$(1)_$(2)_$$$$mode.log 2>&1 || \
+	    { tail -20 build/handoff/logs/$(1)_$(2)_$$$$mode.log; exit 1; }; \
+	done
 	@touch $$@
 endef
 $(foreach r,base eco,$(foreach l,$(LEVELS),$(eval $(call handoff_rules,$(r),$(l)))))
+
+# release 1.0: the sign-off command's release bars, under which nothing may be open, on every level of
+# both revisions, after make signoff has built and signed them off
+RELEASE_CONFIGS := $(LEVELS) $(addsuffix _eco,$(LEVELS))
+.PHONY: release
+release: signoff
+	@mkdir -p build/signoff
+	@status=0; for config in $(RELEASE_CONFIGS); do \
+	  code=0; signoff run signoff/$$config.toml --release -j $(SIGNOFF_JOBS) --out build/signoff/release_$$config \
+	    > build/signoff/release_$$config.log 2>&1 || code=$$?; \
+	  echo "$$config: $$(tail -1 build/signoff/release_$$config.log)"; [ $$code = 0 ] || status=1; \
+	done; exit $$status

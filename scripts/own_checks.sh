@@ -1,11 +1,11 @@
 #!/usr/bin/env bash
-# the project's own checks on the routed levels: scripts/own_checks.sh [eco] [flat] [clock] [ir] [power] [slvt] [hold] [scan]
+# the project's own checks on the routed levels: scripts/own_checks.sh [eco] [flat] [clock] [ir] [power] [slvt] [hold] [scan] [reset]
 set -uo pipefail
 cd "$(dirname "$0")/.."
 
 out=${OUT_DIR:-build/own_checks}
 threads=${THREADS:-4}
-checks=${*:-eco flat clock ir power slvt hold scan}
+checks=${*:-eco flat clock ir power slvt hold scan reset}
 mkdir -p "$out"
 status=0
 
@@ -36,7 +36,11 @@ for check in $checks; do
         run flat_$corner env CORNER=$corner OUT_DIR=$out sta -no_init -no_splash -exit scripts/flat_timing.tcl
       done ;;
     clock)
-      run clock_tree env CORNER=slow sta -no_init -no_splash -exit scripts/clock_tree.tcl ;;
+      # skew is judged at SS and at FF, where the wire-dominated top tree and the cell-dominated partition
+      # trees part the most
+      for corner in slow fast; do
+        run clock_tree_$corner env CORNER=$corner sta -no_init -no_splash -exit scripts/clock_tree.tcl
+      done ;;
     ir)
       run ir_split python3 scripts/ir_split.py ;;
     power)
@@ -52,8 +56,11 @@ for check in $checks; do
     scan)
       run scan_sim env BUILD_DIR=$out/scan_sim scripts/scan_sim.sh --database drf_slice=build/drf_slice/final.odb \
         --database drf_ctrl=build/drf_ctrl/final.odb --database drf_top=build/drf_top/final.odb ;;
+    reset)
+      # the four-state reset simulation of the RTL, which CI also runs
+      run reset_sim env BUILD_DIR=$out/reset_sim scripts/reset_sim.sh ;;
     *)
-      echo "no check $check: eco, flat, clock, ir, power, slvt, hold or scan"
+      echo "no check $check: eco, flat, clock, ir, power, slvt, hold, scan or reset"
       exit 2 ;;
   esac
 done
