@@ -3,7 +3,7 @@ Mirach-RF design review
 
 The architecture plan was reviewed against the requirements before design work began, and read again later against the same requirements (R11 to R15). Each finding is shown by a concrete failing case, and the plan was changed as the Fix column says. Later changes to the architecture are reviewed in the same way and added here.
 
-The last column names the test or run that covers each fix and the run that last passed it. R7 and R10 have no result yet.
+The last column names the test or run that covers each fix and the run that last passed it.
 
 .. list-table::
    :header-rows: 1
@@ -48,7 +48,7 @@ The last column names the test or run that covers each fix and the run that last
      - A partition-level clock gate takes its enable from state behind it. At power-up it can read idle, and the free list, rename valid bits and counters never see a reset edge.
      - moderate
      - The domain's reset is ORed into the functional enable of every clock gate, and the minimum reset pulse covers the reset pipeline.
-     - The four-state reset simulation, which comes with the first full pass, and the sign-off gate simulation from random starts. Neither has run yet.
+     - The four-state reset simulation (``scripts/reset_sim.sh``), which CI runs and requires to fail with a reset of two edges (passed in run ``ci-1330``), and the sign-off command's gate simulation, which passed at both partitions in runs ``signoff-0748`` and ``signoff-0756``.
    * - R8
      - With a 30/35/35 split control keeps 330 ps for the issue path, about 265 ps of logic after setup and uncertainty, while three 256-entry rename reads take about 420 ps in LVT at SS.
      - serious
@@ -63,7 +63,7 @@ The last column names the test or run that covers each fix and the run that last
      - The 16 bank macros put about 1.5 W/mm² into the slices' macro row before any standard cell. A top grid with bumps 50 um apart is estimated to drop 2.7% at 1.6 W/mm², while a partition's own drop is about 0.2%, so the top needs most of the 3%.
      - moderate
      - The drop limit is split as 2.4% for the top and 0.6% for each partition. The top is fed from bumps on M9, given to the analysis as pads, with a bump of each rail over every slice's macro row.
-     - The drop analysis of each level at the first routed database. Not run yet.
+     - The drop analysis of each level and the own check of the split (``scripts/ir_split.py``): the slice 0.345% and control 0.552% in run ``signoff-1405``, the top 1.65% on VDD and 1.55% on VSS in run ``signoff-1831``, fed over every M9 strap. The drop from the planned bumps has not been analysed.
    * - R11
      - The core is reset alone while the issuer and launcher keep running. ``rst_n`` falls 200 ps before an edge, and a synchronizer that asserts at once drops ``iss_ready``, ``opd_valid``, ``alc_gnt_valid`` and ``alc_free_count`` well inside their neighbours' setup window, so some of their flops see the transfer and others do not. Timing analysis starts such a change at an asynchronous pin and zero-delay simulation cannot show it.
      - serious
@@ -93,7 +93,7 @@ The last column names the test or run that covers each fix and the run that last
 Review of the corrected plan
 ----------------------------
 
-The corrected plan (sizes, outlines, clock balancing and port capture) was read at RTL freeze against the requirements and the misses of the first full sign-off run, signoff-1831. Five faults were found, and the plan and the RTL were changed as the Fix column says. Every testbench case named below passed in run ``fn-top-2300`` on the changed RTL, and none of the layout figures has been measured yet, since no level has been routed with the changes.
+The corrected plan (sizes, outlines, clock balancing and port capture) was read at RTL freeze against the requirements and the misses of the first full sign-off run, signoff-1831. Five faults were found, and the plan and the RTL were changed as the Fix column says. Every testbench case named below passed in run ``fn-top-2300`` on the changed RTL. The partitions were routed and signed off with the changes (runs ``signoff-0748`` and ``signoff-0756``); the top's sign-off has run only its timing items, on a layout that was later lost with its machine (run ``top-timing-1130``).
 
 .. list-table::
    :header-rows: 1
@@ -108,27 +108,27 @@ The corrected plan (sizes, outlines, clock balancing and port capture) was read 
      - Peak needs one operand transfer a cycle. If ``opd_ready`` were registered before it acts, the stage could refill only one edge after each transfer and would give 50% of peak. If instead it drives the 1,547 data enables of the operand stage across the die within its 473 ps, it misses setup as ``wb_valid`` did.
      - serious
      - The operand stage is a two-entry ring used alternately. An entry is loaded only if it was free at the start of the cycle, so its load enable comes from flops and ``offer_valid`` alone, and ``opd_ready`` reaches only the read pointer (with a copy for each slice's column), the entry valids and ``opd_stage_ready``.
-     - ``test=workload`` with ``opd_ready`` random (85.3% of peak) and in fixed patterns (alternating, 19 of 20 and 4 of 7 cycles high), which fails below 80% whenever ``opd_ready`` is high in at least 95% of cycles; over seeds 1 to 6, 83.5 to 85.3%. The top's setup at SS on ``opd_ready`` has no result yet.
+     - ``test=workload`` with ``opd_ready`` random (85.3% of peak) and in fixed patterns (alternating, 19 of 20 and 4 of 7 cycles high), which fails below 80% whenever ``opd_ready`` is high in at least 95% of cycles; over seeds 1 to 6, 83.5 to 85.3%. The top's setup at SS, ``opd_ready`` included, met in both modes in run ``top-timing-1130``.
    * - R17
      - Registering ``wb_valid`` alone keeps the gate path: launched from a flop, the path through an AND, 17 repeaters and 64 early-clocked gate copies still misses by about 100 ps. If the data then waits one more edge for those gates, an issue accepted on the same edge reaches control first and reads the old register (R1 again).
      - serious
      - Every input port of the core domain (issue, release, allocation request, write-back) is captured on its arrival edge in flops on the free root, with no clock gate or enable, and only the registered valid qualifies the fields. Write-back still reaches control and the slices on edge 1.
-     - ``test=hazard`` with same-edge write-back and issue pairs for every write size, full and partial lanes, vector and scalar, with the operand stage free and held full, and write-back, issue, release and allocation request of one warp on one edge. The top's setup at SS and idle power with the ungated flops have no result yet.
+     - ``test=hazard`` with same-edge write-back and issue pairs for every write size, full and partial lanes, vector and scalar, with the operand stage free and held full, and write-back, issue, release and allocation request of one warp on one edge. The top's setup at SS met in both modes in run ``top-timing-1130``; idle power with the ungated flops has no result yet.
    * - R18
      - The reset synchronizer stands at the north edge, 225 to 530 um from the south pins, so a port output forced from it changes after the partner's budget, and a transfer can be counted on one side only (``opd_valid`` missed its output budget by 26 ps in signoff-1831).
      - serious
      - Registered copies of the synchronizer output, one for the north strip and one for the south strip, close the readies, ``opd_valid``, ``alc_gnt_valid`` and ``alc_free_count`` after the third rising edge of ``clk`` at which ``rst_n`` is low. The logic behind them enters reset on the fifth, and every output port leaves a flop through at most the AND with its strip's copy.
-     - ``test=reset_late``: ``rst_n`` falls 10 to 300 ps before or after a rising edge in mid-traffic, with an offer on every port at the first, second or third edge, and a monitor fails on any change of those ports away from a rising edge. The top's setup and slew on the copies have no result yet.
+     - ``test=reset_late``: ``rst_n`` falls 10 to 300 ps before or after a rising edge in mid-traffic, with an offer on every port at the first, second or third edge, and a monitor fails on any change of those ports away from a rising edge. The top's setup met in run ``top-timing-1130``; the slew on the copies has no full sign-off result yet.
    * - R19
      - Shift mode times ``csr_clk`` and ``clk`` as one clock, so the register port's request synchronizer misses hold by 237 ps, which the ECO cannot fix with the tree frozen.
      - moderate
      - The two clocks are asynchronous in shift too, with the same bounded crossings as in ``func``, since every chain stays in one domain and a flop in shift takes its scan input, never a synchronizer's data.
-     - The top's shift-mode hold in sign-off and the scan shift simulation; no result yet on a layout with the change.
+     - The top's shift-mode hold in sign-off and the scan shift simulation. In run ``top-timing-1130`` shift-mode hold failed on one endpoint only, the reset synchronizer's first stage from ``rst_n`` (-32.1 ps at SS), and not at the register port's request synchronizer; the scan shift simulation has not run on a layout with the change.
    * - R20
      - The write-back fields come from the south strip but entered control on its north edge, after crossing its 64.8 um height around the scalar macro, and control's 35% share left about 275 ps for the incoming-write match (setup -54.5 ps in signoff-1831).
      - moderate
      - Control's write-back pins stand on its south edge, and the path from the top's write-back stage is budgeted 25% launch, 30% top and 45% control.
-     - The floorplan check of pin sides, which passes on the new placement and fails on signoff-1831's control (68 write-back pins on the north edge). Control's setup at SS after global route: -3.0 ps, with the write-back inputs at +1.6 ps (run ``parts-2201``); no routed figure yet.
+     - The floorplan check of pin sides, which passes on the new placement and fails on signoff-1831's control (68 write-back pins on the north edge). Control's setup at SS after global route: -3.0 ps, with the write-back inputs at +1.6 ps (run ``parts-2201``); on the routed layout +3.8 ps at sign-off (run ``signoff-0748``).
 
 Review of the changes after RTL freeze
 --------------------------------------

@@ -6,7 +6,7 @@ Mirach-RF integration notes
 Revisions
 ---------
 
-Two revisions of the block are delivered. They share the RTL, the outline, the pins, the power grid, the macros and the clock tree. The ECO revision's sign-off proves its netlist equivalent to the base's final netlist, scan chains included, and compares its ports, pins, outline, logic and clock tree with the base's routed layout. The project's own checks compare its power grid and macro places with the base's and count the instances that it changed.
+Two revisions of the block are delivered. They share the RTL, the outline, the pins, the power grid, the macros and the clock tree's topology: the ECO revision may size a clock buffer or move it among its sinks to meet its 90 ps transition, but every clock net keeps its driver and its sinks. The ECO revision's sign-off proves its netlist equivalent to the base's final netlist, scan chains included, and compares its ports, pins, outline and logic with the base's routed layout. The project's own checks compare its power grid, macro places and each clock net's driver and sinks with the base's, and count the instances that it changed.
 
 ============================== ================= ====================
 Item                           Base              ECO (next stepping)
@@ -35,11 +35,13 @@ File                               Contents
 ``LEVEL_fast.lib``                 timing at FF, for hold
 ``LEVEL.v``                        the final netlist, with scan stitched and without fill or taps
 ``LEVEL.spef``                     parasitics of the level's own routing; a partition copy is read with ``-path``
-``LEVEL.func.sdc``                 constraints of the functional mode
-``LEVEL.shift.sdc``                constraints of scan shift
+``LEVEL.func.sdc``                 constraints of the functional mode, as plain SDC
+``LEVEL.shift.sdc``                constraints of scan shift, as plain SDC
 ================================== ==============================================================================
 
 Each Liberty view is written from the routed layout and its parasitics in a session with that corner alone, from the level's functional constraints without the driving cell, which would otherwise be counted into every arc. Chip integration needs only the top's views. The partitions' views are those the top was built and timed on.
+
+The project's constraints count each port delay from the mean clock arrival at the level's port registers, which a helper of the sign-off command computes on the layout. The hand-off's SDC files are written by OpenSTA from the final layout and its parasitics, with the helper already applied: each port delay stands as a plain number against the clock pin of the register whose arrival is nearest the mean (``-reference_pin``), a pin of the delivered netlist.
 
 The SRAM macros (``fakeram_256x128`` and ``fakeram7_256x32``) come from the platform as abstracts with a typical-only Liberty and no layout. The GDS therefore holds them as references without contents, and every timing and power figure that passes through them is an estimate.
 
@@ -74,11 +76,11 @@ Resets
 ============= ============================================================================================
 Reset         Sequence
 ============= ============================================================================================
-``rst_n``     low for at least 8 rising edges of ``clk``. The readies rise after the 5th rising edge at which ``rst_n`` is high, and a transfer offered in the following cycle is accepted.
-``csr_rst_n`` ``csr_ack`` is 0 while it is low. A request may be raised in the first ``csr_clk`` cycle after ``csr_rst_n`` is sampled high.
+``rst_n``     low for at least 10 rising edges of ``clk``. The readies rise after the 5th rising edge at which ``rst_n`` is high, and a transfer offered in the following cycle is accepted; ``alc_free_count`` shows 32 from the same edge.
+``csr_rst_n`` ``csr_ack`` falls after the 2nd rising edge of ``csr_clk`` at which ``csr_rst_n`` is low. A request may be raised in the first ``csr_clk`` cycle after the 2nd rising edge at which ``csr_rst_n`` is high.
 ============= ============================================================================================
 
-No port accepts a transfer while the logic behind it is in reset. The readies, ``opd_valid``, ``alc_gnt_valid`` and ``alc_free_count`` fall together with ``rst_n``, before any clock edge. While ``scan_mode`` is 1 both resets act directly, without their synchronizers.
+No port accepts a transfer while the logic behind it is in reset. The readies, ``opd_valid``, ``alc_gnt_valid`` and ``alc_free_count`` fall after the third rising edge of ``clk`` at which the reset synchronizer samples ``rst_n`` low (the third or fourth edge after ``rst_n`` falls), and change only after rising edges of ``clk``, so a neighbour on ``clk`` never sees them move between edges; a transfer offered on the first three of those edges is accepted if its ready is high. The interface document (Resets) gives what a reset discards and keeps. While ``scan_mode`` is 1 both resets act directly, without their synchronizers.
 
 Port timing
 -----------

@@ -663,7 +663,7 @@ The project's own scripts measure what the command does not.
      - each level
    * - idle standard-cell power, clocks on and no issue
      - at most 15% of full load
-     - the top, with the workload's activity
+     - the block, the top with its partitions, with the workload's activity; each level's share is reported as information, since the requirements state the target as the parked SM's budget
    * - hold buffers
      - under 10% of cell area
      - each level
