@@ -231,6 +231,6 @@ pins over 90 ps after                         --                        0
 
 Over the three rounds control's revision sized 119 drivers, resized 80 cells, added 166 slew buffers and 69 hold buffers and moved one tie: 435 instances, 1.5% of its 29,135 placed cells against the 4% (1,165). Pin swaps change no instance and are not counted there; the sign-off command's frozen check gives the share that ``scripts/eco_share.py`` holds to 4%, and it has not run on the revision.
 
-Control's final stage of eco-rev-1254 and the slice's three rounds (run ``eco-rev-1345``, ``make drf_slice-eco-final``) were under way when the machine was stopped at about 13:50, and their databases and logs were lost. The counts of nets over 90 ps and of hold endpoints under 10 ps before each level's revision, which those logs held, are therefore not in this record; the clean run ``clean-1352`` rebuilds the revision of every level and gives them again. The top's revision has not run: it needs the partitions' revision views.
+Control's final stage of eco-rev-1254 and the slice's three rounds (run ``eco-rev-1345``, ``make drf_slice-eco-final``) were under way when the machine was stopped at about 13:50, and their databases and logs were lost. The counts of nets over 90 ps and of hold endpoints under 10 ps before each level's revision, which those logs held, are therefore not in this record; the clean run ``clean-1356`` rebuilds the revision of every level and gives them again. The top's revision has not run: it needs the partitions' revision views.
 
 A fault in the Makefile came to light here: ``ECO_SCRIPTS`` was set inside the route rules, so the first level's ECO stamp (the slice's) had been made before the list existed and left the ECO scripts out. Commit 6c0f562 sets it before the rules.

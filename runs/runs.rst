@@ -99,7 +99,7 @@ ci-1330         2b7c265   drf_slice  global place.    --           --           
 
 (5) The next stepping's revision, timed with its own constraints: hold is the slack with 10 ps of hold uncertainty at FF, and the slew limit is 90 ps (``runs/eco.rst``).
 
-The machine that held the build folder was replaced at about 13:50 on 2026-12-21, during top-eco-1242's fourth round and the revision's runs; every database and log of the runs above went with it. Run ``clean-1352`` (``make -k -j2 THREADS=7 signoff`` on a clean clone of commit 2b7c265 with an empty build folder) rebuilds every level of both revisions from the start.
+The machine that held the build folder was replaced at about 13:50 on 2026-12-21, during top-eco-1242's fourth round and the revision's runs; every database and log of the runs above went with it. Run ``clean-1356`` (``make -k -j2 THREADS=7 signoff`` on a clean clone of commit 9b8cb71 with an empty build folder) rebuilds every level of both revisions from the start.
 
 ``(tree)`` marks a run on a working tree between commits; those rows show where the figures came from and are not reproducible from a commit. ``ctrl-round3`` ran the flow in a scratch build on the RTL of commit d6ccb16. ``place-0254`` is ``make -j 3 place THREADS=4`` from an empty build folder on a clean clone. ``place-0328`` rebuilt control, and the top on its new views, in the same folder after the fifth control scan chain (commit 8dbe849); its floorplan check passes with five chains of 870 and 871 flops. ``place-0632`` is ``make -j 2 place THREADS=4`` from an empty build folder on a clean clone of commit fde09be, with the synchronous resets, the new dispatch and allocation rules and the top's scan stage, in 23 minutes. ``place-0930`` rebuilt every level in the same clone at commit 7859739, whose flow gives the partitions' trial trees SLVT clock buffers, in 25 minutes: the partitions came out the same, and the top at -43.5 ps on one endpoint (``u_ctrl/rel_regs[0]``), within the 47 ps target with less room.
 

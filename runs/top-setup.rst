@@ -124,4 +124,4 @@ Run ``top-eco-1242`` is ``make drf_top-final THREADS=4`` at commit 7a236c8, on t
 
 The fourth round added two hold buffers; its route was under way when the machine was stopped, and the run, the database and its logs were lost. The hold of +1.71 ps is under the rounds' 5 ps margin but met. No final stage or sign-off ran on this layout.
 
-The clean run ``clean-1352`` (``make -k -j2 THREADS=7 signoff`` on a clean clone of commit 2b7c265 with an empty build folder) rebuilds every level with these rounds from the start.
+The clean run ``clean-1356`` (``make -k -j2 THREADS=7 signoff`` on a clean clone of commit 9b8cb71 with an empty build folder) rebuilds every level with these rounds from the start.

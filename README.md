@@ -8,20 +8,21 @@ Mirach-RF is the dynamically allocated vector register file of one GPU processin
 
 ![drf_top routed](runs/pictures/drf_top_final.png)
 
-The block is not signed off. Both partitions are: on layouts made at commit e98a4e4 and signed off at commit abbacc0 with the pending rows of commit 7dd9c1e, run `signoff-0748` gave SIGNOFF PASS at drf_ctrl (setup +3.8 ps at SS, hold +4.8 ps at FF, no slew over the limit, die 8,751.5 um2 against the 8,752 um2 goal) and run `signoff-0756` SIGNOFF PASS at drf_slice (setup +8.9 ps, hold +5.1 ps, no slew over the limit, die 21,303.8 um2 against 21,450 um2). The top has not been signed off since the first full pass: its new layout (run top-0915) is routed with no violation and, after its ECO stage, meets setup and hold by the rounds' own extraction, but its final stage and sign-off have not run. The pictures show control and the slice from the ECO stage's final layouts (run final-0722) and the top of run top-1610, the first full pass.
+The block is not signed off. Both partitions are: on layouts made at commit e98a4e4 and signed off at commit abbacc0 with the pending rows of commit 7dd9c1e, run `signoff-0748` gave SIGNOFF PASS at drf_ctrl (setup +3.8 ps at SS, hold +4.8 ps at FF, no slew over the limit, die 8,751.5 um2 against the 8,752 um2 goal) and run `signoff-0756` SIGNOFF PASS at drf_slice (setup +8.9 ps, hold +5.1 ps, no slew over the limit, die 21,303.8 um2 against 21,450 um2). The top's new layout (runs top-0915, top-eco-1000 and top-final-1059) had its sign-off's timing items run alone (run `top-timing-1130`): setup met in both modes, shift-mode hold missed by 32.1 ps on one endpoint (`rst_n` to the reset synchronizer's first stage), and four clock pins of gate copies at up to 122.6 ps against 120 ps. The ECO rounds now mend both (commit 6c0f562), which run top-eco-1242 showed by its own extraction (setup +16.4 ps, hold +1.7 ps, no slew over the limit) before the machine that held the build folder was replaced and every database went with it. The pictures show control and the slice from the ECO stage's final layouts (run final-0722) and the top of run top-1610, the first full pass.
 
-What changed in this session (records in `runs/`):
+Run `clean-1356` is `make -k -j2 THREADS=7 signoff` on a clean clone of commit 9b8cb71 with an empty build folder: both revisions of every level from synthesis to sign-off and the own checks. It was under way when this was written; `runs/runs.rst` gives its state.
 
-- **The ECO stage is in the chain** (`eco.rst`). Four rounds on each level's routed database, each on the extraction of the round before: a register whose whole leaf clock net has room takes a later clock, a tie far from its load moves beside it, slew drivers are swapped for the strongest of their kind, new slew buffers take BUFx12f, setup is repaired by sizing and threshold and pin swaps 10 ps over zero, hold with the flow's 5 ps margin, and only the touched nets are routed again. A router stop on a pin without access (DRT-1231) reruns the route with that net's wires removed. It took control from -7.6 to +3.8 ps and the slice's slews from 141.8 ps to within the limit.
-- **The top's wires across the slices' row** (`top-setup.rst`). Placement's repair had left buffer chains piled on the slices' edges, and synthesis had merged the reset copies into one register by the north pins; global route before repair went from -195.9 ps (TNS -13,481 ps) to -9.3 ps (TNS -16.4 ps) and after repair to +7.6 ps, with no overflow (run top-0552). The fix repeats every crossing wire on a planned route, keeps each reset copy (an RTL change with the same function, bench and reset simulation passed), and lets global route choose layers by resistance.
-- **The top's tree** reaches control's clock pin by 240 ps at most (230.1 ps at SS by the tree stage's estimate in top-0552).
-- **Mutants**: the slice's two survivors (gate enable stuck open, bank 0's merge flag inverted) change only the edges of the gated slice clock, which the sign-off bench cannot see; a gating simulation in CI now fails on both (`mutants.rst`).
+What changed in the last sessions (records in `runs/`):
+
+- **The ECO stage is in the chain** (`eco.rst`). Four rounds on each level's routed database, each on the extraction of the round before: a register whose whole leaf clock net has room takes a later clock, a tie far from its load moves beside it, a clock buffer whose sinks are over the slew limit moves to their middle, slew drivers take the smallest stronger size of their kind, new slew buffers take BUFx12f, setup is repaired by sizing and threshold and pin swaps 10 ps over zero, hold with the flow's 5 ps margin and from the reset ports as shift mode times them, and only the touched nets are routed again. A router stop on a pin without access (DRT-1231) reruns the route with that net's wires removed.
+- **The top's wires across the slices' row** (`top-setup.rst`): every crossing wire is repeated on a planned route down the channels between the slices, each reset copy is kept, and global route chooses layers by resistance; global route went from -195.9 ps (run top-0110) to +9.6 ps with no overflow (run top-0915).
+- **The next stepping's revision** (`eco.rst`): three rounds on each level's final base with a hold uncertainty of 10 ps and a transition of 90 ps. On control they reached setup +3.95 ps and hold +2.02 ps with no pin over 90 ps, changing 1.5% of its cells by their own count (runs eco-rev-1215 and eco-rev-1254); its final stage, the slice's rounds and the top's revision had not ended when the build folder was lost.
+- **Mutants**: the slice's two survivors change only the edges of the gated slice clock, which the sign-off bench cannot see; a gating simulation in CI fails on both (`mutants.rst`).
 
 What is open:
 
-- **The top**: run top-0552's detailed route had no violation, but its extraction showed the crossing wires' upright legs over the slices off M7 (42 to 45 fF, about 300 ps of slew), which no ECO buffer can reach (`eco.rst`). Commit 7047f6a routes those wires down the channels between the slices instead. Run top-0915 (`make drf_top-route`, on the partitions' final views) reached global route at +9.6 ps with no overflow and a clean detailed route, whose extraction shows setup -39.3 ps at the operand stage's source registers, hold -1.7 ps and 67 pins over 120 ps, most under 176 ps (`top-setup.rst`). Its ECO stage (run top-eco-1000) took it to setup +16.5 ps and hold +5.1 ps by the rounds' own extraction, with four clock pins of gate copies up to 2.6 ps over 120 ps, which the rounds leave to the tree stage; the final stage and the sign-off have not run on it. The top's sign-off, flat timing and the clock checks through the hierarchy have not run on the new layout.
-- **Reproducibility**: the partitions' layouts of record were made by ECO rounds of four successive commits (4773143 to e98a4e4), because the stage was improved between rounds. A clean `make` runs all four rounds with the current scripts; that run has not been made. The top of run top-0915 was built by make on the partitions' final views.
-- **Issue 11** (the ECO revision, hand-off and release) has not been run; the base is not closed.
+- **The top's sign-off**, flat timing and the clock checks through the hierarchy have not run on a complete new layout; run clean-1356 rebuilds it.
+- **Issue 11**: the revision's sign-off at every level, the hand-off views (`make handoff`) and release 1.0 (`make release`) have not run.
 
 **RTL freeze** was declared at commit e1e8c74. The changes after it, each with the report or review finding that called for it:
 
@@ -35,9 +36,9 @@ An independent review of these changes against the requirements and the changed 
 
     make ci
 
-`.ci/run` installs what the checks use and runs it. It runs, for every level, the sign-off command's lock, design, bench and mutant checks; the flow for `drf_slice` through global placement with its constraint, macro, supply, floorplan and scan checks; `signoff run --early` on every level; the floorplan check against a deliberately wrong orientation, which must fail; the four-state reset simulation, also with a reset too short, which must fail; and the slice's gating simulation, also on three mutated copies of the RTL, which must fail. Run `ci-1350` (commit 5b98bf3) passed in 14 min 44 s, run `ci-1830` (commit 3d355b4) in 14 min 51 s run `ci-2046` (commit 061d876) in 13 min 8 s, run `ci-0212` (commit 6fc0269, with the post-freeze changes) in 14 min 11 s, run `ci-0645` (commit e98a4e4, with the ECO stage, the top's crossing step and the gating simulation) in 21 min 59 s while routing and ECO runs used the other cores, and run `ci-0837` (commit 40203ef) in 23 min 10 s, each on a clean clone with an empty HOME (`runs/ci.rst`).
+`.ci/run` installs what the checks use and runs it. It runs, for every level, the sign-off command's lock, design, bench and mutant checks; the flow for `drf_slice` through global placement with its constraint, macro, supply, floorplan and scan checks; `signoff run --early` on every level; the floorplan check against a deliberately wrong orientation, which must fail; the four-state reset simulation, also with a reset too short, which must fail; and the slice's gating simulation, also on three mutated copies of the RTL, which must fail. Run `ci-1350` (commit 5b98bf3) passed in 14 min 44 s, run `ci-1830` (commit 3d355b4) in 14 min 51 s, run `ci-2046` (commit 061d876) in 13 min 8 s, run `ci-0212` (commit 6fc0269, with the post-freeze changes) in 14 min 11 s, run `ci-0645` (commit e98a4e4, with the ECO stage, the top's crossing step and the gating simulation) in 21 min 59 s while routing and ECO runs used the other cores, and run `ci-0837` (commit 40203ef) in 23 min 10 s, and run `ci-1330` (commit 2b7c265) in 8 min 23 s, each on a clean clone with an empty HOME (`runs/ci.rst`).
 
-`make signoff` builds every level to its final layout, partitions first and the top on the partitions' routed views, runs the sign-off command on each level with `--record`, and then the project's own checks (`scripts/own_checks.sh`). `make LEVEL-final` takes one level to `final.odb`, `final.gds`, `final.spef` and `final.v`. `make LEVEL-eco` runs the ECO stage, four rounds of `flow/eco_extract.tcl`, `flow/eco.tcl` and `flow/eco_route.tcl` (through `scripts/eco_route.sh`), on a routed level into `8_eco.odb`, keeping the wires of every net that a round does not touch; the final stage takes its result (`runs/eco.rst`). `eco/eco.mk` adds the next stepping's revision (hold uncertainty 10 ps, transition 90 ps): `make LEVEL-eco-final` runs the round with the patched constraints of `eco/` into `build/eco/LEVEL`, `make signoff-eco` signs it off with `signoff/LEVEL_eco.toml`, and `make handoff` writes both revisions' views into `build/handoff`; `make signoff` now includes `signoff-eco`. None of these targets has run to its end yet. `make own-checks-bad` runs each own check on its bad input (`tests/cases/own_checks`). `make model` runs the Murphi models (Debian package rumur), outside CI. `scripts/reset_sim.sh` runs the four-state reset simulation in Icarus Verilog and `scripts/scan_sim.sh` the scan shift simulation through every chain. `scripts/gating_sim.sh` simulates the slice alone in Verilator and requires its first-level clock gate to pass exactly the edges after a reset or a bank's command, read or merge-read flag, and `tests/cases/gating/bad_inputs.sh` requires it to fail on mutated copies of the RTL.
+`make signoff` builds every level to its final layout, partitions first and the top on the partitions' routed views, runs the sign-off command on each level with `--record`, and then the project's own checks (`scripts/own_checks.sh`: flat timing at SS and FF, insertion and skew through the hierarchy at SS and FF, the IR-drop split, idle power, SLVT share, hold-buffer area, ECO headroom, the scan shift simulation and the four-state reset simulation). `make LEVEL-final` takes one level to `final.odb`, `final.gds`, `final.spef` and `final.v`. `make LEVEL-eco` runs the ECO stage, four rounds of `flow/eco_extract.tcl`, `flow/eco.tcl` and `flow/eco_route.tcl` (through `scripts/eco_route.sh`), on a routed level into `8_eco.odb`, keeping the wires of every net that a round does not touch; the final stage takes its result (`runs/eco.rst`). `eco/eco.mk` adds the next stepping's revision (hold uncertainty 10 ps, transition 90 ps): `make LEVEL-eco-final` runs three rounds with the patched constraints of `eco/` into `build/eco/LEVEL`, `make signoff-eco` signs it off with `signoff/LEVEL_eco.toml`, `make handoff` writes both revisions' views into `build/handoff` (each mode's SDC as plain SDC written from the final layout), and `make release` runs `signoff run --release` on every level of both revisions; `make signoff` includes `signoff-eco`. None of these targets has run to its end yet. `make own-checks-bad` runs each own check on its bad input (`tests/cases/own_checks`). `make model` runs the Murphi models (Debian package rumur), outside CI. `scripts/reset_sim.sh` runs the four-state reset simulation in Icarus Verilog and `scripts/scan_sim.sh` the scan shift simulation through every chain. `scripts/gating_sim.sh` simulates the slice alone in Verilator and requires its first-level clock gate to pass exactly the edges after a reset or a bank's command, read or merge-read flag, and `tests/cases/gating/bad_inputs.sh` requires it to fail on mutated copies of the RTL.
 
 ## Tools
 
