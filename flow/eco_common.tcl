@@ -57,6 +57,8 @@ proc report_state {tag} {
   report_tns -max
   report_tns -min
   report_check_types -max_slew -max_capacitance -violators
+  utl::info FLW 57 "ECO $tag: [sta::endpoint_violation_count max] setup and [sta::endpoint_violation_count min] hold\
+    endpoints failing, [sta::max_slew_violation_count] pins over the slew limit"
 }
 
 
