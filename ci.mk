@@ -3,13 +3,14 @@
 CI_DIR := build/ci
 SIGNOFF_RUN := signoff run
 
-.PHONY: ci ci-all ci-function ci-early ci-floorplan-bad ci-reset-sim ci-reset-sim-bad ci-gating-sim ci-gating-sim-bad $(addprefix ci-function-,$(LEVELS)) $(addprefix ci-early-,$(LEVELS))
+.PHONY: ci ci-all ci-function ci-early ci-floorplan-bad ci-reset-sim ci-reset-sim-bad ci-gating-sim ci-gating-sim-bad ci-mutant-proofs $(addprefix ci-function-,$(LEVELS)) $(addprefix ci-early-,$(LEVELS))
 
 # the checks run side by side, about 15 cores in all
 ci:
 	$(MAKE) -j 4 ci-all
 
-ci-all: ci-function ci-flow ci-early ci-floorplan-bad ci-reset-sim ci-reset-sim-bad ci-gating-sim ci-gating-sim-bad
+ci-all: ci-function ci-flow ci-early ci-floorplan-bad ci-reset-sim ci-reset-sim-bad ci-gating-sim ci-gating-sim-bad \
+  ci-mutant-proofs
 
 ci-function: $(addprefix ci-function-,$(LEVELS))
 
@@ -65,3 +66,7 @@ ci-gating-sim:
 
 ci-gating-sim-bad:
 	OUT_DIR=$(CI_DIR)/gating_sim_bad tests/cases/gating/bad_inputs.sh
+
+# the top's two surviving mutants proved to change no output, each proof also required to fail on its bad input
+ci-mutant-proofs:
+	OUT_DIR=$(CI_DIR)/mutant_proofs tests/cases/mutants/proofs.sh

@@ -63,3 +63,39 @@ reset left out      FAIL     ``reset``: 11 edges held with the reset registered
 CI runs the simulation as ``ci-gating-sim`` and the bad inputs as ``ci-gating-sim-bad``, which fails unless each copy fails. Seeds 1, 2, 7 and 31 pass on the committed RTL.
 
 The sign-off mutant check counts only its own bench, so the slice still shows 28 of 30 (run ``fn-slice-b`` on commit d62357d, which changed nothing that the bench reads). That the two mutants leave every output unchanged rests on the structure above and on the bench runs. No equivalence proof was run. The idle-power target is the layout-level measurement of the same behaviour.
+
+Proofs for the top's last two survivors
+---------------------------------------
+
+Run ``mut-1404`` (the top, ``--only lock,design,bench,mutants``, on commit 8b009de) repeated the top's result: 30 of 30 over all modules (2 others proved equivalent, 1 set aside) and 18 of 20 in control logic (1 other proved equivalent), with the same two survivors::
+
+    survivor 95 (control): rtl/drf_top_register_port.sv:111: '~request_sync' stuck at 0 in 'busy & ~request_sync', in the logic of u_register_port.dropped
+    survivor 99 (control): rtl/drf_ctrl_wqueue.sv:269: bit 1 of 'delay[q] - 2'd1' inverted, in the logic of u_ctrl.u_wqueue.delay (Yosys's $sub, pin Y, bit 1 of 2)
+
+In the check's mutated netlist survivor 99 sits in entry 0's counter only. Survivor 95 never sets the dropped-answer flag.
+
+The specification (Clocks and modes) gives ``clk`` 0.943 ns and ``csr_clk`` 5 ns in ``func``, asynchronous, and the interface document (Ports) gives 1.06 GHz and 200 MHz. Asynchronous leaves the phase free but not the ratio, so every ``csr_clk`` period holds five or six rising edges of ``clk``. The ``shift`` mode runs both clocks at 10 ns, but ``scan_en`` then holds every scan flop on its chain, so no register access runs. No bench run at another ratio was added, and ``tb/`` is unchanged. Instead ``tests/cases/mutants/proofs.sh`` runs SymbiYosys proofs on a miter of each module and a copy carrying the mutant, which the script makes from the RTL by one text edit. Every register starts at zero, as in the check's own proofs, and the inputs are free from then on, resets included. Both use smtbmc with Yices. The script exits non-zero when a proof fails or stays undecided, or when a bad input does not fail.
+
+* Write queue: the two copies of ``drf_ctrl_wqueue`` run on one clock, since control clocks both ``clk`` and ``clk_free`` from ``clk`` through always-enabled gates. The record gates become clock enables (``formalff -declockgate``). Every output is compared on every edge, together with the relation that makes the induction step close: every register equal, and a mutated counter showing 3 where the original's shows 1.
+* Register port: each copy of ``drf_top_register_port`` answers through its own ``drf_ctrl_regs``, which answers one edge after ``reg_req`` and leaves reset one edge after the port, as in control. Control's partition gate passes every edge on which ``reg_req`` or ``reg_ack`` is high, so the register unit runs on the ungated ``clk``. ``clk`` rises on every second solver step. ``csr_clk`` is free, except that each of its periods must hold at least a given number of ``clk`` rises and, in one task, of solver steps. ``csr_ack`` and ``csr_rdata`` are compared in every step, and the proof also carries the core-side outputs and a relation in which every register but the flag is equal and the mutant's flag stays clear.
+
+Run ``mut-1451`` (``OUT_DIR=/var/cache/mirach-rf/mut/proofs tests/cases/mutants/proofs.sh``, about a minute):
+
+================================== ====== ===========================================================================
+case and task                      result meaning
+================================== ====== ===========================================================================
+``wqueue prove``                   PASS   survivor 99 changes no output: k-induction at depth 8
+``wqueue cover``                   PASS   the mutated counter reaches 3 with a merge write pending (step 4), and that write is requested (step 5)
+``wqueue_bad prove``               FAIL   the bad input, with bit 0 inverted instead so that the counter runs 2, 0: the base case fails at step 4
+``wqueue_bad differ``              FAIL   the same without the relation: ``entry_request[0]`` differs at step 4
+``register_port spec_prove``       PASS   survivor 95 changes no output with at least 5 ``clk`` rises per ``csr_clk`` period: k-induction at 40 steps (20 ``clk`` cycles)
+``register_port margin_prove``     PASS   the same with at least 2
+``register_port spec_cover``       PASS   at the specified ratio the flag is set on an access in flight and meets control's answer (step 37), and an answer reaches ``csr_ack`` (step 41)
+``register_port free_prove``       FAIL   the bad input, with no ratio assumption: the base case fails at step 15
+``register_port free_differ``      FAIL   the same without the relation: ``csr_rdata`` differs at step 20
+``register_port near_differ``      FAIL   a ``csr_clk`` period of at least 1.5 ``clk`` periods: ``csr_ack`` differs at step 26
+================================== ====== ===========================================================================
+
+With the ratio left free, two ``csr_clk`` edges on consecutive ``clk`` cycles let the synchronized request fall for one cycle just after an issue. The design then drops control's answer and performs the access again for the request that follows, while the mutant hands that request the old access's data. At a period ratio of 1.5 (``near_differ``), where some ``csr_clk`` periods hold a single rise of ``clk``, the mutant already changes ``csr_ack``, so the earlier record's bound, ``clk`` slower than ``csr_clk``, was too narrow. The margin proof shows that the flag cannot change an output while every period holds two rises, that is, whenever ``csr_clk`` runs at most at half the rate of ``clk``, and at the specified rates a period holds at least five. Both survivors are therefore proved not to change an output, 99 under any inputs and 95 at the specified clock rates.
+
+What the proofs do not show: each is a proof on one module and, for 95, on its model of control's register unit, and not on the top as the check's own proof would be. The RTL synchronizers have no metastability. A first stage that resolves late moves each change of the synchronized request by at most one edge, so at the specified rates each of its levels still lasts at least four ``clk`` edges, which the margin proof covers. That last step is an argument and was not proved. The sign-off check counts only its bench, so it still reports both as survivors, and the bars still pass. Run ``mut-1442`` (``--only lock,design,bench``) passed all 12 bench runs on the unchanged bench.
