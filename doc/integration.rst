@@ -41,7 +41,7 @@ File                               Contents
 
 Each Liberty view is written from the routed layout and its parasitics in a session with that corner alone, from the level's functional constraints without the driving cell, which would otherwise be counted into every arc. Chip integration needs only the top's views. The partitions' views are those the top was built and timed on.
 
-The project's constraints count each port delay from the mean clock arrival at the level's port registers, which a helper of the sign-off command computes on the layout. The hand-off's SDC files are written by OpenSTA from the final layout and its parasitics, with the helper already applied: each port delay stands as a plain number against the clock pin of the register whose arrival is nearest the mean (``-reference_pin``), a pin of the delivered netlist.
+The project's constraints count each port delay from the mean clock arrival at the level's port registers, which a helper of the sign-off command computes on the layout. The hand-off's SDC files are written by OpenSTA from the final layout and its parasitics, with the helper already applied: each port delay stands as a plain number against the clock pin of the register whose arrival is nearest the mean (``-reference_pin``), a pin of the delivered netlist. Times are in ps and capacitances in fF, the units of the kit's Liberty.
 
 The SRAM macros (``fakeram_256x128`` and ``fakeram7_256x32``) come from the platform as abstracts with a typical-only Liberty and no layout. The GDS therefore holds them as references without contents, and every timing and power figure that passes through them is an estimate.
 
