@@ -320,11 +320,18 @@ legalise
 # The repair aims 10 ps over zero, since the changed cells' nets come back from the router a few ps
 # slower (eco-0440: control's second round estimated -2.8 ps and measured -7.3 ps); on control's
 # final layout of eco-0440 that reached +4.6 ps where sizing alone had stopped at -2.8 ps
+# A round whose setup already meets leaves it: in run clean-1356 control's fourth round sized 15 cells
+# and swapped 10 pins for margin at +4.9 ps, and the incremental global route of their 69 nets then
+# stopped with GRT-0116
 if {![info exists eco_setup_margin]} {
   set eco_setup_margin 10
 }
-repair_timing -setup -skip_gate_cloning -skip_buffering -skip_buffer_removal -setup_margin $eco_setup_margin \
-  -max_passes 200 {*}$eco_setup_args
+if {[sta::worst_slack_cmd max] < 0} {
+  repair_timing -setup -skip_gate_cloning -skip_buffering -skip_buffer_removal -setup_margin $eco_setup_margin \
+    -max_passes 200 {*}$eco_setup_args
+} else {
+  utl::info FLW 58 "setup meets before the round's repair, which leaves it"
+}
 
 # shift mode times hold from the reset ports, which the tester drives on the clock there and test mode's
 # bypass takes to the registers; the func constraints that the rounds read leave it untimed, since the
