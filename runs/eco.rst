@@ -234,3 +234,26 @@ Over the three rounds control's revision sized 119 drivers, resized 80 cells, ad
 Control's final stage of eco-rev-1254 and the slice's three rounds (run ``eco-rev-1345``, ``make drf_slice-eco-final``) were under way when the machine was stopped at about 13:50, and their databases and logs were lost. The counts of nets over 90 ps and of hold endpoints under 10 ps before each level's revision, which those logs held, are therefore not in this record; the clean run ``clean-1356`` rebuilds the revision of every level and gives them again. The top's revision has not run: it needs the partitions' revision views.
 
 A fault in the Makefile came to light here: ``ECO_SCRIPTS`` was set inside the route rules, so the first level's ECO stamp (the slice's) had been made before the list existed and left the ECO scripts out. Commit 6c0f562 sets it before the rules.
+
+The base's rounds in the clean run clean-1356
+---------------------------------------------
+
+Run ``clean-1356`` (``make -k -j2 THREADS=7 signoff`` on a clean clone with an empty build folder) built control and the slice from synthesis through the ECO stage with the current scripts. Both came out of global route as in route-2345 (the slice at +0.63 ps, control's routed layout at -7.56 ps by the first round's extraction), and the slice's detailed route ended with no violation in 94 min on seven threads.
+
+Control's fourth round, at +4.90 ps of setup with nothing failing, sized 15 cells and swapped 10 pins for the 10 ps margin, and the incremental global route of their 69 nets then stopped with ``GRT-0116 Global routing finished with congestion``, which ended the run's control chain. Commit 2c38012 makes a round leave setup alone where it already meets (``FLW-0058``). Rounds one to three had each begun with setup failing, so the new rule changes nothing in them; their stamp was refreshed by hand and only the fourth round ran again (run ``ctrl-final-1736``, ``make THREADS=7 drf_ctrl-final``), which then found nothing to mend and kept every wire.
+
+Control, each round's own extraction (before: the routed layout):
+
+====================================== ============ ============ =========== ==========
+Figure                                 round 1      round 2      round 3     round 4
+====================================== ============ ============ =========== ==========
+setup WNS before (failing endpoints)   -7.56 (60)   -10.66 (77)  -0.33 (1)   +4.90 (0)
+hold WNS before                        +1.73        +4.88        +4.91       +5.15
+pins over 120 ps before                108          5            0           0
+drivers sized up / slew buffers (nets) 10 / 18 (13) 1 / 2 (2)    0 / 1 (1)   0 / 0
+cells resized for setup, pin swaps     102, 37      60, 26       23, 13      none
+hold buffers                           23           3            1           0
+nets rerouted / kept                   418 / 28,904 211 / 29,153 89 / 29,280 0 / 29,371
+====================================== ============ ============ =========== ==========
+
+The first round also moved one tie beside its load and gave one leaf clock net a later clock. The final stage's own report on the fourth round's database shows no negative setup or hold slack at SS and FF (``reports/final.txt``).
