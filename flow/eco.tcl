@@ -250,6 +250,39 @@ proc size_ladder {master} {
   }
   return [lmap {name cell_area} [lsort -stride 2 -index 1 -real $ladder] {set name}]
 }
+# a buffer or inverter that no size mends moves to the middle of its loads, as the clock buffers do, when
+# that is more than 10 um away. In run clean-1356 the slice's BUFx12f place10715 drove nine loads over
+# 36 x 40 um from one corner of them, 133.1 ps at the far load after four rounds, and repair_design,
+# which times new buffers without wire, added none; its input net, one pin, takes the length instead
+set moved_drivers {}
+proc move_to_loads {name} {
+  global moved_drivers
+  set inst [[ord::get_db_block] findInst $name]
+  set xs {}
+  set ys {}
+  foreach iterm [[[$inst getFirstOutput] getNet] getITerms] {
+    if {[$iterm isInputSignal] && [$iterm getInst] ne $inst} {
+      lassign [$iterm getAvgXY] found x y
+      if {$found} {
+        lappend xs $x
+        lappend ys $y
+      }
+    }
+  }
+  if {![llength $xs]} {
+    return 0
+  }
+  set x [expr {([tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$xs]) / 2}]
+  set y [expr {([tcl::mathfunc::min {*}$ys] + [tcl::mathfunc::max {*}$ys]) / 2}]
+  lassign [$inst getLocation] inst_x inst_y
+  if {abs($x - $inst_x) + abs($y - $inst_y) <= [block_dbu 10.0]} {
+    return 0
+  }
+  $inst setLocation $x $y
+  dict set moved_drivers $name [list $inst_x $inst_y $x $y]
+  utl::info FLW 60 "slew driver $name moves from ($inst_x, $inst_y) to ($x, $y) dbu"
+  return 1
+}
 with_output_to_variable slew_report { report_check_types -max_slew -violators }
 set strong_drivers {}
 set left_drivers 0
@@ -287,7 +320,10 @@ foreach line [split $slew_report "\n"] {
         set chosen ""
       }
     }
-    if {$chosen eq ""} {
+    if {$chosen eq "" && [regexp {^(BUF|INV)x} $master] && [move_to_loads $name]} {
+      replace_cell $inst [lindex [get_lib_cells */$master] 0]
+      dict set strong_drivers $name $master
+    } elseif {$chosen eq ""} {
       replace_cell $inst [lindex [get_lib_cells */$master] 0]
       if {[llength $ladder]} {
         incr left_drivers
@@ -298,7 +334,8 @@ foreach line [split $slew_report "\n"] {
     }
   }
 }
-utl::info FLW 48 "[dict size $strong_drivers] slew drivers take a stronger size of their kind, $left_drivers are left to repair_design"
+utl::info FLW 48 "[dict size $strong_drivers] slew drivers take a stronger size of their kind or move, $left_drivers are left to repair_design"
+utl::info FLW 59 "[dict size $moved_drivers] strongest slew drivers move to the middle of their loads"
 repair_design -slew_margin $eco_slew_margin
 
 # repair_design sizes its new buffers for nets it sees without wire; once routed, a BUFx3 that it put
