@@ -316,7 +316,9 @@ foreach line [split $slew_report "\n"] {
     }
     if {$chosen eq "" && [regexp {^(BUF|INV)x[0-9]+[a-z]*_ASAP7_75t_(\w+)$} $master -> kind vt]} {
       set chosen [expr {$kind eq "BUF" ? "BUFx12f" : "INVx8"}]_ASAP7_75t_$vt
-      if {$chosen eq $master} {
+      # a BUFx24 that placement chose keeps its size rather than step down to BUFx12f (control's place5826
+      # in run clean-1356)
+      if {[get_property [lindex [get_lib_cells */$chosen] 0] area] <= [get_property [lindex [get_lib_cells */$master] 0] area]} {
         set chosen ""
       }
     }
