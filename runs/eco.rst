@@ -257,3 +257,18 @@ nets rerouted / kept                   418 / 28,904 211 / 29,153 89 / 29,280 0 /
 ====================================== ============ ============ =========== ==========
 
 The first round also moved one tie beside its load and gave one leaf clock net a later clock. The final stage's own report on the fourth round's database shows no negative setup or hold slack at SS and FF (``reports/final.txt``).
+
+The slice, each round's own extraction (before: the routed layout):
+
+====================================== ============= =========== ========== ==========
+Figure                                 round 1       round 2     round 3    round 4
+====================================== ============= =========== ========== ==========
+setup WNS before                       +15.15        +15.13      +15.08     +13.97
+hold WNS before (failing endpoints)    -2.89 (15)    +4.53 (0)   +5.06 (0)  +4.06 (0)
+pins over 120 ps before                274           9           2          2
+drivers sized up / slew buffers (nets) 45 / 123 (74) 3 / 6 (5)   0 / 0      0 / 0
+hold buffers                           66            5           0          4
+nets rerouted / kept                   330 / 34,534  14 / 35,039 2 / 35,062 6 / 35,058
+====================================== ============= =========== ========== ==========
+
+The two pins left over the limit after the third round are ``place10713/A`` (126.2 ps) and ``place10714/A`` (133.1 ps), two of the nine loads of ``place10715``, a BUFx12f that stood at one corner of its loads, which spread over 36 x 40 um. No larger size mended the net, and ``repair_design``, which times its buffers without wire, added none. Commit 7d5ba4a moves such a driver, one that no size mends, to the middle of its loads, as the rounds already move clock buffers; a trial repair session on the second round's database (``BUILD_DIR`` in a scratch folder, no route) moved it by 19.1 um in x and 20.3 um in y. Commit 3593231 also keeps a BUFx24 slew driver at its size: the fallback to BUFx12f had stepped control's ``place5826`` down. Both rules change what control's first round does (its BUFx12f ``wire8194`` was left by the sizing there), so every round of both partitions runs again: run ``clean-1828`` (``make -k -j2 THREADS=7 drf_slice-final drf_ctrl-final`` in the same folder at commit 3593231). The slice's fourth round of clean-1356 was stopped and its final stage did not run.

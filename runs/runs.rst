@@ -87,6 +87,22 @@ eco-rev-1215    7a236c8   drf_ctrl   revision rnd 1   -14.6        --           
 eco-rev-1254    (tree)    drf_ctrl   revision rnd 2   +0.8         0            0         +1.9   --         --     -- (5)
 eco-rev-1254    (tree)    drf_ctrl   revision rnd 3   +4.0         0            0         +2.0   --         --     -- (5)
 ci-1330         2b7c265   drf_slice  global place.    --           --           --        --     --         --     --
+clean-1356      9b8cb71   drf_slice  clock tree       -4.8         -4.8         1         +5.0   --         --     --
+clean-1356      9b8cb71   drf_slice  global route     +0.6         0            0         +5.0   0          --     --
+clean-1356      0bad3ae   drf_slice  detailed route   +15.2        0            0         -2.9   --         0      --
+clean-1356      0bad3ae   drf_slice  ECO round 1      +15.1        0            0         +4.5   --         0      --
+clean-1356      0bad3ae   drf_slice  ECO round 2      +15.1        0            0         +5.1   --         0      --
+clean-1356      0bad3ae   drf_slice  ECO round 3      +14.0        0            0         +4.1   --         0      -- (6)
+clean-1356      9b8cb71   drf_ctrl   clock tree       -1.6         -2.5         --        +4.9   --         --     --
+clean-1356      9b8cb71   drf_ctrl   global route     -21.4        -116.9       --        +5.0   0          --     --
+clean-1356      0bad3ae   drf_ctrl   detailed route   -7.6         -140.8       60        +1.7   --         0      --
+clean-1356      0bad3ae   drf_ctrl   ECO round 1      -10.7        --           77        +4.9   --         0      --
+clean-1356      0bad3ae   drf_ctrl   ECO round 2      -0.3         --           1         +4.9   --         0      --
+clean-1356      0bad3ae   drf_ctrl   ECO round 3      +4.9         0            0         +5.2   --         0      --
+ctrl-final-1736 2c38012   drf_ctrl   ECO round 4      +4.9         0            0         +5.2   --         0      no change
+ctrl-final-1736 2c38012   drf_ctrl   final            0.0          0            0         0.0    --         --     --
+signoff-1753    2c38012   drf_ctrl   sign-off         +5.7         0            0         +4.9   --         0      29,138, 56.5%
+ci-1404         8b009de   drf_slice  global place.    --           --           --        --     --         --     --
 =============== ========= ========== ================ ============ ============ ========= ====== ========== ====== ===================
 
 (1) Flops behind always-enabled clock gates were not timed: OpenSTA drops an ASAP7 ICG's clock arc once its enable is tied high. The flow now reads library copies without those arc conditions (``flow/kit.tcl``).
@@ -98,6 +114,10 @@ ci-1330         2b7c265   drf_slice  global place.    --           --           
 (4) The sign-off command's slack item on the top's final layout (``top-timing-1130``, ``runs/top-setup.rst``): setup met in both modes; the hold figure is shift mode's at FF, on the one failing endpoint (``rst_n`` to the reset synchronizer's first stage), -32.1 ps at SS.
 
 (5) The next stepping's revision, timed with its own constraints: hold is the slack with 10 ps of hold uncertainty at FF, and the slew limit is 90 ps (``runs/eco.rst``).
+
+(6) Two pins over the 120 ps limit (133.1 ps at most) after the third round, which led to commits 7d5ba4a and 3593231 (``runs/eco.rst``); the fourth round was stopped. Run ``clean-1828`` runs every ECO round of both partitions again at commit 3593231.
+
+Run ``clean-1356`` was pulled to later commits while it ran; every stage reached after a pull read the inputs of the later commit, and the rows give the commit whose scripts made each stage. Its stages up to global route reproduced route-2345's figures to the 0.1 ps.
 
 The machine that held the build folder was replaced at about 13:50 on 2026-12-21, during top-eco-1242's fourth round and the revision's runs; every database and log of the runs above went with it. Run ``clean-1356`` (``make -k -j2 THREADS=7 signoff`` on a clean clone of commit 9b8cb71 with an empty build folder) rebuilds every level of both revisions from the start.
 

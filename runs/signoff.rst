@@ -209,3 +209,28 @@ hold buffers, share of standard-cell area (10%)         2.41%, pass         0.86
 Every check of the top, and the block's idle power, flat timing, skew and insertion through the hierarchy and the scan shift simulation, failed in own-1440 for want of the top's final layout. The checks' development runs (13:31 on control, 13:57 on the slice) also measured the insertion delay inside each partition with ``scripts/clock_tree.tcl`` under a stand-in top without a tree: 337.8 ps in the slice, over 300 ps, and 231.1 ps in control, with every ``clk`` sink behind exactly two clock gates. The power figure is the standard cells' internal, switching and leakage power at TT, fill and taps in, macros out, over the bench's idle and workload runs.
 
 The top's own sign-off run ``signoff-top-1435`` (by hand at commit 5378a97, without ``--record``) passed design, bench, coverage, mutants, size and goals, and every check that reads the layout failed on the missing ``final.odb``; each stands in ``signoff/pending``.
+
+Control in the clean run, signoff-1753
+--------------------------------------
+
+Run ``signoff-1753`` is ``make signoff-drf_ctrl SIGNOFF_JOBS=4`` in run clean-1356's folder at commit 2c38012, after control's views were written there one corner a session, on the final layout of run ctrl-final-1736 (``eco.rst``, the base's rounds in the clean run). It took 29 minutes:
+
+::
+
+    SIGNOFF PASS drf_ctrl: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+================================================ =======================
+Figure (sign-off command)                        drf_ctrl
+================================================ =======================
+setup at SS (worst slack), func / shift          +5.7 ps / +5,302 ps
+hold (worst slack), SS / TT / FF                 +4.9 / +8.9 / +5.1 ps
+clock slew at the flops (TT)                     44.2 ps
+clock skew, port registers' skew                 32.1 ps, 16.0 ps
+die area (goal)                                  8,751.5 um2 (8,752)
+cell area, utilization                           4,318.3 um2, 56.5%
+IR drop                                          0.373% (2.6 mV)
+power at the workload (TT)                       11.29 mW
+router and drc violations                        0 and 0 (13,958 stock markers not judged)
+================================================ =======================
+
+The layout will not be the one of record: the ECO rules of commits 7d5ba4a and 3593231 change control's first round, and run clean-1828 makes control's rounds again. The run's figures were not kept in ``runs/signoff.csv``, which still holds signoff-0748's.
