@@ -45,19 +45,19 @@ drf_ctrl    SIGNOFF FAIL slack (setup), electrical; clocks failed  frozen, anten
 
 Both clocks checks passed every item but the pending list's own: "nothing fails under the pending row ... remove the row". Those rows were removed after the run, so the next run of the same layouts ends SIGNOFF OPEN. Every other check passed at both levels, drc on its sample of windows (48 of 240 in the slice, 36 of 98 in control).
 
-================================================ ======================= =======================
-Figure (sign-off command)                        drf_slice               drf_ctrl
-================================================ ======================= =======================
-setup at SS (worst slack)                        +9.1 ps                 **-7.6 ps, 51 endpoints**
-hold at FF (worst slack)                         **-2.9 ps, 12 endpoints** +1.8 ps
-slew over 120 ps at SS                           **274 pins, 141.8 ps**  **104 pins, 188.7 ps**
-flop clock slew at TT (limit 60 ps)              pass                    pass
-die area (goal)                                  21,303.8 um2 (21,450)   8,751.5 um2 (8,752)
-cell area                                        5,314.3 um2             4,307.6 um2
-synthesized cells                                29,759                  25,032
-power                                            34.23 mW                11.27 mW
-wire length                                      377,976 um              203,419 um
-================================================ ======================= =======================
+================================================ =========================== =======================
+Figure (sign-off command)                        drf_slice                   drf_ctrl
+================================================ =========================== =======================
+setup at SS (worst slack)                        +9.1 ps                     **-7.6 ps, 51 endpoints**
+hold at FF (worst slack)                         **-2.9 ps, 12 endpoints**   +1.8 ps
+slew over 120 ps at SS                           **274 pins, 141.8 ps**      **104 pins, 188.7 ps**
+flop clock slew at TT (limit 60 ps)              pass                        pass
+die area (goal)                                  21,303.8 um2 (21,450)       8,751.5 um2 (8,752)
+cell area                                        5,314.3 um2                 4,307.6 um2
+synthesized cells                                29,759                      25,032
+power                                            34.23 mW                    11.27 mW
+wire length                                      377,976 um                  203,419 um
+================================================ =========================== =======================
 
 Against signoff-1831: the slice's setup went from -64.6 to +9.1 ps and its hold from -9.4 to -2.9 ps; control's setup from -54.5 to -7.6 ps. The flop clock slew at TT went from 186.5 and 90.5 ps to under 60 ps at both. The worst slews moved: in the slice to nets that global route's repair buffered and detailed routing lengthened, in control to the input buffers of ``iss_reg``, each a BUFx2 driving 15 rename loads. The slice's outline is 141.91 x 150.12 um, 0.97 um narrower than at RTL freeze, because the floorplan derives the width from the synthesized cell area, which fell by 6,400 cells with the one-hot selects; it stays inside the die-area goal.
 
