@@ -2,15 +2,16 @@
 
 Mirach-RF is the dynamically allocated vector register file of one GPU processing block, in ASAP7 at 1.06 GHz. It holds 64 KB of vector registers and 16 scalar registers per warp for 16 warp slots, collects up to three source operands for each issued warp instruction, delivers them to 16 lanes as two half-warps of 512 bits, and frees a warp's registers in batches of 16 once release commands show that every thread has retired them. The block is a top (`drf_top`) over four copies of a lane slice (`drf_slice`, four 256x128 SRAM macros each) and one control partition (`drf_ctrl`, with the 256x32 scalar SRAM).
 
-![drf_ctrl routed](runs/pictures/drf_ctrl_final.png)
+<img src="runs/pictures/drf_top_final.png" width="480" alt="drf_top routed, run top-1610">
 
-![drf_slice routed](runs/pictures/drf_slice_final.png)
+The top as routed in run top-1610 (commit 1669c25), the first full pass; control's and the slice's layouts are under Layouts below.
 
-![drf_top routed](runs/pictures/drf_top_final.png)
+The block is not signed off, and release 1.0 has not been made.
 
-The block is not signed off. Both partitions are: on layouts made at commit e98a4e4 and signed off at commit abbacc0 with the pending rows of commit 7dd9c1e, run `signoff-0748` gave SIGNOFF PASS at drf_ctrl (setup +3.8 ps at SS, hold +4.8 ps at FF, no slew over the limit, die 8,751.5 um2 against the 8,752 um2 goal) and run `signoff-0756` SIGNOFF PASS at drf_slice (setup +8.9 ps, hold +5.1 ps, no slew over the limit, die 21,303.8 um2 against 21,450 um2). The top's new layout (runs top-0915, top-eco-1000 and top-final-1059) had its sign-off's timing items run alone (run `top-timing-1130`): setup met in both modes, shift-mode hold missed by 32.1 ps on one endpoint (`rst_n` to the reset synchronizer's first stage), and four clock pins of gate copies at up to 122.6 ps against 120 ps. The ECO rounds now mend both (commit 6c0f562), which run top-eco-1242 showed by its own extraction (setup +16.4 ps, hold +1.7 ps, no slew over the limit) before the machine that held the build folder was replaced and every database went with it. The pictures show control and the slice from the ECO stage's final layouts (run final-0722) and the top of run top-1610, the first full pass.
-
-Run `clean-1356` is `make -k -j2 THREADS=7 signoff` on a clean clone of commit 9b8cb71 with an empty build folder: both revisions of every level from synthesis to sign-off and the own checks. It was under way when this was written; `runs/runs.rst` gives its state.
+- **Closed**: control and the slice were signed off on layouts made at commit e98a4e4 (runs `signoff-0748` and `signoff-0756` at commit abbacc0, SIGNOFF PASS at both). Control was signed off again on a layout rebuilt from an empty build folder (run `signoff-1753`, commit 2c38012: SIGNOFF PASS, setup +5.7 ps at SS, hold +4.9 ps, die 8,751.5 um2 against its 8,752 um2 goal).
+- **Open, the top**: its new layout had only its sign-off's timing items run (run `top-timing-1130`): setup met in both modes, shift-mode hold missed by 32.1 ps on one endpoint, four clock pins at up to 122.6 ps against 120 ps. The ECO rounds now mend both (commit 6c0f562; run top-eco-1242 by its own extraction). That layout was lost when the machine holding the build folder was replaced, and the top's sign-off, flat timing and the clock checks through the hierarchy have not run on a complete new layout.
+- **Open, the rebuild**: run `clean-1356` (`make -k -j2 THREADS=7 signoff` from an empty build folder, commit 9b8cb71 and later) rebuilt both partitions to their ECO stage and reproduced route-2345's figures. Its slice ended the ECO rounds with two pins at up to 133.1 ps, which led to two new rules for slew drivers (commits 7d5ba4a and 3593231) that change the rounds at both partitions; run `clean-1828` makes every round again and had not ended when this was written (`runs/eco.rst`).
+- **Open, issue 11**: the revision's rounds reached setup +3.95 ps and hold +2.02 ps with no pin over 90 ps on control (runs eco-rev-1215 and eco-rev-1254, on a layout since lost); no level of the revision has been signed off, and the hand-off views (`make handoff`) and release (`make release`) have not run.
 
 What changed in the last sessions (records in `runs/`):
 
@@ -18,11 +19,9 @@ What changed in the last sessions (records in `runs/`):
 - **The top's wires across the slices' row** (`top-setup.rst`): every crossing wire is repeated on a planned route down the channels between the slices, each reset copy is kept, and global route chooses layers by resistance; global route went from -195.9 ps (run top-0110) to +9.6 ps with no overflow (run top-0915).
 - **The next stepping's revision** (`eco.rst`): three rounds on each level's final base with a hold uncertainty of 10 ps and a transition of 90 ps. On control they reached setup +3.95 ps and hold +2.02 ps with no pin over 90 ps, changing 1.5% of its cells by their own count (runs eco-rev-1215 and eco-rev-1254); its final stage, the slice's rounds and the top's revision had not ended when the build folder was lost.
 - **Mutants**: the slice's two survivors change only the edges of the gated slice clock, which the sign-off bench cannot see; a gating simulation in CI fails on both (`mutants.rst`).
-
-What is open:
-
-- **The top's sign-off**, flat timing and the clock checks through the hierarchy have not run on a complete new layout; run clean-1356 rebuilds it.
-- **Issue 11**: the revision's sign-off at every level, the hand-off views (`make handoff`) and release 1.0 (`make release`) have not run.
+- **Mutant proofs**: the top's two survivors are proved not to change an output, the write queue's counter bit under any inputs and the register port's flag at the specified clock ratio, each proof also failing on its bad input; CI runs them (`mutants.rst`, runs mut-1404 and mut-1451).
+- **ECO rules from the clean run** (`eco.rst`): a round leaves setup alone where it already meets, a slew driver that no size mends moves to the middle of its loads, and a BUFx24 keeps its size.
+- **Own checks** judge the clock tree at SS and FF and include the four-state reset simulation; `make handoff` writes plain SDC from the final layout; `make release` applies the release bars to both revisions.
 
 **RTL freeze** was declared at commit e1e8c74. The changes after it, each with the report or review finding that called for it:
 
@@ -49,15 +48,19 @@ An independent review of these changes against the requirements and the changed 
 
 Figures come from the runs named in each row; `runs/` holds their records (`runs.rst`, `clock-tree.rst`, `signoff.rst`, `checks.rst`, `eco.rst`). The runs are:
 
-- `signoff-0748`, `signoff-0756`: `make signoff-drf_ctrl` and `make signoff-drf_slice` at commit abbacc0, with the pending rows of commit 7dd9c1e, on the layouts of the ECO stage (runs eco-0440 to eco-0650) and final-0722;
+- `signoff-0748`, `signoff-0756`: `make signoff-drf_ctrl` and `make signoff-drf_slice` at commit abbacc0, with the pending rows of commit 7dd9c1e, on the layouts of the ECO stage (runs eco-0440 to eco-0650) and final-0722 (commit e98a4e4);
+- `signoff-1753`: `make signoff-drf_ctrl` at commit 2c38012 on control's layout from the empty build folder of run clean-1356;
+- `top-timing-1130`: the sign-off's slack, clocks, electrical, corners, parasitics, sdc, constrained and exceptions items on the top's layout of top-final-1059 (commit ad04699);
+- `top-eco-1242`: the top's third ECO round at commit 7a236c8, by its own extraction;
+- `eco-rev-1215`, `eco-rev-1254`: control's revision rounds at commit 7a236c8 and on the working tree of commit 2b7c265;
 - `top-0552`: the top's flow through detailed routing at commit 288a269 on the partitions' second-round views, and its first ECO round's extraction;
 - `signoff-1831`: `make signoff` at commit d97fcc7, on the layouts of route-1156 and top-1610; its own checks ran with the scan simulation's fix of commit b65bb24 and ended at 21:27;
 - `own-1820`: the own checks by hand on the same layouts, with the same figures as signoff-1831's own checks;
 - `scan-1910`: the scan simulation with the clock gates modelled;
 - `cov-1645`: coverage on the frozen RTL;
-- `top-1610`: the top's detailed route and final layout;
+- `top-1610`: the top's detailed route and final layout (commit 1669c25);
 - `route-1156`: the partitions' trees and routes;
-- `ci-2046`: CI.
+- `ci-1404`: CI (commit 8b009de).
 
 Timing is at SS (0.63 V, 100 C) for setup and FF for hold.
 
@@ -68,12 +71,12 @@ Timing is at SS (0.63 V, 100 C) for setup and FF for hold.
 | Mutants caught (all / control logic) | 26 of 30 / 14 of 20 | top 30 / 18, control 30 / 20, slice 28 / 20 on the changed RTL; survivors: top 95 (a register port flag), proved to change no output while each `csr_clk` period holds two rises of `clk` (the specified rates give five or six), and 99 (a write queue delay counter that counts 2, 3, 0 instead of 2, 1, 0), proved equivalent, each proof failing on its bad input | fn-3, fn-slice-1, fn-ctrl-2, mut-1404, mut-1451 |
 | Coverage of the top's bench | 90% of lines and branches | 100% of lines (896), 99.7% of branches (290 of 291), no exclusion | cov-1645 |
 | Routed, DRC, every level | no violation | router 0 at every level; sign-off drc and lvs pass at every level (on a sample of windows) | route-1156, top-1610, signoff-1831 |
-| Setup at SS, slice / control | no negative slack | +8.9 ps / +3.8 ps; were +9.1 / -7.6 ps in signoff-0112 | signoff-0756, signoff-0748 |
-| Setup at SS, top (partitions as views) | no negative slack | **not signed off on the new layout**. Global route +7.6 ps after repair (-195.9 ps in top-0110); the first ECO round's extraction of the routed layout -47.9 ps, from crossing wires that left M7 (`top-setup.rst`, `eco.rst`). Last sign-off -456.3 ps on the RTL before the changes | top-0552, signoff-1831 |
-| Hold, slice / control / top | no negative slack | +5.1 ps / +4.8 ps at FF; top **-13.4 ps** at FF on the routed layout's first ECO extraction, **-6.0 ps at FF and -237 ps in shift mode** at its last sign-off before the changes | signoff-0756, signoff-0748, top-0552, signoff-1831 |
+| Setup at SS, slice / control | no negative slack | +8.9 ps / +3.8 ps; control +5.7 ps on its rebuilt layout; were +9.1 / -7.6 ps in signoff-0112 | signoff-0756, signoff-0748, signoff-1753 |
+| Setup at SS, top (partitions as views) | no negative slack | met in both modes at every corner by the sign-off's slack item on the new layout (not a full sign-off); +16.4 ps after the third ECO round by its own extraction. Last full sign-off -456.3 ps on the RTL before the changes | top-timing-1130, top-eco-1242, signoff-1831 |
+| Hold, slice / control / top | no negative slack | +5.1 ps / +4.8 ps at FF (control +4.9 ps rebuilt); top **-32.1 ps in shift mode** from `rst_n` to the reset synchronizer's first stage, one endpoint, by the sign-off's slack item; +1.7 ps after the third ECO round by its own extraction | signoff-0756, signoff-0748, signoff-1753, top-timing-1130, top-eco-1242 |
 | Flat timing through the hierarchy | no negative slack | **setup -423.5 ps at SS; hold -85.7 ps at FF on 1,062 endpoints (missed)** | signoff-1831 (own checks) |
 | Clock slew at the flops (TT) | at most 60 ps | slice and control pass (clocks check); **top 70.9 ps** before the changes | signoff-0756, signoff-0748, signoff-1831 |
-| Pin slew at SS | at most 120 ps | slice and control: none over (were 141.8 and 188.7 ps in signoff-0112); **top 738.5 ps** before the changes, and 234 nets over 108 ps on the new routed layout before its ECO | signoff-0756, signoff-0748, signoff-1831, top-0552 |
+| Pin slew at SS | at most 120 ps | slice and control: none over (were 141.8 and 188.7 ps in signoff-0112); top **four clock pins at up to 122.6 ps**, none after the third ECO round by its own extraction; the rebuilt slice **two pins at up to 133.1 ps** after its ECO rounds, before the rules of commit 7d5ba4a | signoff-0756, signoff-0748, top-timing-1130, top-eco-1242, clean-1356 |
 | Insertion delay through the hierarchy | at most 595 ps | **656.0 ps (missed)** | signoff-1831 (own checks) |
 | Skew through the hierarchy | at most 100 ps | **246.2 ps (missed)** | signoff-1831 (own checks) |
 | Insertion inside a partition | at most 300 ps | slice 210.1 to 288.7 ps, control 187.6 to 229.0 ps at SS, from the clock port with its driving cell, by the flow's report; the flat own check has not run on them | route-2345 (final stage) |
@@ -90,6 +93,29 @@ Timing is at SS (0.63 V, 100 C) for setup and FF for hold.
 | Scan chains | at most 1,000 flops, one domain | 36 chains: slice 6 of at most 756, control 5 of at most 873, top 7 | scan-1910 |
 | Four-state reset simulation | no output unknown after reset | none unknown over 300 cycles, core ports sampled from the third clock edge of the reset | ci-0212 |
 | Scan shift simulation | every chain shifts | 36 of 36 chains on the final layouts | signoff-1831 (own checks), scan-1910 |
+
+### The next stepping (ECO revision)
+
+Hold uncertainty 10 ps and transition 90 ps, on each level's final base layout, with at most 4% of its instances added, resized or moved.
+
+| Target | Specification | Measured | Run |
+|---|---|---|---|
+| Setup at SS, control | no negative slack | +3.95 ps by the third round's own extraction; not signed off | eco-rev-1254 |
+| Hold at FF with 10 ps uncertainty, control | no negative slack | +2.02 ps by the third round's own extraction; not signed off | eco-rev-1254 |
+| Pin slew, control | at most 90 ps | none over by the third round's own extraction | eco-rev-1254 |
+| Instances changed, control | at most 4% | 435 of 29,135 (1.5%) by the rounds' own counts; the frozen check has not run | eco-rev-1215, eco-rev-1254 |
+| Slice and top | as above | not measured: the slice's rounds and the top's revision have not ended | -- |
+| SIGNOFF PASS, every level | required for release | not run | -- |
+
+## Layouts
+
+![drf_ctrl routed, run clean-1356](runs/pictures/drf_ctrl_final.png)
+
+Control from the empty build folder of run clean-1356 (commit 2c38012), signed off in run signoff-1753.
+
+![drf_slice routed, run final-0722](runs/pictures/drf_slice_final.png)
+
+The slice of run final-0722 (commit e98a4e4), signed off in run signoff-0756.
 
 ## Layout of the repository
 
