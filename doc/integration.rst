@@ -185,7 +185,7 @@ The register port is a four-phase request and acknowledge on ``csr_clk``. The re
 Not yet measured
 ----------------
 
-The base revision does not yet pass sign-off (setup, clock slew and skew, and pin slew are open), and the ECO revision has not been built or signed off on the final base layouts. Not yet delivered or measured, for either revision unless named:
+The base revision's partitions pass sign-off (runs signoff-0748, signoff-0756 and signoff-1753), but the top does not yet: on its last layout shift-mode hold from ``rst_n`` and four clock pins of gate copies were open (run top-timing-1130), and insertion and skew through the hierarchy have not been measured on it. The ECO revision has been built on control only, by its rounds' own figures, and has not been signed off at any level. Not yet delivered or measured, for either revision unless named:
 
 * the views above and the ECO revision's sign-off runs,
 * insertion and skew at TT and FF, and any clock figure of the ECO revision,
