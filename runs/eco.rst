@@ -272,3 +272,5 @@ nets rerouted / kept                   330 / 34,534  14 / 35,039 2 / 35,062 6 / 
 ====================================== ============= =========== ========== ==========
 
 The two pins left over the limit after the third round are ``place10713/A`` (126.2 ps) and ``place10714/A`` (133.1 ps), two of the nine loads of ``place10715``, a BUFx12f that stood at one corner of its loads, which spread over 36 x 40 um. No larger size mended the net, and ``repair_design``, which times its buffers without wire, added none. Commit 7d5ba4a moves such a driver, one that no size mends, to the middle of its loads, as the rounds already move clock buffers; a trial repair session on the second round's database (``BUILD_DIR`` in a scratch folder, no route) moved it by 19.1 um in x and 20.3 um in y. Commit 3593231 also keeps a BUFx24 slew driver at its size: the fallback to BUFx12f had stepped control's ``place5826`` down. Both rules change what control's first round does (its BUFx12f ``wire8194`` was left by the sizing there), so every round of both partitions runs again: run ``clean-1828`` (``make -k -j2 THREADS=7 drf_slice-final drf_ctrl-final`` in the same folder at commit 3593231). The slice's fourth round of clean-1356 was stopped and its final stage did not run.
+
+First round of clean-1828, by its own extraction after the route: control went from -7.56 ps (60 failing endpoints) to -11.70 ps (33), with hold +5.04 ps and 5 pins over 120 ps, after moving its BUFx12f ``wire8194`` and its BUFx24 ``place5826`` to their loads, sizing 9 more drivers, adding 16 slew buffers and 23 hold buffers and resizing 151 cells for setup (555 nets rerouted). The slice's first round ended with no failing setup or hold endpoint and 9 pins over 120 ps, as in clean-1356. The second rounds were under way when the session stopped, and the run ends there; the finished rounds stay in the build folder under their stamps.

@@ -103,6 +103,9 @@ ctrl-final-1736 2c38012   drf_ctrl   ECO round 4      +4.9         0            
 ctrl-final-1736 2c38012   drf_ctrl   final            0.0          0            0         0.0    --         --     --
 signoff-1753    2c38012   drf_ctrl   sign-off         +5.7         0            0         +4.9   --         0      29,138, 56.5%
 ci-1404         8b009de   drf_slice  global place.    --           --           --        --     --         --     --
+clean-1828      3593231   drf_ctrl   ECO round 1      -11.7        --           33        +5.0   --         0      --
+clean-1828      3593231   drf_slice  ECO round 1      +15.1        0            0         +4.5   --         0      --
+ci-1829         1d4dd62   drf_slice  global place.    --           --           --        --     --         --     --
 =============== ========= ========== ================ ============ ============ ========= ====== ========== ====== ===================
 
 (1) Flops behind always-enabled clock gates were not timed: OpenSTA drops an ASAP7 ICG's clock arc once its enable is tied high. The flow now reads library copies without those arc conditions (``flow/kit.tcl``).
