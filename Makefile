@@ -211,6 +211,8 @@ ci-flow: build/drf_slice/5_1_gplace.odb
 # the top, whose levels check reads the partitions' runs. Every level runs even when another fails,
 # and the verdicts are listed at the end. Each run records its figures in runs/signoff.csv
 SIGNOFF_JOBS ?= 4
+# make release sets --release: the same runs, with the release bars, under which an open item fails
+SIGNOFF_FLAGS ?=
 .PHONY: signoff layouts
 
 layouts: $(foreach l,$(LEVELS),build/$(l)/final.gds build/$(l)/reports/final.png)
@@ -219,7 +221,7 @@ define signoff_rules
 signoff-$(1): build/$(1)/final.gds build/$(1)/reports/final.png $(2)
 	@mkdir -p build/signoff
 	@echo "[signoff] $(1)"
-	@status=0; signoff run signoff/$(1).toml --record -j $(SIGNOFF_JOBS) > build/signoff/$(1).log 2>&1 || status=$$$$?; \
+	@status=0; signoff run signoff/$(1).toml --record $(SIGNOFF_FLAGS) -j $(SIGNOFF_JOBS) > build/signoff/$(1).log 2>&1 || status=$$$$?; \
 	  echo $$$$status > build/signoff/$(1).status; tail -1 build/signoff/$(1).log
 endef
 $(foreach p,$(PARTITIONS),$(eval $(call signoff_rules,$(p),)))

@@ -100,7 +100,7 @@ define eco_signoff_rules
 signoff-$(1)_eco: build/eco/$(1)/final.gds build/eco/$(1)/final.v $(2)
 	@mkdir -p build/signoff
 	@echo "[signoff] $(1)_eco"
-	@status=0; signoff run signoff/$(1)_eco.toml --record -j $(SIGNOFF_JOBS) > build/signoff/$(1)_eco.log 2>&1 || status=$$$$?; \
+	@status=0; signoff run signoff/$(1)_eco.toml --record $(SIGNOFF_FLAGS) -j $(SIGNOFF_JOBS) > build/signoff/$(1)_eco.log 2>&1 || status=$$$$?; \
 	  echo $$$$status > build/signoff/$(1)_eco.status; tail -1 build/signoff/$(1)_eco.log
 endef
 $(foreach p,$(PARTITIONS),$(eval $(call eco_signoff_rules,$(p),signoff-$(p))))
@@ -164,14 +164,9 @@ build/handoff/$(1)/$(2)/.done: $(call handoff_$(1),$(2))/final.gds $(call handof
 endef
 $(foreach r,base eco,$(foreach l,$(LEVELS),$(eval $(call handoff_rules,$(r),$(l)))))
 
-# release 1.0: the sign-off command's release bars, under which nothing may be open, on every level of
-# both revisions, after make signoff has built and signed them off
-RELEASE_CONFIGS := $(LEVELS) $(addsuffix _eco,$(LEVELS))
+# release 1.0: make signoff once, every level of both revisions and the own checks, with the sign-off
+# command's release bars, under which an open item fails. Each run writes its usual folder and record,
+# so the top's levels check reads the partitions' release runs
 .PHONY: release
-release: signoff
-	@mkdir -p build/signoff
-	@status=0; for config in $(RELEASE_CONFIGS); do \
-	  code=0; signoff run signoff/$$config.toml --release -j $(SIGNOFF_JOBS) --out build/signoff/release_$$config \
-	    > build/signoff/release_$$config.log 2>&1 || code=$$?; \
-	  echo "$$config: $$(tail -1 build/signoff/release_$$config.log)"; [ $$code = 0 ] || status=1; \
-	done; exit $$status
+release:
+	$(MAKE) signoff SIGNOFF_FLAGS=--release
