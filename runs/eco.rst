@@ -274,3 +274,45 @@ nets rerouted / kept                   330 / 34,534  14 / 35,039 2 / 35,062 6 / 
 The two pins left over the limit after the third round are ``place10713/A`` (126.2 ps) and ``place10714/A`` (133.1 ps), two of the nine loads of ``place10715``, a BUFx12f that stood at one corner of its loads, which spread over 36 x 40 um. No larger size mended the net, and ``repair_design``, which times its buffers without wire, added none. Commit 7d5ba4a moves such a driver, one that no size mends, to the middle of its loads, as the rounds already move clock buffers; a trial repair session on the second round's database (``BUILD_DIR`` in a scratch folder, no route) moved it by 19.1 um in x and 20.3 um in y. Commit 3593231 also keeps a BUFx24 slew driver at its size: the fallback to BUFx12f had stepped control's ``place5826`` down. Both rules change what control's first round does (its BUFx12f ``wire8194`` was left by the sizing there), so every round of both partitions runs again: run ``clean-1828`` (``make -k -j2 THREADS=7 drf_slice-final drf_ctrl-final`` in the same folder at commit 3593231). The slice's fourth round of clean-1356 was stopped and its final stage did not run.
 
 First round of clean-1828, by its own extraction after the route: control went from -7.56 ps (60 failing endpoints) to -11.70 ps (33), with hold +5.04 ps and 5 pins over 120 ps, after moving its BUFx12f ``wire8194`` and its BUFx24 ``place5826`` to their loads, sizing 9 more drivers, adding 16 slew buffers and 23 hold buffers and resizing 151 cells for setup (555 nets rerouted). The slice's first round ended with no failing setup or hold endpoint and 9 pins over 120 ps, as in clean-1356. The second rounds were under way when the session stopped, and the run ends there; the finished rounds stay in the build folder under their stamps.
+
+The base's rounds in runs clean-1828 and clean-1938
+---------------------------------------------------
+
+Run ``clean-1938`` (``make -k -j2 THREADS=7 signoff`` in the same folder at commit d77073f, whose flow scripts are those of 3593231) went on from clean-1828's first rounds. The slice's first round had been stopped while its route session wrote the extraction (``reports/8_eco_1_out.spef``), after it had written the round's database, so the second round stopped on a syntax error in the cut file (``STA-1670``, run clean-1934). The extraction was written again from that database in a session of its own (``read_db``, ``extract_parasitics`` with the kit's rules, ``write_spef``); it gave the same 35,059 nets, 458,331 segments and 778,725 coupling capacitors as the stopped session had reported. The slice's fourth round and final stage ran in run ``top-2110`` (``make -k -j1 THREADS=7`` of the top's final layout, which the second make of clean-1938 had stopped with it).
+
+Each round's own extraction; "before" is the round before's extraction after its route:
+
+Control:
+
+====================================== ============= ============= =========== ==========
+Figure                                 round 1       round 2       round 3     round 4
+====================================== ============= ============= =========== ==========
+setup WNS before (failing endpoints)   -7.56 (60)    -11.70 (33)   +2.04 (0)   +2.06 (0)
+hold WNS before                        +1.73         +5.04         +5.03       +5.05
+pins over 120 ps before                108           5             5           0
+slew drivers sized or moved            11 (2 moved)  1             1 (moved)   0
+slew buffers (nets)                    16 (13)       2 (2)         0           0
+cells resized for setup, pin swaps     151, 40       24, 17        none        none
+hold buffers                           23            0             0           0
+nets rerouted / kept                   555 / 28,767  111 / 29,251  2 / 29,362  0 / 29,364
+====================================== ============= ============= =========== ==========
+
+After the fourth round (no net changed): setup +2.06 ps, hold +5.05 ps, no pin over 120 ps. The second round sized the BUFx8 ``wire7633`` up to BUFx24, which left its five far loads at up to 143.6 ps: the net runs from (36.5, 55.9) um to one group of eleven loads 35 um away and another of five 70 um away, and its wire, not its driver, sets the slew there (21.4 fF of wire). The third round found no larger size and moved the buffer to the middle of its loads, at (75.7, 25.1) um, and no pin was left over the limit.
+
+The slice:
+
+====================================== ============= =========== ============ ==========
+Figure                                 round 1       round 2     round 3      round 4
+====================================== ============= =========== ============ ==========
+setup WNS before                       +15.15        +15.13      +15.08       +13.97
+hold WNS before (failing endpoints)    -2.89 (15)    +4.53 (0)   +5.06 (0)    +4.06 (0)
+pins over 120 ps before                274           9           2            0
+slew drivers sized or moved            45            3           1 (moved)    0
+slew buffers (nets)                    123 (74)      6 (5)       0            0
+hold buffers                           66            5           0            4
+nets rerouted / kept                   330 / 34,534  14 / 35,039 2 / 35,062   4 / 35,060
+====================================== ============= =========== ============ ==========
+
+After the fourth round: setup +15.04 ps, hold +5.06 ps, no pin over 120 ps. The BUFx5 ``place10715`` went to BUFx10 in the first round and BUFx12f in the second, each the fallback when no size of the ladder met the target; on the second round's extraction BUFx12f, BUFx16f and BUFx24 gave its farthest load 133.1, 129.4 and 127.1 ps (a trial session on that database). The third round moved it by 19.1 um in x and 20.3 um in y to the middle of its nine loads, and the two pins over the limit were mended. A driver therefore takes up to three rounds from its first size to its move; a round that moved it at once, when no size of its ladder meets the target, would save two, and is not made here, since it would change the first rounds of both partitions.
+
+Control was signed off on this layout in run signoff-2051 (``signoff.rst``).

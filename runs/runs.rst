@@ -106,6 +106,15 @@ ci-1404         8b009de   drf_slice  global place.    --           --           
 clean-1828      3593231   drf_ctrl   ECO round 1      -11.7        --           33        +5.0   --         0      --
 clean-1828      3593231   drf_slice  ECO round 1      +15.1        0            0         +4.5   --         0      --
 ci-1829         1d4dd62   drf_slice  global place.    --           --           --        --     --         --     --
+clean-1938      d77073f   drf_ctrl   ECO round 2      +2.0         0            0         +5.0   --         0      --
+clean-1938      d77073f   drf_ctrl   ECO round 3      +2.1         0            0         +5.1   --         0      --
+clean-1938      d77073f   drf_ctrl   ECO round 4      +2.1         0            0         +5.1   --         0      no change
+clean-1938      d77073f   drf_ctrl   final            0.0          0            0         0.0    --         --     --
+signoff-2051    d77073f   drf_ctrl   sign-off         +2.1         0            0         +5.1   --         0      22,732 (7)
+clean-1938      d77073f   drf_slice  ECO round 2      +15.1        0            0         +5.1   --         0      --
+clean-1938      d77073f   drf_slice  ECO round 3      +14.0        0            0         +4.1   --         0      --
+top-2110        d77073f   drf_slice  ECO round 4      +15.0        0            0         +5.1   --         0      --
+top-2110        d77073f   drf_slice  final            0.0          0            0         0.0    --         --     --
 =============== ========= ========== ================ ============ ============ ========= ====== ========== ====== ===================
 
 (1) Flops behind always-enabled clock gates were not timed: OpenSTA drops an ASAP7 ICG's clock arc once its enable is tied high. The flow now reads library copies without those arc conditions (``flow/kit.tcl``).
@@ -119,6 +128,8 @@ ci-1829         1d4dd62   drf_slice  global place.    --           --           
 (5) The next stepping's revision, timed with its own constraints: hold is the slack with 10 ps of hold uncertainty at FF, and the slew limit is 90 ps (``runs/eco.rst``).
 
 (6) Two pins over the 120 ps limit (133.1 ps at most) after the third round, which led to commits 7d5ba4a and 3593231 (``runs/eco.rst``); the fourth round was stopped. Run ``clean-1828`` runs every ECO round of both partitions again at commit 3593231.
+
+(7) Cells as the sign-off command's size check counts them, buffers and ties aside.
 
 Run ``clean-1356`` was pulled to later commits while it ran; every stage reached after a pull read the inputs of the later commit, and the rows give the commit whose scripts made each stage. Its stages up to global route reproduced route-2345's figures to the 0.1 ps.
 

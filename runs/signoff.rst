@@ -233,4 +233,31 @@ power at the workload (TT)                       11.29 mW
 router and drc violations                        0 and 0 (13,958 stock markers not judged)
 ================================================ =======================
 
-The layout will not be the one of record: the ECO rules of commits 7d5ba4a and 3593231 change control's first round, and run clean-1828 makes control's rounds again. The run's figures were not kept in ``runs/signoff.csv``, which still holds signoff-0748's.
+The layout is not the one of record: the ECO rules of commits 7d5ba4a and 3593231 change control's first round, and runs clean-1828 and clean-1938 made control's rounds again (signoff-2051 below).
+
+Control in the clean run, signoff-2051
+--------------------------------------
+
+Run ``signoff-2051`` is ``make signoff-drf_ctrl SIGNOFF_JOBS=3`` in run clean-1356's folder at commit d77073f, on control's final layout from run clean-1938, whose ECO rounds ran with the slew-driver rules of commits 7d5ba4a and 3593231 (``eco.rst``, the base's rounds in runs clean-1828 and clean-1938). This is the layout of record for control's base. It took 46 minutes beside two seven-thread layout runs:
+
+::
+
+    SIGNOFF PASS drf_ctrl: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+================================================ =======================
+Figure (sign-off command)                        drf_ctrl
+================================================ =======================
+setup at SS (worst slack), func / shift          +2.1 ps / +5,299 ps
+hold (worst slack), SS / TT / FF                 +5.1 / +7.9 / +5.1 ps
+worst pin slew at SS (limit 120 ps)              107.8 ps (``place6843/A``)
+clock slew at the flops (TT)                     44.0 ps
+clock skew, port registers' skew at SS           32.2 ps, 16.0 ps
+mean clock arrival, port registers, SS/TT/FF     190.7 / 144.0 / 118.9 ps
+die area (goal)                                  8,751.5 um2 (8,752)
+cell area                                        4,316.9 um2
+IR drop                                          0.373% (2.6 mV)
+power at the workload (TT)                       11.29 mW
+router and drc violations                        0 and 0 (13,979 stock markers not judged)
+================================================ =======================
+
+The drc check ran the deck on 36 of the die's 98 windows. Its figures replace signoff-0748's in ``runs/signoff.csv``.
