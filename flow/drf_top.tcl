@@ -103,6 +103,58 @@ set strip_registers {reset_south_n_reg 299.70 rst_operand_reg 299.70}
 # -resistance_aware it met with 104 ps to spare, at no overflow (probe top-gr-0355)
 set global_route_args {-resistance_aware}
 
+# The installed global router stops in its 3D maze step with "heap underflow" (GRT-0183) when it routes
+# again, incrementally, a net that a repair changed. Run top-2110 stopped so in the global-route stage,
+# in repair_design on the global route's estimate (net9957: a BUFx5 from placement's repair ahead of a
+# crossing repeater and five gates, in the channel between slices 1 and 2). Trials of that stage on the
+# same tree database (runs/top-setup.rst) stopped the same way with the route's resistance-aware mode
+# off for the incremental steps, and a whole new global route after the stop ended in GRT-0116, since
+# the router's state after the stop is not sound. The router's tracker gives this as a fault of the 3D
+# maze step (OpenROAD issues 10156 and 10273), which pull request 11404 mends upstream, after the
+# installed release. A whole route of the same nets passes. So at the top, once a session has timed on
+# the global route's estimate, repair_design (slew and capacitance) times on the placement estimate,
+# and each incremental route is one whole global route with the same options, after which the stage's
+# own estimate_parasitics -global_routing times the new route; repair_timing still times on the global
+# route's estimate. Sessions that never time on that estimate (every other stage, and the ECO rounds)
+# are left as they are.
+if {[info commands ::flw_global_route] eq ""} {
+  set ::flw_groute_session 0
+  set ::flw_parasitics ""
+  rename ::estimate_parasitics ::flw_estimate_parasitics
+  proc ::estimate_parasitics {args} {
+    set ::flw_parasitics [lindex $args 0]
+    if {$::flw_parasitics eq "-global_routing"} {
+      set ::flw_groute_session 1
+    }
+    return [uplevel 1 [list ::flw_estimate_parasitics {*}$args]]
+  }
+  foreach command {repair_design} {
+    rename ::$command ::flw_$command
+    proc ::$command {args} [string map [list COMMAND $command] {
+      if {$::flw_parasitics eq "-global_routing"} {
+        utl::info FLW 64 "COMMAND times on the placement estimate (GRT-0183 at the top)"
+        estimate_parasitics -placement
+      }
+      return [uplevel 1 [list ::flw_COMMAND {*}$args]]
+    }]
+  }
+  rename ::global_route ::flw_global_route
+  proc ::global_route {args} {
+    if {!$::flw_groute_session} {
+      return [uplevel 1 [list ::flw_global_route {*}$args]]
+    }
+    if {[lsearch -exact $args -start_incremental] >= 0} {
+      return
+    }
+    set end [lsearch -exact $args -end_incremental]
+    if {$end >= 0} {
+      utl::info FLW 65 "the incremental global route runs as a whole global route (GRT-0183 at the top)"
+      set args [lreplace $args $end $end]
+    }
+    return [uplevel 1 [list ::flw_global_route {*}$args]]
+  }
+}
+
 # the tree reaches a partition's clock pin by 240 ps at most at the slow corner, 10 ps under the budget
 # of the top's tree to the partition pins, for the wire that routing adds to the estimate
 set clock_pin_arrival_max 240.0
