@@ -116,8 +116,8 @@ set global_route_args {-resistance_aware}
 # and each incremental route is one whole global route with the same options, after which the stage's
 # own estimate_parasitics -global_routing times the new route; repair_timing still times on the global
 # route's estimate. Sessions that never time on that estimate (every other stage, and the ECO rounds)
-# are left as they are.
-if {[info commands ::flw_global_route] eq ""} {
+# are left as they are. Synthesis reads this file too, in a Tcl without these commands.
+if {[info commands ::global_route] ne "" && [info commands ::flw_global_route] eq ""} {
   set ::flw_groute_session 0
   set ::flw_parasitics ""
   rename ::estimate_parasitics ::flw_estimate_parasitics
