@@ -49,4 +49,20 @@ set eco_hold_args [dict get $eco_settings $level hold]
 set eco_slew_margin 3
 set eco_hold_margin 2
 
+# A round with no pin over the slew or capacitance limit by the extraction leaves both alone.
+# repair_design also takes nets inside the margin, and times its buffers without wire: in run
+# clean-1938 control's third round had no pin over 90 ps, put three buffers on two nets between 87.3
+# and 90 ps, and came back from the router with 8 setup endpoints failing (-3.87 ps) and two pins at
+# 91.4 ps. Where some pin is over the limit, repair_design runs as before, margin included
+if {$step eq "repair" && [info commands ::flw_eco_repair_design] eq ""} {
+  rename ::repair_design ::flw_eco_repair_design
+  proc ::repair_design {args} {
+    if {[sta::max_slew_violation_count] == 0 && [sta::max_capacitance_violation_count] == 0} {
+      utl::info FLW 66 "no pin is over the slew or capacitance limit, so repair_design is not run"
+      return
+    }
+    return [uplevel 1 [list ::flw_eco_repair_design {*}$args]]
+  }
+}
+
 source $root/flow/$script
