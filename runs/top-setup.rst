@@ -125,3 +125,23 @@ Run ``top-eco-1242`` is ``make drf_top-final THREADS=4`` at commit 7a236c8, on t
 The fourth round added two hold buffers; its route was under way when the machine was stopped, and the run, the database and its logs were lost. The hold of +1.71 ps is under the rounds' 5 ps margin but met. No final stage or sign-off ran on this layout.
 
 The clean run ``clean-1356`` (``make -k -j2 THREADS=7 signoff`` on a clean clone of commit 9b8cb71 with an empty build folder) rebuilds every level with these rounds from the start.
+
+The global router's stop at the top, run top-2110
+-------------------------------------------------
+
+Run ``top-2110`` (``make -k -j1 THREADS=7 build/drf_top/final.gds build/drf_top/reports/final.png`` in run clean-1356's folder at commit d77073f) built the top on the partitions' new views, from the floorplan through the clock tree, and its global-route stage stopped in the first ``repair_design`` on the global route's estimate:
+
+::
+
+    worst slack max -0.42    worst slack min -15.33    (the stage's first global route, no overflow)
+    [ERROR GRT-0183] Net net9957: heap underflow during 3D maze routing.
+
+``net9957`` is a BUFx5 that the stage's first repair (on the placement estimate) had put ahead of the crossing repeater ``cross185_1`` and five AND3 gates; it runs 73 um down the channel between slices 1 and 2, at x = 304.5 um. The resizer routes each net that it changes again incrementally, and the router's 3D maze step found no path for it. The router's tracker gives this stop as a fault of that step (OpenROAD issues 10156 and 10273), which its pull request 11404 mends, after the installed release. Trials of the stage by hand on the same tree database, in the same folder, each a whole stage of ``flow/global_route.tcl`` at seven threads:
+
+- ``top-gr-2232``: an incremental route that stops on GRT-0183 becomes a whole route. The same stop, in ``repair_design``, before any explicit route.
+- ``top-gr-2238``: the route's resistance-aware mode off for the incremental steps. The same stop.
+- ``top-gr-2244``: ``repair_design`` runs again on the placement estimate after the stop, followed by a whole route. That route stopped at once with ``GRT-0116`` and wrote its congestion report to a file with a garbled name: the router's state after the stop is not sound.
+- ``top-gr-2251``: at the top, once the session times on the global route's estimate, both repairs time on the placement estimate, and each incremental route is a whole route. Passed, at setup -7.84 ps and hold -7.34 ps by the global route's estimate, after 885 hold buffers that the placement estimate asked for.
+- ``top-gr-2301``: as top-gr-2251, but only ``repair_design`` times on the placement estimate, and ``repair_timing`` on the global route's. Passed: setup +0.68 ps, hold +5.05 ps, no overflow, 34 hold buffers, 66% utilization.
+
+Commits f2838c2 and 4617db0 keep top-gr-2301's rule. The tree and every stage before it are unchanged by it (the top's configuration is in their stamps, so those were refreshed by hand and their databases kept; synthesis ran again and gave the same netlist, byte for byte), and top-gr-2301's database is the stage's result. Run ``top-2312`` (the same make command at commit 17655dd) took the top on from there to detailed routing.
