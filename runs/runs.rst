@@ -115,6 +115,7 @@ clean-1938      d77073f   drf_slice  ECO round 2      +15.1        0            
 clean-1938      d77073f   drf_slice  ECO round 3      +14.0        0            0         +4.1   --         0      --
 top-2110        d77073f   drf_slice  ECO round 4      +15.0        0            0         +5.1   --         0      --
 top-2110        d77073f   drf_slice  final            0.0          0            0         0.0    --         --     --
+signoff-2159    d77073f   drf_slice  sign-off         +9.3         0            0         +5.1   --         0      24,011 (7)
 =============== ========= ========== ================ ============ ============ ========= ====== ========== ====== ===================
 
 (1) Flops behind always-enabled clock gates were not timed: OpenSTA drops an ASAP7 ICG's clock arc once its enable is tied high. The flow now reads library copies without those arc conditions (``flow/kit.tcl``).

@@ -23,18 +23,18 @@ drf_slice,bench_idle_to_ns,1934.7
 drf_slice,bench_steady_from_ns,1569.7
 drf_slice,bench_steady_to_ns,4398.7
 drf_slice,bench_throughput_pct,85.3
-drf_slice,cell_area_um2,5338.45
+drf_slice,cell_area_um2,5355
 drf_slice,core_area_um2,20677.7
 drf_slice,die_area_um2,21303.8
 drf_slice,excepted_endpoints,0
 drf_slice,exceptions,2
-drf_slice,hold_slack_ns,0.005061
+drf_slice,hold_slack_ns,0.005055
 drf_slice,period_ns,0.943
-drf_slice,power_mw,34.248
-drf_slice,setup_slack_ns,0.008918
+drf_slice,power_mw,34.2738
+drf_slice,setup_slack_ns,0.009272
 drf_slice,synth_cells,29759
 drf_slice,timed_endpoints,22584
-drf_slice,wire_length_um,378267
+drf_slice,wire_length_um,378296
 drf_top,bench_first_operand_cycles,6
 drf_top,bench_idle_from_ns,48.7
 drf_top,bench_idle_to_ns,1934.7

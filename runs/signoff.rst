@@ -261,3 +261,30 @@ router and drc violations                        0 and 0 (13,979 stock markers n
 ================================================ =======================
 
 The drc check ran the deck on 36 of the die's 98 windows. Its figures replace signoff-0748's in ``runs/signoff.csv``.
+
+The slice in the clean run, signoff-2159
+----------------------------------------
+
+Run ``signoff-2159`` is ``make signoff-drf_slice SIGNOFF_JOBS=2`` in run clean-1356's folder at commit d77073f, on the slice's final layout from runs clean-1938 and top-2110 (``eco.rst``, the base's rounds in runs clean-1828 and clean-1938). This is the layout of record for the slice's base. It took 76 minutes beside two seven-thread layout runs:
+
+::
+
+    SIGNOFF PASS drf_slice: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+================================================ =========================
+Figure (sign-off command)                        drf_slice
+================================================ =========================
+setup at SS (worst slack), func / shift          +9.3 ps / +5,508 ps
+hold (worst slack), SS / TT / FF                 +15.8 / +10.7 / +5.1 ps
+worst pin slew at SS (limit 120 ps)              107.9 ps (``place11192/A``)
+clock slew at the flops (TT)                     48.4 ps
+clock skew, port registers' skew at SS           58.0 ps, 31.0 ps
+mean clock arrival, port registers, SS/TT/FF     244.2 / 185.7 / 155.3 ps
+die area (goal)                                  21,303.8 um2 (21,450)
+cell area, utilization                           5,355.0 um2, 53.7%
+IR drop                                          0.364% (2.5 mV)
+power at the workload (TT)                       34.27 mW
+router and drc violations                        0 and 0
+================================================ =========================
+
+The drc check ran the deck on 48 of the die's 240 windows, and 17,797 markers lie in 15 rules that stock blocks break too, which the command does not judge. Mutants: 93.3% of all and 100% of the control logic's caught. Its figures replace signoff-0756's in ``runs/signoff.csv``.
