@@ -235,6 +235,26 @@ Control's final stage of eco-rev-1254 and the slice's three rounds (run ``eco-re
 
 A fault in the Makefile came to light here: ``ECO_SCRIPTS`` was set inside the route rules, so the first level's ECO stamp (the slice's) had been made before the list existed and left the ECO scripts out. Commit 6c0f562 sets it before the rules.
 
+Control's revision in the clean run, runs ctrl-eco-2051 and ctrl-eco-2315
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Run ``ctrl-eco-2051`` is ``make -k -j1 THREADS=7 drf_ctrl-eco-final`` (with control's revision views) in run clean-1356's folder at commit d77073f, on control's base final layout of record (signed off in signoff-2051). Before the revision, by the extraction of that layout with the revision's constraints: no setup or hold endpoint failing (hold +0.05 ps at FF with the 10 ps uncertainty, so no hold endpoint under it), and **846 pins over 90 ps** at SS (worst 107.8 ps in the base's sign-off).
+
+============================================= ============= ============= =============== =============
+Figure (the round's own extraction)           round 1       round 2       round 3, first  round 3
+============================================= ============= ============= =============== =============
+slew drivers sized or moved (left to repair)  119 (20)      1             0               0
+slew buffers (nets)                           150 (83)      10 (6)        3 (2)           not run
+cells resized for setup, pin swaps            49, 12        22, 19        none            none
+hold buffers                                  66            0             0               0
+nets rerouted / kept                          714 / 28,650  98 / 29,482   2 / 29,588      0, not routed
+setup WNS at SS after (failing endpoints)     -9.29 (4)     +1.55 (0)     **-3.87 (8)**   +1.55 (0)
+hold WNS at FF after (10 ps uncertainty)      +2.02         +2.00         +2.06           +2.00
+pins over 90 ps after                         7             0             **2 (91.4 ps)** 0
+============================================= ============= ============= =============== =============
+
+The first third round began with nothing failing and no pin over 90 ps, and ``repair_design`` still buffered two nets that lay inside its 3% margin (between 87.3 and 90 ps), timing the three new buffers without wire. After the route the new nets made 8 setup endpoints fail and two pins exceed the limit. Commit 17655dd makes a revision round with no pin over the slew or capacitance limit leave both alone (``FLW-0066``, in ``eco/eco.tcl``). Rounds one and two had pins over the limit, so the rule changes nothing in them: the revision's round stamp was refreshed by hand and their databases kept, and run ``ctrl-eco-2315`` (the same command at commit 17655dd) ran the third round again, which then changed nothing and skipped the router, and the final stage and views. Over the rounds the revision sized or moved 120 drivers, added 160 slew buffers and 66 hold buffers and resized 71 cells for setup (417 instances by the rounds' own counts, 1.4% of control's placed cells); the frozen check's count is in the sign-off record.
+
 The base's rounds in the clean run clean-1356
 ---------------------------------------------
 
