@@ -234,7 +234,7 @@ Over the three rounds control's revision sized 119 drivers, resized 80 cells, ad
 Control's final stage of eco-rev-1254 and the slice's three rounds (run ``eco-rev-1345``, ``make drf_slice-eco-final``) were under way when the machine was stopped at about 13:50, and their databases and logs were lost. The counts of nets over 90 ps and of hold endpoints under 10 ps before each level's revision, which those logs held, are therefore not in this record; the clean run ``clean-1356`` rebuilds the revision of every level and gives them again. The top's revision has not run: it needs the partitions' revision views.
 
 The slice's revision in the clean run, run slice-eco-2224
-~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 Run ``slice-eco-2224`` is ``make -k -j1 THREADS=7 drf_slice-eco-final`` (with the slice's revision views) in run clean-1356's folder, begun at commit d77073f on the slice's base final layout of record (signed off in signoff-2159); its second and later rounds read commit 17655dd's ``eco/eco.tcl``, whose new rule does not act in a round with pins over the limit. Before the revision, with the revision's constraints: no setup or hold endpoint failing (hold +0.06 ps at FF with the 10 ps uncertainty, so no hold endpoint under it), and **1,896 pins over 90 ps** at SS.
 
