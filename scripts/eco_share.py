@@ -12,6 +12,8 @@ def figures(path):
     found = dict(report.get("figures", {}))
     frozen = report.get("checks", {}).get("frozen", {})
     found.update(frozen.get("figures", {}))
+    # a check's own figures stand as {"value": ..., "recorded": ..., "scale": ...}, the run's as numbers
+    found = {key: value.get("value") if isinstance(value, dict) else value for key, value in found.items()}
     return report.get("name", path), found
 
 

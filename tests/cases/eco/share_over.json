@@ -8,11 +8,31 @@
   "frozen": {
    "status": "pass",
    "figures": {
-    "cells_added": 612,
-    "cells_removed": 0,
-    "cells_resized": 540,
-    "cells_moved": 130,
-    "nets_rerouted": 1900
+    "cells_added": {
+     "value": 612,
+     "recorded": false,
+     "scale": null
+    },
+    "cells_removed": {
+     "value": 0,
+     "recorded": false,
+     "scale": null
+    },
+    "cells_resized": {
+     "value": 540,
+     "recorded": false,
+     "scale": null
+    },
+    "cells_moved": {
+     "value": 130,
+     "recorded": false,
+     "scale": null
+    },
+    "nets_rerouted": {
+     "value": 1900,
+     "recorded": false,
+     "scale": null
+    }
    }
   }
  }
