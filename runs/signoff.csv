@@ -17,6 +17,24 @@ drf_ctrl,setup_slack_ns,0.002059
 drf_ctrl,synth_cells,25032
 drf_ctrl,timed_endpoints,18688
 drf_ctrl,wire_length_um,203631
+drf_ctrl_eco,bench_first_operand_cycles,6
+drf_ctrl_eco,bench_idle_from_ns,48.7
+drf_ctrl_eco,bench_idle_to_ns,1934.7
+drf_ctrl_eco,bench_steady_from_ns,1569.7
+drf_ctrl_eco,bench_steady_to_ns,4398.7
+drf_ctrl_eco,bench_throughput_pct,85.3
+drf_ctrl_eco,cell_area_um2,4367.4
+drf_ctrl_eco,core_area_um2,8324.48
+drf_ctrl_eco,die_area_um2,8751.5
+drf_ctrl_eco,excepted_endpoints,0
+drf_ctrl_eco,exceptions,2
+drf_ctrl_eco,hold_slack_ns,0.00083
+drf_ctrl_eco,period_ns,0.943
+drf_ctrl_eco,power_mw,11.3295
+drf_ctrl_eco,setup_slack_ns,0.001553
+drf_ctrl_eco,synth_cells,29131
+drf_ctrl_eco,timed_endpoints,18688
+drf_ctrl_eco,wire_length_um,203901
 drf_slice,bench_first_operand_cycles,6
 drf_slice,bench_idle_from_ns,48.7
 drf_slice,bench_idle_to_ns,1934.7

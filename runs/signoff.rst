@@ -288,3 +288,39 @@ router and drc violations                        0 and 0
 ================================================ =========================
 
 The drc check ran the deck on 48 of the die's 240 windows, and 17,797 markers lie in 15 rules that stock blocks break too, which the command does not judge. Mutants: 93.3% of all and 100% of the control logic's caught. Its figures replace signoff-0756's in ``runs/signoff.csv``.
+
+Control's revision, signoff-2338
+--------------------------------
+
+Run ``signoff-2338`` is ``signoff run signoff/drf_ctrl_eco.toml --record -j 3`` (the command of ``make signoff-drf_ctrl_eco`` without its make prerequisite, which would have run signoff-2051 again) in run clean-1356's folder at commit 17655dd, on control's revision from runs ctrl-eco-2051 and ctrl-eco-2315 (``eco.rst``). It took 41 minutes beside two seven-thread layout runs:
+
+::
+
+    SIGNOFF PASS drf_ctrl_eco: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+
+================================================ =========================
+Figure (sign-off command)                        drf_ctrl_eco
+================================================ =========================
+setup at SS (worst slack), func / shift          +1.6 ps / +5,300 ps
+hold with 10 ps uncertainty, SS / TT / FF        +1.7 / +4.7 / +0.8 ps
+worst pin slew at SS (limit 90 ps)               88.8 ps (``wire9418/A``)
+clock slew at the flops (TT)                     43.9 ps
+clock skew, port registers' skew at SS           32.3 ps, 16.1 ps
+frozen: ports, pins, pin order, outline, logic   no change
+frozen: cells added / resized / moved / removed  226 / 186 / 65 / 0 (1,153 nets rerouted)
+die area, cell area                              8,751.5 um2, 4,367.4 um2
+IR drop                                          0.373% (2.6 mV)
+power at the workload (TT)                       11.33 mW
+router and drc violations                        0 and 0 (14,099 stock markers not judged)
+================================================ =========================
+
+The equivalence check proved the revision's netlist against the base's final netlist (``[files] synth``). The drc check ran the deck on 36 of the die's 98 windows. The revision's own checks on the same layout, run by hand with the commands of ``make eco-own-checks`` for control alone (run ``eco-own-0021``, the share check again after commit e2e71ac, which reads a check's figures as the command writes them):
+
+::
+
+    PASS targets/signoff/drf_ctrl_eco.toml/func: build/eco/drf_ctrl/constraints/drf_ctrl.func.sdc keeps the stepping's hold uncertainty and transition
+    PASS targets/signoff/drf_ctrl_eco.toml/shift: build/eco/drf_ctrl/constraints/drf_ctrl.shift.sdc keeps the stepping's hold uncertainty and transition
+    PASS share/drf_ctrl_eco: 1.64% of 29131 base cells changed (226 added, 186 resized, 65 moved), at most 4%
+    PASS grid/drf_ctrl: 24038 grid shapes unchanged
+    PASS macros/drf_ctrl: 1 macro places unchanged
+    PASS clocks/drf_ctrl: 680 clock nets unchanged

@@ -8,20 +8,22 @@ The top as routed in run top-1610 (commit 1669c25), the first full pass; control
 
 The block is not signed off, and release 1.0 has not been made.
 
-- **Closed**: control and the slice were signed off on layouts made at commit e98a4e4 (runs `signoff-0748` and `signoff-0756` at commit abbacc0, SIGNOFF PASS at both). Control was signed off again on a layout rebuilt from an empty build folder (run `signoff-1753`, commit 2c38012: SIGNOFF PASS, setup +5.7 ps at SS, hold +4.9 ps, die 8,751.5 um2 against its 8,752 um2 goal).
-- **Open, the top**: its new layout had only its sign-off's timing items run (run `top-timing-1130`): setup met in both modes, shift-mode hold missed by 32.1 ps on one endpoint, four clock pins at up to 122.6 ps against 120 ps. The ECO rounds now mend both (commit 6c0f562; run top-eco-1242 by its own extraction). That layout was lost when the machine holding the build folder was replaced, and the top's sign-off, flat timing and the clock checks through the hierarchy have not run on a complete new layout.
-- **Open, the rebuild**: run `clean-1356` (`make -k -j2 THREADS=7 signoff` from an empty build folder, commit 9b8cb71 and later) rebuilt both partitions to their ECO stage and reproduced route-2345's figures. Its slice ended the ECO rounds with two pins at up to 133.1 ps, which led to two new rules for slew drivers (commits 7d5ba4a and 3593231) that change the rounds at both partitions; run `clean-1828` makes every round again and had not ended when this was written (`runs/eco.rst`).
-- **Open, issue 11**: the revision's rounds reached setup +3.95 ps and hold +2.02 ps with no pin over 90 ps on control (runs eco-rev-1215 and eco-rev-1254, on a layout since lost); no level of the revision has been signed off, and the hand-off views (`make handoff`) and release (`make release`) have not run.
+- **Closed, the partitions' base**: control and the slice were rebuilt from an empty build folder and signed off on those layouts: control in run `signoff-2051` (SIGNOFF PASS, setup +2.1 ps at SS, hold +5.1 ps at FF, worst slew 107.8 ps, die 8,751.5 um2 against its 8,752 um2 goal) and the slice in run `signoff-2159` (SIGNOFF PASS, setup +9.3 ps, hold +5.1 ps, worst slew 107.9 ps, die 21,303.8 um2 against 21,450 um2), both at commit d77073f on the layouts of runs clean-1938 and top-2110 (`runs/signoff.rst`).
+- **Closed, control's revision**: run `signoff-2338` gave SIGNOFF PASS at `drf_ctrl_eco` (commit 17655dd): setup +1.6 ps, hold +0.8 ps with the 10 ps uncertainty, worst slew 88.8 ps against 90 ps, 1.64% of the base's cells added, resized or moved by the frozen check's count, netlist proved equivalent to the base's; the revision's own checks on grid, macros, clock nets, constraints and share pass (run eco-own-0021).
+- **Open, the top**: its layout is being rebuilt on the partitions' layouts of record (runs top-2110 and top-2312). The installed global router stopped in the top's global-route stage (GRT-0183, a fault of its 3D maze step mended upstream after the installed release); at the top that stage's slew repair now times on the placement estimate and each incremental route is a whole route (commits f2838c2 and 4617db0, `runs/top-setup.rst`), and the stage then reached setup +0.68 ps and hold +5.05 ps by its own estimate with no overflow (trial top-gr-2301). Its detailed route, ECO rounds and final stage were running when this was written. The top's sign-off, flat timing, and insertion and skew through the hierarchy have no figures on the new layouts.
+- **Open, the slice's revision**: its first round moved two clock buffers to their sinks' middle, which made a branch some 40 ps later and left 329 hold endpoints at up to -39.8 ps (run slice-eco-2224, `runs/eco.rst`); its later rounds were running when this was written. The top's revision needs both partitions' revision views and has not run.
+- **Open, release 1.0**: not made. The hand-off views (`make handoff`) were written for the partitions' base only; `make release` has not run.
 
 What changed in the last sessions (records in `runs/`):
 
 - **The ECO stage is in the chain** (`eco.rst`). Four rounds on each level's routed database, each on the extraction of the round before: a register whose whole leaf clock net has room takes a later clock, a tie far from its load moves beside it, a clock buffer whose sinks are over the slew limit moves to their middle, slew drivers take the smallest stronger size of their kind, new slew buffers take BUFx12f, setup is repaired by sizing and threshold and pin swaps 10 ps over zero, hold with the flow's 5 ps margin and from the reset ports as shift mode times them, and only the touched nets are routed again. A router stop on a pin without access (DRT-1231) reruns the route with that net's wires removed.
 - **The top's wires across the slices' row** (`top-setup.rst`): every crossing wire is repeated on a planned route down the channels between the slices, each reset copy is kept, and global route chooses layers by resistance; global route went from -195.9 ps (run top-0110) to +9.6 ps with no overflow (run top-0915).
-- **The next stepping's revision** (`eco.rst`): three rounds on each level's final base with a hold uncertainty of 10 ps and a transition of 90 ps. On control they reached setup +3.95 ps and hold +2.02 ps with no pin over 90 ps, changing 1.5% of its cells by their own count (runs eco-rev-1215 and eco-rev-1254); its final stage, the slice's rounds and the top's revision had not ended when the build folder was lost.
+- **The next stepping's revision** (`eco.rst`): three rounds on each level's final base with a hold uncertainty of 10 ps and a transition of 90 ps. A round with no pin over the slew or capacitance limit no longer runs `repair_design` (commit 17655dd), since control's third round buffered nets inside the margin and came back at -3.87 ps.
 - **Mutants**: the slice's two survivors change only the edges of the gated slice clock, which the sign-off bench cannot see; a gating simulation in CI fails on both (`mutants.rst`).
 - **Mutant proofs**: the top's two survivors are proved not to change an output, the write queue's counter bit under any inputs and the register port's flag at the specified clock ratio, each proof also failing on its bad input; CI runs them (`mutants.rst`, runs mut-1404 and mut-1451).
-- **ECO rules from the clean run** (`eco.rst`): a round leaves setup alone where it already meets, a slew driver that no size mends moves to the middle of its loads, and a BUFx24 keeps its size.
-- **Own checks** judge the clock tree at SS and FF and include the four-state reset simulation; `make handoff` writes plain SDC from the final layout; `make release` applies the release bars to both revisions.
+- **ECO rules from the clean run** (`eco.rst`): a round leaves setup alone where it already meets, a slew driver that no size mends moves to the middle of its loads, and a BUFx24 keeps its size. With them both partitions' base rounds end with nothing failing and no pin over 120 ps (runs clean-1938 and top-2110).
+- **`make release`** is one `make signoff` with the sign-off command's release bars on every run.
+- **Own checks** judge the clock tree at SS and FF and include the four-state reset simulation; `make handoff` writes plain SDC from the final layout (run for the partitions' base in run handoff-2319).
 
 **RTL freeze** was declared at commit e1e8c74. The changes after it, each with the report or review finding that called for it:
 
@@ -48,6 +50,11 @@ An independent review of these changes against the requirements and the changed 
 
 Figures come from the runs named in each row; `runs/` holds their records (`runs.rst`, `clock-tree.rst`, `signoff.rst`, `checks.rst`, `eco.rst`). The runs are:
 
+- `signoff-2051`, `signoff-2159`: `make signoff-drf_ctrl` and `make signoff-drf_slice` at commit d77073f, on the partitions' layouts of record, rebuilt from an empty build folder (runs clean-1356, clean-1828, clean-1938 and top-2110, all in one folder on a clean clone; `runs/runs.rst` gives the commit of each stage);
+- `signoff-2338`: `signoff run signoff/drf_ctrl_eco.toml --record -j 3` at commit 17655dd on control's revision (runs ctrl-eco-2051 and ctrl-eco-2315);
+- `slice-eco-2224`: the slice's revision rounds, begun at commit d77073f;
+- `top-2110`, `top-2312`: the top's base layout on the partitions' layouts of record, with the trials of its global-route stage (`runs/top-setup.rst`);
+- `handoff-2319`: `make build/handoff/base/drf_ctrl/.done build/handoff/base/drf_slice/.done`;
 - `signoff-0748`, `signoff-0756`: `make signoff-drf_ctrl` and `make signoff-drf_slice` at commit abbacc0, with the pending rows of commit 7dd9c1e, on the layouts of the ECO stage (runs eco-0440 to eco-0650) and final-0722 (commit e98a4e4);
 - `signoff-1753`: `make signoff-drf_ctrl` at commit 2c38012 on control's layout from the empty build folder of run clean-1356;
 - `top-timing-1130`: the sign-off's slack, clocks, electrical, corners, parasitics, sdc, constrained and exceptions items on the top's layout of top-final-1059 (commit ad04699);
@@ -70,23 +77,23 @@ Timing is at SS (0.63 V, 100 C) for setup and FF for hold.
 | Sustained workload | at least 80% of peak | 85.3% (70.0% with three collectors) | signoff-1831 (bench), local run of commit 2d67f86 |
 | Mutants caught (all / control logic) | 26 of 30 / 14 of 20 | top 30 / 18, control 30 / 20, slice 28 / 20 on the changed RTL; survivors: top 95 (a register port flag), proved to change no output while each `csr_clk` period holds two rises of `clk` (the specified rates give five or six), and 99 (a write queue delay counter that counts 2, 3, 0 instead of 2, 1, 0), proved equivalent, each proof failing on its bad input | fn-3, fn-slice-1, fn-ctrl-2, mut-1404, mut-1451 |
 | Coverage of the top's bench | 90% of lines and branches | 100% of lines (896), 99.7% of branches (290 of 291), no exclusion | cov-1645 |
-| Routed, DRC, every level | no violation | router 0 at every level; sign-off drc and lvs pass at every level (on a sample of windows) | route-1156, top-1610, signoff-1831 |
-| Setup at SS, slice / control | no negative slack | +8.9 ps / +3.8 ps; control +5.7 ps on its rebuilt layout; were +9.1 / -7.6 ps in signoff-0112 | signoff-0756, signoff-0748, signoff-1753 |
+| Routed, DRC, every level | no violation | slice and control rebuilt: router 0, sign-off drc (on a sample of windows), lvs and routing pass; top: router 0 and sign-off drc and lvs pass on the first pass's layout, not yet on the new one | signoff-2159, signoff-2051, top-1610, signoff-1831 |
+| Setup at SS, slice / control | no negative slack | +9.3 ps / +2.1 ps on the layouts of record (were +8.9 / +3.8 ps in signoff-0756 / signoff-0748) | signoff-2159, signoff-2051 |
 | Setup at SS, top (partitions as views) | no negative slack | met in both modes at every corner by the sign-off's slack item on the new layout (not a full sign-off); +16.4 ps after the third ECO round by its own extraction. Last full sign-off -456.3 ps on the RTL before the changes | top-timing-1130, top-eco-1242, signoff-1831 |
-| Hold, slice / control / top | no negative slack | +5.1 ps / +4.8 ps at FF (control +4.9 ps rebuilt); top **-32.1 ps in shift mode** from `rst_n` to the reset synchronizer's first stage, one endpoint, by the sign-off's slack item; +1.7 ps after the third ECO round by its own extraction | signoff-0756, signoff-0748, signoff-1753, top-timing-1130, top-eco-1242 |
+| Hold, slice / control / top | no negative slack | +5.1 ps / +5.1 ps at FF on the layouts of record; top **-32.1 ps in shift mode** from `rst_n` to the reset synchronizer's first stage on the lost layout, one endpoint, by the sign-off's slack item; +1.7 ps after the third ECO round by its own extraction | signoff-2159, signoff-2051, top-timing-1130, top-eco-1242 |
 | Flat timing through the hierarchy | no negative slack | **setup -423.5 ps at SS; hold -85.7 ps at FF on 1,062 endpoints (missed)** | signoff-1831 (own checks) |
-| Clock slew at the flops (TT) | at most 60 ps | slice and control pass (clocks check); **top 70.9 ps** before the changes | signoff-0756, signoff-0748, signoff-1831 |
-| Pin slew at SS | at most 120 ps | slice and control: none over (were 141.8 and 188.7 ps in signoff-0112); top **four clock pins at up to 122.6 ps**, none after the third ECO round by its own extraction; the rebuilt slice **two pins at up to 133.1 ps** after its ECO rounds, before the rules of commit 7d5ba4a | signoff-0756, signoff-0748, top-timing-1130, top-eco-1242, clean-1356 |
+| Clock slew at the flops (TT) | at most 60 ps | slice 48.4 ps, control 44.0 ps; **top 70.9 ps** before the changes | signoff-2159, signoff-2051, signoff-1831 |
+| Pin slew at SS | at most 120 ps | slice 107.9 ps, control 107.8 ps at worst, none over; top **four clock pins at up to 122.6 ps** on the lost layout, none after the third ECO round by its own extraction | signoff-2159, signoff-2051, top-timing-1130, top-eco-1242 |
 | Insertion delay through the hierarchy | at most 595 ps | **656.0 ps (missed)** | signoff-1831 (own checks) |
 | Skew through the hierarchy | at most 100 ps | **246.2 ps (missed)** | signoff-1831 (own checks) |
-| Insertion inside a partition | at most 300 ps | slice 210.1 to 288.7 ps, control 187.6 to 229.0 ps at SS, from the clock port with its driving cell, by the flow's report; the flat own check has not run on them | route-2345 (final stage) |
+| Insertion inside a partition | at most 300 ps | mean arrival at the port registers at SS: slice 244.2 ps, control 190.7 ps (skew 58.0 and 32.2 ps) on the layouts of record; route-2345's range from the clock port, by the flow's report: slice 210.1 to 288.7 ps, control 187.6 to 229.0 ps; the flat own check has not run on the new layouts | signoff-2159, signoff-2051, route-2345 |
 | Top's tree to the partition pins | at most 250 ps | **slices 241.1 to 302.1 ps, control 322.9 ps (missed)** | signoff-1831 (own checks) |
 | ECO headroom | at most 4% of instances | slice 2.46%, control 0.74%, top 2.94% | signoff-1831 (own checks) |
 | Idle standard-cell power | at most 15% of full load | block 11.3% (slice 7.4%, control 13.8%, **top's own cells 23.7%**) | signoff-1831 (own checks) |
-| IR drop | at most 0.6% in a partition, 2.4% at the top | slice 0.345%, control 0.552%, top 1.65% | signoff-1831 |
+| IR drop | at most 0.6% in a partition, 2.4% at the top | slice 0.364%, control 0.373% on the layouts of record; top 1.65% on the first pass | signoff-2159, signoff-2051, signoff-1831 |
 | SLVT share, routed | at most 35% of cells | slice 28.2%, control 15.9%, top 17.3% | signoff-1831 (own checks) |
 | Hold buffers | under 10% of cell area | slice 2.41%, control 0.86%, top 8.67% | signoff-1831 (own checks) |
-| Utilization, slice / control | 52% / 54% at placement | 51.7% / 52.8% placed; 54% / 57% routed | place-1112, route-1156 |
+| Utilization, slice / control | 52% / 54% at placement | 51.7% / 52.8% placed; slice 53.7% routed on its layout of record, control 57% routed | place-1112, signoff-2159, route-1156 |
 | Placed setup at SS, top | WNS no worse than -47 ps | -12.6 ps, 2 endpoints (65.9% utilization) | top-1440 |
 | Top global route | no overflow | 0 (top-0552, with -resistance_aware) | top-0552 |
 | Placed cells | requirements' estimate about 112,000; corrected plan about 197,000 (4 x 37,700 + 27,300 + 19,200) | 197,251 placed (4 x 37,688 + 27,310 + 19,189), 219,992 routed; **missed against the estimate**, within 0.2% of the corrected plan | place-1112, top-1512, top-1610 |
@@ -100,22 +107,24 @@ Hold uncertainty 10 ps and transition 90 ps, on each level's final base layout, 
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Setup at SS, control | no negative slack | +3.95 ps by the third round's own extraction; not signed off | eco-rev-1254 |
-| Hold at FF with 10 ps uncertainty, control | no negative slack | +2.02 ps by the third round's own extraction; not signed off | eco-rev-1254 |
-| Pin slew, control | at most 90 ps | none over by the third round's own extraction | eco-rev-1254 |
-| Instances changed, control | at most 4% | 435 of 29,135 (1.5%) by the rounds' own counts; the frozen check has not run | eco-rev-1215, eco-rev-1254 |
-| Slice and top | as above | not measured: the slice's rounds and the top's revision have not ended | -- |
-| SIGNOFF PASS, every level | required for release | not run | -- |
+| Setup at SS, control | no negative slack | +1.6 ps | signoff-2338 |
+| Hold at FF with 10 ps uncertainty, control | no negative slack | +0.8 ps | signoff-2338 |
+| Pin slew, control | at most 90 ps | 88.8 ps at worst, none over (846 pins over before the revision) | signoff-2338, ctrl-eco-2051 |
+| Instances changed, control | at most 4% | 1.64% of 29,131 (226 added, 186 resized, 65 moved), by the frozen check's figures | signoff-2338, eco-own-0021 |
+| Grid, macros and clock nets of control | unchanged | unchanged (24,038 grid shapes, 1 macro, 680 clock nets) | eco-own-0021 |
+| Slice | as above | not signed off: 1,896 pins over 90 ps before; after the first round hold -39.8 ps on 329 endpoints, from two clock buffers moved to their sinks' middle; its later rounds were running when this was written | slice-eco-2224 |
+| Top | as above | not run: it needs the partitions' revision views and the top's base | -- |
+| SIGNOFF PASS, every level | required for release | control only | signoff-2338 |
 
 ## Layouts
 
-![drf_ctrl routed, run clean-1356](runs/pictures/drf_ctrl_final.png)
+![drf_ctrl routed, run clean-1938](runs/pictures/drf_ctrl_final.png)
 
-Control from the empty build folder of run clean-1356 (commit 2c38012), signed off in run signoff-1753.
+Control's layout of record, from the empty build folder (run clean-1938, commit d77073f), signed off in run signoff-2051.
 
-![drf_slice routed, run final-0722](runs/pictures/drf_slice_final.png)
+![drf_slice routed, run top-2110](runs/pictures/drf_slice_final.png)
 
-The slice of run final-0722 (commit e98a4e4), signed off in run signoff-0756.
+The slice's layout of record, from the same folder (runs clean-1938 and top-2110, commit d77073f), signed off in run signoff-2159.
 
 ## Layout of the repository
 
