@@ -269,7 +269,10 @@ proc move_to_loads {name} {
       }
     }
   }
-  if {![llength $xs]} {
+  # a driver of one load only hands its wire to its input net by moving: the top's crossing repeaters,
+  # BUFx12f a planned distance apart, moved onto their next repeater in run top-2312's first round.
+  # Such a net is left to repair_design, which buffers it
+  if {[llength $xs] < 2} {
     return 0
   }
   set x [expr {([tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$xs]) / 2}]
