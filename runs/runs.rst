@@ -117,6 +117,7 @@ top-2110        d77073f   drf_slice  ECO round 4      +15.0        0            
 top-2110        d77073f   drf_slice  final            0.0          0            0         0.0    --         --     --
 signoff-2159    d77073f   drf_slice  sign-off         +9.3         0            0         +5.1   --         0      24,011 (7)
 top-gr-2301     (tree)    drf_top    global route     +0.7         0            0         +5.1   0          --     66%
+top-2312        17655dd   drf_top    detailed route   -29.9        -725.3       74        -2.0   --         0      -- (8)
 ctrl-eco-2051   d77073f   drf_ctrl   revision rnd 1   -9.3         -29.1        4         +2.0   --         0      -- (5)
 ctrl-eco-2051   d77073f   drf_ctrl   revision rnd 2   +1.6         0            0         +2.0   --         0      -- (5)
 ctrl-eco-2315   17655dd   drf_ctrl   revision rnd 3   +1.6         0            0         +2.0   --         0      no change (5)
@@ -136,6 +137,8 @@ slice-eco-2224  d77073f   drf_slice  revision rnd 1   -4.5         -7.9         
 (6) Two pins over the 120 ps limit (133.1 ps at most) after the third round, which led to commits 7d5ba4a and 3593231 (``runs/eco.rst``); the fourth round was stopped. Run ``clean-1828`` runs every ECO round of both partitions again at commit 3593231.
 
 (7) Cells as the sign-off command's size check counts them, buffers and ties aside.
+
+(8) By the first ECO round's extraction of the routed database, before repair, with 223 pins over 120 ps (484.1 ps at ``u_gate_core.u_icg/ENA``, many of them long wires that the global-route stage's slew repair, on the placement estimate, did not see). The router ended with 0 violations after 56 minutes. That first round moved 17 single-load crossing repeaters onto their next repeater; it was stopped, commit 629bf09 keeps such drivers in place, and run top-0023 runs the top's rounds again.
 
 Run ``clean-1934`` (``make -k -j2 THREADS=7 signoff`` in clean-1356's folder at commit 99e74ca) stopped at once: the slice's first ECO round of clean-1828 had been stopped while its route session wrote the extraction, after the database (``runs/eco.rst``). The extraction was written again from that database, and run ``clean-1938`` (the same command at commit d77073f) went on. It was stopped at 20:49 so that the top's chain would not wait behind control's sign-off and revision in a two-job make: the rest ran as separate makes in the same folder, one job each, for targets that no other make of the time built: ``top-2049`` and, after a stop by mistake (a kill of the other make's process group took it too), ``top-2110`` for the top's final layout, ``ctrl-eco-2051`` for control's revision, ``signoff-2051`` and ``signoff-2159`` for the partitions' sign-offs, and ``slice-eco-2224`` for the slice's revision. ``top-2110`` stopped in the top's global-route stage (GRT-0183, ``runs/top-setup.rst``); ``top-gr-2232`` to ``top-gr-2301`` are that stage run by hand on the same tree database, and ``top-2312`` (commit 17655dd) took the top on from top-gr-2301's result. ``handoff-2319`` wrote the hand-off views of both partitions' base.
 

@@ -145,3 +145,17 @@ Run ``top-2110`` (``make -k -j1 THREADS=7 build/drf_top/final.gds build/drf_top/
 - ``top-gr-2301``: as top-gr-2251, but only ``repair_design`` times on the placement estimate, and ``repair_timing`` on the global route's. Passed: setup +0.68 ps, hold +5.05 ps, no overflow, 34 hold buffers, 66% utilization.
 
 Commits f2838c2 and 4617db0 keep top-gr-2301's rule. The tree and every stage before it are unchanged by it (the top's configuration is in their stamps, so those were refreshed by hand and their databases kept; synthesis ran again and gave the same netlist, byte for byte), and top-gr-2301's database is the stage's result. Run ``top-2312`` (the same make command at commit 17655dd) took the top on from there to detailed routing.
+
+Detailed route and the first ECO round, runs top-2312 and top-0023
+------------------------------------------------------------------
+
+Run ``top-2312``'s detailed route ended with no violation in 56 minutes (5,045 after the first pass). The first ECO round's extraction of the routed database, with the functional constraints:
+
+::
+
+    worst slack max -29.85    worst slack min -1.98    tns max -725.27
+    [INFO FLW-0057] ECO before: 74 setup and 3 hold endpoints failing, 223 pins over the slew limit
+    u_gate_core.u_icg/ENA                 120.00  484.07 -364.07 (VIOLATED)
+    wire15264/A                           120.00  326.05 -206.05 (VIOLATED)
+
+The global-route stage had repaired slew on the placement estimate (the rule above), so long wires that its estimate did not show came out of the router over the limit. That round then moved 17 of the crossing repeaters (BUFx12f, each driving the next repeater of its planned route) onto their one load, some 78 um along the channel: the rule of commit 7d5ba4a, which moves a slew driver that no size mends to the middle of its loads, only hands a single load's wire to the driver's input net. The round was stopped in its route. Commit 629bf09 moves a driver only when it has two loads or more and leaves a single-load net to ``repair_design``. Every driver that the partitions' rounds had moved (base and revision) drove 9 to 23 loads, so their rounds are unchanged by it: their ECO stamps were refreshed by hand and their databases kept. Run ``top-0023`` (the same make command at commit 629bf09) runs the top's four rounds and final stage again from the routed database.
