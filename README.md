@@ -23,6 +23,8 @@ What changed in the last sessions (records in `runs/`):
 - **Mutant proofs**: the top's two survivors are proved not to change an output, the write queue's counter bit under any inputs and the register port's flag at the specified clock ratio, each proof also failing on its bad input; CI runs them (`mutants.rst`, runs mut-1404 and mut-1451).
 - **ECO rules from the clean run** (`eco.rst`): a round leaves setup alone where it already meets, a slew driver that no size mends moves to the middle of its loads, and a BUFx24 keeps its size. With them both partitions' base rounds end with nothing failing and no pin over 120 ps (runs clean-1938 and top-2110).
 - **`make release`** is one `make signoff` with the sign-off command's release bars on every run.
+- **The top's global-route stage** (`top-setup.rst`): the installed router stops in its 3D maze step (GRT-0183) when it routes a repaired net again incrementally, so at the top that stage's slew repair times on the placement estimate and each incremental route is a whole route (trial top-gr-2301: setup +0.68 ps, hold +5.05 ps by its estimate, no overflow).
+- **ECO rounds** move a slew driver to its loads only when it has two loads or more (commit 629bf09): the top's crossing repeaters had moved onto their next repeater.
 - **Own checks** judge the clock tree at SS and FF and include the four-state reset simulation; `make handoff` writes plain SDC from the final layout (run for the partitions' base in run handoff-2319).
 
 **RTL freeze** was declared at commit e1e8c74. The changes after it, each with the report or review finding that called for it:
