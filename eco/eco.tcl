@@ -49,6 +49,13 @@ set eco_hold_args [dict get $eco_settings $level hold]
 set eco_slew_margin 3
 set eco_hold_margin 2
 
+# The revision leaves the clock buffers where they stand. In run slice-eco-2224 the slice's first
+# round moved clkbuf_4_2__f_clk_slice by 41 um and a macro gate's buffer by 116 um to the middle of their
+# sinks (the rounds' rule for clock pins over the limit); the branch behind the first came some 40 ps
+# later, which the round's hold repair, timed before the route, did not see, and 329 hold endpoints
+# failed at up to -39.8 ps after it. The base's rounds moved no clock buffer at either partition
+set eco_move_clock_buffers 0
+
 # A round with no pin over the slew or capacitance limit by the extraction leaves both alone.
 # repair_design also takes nets inside the margin, and times its buffers without wire: in run
 # clean-1938 control's third round had no pin over 90 ps, put three buffers on two nets between 87.3
