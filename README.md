@@ -11,7 +11,7 @@ The block is not signed off, and release 1.0 has not been made.
 - **Closed, the partitions' base**: control and the slice were rebuilt from an empty build folder and signed off on those layouts: control in run `signoff-2051` (SIGNOFF PASS, setup +2.1 ps at SS, hold +5.1 ps at FF, worst slew 107.8 ps, die 8,751.5 um2 against its 8,752 um2 goal) and the slice in run `signoff-2159` (SIGNOFF PASS, setup +9.3 ps, hold +5.1 ps, worst slew 107.9 ps, die 21,303.8 um2 against 21,450 um2), both at commit d77073f on the layouts of runs clean-1938 and top-2110 (`runs/signoff.rst`).
 - **Closed, control's revision**: run `signoff-2338` gave SIGNOFF PASS at `drf_ctrl_eco` (commit 17655dd): setup +1.6 ps, hold +0.8 ps with the 10 ps uncertainty, worst slew 88.8 ps against 90 ps, 1.64% of the base's cells added, resized or moved by the frozen check's count, netlist proved equivalent to the base's; the revision's own checks on grid, macros, clock nets, constraints and share pass (run eco-own-0021).
 - **Open, the top**: its layout is being rebuilt on the partitions' layouts of record (runs top-2110 and top-2312). The installed global router stopped in the top's global-route stage (GRT-0183, a fault of its 3D maze step mended upstream after the installed release); at the top that stage's slew repair now times on the placement estimate and each incremental route is a whole route (commits f2838c2 and 4617db0, `runs/top-setup.rst`), and the stage then reached setup +0.68 ps and hold +5.05 ps by its own estimate with no overflow (trial top-gr-2301). Its detailed route, ECO rounds and final stage were running when this was written. The top's sign-off, flat timing, and insertion and skew through the hierarchy have no figures on the new layouts.
-- **Open, the slice's revision**: its first round moved two clock buffers to their sinks' middle, which made a branch some 40 ps later and left 329 hold endpoints at up to -39.8 ps (run slice-eco-2224, `runs/eco.rst`); its later rounds were running when this was written. The top's revision needs both partitions' revision views and has not run.
+- **Open, the slice's revision**: its first round moved two clock buffers to their sinks' middle, which made a branch some 40 ps later and left 329 hold endpoints at up to -39.8 ps, and its second round ended at -32.1 ps setup and -28.4 ps hold (run slice-eco-2224, `runs/eco.rst`). The revision now leaves clock buffers in place (commit 86b70a6) and run slice-eco-0035 runs it again. Its clock inputs stand at 107.6 ps against 90 ps from the port's stated driver, which no round mends yet. The top's revision needs both partitions' revision views and has not run.
 - **Open, release 1.0**: not made. The hand-off views (`make handoff`) were written for the partitions' base only; `make release` has not run.
 
 What changed in the last sessions (records in `runs/`):
@@ -114,7 +114,7 @@ Hold uncertainty 10 ps and transition 90 ps, on each level's final base layout, 
 | Pin slew, control | at most 90 ps | 88.8 ps at worst, none over (846 pins over before the revision) | signoff-2338, ctrl-eco-2051 |
 | Instances changed, control | at most 4% | 1.64% of 29,131 (226 added, 186 resized, 65 moved), by the frozen check's figures | signoff-2338, eco-own-0021 |
 | Grid, macros and clock nets of control | unchanged | unchanged (24,038 grid shapes, 1 macro, 680 clock nets) | eco-own-0021 |
-| Slice | as above | not signed off: 1,896 pins over 90 ps before; after the first round hold -39.8 ps on 329 endpoints, from two clock buffers moved to their sinks' middle; its later rounds were running when this was written | slice-eco-2224 |
+| Slice | as above | not signed off: 1,896 pins over 90 ps before, the clock inputs at 107.6 ps among them; after two rounds that moved two clock buffers, setup -32.1 ps and hold -28.4 ps; run again without clock-buffer moves | slice-eco-2224, slice-eco-0035 |
 | Top | as above | not run: it needs the partitions' revision views and the top's base | -- |
 | SIGNOFF PASS, every level | required for release | control only | signoff-2338 |
 
