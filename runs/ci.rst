@@ -42,3 +42,5 @@ Run ``ci-1330`` (commit 2b7c265: the ECO rounds' clock buffer moves, the reset p
 Run ``ci-1404`` (commit 8b009de: the revision's stamps, the own checks at SS and FF with the reset simulation, the release and hand-off targets and the records; clean clone, empty HOME) passed every job and finished with exit 0 in 1,461 s (24 min 21 s), while both partitions' global and detailed routes of run clean-1356 used 14 of the 15 cores. Benches pass at every level (top 16 of 16 items, slice and control 15 of 15), the mutant items pass, the reset simulation passes and fails as it must on a 2-edge reset, and the gating simulation passes and fails as it must on each of its three edited copies.
 
 Run ``ci-1829`` (commit 1d4dd62: the mutant proofs as a CI job, the ECO rules from the clean run and the records; clean clone, empty HOME) passed every job and finished with exit 0 in 1,449 s (24 min 9 s), while run clean-1828's two ECO rounds used 14 of the 15 cores. The mutant proofs passed and each bad input failed as required.
+
+Run ``ci-0021`` (commit 19675a1: ``make release`` as one make signoff with the release bars, the top's global-route workaround, the revision's rule for rounds with no pin over the limit, and the records; clean clone, empty HOME) passed every job and finished with exit 0 in 1,396 s (23 min 16 s), while the top's detailed route and ECO round and the slice's revision used 14 of the 15 cores.
