@@ -141,7 +141,7 @@ slice-eco-2224  17655dd   drf_slice  revision rnd 2   -32.1        -1,042.7     
 
 (8) By the first ECO round's extraction of the routed database, before repair, with 223 pins over 120 ps (484.1 ps at ``u_gate_core.u_icg/ENA``, many of them long wires that the global-route stage's slew repair, on the placement estimate, did not see). The router ended with 0 violations after 56 minutes. That first round moved 15 single-load crossing repeaters onto their next repeater; it was stopped, commit 629bf09 keeps such drivers in place, and run top-0023 runs the top's rounds again.
 
-Run ``clean-1934`` (``make -k -j2 THREADS=7 signoff`` in clean-1356's folder at commit 99e74ca) stopped at once: the slice's first ECO round of clean-1828 had been stopped while its route session wrote the extraction, after the database (``runs/eco.rst``). The extraction was written again from that database, and run ``clean-1938`` (the same command at commit d77073f) went on. It was stopped at 20:49 so that the top's chain would not wait behind control's sign-off and revision in a two-job make: the rest ran as separate makes in the same folder, one job each, for targets that no other make of the time built: ``top-2049`` and, after a stop by mistake (a kill of the other make's process group took it too), ``top-2110`` for the top's final layout, ``ctrl-eco-2051`` for control's revision, ``signoff-2051`` and ``signoff-2159`` for the partitions' sign-offs, and ``slice-eco-2224`` for the slice's revision. ``top-2110`` stopped in the top's global-route stage (GRT-0183, ``runs/top-setup.rst``); ``top-gr-2232`` to ``top-gr-2301`` are that stage run by hand on the same tree database, and ``top-2312`` (commit 17655dd) took the top on from top-gr-2301's result. ``handoff-2319`` wrote the hand-off views of both partitions' base.
+Run ``clean-1934`` (``make -k -j2 THREADS=7 signoff`` in clean-1356's folder at commit 99e74ca) stopped at once: the slice's first ECO round of clean-1828 had been stopped while its route session wrote the extraction, after the database (``runs/eco.rst``). The extraction was written again from that database, and run ``clean-1938`` (the same command at commit d77073f) went on. It was stopped at 20:49 so that the top's chain would not wait behind control's sign-off and revision in a two-job make: the rest ran as separate makes in the same folder, one job each, for targets that no other make of the time built: ``top-2049`` and, after a stop by mistake (a kill of the other make's process group took it too), ``top-2110`` for the top's final layout, ``ctrl-eco-2051`` for control's revision, ``signoff-2051`` and ``signoff-2159`` for the partitions' sign-offs, and ``slice-eco-2224`` for the slice's revision. ``top-2110`` stopped in the top's global-route stage (GRT-0183, ``runs/top-setup.rst``); ``top-gr-2232`` to ``top-gr-2301`` are that stage run by hand on the same tree database, and ``top-2312`` (commit 17655dd) took the top on from top-gr-2301's result. ``handoff-2319`` wrote the hand-off views of both partitions' base, and ``handoff-0115`` those of control's revision.
 
 Run ``clean-1356`` was pulled to later commits while it ran; every stage reached after a pull read the inputs of the later commit, and the rows give the commit whose scripts made each stage. Its stages up to global route reproduced route-2345's figures to the 0.1 ps.
 

@@ -12,7 +12,7 @@ The block is not signed off, and release 1.0 has not been made.
 - **Closed, control's revision**: run `signoff-2338` gave SIGNOFF PASS at `drf_ctrl_eco` (commit 17655dd): setup +1.6 ps, hold +0.8 ps with the 10 ps uncertainty, worst slew 88.8 ps against 90 ps, 1.64% of the base's cells added, resized or moved by the frozen check's count, netlist proved equivalent to the base's; the revision's own checks on grid, macros, clock nets, constraints and share pass (run eco-own-0021).
 - **Open, the top**: its layout is being rebuilt on the partitions' layouts of record (runs top-2110 and top-2312). The installed global router stopped in the top's global-route stage (GRT-0183, a fault of its 3D maze step mended upstream after the installed release); at the top that stage's slew repair now times on the placement estimate and each incremental route is a whole route (commits f2838c2 and 4617db0, `runs/top-setup.rst`), and the stage then reached setup +0.68 ps and hold +5.05 ps by its own estimate with no overflow (trial top-gr-2301). Its detailed route, ECO rounds and final stage were running when this was written. The top's sign-off, flat timing, and insertion and skew through the hierarchy have no figures on the new layouts.
 - **Open, the slice's revision**: its first round moved two clock buffers to their sinks' middle, which made a branch some 40 ps later and left 329 hold endpoints at up to -39.8 ps, and its second round ended at -32.1 ps setup and -28.4 ps hold (run slice-eco-2224, `runs/eco.rst`). The revision now leaves clock buffers in place (commit 86b70a6) and run slice-eco-0035 runs it again. Its clock inputs stand at 107.6 ps against 90 ps from the port's stated driver, which no round mends yet. The top's revision needs both partitions' revision views and has not run.
-- **Open, release 1.0**: not made. The hand-off views (`make handoff`) were written for the partitions' base only; `make release` has not run.
+- **Open, release 1.0**: not made. The hand-off views (`make handoff`) were written for the partitions' base (run handoff-2319) and control's revision (run handoff-0115, its SDC with the 10 ps hold uncertainty and 90 ps transition); `make release` has not run.
 
 What changed in the last sessions (records in `runs/`):
 
@@ -56,7 +56,7 @@ Figures come from the runs named in each row; `runs/` holds their records (`runs
 - `signoff-2338`: `signoff run signoff/drf_ctrl_eco.toml --record -j 3` at commit 17655dd on control's revision (runs ctrl-eco-2051 and ctrl-eco-2315);
 - `slice-eco-2224`: the slice's revision rounds, begun at commit d77073f;
 - `top-2110`, `top-2312`: the top's base layout on the partitions' layouts of record, with the trials of its global-route stage (`runs/top-setup.rst`);
-- `handoff-2319`: `make build/handoff/base/drf_ctrl/.done build/handoff/base/drf_slice/.done`;
+- `handoff-2319`, `handoff-0115`: `make build/handoff/base/drf_ctrl/.done build/handoff/base/drf_slice/.done` at commit 17655dd, and `make build/handoff/eco/drf_ctrl/.done` at commit 86b70a6 (which wrote control's revision views again first, since its configuration's stamp had changed);
 - `signoff-0748`, `signoff-0756`: `make signoff-drf_ctrl` and `make signoff-drf_slice` at commit abbacc0, with the pending rows of commit 7dd9c1e, on the layouts of the ECO stage (runs eco-0440 to eco-0650) and final-0722 (commit e98a4e4);
 - `signoff-1753`: `make signoff-drf_ctrl` at commit 2c38012 on control's layout from the empty build folder of run clean-1356;
 - `top-timing-1130`: the sign-off's slack, clocks, electrical, corners, parasitics, sdc, constrained and exceptions items on the top's layout of top-final-1059 (commit ad04699);
