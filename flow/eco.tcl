@@ -275,6 +275,12 @@ proc move_to_loads {name} {
   if {[llength $xs] < 2} {
     return 0
   }
+  # where a level's rounds leave clock buffers in place (eco_move_clock_buffers 0, the revision), this
+  # move leaves them too: the slice's second revision round in run slice-eco-0035 moved
+  # clkbuf_4_2__f_clk_slice 41 um here, as the clock-buffer rule had done in run slice-eco-2224
+  if {!$::eco_move_clock_buffers && [string match clkbuf_* $name]} {
+    return 0
+  }
   set x [expr {([tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$xs]) / 2}]
   set y [expr {([tcl::mathfunc::min {*}$ys] + [tcl::mathfunc::max {*}$ys]) / 2}]
   lassign [$inst getLocation] inst_x inst_y
