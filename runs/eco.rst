@@ -238,7 +238,7 @@ The slice's revision in the clean run, run slice-eco-2224
 
 Run ``slice-eco-2224`` is ``make -k -j1 THREADS=7 drf_slice-eco-final`` (with the slice's revision views) in run clean-1356's folder, begun at commit d77073f on the slice's base final layout of record (signed off in signoff-2159); its second and later rounds read commit 17655dd's ``eco/eco.tcl``, whose new rule does not act in a round with pins over the limit. Before the revision, with the revision's constraints: no setup or hold endpoint failing (hold +0.06 ps at FF with the 10 ps uncertainty, so no hold endpoint under it), and **1,896 pins over 90 ps** at SS.
 
-Its first round sized or moved 299 slew drivers, added 218 slew buffers on 153 nets and 129 hold buffers, and moved two clock buffers to the middle of their sinks, ``clkbuf_4_2__f_clk_slice`` by 41 um and ``clkbuf_g_bank_0__u_bank_u_gate_macro_u_icg_0`` by 116 um (1,168 nets rerouted). After its route, by its own extraction: setup -4.49 ps (6 endpoints), **hold -39.82 ps on 329 endpoints** (TNS -3,424 ps), 121 pins over 90 ps. A probe of the worst hold paths on that database (``report_checks -path_delay min`` at FF) found scan paths whose data path is unchanged from the base (``u_wbuf.held_data[74]_reg/QN`` through the hold buffer ``hold15897`` to a collector record's ``SI``), launched at 131.2 ps from the free root's tree and captured at 209.3 ps behind the moved ``clkbuf_4_2__f_clk_slice``, which now takes 32.8 ps and its leaf buffer 38.5 ps: moving a clock buffer to its sinks' middle made its branch some 40 ps later, and the round's hold repair, timed before the route, did not see it. The second round added 39 slew buffers, resized 8 cells for setup and added 525 hold buffers for 368 endpoints, and came back from its route worse: setup -32.11 ps on 74 endpoints, hold -28.42 ps on 561 endpoints, 20 pins over 90 ps. The run was stopped in its third round. Commit 86b70a6 makes the revision leave every clock buffer in place (the base's rounds had moved none at either partition, and control's revision none), and run ``slice-eco-0035`` (the same command at that commit) runs the slice's revision again from the base layout. Its first round, with the clock buffers in place, sized or moved 301 slew drivers and added 218 slew buffers on 153 nets and 138 hold buffers (1,175 nets rerouted). After its route, by its own extraction: setup +11.17 ps, hold -0.88 ps on 11 endpoints (TNS -4.8 ps), 131 pins over 90 ps, against -39.82 ps on 329 endpoints when the two clock buffers had moved. Its second round was under way when this was written. Among the 1,896 pins over 90 ps before the revision are the slice's clock inputs, ``u_gate_slice.u_icg/CLK`` at 107.6 ps and ``clkbuf_u_gate_free_root_u_icg_delay_0/A`` at 107.2 ps, which the ``clk`` port's stated driver (a BUFx4 in the sign-off configuration's port entry) reaches through the slice's own wire, and the SRAM macros' gate copies' outputs (``GCLK``) at 93 to 95 ps. The rounds have no rule for the first two, whose driver is the port: the cells could move nearer the clock pin, and a buffer on the clock's root net would change the frozen clock tree. This is open.
+Its first round sized or moved 299 slew drivers, added 218 slew buffers on 153 nets and 129 hold buffers, and moved two clock buffers to the middle of their sinks, ``clkbuf_4_2__f_clk_slice`` by 41 um and ``clkbuf_g_bank_0__u_bank_u_gate_macro_u_icg_0`` by 116 um (1,168 nets rerouted). After its route, by its own extraction: setup -4.49 ps (6 endpoints), **hold -39.82 ps on 329 endpoints** (TNS -3,424 ps), 121 pins over 90 ps. A probe of the worst hold paths on that database (``report_checks -path_delay min`` at FF) found scan paths whose data path is unchanged from the base (``u_wbuf.held_data[74]_reg/QN`` through the hold buffer ``hold15897`` to a collector record's ``SI``), launched at 131.2 ps from the free root's tree and captured at 209.3 ps behind the moved ``clkbuf_4_2__f_clk_slice``, which now takes 32.8 ps and its leaf buffer 38.5 ps: moving a clock buffer to its sinks' middle made its branch some 40 ps later, and the round's hold repair, timed before the route, did not see it. The second round added 39 slew buffers, resized 8 cells for setup and added 525 hold buffers for 368 endpoints, and came back from its route worse: setup -32.11 ps on 74 endpoints, hold -28.42 ps on 561 endpoints, 20 pins over 90 ps. The run was stopped in its third round. Commit 86b70a6 makes the revision leave every clock buffer in place (the base's rounds had moved none at either partition, and control's revision none), and run ``slice-eco-0035`` (the same command at that commit) runs the slice's revision again from the base layout. Its first round, with the clock buffers in place, sized or moved 301 slew drivers and added 218 slew buffers on 153 nets and 138 hold buffers (1,175 nets rerouted). After its route, by its own extraction: setup +11.17 ps, hold -0.88 ps on 11 endpoints (TNS -4.8 ps), 131 pins over 90 ps, against -39.82 ps on 329 endpoints when the two clock buffers had moved. Its second round moved ``clkbuf_4_2__f_clk_slice`` by 41 um after all, through the other move rule (a slew driver that no size mends moves to the middle of its loads), added 35 slew buffers and 62 hold buffers, and ended at setup +8.52 ps, **hold -29.06 ps on 39 endpoints** and 10 pins over 90 ps. Commit 920984d makes that rule leave clock buffers too where a level leaves them in place; the base's rounds keep both rules and are unchanged, so the partitions' and the top's ECO stamps and control's revision stamp were refreshed by hand. Run ``slice-eco-0211`` runs the slice's revision again from the base layout; it was in its first round when this was written. Among the 1,896 pins over 90 ps before the revision are the slice's clock inputs, ``u_gate_slice.u_icg/CLK`` at 107.6 ps and ``clkbuf_u_gate_free_root_u_icg_delay_0/A`` at 107.2 ps, which the ``clk`` port's stated driver (a BUFx4 in the sign-off configuration's port entry) reaches through the slice's own wire, and the SRAM macros' gate copies' outputs (``GCLK``) at 93 to 95 ps. The rounds have no rule for the first two, whose driver is the port: the cells could move nearer the clock pin, and a buffer on the clock's root net would change the frozen clock tree. This is open.
 
 A fault in the Makefile came to light here: ``ECO_SCRIPTS`` was set inside the route rules, so the first level's ECO stamp (the slice's) had been made before the list existed and left the ECO scripts out. Commit 6c0f562 sets it before the rules.
 
