@@ -46,3 +46,5 @@ Run ``ci-1829`` (commit 1d4dd62: the mutant proofs as a CI job, the ECO rules fr
 Run ``ci-0021`` (commit 19675a1: ``make release`` as one make signoff with the release bars, the top's global-route workaround, the revision's rule for rounds with no pin over the limit, and the records; clean clone, empty HOME) passed every job and finished with exit 0 in 1,396 s (23 min 16 s), while the top's detailed route and ECO round and the slice's revision used 14 of the 15 cores.
 
 Run ``ci-0048`` (commit 6e53c32: the ECO rounds' single-load rule, the revision's fixed clock buffers, and the records; clean clone, empty HOME) passed every job and finished with exit 0 in 1,411 s (23 min 31 s), while the top's ECO round and the slice's revision used 14 of the 15 cores.
+
+Run ``ci-0211`` (commit a11dbe3: the slew-driver move held back for clock buffers in the revision, which CI does not run, and the records; clean clone, empty HOME) passed every job and finished with exit 0 in 1,379 s (22 min 59 s), while the top's ECO round and the slice's revision used 14 of the 15 cores.
