@@ -126,6 +126,7 @@ slice-eco-2224  17655dd   drf_slice  revision rnd 2   -32.1        -1,042.7     
 slice-eco-0035  86b70a6   drf_slice  revision rnd 1   +11.2        0            0         -0.9   --         0      -- (5)
 slice-eco-0035  86b70a6   drf_slice  revision rnd 2   +8.5         0            0         -29.1  --         0      -- (5)
 top-0023        629bf09   drf_top    ECO round 1      +8.7         0            0         -3.8   --         0      --
+top-0023        629bf09   drf_top    ECO round 2      +8.9         0            0         +2.7   --         0      --
 =============== ========= ========== ================ ============ ============ ========= ====== ========== ====== ===================
 
 (1) Flops behind always-enabled clock gates were not timed: OpenSTA drops an ASAP7 ICG's clock arc once its enable is tied high. The flow now reads library copies without those arc conditions (``flow/kit.tcl``).

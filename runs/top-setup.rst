@@ -160,4 +160,4 @@ Run ``top-2312``'s detailed route ended with no violation in 56 minutes (5,045 a
 
 The global-route stage had repaired slew on the placement estimate (the rule above), so long wires that its estimate did not show came out of the router over the limit. That round then moved 15 crossing repeaters (BUFx12f, each driving the next repeater of its planned route) onto their one load, up to 80 um along the channel, and two drivers of three loads: the rule of commit 7d5ba4a, which moves a slew driver that no size mends to the middle of its loads, only hands a single load's wire to the driver's input net. The round was stopped in its route. Commit 629bf09 moves a driver only when it has two loads or more and leaves a single-load net to ``repair_design``. Every driver that the partitions' rounds had moved (base and revision) drove 9 to 23 loads, so their rounds are unchanged by it: their ECO stamps were refreshed by hand and their databases kept. Run ``top-0023`` (the same make command at commit 629bf09) runs the top's four rounds and final stage again from the routed database.
 
-In run top-0023 the first round's route session stopped once on ``DRT-1231`` (``u_operand.g_entry[0].source[672]_reg/SI`` without an access point) after 50 minutes, and ``scripts/eco_route.sh`` ran it again with that pin's net unrouted, as it is written to; that second attempt ended at 02:04 with no violation. By the round's own extraction after it: setup +8.69 ps with no endpoint failing, hold -3.82 ps on 5 endpoints, 34 pins over 120 ps (from 223). The second round was under way at 02:12.
+In run top-0023 the first round's route session stopped once on ``DRT-1231`` (``u_operand.g_entry[0].source[672]_reg/SI`` without an access point) after 50 minutes, and ``scripts/eco_route.sh`` ran it again with that pin's net unrouted, as it is written to; that second attempt ended at 02:04 with no violation. By the round's own extraction after it: setup +8.69 ps with no endpoint failing, hold -3.82 ps on 5 endpoints, 34 pins over 120 ps (from 223). The second round ended at setup +8.94 ps and hold +2.72 ps with no endpoint failing, and 38 pins over 120 ps (the worst ``place9958/A`` at 274.2 ps, the input of the BUFx5 on net9957's driver side, then ``wire*`` repeaters' inputs at 202 to 265 ps): long nets that the rounds' ``repair_design``, which times its new buffers without wire, has not yet mended. The third round was under way at 03:04, when this session ended.

@@ -10,7 +10,7 @@ The block is not signed off, and release 1.0 has not been made.
 
 - **Closed, the partitions' base**: control and the slice were rebuilt from an empty build folder and signed off on those layouts: control in run `signoff-2051` (SIGNOFF PASS, setup +2.1 ps at SS, hold +5.1 ps at FF, worst slew 107.8 ps, die 8,751.5 um2 against its 8,752 um2 goal) and the slice in run `signoff-2159` (SIGNOFF PASS, setup +9.3 ps, hold +5.1 ps, worst slew 107.9 ps, die 21,303.8 um2 against 21,450 um2), both at commit d77073f on the layouts of runs clean-1938 and top-2110 (`runs/signoff.rst`).
 - **Closed, control's revision**: run `signoff-2338` gave SIGNOFF PASS at `drf_ctrl_eco` (commit 17655dd): setup +1.6 ps, hold +0.8 ps with the 10 ps uncertainty, worst slew 88.8 ps against 90 ps, 1.64% of the base's cells added, resized or moved by the frozen check's count, netlist proved equivalent to the base's; the revision's own checks on grid, macros, clock nets, constraints and share pass (run eco-own-0021).
-- **Open, the top**: its layout is being rebuilt on the partitions' layouts of record (runs top-2110 and top-2312). The installed global router stopped in the top's global-route stage (GRT-0183, a fault of its 3D maze step mended upstream after the installed release); at the top that stage's slew repair now times on the placement estimate and each incremental route is a whole route (commits f2838c2 and 4617db0, `runs/top-setup.rst`), and the stage then reached setup +0.68 ps and hold +5.05 ps by its own estimate with no overflow (trial top-gr-2301). Its detailed route ended with no violation (run top-2312); after the first ECO round of run top-0023 setup was +8.69 ps and hold -3.82 ps on 5 endpoints, with 34 pins over 120 ps, by the round's own extraction. Its later rounds and final stage were running when this was written. The top's sign-off, flat timing, and insertion and skew through the hierarchy have no figures on the new layouts.
+- **Open, the top**: its layout is being rebuilt on the partitions' layouts of record (runs top-2110 and top-2312). The installed global router stopped in the top's global-route stage (GRT-0183, a fault of its 3D maze step mended upstream after the installed release); at the top that stage's slew repair now times on the placement estimate and each incremental route is a whole route (commits f2838c2 and 4617db0, `runs/top-setup.rst`), and the stage then reached setup +0.68 ps and hold +5.05 ps by its own estimate with no overflow (trial top-gr-2301). Its detailed route ended with no violation (run top-2312); after the second ECO round of run top-0023 setup was +8.94 ps and hold +2.72 ps with nothing failing, but 38 pins were over 120 ps (up to 274.2 ps), by the round's own extraction. Its later rounds and final stage were running when this was written. The top's sign-off, flat timing, and insertion and skew through the hierarchy have no figures on the new layouts.
 - **Open, the slice's revision**: its first round moved two clock buffers to their sinks' middle, which made a branch some 40 ps later and left 329 hold endpoints at up to -39.8 ps, and its second round ended at -32.1 ps setup and -28.4 ps hold (run slice-eco-2224, `runs/eco.rst`). Without the clock-buffer rule its first round ended at +11.17 ps setup and -0.88 ps hold (run slice-eco-0035), but its second round moved the same buffer through the slew-driver rule and ended at -29.1 ps hold; with both moves held back for the revision (commits 86b70a6 and 920984d) run slice-eco-0211 runs it again. Its clock inputs stand at 107.6 ps against 90 ps from the port's stated driver, which no round mends yet. The top's revision needs both partitions' revision views and has not run.
 - **Open, release 1.0**: not made. The hand-off views (`make handoff`) were written for the partitions' base (run handoff-2319) and control's revision (run handoff-0115, its SDC with the 10 ps hold uncertainty and 90 ps transition); `make release` has not run.
 
