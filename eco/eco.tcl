@@ -61,9 +61,80 @@ set eco_move_clock_buffers 0
 # clean-1938 control's third round had no pin over 90 ps, put three buffers on two nets between 87.3
 # and 90 ps, and came back from the router with 8 setup endpoints failing (-3.87 ps) and two pins at
 # 91.4 ps. Where some pin is over the limit, repair_design runs as before, margin included
+#
+# A clock cell that a clock port drives directly, with its input over the limit, moves to the middle
+# between the port's pin and its own loads. The slice's clock port is on its north edge and the tree's
+# root, an ICG and the free branch's delay buffer, stands 75 um south at the middle of the die; from the
+# stated BUFx4 port driver that wire reached the two cells at 107.9 and 107.6 ps against 90 ps after the
+# first round of run slice-eco-0211, and no size of a cell on the net can mend it, since the port drives it.
+# The move keeps the tree's connections, and the whole tree below the root moves later or earlier
+# together, so that no path inside the level changes its clock skew. It runs in the round's repair, before
+# repair_design, whose wrapper below calls it, and the round's legalisation and reroute take the moved
+# cells as they take the others
+proc ::eco_port_clock_moves {} {
+  set block [ord::get_db_block]
+  with_output_to_variable report { report_check_types -max_slew -violators }
+  set over {}
+  foreach line [split $report "\n"] {
+    if {[regexp {^(\S+)\s+[0-9.]+\s+[0-9.]+\s+-[0-9.]+ \(VIOLATED\)} $line -> pin_name]} {
+      dict set over $pin_name 1
+    }
+  }
+  set moved 0
+  foreach clock [all_clocks] {
+    foreach source [get_property $clock sources] {
+      set bterm [$block findBTerm [get_full_name $source]]
+      if {$bterm eq "NULL" || [$bterm getNet] eq "NULL"} {
+        continue
+      }
+      set box [$bterm getBBox]
+      set port_x [expr {([$box xMin] + [$box xMax]) / 2}]
+      set port_y [expr {([$box yMin] + [$box yMax]) / 2}]
+      foreach iterm [[$bterm getNet] getITerms] {
+        set inst [$iterm getInst]
+        set pin_name "[$inst getName]/[[$iterm getMTerm] getName]"
+        if {![$iterm isInputSignal] || ![dict exists $over [string map {\\ {}} $pin_name]]} {
+          continue
+        }
+        set output [$inst getFirstOutput]
+        if {$output eq "NULL" || [$output getNet] eq "NULL"} {
+          continue
+        }
+        set xs {}
+        set ys {}
+        foreach load [[$output getNet] getITerms] {
+          if {[$load isInputSignal] && [$load getInst] ne $inst} {
+            lassign [$load getAvgXY] found x y
+            if {$found} {
+              lappend xs $x
+              lappend ys $y
+            }
+          }
+        }
+        if {![llength $xs]} {
+          continue
+        }
+        set loads_x [expr {([tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$xs]) / 2}]
+        set loads_y [expr {([tcl::mathfunc::min {*}$ys] + [tcl::mathfunc::max {*}$ys]) / 2}]
+        set x [expr {($port_x + $loads_x) / 2}]
+        set y [expr {($port_y + $loads_y) / 2}]
+        lassign [$inst getLocation] inst_x inst_y
+        if {abs($x - $inst_x) + abs($y - $inst_y) <= [block_dbu 10.0]} {
+          continue
+        }
+        $inst setLocation $x $y
+        incr moved
+        utl::info FLW 67 "clock cell [$inst getName] on port [$bterm getName] moves from ($inst_x, $inst_y) to ($x, $y) dbu"
+      }
+    }
+  }
+  utl::info FLW 68 "$moved clock cells on clock ports move to the middle between the port and their loads"
+}
+
 if {$step eq "repair" && [info commands ::flw_eco_repair_design] eq ""} {
   rename ::repair_design ::flw_eco_repair_design
   proc ::repair_design {args} {
+    ::eco_port_clock_moves
     if {[sta::max_slew_violation_count] == 0 && [sta::max_capacitance_violation_count] == 0} {
       utl::info FLW 66 "no pin is over the slew or capacitance limit, so repair_design is not run"
       return
