@@ -101,6 +101,20 @@ utl::info FLW 53 "$moved_ties tie cells move beside their loads"
 if {![info exists eco_move_clock_buffers]} {
   set eco_move_clock_buffers 1
 }
+# A buffer that drives other clock buffers sets the balance between their branches and stays where the
+# tree stage put it: the top's trunk is laid from the clock pin, each leg timed against a partition's
+# insertion, and in run top-0326 the third round moved its root, clkbuf_trunk_root, 76 um from the pin to
+# the middle of its two sinks (clkbuf_trunk_centre/A had been at 124.0 ps). After that round's route setup
+# was -63.14 ps on 721 endpoints (TNS -17,527 ps), from +8.94 ps with none failing before it. The buffers
+# that the rounds moved before (the top's clkbuf_2_*_0_clk_core_north) drive gate copies and load cells only
+proc drives_clock_buffers {inst} {
+  foreach iterm [[[$inst getFirstOutput] getNet] getITerms] {
+    if {[$iterm isInputSignal] && [$iterm getInst] ne $inst && [string match clkbuf_* [[$iterm getInst] getName]]} {
+      return 1
+    }
+  }
+  return 0
+}
 set clock_slew_report ""
 if {$eco_move_clock_buffers} {
   with_output_to_variable clock_slew_report { report_check_types -max_slew -violators }
@@ -120,7 +134,7 @@ foreach line [split $clock_slew_report "\n"] {
   }
   set driver [[ord::get_db_block] findInst [get_full_name [get_cells -of_objects $drivers]]]
   if {$driver eq "NULL" || ![string match clkbuf_* [$driver getName]] ||
-      [dict exists $moved_clock_buffers [$driver getName]]} {
+      [dict exists $moved_clock_buffers [$driver getName]] || [drives_clock_buffers $driver]} {
     continue
   }
   set xs {}
@@ -279,6 +293,10 @@ proc move_to_loads {name} {
   # move leaves them too: the slice's second revision round in run slice-eco-0035 moved
   # clkbuf_4_2__f_clk_slice 41 um here, as the clock-buffer rule had done in run slice-eco-2224
   if {!$::eco_move_clock_buffers && [string match clkbuf_* $name]} {
+    return 0
+  }
+  # nor does a buffer that drives other clock buffers move here (drives_clock_buffers above)
+  if {[drives_clock_buffers $inst]} {
     return 0
   }
   set x [expr {([tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$xs]) / 2}]
