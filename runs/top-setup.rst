@@ -161,3 +161,17 @@ Run ``top-2312``'s detailed route ended with no violation in 56 minutes (5,045 a
 The global-route stage had repaired slew on the placement estimate (the rule above), so long wires that its estimate did not show came out of the router over the limit. That round then moved 15 crossing repeaters (BUFx12f, each driving the next repeater of its planned route) onto their one load, up to 80 um along the channel, and two drivers of three loads: the rule of commit 7d5ba4a, which moves a slew driver that no size mends to the middle of its loads, only hands a single load's wire to the driver's input net. The round was stopped in its route. Commit 629bf09 moves a driver only when it has two loads or more and leaves a single-load net to ``repair_design``. Every driver that the partitions' rounds had moved (base and revision) drove 9 to 23 loads, so their rounds are unchanged by it: their ECO stamps were refreshed by hand and their databases kept. Run ``top-0023`` (the same make command at commit 629bf09) runs the top's four rounds and final stage again from the routed database.
 
 In run top-0023 the first round's route session stopped once on ``DRT-1231`` (``u_operand.g_entry[0].source[672]_reg/SI`` without an access point) after 50 minutes, and ``scripts/eco_route.sh`` ran it again with that pin's net unrouted, as it is written to; that second attempt ended at 02:04 with no violation. By the round's own extraction after it: setup +8.69 ps with no endpoint failing, hold -3.82 ps on 5 endpoints, 34 pins over 120 ps (from 223). The second round ended at setup +8.94 ps and hold +2.72 ps with no endpoint failing, and 38 pins over 120 ps (the worst ``place9958/A`` at 274.2 ps, the input of the BUFx5 on net9957's driver side, then ``wire*`` repeaters' inputs at 202 to 265 ps): long nets that the rounds' ``repair_design``, which times its new buffers without wire, has not yet mended. The third round was under way at 03:04, when this session ended.
+
+The session's stop ended top-0023 in its third round's route. Run ``top-0326`` (the same make command in the same folder at commit 1774aec, whose flow is that of 920984d) ran the third round again from the start and then the fourth round's repair. The third round moved the trunk's root, ``clkbuf_trunk_root`` (a BUFx24 that the tree stage places at the clock pin and that drives ``clkbuf_trunk_centre`` and control's leg), 76 um to the middle of its two sinks, because ``clkbuf_trunk_centre/A`` was at 124.0 ps; legalisation put it 32 um short of that. It also moved ``place9958`` back towards its loads, added 4 slew buffers on the 70 nets that ``repair_design`` found, and 3 hold buffers. By its own extraction after its route (40 min, no violation):
+
+::
+
+    worst slack max -63.14    worst slack min -3.09    tns max -17526.77
+    [INFO FLW-0057] ECO before: 721 setup and 7 hold endpoints failing, 30 pins over the slew limit
+    clkbuf_trunk_u_ctrl_pad6/A            120.00  156.09  -36.09 (VIOLATED)
+
+The root's move took the clock pin's wire with it and shifted the trunk's legs against the partitions' insertion, which the trunk is laid out to match. The fourth round would have moved the root again. Commit ca969b3 keeps in place any buffer that drives other clock buffers (``drives_clock_buffers`` in ``flow/eco.tcl``). The clock buffers that the top's first two rounds moved (``clkbuf_2_{0,1,3}_0_clk_core_north``) drive 9 or 10 gate copies and load cells and no clock buffer; so do the drivers that the slew-driver rule moved in those rounds. This was read from the routed database and from the first round's database. The partitions' base rounds moved no clock buffer, and the revision moves none. The ECO stamps of all three levels, and control's revision round stamp, were therefore refreshed by hand, and their databases were kept. The third round's database and logs of top-0326 are kept outside the build folder. Run ``top-0427`` (the same make command at commit ca969b3) runs the top's third and fourth rounds and its final stage again from the second round's database.
+
+Refreshing the slice's stamp by hand ran ``make -s build/drf_top/.eco.stamp`` before the slice's rounds had been touched. Through the top's dependence on the partitions' layouts, that make began the slice's first base round again; it was stopped after 2 minutes by its time-out, in the round's repair. That session had written the round's input extraction again and overwritten the first round's log (``logs/8_eco_1.log``), and it had written no database. The figures of that round are in ``eco.rst`` from the earlier log. The top's stamp was then written with the stamp rule's own command alone.
+
+The long nets that are left over the limit were read on the second round's database. ``wire14812`` and its like are BUFx3 inputs, each driven by one BUFx12f repeater whose net spans 69 to 73 um. The router has detoured them: ``net14801`` is 178 um routed (67 um on M3, 61 um on M4, 48 um on M6), ``net15249`` 183 um (114 um on M6, 69 um on M7) and ``net18909`` 212 um (131 um on M2), with 4.1 to 6.9 kOhm and 30 to 41 fF in the extraction. The rounds' ``repair_design`` sees these nets over the limit. It sizes the buffers that it would insert on a Steiner estimate of the pins' span with the layers' unit RC, and that estimate finds no need: the third round inserted 4 buffers for 70 nets. This is open. The net needs a repeater at its routed middle, or a layer range that keeps it on M6 and M7 without a detour.
