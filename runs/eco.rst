@@ -240,6 +240,10 @@ Run ``slice-eco-2224`` is ``make -k -j1 THREADS=7 drf_slice-eco-final`` (with th
 
 Its first round sized or moved 299 slew drivers, added 218 slew buffers on 153 nets and 129 hold buffers, and moved two clock buffers to the middle of their sinks, ``clkbuf_4_2__f_clk_slice`` by 41 um and ``clkbuf_g_bank_0__u_bank_u_gate_macro_u_icg_0`` by 116 um (1,168 nets rerouted). After its route, by its own extraction: setup -4.49 ps (6 endpoints), **hold -39.82 ps on 329 endpoints** (TNS -3,424 ps), 121 pins over 90 ps. A probe of the worst hold paths on that database (``report_checks -path_delay min`` at FF) found scan paths whose data path is unchanged from the base (``u_wbuf.held_data[74]_reg/QN`` through the hold buffer ``hold15897`` to a collector record's ``SI``), launched at 131.2 ps from the free root's tree and captured at 209.3 ps behind the moved ``clkbuf_4_2__f_clk_slice``, which now takes 32.8 ps and its leaf buffer 38.5 ps: moving a clock buffer to its sinks' middle made its branch some 40 ps later, and the round's hold repair, timed before the route, did not see it. The second round added 39 slew buffers, resized 8 cells for setup and added 525 hold buffers for 368 endpoints, and came back from its route worse: setup -32.11 ps on 74 endpoints, hold -28.42 ps on 561 endpoints, 20 pins over 90 ps. The run was stopped in its third round. Commit 86b70a6 makes the revision leave every clock buffer in place (the base's rounds had moved none at either partition, and control's revision none), and run ``slice-eco-0035`` (the same command at that commit) runs the slice's revision again from the base layout. Its first round, with the clock buffers in place, sized or moved 301 slew drivers and added 218 slew buffers on 153 nets and 138 hold buffers (1,175 nets rerouted). After its route, by its own extraction: setup +11.17 ps, hold -0.88 ps on 11 endpoints (TNS -4.8 ps), 131 pins over 90 ps, against -39.82 ps on 329 endpoints when the two clock buffers had moved. Its second round moved ``clkbuf_4_2__f_clk_slice`` by 41 um after all, through the other move rule (a slew driver that no size mends moves to the middle of its loads), added 35 slew buffers and 62 hold buffers, and ended at setup +8.52 ps, **hold -29.06 ps on 39 endpoints** and 10 pins over 90 ps. Commit 920984d makes that rule leave clock buffers too where a level leaves them in place; the base's rounds keep both rules and are unchanged, so the partitions' and the top's ECO stamps and control's revision stamp were refreshed by hand. Run ``slice-eco-0211`` runs the slice's revision again from the base layout; it was in its first round when this was written. Among the 1,896 pins over 90 ps before the revision are the slice's clock inputs, ``u_gate_slice.u_icg/CLK`` at 107.6 ps and ``clkbuf_u_gate_free_root_u_icg_delay_0/A`` at 107.2 ps, which the ``clk`` port's stated driver (a BUFx4 in the sign-off configuration's port entry) reaches through the slice's own wire, and the SRAM macros' gate copies' outputs (``GCLK``) at 93 to 95 ps. The rounds have no rule for the first two, whose driver is the port: the cells could move nearer the clock pin, and a buffer on the clock's root net would change the frozen clock tree. This is open.
 
+The session's stop ended slice-eco-0211 in its second round. Commit 4ba5646 gives the revision a rule for these two cells (``eco/eco.tcl``, ``FLW-0067``/``FLW-0068``): a clock cell that a clock port drives directly, with its input over the limit, moves to the middle between the port's pin and its own loads. The tree's connections stay, and the whole tree below the root moves earlier or later together. A scratch repair step on the first round's inputs moved ``clkbuf_u_gate_free_root_u_icg_delay_0`` from (71.9, 75.3) to (71.4, 112.6) um and ``u_gate_slice.u_icg`` from (74.1, 75.1) to (72.9, 112.9) um, beside the clock pin at (70.9, 150.0) um. Control's clock-port cells were under the limit in every round of its revision, so the rule takes nothing there, and its round stamp was refreshed by hand.
+
+Run ``slice-eco-0339`` (``make -k -j1 THREADS=7 drf_slice-eco-final`` and the slice's revision views, at commit 4ba5646) ran the revision again from the base layout. Its first round moved the two cells as in the scratch step. It sized or moved 301 slew drivers, added 218 slew buffers and 138 hold buffers, and rerouted 1,180 nets. After its route, by its own extraction: setup +14.74 ps, hold -1.13 ps on 3 endpoints, and 134 pins over 90 ps. The two clock inputs are no longer among them. ``g_bank[0].u_bank.u_gate_macro.u_icg/CLK`` is now at 116.4 ps. Its driver went from BUFx12 to BUFx12f in the round, so the router routed the net again. The net from ``clkbuf_g_bank_0__u_bank_u_gate_macro_u_icg_0`` to the gate copy spans 117 um. In the base it was routed on M4 and M5 with 11 vias; in this round it has 29 um on M3 and 45 vias. The second round added 46 slew buffers on 43 nets and 64 hold buffers, and moved two slew drivers. After its route: setup +7.02 ps, hold +0.82 ps, nothing failing, and 15 pins over 90 ps. The worst of these is ``place13619/A`` at 123.5 ps. The clock pins among them are ``g_bank[0].u_bank.u_gate_macro.u_icg/CLK`` at 116.5 ps, and ``g_bank[2].u_bank.u_gate_tag.u_icg/CLK`` at 95.4 ps and ``clkbuf_leaf_24_clk_slice/A`` at 95.2 ps, both driven by the BUFx12f ``clkbuf_4_2__f_clk_slice``. The second round mended neither net. The revision's rounds move no clock buffer, and they add no repeater to a clock net. These three are open.
+
 A fault in the Makefile came to light here: ``ECO_SCRIPTS`` was set inside the route rules, so the first level's ECO stamp (the slice's) had been made before the list existed and left the ECO scripts out. Commit 6c0f562 sets it before the rules.
 
 Control's revision in the clean run, runs ctrl-eco-2051 and ctrl-eco-2315

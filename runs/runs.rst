@@ -1,7 +1,7 @@
 Runs
 ====
 
-One row for each run that reached a stage. WNS and TNS are setup at SS (0.63 V, 100 C) with the functional constraints, 5% derates, 30 ps setup uncertainty, 10% more on the SRAM macros and scan flops and clock gates in: at placement with ideal clocks and placement parasitics, after the tree with the built tree and placement parasitics, after global routing with its estimate, and on the final layout with extracted parasitics. Hold is at FF, and hold, overflow and DRC are dashes before the clock tree and routing. Cells are placed cells without taps. A run is named by its kind and the time it started, on 2026-12-20 or, from ``top-0110`` on, 2026-12-21. An ECO round's row is the round's own extraction after its route; the final stage's rows (0.0 for met) are its own extraction; the top's detailed-route row is the first ECO round's extraction of the routed database, before repair.
+One row for each run that reached a stage. WNS and TNS are setup at SS (0.63 V, 100 C) with the functional constraints, 5% derates, 30 ps setup uncertainty, 10% more on the SRAM macros and scan flops and clock gates in: at placement with ideal clocks and placement parasitics, after the tree with the built tree and placement parasitics, after global routing with its estimate, and on the final layout with extracted parasitics. Hold is at FF, and hold, overflow and DRC are dashes before the clock tree and routing. Cells are placed cells without taps. A run is named by its kind and the time it started, on 2026-12-20, from ``top-0110`` on 2026-12-21, and from ``top-0023`` on 2026-12-22. An ECO round's row is the round's own extraction after its route; the final stage's rows (0.0 for met) are its own extraction; the top's detailed-route row is the first ECO round's extraction of the routed database, before repair.
 
 =============== ========= ========== ================ ============ ============ ========= ====== ========== ====== ===================
 Run             Commit    Level      Stage            WNS (ps)     TNS (ps)     Failing   Hold   Overflow   DRC    Cells, utilization
@@ -127,6 +127,10 @@ slice-eco-0035  86b70a6   drf_slice  revision rnd 1   +11.2        0            
 slice-eco-0035  86b70a6   drf_slice  revision rnd 2   +8.5         0            0         -29.1  --         0      -- (5)
 top-0023        629bf09   drf_top    ECO round 1      +8.7         0            0         -3.8   --         0      --
 top-0023        629bf09   drf_top    ECO round 2      +8.9         0            0         +2.7   --         0      --
+top-0326        1774aec   drf_top    ECO round 3      -63.1        -17,526.8    721       -3.1   --         0      -- (9)
+top-0427        ca969b3   drf_top    ECO round 3      +8.9         0            0         +4.7   --         0      --
+slice-eco-0339  4ba5646   drf_slice  revision rnd 1   +14.7        0            0         -1.1   --         0      -- (5)
+slice-eco-0339  4ba5646   drf_slice  revision rnd 2   +7.0         0            0         +0.8   --         0      -- (5)
 =============== ========= ========== ================ ============ ============ ========= ====== ========== ====== ===================
 
 (1) Flops behind always-enabled clock gates were not timed: OpenSTA drops an ASAP7 ICG's clock arc once its enable is tied high. The flow now reads library copies without those arc conditions (``flow/kit.tcl``).
@@ -144,6 +148,8 @@ top-0023        629bf09   drf_top    ECO round 2      +8.9         0            
 (7) Cells as the sign-off command's size check counts them, buffers and ties aside.
 
 (8) By the first ECO round's extraction of the routed database, before repair, with 223 pins over 120 ps (484.1 ps at ``u_gate_core.u_icg/ENA``, many of them long wires that the global-route stage's slew repair, on the placement estimate, did not see). The router ended with 0 violations after 56 minutes. That first round moved 15 single-load crossing repeaters onto their next repeater; it was stopped, commit 629bf09 keeps such drivers in place, and run top-0023 runs the top's rounds again.
+
+(9) The third round moved the trunk's root buffer 76 um from the clock pin (``runs/top-setup.rst``); commit ca969b3 keeps a buffer that drives other clock buffers in place, and run top-0427 ran the round again.
 
 Run ``clean-1934`` (``make -k -j2 THREADS=7 signoff`` in clean-1356's folder at commit 99e74ca) stopped at once: the slice's first ECO round of clean-1828 had been stopped while its route session wrote the extraction, after the database (``runs/eco.rst``). The extraction was written again from that database, and run ``clean-1938`` (the same command at commit d77073f) went on. It was stopped at 20:49 so that the top's chain would not wait behind control's sign-off and revision in a two-job make: the rest ran as separate makes in the same folder, one job each, for targets that no other make of the time built: ``top-2049`` and, after a stop by mistake (a kill of the other make's process group took it too), ``top-2110`` for the top's final layout, ``ctrl-eco-2051`` for control's revision, ``signoff-2051`` and ``signoff-2159`` for the partitions' sign-offs, and ``slice-eco-2224`` for the slice's revision. ``top-2110`` stopped in the top's global-route stage (GRT-0183, ``runs/top-setup.rst``); ``top-gr-2232`` to ``top-gr-2301`` are that stage run by hand on the same tree database, and ``top-2312`` (commit 17655dd) took the top on from top-gr-2301's result. ``handoff-2319`` wrote the hand-off views of both partitions' base, and ``handoff-0115`` those of control's revision.
 
