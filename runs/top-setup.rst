@@ -176,4 +176,4 @@ Refreshing the slice's stamp by hand ran ``make -s build/drf_top/.eco.stamp`` be
 
 The long nets that are left over the limit were read on the second round's database. ``wire14812`` and its like are BUFx3 inputs, each driven by one BUFx12f repeater whose net spans 69 to 73 um. The router has detoured them: ``net14801`` is 178 um routed (67 um on M3, 61 um on M4, 48 um on M6), ``net15249`` 183 um (114 um on M6, 69 um on M7) and ``net18909`` 212 um (131 um on M2), with 4.1 to 6.9 kOhm and 30 to 41 fF in the extraction. The rounds' ``repair_design`` sees these nets over the limit. It sizes the buffers that it would insert on a Steiner estimate of the pins' span with the layers' unit RC, and that estimate finds no need: the third round inserted 4 buffers for 70 nets. This is open. The net needs a repeater at its routed middle, or a layer range that keeps it on M6 and M7 without a detour.
 
-Run ``top-0427``'s third round moved no clock buffer. It added 4 slew buffers and hold buffers and sized 3 slew drivers. After its route (no violation): setup +8.91 ps and hold +4.71 ps with nothing failing, and 30 pins over 120 ps, the same long nets as above (``wire18906/A`` at 260.0 ps at worst). ``clkbuf_trunk_centre/A`` is at 123.2 ps. Its fourth round found 66 nets over the limit with its margin and inserted no buffer. It moved ``place9958``, ``place9959`` and ``wire18921`` towards their loads again; legalisation had taken ``place9958`` back 32 um after the same move in the earlier rounds.
+Run ``top-0427``'s third round moved no clock buffer. It sized or moved 5 slew drivers (``place9958`` among them), and added 4 slew buffers on the 70 nets that ``repair_design`` found and 3 hold buffers. After its route (no violation): setup +8.91 ps and hold +4.71 ps with nothing failing, and 30 pins over 120 ps, the same long nets as above (``wire18906/A`` at 260.0 ps at worst). ``clkbuf_trunk_centre/A`` is at 123.2 ps. Its fourth round found 66 nets over the limit with its margin and inserted no buffer. It moved ``place9958``, ``place9959`` and ``wire18921`` towards their loads again; legalisation had taken ``place9958`` back 32 um after the same move in the earlier rounds.
