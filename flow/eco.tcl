@@ -101,6 +101,19 @@ utl::info FLW 53 "$moved_ties tie cells move beside their loads"
 if {![info exists eco_move_clock_buffers]} {
   set eco_move_clock_buffers 1
 }
+# The last round of a chain (ECO_OUT 8_eco) moves no clock buffer and no slew driver: a move hands the
+# driver's wire to its input net, which only a later round's extraction can time and repair. The top's fourth
+# round in run top-0427 aimed place9959, the driver of place9958's input net, at the middle of its loads,
+# inside control's outline, and the legaliser set it down on control's north edge 10 um west of where it
+# stood: place9958/A went from 208.4 to 325.9 ps and setup from +8.91 to -0.47 ps on rst_reg to
+# writeback_valid_reg through both buffers (sign-off run signoff-0627). The
+# slice's third revision round in run slice-eco-0339 moved place13620 by 51 um, and its input came back at
+# 153.1 ps against 90 ps (signoff-0607). The partitions' base fourth rounds and control's third revision
+# round moved nothing
+set eco_last_round [expr {$eco_out eq "8_eco"}]
+if {$eco_last_round} {
+  utl::info FLW 69 "the last round moves no clock buffer and no slew driver"
+}
 # A buffer that drives other clock buffers sets the balance between their branches and stays where the
 # tree stage put it: the top's trunk is laid from the clock pin, each leg timed against a partition's
 # insertion, and in run top-0326 the third round moved its root, clkbuf_trunk_root, 76 um from the pin to
@@ -116,7 +129,7 @@ proc drives_clock_buffers {inst} {
   return 0
 }
 set clock_slew_report ""
-if {$eco_move_clock_buffers} {
+if {$eco_move_clock_buffers && !$eco_last_round} {
   with_output_to_variable clock_slew_report { report_check_types -max_slew -violators }
 }
 set moved_clock_buffers {}
@@ -295,8 +308,9 @@ proc move_to_loads {name} {
   if {!$::eco_move_clock_buffers && [string match clkbuf_* $name]} {
     return 0
   }
-  # nor does a buffer that drives other clock buffers move here (drives_clock_buffers above)
-  if {[drives_clock_buffers $inst]} {
+  # nor does a buffer that drives other clock buffers move here (drives_clock_buffers above), nor any
+  # driver in the last round
+  if {[drives_clock_buffers $inst] || $::eco_last_round} {
     return 0
   }
   set x [expr {([tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$xs]) / 2}]
