@@ -58,13 +58,16 @@ Clock         Side     Source                                     ``func``     `
 ``csr_clk`` is asynchronous to ``clk``, and the register port's signals are timed to ``csr_clk``, which enters beside them on the west edge. Neither clock is divided inside the block. The insertion delay from ``clk`` to the block's sinks is planned at most 595 ps, with at most 100 ps of skew through the hierarchy.
 
 =============================================== ================== ================== ==================
-Base revision, ``clk`` (run own-1820)           SS                 TT                 FF
+Base revision, ``clk`` (run own-0628)           SS                 TT                 FF
 =============================================== ================== ================== ==================
-insertion through the hierarchy, latest sink    656.0 ps           not measured       not measured
-skew through the hierarchy                      246.2 ps           not measured       not measured
+insertion through the hierarchy, latest sink    492.6 ps           not measured       356.5 ps
+skew through the hierarchy                      111.3 ps           not measured       104.8 ps
+the top's tree to the slices' clock pins        256.5 to 269.4 ps  not measured       193.7 to 204.9 ps
+the top's tree to control's clock pin           233.5 ps           not measured       155.6 ps
+insertion inside a slice / control (mean)       223.3 / 190.1 ps   not measured       151.6 / 117.8 ps
 =============================================== ================== ================== ==================
 
-The ECO revision keeps the clock tree of the base, and its insertion and skew have not been measured yet. Both figures of the base are over their budgets, and the chip should wait for the closed layout before it fixes its own tree.
+These are the own clock check's figures on the top's layout of runs top-0023 and top-0427 with the partitions' layouts of record (commit ca969b3). The insertion is inside its 595 ps. The skew is 11.3 ps over its 100 ps at SS and 4.8 ps over at FF, and the top's tree reaches the slices 6.5 to 19.4 ps later than its 250 ps budget at SS. The top's mean clock arrival at its port registers is 467.9 ps at SS by the final stage's report. The ECO revision keeps the clock tree of the base, and its figures have not been measured. The skew is over its budget, and the top's layout is not signed off. The chip should take these figures as provisional.
 
 The chip's tree should balance the block's ``clk`` pin against the other sinks of the SM with the insertion delay of the Liberty view at each corner. The block's constraints count every port delay from the mean clock arrival at the block's port registers, so skew between the chip's registers and the block's ``clk`` pin comes out of the outside budgets in the port timing table. The block's own skew is held inside the block and is not left to the chip.
 
@@ -185,10 +188,10 @@ The register port is a four-phase request and acknowledge on ``csr_clk``. The re
 Not yet measured
 ----------------
 
-The base revision's partitions pass sign-off (runs signoff-0748, signoff-0756 and signoff-1753), but the top does not yet: on its last layout shift-mode hold from ``rst_n`` and four clock pins of gate copies were open (run top-timing-1130), and insertion and skew through the hierarchy have not been measured on it. The ECO revision has been built on control only, by its rounds' own figures, and has not been signed off at any level. Not yet delivered or measured, for either revision unless named:
+The base revision's partitions pass sign-off on their layouts of record (runs signoff-2051 and signoff-2159). The top does not yet pass (run signoff-0627). Its setup misses by 0.47 ps on one endpoint, and 29 pins are over 120 ps. Skew through the hierarchy is over its budget (run own-0628). Control's revision passes sign-off (run signoff-2338). The slice's revision passes everything except slew: 9 pins are over 90 ps (run signoff-0607). The top's revision has not been built. Not yet delivered or measured, for either revision unless named:
 
 * the views above and the ECO revision's sign-off runs,
-* insertion and skew at TT and FF, and any clock figure of the ECO revision,
+* insertion and skew at TT, and any clock figure of the ECO revision,
 * the drop from the planned bumps,
 * idle power, and power of the ECO revision,
 * a scan shift simulation of the ECO revision.

@@ -324,3 +324,41 @@ The equivalence check proved the revision's netlist against the base's final net
     PASS grid/drf_ctrl: 24038 grid shapes unchanged
     PASS macros/drf_ctrl: 1 macro places unchanged
     PASS clocks/drf_ctrl: 680 clock nets unchanged
+
+The slice's revision, run signoff-0607
+--------------------------------------
+
+Run ``signoff-0607`` is ``signoff run signoff/drf_slice_eco.toml --record -j 3`` at commit ca969b3 on the slice's revision layout of run slice-eco-0339 (``runs/eco.rst``), in the clean clone's folder:
+
+::
+
+    SIGNOFF FAIL drf_slice_eco (not signed off): 28 passed; failed: electrical; not applicable: antenna, rebuilt, levels, faults, record
+    fail slew/func/SS: 9 pins over; worst place13620/A 0.1531 ns (at most 0.09), place13621/Y 0.1364 ns (at most 0.09)
+    fail slew/func/FF: 6 pins over; worst g_bank[0].u_bank.u_gate_macro.u_icg/CLK 0.1126 ns (at most 0.09), place10714/A 0.1089 ns (at most 0.09)
+
+================================================ =========================
+Figure (sign-off command)                        drf_slice_eco
+================================================ =========================
+setup at SS (worst slack), func / shift          +2.2 ps / +5,509 ps
+hold with 10 ps uncertainty, SS / TT / FF        +12.4 / +6.7 / +1.0 ps
+pins over 90 ps at SS / TT / FF                  9 / 7 / 6 (worst 153.1 ps at ``place13620/A``)
+clock slew at the flops (TT)                     48.0 ps
+clock skew, port registers' skew at SS           59.6 ps, 32.2 ps
+frozen: ports, pins, pin order, outline, logic   no change
+frozen: cells added / resized / moved / removed  492 / 316 / 137 / 0 (2,344 nets rerouted)
+die area, cell area                              21,303.8 um2, 5,452.3 um2
+IR drop                                          0.364% (2.5 mV)
+power at the workload (TT)                       34.45 mW
+router and drc violations                        0 and 0 (18,098 stock markers not judged)
+================================================ =========================
+
+The equivalence check proved the revision's netlist against the base's final netlist, every output, register, clock, reset and macro input. The slew item is open in ``signoff/pending``. Two of its causes are in the rounds: the third round's move of ``place13620``, which commit 1162b0d stops, and clock nets that the revision's rounds may not move a buffer on (``runs/eco.rst``). The revision's own checks on the same layout, run by hand with the commands of ``make eco-own-checks`` for the slice alone (run ``eco-own-0717``):
+
+::
+
+    PASS targets/signoff/drf_slice_eco.toml/func: build/eco/drf_slice/constraints/drf_slice.func.sdc keeps the stepping's hold uncertainty and transition
+    PASS targets/signoff/drf_slice_eco.toml/shift: build/eco/drf_slice/constraints/drf_slice.shift.sdc keeps the stepping's hold uncertainty and transition
+    PASS share/drf_slice_eco: 2.75% of 34390 base cells changed (492 added, 316 resized, 137 moved), at most 4%
+    PASS grid/drf_slice: 51559 grid shapes unchanged
+    PASS macros/drf_slice: 4 macro places unchanged
+    PASS clocks/drf_slice: 868 clock nets unchanged
