@@ -14,7 +14,9 @@ The block is not signed off, and release 1.0 has not been made.
   - flat timing: setup -0.5 ps at SS, and hold -2.3 ps at FF on 4 endpoints in slice 1's command registers (signoff-1831 had -423.5 ps and -85.7 ps);
   - insertion through the hierarchy: 492.6 ps at SS, within 595 ps;
   - skew: 111.3 ps at SS and 104.8 ps at FF, against 100 ps;
-  - the top's tree to the slices' pins: 256.5 to 269.4 ps at SS, against 250 ps; to control's pin, 233.5 ps.
+  - the top's tree to the slices' pins: 256.5 to 269.4 ps at SS, against 250 ps; to control's pin, 233.5 ps;
+  - idle power: 15.6% of full load, against 15%;
+  - the SLVT share, hold-buffer area, ECO headroom, scan shift and reset simulations all pass.
 - **Open, the slice's revision**: run `signoff-0607` (commit ca969b3) on run slice-eco-0339's layout. Setup is +2.2 ps and hold +1.0 ps with the 10 ps uncertainty. The frozen, equivalence and routing checks pass, and 2.75% of the base's cells were changed. The revision's own checks pass (run eco-own-0717). Electrical fails with **9 pins over 90 ps**, the worst `place13620/A` at 153.1 ps after the third round moved its driver, and a gate copy's clock pin at 112.6 ps at FF. Commit 4ba5646 moved the clock inputs that had been at 107.9 ps, and they are no longer over the limit. Run slice-eco-0645, the third round again under 1162b0d, was stopped by the machine's memory limit in its route; it runs again.
 - **Open, the top's revision**: it needs both partitions' revision views and the top's base, and it has not run.
 - **Open, release 1.0**: not made. The hand-off views (`make handoff`) were written for the partitions' base (run handoff-2319) and for control's revision (run handoff-0115); `make release` has not run.
@@ -105,17 +107,17 @@ Timing is at SS (0.63 V, 100 C) for setup and FF for hold.
 | Insertion inside a partition | at most 300 ps | mean arrival at the port registers at SS: slice 244.2 ps, control 190.7 ps (skew 58.0 and 32.2 ps) on the layouts of record; route-2345's range from the clock port, by the flow's report: slice 210.1 to 288.7 ps, control 187.6 to 229.0 ps; the flat own check has not run on the new layouts | signoff-2159, signoff-2051, route-2345 |
 | Top's tree to the partition pins | at most 250 ps | **slices 256.5 to 269.4 ps at SS (missed)**, control 233.5 ps; 193.7 to 204.9 and 155.6 ps at FF | own-0628 |
 | ECO headroom | at most 4% of instances | slice 0.98%, control 0.46%, top 2.24% | own-0628 |
-| Idle standard-cell power | at most 15% of full load | block 11.3% (slice 7.4%, control 13.8%, **top's own cells 23.7%**) | signoff-1831 (own checks) |
+| Idle standard-cell power | at most 15% of full load | **block 15.6% (missed)**: slice 13.3%, control 14.8%, top's own cells 23.6% (12.33 mW idle against 79.17 mW at the workload; 11.3% in signoff-1831, before the top's ungated port stages) | own-0628 |
 | IR drop | at most 0.6% in a partition, 2.4% at the top | slice 0.364%, control 0.373% on the layouts of record; top 1.65% on the first pass | signoff-2159, signoff-2051, signoff-1831 |
-| SLVT share, routed | at most 35% of cells | slice 28.2%, control 15.9%, top 17.3% | signoff-1831 (own checks) |
-| Hold buffers | under 10% of cell area | slice 2.41%, control 0.86%, top 8.67% | signoff-1831 (own checks) |
+| SLVT share, routed | at most 35% of cells | slice 25.7%, control 16.3%, top 10.4% | own-0628 |
+| Hold buffers | under 10% of cell area | slice 1.87%, control 0.79%, top 5.85% | own-0628 |
 | Utilization, slice / control | 52% / 54% at placement | 51.7% / 52.8% placed; slice 53.7% routed on its layout of record, control 57% routed | place-1112, signoff-2159, route-1156 |
 | Placed setup at SS, top | WNS no worse than -47 ps | -12.6 ps, 2 endpoints (65.9% utilization) | top-1440 |
 | Top global route | no overflow | 0 (top-0552, with -resistance_aware) | top-0552 |
 | Placed cells | requirements' estimate about 112,000; corrected plan about 197,000 (4 x 37,700 + 27,300 + 19,200) | 197,251 placed (4 x 37,688 + 27,310 + 19,189), 219,992 routed; **missed against the estimate**, within 0.2% of the corrected plan | place-1112, top-1512, top-1610 |
 | Scan chains | at most 1,000 flops, one domain | 36 chains: slice 6 of at most 756, control 5 of at most 873, top 7 | scan-1910 |
-| Four-state reset simulation | no output unknown after reset | none unknown over 300 cycles, core ports sampled from the third clock edge of the reset | ci-0212 |
-| Scan shift simulation | every chain shifts | 36 of 36 chains on the final layouts | signoff-1831 (own checks), scan-1910 |
+| Four-state reset simulation | no output unknown after reset | none unknown over 300 cycles, core ports sampled from the third clock edge of the reset | own-0628, ci-0428 |
+| Scan shift simulation | every chain shifts | 36 of 36 chains on the final layouts (two runs of 1,810 shift cycles) | own-0628 |
 
 ### The next stepping (ECO revision)
 
