@@ -158,3 +158,8 @@ if {[info commands ::global_route] ne "" && [info commands ::flw_global_route] e
 # the tree reaches a partition's clock pin by 240 ps at most at the slow corner, 10 ps under the budget
 # of the top's tree to the partition pins, for the wire that routing adds to the estimate
 set clock_pin_arrival_max 240.0
+
+# ECO rounds: a net of one load that no size of its driver mends takes a repeater halfway between its
+# driver and its load (flow/eco.tcl). The channels' crossing repeater nets that the router detoured stay
+# over the slew limit otherwise (sign-off run signoff-0627: 29 pins, up to 325.9 ps)
+set eco_split_single_loads 1

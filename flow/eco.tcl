@@ -324,6 +324,18 @@ proc move_to_loads {name} {
   utl::info FLW 60 "slew driver $name moves from ($inst_x, $inst_y) to ($x, $y) dbu"
   return 1
 }
+# a net of one load that no size of its driver mends takes a repeater halfway between its driver and its
+# load. The top's crossing repeaters stand 69 to 73 um apart in the channels between the slices, and the
+# router took some of their nets round 178 to 212 um of wire (4.1 to 6.9 kOhm): 29 loads stayed over
+# 120 ps after four rounds, up to 325.9 ps (sign-off run signoff-0627), since repair_design estimates a
+# net from its pins' span and finds nothing to buffer, and moving the driver only hands the wire to its
+# input net. The repeater halves the span on each side, and the next round's extraction times both
+# halves. A level turns it on with eco_split_single_loads 1; the last round adds none, since no round
+# after it would time the new nets
+if {![info exists eco_split_single_loads]} {
+  set eco_split_single_loads 0
+}
+set split_nets {}
 with_output_to_variable slew_report { report_check_types -max_slew -violators }
 set strong_drivers {}
 set left_drivers 0
@@ -366,6 +378,10 @@ foreach line [split $slew_report "\n"] {
     if {$chosen eq "" && [regexp {^(BUF|INV)x} $master] && [move_to_loads $name]} {
       replace_cell $inst [lindex [get_lib_cells */$master] 0]
       dict set strong_drivers $name $master
+    } elseif {$chosen eq "" && $eco_split_single_loads && !$eco_last_round && [llength $loads] == 1 &&
+              ![string match clkbuf_* $name] && ![drives_clock_buffers [$block findInst $name]]} {
+      replace_cell $inst [lindex [get_lib_cells */$master] 0]
+      dict set split_nets [get_full_name $net] [list $name $master [get_full_name $driver] [get_full_name $loads]]
     } elseif {$chosen eq ""} {
       replace_cell $inst [lindex [get_lib_cells */$master] 0]
       if {[llength $ladder]} {
@@ -379,6 +395,38 @@ foreach line [split $slew_report "\n"] {
 }
 utl::info FLW 48 "[dict size $strong_drivers] slew drivers take a stronger size of their kind or move, $left_drivers are left to repair_design"
 utl::info FLW 59 "[dict size $moved_drivers] strongest slew drivers move to the middle of their loads"
+# the driver's output pin and its one load, as the database places them
+proc split_ends {driver_name} {
+  set inst [[ord::get_db_block] findInst $driver_name]
+  set output [$inst getFirstOutput]
+  set ends {}
+  foreach iterm [list $output {*}[[$output getNet] getITerms]] {
+    if {$iterm eq $output && [llength $ends] > 0 || $iterm ne $output && ![$iterm isInputSignal]} {
+      continue
+    }
+    lassign [$iterm getAvgXY] found x y
+    if {!$found} {
+      lassign [[$iterm getInst] getLocation] x y
+    }
+    lappend ends $x $y
+  }
+  if {[llength $ends] != 4} {
+    utl::error FLW 71 "net of $driver_name: [expr {[llength $ends] / 2}] ends found, a driver and one load expected"
+  }
+  return $ends
+}
+set dbu [$block getDbUnitsPerMicron]
+dict for {net_name split} $split_nets {
+  lassign $split driver_name master driver_pin load_pin
+  lassign [split_ends $driver_name] x0 y0 x1 y1
+  set vt [expr {[regexp {_ASAP7_75t_(\w+)$} $master -> found_vt] ? $found_vt : "R"}]
+  set x [expr {($x0 + $x1) / 2.0 / $dbu}]
+  set y [expr {($y0 + $y1) / 2.0 / $dbu}]
+  set repeater [insert_buffer -buffer_cell [lindex [get_lib_cells */BUFx12f_ASAP7_75t_$vt] 0] -net $net_name \
+    -location [list $x $y] -buffer_name eco_split]
+  utl::info FLW 72 "net $net_name ($driver_name to $load_pin, [format %.1f [expr {(abs($x1 - $x0) + abs($y1 - $y0)) / double($dbu)}]] um apart) takes [get_full_name $repeater] at ([format %.2f $x], [format %.2f $y]) um"
+}
+utl::info FLW 70 "[dict size $split_nets] nets of one load that no driver size mends take a repeater halfway"
 repair_design -slew_margin $eco_slew_margin
 
 # repair_design sizes its new buffers for nets it sees without wire; once routed, a BUFx3 that it put
