@@ -131,6 +131,22 @@ top-0326        1774aec   drf_top    ECO round 3      -63.1        -17,526.8    
 top-0427        ca969b3   drf_top    ECO round 3      +8.9         0            0         +4.7   --         0      --
 slice-eco-0339  4ba5646   drf_slice  revision rnd 1   +14.7        0            0         -1.1   --         0      -- (5)
 slice-eco-0339  4ba5646   drf_slice  revision rnd 2   +7.0         0            0         +0.8   --         0      -- (5)
+top-0427        ca969b3   drf_top    ECO round 4      --           --           --        --     --         0      -- (10)
+signoff-0627    ca969b3   drf_top    sign-off         -0.5         -0.5         1         +2.2   --         --     -- (10)
+slice-eco-0339  ca969b3   drf_slice  revision rnd 3   --           --           --        --     --         0      -- (5)
+signoff-0607    ca969b3   drf_slice  revision s-off   +2.2         0            0         +1.0   --         0      -- (5)
+clean-0920      1ad4fe3   drf_slice  detailed route   +15.2        0            0         -2.9   --         0      --
+clean-0920      1ad4fe3   drf_slice  ECO round 3      +14.0        0            0         +4.1   --         0      --
+clean-0920      1ad4fe3   drf_slice  sign-off         +9.3         0            0         +5.1   --         0      PASS (11)
+clean-0920      1ad4fe3   drf_ctrl   detailed route   -7.6         -140.8       60        +1.7   --         0      --
+clean-0920      1ad4fe3   drf_ctrl   ECO round 3      +2.1         0            0         +5.1   --         0      --
+clean-0920      1ad4fe3   drf_ctrl   sign-off         +2.1         0            0         +5.1   --         0      PASS (11)
+clean-0920      1ad4fe3   drf_ctrl   revision s-off   +1.6         0            0         +0.8   --         0      PASS (5) (11)
+clean-0920      1ad4fe3   drf_slice  revision s-off   +2.2         0            0         +1.0   --         0      OPEN (5) (11)
+clean-0920      1ad4fe3   drf_top    detailed route   -29.9        -725.3       74        -2.0   --         0      -- (11)
+clean-0920      1ad4fe3   drf_top    ECO round 1      +8.7         0            0         -3.8   --         0      --
+clean-0920      1ad4fe3   drf_top    ECO round 2      +8.9         0            0         +2.7   --         0      --
+clean-0920      1ad4fe3   drf_top    ECO round 3      +8.9         0            0         +4.7   --         0      --
 =============== ========= ========== ================ ============ ============ ========= ====== ========== ====== ===================
 
 (1) Flops behind always-enabled clock gates were not timed: OpenSTA drops an ASAP7 ICG's clock arc once its enable is tied high. The flow now reads library copies without those arc conditions (``flow/kit.tcl``).
@@ -150,6 +166,10 @@ slice-eco-0339  4ba5646   drf_slice  revision rnd 2   +7.0         0            
 (8) By the first ECO round's extraction of the routed database, before repair, with 223 pins over 120 ps (484.1 ps at ``u_gate_core.u_icg/ENA``, many of them long wires that the global-route stage's slew repair, on the placement estimate, did not see). The router ended with 0 violations after 56 minutes. That first round moved 15 single-load crossing repeaters onto their next repeater; it was stopped, commit 629bf09 keeps such drivers in place, and run top-0023 runs the top's rounds again.
 
 (9) The third round moved the trunk's root buffer 76 um from the clock pin (``runs/top-setup.rst``); commit ca969b3 keeps a buffer that drives other clock buffers in place, and run top-0427 ran the round again.
+
+(10) The fourth round moved ``place9959`` towards its loads, and its input net's slew rose from 208.4 to 325.9 ps; the round's own extraction was not read into this table, and the sign-off command's figures on the final layout (run signoff-0627, ``signoff.rst``) stand for it. Commit 1162b0d makes the last round move nothing.
+
+(11) Run ``clean-0920`` is ``make -k -j2 THREADS=7 signoff`` on a clean clone of commit 1ad4fe3 with an empty build folder, on a new machine, begun at 09:44 on 2026-12-22. Every stage of every level ran at that one commit. Control's base reached its final layout at 10:55, and the sign-off command gave SIGNOFF PASS on control's base, the slice's base and control's revision, and SIGNOFF OPEN on the slice's revision (electrical: 11 pins over 90 ps at SS, worst ``place13619/A`` at 120.5 ps). Each partition's figures equal those of its layout of record to the 0.1 ps (signoff-2051, signoff-2159, signoff-2338), and the top's rounds one to four began from the same figures as top-2312, top-0023 and top-0427 (the fourth round: setup +8.91 ps, hold +4.71 ps, 30 pins over 120 ps by the third round's extraction). Its fourth round moved nothing, under commit 1162b0d. The top's fourth-round route, final stage, sign-off and own checks were still running when this table was written.
 
 Run ``clean-1934`` (``make -k -j2 THREADS=7 signoff`` in clean-1356's folder at commit 99e74ca) stopped at once: the slice's first ECO round of clean-1828 had been stopped while its route session wrote the extraction, after the database (``runs/eco.rst``). The extraction was written again from that database, and run ``clean-1938`` (the same command at commit d77073f) went on. It was stopped at 20:49 so that the top's chain would not wait behind control's sign-off and revision in a two-job make: the rest ran as separate makes in the same folder, one job each, for targets that no other make of the time built: ``top-2049`` and, after a stop by mistake (a kill of the other make's process group took it too), ``top-2110`` for the top's final layout, ``ctrl-eco-2051`` for control's revision, ``signoff-2051`` and ``signoff-2159`` for the partitions' sign-offs, and ``slice-eco-2224`` for the slice's revision. ``top-2110`` stopped in the top's global-route stage (GRT-0183, ``runs/top-setup.rst``); ``top-gr-2232`` to ``top-gr-2301`` are that stage run by hand on the same tree database, and ``top-2312`` (commit 17655dd) took the top on from top-gr-2301's result. ``handoff-2319`` wrote the hand-off views of both partitions' base, and ``handoff-0115`` those of control's revision.
 

@@ -53,22 +53,40 @@ drf_slice,setup_slack_ns,0.009272
 drf_slice,synth_cells,29759
 drf_slice,timed_endpoints,22584
 drf_slice,wire_length_um,378296
+drf_slice_eco,bench_first_operand_cycles,6
+drf_slice_eco,bench_idle_from_ns,48.7
+drf_slice_eco,bench_idle_to_ns,1934.7
+drf_slice_eco,bench_steady_from_ns,1569.7
+drf_slice_eco,bench_steady_to_ns,4398.7
+drf_slice_eco,bench_throughput_pct,85.3
+drf_slice_eco,cell_area_um2,5452.32
+drf_slice_eco,core_area_um2,20677.7
+drf_slice_eco,die_area_um2,21303.8
+drf_slice_eco,excepted_endpoints,0
+drf_slice_eco,exceptions,2
+drf_slice_eco,hold_slack_ns,0.001039
+drf_slice_eco,period_ns,0.943
+drf_slice_eco,power_mw,34.4501
+drf_slice_eco,setup_slack_ns,0.002168
+drf_slice_eco,synth_cells,34390
+drf_slice_eco,timed_endpoints,22584
+drf_slice_eco,wire_length_um,380217
 drf_top,bench_first_operand_cycles,6
 drf_top,bench_idle_from_ns,48.7
 drf_top,bench_idle_to_ns,1934.7
 drf_top,bench_steady_from_ns,1569.7
 drf_top,bench_steady_to_ns,4398.7
 drf_top,bench_throughput_pct,85.3
-drf_top,cell_area_um2,3417.14
-drf_top,core_area_um2,148051
-drf_top,die_area_um2,149885
-drf_top,excepted_endpoints,158
-drf_top,exceptions,11
-drf_top,hold_slack_ns,-0.237368
-drf_top,max_delays_ns,5.943
+drf_top,cell_area_um2,3390.1
+drf_top,core_area_um2,147172
+drf_top,die_area_um2,148999
+drf_top,excepted_endpoints,308
+drf_top,exceptions,15
+drf_top,hold_slack_ns,0.002208
+drf_top,max_delays_ns,15.943
 drf_top,period_ns,0.943
-drf_top,power_mw,160.589
-drf_top,setup_slack_ns,-0.456297
-drf_top,synth_cells,12141
-drf_top,timed_endpoints,22288
-drf_top,wire_length_um,334524
+drf_top,power_mw,161.32
+drf_top,setup_slack_ns,-0.000465
+drf_top,synth_cells,12144
+drf_top,timed_endpoints,22184
+drf_top,wire_length_um,328516

@@ -362,3 +362,53 @@ The equivalence check proved the revision's netlist against the base's final net
     PASS grid/drf_slice: 51559 grid shapes unchanged
     PASS macros/drf_slice: 4 macro places unchanged
     PASS clocks/drf_slice: 868 clock nets unchanged
+
+The top on its rebuilt layout, run signoff-0627
+-----------------------------------------------
+
+Run ``signoff-0627`` is ``signoff run signoff/drf_top.toml --record -j 8`` at commit ca969b3, in the clean clone's folder, on the top's final layout of runs top-2312, top-0023 (rounds 1 and 2) and top-0427 (rounds 3 and 4 and the final stage), over the partitions' layouts of record (signoff-2051 and signoff-2159). Its verdict was SIGNOFF FAIL. These items were read from its report while it ran, the last at 07:50 on 2026-12-22:
+
+- slack: open, setup -0.465 ps at SS in func mode on one endpoint (``rst_reg`` to ``writeback_valid_reg`` through ``place9959`` and ``place9958``); hold met at every corner in both modes;
+- clocks: every item passes; the verdict also failed on the ``drf_top:clocks`` row of ``signoff/pending``, which no longer named a miss and was removed (commit a7b0a0f);
+- electrical: 29 pins over 120 ps at SS, worst ``place9958/A`` at 325.9 ps, then ``wire18906/A`` at 278.5 ps and repeater inputs at 125 to 226 ps (``top-setup.rst``);
+- lvs, routing, ir and power: pass.
+
+The drc item was still running at 07:50. The run then ended and wrote its figures to ``runs/signoff.csv`` (below), but its drc verdict, its IR figure and its log were not read before the machine that held the build folder was replaced, and they are lost. The top's DRC on this layout is therefore not known; the router ended with no violation (top-2312). Figures from ``runs/signoff.csv``:
+
+================================================ =========================
+Figure (``runs/signoff.csv``)                    drf_top, signoff-0627
+================================================ =========================
+setup at SS, worst slack                         -0.465 ps
+hold, worst slack                                +2.2 ps
+die area (goal), core area                       148,999 um2 (149,890), 147,172 um2
+cell area (the top's own cells)                  3,390.1 um2
+power at the workload (TT)                       161.32 mW
+timed endpoints, exceptions (endpoints)          22,184, 15 (308)
+wire length                                      328,516 um
+================================================ =========================
+
+Views against flat timing on the same layouts: the sign-off command times the top with the partitions' fast views (one session per corner) and gives hold +2.2 ps at its worst. ``scripts/flat_timing.tcl`` in run own-0628, on the same top and partition layouts joined flat, gives -2.3 ps at FF on 4 endpoints, all inside slice 1 (its bank command registers), which the views do not time: those paths are the slice's own, signed off at +5.1 ps in signoff-2159. The two worst figures differ by 4.5 ps, but they are not the same paths, and a path-by-path comparison of the top's own endpoints on views and flat was not made on these layouts; the comparison of record on the clock pins is in ``clock-tree.rst``. The flat hold miss inside a slice, 7.4 ps below that slice's own figure, is open: its cause (the clock arriving at slice 1's pin through the top's tree, with its input slew and the on-chip variation of the shared path, against an ideal port in the slice's own run) was reasoned, not read from the path.
+
+Own checks of the same layouts, run own-0628
+--------------------------------------------
+
+Run ``own-0628`` is ``THREADS=4 scripts/own_checks.sh`` at commit ca969b3 in the clean clone's folder, on the layouts above:
+
+================================================ ========================= ========
+Own check                                        figure                    verdict
+================================================ ========================= ========
+ECO headroom (slice / control / top)             0.98% / 0.46% / 2.24%     pass
+flat setup at SS                                 -0.5 ps (1 endpoint)      fail
+flat hold at FF                                  -2.3 ps (4 endpoints)     fail
+insertion through the hierarchy at SS            492.6 ps (595)            pass
+skew at SS / FF                                  111.3 / 104.8 ps (100)    fail
+the top's tree to the slices' / control's pin    256.5 to 269.4 / 233.5 ps fail
+idle power, block (slice / control / top share)  15.6% (13.3 / 14.8 / 23.6) fail
+SLVT share (slice / control / top)               25.7 / 16.3 / 10.4%       pass
+hold-buffer area (slice / control / top)         1.87 / 0.79 / 5.85%       pass
+scan shift simulation                            36 of 36 chains           pass
+four-state reset simulation                      pass                      pass
+IR-drop split                                    not run                   --
+================================================ ========================= ========
+
+The IR-drop split reads the top's sign-off folder; it was to run after signoff-0627 and did not, since the machine was replaced. It is not a pass.

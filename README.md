@@ -2,22 +2,25 @@
 
 Mirach-RF is the dynamically allocated vector register file of one GPU processing block, in ASAP7 at 1.06 GHz. It holds 64 KB of vector registers and 16 scalar registers per warp for 16 warp slots, collects up to three source operands for each issued warp instruction, delivers them to 16 lanes as two half-warps of 512 bits, and frees a warp's registers in batches of 16 once release commands show that every thread has retired them. The block is a top (`drf_top`) over four copies of a lane slice (`drf_slice`, four 256x128 SRAM macros each) and one control partition (`drf_ctrl`, with the 256x32 scalar SRAM).
 
-<img src="runs/pictures/drf_top_final.png" width="480" alt="drf_top routed, runs top-0023 and top-0427">
+<img src="runs/pictures/drf_top_final.png" width="480" alt="drf_top routed, run clean-0920">
 
-The top as routed on the partitions' layouts of record (runs top-2312, top-0023 and top-0427, commit ca969b3), signed off in run signoff-0627; control's and the slice's layouts are under Layouts below.
+The top as routed in run clean-0920 (`make signoff` from an empty build folder at commit 1ad4fe3); control's and the slice's layouts are under Layouts below.
 
 The block is not signed off, and release 1.0 has not been made.
 
+- **One run from an empty build folder, at one commit**: run `clean-0920` (`make -k -j2 THREADS=7 signoff` on a clean clone of commit 1ad4fe3, on a new machine, begun 09:44 on 2026-12-22) built every level. The sign-off command gave **SIGNOFF PASS at `drf_ctrl`, `drf_slice` and `drf_ctrl_eco`**, and SIGNOFF OPEN at `drf_slice_eco` (electrical: 11 pins over 90 ps, worst 120.5 ps). Each partition's figures equal those of its earlier layout of record to the 0.1 ps, and control's and the slice's layout pictures came out byte for byte the same. The top's four ECO rounds began from the same figures as runs top-2312 to top-0427, its fourth round moved nothing (commit 1162b0d), and its final layout was written; by the third round's extraction setup is +8.91 ps, hold +4.71 ps, and 30 pins are over 120 ps. The top's sign-off, its revision and the own checks were still running when this session's work landed, so no figure of them at 1ad4fe3 is given here (`runs/runs.rst`).
+- **New ECO rule, not yet run on the top**: commit 08827a6 gives a net of one load that no driver size mends a BUFx12f halfway between driver and load, at the top only, for the detoured crossing nets that keep the top's slew open. A scratch round on control's database with a 75 ps limit (run split-1140) inserted six such repeaters and ended normally; its effect on the top is not known.
+
 - **Closed, the partitions' base**: control and the slice were rebuilt from an empty build folder and signed off on those layouts: control in run `signoff-2051` (SIGNOFF PASS, setup +2.1 ps at SS, hold +5.1 ps at FF, worst slew 107.8 ps, die 8,751.5 um2 against its 8,752 um2 goal) and the slice in run `signoff-2159` (SIGNOFF PASS, setup +9.3 ps, hold +5.1 ps, worst slew 107.9 ps, die 21,303.8 um2 against 21,450 um2), both at commit d77073f on the layouts of runs clean-1938 and top-2110 (`runs/signoff.rst`).
 - **Closed, control's revision**: run `signoff-2338` gave SIGNOFF PASS at `drf_ctrl_eco` (commit 17655dd): setup +1.6 ps, hold +0.8 ps with the 10 ps uncertainty, worst slew 88.8 ps against 90 ps, 1.64% of the base's cells added, resized or moved by the frozen check's count, netlist proved equivalent to the base's; the revision's own checks on grid, macros, clock nets, constraints and share pass (run eco-own-0021).
-- **Open, the top's base**: run `signoff-0627` (commit ca969b3) signed off the rebuilt top. Verdict SIGNOFF FAIL. Its clock item passes, and its only failure is a `drf_top:clocks` pending row that is now stale; the row is removed. Setup is **-0.47 ps** at SS on one endpoint, `rst_reg` to `writeback_valid_reg`. Hold is met at every corner in both modes. **29 pins are over 120 ps** at SS, the worst `place9958/A` at 325.9 ps. Both items are open in `signoff/pending`. The slew pins are long single-load repeater nets in the channels: the router detoured them to two or three times their span, and the ECO rounds' `repair_design` does not buffer them (`runs/top-setup.rst`). The setup miss came from the fourth ECO round, which moved `place9959`; the third round had ended at +8.91 ps. Commit 1162b0d makes the last round move nothing, and run top-0645 ran the fourth round and the final stage again. The own checks on the same layouts (run own-0628) give:
+- **Open, the top's base**: run `signoff-0627` (commit ca969b3) signed off the rebuilt top. Verdict SIGNOFF FAIL. Its clock item passes, and its only failure is a `drf_top:clocks` pending row that is now stale; the row is removed. Setup is **-0.47 ps** at SS on one endpoint, `rst_reg` to `writeback_valid_reg`. Hold is met at every corner in both modes. **29 pins are over 120 ps** at SS, the worst `place9958/A` at 325.9 ps. Both items are open in `signoff/pending`. The slew pins are long single-load repeater nets in the channels: the router detoured them to two or three times their span, and the ECO rounds' `repair_design` does not buffer them (`runs/top-setup.rst`). The setup miss came from the fourth ECO round, which moved `place9959`; the third round had ended at +8.91 ps. Commit 1162b0d makes the last round move nothing. Run top-0645 ran the fourth round again under it (the round moved nothing) and was in its route when the machine was replaced, so no final layout at 1162b0d exists. The own checks on the same layouts (run own-0628) give:
   - flat timing: setup -0.5 ps at SS, and hold -2.3 ps at FF on 4 endpoints in slice 1's command registers (signoff-1831 had -423.5 ps and -85.7 ps);
   - insertion through the hierarchy: 492.6 ps at SS, within 595 ps;
   - skew: 111.3 ps at SS and 104.8 ps at FF, against 100 ps;
   - the top's tree to the slices' pins: 256.5 to 269.4 ps at SS, against 250 ps; to control's pin, 233.5 ps;
   - idle power: 15.6% of full load, against 15%;
   - the SLVT share, hold-buffer area, ECO headroom, scan shift and reset simulations all pass.
-- **Open, the slice's revision**: run `signoff-0607` (commit ca969b3) on run slice-eco-0339's layout. Setup is +2.2 ps and hold +1.0 ps with the 10 ps uncertainty. The frozen, equivalence and routing checks pass, and 2.75% of the base's cells were changed. The revision's own checks pass (run eco-own-0717). Electrical fails with **9 pins over 90 ps**, the worst `place13620/A` at 153.1 ps after the third round moved its driver, and a gate copy's clock pin at 112.6 ps at FF. Commit 4ba5646 moved the clock inputs that had been at 107.9 ps, and they are no longer over the limit. Run slice-eco-0645, the third round again under 1162b0d, was stopped by the machine's memory limit in its route; it runs again.
+- **Open, the slice's revision**: run `signoff-0607` (commit ca969b3) on run slice-eco-0339's layout. Setup is +2.2 ps and hold +1.0 ps with the 10 ps uncertainty. The frozen, equivalence and routing checks pass, and 2.75% of the base's cells were changed. The revision's own checks pass (run eco-own-0717). Electrical fails with **9 pins over 90 ps**, the worst `place13620/A` at 153.1 ps after the third round moved its driver, and a gate copy's clock pin at 112.6 ps at FF. Commit 4ba5646 moved the clock inputs that had been at 107.9 ps, and they are no longer over the limit. Run slice-eco-0645, the third round again under 1162b0d, was stopped by the machine's memory limit in its route. In run clean-0920 (commit 1ad4fe3) the revision's third round moved nothing, and the sign-off gives SIGNOFF OPEN with setup +2.2 ps, hold +1.0 ps, the same 492 / 316 / 137 cells changed, and **11 pins over 90 ps**, worst `place13619/A` at 120.5 ps.
 - **Open, the top's revision**: it needs both partitions' revision views and the top's base, and it has not run.
 - **Open, release 1.0**: not made. The hand-off views (`make handoff`) were written for the partitions' base (run handoff-2319) and for control's revision (run handoff-0115); `make release` has not run.
 
@@ -66,6 +69,8 @@ Figures come from the runs named in each row; `runs/` holds their records (`runs
 
 - `signoff-2051`, `signoff-2159`: `make signoff-drf_ctrl` and `make signoff-drf_slice` at commit d77073f, on the partitions' layouts of record, rebuilt from an empty build folder (runs clean-1356, clean-1828, clean-1938 and top-2110, all in one folder on a clean clone; `runs/runs.rst` gives the commit of each stage);
 - `signoff-2338`: `signoff run signoff/drf_ctrl_eco.toml --record -j 3` at commit 17655dd on control's revision (runs ctrl-eco-2051 and ctrl-eco-2315);
+- `clean-0920`: `make -k -j2 THREADS=7 signoff` on a clean clone of commit 1ad4fe3 with an empty build folder, on a new machine; its sign-off steps ran the sign-off command with `--record` on each level in turn;
+- `split-1140`: one ECO round of commit 08827a6's `flow/eco.tcl` in a scratch folder, on control's third-round database of clean-0920, with the rule switched on and the slew limit lowered to 75 ps, to run the new rule's code;
 - `signoff-0627`: `signoff run signoff/drf_top.toml --record -j 8` at commit ca969b3 on the top's layout of runs top-2312, top-0023 (rounds 1 and 2, commit 629bf09) and top-0427 (rounds 3 and 4 and the final stage, commit ca969b3), with the partitions' layouts of record;
 - `own-0628`: `THREADS=4 scripts/own_checks.sh eco flat clock power slvt hold scan reset` at commit ca969b3 on the same layouts;
 - `signoff-0607`, `eco-own-0717`: `signoff run signoff/drf_slice_eco.toml --record -j 3` and the revision's own checks for the slice, at commit ca969b3, on the slice's revision layout of run slice-eco-0339 (commit 4ba5646);
@@ -95,7 +100,7 @@ Timing is at SS (0.63 V, 100 C) for setup and FF for hold.
 | Sustained workload | at least 80% of peak | 85.3% (70.0% with three collectors) | signoff-1831 (bench), local run of commit 2d67f86 |
 | Mutants caught (all / control logic) | 26 of 30 / 14 of 20 | top 30 / 18, control 30 / 20, slice 28 / 20 on the changed RTL; survivors: top 95 (a register port flag), proved to change no output while each `csr_clk` period holds two rises of `clk` (the specified rates give five or six), and 99 (a write queue delay counter that counts 2, 3, 0 instead of 2, 1, 0), proved equivalent, each proof failing on its bad input | fn-3, fn-slice-1, fn-ctrl-2, mut-1404, mut-1451 |
 | Coverage of the top's bench | 90% of lines and branches | 100% of lines (896), 99.7% of branches (290 of 291), no exclusion | cov-1645 |
-| Routed, DRC, every level | no violation | slice and control rebuilt: router 0, sign-off drc (on a sample of windows), lvs and routing pass; top: router 0, sign-off lvs and routing pass on the new layout, drc TOPDRC | signoff-2159, signoff-2051, signoff-0627 |
+| Routed, DRC, every level | no violation | slice and control rebuilt: router 0, sign-off drc (on a sample of windows), lvs and routing pass; top: router 0, sign-off lvs and routing pass on the new layout, drc not known: the run ended, but its drc verdict was not read before the machine was replaced (`runs/signoff.rst`) | signoff-2159, signoff-2051, signoff-0627 |
 | Setup at SS, slice / control | no negative slack | +9.3 ps / +2.1 ps on the layouts of record (were +8.9 / +3.8 ps in signoff-0756 / signoff-0748) | signoff-2159, signoff-2051 |
 | Setup at SS, top (partitions as views) | no negative slack | **-0.47 ps on one endpoint** (`rst_reg` to `writeback_valid_reg`, after the fourth ECO round moved `place9959`); met in shift mode | signoff-0627 |
 | Hold, slice / control / top | no negative slack | +5.1 ps / +5.1 ps / +2.2 ps at FF, met at every corner in both modes | signoff-2159, signoff-2051, signoff-0627 |
@@ -108,7 +113,7 @@ Timing is at SS (0.63 V, 100 C) for setup and FF for hold.
 | Top's tree to the partition pins | at most 250 ps | **slices 256.5 to 269.4 ps at SS (missed)**, control 233.5 ps; 193.7 to 204.9 and 155.6 ps at FF | own-0628 |
 | ECO headroom | at most 4% of instances | slice 0.98%, control 0.46%, top 2.24% | own-0628 |
 | Idle standard-cell power | at most 15% of full load | **block 15.6% (missed)**: slice 13.3%, control 14.8%, top's own cells 23.6% (12.33 mW idle against 79.17 mW at the workload; 11.3% in signoff-1831, before the top's ungated port stages) | own-0628 |
-| IR drop | at most 0.6% in a partition, 2.4% at the top | slice 0.364%, control 0.373% on the layouts of record; top 1.65% on the first pass | signoff-2159, signoff-2051, signoff-1831 |
+| IR drop | at most 0.6% in a partition, 2.4% at the top | slice 0.364%, control 0.373% on the layouts of record; top 1.65% on the first pass; signoff-0627's ir item passed, its figure was lost with the machine | signoff-2159, signoff-2051, signoff-1831, signoff-0627 |
 | SLVT share, routed | at most 35% of cells | slice 25.7%, control 16.3%, top 10.4% | own-0628 |
 | Hold buffers | under 10% of cell area | slice 1.87%, control 0.79%, top 5.85% | own-0628 |
 | Utilization, slice / control | 52% / 54% at placement | 51.7% / 52.8% placed; slice 53.7% routed on its layout of record, control 57% routed | place-1112, signoff-2159, route-1156 |
@@ -130,19 +135,19 @@ Hold uncertainty 10 ps and transition 90 ps, on each level's final base layout, 
 | Pin slew, control | at most 90 ps | 88.8 ps at worst, none over (846 pins over before the revision) | signoff-2338, ctrl-eco-2051 |
 | Instances changed, control | at most 4% | 1.64% of 29,131 (226 added, 186 resized, 65 moved), by the frozen check's figures | signoff-2338, eco-own-0021 |
 | Grid, macros and clock nets of control | unchanged | unchanged (24,038 grid shapes, 1 macro, 680 clock nets) | eco-own-0021 |
-| Slice | as above | setup +2.2 ps, hold +1.0 ps at FF with 10 ps, 2.75% of 34,390 cells changed (492 added, 316 resized, 137 moved), equivalence, frozen, grid, macros and clock nets pass; **9 pins over 90 ps** (153.1 ps at `place13620/A`, the gate copy's clock pin at 112.6 ps at FF) | signoff-0607, eco-own-0717 |
-| Top | as above | not run: it needs the partitions' revision views and the top's base | -- |
-| SIGNOFF PASS, every level | required for release | control only; the slice fails on slew; the top not run | signoff-2338, signoff-0607 |
+| Slice | as above | setup +2.2 ps, hold +1.0 ps at FF with 10 ps, 2.75% of 34,390 cells changed (492 added, 316 resized, 137 moved), equivalence, frozen, grid, macros and clock nets pass; **9 pins over 90 ps** (153.1 ps at `place13620/A`, the gate copy's clock pin at 112.6 ps at FF); at commit 1ad4fe3, 11 pins over, worst 120.5 ps at `place13619/A` | signoff-0607, eco-own-0717, clean-0920 |
+| Top | as above | no result: its rounds were running in run clean-0920 when this work landed | clean-0920 |
+| SIGNOFF PASS, every level | required for release | control only; the slice open on slew; the top not run | signoff-2338, signoff-0607, clean-0920 |
 
 ## Layouts
 
 ![drf_ctrl routed, run clean-1938](runs/pictures/drf_ctrl_final.png)
 
-Control's layout of record, from the empty build folder (run clean-1938, commit d77073f), signed off in run signoff-2051.
+Control's layout of record, from the empty build folder (run clean-1938, commit d77073f), signed off in run signoff-2051; run clean-0920 (commit 1ad4fe3) drew the same picture, byte for byte, and signed it off again.
 
 ![drf_slice routed, run top-2110](runs/pictures/drf_slice_final.png)
 
-The slice's layout of record, from the same folder (runs clean-1938 and top-2110, commit d77073f), signed off in run signoff-2159.
+The slice's layout of record, from the same folder (runs clean-1938 and top-2110, commit d77073f), signed off in run signoff-2159; run clean-0920 drew the same picture and signed it off again.
 
 ## Layout of the repository
 
