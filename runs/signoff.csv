@@ -64,13 +64,13 @@ drf_slice_eco,core_area_um2,20677.7
 drf_slice_eco,die_area_um2,21303.8
 drf_slice_eco,excepted_endpoints,0
 drf_slice_eco,exceptions,2
-drf_slice_eco,hold_slack_ns,0.001039
+drf_slice_eco,hold_slack_ns,0.001042
 drf_slice_eco,period_ns,0.943
-drf_slice_eco,power_mw,34.4501
-drf_slice_eco,setup_slack_ns,0.002168
+drf_slice_eco,power_mw,34.4507
+drf_slice_eco,setup_slack_ns,0.002173
 drf_slice_eco,synth_cells,34390
 drf_slice_eco,timed_endpoints,22584
-drf_slice_eco,wire_length_um,380217
+drf_slice_eco,wire_length_um,380247
 drf_top,bench_first_operand_cycles,6
 drf_top,bench_idle_from_ns,48.7
 drf_top,bench_idle_to_ns,1934.7
