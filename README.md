@@ -8,7 +8,7 @@ The top as routed in run clean-0920 (`make signoff` from an empty build folder a
 
 The block is not signed off, and release 1.0 has not been made.
 
-- **One run from an empty build folder, at one commit**: run `clean-0920` (`make -k -j2 THREADS=7 signoff` on a clean clone of commit 1ad4fe3, on a new machine, begun 09:44 on 2026-12-22) built every level. The sign-off command gave **SIGNOFF PASS at `drf_ctrl`, `drf_slice` and `drf_ctrl_eco`**, and SIGNOFF OPEN at `drf_slice_eco` (electrical: 11 pins over 90 ps, worst 120.5 ps). Each partition's figures equal those of its earlier layout of record to the 0.1 ps, and control's and the slice's layout pictures came out byte for byte the same. The top's four ECO rounds began from the same figures as runs top-2312 to top-0427, its fourth round moved nothing (commit 1162b0d), and its final layout was written; by the third round's extraction setup is +8.91 ps, hold +4.71 ps, and 30 pins are over 120 ps. The top's sign-off was still running when this work landed. Items it had reported by then: **setup and hold met at every corner in both modes** (its slack item failed only on the `drf_top:slack` pending row, which no longer names a miss and is removed), size, structure, design, parasitics, grid, crossings, corners, placement and equivalence pass, and electrical is open with **30 pins over 120 ps**, worst `wire18906/A` at 260.0 ps. Its other items, the top's revision and the own checks had not ended, so no other figure of them at 1ad4fe3 is given here (`runs/runs.rst`).
+- **One run from an empty build folder, at one commit**: run `clean-0920` (`make -k -j2 THREADS=7 signoff` on a clean clone of commit 1ad4fe3, on a new machine, begun 09:44 on 2026-12-22) built every level. The sign-off command gave **SIGNOFF PASS at `drf_ctrl`, `drf_slice` and `drf_ctrl_eco`**, and SIGNOFF OPEN at `drf_slice_eco` (electrical: 11 pins over 90 ps, worst 120.5 ps). Each partition's figures equal those of its earlier layout of record to the 0.1 ps, and control's and the slice's layout pictures came out byte for byte the same. The top's four ECO rounds began from the same figures as runs top-2312 to top-0427, its fourth round moved nothing (commit 1162b0d), and its final layout was written; by the third round's extraction setup is +8.91 ps, hold +4.71 ps, and 30 pins are over 120 ps. The top's sign-off was still running when this work landed. Items it had reported by then: **setup and hold met at every corner in both modes** (its slack item failed only on the `drf_top:slack` pending row, which no longer names a miss and is removed), size, structure, design, parasitics, grid, crossings, corners, placement, equivalence, rtl, clocks, constrained, exceptions, sdc, power, bench, coverage, routing, lvs, macros, ir, gatesim and mutants pass (read at 15:18; drc was still running), and electrical is open with **30 pins over 120 ps**, worst `wire18906/A` at 260.0 ps. Its other items, the top's revision and the own checks had not ended, so no other figure of them at 1ad4fe3 is given here (`runs/runs.rst`).
 - **New ECO rule, not yet run on the top**: commit 08827a6 gives a net of one load that no driver size mends a BUFx12f halfway between driver and load, at the top only, for the detoured crossing nets that keep the top's slew open. A scratch round on control's database with a 75 ps limit (run split-1140) inserted six such repeaters and ended normally; its effect on the top is not known.
 
 - **Closed, the partitions' base**: control and the slice were rebuilt from an empty build folder and signed off on those layouts: control in run `signoff-2051` (SIGNOFF PASS, setup +2.1 ps at SS, hold +5.1 ps at FF, worst slew 107.8 ps, die 8,751.5 um2 against its 8,752 um2 goal) and the slice in run `signoff-2159` (SIGNOFF PASS, setup +9.3 ps, hold +5.1 ps, worst slew 107.9 ps, die 21,303.8 um2 against 21,450 um2), both at commit d77073f on the layouts of runs clean-1938 and top-2110 (`runs/signoff.rst`).
