@@ -38,6 +38,16 @@ set eco_settings {
   drf_ctrl  {setup {} hold {-max_buffer_percent 2}}
   drf_top   {setup {-max_passes 3 -repair_tns 50} hold {-max_buffer_percent 2}}
 }
+# The slice's revision routes the nets that a round changes with the resistance-aware incremental
+# global route, as the top's rounds do (global_route_args in flow/drf_top.tcl). Without it, in runs
+# clean-0920 and clean-1545, the first round's reroute gave net13620 2.6 times its base resistance
+# (1.43 to 3.72 kOhm) and the macro gate's clock net 30% more (2.38 to 3.09 kOhm), and both stayed over
+# 90 ps to the end; with it (trial rgr-1925, the same rounds in a scratch folder) they came back at
+# 1.92 and 2.55 kOhm and under the limit, and 6 pins were over after the second round against 15, and
+# 4 after the third against 11. Control's revision passed without it and is left as it was
+if {$level eq "drf_slice"} {
+  set global_route_args {-resistance_aware}
+}
 set eco_setup_args [dict get $eco_settings $level setup]
 set eco_hold_args [dict get $eco_settings $level hold]
 
@@ -129,6 +139,29 @@ proc ::eco_port_clock_moves {} {
     }
   }
   utl::info FLW 68 "$moved clock cells on clock ports move to the middle between the port and their loads"
+}
+
+# In the revision's last round a clock cell keeps its size. A new size changes the cell's pins, so the
+# router routes its clock net again and the branch behind it arrives earlier or later, which no round
+# after the last times: in trial rgr-1925 the slice's third round took clkbuf_4_2__f_clk_slice from
+# BUFx12f to BUFx24, its net came back at 117 ps and 23 hold endpoints failed (-11.15 ps). The earlier
+# rounds still size clock cells, and the round after each times what it did
+if {$step eq "repair" && [info exists ::env(ECO_OUT)] && $::env(ECO_OUT) eq "8_eco" &&
+    [info commands ::flw_eco_replace_cell] eq ""} {
+  rename ::replace_cell ::flw_eco_replace_cell
+  proc ::replace_cell {inst lib_cell} {
+    set db_inst [sta::sta_to_db_inst $inst]
+    set output [$db_inst getFirstOutput]
+    if {$output ne "NULL" && [$output getNet] ne "NULL" && [[$output getNet] getSigType] eq "CLOCK" &&
+        [get_name $lib_cell] ne [[$db_inst getMaster] getName]} {
+      if {![info exists ::eco_kept_clock_sizes] || [lsearch -exact $::eco_kept_clock_sizes [$db_inst getName]] < 0} {
+        lappend ::eco_kept_clock_sizes [$db_inst getName]
+        utl::info FLW 73 "clock cell [$db_inst getName] keeps its size [[$db_inst getMaster] getName] in the last round"
+      }
+      return 1
+    }
+    return [uplevel 1 [list ::flw_eco_replace_cell $inst $lib_cell]]
+  }
 }
 
 if {$step eq "repair" && [info commands ::flw_eco_repair_design] eq ""} {
