@@ -121,12 +121,29 @@ if {$eco_last_round} {
 # was -63.14 ps on 721 endpoints (TNS -17,527 ps), from +8.94 ps with none failing before it. The buffers
 # that the rounds moved before (the top's clkbuf_2_*_0_clk_core_north) drive gate copies and load cells only
 proc drives_clock_buffers {inst} {
-  foreach iterm [[[$inst getFirstOutput] getNet] getITerms] {
+  set output [$inst getFirstOutput]
+  if {$output eq "NULL" || [$output getNet] eq "NULL"} {
+    return 0
+  }
+  foreach iterm [[$output getNet] getITerms] {
     if {[$iterm isInputSignal] && [$iterm getInst] ne $inst && [string match clkbuf_* [[$iterm getInst] getName]]} {
       return 1
     }
   }
   return 0
+}
+# a cell by its timing name: the timing names escape a bus bit's brackets, which the database may hold
+# plain
+proc block_inst {name} {
+  set block [ord::get_db_block]
+  set inst [$block findInst $name]
+  if {$inst eq "NULL"} {
+    set inst [$block findInst [string map {\\ {}} $name]]
+  }
+  if {$inst eq "NULL"} {
+    utl::error FLW 74 "cell $name is not in the database"
+  }
+  return $inst
 }
 set clock_slew_report ""
 if {$eco_move_clock_buffers && !$eco_last_round} {
@@ -284,7 +301,7 @@ proc size_ladder {master} {
 set moved_drivers {}
 proc move_to_loads {name} {
   global moved_drivers
-  set inst [[ord::get_db_block] findInst $name]
+  set inst [block_inst $name]
   set xs {}
   set ys {}
   foreach iterm [[[$inst getFirstOutput] getNet] getITerms] {
@@ -379,7 +396,7 @@ foreach line [split $slew_report "\n"] {
       replace_cell $inst [lindex [get_lib_cells */$master] 0]
       dict set strong_drivers $name $master
     } elseif {$chosen eq "" && $eco_split_single_loads && !$eco_last_round && [llength $loads] == 1 &&
-              ![string match clkbuf_* $name] && ![drives_clock_buffers [$block findInst $name]]} {
+              ![string match clkbuf_* $name] && ![drives_clock_buffers [block_inst $name]]} {
       replace_cell $inst [lindex [get_lib_cells */$master] 0]
       dict set split_nets [get_full_name $net] [list $name $master [get_full_name $driver] [get_full_name $loads]]
     } elseif {$chosen eq ""} {
@@ -397,7 +414,7 @@ utl::info FLW 48 "[dict size $strong_drivers] slew drivers take a stronger size 
 utl::info FLW 59 "[dict size $moved_drivers] strongest slew drivers move to the middle of their loads"
 # the driver's output pin and its one load, as the database places them
 proc split_ends {driver_name} {
-  set inst [[ord::get_db_block] findInst $driver_name]
+  set inst [block_inst $driver_name]
   set output [$inst getFirstOutput]
   set ends {}
   foreach iterm [list $output {*}[[$output getNet] getITerms]] {
