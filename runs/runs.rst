@@ -147,7 +147,28 @@ clean-0920      1ad4fe3   drf_top    detailed route   -29.9        -725.3       
 clean-0920      1ad4fe3   drf_top    ECO round 1      +8.7         0            0         -3.8   --         0      --
 clean-0920      1ad4fe3   drf_top    ECO round 2      +8.9         0            0         +2.7   --         0      --
 clean-0920      1ad4fe3   drf_top    ECO round 3      +8.9         0            0         +4.7   --         0      --
+clean-1545      4f40391   drf_slice  detailed route   +15.2        0            0         -2.9   --         0      -- (12)
+clean-1545      4f40391   drf_slice  ECO round 3      +14.0        0            0         +4.1   --         0      --
+clean-1545      4f40391   drf_slice  sign-off         +9.3         0            0         +5.1   --         0      PASS
+clean-1545      4f40391   drf_ctrl   detailed route   -7.6         -140.8       60        +1.7   --         0      --
+clean-1545      4f40391   drf_ctrl   ECO round 3      +2.1         0            0         +5.1   --         0      --
+clean-1545      4f40391   drf_ctrl   sign-off         +2.1         0            0         +5.1   --         0      PASS
+clean-1545      4f40391   drf_ctrl   revision s-off   +1.6         0            0         +0.8   --         0      PASS (5)
+clean-1545      4f40391   drf_slice  revision round 3 +7.1         0            0         +1.0   --         0      -- (5)
+clean-1545      4f40391   drf_slice  revision s-off   +2.2         0            0         +1.0   --         0      OPEN (5)
+clean-1545      4f40391   drf_top    detailed route   -29.9        -725.3       74        -2.0   --         0      -- (12)
+clean-1545      4f40391   drf_top    ECO round 1      +8.3         0            0         -3.8   --         0      --
+clean-1545      4f40391   drf_top    ECO round 2      +9.1         0            0         +3.2   --         0      --
+clean-1545      4f40391   drf_top    ECO round 3      +9.1         0            0         +2.7   --         0      --
+rgr-1925        (tree)    drf_slice  revision round 1 +10.1        0            0         -1.2   --         --     -- (13)
+rgr-1925        (tree)    drf_slice  revision round 2 +10.0        0            0         +0.0   --         --     --
+rgr-1925        (tree)    drf_slice  revision round 3 +15.2        0            0         -11.2  --         --     -- (13)
+rgr-1925        (tree)    drf_slice  revision rnd 3 b +10.1        0            0         +1.5   --         --     -- (13)
 =============== ========= ========== ================ ============ ============ ========= ====== ========== ====== ===================
+
+(12) Run ``clean-1545`` is ``make -k -j2 THREADS=7 signoff`` on a clean clone of commit 4f40391 with an empty build folder, on a new machine, begun at 15:44 on 2026-12-22. Every stage of every level ran at that one commit. The partitions' rows, base and revision, equal clean-0920's to the 0.1 ps, and the sign-off command wrote the same figures into ``signoff.csv``. The top's rounds ran commit 08827a6's halfway repeater for the first time: 17, 24 and 19 repeaters, and 34, 35 and 26 pins over 120 ps after the rounds (``top-setup.rst``). The fourth round, the top's final stage and sign-off, the top's revision and the own checks were still running when this was written.
+
+(13) Run ``rgr-1925`` is the slice's three revision rounds in a scratch folder (a clone of main, with clean-1545's base layout, its first extraction and its patched constraints), with the resistance-aware incremental global route in the slice's revision. Pins over 90 ps after the rounds: 96, 6 and 5, against 134, 15 and 11 in clean-1545. Its third round took the clock buffer ``clkbuf_4_2__f_clk_slice`` from BUFx12f to BUFx24; the router routed its net again, and 23 hold endpoints failed (-11.15 ps). The third round was run again with a clock cell keeping its size in the last round (round 3 b in ``eco.rst``): 4 pins over, nothing failing.
 
 (1) Flops behind always-enabled clock gates were not timed: OpenSTA drops an ASAP7 ICG's clock arc once its enable is tied high. The flow now reads library copies without those arc conditions (``flow/kit.tcl``).
 

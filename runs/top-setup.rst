@@ -177,3 +177,22 @@ Refreshing the slice's stamp by hand ran ``make -s build/drf_top/.eco.stamp`` be
 The long nets that are left over the limit were read on the second round's database. ``wire14812`` and its like are BUFx3 inputs, each driven by one BUFx12f repeater whose net spans 69 to 73 um. The router has detoured them: ``net14801`` is 178 um routed (67 um on M3, 61 um on M4, 48 um on M6), ``net15249`` 183 um (114 um on M6, 69 um on M7) and ``net18909`` 212 um (131 um on M2), with 4.1 to 6.9 kOhm and 30 to 41 fF in the extraction. The rounds' ``repair_design`` sees these nets over the limit. It sizes the buffers that it would insert on a Steiner estimate of the pins' span with the layers' unit RC, and that estimate finds no need: the third round inserted 4 buffers for 70 nets. This is open. The net needs a repeater at its routed middle, or a layer range that keeps it on M6 and M7 without a detour.
 
 Run ``top-0427``'s third round moved no clock buffer. It sized or moved 5 slew drivers (``place9958`` among them), and added 4 slew buffers on the 70 nets that ``repair_design`` found and 3 hold buffers. After its route (no violation): setup +8.91 ps and hold +4.71 ps with nothing failing, and 30 pins over 120 ps, the same long nets as above (``wire18906/A`` at 260.0 ps at worst). ``clkbuf_trunk_centre/A`` is at 123.2 ps. Its fourth round found 66 nets over the limit with its margin and inserted no buffer. It moved ``place9958``, ``place9959`` and ``wire18921`` towards their loads again; legalisation had taken ``place9958`` back 32 um after the same move in the earlier rounds.
+
+The halfway repeater on the top, run clean-1545
+-----------------------------------------------
+
+Run ``clean-1545`` (``make -k -j2 THREADS=7 signoff`` on a clean clone of commit 4f40391 with an empty build folder, begun 15:44 on 2026-12-22) is the first to run commit 08827a6's rule on the top: a net of one load that no driver size mends takes a BUFx12f halfway between driver and load, in every round but the last. The top's base came out of detailed routing as in clean-0920 (the first round's extraction: 74 setup endpoints failing, 3 hold, 223 pins over 120 ps). By each round's log (``FLW-0057``, ``FLW-0070``):
+
+====================================== ============== ============== ==============
+Figure                                 round 1        round 2        round 3
+====================================== ============== ============== ==============
+pins over 120 ps before                223            34             35
+halfway repeaters added                17             24             19
+pins over 120 ps after its route       34             35             26
+====================================== ============== ============== ==============
+
+clean-0920, without the rule, had 34, 38 and 30 pins after the same rounds. After the third round, by its own extraction: setup +9.06 ps and hold +2.67 ps with nothing failing, and 26 pins over 120 ps, the worst ``wire18906/A`` at 258.4 ps (260.0 ps in clean-0920), then ``place9958/A`` at 246.0 ps and ``wire15127/A`` at 220.4 ps. The fourth round, which adds no repeater and moves nothing, ended with setup and hold met and 25 pins over. The sign-off command on the final layout (clean-1545's sign-off step, ``--record``) gave, by 21:10, electrical open with 25 pins over 120 ps at SS (``wire18906/A`` 254.5 ps, ``place9958/A`` 247.1 ps), 24 at TT and 23 at FF, and its slack item passing at every corner in both modes; its drc item and verdict had not been read. The rule therefore did not mend the detoured nets. Read on the second round's database (a scratch OpenROAD session that printed each named cell's box): the nets that it split cross control. ``net14801`` runs from ``wire14813`` at (310.2, 170.9) um, just below control's south edge (control's outline is 232.0 to 367.0 um in x and 173.1 to 237.9 um in y), to ``wire14812`` at (311.2, 239.5) um, just above its north edge. Its halfway point, (311.1, 205.3) um, lies inside control, so legalisation put the new repeater ``eco_split19218`` at (311.1, 242.2) um, beside the load: the net from the driver to the repeater spans 71.4 um, against 68.8 um for the whole net before. ``eco_split19220``, ``eco_split19229`` and ``eco_split19230`` landed the same way, and their inputs were at 168 to 208 ps after the second round. The earlier reading of ``net14801`` (178 um routed, on M3, M4 and M6 and none on M7) fits a wire that goes round control's east end, since control's abstract blocks M1 to M6 over its outline. Control's abstract leaves M7 free apart from the top's power stripes, and why the router does not take these nets over control on M7 was not read.
+
+This is the fourth attempt on the top's slew, and it missed. The rule also split two nets of 0.2 and 0.3 um (``u_gate_core.u_icg/ENA`` behind its driver, and ``u_gate_core.u_icg_north/ENA`` behind a tie cell), whose slew comes from their drivers' inputs and not from their wire; the repeaters are harmless, but they show that the rule's test (no size mends) does not look at the wire. What the nets need is a route: M7 over control for the crossing, or repeaters on a planned path round control, as the crossing step gives the nets that cross the slices' row. Neither is made here.
+
+The top's revision in run clean-1545 began from this final layout with the partitions' revision views. Its first round's repair stopped after moving four slew drivers (``FLW-0060``: ``wire18921``, ``place9959``, ``place9958``, ``place11158``) with ``invalid command name "NULL"``: the revision reads ``flow/drf_top.tcl``, so the halfway-repeater rule runs in it too, and the rule looked a driver up in the database by its timing name, unchecked. A timing name escapes a bus bit's brackets and the database may not; a driver without an output net would give the same message. Which of the two it was was not read. Commit daf0350 looks a cell up under both names, stops with ``FLW-0074`` when neither finds it, and treats a driver without an output net as driving no clock buffer.

@@ -2,45 +2,34 @@
 
 Mirach-RF is the dynamically allocated vector register file of one GPU processing block, in ASAP7 at 1.06 GHz. It holds 64 KB of vector registers and 16 scalar registers per warp for 16 warp slots, collects up to three source operands for each issued warp instruction, delivers them to 16 lanes as two half-warps of 512 bits, and frees a warp's registers in batches of 16 once release commands show that every thread has retired them. The block is a top (`drf_top`) over four copies of a lane slice (`drf_slice`, four 256x128 SRAM macros each) and one control partition (`drf_ctrl`, with the 256x32 scalar SRAM).
 
-<img src="runs/pictures/drf_top_final.png" width="480" alt="drf_top routed, run clean-0920">
+<img src="runs/pictures/drf_top_final.png" width="480" alt="drf_top routed, run clean-1545">
 
-The top as routed in run clean-0920 (`make signoff` from an empty build folder at commit 1ad4fe3); control's and the slice's layouts are under Layouts below.
+The top as routed in run clean-1545 (`make signoff` from an empty build folder at commit 4f40391), with the halfway repeaters of commit 08827a6; control's and the slice's layouts are under Layouts below.
 
 The block is not signed off, and release 1.0 has not been made.
 
-- **One run from an empty build folder, at one commit**: run `clean-0920` (`make -k -j2 THREADS=7 signoff` on a clean clone of commit 1ad4fe3, on a new machine, begun 09:44 on 2026-12-22) built every level. The sign-off command gave **SIGNOFF PASS at `drf_ctrl`, `drf_slice` and `drf_ctrl_eco`**, and SIGNOFF OPEN at `drf_slice_eco` (electrical: 11 pins over 90 ps, worst 120.5 ps). Each partition's figures equal those of its earlier layout of record to the 0.1 ps, and control's and the slice's layout pictures came out byte for byte the same. The top's four ECO rounds began from the same figures as runs top-2312 to top-0427, its fourth round moved nothing (commit 1162b0d), and its final layout was written; by the third round's extraction setup is +8.91 ps, hold +4.71 ps, and 30 pins are over 120 ps. The top's sign-off was still running when this work landed. Items it had reported by then: **setup and hold met at every corner in both modes** (its slack item failed only on the `drf_top:slack` pending row, which no longer names a miss and is removed), size, structure, design, parasitics, grid, crossings, corners, placement, equivalence, rtl, clocks, constrained, exceptions, sdc, power, bench, coverage, routing, lvs, macros, ir, gatesim and mutants pass (read at 15:18; drc was still running), and electrical is open with **30 pins over 120 ps**, worst `wire18906/A` at 260.0 ps. Its other items, the top's revision and the own checks had not ended, so no other figure of them at 1ad4fe3 is given here (`runs/runs.rst`).
-- **New ECO rule, not yet run on the top**: commit 08827a6 gives a net of one load that no driver size mends a BUFx12f halfway between driver and load, at the top only, for the detoured crossing nets that keep the top's slew open. A scratch round on control's database with a 75 ps limit (run split-1140) inserted six such repeaters and ended normally; its effect on the top is not known.
+## Status
 
-- **Closed, the partitions' base**: control and the slice were rebuilt from an empty build folder and signed off on those layouts: control in run `signoff-2051` (SIGNOFF PASS, setup +2.1 ps at SS, hold +5.1 ps at FF, worst slew 107.8 ps, die 8,751.5 um2 against its 8,752 um2 goal) and the slice in run `signoff-2159` (SIGNOFF PASS, setup +9.3 ps, hold +5.1 ps, worst slew 107.9 ps, die 21,303.8 um2 against 21,450 um2), both at commit d77073f on the layouts of runs clean-1938 and top-2110 (`runs/signoff.rst`).
-- **Closed, control's revision**: run `signoff-2338` gave SIGNOFF PASS at `drf_ctrl_eco` (commit 17655dd): setup +1.6 ps, hold +0.8 ps with the 10 ps uncertainty, worst slew 88.8 ps against 90 ps, 1.64% of the base's cells added, resized or moved by the frozen check's count, netlist proved equivalent to the base's; the revision's own checks on grid, macros, clock nets, constraints and share pass (run eco-own-0021).
-- **Open, the top's base**: run `signoff-0627` (commit ca969b3) signed off the rebuilt top. Verdict SIGNOFF FAIL. Its clock item passes, and its only failure is a `drf_top:clocks` pending row that is now stale; the row is removed. Setup is **-0.47 ps** at SS on one endpoint, `rst_reg` to `writeback_valid_reg`. Hold is met at every corner in both modes. **29 pins are over 120 ps** at SS, the worst `place9958/A` at 325.9 ps. Both items are open in `signoff/pending`. The slew pins are long single-load repeater nets in the channels: the router detoured them to two or three times their span, and the ECO rounds' `repair_design` does not buffer them (`runs/top-setup.rst`). The setup miss came from the fourth ECO round, which moved `place9959`; the third round had ended at +8.91 ps. Commit 1162b0d makes the last round move nothing. Run top-0645 ran the fourth round again under it (the round moved nothing) and was in its route when the machine was replaced, so no final layout at 1162b0d exists. The own checks on the same layouts (run own-0628) give:
-  - flat timing: setup -0.5 ps at SS, and hold -2.3 ps at FF on 4 endpoints in slice 1's command registers (signoff-1831 had -423.5 ps and -85.7 ps);
-  - insertion through the hierarchy: 492.6 ps at SS, within 595 ps;
-  - skew: 111.3 ps at SS and 104.8 ps at FF, against 100 ps;
-  - the top's tree to the slices' pins: 256.5 to 269.4 ps at SS, against 250 ps; to control's pin, 233.5 ps;
-  - idle power: 15.6% of full load, against 15%;
-  - the SLVT share, hold-buffer area, ECO headroom, scan shift and reset simulations all pass.
-- **Open, the slice's revision**: run `signoff-0607` (commit ca969b3) on run slice-eco-0339's layout. Setup is +2.2 ps and hold +1.0 ps with the 10 ps uncertainty. The frozen, equivalence and routing checks pass, and 2.75% of the base's cells were changed. The revision's own checks pass (run eco-own-0717). Electrical fails with **9 pins over 90 ps**, the worst `place13620/A` at 153.1 ps after the third round moved its driver, and a gate copy's clock pin at 112.6 ps at FF. Commit 4ba5646 moved the clock inputs that had been at 107.9 ps, and they are no longer over the limit. Run slice-eco-0645, the third round again under 1162b0d, was stopped by the machine's memory limit in its route. In run clean-0920 (commit 1ad4fe3) the revision's third round moved nothing, and the sign-off gives SIGNOFF OPEN with setup +2.2 ps, hold +1.0 ps, the same 492 / 316 / 137 cells changed, and **11 pins over 90 ps**, worst `place13619/A` at 120.5 ps.
-- **Open, the top's revision**: it needs both partitions' revision views and the top's base, and it has not run.
-- **Open, release 1.0**: not made. The hand-off views (`make handoff`) were written for the partitions' base (run handoff-2319) and for control's revision (run handoff-0115); `make release` has not run.
+Run `clean-1545` is `make -k -j2 THREADS=7 signoff` on a clean clone of commit 4f40391 with an empty build folder, on a new machine, begun 15:44 on 2026-12-22. Every stage of every level in it ran at that one commit. Verdicts of the sign-off command (`signoff run LEVEL.toml --record`), and what is open:
 
-What changed in the last sessions (records in `runs/`):
+| Level | Verdict | Run, commit | Setup at SS / hold at FF | Open |
+|---|---|---|---|---|
+| `drf_ctrl` | **SIGNOFF PASS** | clean-1545, 4f40391 | +2.1 / +5.1 ps | nothing |
+| `drf_slice` | **SIGNOFF PASS** | clean-1545, 4f40391 | +9.3 / +5.1 ps | nothing |
+| `drf_ctrl_eco` | **SIGNOFF PASS** | clean-1545, 4f40391 | +1.6 / +0.8 ps (10 ps uncertainty) | nothing |
+| `drf_slice_eco` | SIGNOFF OPEN | clean-1545, 4f40391 | +2.2 / +1.0 ps (10 ps uncertainty) | electrical: 11 pins over 90 ps, worst `place13619/A` at 120.5 ps |
+| `drf_top` | SIGNOFF OPEN by the items read at 21:10 (drc still running) | clean-1545, 4f40391 | slack item passes at every corner in both modes | electrical: 25 pins over 120 ps, worst `wire18906/A` at 254.5 ps |
+| `drf_top_eco` | not run: its first round stopped on a fault in the rounds' code, fixed in commit daf0350 | clean-1545, 4f40391 | -- | everything |
 
-- **ECO rules from the top's and the slice's rounds** (`top-setup.rst`, `eco.rst`):
-  - a buffer that drives other clock buffers stays in place (commit ca969b3); the top's third round had moved its trunk root 76 um and ended at -63.14 ps;
-  - the last round of a chain moves no driver (commit 1162b0d);
-  - in the revision, a clock cell driven directly by a clock port, with its input over the limit, moves to the middle between the port and its loads (commit 4ba5646). This brought the slice's clock inputs from 107.9 ps to under 90 ps.
-- **The top signed off on its rebuilt layout** (`signoff.rst`): the clock item passes. Flat timing through the hierarchy went from -423.5 to -0.5 ps for setup, and from -85.7 to -2.3 ps for hold.
-- **The ECO stage is in the chain** (`eco.rst`). Four rounds on each level's routed database, each on the extraction of the round before: a register whose whole leaf clock net has room takes a later clock, a tie far from its load moves beside it, a clock buffer whose sinks are over the slew limit moves to their middle, slew drivers take the smallest stronger size of their kind, new slew buffers take BUFx12f, setup is repaired by sizing and threshold and pin swaps 10 ps over zero, hold with the flow's 5 ps margin and from the reset ports as shift mode times them, and only the touched nets are routed again. A router stop on a pin without access (DRT-1231) reruns the route with that net's wires removed.
-- **The top's wires across the slices' row** (`top-setup.rst`): every crossing wire is repeated on a planned route down the channels between the slices, each reset copy is kept, and global route chooses layers by resistance; global route went from -195.9 ps (run top-0110) to +9.6 ps with no overflow (run top-0915).
-- **The next stepping's revision** (`eco.rst`): three rounds on each level's final base with a hold uncertainty of 10 ps and a transition of 90 ps. A round with no pin over the slew or capacitance limit no longer runs `repair_design` (commit 17655dd), since control's third round buffered nets inside the margin and came back at -3.87 ps.
-- **Mutants**: the slice's two survivors change only the edges of the gated slice clock, which the sign-off bench cannot see; a gating simulation in CI fails on both (`mutants.rst`).
-- **Mutant proofs**: the top's two survivors are proved not to change an output, the write queue's counter bit under any inputs and the register port's flag at the specified clock ratio, each proof also failing on its bad input; CI runs them (`mutants.rst`, runs mut-1404 and mut-1451).
-- **ECO rules from the clean run** (`eco.rst`): a round leaves setup alone where it already meets, a slew driver that no size mends moves to the middle of its loads, and a BUFx24 keeps its size. With them both partitions' base rounds end with nothing failing and no pin over 120 ps (runs clean-1938 and top-2110).
-- **`make release`** is one `make signoff` with the sign-off command's release bars on every run.
-- **The top's global-route stage** (`top-setup.rst`): the installed router stops in its 3D maze step (GRT-0183) when it routes a repaired net again incrementally, so at the top that stage's slew repair times on the placement estimate and each incremental route is a whole route (trial top-gr-2301: setup +0.68 ps, hold +5.05 ps by its estimate, no overflow).
-- **ECO rounds** move a slew driver to its loads only when it has two loads or more (commit 629bf09): the top's crossing repeaters had moved onto their next repeater.
-- **Own checks** judge the clock tree at SS and FF and include the four-state reset simulation; `make handoff` writes plain SDC from the final layout (run for the partitions' base in run handoff-2319).
+- **Closed**: both partitions' base and control's revision pass from an empty build folder, twice at two commits (clean-0920 at 1ad4fe3 and clean-1545 at 4f40391), with the same figures to the 0.1 ps and the same layout pictures byte for byte (`runs/signoff.csv`).
+- **Open, the top's slew** (`signoff/pending`, `runs/top-setup.rst`): repeater nets from the band below control to its north side, 69 to 73 um apart, which the router takes round control's outline at 178 to 212 um. Four attempts have missed. The fourth, a repeater halfway on each net of one load (commit 08827a6), ran first in clean-1545: the halfway points lie inside control, legalisation put the repeaters beside their loads, and 26 pins were still over after the third round and 25 at sign-off (30 without the rule). The next step is a route for these nets (M7 over control, or a planned path round it); it is not made.
+- **Open, the slice's revision slew** (`runs/eco.rst`): of its 11 pins, 7 sit on two nets whose wires the first round's reroute made worse than the base's (net13620 from 1.43 to 3.72 kOhm, the macro gate's clock net from 2.38 to 3.09 kOhm). Commit 83f84ae routes the slice's revision with the resistance-aware incremental global route and keeps every clock cell's size in the last round; in trial rgr-1925 (the same three rounds in a scratch folder) the rounds ended with 4 pins over 90 ps on two nets instead of 11 on four, setup +10.06 ps and hold +1.51 ps (10 ps uncertainty), and its equivalence, share and sign-off were not run. The revision has not been run again under that commit.
+- **Open, the top's base sign-off and the top's revision**: clean-1545 signed off the top at one commit; by 21:10 every item it had reported passed except electrical (size, structure, design, grid, equivalence, rtl, crossings, placement, parasitics, slack, corners, macros, bench, constrained, clocks, exceptions, sdc, power, lvs, routing, coverage, ir, gatesim), and drc and the rest were still running. The top's revision stopped in its first round's repair on `invalid command name "NULL"`, a driver looked up by its escaped timing name in the halfway-repeater rule of commit 08827a6 (or a driver without an output net); commit daf0350 looks cells up by either name and stops with FLW-0074 when neither is found. A scratch repair step with the fix on the same inputs (run topfix-2118) was running at landing. The top's revision has never run to its end.
+- **Open, the own checks** (last run own-0628 at commit ca969b3): flat hold -2.3 ps at FF inside slice 1, skew 111.3 ps at SS against 100 ps, the top's tree to the slices' pins 256.5 to 269.4 ps against 250 ps, and idle power 15.6% against 15% fail; the IR-drop split has not run. None of these has had a fix since.
+- **Open, release 1.0 and the hand-off of the top**: `make release` has not run, and `make handoff` has written the partitions' views only (runs handoff-2319 and handoff-0115).
+
+The status and change lists as they stood before run clean-1545 are in `runs/history.md`.
+
 
 **RTL freeze** was declared at commit e1e8c74. The changes after it, each with the report or review finding that called for it:
 
@@ -69,6 +58,9 @@ Figures come from the runs named in each row; `runs/` holds their records (`runs
 
 - `signoff-2051`, `signoff-2159`: `make signoff-drf_ctrl` and `make signoff-drf_slice` at commit d77073f, on the partitions' layouts of record, rebuilt from an empty build folder (runs clean-1356, clean-1828, clean-1938 and top-2110, all in one folder on a clean clone; `runs/runs.rst` gives the commit of each stage);
 - `signoff-2338`: `signoff run signoff/drf_ctrl_eco.toml --record -j 3` at commit 17655dd on control's revision (runs ctrl-eco-2051 and ctrl-eco-2315);
+- `clean-1545`: `make -k -j2 THREADS=7 signoff` on a clean clone of commit 4f40391 with an empty build folder, on a new machine, begun 15:44 on 2026-12-22; its sign-off steps ran the sign-off command with `--record` on each level in turn;
+- `rgr-1925`: the slice's three revision rounds in a scratch folder with the rules of commit 83f84ae, from clean-1545's base layout (`runs/eco.rst`);
+- `topfix-2118`: the top's first revision repair step with commit daf0350's `flow/eco.tcl`, in a scratch folder on clean-1545's inputs;
 - `clean-0920`: `make -k -j2 THREADS=7 signoff` on a clean clone of commit 1ad4fe3 with an empty build folder, on a new machine; its sign-off steps ran the sign-off command with `--record` on each level in turn;
 - `split-1140`: one ECO round of commit 08827a6's `flow/eco.tcl` in a scratch folder, on control's third-round database of clean-0920, with the rule switched on and the slew limit lowered to 75 ps, to run the new rule's code;
 - `signoff-0627`: `signoff run signoff/drf_top.toml --record -j 8` at commit ca969b3 on the top's layout of runs top-2312, top-0023 (rounds 1 and 2, commit 629bf09) and top-0427 (rounds 3 and 4 and the final stage, commit ca969b3), with the partitions' layouts of record;
@@ -102,11 +94,11 @@ Timing is at SS (0.63 V, 100 C) for setup and FF for hold.
 | Coverage of the top's bench | 90% of lines and branches | 100% of lines (896), 99.7% of branches (290 of 291), no exclusion | cov-1645 |
 | Routed, DRC, every level | no violation | slice and control rebuilt: router 0, sign-off drc (on a sample of windows), lvs and routing pass; top: router 0, sign-off lvs and routing pass on the new layout, drc not known: the run ended, but its drc verdict was not read before the machine was replaced (`runs/signoff.rst`) | signoff-2159, signoff-2051, signoff-0627 |
 | Setup at SS, slice / control | no negative slack | +9.3 ps / +2.1 ps on the layouts of record (were +8.9 / +3.8 ps in signoff-0756 / signoff-0748) | signoff-2159, signoff-2051 |
-| Setup at SS, top (partitions as views) | no negative slack | **-0.47 ps on one endpoint** (`rst_reg` to `writeback_valid_reg`, after the fourth ECO round moved `place9959`); met in shift mode | signoff-0627 |
+| Setup at SS, top (partitions as views) | no negative slack | met at every corner in both modes (the sign-off's slack item passes; -0.47 ps on one endpoint in signoff-0627 at ca969b3, before commit 1162b0d) | clean-1545 |
 | Hold, slice / control / top | no negative slack | +5.1 ps / +5.1 ps / +2.2 ps at FF, met at every corner in both modes | signoff-2159, signoff-2051, signoff-0627 |
 | Flat timing through the hierarchy | no negative slack | **setup -0.5 ps at SS (1 endpoint); hold -2.3 ps at FF on 4 endpoints** (slice 1's command registers); were -423.5 ps and -85.7 ps on 1,062 endpoints in signoff-1831 | own-0628 |
 | Clock slew at the flops (TT) | at most 60 ps | slice 48.4 ps, control 44.0 ps, top within the limit (the sign-off's clock item passes) | signoff-2159, signoff-2051, signoff-0627 |
-| Pin slew at SS | at most 120 ps | slice 107.9 ps, control 107.8 ps at worst, none over; top **29 pins over, up to 325.9 ps** (`place9958/A`), long repeater nets detoured by the router | signoff-2159, signoff-2051, signoff-0627 |
+| Pin slew at SS | at most 120 ps | slice 107.9 ps, control 107.8 ps at worst, none over; top **25 pins over, up to 254.5 ps** (`wire18906/A`), repeater nets taken round control's outline by the router | signoff-2159, signoff-2051, clean-1545 |
 | Insertion delay through the hierarchy | at most 595 ps | 492.6 ps at SS, 356.5 ps at FF (656.0 ps in signoff-1831) | own-0628 |
 | Skew through the hierarchy | at most 100 ps | **111.3 ps at SS, 104.8 ps at FF (missed)**; 246.2 ps in signoff-1831 | own-0628 |
 | Insertion inside a partition | at most 300 ps | mean arrival at the port registers at SS: slice 244.2 ps, control 190.7 ps (skew 58.0 and 32.2 ps) on the layouts of record; route-2345's range from the clock port, by the flow's report: slice 210.1 to 288.7 ps, control 187.6 to 229.0 ps; the flat own check has not run on the new layouts | signoff-2159, signoff-2051, route-2345 |
@@ -135,8 +127,8 @@ Hold uncertainty 10 ps and transition 90 ps, on each level's final base layout, 
 | Pin slew, control | at most 90 ps | 88.8 ps at worst, none over (846 pins over before the revision) | signoff-2338, ctrl-eco-2051 |
 | Instances changed, control | at most 4% | 1.64% of 29,131 (226 added, 186 resized, 65 moved), by the frozen check's figures | signoff-2338, eco-own-0021 |
 | Grid, macros and clock nets of control | unchanged | unchanged (24,038 grid shapes, 1 macro, 680 clock nets) | eco-own-0021 |
-| Slice | as above | setup +2.2 ps, hold +1.0 ps at FF with 10 ps, 2.75% of 34,390 cells changed (492 added, 316 resized, 137 moved), equivalence, frozen, grid, macros and clock nets pass; **9 pins over 90 ps** (153.1 ps at `place13620/A`, the gate copy's clock pin at 112.6 ps at FF); at commit 1ad4fe3, 11 pins over, worst 120.5 ps at `place13619/A` | signoff-0607, eco-own-0717, clean-0920 |
-| Top | as above | no result: its rounds were running in run clean-0920 when this work landed | clean-0920 |
+| Slice | as above | setup +2.2 ps, hold +1.0 ps at FF with 10 ps, 2.75% of 34,390 cells changed (492 added, 316 resized, 137 moved), equivalence, frozen, grid, macros and clock nets pass; **9 pins over 90 ps** (153.1 ps at `place13620/A`, the gate copy's clock pin at 112.6 ps at FF); at commits 1ad4fe3 and 4f40391, 11 pins over, worst 120.5 ps at `place13619/A`; 4 pins in scratch trial rgr-1925 with commit 83f84ae's rules | signoff-0607, eco-own-0717, clean-0920, clean-1545, rgr-1925 |
+| Top | as above | no result: in run clean-1545 its first round stopped on a fault of the rounds' code, fixed in commit daf0350 and not run again | clean-1545 |
 | SIGNOFF PASS, every level | required for release | control only; the slice open on slew; the top not run | signoff-2338, signoff-0607, clean-0920 |
 
 ## Layouts

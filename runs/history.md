@@ -1,0 +1,41 @@
+# Status history
+
+The README's status and change lists as they stood before run clean-1545 (2026-12-22), moved here unchanged when the README was cut down to the current status. Each figure names its run; `runs.rst` gives the commit of each run.
+
+## Status at commit 4f40391
+
+The block is not signed off, and release 1.0 has not been made.
+
+- **One run from an empty build folder, at one commit**: run `clean-0920` (`make -k -j2 THREADS=7 signoff` on a clean clone of commit 1ad4fe3, on a new machine, begun 09:44 on 2026-12-22) built every level. The sign-off command gave **SIGNOFF PASS at `drf_ctrl`, `drf_slice` and `drf_ctrl_eco`**, and SIGNOFF OPEN at `drf_slice_eco` (electrical: 11 pins over 90 ps, worst 120.5 ps). Each partition's figures equal those of its earlier layout of record to the 0.1 ps, and control's and the slice's layout pictures came out byte for byte the same. The top's four ECO rounds began from the same figures as runs top-2312 to top-0427, its fourth round moved nothing (commit 1162b0d), and its final layout was written; by the third round's extraction setup is +8.91 ps, hold +4.71 ps, and 30 pins are over 120 ps. The top's sign-off was still running when this work landed. Items it had reported by then: **setup and hold met at every corner in both modes** (its slack item failed only on the `drf_top:slack` pending row, which no longer names a miss and is removed), size, structure, design, parasitics, grid, crossings, corners, placement, equivalence, rtl, clocks, constrained, exceptions, sdc, power, bench, coverage, routing, lvs, macros, ir, gatesim and mutants pass (read at 15:18; drc was still running), and electrical is open with **30 pins over 120 ps**, worst `wire18906/A` at 260.0 ps. Its other items, the top's revision and the own checks had not ended, so no other figure of them at 1ad4fe3 is given here (`runs/runs.rst`).
+- **New ECO rule, not yet run on the top**: commit 08827a6 gives a net of one load that no driver size mends a BUFx12f halfway between driver and load, at the top only, for the detoured crossing nets that keep the top's slew open. A scratch round on control's database with a 75 ps limit (run split-1140) inserted six such repeaters and ended normally; its effect on the top is not known.
+
+- **Closed, the partitions' base**: control and the slice were rebuilt from an empty build folder and signed off on those layouts: control in run `signoff-2051` (SIGNOFF PASS, setup +2.1 ps at SS, hold +5.1 ps at FF, worst slew 107.8 ps, die 8,751.5 um2 against its 8,752 um2 goal) and the slice in run `signoff-2159` (SIGNOFF PASS, setup +9.3 ps, hold +5.1 ps, worst slew 107.9 ps, die 21,303.8 um2 against 21,450 um2), both at commit d77073f on the layouts of runs clean-1938 and top-2110 (`runs/signoff.rst`).
+- **Closed, control's revision**: run `signoff-2338` gave SIGNOFF PASS at `drf_ctrl_eco` (commit 17655dd): setup +1.6 ps, hold +0.8 ps with the 10 ps uncertainty, worst slew 88.8 ps against 90 ps, 1.64% of the base's cells added, resized or moved by the frozen check's count, netlist proved equivalent to the base's; the revision's own checks on grid, macros, clock nets, constraints and share pass (run eco-own-0021).
+- **Open, the top's base**: run `signoff-0627` (commit ca969b3) signed off the rebuilt top. Verdict SIGNOFF FAIL. Its clock item passes, and its only failure is a `drf_top:clocks` pending row that is now stale; the row is removed. Setup is **-0.47 ps** at SS on one endpoint, `rst_reg` to `writeback_valid_reg`. Hold is met at every corner in both modes. **29 pins are over 120 ps** at SS, the worst `place9958/A` at 325.9 ps. Both items are open in `signoff/pending`. The slew pins are long single-load repeater nets in the channels: the router detoured them to two or three times their span, and the ECO rounds' `repair_design` does not buffer them (`runs/top-setup.rst`). The setup miss came from the fourth ECO round, which moved `place9959`; the third round had ended at +8.91 ps. Commit 1162b0d makes the last round move nothing. Run top-0645 ran the fourth round again under it (the round moved nothing) and was in its route when the machine was replaced, so no final layout at 1162b0d exists. The own checks on the same layouts (run own-0628) give:
+  - flat timing: setup -0.5 ps at SS, and hold -2.3 ps at FF on 4 endpoints in slice 1's command registers (signoff-1831 had -423.5 ps and -85.7 ps);
+  - insertion through the hierarchy: 492.6 ps at SS, within 595 ps;
+  - skew: 111.3 ps at SS and 104.8 ps at FF, against 100 ps;
+  - the top's tree to the slices' pins: 256.5 to 269.4 ps at SS, against 250 ps; to control's pin, 233.5 ps;
+  - idle power: 15.6% of full load, against 15%;
+  - the SLVT share, hold-buffer area, ECO headroom, scan shift and reset simulations all pass.
+- **Open, the slice's revision**: run `signoff-0607` (commit ca969b3) on run slice-eco-0339's layout. Setup is +2.2 ps and hold +1.0 ps with the 10 ps uncertainty. The frozen, equivalence and routing checks pass, and 2.75% of the base's cells were changed. The revision's own checks pass (run eco-own-0717). Electrical fails with **9 pins over 90 ps**, the worst `place13620/A` at 153.1 ps after the third round moved its driver, and a gate copy's clock pin at 112.6 ps at FF. Commit 4ba5646 moved the clock inputs that had been at 107.9 ps, and they are no longer over the limit. Run slice-eco-0645, the third round again under 1162b0d, was stopped by the machine's memory limit in its route. In run clean-0920 (commit 1ad4fe3) the revision's third round moved nothing, and the sign-off gives SIGNOFF OPEN with setup +2.2 ps, hold +1.0 ps, the same 492 / 316 / 137 cells changed, and **11 pins over 90 ps**, worst `place13619/A` at 120.5 ps.
+- **Open, the top's revision**: it needs both partitions' revision views and the top's base, and it has not run.
+- **Open, release 1.0**: not made. The hand-off views (`make handoff`) were written for the partitions' base (run handoff-2319) and for control's revision (run handoff-0115); `make release` has not run.
+
+## What changed in the sessions up to commit 4f40391
+
+- **ECO rules from the top's and the slice's rounds** (`top-setup.rst`, `eco.rst`):
+  - a buffer that drives other clock buffers stays in place (commit ca969b3); the top's third round had moved its trunk root 76 um and ended at -63.14 ps;
+  - the last round of a chain moves no driver (commit 1162b0d);
+  - in the revision, a clock cell driven directly by a clock port, with its input over the limit, moves to the middle between the port and its loads (commit 4ba5646). This brought the slice's clock inputs from 107.9 ps to under 90 ps.
+- **The top signed off on its rebuilt layout** (`signoff.rst`): the clock item passes. Flat timing through the hierarchy went from -423.5 to -0.5 ps for setup, and from -85.7 to -2.3 ps for hold.
+- **The ECO stage is in the chain** (`eco.rst`). Four rounds on each level's routed database, each on the extraction of the round before: a register whose whole leaf clock net has room takes a later clock, a tie far from its load moves beside it, a clock buffer whose sinks are over the slew limit moves to their middle, slew drivers take the smallest stronger size of their kind, new slew buffers take BUFx12f, setup is repaired by sizing and threshold and pin swaps 10 ps over zero, hold with the flow's 5 ps margin and from the reset ports as shift mode times them, and only the touched nets are routed again. A router stop on a pin without access (DRT-1231) reruns the route with that net's wires removed.
+- **The top's wires across the slices' row** (`top-setup.rst`): every crossing wire is repeated on a planned route down the channels between the slices, each reset copy is kept, and global route chooses layers by resistance; global route went from -195.9 ps (run top-0110) to +9.6 ps with no overflow (run top-0915).
+- **The next stepping's revision** (`eco.rst`): three rounds on each level's final base with a hold uncertainty of 10 ps and a transition of 90 ps. A round with no pin over the slew or capacitance limit no longer runs `repair_design` (commit 17655dd), since control's third round buffered nets inside the margin and came back at -3.87 ps.
+- **Mutants**: the slice's two survivors change only the edges of the gated slice clock, which the sign-off bench cannot see; a gating simulation in CI fails on both (`mutants.rst`).
+- **Mutant proofs**: the top's two survivors are proved not to change an output, the write queue's counter bit under any inputs and the register port's flag at the specified clock ratio, each proof also failing on its bad input; CI runs them (`mutants.rst`, runs mut-1404 and mut-1451).
+- **ECO rules from the clean run** (`eco.rst`): a round leaves setup alone where it already meets, a slew driver that no size mends moves to the middle of its loads, and a BUFx24 keeps its size. With them both partitions' base rounds end with nothing failing and no pin over 120 ps (runs clean-1938 and top-2110).
+- **`make release`** is one `make signoff` with the sign-off command's release bars on every run.
+- **The top's global-route stage** (`top-setup.rst`): the installed router stops in its 3D maze step (GRT-0183) when it routes a repaired net again incrementally, so at the top that stage's slew repair times on the placement estimate and each incremental route is a whole route (trial top-gr-2301: setup +0.68 ps, hold +5.05 ps by its estimate, no overflow).
+- **ECO rounds** move a slew driver to its loads only when it has two loads or more (commit 629bf09): the top's crossing repeaters had moved onto their next repeater.
+- **Own checks** judge the clock tree at SS and FF and include the four-state reset simulation; `make handoff` writes plain SDC from the final layout (run for the partitions' base in run handoff-2319).
