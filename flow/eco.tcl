@@ -132,18 +132,18 @@ proc drives_clock_buffers {inst} {
   }
   return 0
 }
-# a cell by its timing name: the timing names escape a bus bit's brackets, which the database may hold
-# plain
+# a cell by its timing name: a bus bit's brackets may be escaped in the one name and not in the other
+# (the top's scan_in_stage[16]_reg, whose plain name the database does not hold)
 proc block_inst {name} {
   set block [ord::get_db_block]
-  set inst [$block findInst $name]
-  if {$inst eq "NULL"} {
-    set inst [$block findInst [string map {\\ {}} $name]]
+  set plain [string map {\\ {}} $name]
+  foreach candidate [list $name $plain [string map {[ \\[ ] \\]} $plain]] {
+    set inst [$block findInst $candidate]
+    if {$inst ne "NULL"} {
+      return $inst
+    }
   }
-  if {$inst eq "NULL"} {
-    utl::error FLW 74 "cell $name is not in the database"
-  }
-  return $inst
+  utl::error FLW 74 "cell $name is not in the database"
 }
 set clock_slew_report ""
 if {$eco_move_clock_buffers && !$eco_last_round} {
