@@ -170,6 +170,8 @@ rgr-1925        (tree)    drf_slice  revision rnd 3 b +10.1        0            
 
 (13) Run ``rgr-1925`` is the slice's three revision rounds in a scratch folder (a clone of main, with clean-1545's base layout, its first extraction and its patched constraints), with the resistance-aware incremental global route in the slice's revision. Pins over 90 ps after the rounds: 96, 6 and 5, against 134, 15 and 11 in clean-1545. Its third round took the clock buffer ``clkbuf_4_2__f_clk_slice`` from BUFx12f to BUFx24; the router routed its net again, and 23 hold endpoints failed (-11.15 ps). The third round was run again with a clock cell keeping its size in the last round (round 3 b in ``eco.rst``): 4 pins over, nothing failing.
 
+(14) Runs ``topfix-2118`` and ``topfix-2118b`` are the top's first revision repair step (``eco/eco.tcl`` with ``ECO_STEP=repair``, seven threads) in a scratch folder on clean-1545's inputs for that step (the top's final layout, its extraction, the partitions' revision views), with commits daf0350 and c4a665a. The first stopped with ``FLW-0074``; the second ended normally (``top-setup.rst``). No route followed.
+
 (1) Flops behind always-enabled clock gates were not timed: OpenSTA drops an ASAP7 ICG's clock arc once its enable is tied high. The flow now reads library copies without those arc conditions (``flow/kit.tcl``).
 
 (2) The partitions' timing views were written from their unbuffered placed netlists, with clock latencies of 1.0 to 1.8 ns. From ``place-0254`` on, each view is written after a trial clock tree in that corner's own session.

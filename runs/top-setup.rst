@@ -195,4 +195,4 @@ clean-0920, without the rule, had 34, 38 and 30 pins after the same rounds. Afte
 
 This is the fourth attempt on the top's slew, and it missed. The rule also split two nets of 0.2 and 0.3 um (``u_gate_core.u_icg/ENA`` behind its driver, and ``u_gate_core.u_icg_north/ENA`` behind a tie cell), whose slew comes from their drivers' inputs and not from their wire; the repeaters are harmless, but they show that the rule's test (no size mends) does not look at the wire. What the nets need is a route: M7 over control for the crossing, or repeaters on a planned path round control, as the crossing step gives the nets that cross the slices' row. Neither is made here.
 
-The top's revision in run clean-1545 began from this final layout with the partitions' revision views. Its first round's repair stopped after moving four slew drivers (``FLW-0060``: ``wire18921``, ``place9959``, ``place9958``, ``place11158``) with ``invalid command name "NULL"``: the revision reads ``flow/drf_top.tcl``, so the halfway-repeater rule runs in it too, and the rule looked a driver up in the database by its timing name, unchecked. A timing name escapes a bus bit's brackets and the database may not; a driver without an output net would give the same message. Which of the two it was was not read. Commit daf0350 looks a cell up under both names, stops with ``FLW-0074`` when neither finds it, and treats a driver without an output net as driving no clock buffer.
+The top's revision in run clean-1545 began from this final layout with the partitions' revision views. Its first round's repair stopped after moving four slew drivers (``FLW-0060``: ``wire18921``, ``place9959``, ``place9958``, ``place11158``) with ``invalid command name "NULL"``: the revision reads ``flow/drf_top.tcl``, so the halfway-repeater rule runs in it too, and the rule looked a driver up in the database by its timing name, unchecked. A timing name escapes a bus bit's brackets and the database may not; a driver without an output net would give the same message. Commit daf0350 looks a cell up under both names, stops with ``FLW-0074`` when neither finds it, and treats a driver without an output net as driving no clock buffer. The same repair step with it in a scratch folder (run ``topfix-2118``, on clean-1545's inputs) stopped with ``FLW-0074`` on ``scan_in_stage[16]_reg``: the database holds that name with its brackets escaped, and the timing name does not. Commit c4a665a also tries the name with its brackets escaped, and the step then ended normally (run ``topfix-2118b``): 578 pins over 90 ps before it, 285 slew drivers sized, 4 moved to their loads, 129 halfway repeaters, 105 slew buffers on 104 nets and 64 hold buffers, 861 nets to route. Its route and the later rounds were not run.

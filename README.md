@@ -19,12 +19,12 @@ Run `clean-1545` is `make -k -j2 THREADS=7 signoff` on a clean clone of commit 4
 | `drf_ctrl_eco` | **SIGNOFF PASS** | clean-1545, 4f40391 | +1.6 / +0.8 ps (10 ps uncertainty) | nothing |
 | `drf_slice_eco` | SIGNOFF OPEN | clean-1545, 4f40391 | +2.2 / +1.0 ps (10 ps uncertainty) | electrical: 11 pins over 90 ps, worst `place13619/A` at 120.5 ps |
 | `drf_top` | SIGNOFF OPEN by the items read at 21:10 (drc still running) | clean-1545, 4f40391 | slack item passes at every corner in both modes | electrical: 25 pins over 120 ps, worst `wire18906/A` at 254.5 ps |
-| `drf_top_eco` | not run: its first round stopped on a fault in the rounds' code, fixed in commit daf0350 | clean-1545, 4f40391 | -- | everything |
+| `drf_top_eco` | not run: its first round stopped on a fault in the rounds' code, fixed in commits daf0350 and c4a665a | clean-1545, 4f40391 | -- | everything |
 
 - **Closed**: both partitions' base and control's revision pass from an empty build folder, twice at two commits (clean-0920 at 1ad4fe3 and clean-1545 at 4f40391), with the same figures to the 0.1 ps and the same layout pictures byte for byte (`runs/signoff.csv`).
 - **Open, the top's slew** (`signoff/pending`, `runs/top-setup.rst`): repeater nets from the band below control to its north side, 69 to 73 um apart, which the router takes round control's outline at 178 to 212 um. Four attempts have missed. The fourth, a repeater halfway on each net of one load (commit 08827a6), ran first in clean-1545: the halfway points lie inside control, legalisation put the repeaters beside their loads, and 26 pins were still over after the third round and 25 at sign-off (30 without the rule). The next step is a route for these nets (M7 over control, or a planned path round it); it is not made.
 - **Open, the slice's revision slew** (`runs/eco.rst`): of its 11 pins, 7 sit on two nets whose wires the first round's reroute made worse than the base's (net13620 from 1.43 to 3.72 kOhm, the macro gate's clock net from 2.38 to 3.09 kOhm). Commit 83f84ae routes the slice's revision with the resistance-aware incremental global route and keeps every clock cell's size in the last round; in trial rgr-1925 (the same three rounds in a scratch folder) the rounds ended with 4 pins over 90 ps on two nets instead of 11 on four, setup +10.06 ps and hold +1.51 ps (10 ps uncertainty), and its equivalence, share and sign-off were not run. The revision has not been run again under that commit.
-- **Open, the top's base sign-off and the top's revision**: clean-1545 signed off the top at one commit; by 21:10 every item it had reported passed except electrical (size, structure, design, grid, equivalence, rtl, crossings, placement, parasitics, slack, corners, macros, bench, constrained, clocks, exceptions, sdc, power, lvs, routing, coverage, ir, gatesim), and drc and the rest were still running. The top's revision stopped in its first round's repair on `invalid command name "NULL"`, a driver looked up by its escaped timing name in the halfway-repeater rule of commit 08827a6 (or a driver without an output net); commit daf0350 looks cells up by either name and stops with FLW-0074 when neither is found. A scratch repair step with the fix on the same inputs (run topfix-2118) was running at landing. The top's revision has never run to its end.
+- **Open, the top's base sign-off and the top's revision**: clean-1545 signed off the top at one commit; by 21:10 every item it had reported passed except electrical (size, structure, design, grid, equivalence, rtl, crossings, placement, parasitics, slack, corners, macros, bench, constrained, clocks, exceptions, sdc, power, lvs, routing, coverage, ir, gatesim), and drc and the rest were still running. The top's revision stopped in its first round's repair on `invalid command name "NULL"`, a driver looked up by its escaped timing name in the halfway-repeater rule of commit 08827a6 (or a driver without an output net); commits daf0350 and c4a665a look cells up under the timing name, the name without escapes and the name with its brackets escaped, and stop with FLW-0074 when none is found. With them the same repair step on the same inputs ended normally in a scratch folder (run topfix-2118b: 285 slew drivers sized, 129 halfway repeaters, 105 slew and 64 hold buffers); its route was not run. The top's revision has never run to its end.
 - **Open, the own checks** (last run own-0628 at commit ca969b3): flat hold -2.3 ps at FF inside slice 1, skew 111.3 ps at SS against 100 ps, the top's tree to the slices' pins 256.5 to 269.4 ps against 250 ps, and idle power 15.6% against 15% fail; the IR-drop split has not run. None of these has had a fix since.
 - **Open, release 1.0 and the hand-off of the top**: `make release` has not run, and `make handoff` has written the partitions' views only (runs handoff-2319 and handoff-0115).
 
@@ -60,7 +60,7 @@ Figures come from the runs named in each row; `runs/` holds their records (`runs
 - `signoff-2338`: `signoff run signoff/drf_ctrl_eco.toml --record -j 3` at commit 17655dd on control's revision (runs ctrl-eco-2051 and ctrl-eco-2315);
 - `clean-1545`: `make -k -j2 THREADS=7 signoff` on a clean clone of commit 4f40391 with an empty build folder, on a new machine, begun 15:44 on 2026-12-22; its sign-off steps ran the sign-off command with `--record` on each level in turn;
 - `rgr-1925`: the slice's three revision rounds in a scratch folder with the rules of commit 83f84ae, from clean-1545's base layout (`runs/eco.rst`);
-- `topfix-2118`: the top's first revision repair step with commit daf0350's `flow/eco.tcl`, in a scratch folder on clean-1545's inputs;
+- `topfix-2118`, `topfix-2118b`: the top's first revision repair step with commit daf0350's and commit c4a665a's `flow/eco.tcl`, in a scratch folder on clean-1545's inputs, without its route;
 - `clean-0920`: `make -k -j2 THREADS=7 signoff` on a clean clone of commit 1ad4fe3 with an empty build folder, on a new machine; its sign-off steps ran the sign-off command with `--record` on each level in turn;
 - `split-1140`: one ECO round of commit 08827a6's `flow/eco.tcl` in a scratch folder, on control's third-round database of clean-0920, with the rule switched on and the slew limit lowered to 75 ps, to run the new rule's code;
 - `signoff-0627`: `signoff run signoff/drf_top.toml --record -j 8` at commit ca969b3 on the top's layout of runs top-2312, top-0023 (rounds 1 and 2, commit 629bf09) and top-0427 (rounds 3 and 4 and the final stage, commit ca969b3), with the partitions' layouts of record;
@@ -128,7 +128,7 @@ Hold uncertainty 10 ps and transition 90 ps, on each level's final base layout, 
 | Instances changed, control | at most 4% | 1.64% of 29,131 (226 added, 186 resized, 65 moved), by the frozen check's figures | signoff-2338, eco-own-0021 |
 | Grid, macros and clock nets of control | unchanged | unchanged (24,038 grid shapes, 1 macro, 680 clock nets) | eco-own-0021 |
 | Slice | as above | setup +2.2 ps, hold +1.0 ps at FF with 10 ps, 2.75% of 34,390 cells changed (492 added, 316 resized, 137 moved), equivalence, frozen, grid, macros and clock nets pass; **9 pins over 90 ps** (153.1 ps at `place13620/A`, the gate copy's clock pin at 112.6 ps at FF); at commits 1ad4fe3 and 4f40391, 11 pins over, worst 120.5 ps at `place13619/A`; 4 pins in scratch trial rgr-1925 with commit 83f84ae's rules | signoff-0607, eco-own-0717, clean-0920, clean-1545, rgr-1925 |
-| Top | as above | no result: in run clean-1545 its first round stopped on a fault of the rounds' code, fixed in commit daf0350 and not run again | clean-1545 |
+| Top | as above | no result: in run clean-1545 its first round stopped on a fault of the rounds' code, fixed in commits daf0350 and c4a665a and not run again | clean-1545 |
 | SIGNOFF PASS, every level | required for release | control only; the slice open on slew; the top not run | signoff-2338, signoff-0607, clean-0920 |
 
 ## Layouts
