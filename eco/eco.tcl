@@ -164,10 +164,88 @@ if {$step eq "repair" && [info exists ::env(ECO_OUT)] && $::env(ECO_OUT) eq "8_e
   }
 }
 
+# In the revision's second round, a data net of three loads or more that still has a pin over the limit
+# after a whole round and its driver's sizing takes a BUFx12f for its far loads (those more than half
+# as far from the driver as its farthest load), at the middle of their span. repair_design times a net
+# by its pins' span without the router's detours and finds nothing to buffer on such a net: the slice's
+# net10715 (nine loads over 75.8 um, 4.9 kOhm of wire in the base) kept three pins at 90.4 to 116.7 ps
+# through all three rounds of trial rgr-1925 with its driver at its strongest size. The first round
+# leaves such nets to repair_design, and the last round's extraction times both new nets; a clock net
+# is left to the tree, whose topology the revision keeps
+proc ::eco_load_splits {} {
+  set block [ord::get_db_block]
+  with_output_to_variable report { report_check_types -max_slew -violators }
+  set done {}
+  foreach line [split $report "\n"] {
+    if {![regexp {^(\S+)\s+[0-9.]+\s+[0-9.]+\s+-[0-9.]+ \(VIOLATED\)} $line -> pin_name]} {
+      continue
+    }
+    set pin [get_pins -quiet $pin_name]
+    if {$pin eq ""} {
+      continue
+    }
+    set net [get_nets -quiet -of_objects $pin]
+    if {$net eq "" || [dict exists $done [get_full_name $net]]} {
+      continue
+    }
+    dict set done [get_full_name $net] 1
+    set db_net [sta::sta_to_db_net $net]
+    if {[$db_net getSigType] ne "SIGNAL" || [llength [$db_net getBTerms]]} {
+      continue
+    }
+    set drivers [get_pins -quiet -of_objects $net -filter "direction == output"]
+    set loads [get_pins -quiet -of_objects $net -filter "direction == input"]
+    if {[llength $drivers] != 1 || [llength $loads] < 3} {
+      continue
+    }
+    set driver [sta::sta_to_db_pin [lindex $drivers 0]]
+    lassign [$driver getAvgXY] found driver_x driver_y
+    if {!$found} {
+      lassign [[$driver getInst] getLocation] driver_x driver_y
+    }
+    set far_distance 0
+    set placed {}
+    foreach load $loads {
+      set iterm [sta::sta_to_db_pin $load]
+      lassign [$iterm getAvgXY] found x y
+      if {!$found} {
+        lassign [[$iterm getInst] getLocation] x y
+      }
+      set distance [expr {abs($x - $driver_x) + abs($y - $driver_y)}]
+      set far_distance [expr {max($far_distance, $distance)}]
+      lappend placed [list $load $x $y $distance]
+    }
+    set far {}
+    set xs {}
+    set ys {}
+    foreach entry $placed {
+      lassign $entry load x y distance
+      if {$distance > $far_distance / 2.0} {
+        lappend far $load
+        lappend xs $x
+        lappend ys $y
+      }
+    }
+    if {[llength $far] < 1 || [llength $far] == [llength $loads]} {
+      continue
+    }
+    set dbu [$block getDbUnitsPerMicron]
+    set x [expr {([tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$xs]) / 2.0 / $dbu}]
+    set y [expr {([tcl::mathfunc::min {*}$ys] + [tcl::mathfunc::max {*}$ys]) / 2.0 / $dbu}]
+    set vt [expr {[regexp {_ASAP7_75t_(\w+)$} [[[$driver getInst] getMaster] getName] -> found_vt] ? $found_vt : "R"}]
+    set buffer [insert_buffer -buffer_cell [lindex [get_lib_cells */BUFx12f_ASAP7_75t_$vt] 0] -net [get_full_name $net] \
+      -load_pins $far -location [list $x $y] -buffer_name eco_load_split]
+    utl::info FLW 76 "net [get_full_name $net] ([llength $loads] loads, [format %.1f [expr {$far_distance / double($dbu)}]] um to the farthest) gives its [llength $far] far loads to [get_full_name $buffer] at ([format %.2f $x], [format %.2f $y]) um"
+  }
+}
+
 if {$step eq "repair" && [info commands ::flw_eco_repair_design] eq ""} {
   rename ::repair_design ::flw_eco_repair_design
   proc ::repair_design {args} {
     ::eco_port_clock_moves
+    if {$::env(ECO_OUT) eq "8_eco_2"} {
+      ::eco_load_splits
+    }
     if {[sta::max_slew_violation_count] == 0 && [sta::max_capacitance_violation_count] == 0} {
       utl::info FLW 66 "no pin is over the slew or capacitance limit, so repair_design is not run"
       return

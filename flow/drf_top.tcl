@@ -140,6 +140,7 @@ if {[info commands ::global_route] ne "" && [info commands ::flw_global_route] e
   }
   rename ::global_route ::flw_global_route
   proc ::global_route {args} {
+    flw_route_over_partitions
     if {!$::flw_groute_session} {
       return [uplevel 1 [list ::flw_global_route {*}$args]]
     }
@@ -153,7 +154,37 @@ if {[info commands ::global_route] ne "" && [info commands ::flw_global_route] e
     }
     return [uplevel 1 [list ::flw_global_route {*}$args]]
   }
+
+  # The top routes over the partitions on M7 (the specification's Floorplan), whose abstracts block M1
+  # to M6 and leave M7 free. With M2 to M7 as its range, the installed global router gave M7 no free
+  # track over control: on the routed stage's database of run clean-1545 the capacity and usage that it
+  # wrote for the gcells over control were 9 and 9 on M7, against 9 and 3 beside control, and all 27
+  # nets of one load from the band below control to its north side went round its ends, 178 to 212 um
+  # for 69 to 73 um apart (the top's slew open item, runs/top-setup.rst). With M8 in the range at no
+  # capacity (its adjustment 1.0), the same global route took every one of the 27 straight over control
+  # on M7, left M8 empty and had no overflow (probes m7-2153 and m8-2200). So every global route of the top runs with
+  # M8 in its range and none of M8's tracks, and the detailed router keeps to M7 as its top layer
+  set ::flw_over_partitions 0
+  proc ::flw_route_over_partitions {} {
+    if {$::flw_over_partitions} {
+      return
+    }
+    set ::flw_over_partitions 1
+    set_routing_layers -signal $::min_routing_layer-$::route_over_partitions_layer \
+      -clock $::min_clock_layer-$::route_over_partitions_layer
+    set_global_routing_layer_adjustment $::route_over_partitions_layer 1.0
+    utl::info FLW 75 "global route takes $::route_over_partitions_layer into its range with no capacity, so that $::max_routing_layer stays free over the partitions"
+  }
+  # the detailed router takes its layers from set_routing_layers (DRT-0510), so it gets M7 back
+  rename ::detailed_route ::flw_detailed_route
+  proc ::detailed_route {args} {
+    set_routing_layers -signal $::min_routing_layer-$::max_routing_layer -clock $::min_clock_layer-$::max_routing_layer
+    set ::flw_over_partitions 0
+    return [uplevel 1 [list ::flw_detailed_route {*}$args]]
+  }
 }
+# the layer above the top's routing range, which only the global router's range takes, at no capacity
+set route_over_partitions_layer M8
 
 # the tree reaches a partition's clock pin by 240 ps at most at the slow corner, 10 ps under the budget
 # of the top's tree to the partition pins, for the wire that routing adds to the estimate
