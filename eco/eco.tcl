@@ -175,7 +175,8 @@ if {$step eq "repair" && [info exists ::env(ECO_OUT)] && $::env(ECO_OUT) eq "8_e
 proc ::eco_load_splits {} {
   set block [ord::get_db_block]
   with_output_to_variable report { report_check_types -max_slew -violators }
-  set done {}
+  # the nets first, so that a new buffer's net is not taken again in the same round
+  set nets {}
   foreach line [split $report "\n"] {
     if {![regexp {^(\S+)\s+[0-9.]+\s+[0-9.]+\s+-[0-9.]+ \(VIOLATED\)} $line -> pin_name]} {
       continue
@@ -185,10 +186,11 @@ proc ::eco_load_splits {} {
       continue
     }
     set net [get_nets -quiet -of_objects $pin]
-    if {$net eq "" || [dict exists $done [get_full_name $net]]} {
-      continue
+    if {$net ne ""} {
+      dict set nets [get_full_name $net] $net
     }
-    dict set done [get_full_name $net] 1
+  }
+  dict for {net_name net} $nets {
     set db_net [sta::sta_to_db_net $net]
     if {[$db_net getSigType] ne "SIGNAL" || [llength [$db_net getBTerms]]} {
       continue
