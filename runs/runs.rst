@@ -164,6 +164,17 @@ rgr-1925        (tree)    drf_slice  revision round 1 +10.1        0            
 rgr-1925        (tree)    drf_slice  revision round 2 +10.0        0            0         +0.0   --         --     --
 rgr-1925        (tree)    drf_slice  revision round 3 +15.2        0            0         -11.2  --         --     -- (13)
 rgr-1925        (tree)    drf_slice  revision rnd 3 b +10.1        0            0         +1.5   --         --     -- (13)
+inc-2210        dee659c   drf_slice  sign-off         +9.3         0            0         +5.1   --         0      PASS (15)
+inc-2210        dee659c   drf_ctrl   sign-off         +2.1         0            0         +5.1   --         0      PASS (15)
+inc-2210        dee659c   drf_ctrl   revision s-off   +1.6         0            0         +0.8   --         0      PASS (5)
+inc-2210        dee659c   drf_slice  revision round 3 +10.6        0            0         +1.9   --         0      -- (5)
+inc-2210        dee659c   drf_slice  revision s-off   +7.3         0            0         +1.9   --         0      OPEN (5)
+inc-2210        dee659c   drf_top    global route     +3.9         0            0         +5.6   0          --     --
+inc-2210        dee659c   drf_top    detailed route   -59.7        -9,993       428       +0.4   --         0      --
+inc-2210        dee659c   drf_top    ECO round 1      -3.4         --           6         -2.0   --         0      --
+inc-2210        dee659c   drf_top    ECO round 2      +8.5         0            0         +5.1   --         0      --
+inc-2210        dee659c   drf_top    ECO round 3      +8.9         0            0         +5.0   --         0      --
+inc-2210        206d9c4   drf_top    sign-off         +8.9         0            0         +5.3   --         0      PASS
 =============== ========= ========== ================ ============ ============ ========= ====== ========== ====== ===================
 
 (12) Run ``clean-1545`` is ``make -k -j2 THREADS=7 signoff`` on a clean clone of commit 4f40391 with an empty build folder, on a new machine, begun at 15:44 on 2026-12-22. Every stage of every level ran at that one commit. The partitions' rows, base and revision, equal clean-0920's to the 0.1 ps, and the sign-off command wrote the same figures into ``signoff.csv``. The top's rounds ran commit 08827a6's halfway repeater for the first time: 17, 24 and 19 repeaters, and 34, 35 and 26 pins over 120 ps after the rounds (``top-setup.rst``). The fourth round, the top's final stage and sign-off, the top's revision and the own checks were still running when this was written.
@@ -171,6 +182,8 @@ rgr-1925        (tree)    drf_slice  revision rnd 3 b +10.1        0            
 (13) Run ``rgr-1925`` is the slice's three revision rounds in a scratch folder (a clone of main, with clean-1545's base layout, its first extraction and its patched constraints), with the resistance-aware incremental global route in the slice's revision. Pins over 90 ps after the rounds: 96, 6 and 5, against 134, 15 and 11 in clean-1545. Its third round took the clock buffer ``clkbuf_4_2__f_clk_slice`` from BUFx12f to BUFx24; the router routed its net again, and 23 hold endpoints failed (-11.15 ps). The third round was run again with a clock cell keeping its size in the last round (round 3 b in ``eco.rst``): 4 pins over, nothing failing.
 
 (14) Runs ``topfix-2118`` and ``topfix-2118b`` are the top's first revision repair step (``eco/eco.tcl`` with ``ECO_STEP=repair``, seven threads) in a scratch folder on clean-1545's inputs for that step (the top's final layout, its extraction, the partitions' revision views), with commits daf0350 and c4a665a. The first stopped with ``FLW-0074``; the second ended normally (``top-setup.rst``). No route followed.
+
+(15) Run ``inc-2210`` is ``make signoff`` on a clean clone of commit f5215f6 (``/var/cache/mirach-rf/src2``), brought to commit dee659c at 22:20, before any step that reads the one file changed between them (``eco/eco.tcl``, read by the revisions only), and to commit 206d9c4 (``signoff/pending`` only) before the top's sign-off. Its build folder was a copy of clean-1545's without the sign-off folder, so a stage whose inputs' content was unchanged was kept. The partitions' ECO rounds ran again (``flow/eco.tcl`` had changed in daf0350 and c4a665a) and wrote databases, netlists, parasitics and pictures byte for byte equal to clean-1545's; control's revision came out equal too. The make command was stopped and started again three times to order its jobs: with three jobs the router sessions (12 to 18 GB each) took more than the machine's 47 GB, and the kernel stopped a scratch route; with two, the partitions' revision and sign-off jobs held both slots while the top waited. The top's chain then ran as one ``make -j1 THREADS=7`` and the partitions' revisions and sign-offs as another, and the top's sign-off and own checks after both. Each level's rows give the round's own extraction (``FLW-0057``) or the sign-off command's figures; the top's fourth round, with no pin over the limit and setup met before it, added 2 hold buffers and nothing else.
 
 (1) Flops behind always-enabled clock gates were not timed: OpenSTA drops an ASAP7 ICG's clock arc once its enable is tied high. The flow now reads library copies without those arc conditions (``flow/kit.tcl``).
 

@@ -59,34 +59,34 @@ drf_slice_eco,bench_idle_to_ns,1934.7
 drf_slice_eco,bench_steady_from_ns,1569.7
 drf_slice_eco,bench_steady_to_ns,4398.7
 drf_slice_eco,bench_throughput_pct,85.3
-drf_slice_eco,cell_area_um2,5452.32
+drf_slice_eco,cell_area_um2,5448.62
 drf_slice_eco,core_area_um2,20677.7
 drf_slice_eco,die_area_um2,21303.8
 drf_slice_eco,excepted_endpoints,0
 drf_slice_eco,exceptions,2
-drf_slice_eco,hold_slack_ns,0.001042
+drf_slice_eco,hold_slack_ns,0.001856
 drf_slice_eco,period_ns,0.943
-drf_slice_eco,power_mw,34.4507
-drf_slice_eco,setup_slack_ns,0.002173
+drf_slice_eco,power_mw,34.4413
+drf_slice_eco,setup_slack_ns,0.007333
 drf_slice_eco,synth_cells,34390
 drf_slice_eco,timed_endpoints,22584
-drf_slice_eco,wire_length_um,380247
+drf_slice_eco,wire_length_um,378929
 drf_top,bench_first_operand_cycles,6
 drf_top,bench_idle_from_ns,48.7
 drf_top,bench_idle_to_ns,1934.7
 drf_top,bench_steady_from_ns,1569.7
 drf_top,bench_steady_to_ns,4398.7
 drf_top,bench_throughput_pct,85.3
-drf_top,cell_area_um2,3390.1
+drf_top,cell_area_um2,3391.29
 drf_top,core_area_um2,147172
 drf_top,die_area_um2,148999
 drf_top,excepted_endpoints,308
 drf_top,exceptions,15
-drf_top,hold_slack_ns,0.002208
+drf_top,hold_slack_ns,0.005276
 drf_top,max_delays_ns,15.943
 drf_top,period_ns,0.943
-drf_top,power_mw,161.32
-drf_top,setup_slack_ns,-0.000465
+drf_top,power_mw,161.313
+drf_top,setup_slack_ns,0.008861
 drf_top,synth_cells,12144
 drf_top,timed_endpoints,22184
-drf_top,wire_length_um,328516
+drf_top,wire_length_um,325963

@@ -196,3 +196,40 @@ clean-0920, without the rule, had 34, 38 and 30 pins after the same rounds. Afte
 This is the fourth attempt on the top's slew, and it missed. The rule also split two nets of 0.2 and 0.3 um (``u_gate_core.u_icg/ENA`` behind its driver, and ``u_gate_core.u_icg_north/ENA`` behind a tie cell), whose slew comes from their drivers' inputs and not from their wire; the repeaters are harmless, but they show that the rule's test (no size mends) does not look at the wire. What the nets need is a route: M7 over control for the crossing, or repeaters on a planned path round control, as the crossing step gives the nets that cross the slices' row. Neither is made here.
 
 The top's revision in run clean-1545 began from this final layout with the partitions' revision views. Its first round's repair stopped after moving four slew drivers (``FLW-0060``: ``wire18921``, ``place9959``, ``place9958``, ``place11158``) with ``invalid command name "NULL"``: the revision reads ``flow/drf_top.tcl``, so the halfway-repeater rule runs in it too, and the rule looked a driver up in the database by its timing name, unchecked. A timing name escapes a bus bit's brackets and the database may not; a driver without an output net would give the same message. Commit daf0350 looks a cell up under both names, stops with ``FLW-0074`` when neither finds it, and treats a driver without an output net as driving no clock buffer. The same repair step with it in a scratch folder (run ``topfix-2118``, on clean-1545's inputs) stopped with ``FLW-0074`` on ``scan_in_stage[16]_reg``: the database holds that name with its brackets escaped, and the timing name does not. Commit c4a665a also tries the name with its brackets escaped, and the step then ended normally (run ``topfix-2118b``): 578 pins over 90 ps before it, 285 slew drivers sized, 4 moved to their loads, 129 halfway repeaters, 105 slew buffers on 104 nets and 64 hold buffers, 861 nets to route. Its route and the later rounds were not run.
+
+M7 over the partitions: the global router's view of the top (probes m7-2153, m8-2200, t2-2203)
+-------------------------------------------------------------------------------------------------
+
+The plan has the top route over the partitions on M7 (the specification's Floorplan), and the partitions' abstracts block M1 to M6 over their outlines and leave M7 free apart from the top's power stripes. Why the router took the crossing nets round control and not over it on M7 had not been read (the section before). Three scratch sessions on the layouts of run clean-1545 read it:
+
+- Probe ``m7-2153``: one global route of the top's routed-stage database (``7_1_groute.odb``) with the stage's own settings (M2 to M7, the 25% adjustment, ``-resistance_aware``), then the capacity and usage that the router wrote for each gcell (``dbGCellGrid``) in a column at x = 300 um. Over control (y 173 to 237 um) M7 had capacity 9 and usage 9 in every gcell, and M6 the same; beside control, below and above it, M7 had capacity 9 and usage 3 (the top's power stripes). The router therefore gave M7 no free track over control. Every one of the 27 nets of one load that run upright from the band below control to its north side (the crossing nets of the section before, listed with their pins on both sides of control) had guides from x 232.0 or to x 366.5 um, control's ends, and none on M7. Total wirelength 371,559 um, no overflow.
+- Probe ``m8-2200``: the same route with M8 added to the range and M8's adjustment at 1.0, so that it has no capacity. M7 over control then had capacity 9 and usage 6 (the stripes and 3 nets), all 27 nets went straight over control on M7 (guides at most 22 um wide in x), M8 had no demand, and there was no overflow. Total wirelength 369,346 um. M7's derated resources rose from 916,097 to 1,636,202: the tracks over the five partitions.
+
+So the installed global router blocks M7 over a partition whose obstructions reach M6 when M7 is the top of its range, and not when a layer above is in the range; this was read from its output, not from its source. Commit f5215f6 makes every global route of the top (the global-route stage, the ECO rounds' incremental routes and the revision's) take M8 into its range at no capacity (``flw_route_over_partitions`` in ``flow/drf_top.tcl``, ``FLW-0075``), and gives the detailed router back M2 to M7 before it runs, since it takes its layers from ``set_routing_layers`` (``-top_routing_layer`` is refused: ``DRT-0510``). No wire can therefore land on M8, and the sign-off command's routing item reads the layers used.
+
+- Run ``t2-2203``: the top's global-route stage with that commit in a scratch folder, on clean-1545's clock-tree database and partition views (four threads). Its first route: setup -0.42 ps in clean-1545 and +3.57 ps here, hold -15.33 and +0.93 ps, wirelength 371,416 and 369,227 um, no overflow in either; at the stage's end, after its repairs: setup +0.68 and +3.87 ps, hold +5.05 and +5.58 ps. The same folder's detailed route was stopped at 90% of its first iteration (2,764 violations, against 2,772 at the same point in clean-1545) to free memory for the make run.
+
+The top in run inc-2210 (commit dee659c)
+----------------------------------------
+
+Run ``inc-2210`` is ``make signoff`` on a clean clone of commit f5215f6, brought to commit dee659c at 22:20 before any step that reads the changed file (``eco/eco.tcl``, read only by the revisions) had started, in a build folder copied from clean-1545's (without its sign-off folder), so that every stage whose inputs' content was unchanged was kept (``runs/runs.rst``, note (15)). The top ran again from its synthesis, since ``flow/drf_top.tcl`` is among every top stage's inputs; synthesis wrote the same netlist byte for byte, and placement, the crossing step and the clock tree ran as in clean-1545 up to the global route. By each stage's log and each round's own extraction (``FLW-0057``), against clean-1545:
+
+====================================== ================== ==================
+Figure                                 clean-1545         inc-2210
+====================================== ================== ==================
+global-route stage, setup / hold       +0.68 / +5.05 ps   +3.87 / +5.58 ps
+detailed route: wire on M7, total      1,374 / 329,387 um 3,783 / 327,174 um
+first extraction: setup WNS, TNS       -29.85, -725.3 ps  -59.73, -9,993 ps
+first extraction: failing setup / hold 74 / 3             428 / 0
+first extraction: pins over 120 ps     223                157
+after round 1: setup / hold WNS        +8.29 / -3.82 ps   -3.44 / -2.00 ps
+after round 1: pins over 120 ps        34                 4
+after round 2: setup / hold WNS        +9.11 / +3.15 ps   +8.53 / +5.08 ps
+after round 2: pins over 120 ps        35                 4
+after round 3: setup / hold WNS        +9.06 / +2.67 ps   +8.86 / +4.98 ps
+after round 3: pins over 120 ps        26                 0
+====================================== ================== ==================
+
+The first extraction's setup was worse, and read on its worst path (a scratch session with the round's libraries, constraints and parasitics on both layouts): ``u_ctrl/opd_sel[3]`` through the crossing chain ``cross101`` and the operand stage's select fan-out to ``u_operand.g_entry[0].source[549]_reg``, -5.2 ps in clean-1545 and -59.7 ps here. Of the 54.5 ps, 22.0 ps is in the required time, since the capture clock comes 21.1 ps sooner: the trunk's wire from ``clkbuf_trunk_root`` at the clock pin to ``clkbuf_trunk_centre`` below control now runs straight over control (17.5 fF on the root's output against 35.0 fF, slew at the centre buffer 50.1 ps against 92.5 ps), so the south regions' clock comes 21.1 ps sooner while control's leg, which does not cross control, is as it was. The tree stage balances the trunk on the placement estimate of its wires, which does not see control's outline, so this wire is now closer to what the trunk was balanced on; how the trunk's balance came out is read by the own checks below. The other 32.6 ps is in the arrival: the data path is 35.7 ps slower, most of it on the crossing chain's legs (``cross101_4/A`` at 103.1 ps of slew and 32.8 ps of wire against 58.4 and 17.7 ps), and the launch clock 3.1 ps sooner. The first round's sizing mended it: setup -3.44 ps on 6 endpoints after it, and +8.53 ps after the second. The crossing nets of one load that made the slew open item went over control: 4 pins over 120 ps after the first round against 34 (``place11213/A`` at 149.3 ps, ``u_slice2/cmd_row[12]``, ``place11214/Y`` and ``place11098/A``; where their nets run was not read), and none after the third.
+
+The fourth round, with setup met and no pin over the limit before it, added 2 hold buffers and nothing else. The sign-off command on the final layout (inc-2210's sign-off step, ``signoff run signoff/drf_top.toml --record -j 4`` at commit 206d9c4, begun 02:07) gave **SIGNOFF PASS** for ``drf_top``, the first at the top: 28 items passed, among them electrical (13 of 13: no pin over 120 ps at SS, TT or FF in either mode), slack at every corner in both modes (setup +8.9 ps, hold +5.3 ps), routing (wire on M7 5,489 um, on M8 and M9 none), drc (0 violations on 300 of the die's 1,500 windows; 154,747 markers in 21 rules that stock blocks break too, not judged), lvs, ir (1.64%), equivalence, mutants and gatesim. A first sign-off of the same layout at commit dee659c was stopped after its electrical item failed on the pending row alone (``nothing fails under the pending row drf_top:electrical: remove the row``); commit 206d9c4 removed the row.

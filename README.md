@@ -2,33 +2,31 @@
 
 Mirach-RF is the dynamically allocated vector register file of one GPU processing block, in ASAP7 at 1.06 GHz. It holds 64 KB of vector registers and 16 scalar registers per warp for 16 warp slots, collects up to three source operands for each issued warp instruction, delivers them to 16 lanes as two half-warps of 512 bits, and frees a warp's registers in batches of 16 once release commands show that every thread has retired them. The block is a top (`drf_top`) over four copies of a lane slice (`drf_slice`, four 256x128 SRAM macros each) and one control partition (`drf_ctrl`, with the 256x32 scalar SRAM).
 
-<img src="runs/pictures/drf_top_final.png" width="480" alt="drf_top routed, run clean-1545">
+<img src="runs/pictures/drf_top_final.png" width="480" alt="drf_top routed, run inc-2210">
 
-The top as routed in run clean-1545 (`make signoff` from an empty build folder at commit 4f40391), with the halfway repeaters of commit 08827a6; control's and the slice's layouts are under Layouts below.
+The top as routed in run inc-2210 (commit dee659c), whose global route keeps M7 free over the partitions: the upright pink wires over control are the nets from the band below it to its north side, which earlier runs took round its ends. Control's and the slice's layouts are under Layouts below.
 
 The block is not signed off, and release 1.0 has not been made.
 
 ## Status
 
-Run `clean-1545` is `make -k -j2 THREADS=7 signoff` on a clean clone of commit 4f40391 with an empty build folder, on a new machine, begun 15:44 on 2026-12-22. Every stage of every level in it ran at that one commit. Verdicts of the sign-off command (`signoff run LEVEL.toml --record`), and what is open:
+Run `inc-2210` is `make signoff` on a clean clone of commit f5215f6, brought to dee659c before any step that reads the file changed between them and to 206d9c4 (`signoff/pending` only) before the top's sign-off, in a build folder copied from run clean-1545's, so that every stage whose inputs' content was unchanged was kept (`runs/runs.rst`, note (15)); it began at 22:10 on 2026-12-22. The partitions' layouts came out byte for byte as in clean-1545. It is not a run from an empty build folder. Verdicts of the sign-off command (`signoff run LEVEL.toml --record`), and what is open:
 
 | Level | Verdict | Run, commit | Setup at SS / hold at FF | Open |
 |---|---|---|---|---|
-| `drf_ctrl` | **SIGNOFF PASS** | clean-1545, 4f40391 | +2.1 / +5.1 ps | nothing |
-| `drf_slice` | **SIGNOFF PASS** | clean-1545, 4f40391 | +9.3 / +5.1 ps | nothing |
-| `drf_ctrl_eco` | **SIGNOFF PASS** | clean-1545, 4f40391 | +1.6 / +0.8 ps (10 ps uncertainty) | nothing |
-| `drf_slice_eco` | SIGNOFF OPEN | clean-1545, 4f40391 | +2.2 / +1.0 ps (10 ps uncertainty) | electrical: 11 pins over 90 ps, worst `place13619/A` at 120.5 ps |
-| `drf_top` | SIGNOFF OPEN by the items read at 21:10 (drc still running) | clean-1545, 4f40391 | slack item passes at every corner in both modes | electrical: 25 pins over 120 ps, worst `wire18906/A` at 254.5 ps |
-| `drf_top_eco` | not run: its first round stopped on a fault in the rounds' code, fixed in commits daf0350 and c4a665a | clean-1545, 4f40391 | -- | everything |
+| `drf_ctrl` | **SIGNOFF PASS** | inc-2210, dee659c (clean-1545 at 4f40391 the same) | +2.1 / +5.1 ps | nothing |
+| `drf_slice` | **SIGNOFF PASS** | inc-2210, dee659c (clean-1545 the same) | +9.3 / +5.1 ps | nothing |
+| `drf_ctrl_eco` | **SIGNOFF PASS** | inc-2210, dee659c | +1.6 / +0.8 ps (10 ps uncertainty) | nothing |
+| `drf_slice_eco` | SIGNOFF OPEN | inc-2210, dee659c | +7.3 / +1.9 ps (10 ps uncertainty) | electrical: 2 pins over 90 ps at SS, 91.76 and 91.57 ps, on one clock net of the base (11 pins up to 120.5 ps in clean-1545) |
+| `drf_top` | **SIGNOFF PASS** | inc-2210, 206d9c4 | +8.9 / +5.3 ps | nothing (its drc item ran on 300 of the die's 1,500 windows) |
+| `drf_top_eco` | sign-off not ended at landing | inc-2210, 206d9c4 | -- | its three rounds ran to their end for the first time: setup +10.45 ps, hold +2.04 ps (10 ps) by the third round's extraction, 18 pins over 90 ps before that round, mostly clock pins that the revision keeps; its sign-off began at 03:00 and had not ended when this was written |
 
-- **Closed**: both partitions' base and control's revision pass from an empty build folder, twice at two commits (clean-0920 at 1ad4fe3 and clean-1545 at 4f40391), with the same figures to the 0.1 ps and the same layout pictures byte for byte (`runs/signoff.csv`).
-- **Open, the top's slew** (`signoff/pending`, `runs/top-setup.rst`): repeater nets from the band below control to its north side, 69 to 73 um apart, which the router takes round control's outline at 178 to 212 um. Four attempts have missed. The fourth, a repeater halfway on each net of one load (commit 08827a6), ran first in clean-1545: the halfway points lie inside control, legalisation put the repeaters beside their loads, and 26 pins were still over after the third round and 25 at sign-off (30 without the rule). The next step is a route for these nets (M7 over control, or a planned path round it); it is not made.
-- **Open, the slice's revision slew** (`runs/eco.rst`): of its 11 pins, 7 sit on two nets whose wires the first round's reroute made worse than the base's (net13620 from 1.43 to 3.72 kOhm, the macro gate's clock net from 2.38 to 3.09 kOhm). Commit 83f84ae routes the slice's revision with the resistance-aware incremental global route and keeps every clock cell's size in the last round; in trial rgr-1925 (the same three rounds in a scratch folder) the rounds ended with 4 pins over 90 ps on two nets instead of 11 on four, setup +10.06 ps and hold +1.51 ps (10 ps uncertainty), and its equivalence, share and sign-off were not run. The revision has not been run again under that commit.
-- **Open, the top's base sign-off and the top's revision**: clean-1545 signed off the top at one commit; by 21:10 every item it had reported passed except electrical (size, structure, design, grid, equivalence, rtl, crossings, placement, parasitics, slack, corners, macros, bench, constrained, clocks, exceptions, sdc, power, lvs, routing, coverage, ir, gatesim), and drc and the rest were still running. The top's revision stopped in its first round's repair on `invalid command name "NULL"`, a driver looked up by its escaped timing name in the halfway-repeater rule of commit 08827a6 (or a driver without an output net); commits daf0350 and c4a665a look cells up under the timing name, the name without escapes and the name with its brackets escaped, and stop with FLW-0074 when none is found. With them the same repair step on the same inputs ended normally in a scratch folder (run topfix-2118b: 285 slew drivers sized, 129 halfway repeaters, 105 slew and 64 hold buffers); its route was not run. The top's revision has never run to its end.
-- **Open, the own checks** (last run own-0628 at commit ca969b3): flat hold -2.3 ps at FF inside slice 1, skew 111.3 ps at SS against 100 ps, the top's tree to the slices' pins 256.5 to 269.4 ps against 250 ps, and idle power 15.6% against 15% fail; the IR-drop split has not run. None of these has had a fix since.
+- **Closed in this run, the top's slew** (`runs/top-setup.rst`): the installed global router gave M7 no free track over the partitions while M7 was the top of its range, and took the nets from the band below control to its north side round control's ends. Commit f5215f6 gives every global route of the top M8 in its range at no capacity and keeps the detailed router to M2 to M7; the nets now run over control on M7, as the plan has it. Pins over 120 ps after the top's third round: 0, against 26 in clean-1545 (25 at its sign-off). The first extraction's setup was worse (-59.7 ps against -29.9 ps, partly the trunk's clock to the south regions now 21 ps sooner), and the first two rounds mended it (+8.9 ps after the third).
+- **Open, the slice's revision slew** (`runs/eco.rst`): the second round's load split (commit dee659c) mended net10715; 2 pins stay at 91.8 ps on `clknet_4_2__leaf_clk_slice`, a clock net of the base that the revision neither reroutes by design nor drives harder in its last round.
+- **Open, the own checks**: the own checks of inc-2210 began at 03:18, after the top's sign-off, and had not ended when this was written. The last complete run is own-0628 (commit ca969b3), in which flat hold (-2.3 ps), skew (111.3 ps against 100), the top's tree to the slices' pins (256.5 to 269.4 ps against 250) and idle power (15.6% against 15%) failed and the IR-drop split did not run (`runs/history.md`); the top's layout has changed since.
 - **Open, release 1.0 and the hand-off of the top**: `make release` has not run, and `make handoff` has written the partitions' views only (runs handoff-2319 and handoff-0115).
 
-The status and change lists as they stood before run clean-1545 are in `runs/history.md`.
+The status and change lists as they stood before run clean-1545, and the status after it, are in `runs/history.md`.
 
 
 **RTL freeze** was declared at commit e1e8c74. The changes after it, each with the report or review finding that called for it:
@@ -58,6 +56,11 @@ Figures come from the runs named in each row; `runs/` holds their records (`runs
 
 - `signoff-2051`, `signoff-2159`: `make signoff-drf_ctrl` and `make signoff-drf_slice` at commit d77073f, on the partitions' layouts of record, rebuilt from an empty build folder (runs clean-1356, clean-1828, clean-1938 and top-2110, all in one folder on a clean clone; `runs/runs.rst` gives the commit of each stage);
 - `signoff-2338`: `signoff run signoff/drf_ctrl_eco.toml --record -j 3` at commit 17655dd on control's revision (runs ctrl-eco-2051 and ctrl-eco-2315);
+- `inc-2210`: `make signoff` on a clean clone of commit f5215f6, brought to dee659c and 206d9c4 before the steps that read the files changed in them, in a copy of clean-1545's build folder, begun 22:10 on 2026-12-22 (`runs/runs.rst`, note (15)); its sign-off steps ran the sign-off command with `--record` on each level;
+- `m7-2153`, `m8-2200`: one global route of clean-1545's routed-stage database of the top in a scratch session, with M2 to M7 and with M8 added at no capacity, reading the gcells' capacity and usage over control and the crossing nets' guides (`runs/top-setup.rst`);
+- `t2-2203`: the top's global-route stage at commit f5215f6 in a scratch folder on clean-1545's clock-tree database;
+- `exp3`: the slice's second revision round with the load split of commit f5215f6, in a scratch folder on rgr-1925's first-round database (its route was stopped by the kernel for want of memory);
+- `ci-2306`: `.ci/run` on a clean clone of commit dee659c with an empty HOME (`runs/ci.rst`);
 - `clean-1545`: `make -k -j2 THREADS=7 signoff` on a clean clone of commit 4f40391 with an empty build folder, on a new machine, begun 15:44 on 2026-12-22; its sign-off steps ran the sign-off command with `--record` on each level in turn;
 - `rgr-1925`: the slice's three revision rounds in a scratch folder with the rules of commit 83f84ae, from clean-1545's base layout (`runs/eco.rst`);
 - `topfix-2118`, `topfix-2118b`: the top's first revision repair step with commit daf0350's and commit c4a665a's `flow/eco.tcl`, in a scratch folder on clean-1545's inputs, without its route;
@@ -94,11 +97,11 @@ Timing is at SS (0.63 V, 100 C) for setup and FF for hold.
 | Coverage of the top's bench | 90% of lines and branches | 100% of lines (896), 99.7% of branches (290 of 291), no exclusion | cov-1645 |
 | Routed, DRC, every level | no violation | slice and control rebuilt: router 0, sign-off drc (on a sample of windows), lvs and routing pass; top: router 0, sign-off lvs and routing pass on the new layout, drc not known: the run ended, but its drc verdict was not read before the machine was replaced (`runs/signoff.rst`) | signoff-2159, signoff-2051, signoff-0627 |
 | Setup at SS, slice / control | no negative slack | +9.3 ps / +2.1 ps on the layouts of record (were +8.9 / +3.8 ps in signoff-0756 / signoff-0748) | signoff-2159, signoff-2051 |
-| Setup at SS, top (partitions as views) | no negative slack | met at every corner in both modes (the sign-off's slack item passes; -0.47 ps on one endpoint in signoff-0627 at ca969b3, before commit 1162b0d) | clean-1545 |
-| Hold, slice / control / top | no negative slack | +5.1 ps / +5.1 ps / +2.2 ps at FF, met at every corner in both modes | signoff-2159, signoff-2051, signoff-0627 |
+| Setup at SS, top (partitions as views) | no negative slack | +8.9 ps by the third round's own extraction (+8.9 / +5.3 ps_SIGNOFF) | inc-2210 |
+| Hold, slice / control / top | no negative slack | +5.1 ps / +5.1 ps / +5.3 ps at FF, met at every corner in both modes | inc-2210 |
 | Flat timing through the hierarchy | no negative slack | **setup -0.5 ps at SS (1 endpoint); hold -2.3 ps at FF on 4 endpoints** (slice 1's command registers); were -423.5 ps and -85.7 ps on 1,062 endpoints in signoff-1831 | own-0628 |
 | Clock slew at the flops (TT) | at most 60 ps | slice 48.4 ps, control 44.0 ps, top within the limit (the sign-off's clock item passes) | signoff-2159, signoff-2051, signoff-0627 |
-| Pin slew at SS | at most 120 ps | slice 107.9 ps, control 107.8 ps at worst, none over; top **25 pins over, up to 254.5 ps** (`wire18906/A`), repeater nets taken round control's outline by the router | signoff-2159, signoff-2051, clean-1545 |
+| Pin slew at SS | at most 120 ps | slice 107.9 ps, control 107.8 ps at worst, none over; top: none over after its third ECO round, where clean-1545 left 25 pins up to 254.5 ps (the sign-off command: none over at SS, TT and FF in both modes) | signoff-2159, signoff-2051, inc-2210 |
 | Insertion delay through the hierarchy | at most 595 ps | 492.6 ps at SS, 356.5 ps at FF (656.0 ps in signoff-1831) | own-0628 |
 | Skew through the hierarchy | at most 100 ps | **111.3 ps at SS, 104.8 ps at FF (missed)**; 246.2 ps in signoff-1831 | own-0628 |
 | Insertion inside a partition | at most 300 ps | mean arrival at the port registers at SS: slice 244.2 ps, control 190.7 ps (skew 58.0 and 32.2 ps) on the layouts of record; route-2345's range from the clock port, by the flow's report: slice 210.1 to 288.7 ps, control 187.6 to 229.0 ps; the flat own check has not run on the new layouts | signoff-2159, signoff-2051, route-2345 |
@@ -127,9 +130,9 @@ Hold uncertainty 10 ps and transition 90 ps, on each level's final base layout, 
 | Pin slew, control | at most 90 ps | 88.8 ps at worst, none over (846 pins over before the revision) | signoff-2338, ctrl-eco-2051 |
 | Instances changed, control | at most 4% | 1.64% of 29,131 (226 added, 186 resized, 65 moved), by the frozen check's figures | signoff-2338, eco-own-0021 |
 | Grid, macros and clock nets of control | unchanged | unchanged (24,038 grid shapes, 1 macro, 680 clock nets) | eco-own-0021 |
-| Slice | as above | setup +2.2 ps, hold +1.0 ps at FF with 10 ps, 2.75% of 34,390 cells changed (492 added, 316 resized, 137 moved), equivalence, frozen, grid, macros and clock nets pass; **9 pins over 90 ps** (153.1 ps at `place13620/A`, the gate copy's clock pin at 112.6 ps at FF); at commits 1ad4fe3 and 4f40391, 11 pins over, worst 120.5 ps at `place13619/A`; 4 pins in scratch trial rgr-1925 with commit 83f84ae's rules | signoff-0607, eco-own-0717, clean-0920, clean-1545, rgr-1925 |
-| Top | as above | no result: in run clean-1545 its first round stopped on a fault of the rounds' code, fixed in commits daf0350 and c4a665a and not run again | clean-1545 |
-| SIGNOFF PASS, every level | required for release | control only; the slice open on slew; the top not run | signoff-2338, signoff-0607, clean-0920 |
+| Slice | as above | setup +7.3 ps, hold +1.9 ps at FF with 10 ps, 2.65% of 34,390 cells changed (465 added, 314 resized, 134 moved), equivalence and frozen pass; **2 pins over 90 ps** (91.76 and 91.57 ps at SS, on one clock net of the base) | inc-2210 |
+| Top | as above | setup +10.45 ps, hold +2.04 ps with 10 ps by the third round's own extraction; 18 pins over 90 ps before the third round, mostly clock pins; its sign-off had not ended when this was written | inc-2210 |
+| SIGNOFF PASS, every level | required for release | control only; the slice open on 2 clock pins at 91.8 ps; the top base passes, its revision's sign-off not ended when this was written | inc-2210 |
 
 ## Layouts
 

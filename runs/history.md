@@ -39,3 +39,23 @@ The block is not signed off, and release 1.0 has not been made.
 - **The top's global-route stage** (`top-setup.rst`): the installed router stops in its 3D maze step (GRT-0183) when it routes a repaired net again incrementally, so at the top that stage's slew repair times on the placement estimate and each incremental route is a whole route (trial top-gr-2301: setup +0.68 ps, hold +5.05 ps by its estimate, no overflow).
 - **ECO rounds** move a slew driver to its loads only when it has two loads or more (commit 629bf09): the top's crossing repeaters had moved onto their next repeater.
 - **Own checks** judge the clock tree at SS and FF and include the four-state reset simulation; `make handoff` writes plain SDC from the final layout (run for the partitions' base in run handoff-2319).
+
+## Status as it stood after run clean-1545 (before run inc-2210)
+
+Run `clean-1545` is `make -k -j2 THREADS=7 signoff` on a clean clone of commit 4f40391 with an empty build folder, on a new machine, begun 15:44 on 2026-12-22. Every stage of every level in it ran at that one commit. Verdicts of the sign-off command (`signoff run LEVEL.toml --record`), and what is open:
+
+| Level | Verdict | Run, commit | Setup at SS / hold at FF | Open |
+|---|---|---|---|---|
+| `drf_ctrl` | **SIGNOFF PASS** | clean-1545, 4f40391 | +2.1 / +5.1 ps | nothing |
+| `drf_slice` | **SIGNOFF PASS** | clean-1545, 4f40391 | +9.3 / +5.1 ps | nothing |
+| `drf_ctrl_eco` | **SIGNOFF PASS** | clean-1545, 4f40391 | +1.6 / +0.8 ps (10 ps uncertainty) | nothing |
+| `drf_slice_eco` | SIGNOFF OPEN | clean-1545, 4f40391 | +2.2 / +1.0 ps (10 ps uncertainty) | electrical: 11 pins over 90 ps, worst `place13619/A` at 120.5 ps |
+| `drf_top` | SIGNOFF OPEN by the items read at 21:10 (drc still running) | clean-1545, 4f40391 | slack item passes at every corner in both modes | electrical: 25 pins over 120 ps, worst `wire18906/A` at 254.5 ps |
+| `drf_top_eco` | not run: its first round stopped on a fault in the rounds' code, fixed in commits daf0350 and c4a665a | clean-1545, 4f40391 | -- | everything |
+
+- **Closed**: both partitions' base and control's revision pass from an empty build folder, twice at two commits (clean-0920 at 1ad4fe3 and clean-1545 at 4f40391), with the same figures to the 0.1 ps and the same layout pictures byte for byte (`runs/signoff.csv`).
+- **Open, the top's slew** (`signoff/pending`, `runs/top-setup.rst`): repeater nets from the band below control to its north side, 69 to 73 um apart, which the router takes round control's outline at 178 to 212 um. Four attempts have missed. The fourth, a repeater halfway on each net of one load (commit 08827a6), ran first in clean-1545: the halfway points lie inside control, legalisation put the repeaters beside their loads, and 26 pins were still over after the third round and 25 at sign-off (30 without the rule). The next step is a route for these nets (M7 over control, or a planned path round it); it is not made.
+- **Open, the slice's revision slew** (`runs/eco.rst`): of its 11 pins, 7 sit on two nets whose wires the first round's reroute made worse than the base's (net13620 from 1.43 to 3.72 kOhm, the macro gate's clock net from 2.38 to 3.09 kOhm). Commit 83f84ae routes the slice's revision with the resistance-aware incremental global route and keeps every clock cell's size in the last round; in trial rgr-1925 (the same three rounds in a scratch folder) the rounds ended with 4 pins over 90 ps on two nets instead of 11 on four, setup +10.06 ps and hold +1.51 ps (10 ps uncertainty), and its equivalence, share and sign-off were not run. The revision has not been run again under that commit.
+- **Open, the top's base sign-off and the top's revision**: clean-1545 signed off the top at one commit; by 21:10 every item it had reported passed except electrical (size, structure, design, grid, equivalence, rtl, crossings, placement, parasitics, slack, corners, macros, bench, constrained, clocks, exceptions, sdc, power, lvs, routing, coverage, ir, gatesim), and drc and the rest were still running. The top's revision stopped in its first round's repair on `invalid command name "NULL"`, a driver looked up by its escaped timing name in the halfway-repeater rule of commit 08827a6 (or a driver without an output net); commits daf0350 and c4a665a look cells up under the timing name, the name without escapes and the name with its brackets escaped, and stop with FLW-0074 when none is found. With them the same repair step on the same inputs ended normally in a scratch folder (run topfix-2118b: 285 slew drivers sized, 129 halfway repeaters, 105 slew and 64 hold buffers); its route was not run. The top's revision has never run to its end.
+- **Open, the own checks** (last run own-0628 at commit ca969b3): flat hold -2.3 ps at FF inside slice 1, skew 111.3 ps at SS against 100 ps, the top's tree to the slices' pins 256.5 to 269.4 ps against 250 ps, and idle power 15.6% against 15% fail; the IR-drop split has not run. None of these has had a fix since.
+- **Open, release 1.0 and the hand-off of the top**: `make release` has not run, and `make handoff` has written the partitions' views only (runs handoff-2319 and handoff-0115).
