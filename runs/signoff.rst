@@ -412,3 +412,27 @@ IR-drop split                                    not run                   --
 ================================================ ========================= ========
 
 The IR-drop split reads the top's sign-off folder; it was to run after signoff-0627 and did not, since the machine was replaced. It is not a pass.
+
+Own checks of run inc-2210
+--------------------------
+
+``make own-checks`` (``scripts/own_checks.sh``, ``THREADS=7``) ran in run inc-2210 at commit 206d9c4 after the top's sign-off, on the layouts of that run (the partitions' as in clean-1545, the top's with M7 over the partitions), from 03:18 to 03:49 on 2026-12-23. By ``build/own_checks.log``:
+
+================================================ ============================== ========
+Own check                                        figure                         verdict
+================================================ ============================== ========
+ECO headroom (slice / control / top)             0.98% / 0.46% / 1.76%          pass
+flat setup at SS / FF                            +7.5 / +197.9 ps               pass
+flat hold at SS / FF                             +17.7 / +5.1 ps                pass
+insertion through the hierarchy at SS / FF       461.6 / 331.4 ps (595)         pass
+skew at SS / FF                                  89.9 / 85.9 ps (100)           pass
+the top's tree to the slices' / control's pin    220.3 to 238.4 / 224.0 ps (SS) pass
+IR-drop split (top / slice / control, VDD)       1.637 / 0.364 / 0.373%         pass
+idle power, block (slice / control / top share)  15.5% (13.3 / 14.8 / 23.4)     fail
+SLVT share (slice / control / top)               25.7 / 16.3 / 10.5%            pass
+hold-buffer area (slice / control / top)         1.87 / 0.79 / 5.99%            pass
+scan shift simulation                            36 chains, 2 runs of 1,810     pass
+four-state reset simulation                      no unknown over 300 cycles     pass
+================================================ ============================== ========
+
+Against own-0628 (commit ca969b3, an older top layout), flat timing, skew and the top's tree to the slices' pins now pass; their causes were not read path by path here. The top's tree to the slices' pins came down from 256.5 to 269.4 ps to 220.3 to 238.4 ps with the trunk's wires now routed over control and the slices where its estimate had them (``runs/top-setup.rst``), which is the likely reason for the three; that was reasoned, not measured leg by leg. Idle power is still over, by 0.5 points of the block's share, with the top's own cells at 23.4%. The revision's own checks (``eco-own-checks``) were not run.

@@ -19,11 +19,11 @@ Run `inc-2210` is `make signoff` on a clean clone of commit f5215f6, brought to 
 | `drf_ctrl_eco` | **SIGNOFF PASS** | inc-2210, dee659c | +1.6 / +0.8 ps (10 ps uncertainty) | nothing |
 | `drf_slice_eco` | SIGNOFF OPEN | inc-2210, dee659c | +7.3 / +1.9 ps (10 ps uncertainty) | electrical: 2 pins over 90 ps at SS, 91.76 and 91.57 ps, on one clock net of the base (11 pins up to 120.5 ps in clean-1545) |
 | `drf_top` | **SIGNOFF PASS** | inc-2210, 206d9c4 | +8.9 / +5.3 ps | nothing (its drc item ran on 300 of the die's 1,500 windows) |
-| `drf_top_eco` | sign-off not ended at landing | inc-2210, 206d9c4 | -- | its three rounds ran to their end for the first time: setup +10.45 ps, hold +2.04 ps (10 ps) by the third round's extraction, 18 pins over 90 ps before that round, mostly clock pins that the revision keeps; its sign-off began at 03:00 and had not ended when this was written |
+| `drf_top_eco` | fails electrical, slack and clocks (its drc item had not ended when read) | inc-2210, 206d9c4 | -- | its three rounds ran to their end for the first time: setup +10.45 ps, hold +2.04 ps (10 ps) by the third round's extraction, 18 pins over 90 ps before that round, mostly clock pins that the revision keeps. Its sign-off: 15 clock pins over 90 ps (worst 128.9 ps), hold -7.16 ps at FF on 152 scan-port endpoints, output setup -2.05 ps on 3, port-register skew 47.35 ps against 47.15 ps (`signoff/pending`) |
 
 - **Closed in this run, the top's slew** (`runs/top-setup.rst`): the installed global router gave M7 no free track over the partitions while M7 was the top of its range, and took the nets from the band below control to its north side round control's ends. Commit f5215f6 gives every global route of the top M8 in its range at no capacity and keeps the detailed router to M2 to M7; the nets now run over control on M7, as the plan has it. Pins over 120 ps after the top's third round: 0, against 26 in clean-1545 (25 at its sign-off). The first extraction's setup was worse (-59.7 ps against -29.9 ps, partly the trunk's clock to the south regions now 21 ps sooner), and the first two rounds mended it (+8.9 ps after the third).
 - **Open, the slice's revision slew** (`runs/eco.rst`): the second round's load split (commit dee659c) mended net10715; 2 pins stay at 91.8 ps on `clknet_4_2__leaf_clk_slice`, a clock net of the base that the revision neither reroutes by design nor drives harder in its last round.
-- **Open, the own checks**: the own checks of inc-2210 began at 03:18, after the top's sign-off, and had not ended when this was written. The last complete run is own-0628 (commit ca969b3), in which flat hold (-2.3 ps), skew (111.3 ps against 100), the top's tree to the slices' pins (256.5 to 269.4 ps against 250) and idle power (15.6% against 15%) failed and the IR-drop split did not run (`runs/history.md`); the top's layout has changed since.
+- **Own checks of run inc-2210** (`runs/signoff.rst`): every one passes but idle power, **15.5% of full load against 15%** (slice 13.3%, control 14.8%, the top's own cells 23.4%). Flat timing now passes (setup +7.5 ps at SS, hold +5.1 ps at FF; -0.5 and -2.3 ps in own-0628), and so do skew through the hierarchy (89.9 ps at SS, 85.9 ps at FF; 111.3 ps before), the top's tree to the slices' pins (220.3 to 238.4 ps at SS against 250; 256.5 to 269.4 ps before) and the IR-drop split, which ran for the first time (top 1.64%, slice 0.36%, control 0.37%).
 - **Open, release 1.0 and the hand-off of the top**: `make release` has not run, and `make handoff` has written the partitions' views only (runs handoff-2319 and handoff-0115).
 
 The status and change lists as they stood before run clean-1545, and the status after it, are in `runs/history.md`.
@@ -99,25 +99,25 @@ Timing is at SS (0.63 V, 100 C) for setup and FF for hold.
 | Setup at SS, slice / control | no negative slack | +9.3 ps / +2.1 ps on the layouts of record (were +8.9 / +3.8 ps in signoff-0756 / signoff-0748) | signoff-2159, signoff-2051 |
 | Setup at SS, top (partitions as views) | no negative slack | +8.9 ps by the third round's own extraction (+8.9 / +5.3 ps_SIGNOFF) | inc-2210 |
 | Hold, slice / control / top | no negative slack | +5.1 ps / +5.1 ps / +5.3 ps at FF, met at every corner in both modes | inc-2210 |
-| Flat timing through the hierarchy | no negative slack | **setup -0.5 ps at SS (1 endpoint); hold -2.3 ps at FF on 4 endpoints** (slice 1's command registers); were -423.5 ps and -85.7 ps on 1,062 endpoints in signoff-1831 | own-0628 |
+| Flat timing through the hierarchy | no negative slack | setup +7.5 ps at SS, hold +5.1 ps at FF, every driver annotated (were -0.5 and -2.3 ps in own-0628) | inc-2210 |
 | Clock slew at the flops (TT) | at most 60 ps | slice 48.4 ps, control 44.0 ps, top within the limit (the sign-off's clock item passes) | signoff-2159, signoff-2051, signoff-0627 |
 | Pin slew at SS | at most 120 ps | slice 107.9 ps, control 107.8 ps at worst, none over; top: none over after its third ECO round, where clean-1545 left 25 pins up to 254.5 ps (the sign-off command: none over at SS, TT and FF in both modes) | signoff-2159, signoff-2051, inc-2210 |
-| Insertion delay through the hierarchy | at most 595 ps | 492.6 ps at SS, 356.5 ps at FF (656.0 ps in signoff-1831) | own-0628 |
-| Skew through the hierarchy | at most 100 ps | **111.3 ps at SS, 104.8 ps at FF (missed)**; 246.2 ps in signoff-1831 | own-0628 |
+| Insertion delay through the hierarchy | at most 595 ps | 461.6 ps at SS, 331.4 ps at FF | inc-2210 |
+| Skew through the hierarchy | at most 100 ps | 89.9 ps at SS, 85.9 ps at FF (111.3 and 104.8 ps in own-0628) | inc-2210 |
 | Insertion inside a partition | at most 300 ps | mean arrival at the port registers at SS: slice 244.2 ps, control 190.7 ps (skew 58.0 and 32.2 ps) on the layouts of record; route-2345's range from the clock port, by the flow's report: slice 210.1 to 288.7 ps, control 187.6 to 229.0 ps; the flat own check has not run on the new layouts | signoff-2159, signoff-2051, route-2345 |
-| Top's tree to the partition pins | at most 250 ps | **slices 256.5 to 269.4 ps at SS (missed)**, control 233.5 ps; 193.7 to 204.9 and 155.6 ps at FF | own-0628 |
-| ECO headroom | at most 4% of instances | slice 0.98%, control 0.46%, top 2.24% | own-0628 |
-| Idle standard-cell power | at most 15% of full load | **block 15.6% (missed)**: slice 13.3%, control 14.8%, top's own cells 23.6% (12.33 mW idle against 79.17 mW at the workload; 11.3% in signoff-1831, before the top's ungated port stages) | own-0628 |
-| IR drop | at most 0.6% in a partition, 2.4% at the top | slice 0.364%, control 0.373% on the layouts of record; top 1.65% on the first pass; signoff-0627's ir item passed, its figure was lost with the machine | signoff-2159, signoff-2051, signoff-1831, signoff-0627 |
-| SLVT share, routed | at most 35% of cells | slice 25.7%, control 16.3%, top 10.4% | own-0628 |
-| Hold buffers | under 10% of cell area | slice 1.87%, control 0.79%, top 5.85% | own-0628 |
+| Top's tree to the partition pins | at most 250 ps | slices 220.3 to 238.4 ps, control 224.0 ps at SS; 170.2 to 179.8 and 149.3 ps at FF (slices 256.5 to 269.4 ps in own-0628) | inc-2210 |
+| ECO headroom | at most 4% of instances | slice 0.98%, control 0.46%, top 1.76% | inc-2210 |
+| Idle standard-cell power | at most 15% of full load | **block 15.5% (missed)**: slice 13.3%, control 14.8%, top's own cells 23.4% (12.30 mW idle against 79.17 mW at the workload) | inc-2210 |
+| IR drop | at most 0.6% in a partition, 2.4% at the top | slice 0.364%, control 0.373%, top 1.637% (VDD; the own IR-drop split and the sign-off's ir item pass) | inc-2210 |
+| SLVT share, routed | at most 35% of cells | slice 25.7%, control 16.3%, top 10.5% | inc-2210 |
+| Hold buffers | under 10% of cell area | slice 1.87%, control 0.79%, top 5.99% | inc-2210 |
 | Utilization, slice / control | 52% / 54% at placement | 51.7% / 52.8% placed; slice 53.7% routed on its layout of record, control 57% routed | place-1112, signoff-2159, route-1156 |
 | Placed setup at SS, top | WNS no worse than -47 ps | -12.6 ps, 2 endpoints (65.9% utilization) | top-1440 |
 | Top global route | no overflow | 0 (top-0552, with -resistance_aware) | top-0552 |
 | Placed cells | requirements' estimate about 112,000; corrected plan about 197,000 (4 x 37,700 + 27,300 + 19,200) | 197,251 placed (4 x 37,688 + 27,310 + 19,189), 219,992 routed; **missed against the estimate**, within 0.2% of the corrected plan | place-1112, top-1512, top-1610 |
 | Scan chains | at most 1,000 flops, one domain | 36 chains: slice 6 of at most 756, control 5 of at most 873, top 7 | scan-1910 |
-| Four-state reset simulation | no output unknown after reset | none unknown over 300 cycles, core ports sampled from the third clock edge of the reset | own-0628, ci-0428 |
-| Scan shift simulation | every chain shifts | 36 of 36 chains on the final layouts (two runs of 1,810 shift cycles) | own-0628 |
+| Four-state reset simulation | no output unknown after reset | none unknown over 300 cycles after reset | inc-2210, ci-2306 |
+| Scan shift simulation | every chain shifts | 36 of 36 chains on the final layouts (two runs of 1,810 shift cycles) | inc-2210 |
 
 ### The next stepping (ECO revision)
 
@@ -131,8 +131,8 @@ Hold uncertainty 10 ps and transition 90 ps, on each level's final base layout, 
 | Instances changed, control | at most 4% | 1.64% of 29,131 (226 added, 186 resized, 65 moved), by the frozen check's figures | signoff-2338, eco-own-0021 |
 | Grid, macros and clock nets of control | unchanged | unchanged (24,038 grid shapes, 1 macro, 680 clock nets) | eco-own-0021 |
 | Slice | as above | setup +7.3 ps, hold +1.9 ps at FF with 10 ps, 2.65% of 34,390 cells changed (465 added, 314 resized, 134 moved), equivalence and frozen pass; **2 pins over 90 ps** (91.76 and 91.57 ps at SS, on one clock net of the base) | inc-2210 |
-| Top | as above | setup +10.45 ps, hold +2.04 ps with 10 ps by the third round's own extraction; 18 pins over 90 ps before the third round, mostly clock pins; its sign-off had not ended when this was written | inc-2210 |
-| SIGNOFF PASS, every level | required for release | control only; the slice open on 2 clock pins at 91.8 ps; the top base passes, its revision's sign-off not ended when this was written | inc-2210 |
+| Top | as above | setup +10.45 ps, hold +2.04 ps with 10 ps by the third round's own extraction; its sign-off: **15 clock pins over 90 ps, hold -7.16 ps on 152 endpoints, 3 output setup misses to -2.05 ps, port skew 47.35 ps** | inc-2210 |
+| SIGNOFF PASS, every level | required for release | control only; the slice open on 2 clock pins at 91.8 ps; the top base passes, its revision fails electrical, slack and clocks | inc-2210 |
 
 ## Layouts
 
