@@ -175,6 +175,8 @@ inc-2210        dee659c   drf_top    ECO round 1      -3.4         --           
 inc-2210        dee659c   drf_top    ECO round 2      +8.5         0            0         +5.1   --         0      --
 inc-2210        dee659c   drf_top    ECO round 3      +8.9         0            0         +5.0   --         0      --
 inc-2210        206d9c4   drf_top    sign-off         +8.9         0            0         +5.3   --         0      PASS
+inc-2210        dee659c   drf_top    revision round 3 +10.5        0            0         +2.0   --         0      -- (5)
+inc-2210        206d9c4   drf_top    revision s-off   -2.1         -4.6         3         -7.2   --         0      FAIL (5)
 =============== ========= ========== ================ ============ ============ ========= ====== ========== ====== ===================
 
 (12) Run ``clean-1545`` is ``make -k -j2 THREADS=7 signoff`` on a clean clone of commit 4f40391 with an empty build folder, on a new machine, begun at 15:44 on 2026-12-22. Every stage of every level ran at that one commit. The partitions' rows, base and revision, equal clean-0920's to the 0.1 ps, and the sign-off command wrote the same figures into ``signoff.csv``. The top's rounds ran commit 08827a6's halfway repeater for the first time: 17, 24 and 19 repeaters, and 34, 35 and 26 pins over 120 ps after the rounds (``top-setup.rst``). The fourth round, the top's final stage and sign-off, the top's revision and the own checks were still running when this was written.

@@ -90,3 +90,22 @@ drf_top,setup_slack_ns,0.008861
 drf_top,synth_cells,12144
 drf_top,timed_endpoints,22184
 drf_top,wire_length_um,325963
+drf_top_eco,bench_first_operand_cycles,6
+drf_top_eco,bench_idle_from_ns,48.7
+drf_top_eco,bench_idle_to_ns,1934.7
+drf_top_eco,bench_steady_from_ns,1569.7
+drf_top_eco,bench_steady_to_ns,4398.7
+drf_top_eco,bench_throughput_pct,85.3
+drf_top_eco,cell_area_um2,3485.07
+drf_top_eco,core_area_um2,147172
+drf_top_eco,die_area_um2,148999
+drf_top_eco,excepted_endpoints,308
+drf_top_eco,exceptions,15
+drf_top_eco,hold_slack_ns,-0.00716
+drf_top_eco,max_delays_ns,15.943
+drf_top_eco,period_ns,0.943
+drf_top_eco,power_mw,162.205
+drf_top_eco,setup_slack_ns,-0.002051
+drf_top_eco,synth_cells,22976
+drf_top_eco,timed_endpoints,22184
+drf_top_eco,wire_length_um,325744

@@ -19,7 +19,7 @@ Run `inc-2210` is `make signoff` on a clean clone of commit f5215f6, brought to 
 | `drf_ctrl_eco` | **SIGNOFF PASS** | inc-2210, dee659c | +1.6 / +0.8 ps (10 ps uncertainty) | nothing |
 | `drf_slice_eco` | SIGNOFF OPEN | inc-2210, dee659c | +7.3 / +1.9 ps (10 ps uncertainty) | electrical: 2 pins over 90 ps at SS, 91.76 and 91.57 ps, on one clock net of the base (11 pins up to 120.5 ps in clean-1545) |
 | `drf_top` | **SIGNOFF PASS** | inc-2210, 206d9c4 | +8.9 / +5.3 ps | nothing (its drc item ran on 300 of the die's 1,500 windows) |
-| `drf_top_eco` | fails electrical, slack and clocks (its drc item had not ended when read) | inc-2210, 206d9c4 | -- | its three rounds ran to their end for the first time: setup +10.45 ps, hold +2.04 ps (10 ps) by the third round's extraction, 18 pins over 90 ps before that round, mostly clock pins that the revision keeps. Its sign-off: 15 clock pins over 90 ps (worst 128.9 ps), hold -7.16 ps at FF on 152 scan-port endpoints, output setup -2.05 ps on 3, port-register skew 47.35 ps against 47.15 ps (`signoff/pending`) |
+| `drf_top_eco` | SIGNOFF FAIL (electrical, slack, clocks; levels open on the slice's revision) | inc-2210, 206d9c4 | -- | its three rounds ran to their end for the first time: setup +10.45 ps, hold +2.04 ps (10 ps) by the third round's extraction, 18 pins over 90 ps before that round, mostly clock pins that the revision keeps. Its sign-off: 15 clock pins over 90 ps (worst 128.9 ps), hold -7.16 ps at FF on 152 scan-port endpoints, output setup -2.05 ps on 3, port-register skew 47.35 ps against 47.15 ps (now in `signoff/pending`); drc, equivalence and frozen pass; 3.18% of 22,976 cells changed (353 added, 280 resized, 98 moved) |
 
 - **Closed in this run, the top's slew** (`runs/top-setup.rst`): the installed global router gave M7 no free track over the partitions while M7 was the top of its range, and took the nets from the band below control to its north side round control's ends. Commit f5215f6 gives every global route of the top M8 in its range at no capacity and keeps the detailed router to M2 to M7; the nets now run over control on M7, as the plan has it. Pins over 120 ps after the top's third round: 0, against 26 in clean-1545 (25 at its sign-off). The first extraction's setup was worse (-59.7 ps against -29.9 ps, partly the trunk's clock to the south regions now 21 ps sooner), and the first two rounds mended it (+8.9 ps after the third).
 - **Open, the slice's revision slew** (`runs/eco.rst`): the second round's load split (commit dee659c) mended net10715; 2 pins stay at 91.8 ps on `clknet_4_2__leaf_clk_slice`, a clock net of the base that the revision neither reroutes by design nor drives harder in its last round.
@@ -43,7 +43,7 @@ An independent review of these changes against the requirements and the changed 
 
 `.ci/run` installs what the checks use and runs it. It runs, for every level, the sign-off command's lock, design, bench and mutant checks; the flow for `drf_slice` through global placement with its constraint, macro, supply, floorplan and scan checks; `signoff run --early` on every level; the floorplan check against a deliberately wrong orientation, which must fail; the four-state reset simulation, also with a reset too short, which must fail; the slice's gating simulation, also on three mutated copies of the RTL, which must fail; and the proofs that the top's two surviving mutants change no output (`tests/cases/mutants/proofs.sh`), each also run on a bad input on which it must fail. Run `ci-1350` (commit 5b98bf3) passed in 14 min 44 s, run `ci-1830` (commit 3d355b4) in 14 min 51 s, run `ci-2046` (commit 061d876) in 13 min 8 s, run `ci-0212` (commit 6fc0269, with the post-freeze changes) in 14 min 11 s, run `ci-0645` (commit e98a4e4, with the ECO stage, the top's crossing step and the gating simulation) in 21 min 59 s while routing and ECO runs used the other cores, and run `ci-0837` (commit 40203ef) in 23 min 10 s, run `ci-1330` (commit 2b7c265) in 8 min 23 s, run `ci-1404` (commit 8b009de) in 24 min 21 s run `ci-1829` (commit 1d4dd62, with the mutant proofs) in 24 min 9 s run `ci-0021` (commit 19675a1) in 23 min 16 s run `ci-0048` (commit 6e53c32) in 23 min 31 s run `ci-0211` (commit a11dbe3) in 22 min 59 s run `ci-0428` (commit ca969b3) in 21 min 14 s, run `ci-1420` (commit 08827a6, on the new machine) in 10 min 40 s, and run `ci-2124` (commit c4a665a, on the next new machine) in 9 min 30 s, the six before it while layout runs used 14 of the 15 cores, each on a clean clone with an empty HOME (`runs/ci.rst`).
 
-`make signoff` builds every level to its final layout, partitions first and the top on the partitions' routed views, runs the sign-off command on each level with `--record`, and then the project's own checks (`scripts/own_checks.sh`: flat timing at SS and FF, insertion and skew through the hierarchy at SS and FF, the IR-drop split, idle power, SLVT share, hold-buffer area, ECO headroom, the scan shift simulation and the four-state reset simulation). `make LEVEL-final` takes one level to `final.odb`, `final.gds`, `final.spef` and `final.v`. `make LEVEL-eco` runs the ECO stage, four rounds of `flow/eco_extract.tcl`, `flow/eco.tcl` and `flow/eco_route.tcl` (through `scripts/eco_route.sh`), on a routed level into `8_eco.odb`, keeping the wires of every net that a round does not touch; the final stage takes its result (`runs/eco.rst`). `eco/eco.mk` adds the next stepping's revision (hold uncertainty 10 ps, transition 90 ps): `make LEVEL-eco-final` runs three rounds with the patched constraints of `eco/` into `build/eco/LEVEL`, `make signoff-eco` signs it off with `signoff/LEVEL_eco.toml`, `make handoff` writes both revisions' views into `build/handoff` (each mode's SDC as plain SDC written from the final layout), and `make release` runs `make signoff` once with the sign-off command's release bars (`--release`), under which an open item fails; `make signoff` includes `signoff-eco`. None of these targets has run to its end yet. `make own-checks-bad` runs each own check on its bad input (`tests/cases/own_checks`). `make model` runs the Murphi models (Debian package rumur), outside CI. `scripts/reset_sim.sh` runs the four-state reset simulation in Icarus Verilog and `scripts/scan_sim.sh` the scan shift simulation through every chain. `scripts/gating_sim.sh` simulates the slice alone in Verilator and requires its first-level clock gate to pass exactly the edges after a reset or a bank's command, read or merge-read flag, and `tests/cases/gating/bad_inputs.sh` requires it to fail on mutated copies of the RTL.
+`make signoff` builds every level to its final layout, partitions first and the top on the partitions' routed views, runs the sign-off command on each level with `--record`, and then the project's own checks (`scripts/own_checks.sh`: flat timing at SS and FF, insertion and skew through the hierarchy at SS and FF, the IR-drop split, idle power, SLVT share, hold-buffer area, ECO headroom, the scan shift simulation and the four-state reset simulation). `make LEVEL-final` takes one level to `final.odb`, `final.gds`, `final.spef` and `final.v`. `make LEVEL-eco` runs the ECO stage, four rounds of `flow/eco_extract.tcl`, `flow/eco.tcl` and `flow/eco_route.tcl` (through `scripts/eco_route.sh`), on a routed level into `8_eco.odb`, keeping the wires of every net that a round does not touch; the final stage takes its result (`runs/eco.rst`). `eco/eco.mk` adds the next stepping's revision (hold uncertainty 10 ps, transition 90 ps): `make LEVEL-eco-final` runs three rounds with the patched constraints of `eco/` into `build/eco/LEVEL`, `make signoff-eco` signs it off with `signoff/LEVEL_eco.toml`, `make handoff` writes both revisions' views into `build/handoff` (each mode's SDC as plain SDC written from the final layout), and `make release` runs `make signoff` once with the sign-off command's release bars (`--release`), under which an open item fails; `make signoff` includes `signoff-eco`. In run inc-2210 the parts of `make signoff` ran as separate make commands (`runs/runs.rst`, note (15)), except `eco-own-checks`, which has not run; `make handoff` has written the partitions' base views only, and `make release` has not run. `make own-checks-bad` runs each own check on its bad input (`tests/cases/own_checks`). `make model` runs the Murphi models (Debian package rumur), outside CI. `scripts/reset_sim.sh` runs the four-state reset simulation in Icarus Verilog and `scripts/scan_sim.sh` the scan shift simulation through every chain. `scripts/gating_sim.sh` simulates the slice alone in Verilator and requires its first-level clock gate to pass exactly the edges after a reset or a bank's command, read or merge-read flag, and `tests/cases/gating/bad_inputs.sh` requires it to fail on mutated copies of the RTL.
 
 ## Tools
 
