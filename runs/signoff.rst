@@ -394,22 +394,22 @@ Own checks of the same layouts, run own-0628
 
 Run ``own-0628`` is ``THREADS=4 scripts/own_checks.sh`` at commit ca969b3 in the clean clone's folder, on the layouts above:
 
-================================================ ========================= ========
-Own check                                        figure                    verdict
-================================================ ========================= ========
-ECO headroom (slice / control / top)             0.98% / 0.46% / 2.24%     pass
-flat setup at SS                                 -0.5 ps (1 endpoint)      fail
-flat hold at FF                                  -2.3 ps (4 endpoints)     fail
-insertion through the hierarchy at SS            492.6 ps (595)            pass
-skew at SS / FF                                  111.3 / 104.8 ps (100)    fail
-the top's tree to the slices' / control's pin    256.5 to 269.4 / 233.5 ps fail
+================================================ ========================== ========
+Own check                                        figure                     verdict
+================================================ ========================== ========
+ECO headroom (slice / control / top)             0.98% / 0.46% / 2.24%      pass
+flat setup at SS                                 -0.5 ps (1 endpoint)       fail
+flat hold at FF                                  -2.3 ps (4 endpoints)      fail
+insertion through the hierarchy at SS            492.6 ps (595)             pass
+skew at SS / FF                                  111.3 / 104.8 ps (100)     fail
+the top's tree to the slices' / control's pin    256.5 to 269.4 / 233.5 ps  fail
 idle power, block (slice / control / top share)  15.6% (13.3 / 14.8 / 23.6) fail
-SLVT share (slice / control / top)               25.7 / 16.3 / 10.4%       pass
-hold-buffer area (slice / control / top)         1.87 / 0.79 / 5.85%       pass
-scan shift simulation                            36 of 36 chains           pass
-four-state reset simulation                      pass                      pass
-IR-drop split                                    not run                   --
-================================================ ========================= ========
+SLVT share (slice / control / top)               25.7 / 16.3 / 10.4%        pass
+hold-buffer area (slice / control / top)         1.87 / 0.79 / 5.85%        pass
+scan shift simulation                            36 of 36 chains            pass
+four-state reset simulation                      pass                       pass
+IR-drop split                                    not run                    --
+================================================ ========================== ========
 
 The IR-drop split reads the top's sign-off folder; it was to run after signoff-0627 and did not, since the machine was replaced. It is not a pass.
 
