@@ -141,6 +141,43 @@ proc ::eco_port_clock_moves {} {
   utl::info FLW 68 "$moved clock cells on clock ports move to the middle between the port and their loads"
 }
 
+# The constraints give the ports their budgets against the register nearest the clock's mean arrival
+# (at_mean_arrival in the sign-off command's SDC helpers), and that register is chosen when the
+# constraints are read. The rounds' session read them before the extraction, so the choice was made on
+# arrivals without wire. In run inc-2210 the top's third round took u_operand.g_entry[0].source[1217]_reg
+# (290.3 ps at FF once the extraction is read) where the sign-off, on the final layout, took
+# writeback_data[376]_reg (281.1 ps): the rounds timed the scan-in ports' hold 9.2 ps later than the
+# sign-off, +2.04 ps against -7.16 ps on 152 endpoints (scratch probe ref-0500 on the revision's final
+# database). In the revision's repair the extraction is read, after the nets named after an instance
+# take their suffix, before the constraints, and the session's later read of the same file is skipped
+if {$step eq "repair" && [info commands ::flw_eco_read_sdc] eq ""} {
+  set ::eco_early_spef $build_dir/[expr {[info exists ::env(ECO_SPEF)] ? $::env(ECO_SPEF) : "reports/$::env(ECO_OUT)_in.spef"}]
+  set ::eco_spef_reads {}
+  rename ::read_spef ::flw_eco_read_spef
+  proc ::read_spef {args} {
+    if {[lsearch -exact $::eco_spef_reads $args] >= 0} {
+      utl::info FLW 79 "read_spef $args: read before the constraints, not again"
+      return
+    }
+    lappend ::eco_spef_reads $args
+    return [uplevel 1 [list ::flw_eco_read_spef {*}$args]]
+  }
+  rename ::read_sdc ::flw_eco_read_sdc
+  proc ::read_sdc {args} {
+    if {![llength $::eco_spef_reads]} {
+      if {![file exists $::eco_early_spef]} {
+        utl::error FLW 80 "$::eco_early_spef is missing"
+      }
+      rename_clashing_nets
+      foreach corner {slow typical fast} {
+        ::read_spef -corner $corner $::eco_early_spef
+      }
+      utl::info FLW 81 "the extraction $::eco_early_spef is read before the constraints choose their reference registers"
+    }
+    return [uplevel 1 [list ::flw_eco_read_sdc {*}$args]]
+  }
+}
+
 # In the revision's last round a clock cell keeps its size. A new size changes the cell's pins, so the
 # router routes its clock net again and the branch behind it arrives earlier or later, which no round
 # after the last times: in trial rgr-1925 the slice's third round took clkbuf_4_2__f_clk_slice from
@@ -241,10 +278,72 @@ proc ::eco_load_splits {} {
   }
 }
 
+# In a round before the last, the driver of a clock net that still has a pin over the limit after the
+# rounds' sizing takes the size of its kind that gives its loads the lowest slew, where that is at
+# least 1 ps lower than its own size gives. The rounds' sizing takes only a size that brings every load
+# under the target (3% under the limit) and leaves the driver as it was when none does: in run inc-2210
+# the slice's clkbuf_4_2__f_clk_slice, a BUFx12f with four loads beside it and two 90 um north on M5,
+# kept its size through all three rounds, and its far loads stayed at 91.6 and 91.8 ps. On that run's
+# final layout and extraction a BUFx24 gives them 87.4 and 87.6 ps. The cell keeps its place and its
+# net, so the tree's topology is kept; its branch arrives a few ps sooner, which the next round's
+# extraction times and its hold repair sees. The last round keeps every clock cell's size (above)
+proc ::eco_clock_driver_sizes {} {
+  if {$::env(ECO_OUT) eq "8_eco"} {
+    return
+  }
+  with_output_to_variable report { report_check_types -max_slew -violators }
+  set nets {}
+  foreach line [split $report "\n"] {
+    if {![regexp {^(\S+)\s+([0-9.]+)\s+[0-9.]+\s+-[0-9.]+ \(VIOLATED\)} $line -> pin_name limit]} {
+      continue
+    }
+    set pin [get_pins -quiet $pin_name]
+    if {$pin eq ""} {
+      continue
+    }
+    set net [get_nets -quiet -of_objects $pin]
+    if {$net ne "" && [[sta::sta_to_db_net $net] getSigType] eq "CLOCK"} {
+      dict set nets [get_full_name $net] [list $net $limit]
+    }
+  }
+  set sized 0
+  dict for {net_name entry} $nets {
+    lassign $entry net limit
+    set drivers [get_pins -quiet -of_objects $net -filter "direction == output"]
+    if {[llength $drivers] != 1} {
+      continue
+    }
+    set inst [get_cells -of_objects [lindex $drivers 0]]
+    set master [get_property [get_lib_cells -of_objects $inst] name]
+    set loads [get_pins -quiet -of_objects $net -filter "direction == input"]
+    set inputs [get_pins -of_objects $inst -filter "direction == input"]
+    set input_before [pins_slew $inputs]
+    set best $master
+    set best_slew [pins_slew $loads]
+    set before $best_slew
+    foreach candidate [size_ladder $master] {
+      replace_cell $inst [lindex [get_lib_cells */$candidate] 0]
+      set slew [pins_slew $loads]
+      if {$slew < $best_slew - 1.0 && [pins_slew $inputs] <= max($limit, $input_before)} {
+        set best $candidate
+        set best_slew $slew
+      }
+    }
+    replace_cell $inst [lindex [get_lib_cells */$best] 0]
+    if {$best ne $master} {
+      incr sized
+      utl::info FLW 77 [format "clock cell %s on %s takes %s for %s: its loads from %.1f to %.1f ps" \
+        [get_full_name $inst] $net_name $best $master $before $best_slew]
+    }
+  }
+  utl::info FLW 78 "$sized clock cells on nets still over the limit take the size that gives their loads the lowest slew"
+}
+
 if {$step eq "repair" && [info commands ::flw_eco_repair_design] eq ""} {
   rename ::repair_design ::flw_eco_repair_design
   proc ::repair_design {args} {
     ::eco_port_clock_moves
+    ::eco_clock_driver_sizes
     if {$::env(ECO_OUT) eq "8_eco_2"} {
       ::eco_load_splits
     }
