@@ -278,72 +278,82 @@ proc ::eco_load_splits {} {
   }
 }
 
-# In a round before the last, the driver of a clock net that still has a pin over the limit after the
-# rounds' sizing takes the size of its kind that gives its loads the lowest slew, where that is at
-# least 1 ps lower than its own size gives. The rounds' sizing takes only a size that brings every load
-# under the target (3% under the limit) and leaves the driver as it was when none does: in run inc-2210
-# the slice's clkbuf_4_2__f_clk_slice, a BUFx12f with four loads beside it and two 90 um north on M5,
-# kept its size through all three rounds, and its far loads stayed at 91.6 and 91.8 ps. On that run's
-# final layout and extraction a BUFx24 gives them 87.4 and 87.6 ps. The cell keeps its place and its
-# net, so the tree's topology is kept; its branch arrives a few ps sooner, which the next round's
-# extraction times and its hold repair sees. The last round keeps every clock cell's size (above)
-proc ::eco_clock_driver_sizes {} {
-  if {$::env(ECO_OUT) eq "8_eco"} {
+# In the slice's first round, a clock buffer whose net has a load over the limit moves to the middle of
+# its loads. The slice's clkbuf_4_2__f_clk_slice, a BUFx12f, stands beside four of its six loads, and its
+# other two, a leaf buffer and bank 2's tag gate, are 90 um north on M5; they stayed at 91.6 and 91.8 ps
+# through all three rounds of run inc-2210. Sizing it was tried first (run rev-0520): a BUFx24 gives them
+# 87.6 ps on the same wires, but the new pins send the net to the router again, and it came back with
+# 13.4 um of M3 and 9.7 um of M6 beside 87.8 um of M5, 25% more resistance, and 105.1 ps. At the middle
+# each side has about 50 um, which leaves room for a worse route. The move keeps the tree's topology;
+# the loads beside the old place come some ps later and the far ones sooner, which the second and third
+# rounds' extractions time and their hold repair sees. The move is made only in the first round and at
+# the slice: the top's trunk buffers set the balance between the partitions' pins and never move, and
+# the top's clkbuf_2_1_0_clk_core_north would go some 100 um north to its nine gate copies and move the
+# north port registers' clock, where the port-skew limit has no room left (47.35 ps against 47.15 ps in
+# inc-2210). Control's revision passes without it
+proc ::eco_clock_driver_moves {} {
+  if {$::env(ECO_OUT) ne "8_eco_1" || $::level ne "drf_slice"} {
     return
   }
+  set block [ord::get_db_block]
   with_output_to_variable report { report_check_types -max_slew -violators }
   set nets {}
   foreach line [split $report "\n"] {
-    if {![regexp {^(\S+)\s+([0-9.]+)\s+[0-9.]+\s+-[0-9.]+ \(VIOLATED\)} $line -> pin_name limit]} {
+    if {![regexp {^(\S+)\s+[0-9.]+\s+[0-9.]+\s+-[0-9.]+ \(VIOLATED\)} $line -> pin_name]} {
       continue
     }
     set pin [get_pins -quiet $pin_name]
-    if {$pin eq ""} {
+    if {$pin eq "" || [get_property $pin direction] ne "input"} {
       continue
     }
     set net [get_nets -quiet -of_objects $pin]
     if {$net ne "" && [[sta::sta_to_db_net $net] getSigType] eq "CLOCK"} {
-      dict set nets [get_full_name $net] [list $net $limit]
+      dict set nets [get_full_name $net] $net
     }
   }
-  set sized 0
-  dict for {net_name entry} $nets {
-    lassign $entry net limit
-    set drivers [get_pins -quiet -of_objects $net -filter "direction == output"]
-    if {[llength $drivers] != 1} {
-      continue
-    }
-    set inst [get_cells -of_objects [lindex $drivers 0]]
-    set master [get_property [get_lib_cells -of_objects $inst] name]
-    set loads [get_pins -quiet -of_objects $net -filter "direction == input"]
-    set inputs [get_pins -of_objects $inst -filter "direction == input"]
-    set input_before [pins_slew $inputs]
-    set best $master
-    set best_slew [pins_slew $loads]
-    set before $best_slew
-    foreach candidate [size_ladder $master] {
-      replace_cell $inst [lindex [get_lib_cells */$candidate] 0]
-      set slew [pins_slew $loads]
-      if {$slew < $best_slew - 1.0 && [pins_slew $inputs] <= max($limit, $input_before)} {
-        set best $candidate
-        set best_slew $slew
+  set moved 0
+  dict for {net_name net} $nets {
+    set db_net [sta::sta_to_db_net $net]
+    set drivers {}
+    set xs {}
+    set ys {}
+    foreach iterm [$db_net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        lappend drivers [$iterm getInst]
+      } elseif {[$iterm isInputSignal]} {
+        lassign [$iterm getAvgXY] found x y
+        if {$found} {
+          lappend xs $x
+          lappend ys $y
+        }
       }
     }
-    replace_cell $inst [lindex [get_lib_cells */$best] 0]
-    if {$best ne $master} {
-      incr sized
-      utl::info FLW 77 [format "clock cell %s on %s takes %s for %s: its loads from %.1f to %.1f ps" \
-        [get_full_name $inst] $net_name $best $master $before $best_slew]
+    if {[llength $drivers] != 1 || ![llength $xs]} {
+      continue
     }
+    set driver [lindex $drivers 0]
+    if {![string match clkbuf_* [$driver getName]] || [string match clkbuf_trunk_* [$driver getName]] ||
+        ![string match BUF* [[$driver getMaster] getName]]} {
+      continue
+    }
+    set x [expr {([tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$xs]) / 2}]
+    set y [expr {([tcl::mathfunc::min {*}$ys] + [tcl::mathfunc::max {*}$ys]) / 2}]
+    lassign [$driver getLocation] driver_x driver_y
+    if {abs($x - $driver_x) + abs($y - $driver_y) <= [block_dbu 10.0]} {
+      continue
+    }
+    $driver setLocation $x $y
+    incr moved
+    utl::info FLW 77 "clock buffer [$driver getName] on $net_name moves from ($driver_x, $driver_y) to ($x, $y) dbu, the middle of its loads"
   }
-  utl::info FLW 78 "$sized clock cells on nets still over the limit take the size that gives their loads the lowest slew"
+  utl::info FLW 78 "$moved clock buffers on nets over the limit move to the middle of their loads"
 }
 
 if {$step eq "repair" && [info commands ::flw_eco_repair_design] eq ""} {
   rename ::repair_design ::flw_eco_repair_design
   proc ::repair_design {args} {
     ::eco_port_clock_moves
-    ::eco_clock_driver_sizes
+    ::eco_clock_driver_moves
     if {$::env(ECO_OUT) eq "8_eco_2"} {
       ::eco_load_splits
     }
