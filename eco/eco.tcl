@@ -278,8 +278,8 @@ proc ::eco_load_splits {} {
   }
 }
 
-# In the slice's first round, a clock buffer whose net has a load over the limit moves to the middle of
-# its loads. The slice's clkbuf_4_2__f_clk_slice, a BUFx12f, stands beside four of its six loads, and its
+# In the slice's first round, a clock buffer that stands among its loads, on a net with a load over the
+# limit, moves to the middle of its loads. The slice's clkbuf_4_2__f_clk_slice, a BUFx12f, stands beside four of its six loads, and its
 # other two, a leaf buffer and bank 2's tag gate, are 90 um north on M5; they stayed at 91.6 and 91.8 ps
 # through all three rounds of run inc-2210. Sizing it was tried first (run rev-0520): a BUFx24 gives them
 # 87.6 ps on the same wires, but the new pins send the net to the router again, and it came back with
@@ -336,10 +336,17 @@ proc ::eco_clock_driver_moves {} {
         ![string match BUF* [[$driver getMaster] getName]]} {
       continue
     }
+    # only a buffer that stands among its loads: one away from them all would hand its wire to its
+    # input net (the slice's bank 0 macro-gate buffer, 85 um from its loads, in the first try of this rule)
+    set margin [block_dbu 10.0]
+    lassign [$driver getLocation] driver_x driver_y
+    if {$driver_x < [tcl::mathfunc::min {*}$xs] - $margin || $driver_x > [tcl::mathfunc::max {*}$xs] + $margin ||
+        $driver_y < [tcl::mathfunc::min {*}$ys] - $margin || $driver_y > [tcl::mathfunc::max {*}$ys] + $margin} {
+      continue
+    }
     set x [expr {([tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$xs]) / 2}]
     set y [expr {([tcl::mathfunc::min {*}$ys] + [tcl::mathfunc::max {*}$ys]) / 2}]
-    lassign [$driver getLocation] driver_x driver_y
-    if {abs($x - $driver_x) + abs($y - $driver_y) <= [block_dbu 10.0]} {
+    if {abs($x - $driver_x) + abs($y - $driver_y) <= $margin} {
       continue
     }
     $driver setLocation $x $y
