@@ -1,7 +1,7 @@
 Mirach-RF integration notes
 ===========================
 
-``drf_top`` is the vector register file of one processing block, delivered as a hard macro of 602.75 x 248.67 um with its four lane slices and its control partition inside. A chip with 132 SMs places 528 copies. Its ports and registers are specified in the interface document and its design in the specification. A measured figure here names the run that made it, and the records of those runs are kept with the project. Every other figure is a planned value.
+``drf_top`` is the vector register file of one processing block, delivered as a hard macro of 599.18 x 248.67 um (run inc-2210) with its four lane slices and its control partition inside. A chip with 132 SMs places 528 copies. Its ports and registers are specified in the interface document and its design in the specification. A measured figure here names the run that made it, and the records of those runs are kept with the project. Every other figure is a planned value.
 
 Revisions
 ---------
@@ -58,16 +58,16 @@ Clock         Side     Source                                     ``func``     `
 ``csr_clk`` is asynchronous to ``clk``, and the register port's signals are timed to ``csr_clk``, which enters beside them on the west edge. Neither clock is divided inside the block. The insertion delay from ``clk`` to the block's sinks is planned at most 595 ps, with at most 100 ps of skew through the hierarchy.
 
 =============================================== ================== ================== ==================
-Base revision, ``clk`` (run own-0628)           SS                 TT                 FF
+Base revision, ``clk`` (run inc-2210)           SS                 TT                 FF
 =============================================== ================== ================== ==================
-insertion through the hierarchy, latest sink    492.6 ps           not measured       356.5 ps
-skew through the hierarchy                      111.3 ps           not measured       104.8 ps
-the top's tree to the slices' clock pins        256.5 to 269.4 ps  not measured       193.7 to 204.9 ps
-the top's tree to control's clock pin           233.5 ps           not measured       155.6 ps
-insertion inside a slice / control (mean)       223.3 / 190.1 ps   not measured       151.6 / 117.8 ps
+insertion through the hierarchy, latest sink    461.6 ps           not measured       331.4 ps
+skew through the hierarchy                      89.9 ps            not measured       85.9 ps
+the top's tree to the slices' clock pins        220.3 to 238.4 ps  not measured       170.2 to 179.8 ps
+the top's tree to control's clock pin           224.0 ps           not measured       149.3 ps
+insertion inside a slice / control (mean)       223.5 / 190.1 ps   not measured       151.6 / 117.8 ps
 =============================================== ================== ================== ==================
 
-These are the own clock check's figures on the top's layout of runs top-0023 and top-0427 with the partitions' layouts of record (commit ca969b3). The insertion is inside its 595 ps. The skew is 11.3 ps over its 100 ps at SS and 4.8 ps over at FF, and the top's tree reaches the slices 6.5 to 19.4 ps later than its 250 ps budget at SS. The top's mean clock arrival at its port registers is 467.9 ps at SS by the final stage's report. The ECO revision keeps the clock tree of the base, and its figures have not been measured. The skew is over its budget, and the top's layout is not signed off. The chip should take these figures as provisional.
+These are the own clock check's figures on inc-2210's layouts (``runs/signoff.rst``, "Own checks of run inc-2210"). The insertion is inside its 595 ps, the skew inside its 100 ps, and the top's tree reaches the slices inside its 250 ps budget at SS. The top's mean clock arrival at its port registers is 434.8 ps at SS in the base and 457.6 ps in the ECO revision, by each final stage's report (``reports/clock_latency.txt``). The ECO revision keeps the base's clock tree, whose wires on the trunk carry more coupling from the revision's new nets; its own clock figures have not been measured with the own check.
 
 The chip's tree should balance the block's ``clk`` pin against the other sinks of the SM with the insertion delay of the Liberty view at each corner. The block's constraints count every port delay from the mean clock arrival at the block's port registers, so skew between the chip's registers and the block's ``clk`` pin comes out of the outside budgets in the port timing table. The block's own skew is held inside the block and is not left to the chip.
 
@@ -151,16 +151,16 @@ east      none
 
 On the south edge lane L's bits of ``opd_a``, ``opd_b``, ``opd_c`` and ``wb_data`` stand under lane slice L/4, slice 0 at the west end. The chip's lanes should therefore sit south of the block in the same order. The 2,097 south pins take about 0.26 um of edge each.
 
-Pins on the north and south edges are on M5 and those on the west edge on M4. The block's signal routing reaches M7, and M8 and M9 carry only the power grid. The outline of run signoff-1831 is 602.75 x 248.67 um, with the core 1.08 um inside the die edge on every side. Both revisions have the same outline and pins, which the sign-off command's frozen check holds for the ECO revision. Exact pin positions come with the LEF.
+Pins on the north and south edges are on M5 and those on the west edge on M4. The block's signal routing reaches M7, and M8 and M9 carry only the power grid. The outline of run inc-2210 is 599.18 x 248.67 um (148,999 um2 against the 149,890 um2 goal), with the core 1.08 um inside the die edge on every side. Both revisions have the same outline and pins, which the sign-off command's frozen check holds for the ECO revision. Exact pin positions come with the LEF.
 
 Power
 -----
 
 The supplies are ``VDD`` and ``VSS``, with the block's supply pins on M9. The block's grid has straps on M7 (0.544 um at a 10.8 um pitch), M8 and M9 (1.6 um at 21.6 um) above the partitions' own grids, which end on M6. The partitions' supply pins are on M6 and the memories' on M4. The ECO revision keeps the base's grid wire for wire.
 
-The planned bump plan puts each rail's bumps on a grid 50 um apart, about 11 x 4 bumps of each rail over the block, with a bump of each rail over every slice's macro row, the densest part of the block. The drop analysis of run signoff-1831 did not use these bumps: it fed each rail over every one of its M9 straps, which is what the sign-off command does when no sources are given. Its drop of 1.65% on VDD and 1.55% on VSS, against the top's share of 2.4%, therefore holds only for a supply that reaches every strap, and the drop from the planned bumps has not been analysed yet.
+The planned bump plan puts each rail's bumps on a grid 50 um apart, about 11 x 4 bumps of each rail over the block, with a bump of each rail over every slice's macro row, the densest part of the block. The drop analysis of run inc-2210 did not use these bumps: it fed each rail over every one of its M9 straps, which is what the sign-off command does when no sources are given. Its drop of 1.64% on VDD and 1.55% on VSS, against the top's share of 2.4%, therefore holds only for a supply that reaches every strap, and the drop from the planned bumps has not been analysed yet.
 
-The block's static drop limit is 3% per rail, counted from its bumps to its cells, of which the top's grid takes 2.4% and each partition 0.6% (slice 0.345% and control 0.552% in run signoff-1405). The package and bump drop outside the block are the chip's. The macros are taken as 4 mW for each ``fakeram_256x128`` and 1 mW for the ``fakeram7_256x32``, 65 mW in all, an estimate. Power at the workload at TT was 160.6 mW in run signoff-1831, partitions included. The idle figure is planned at no more than 15% of full load.
+The block's static drop limit is 3% per rail, counted from its bumps to its cells, of which the top's grid takes 2.4% and each partition 0.6% (slice 0.345% and control 0.552% in run signoff-1405). The package and bump drop outside the block are the chip's. The macros are taken as 4 mW for each ``fakeram_256x128`` and 1 mW for the ``fakeram7_256x32``, 65 mW in all, an estimate. Power at the workload at TT was 161.3 mW in run inc-2210, partitions and the memories' estimates included. The idle figure is required at no more than 15% of full load for the block's standard cells; run inc-2210's own check gives 15.5%, over the requirement (``runs/signoff.rst``, "Idle power: where the block's 15.5% goes").
 
 Scan
 ----
@@ -185,13 +185,12 @@ Register port
 
 The register port is a four-phase request and acknowledge on ``csr_clk``. The requester sets ``csr_write``, ``csr_addr`` and ``csr_wdata`` and raises ``csr_req``, the block raises ``csr_ack`` with ``csr_rdata`` valid for a read, the requester lowers ``csr_req`` and the block lowers ``csr_ack``. The requester holds its outputs stable from raising ``csr_req`` until ``csr_ack`` falls, because they cross to ``clk`` without synchronizers. The registers (status, sticky errors, configuration and a scratch register) are listed in the interface document (Registers).
 
-Not yet measured
-----------------
+Status, and what is not yet measured
+------------------------------------
 
-The base revision's partitions pass sign-off on their layouts of record (runs signoff-2051 and signoff-2159). The top does not yet pass (run signoff-0627). Its setup misses by 0.47 ps on one endpoint, and 29 pins are over 120 ps. Skew through the hierarchy is over its budget (run own-0628). Control's revision passes sign-off (run signoff-2338). The slice's revision passes everything except slew: 9 pins are over 90 ps (run signoff-0607). The top's revision has not been built. Not yet delivered or measured, for either revision unless named:
+The block is not signed off. By the sign-off command: the base revision passes at all three levels (run inc-2210: ``drf_ctrl``, ``drf_slice`` and ``drf_top`` SIGNOFF PASS). In the ECO revision the slice passes (run rev-0548), control misses setup by 4.15 ps on 8 endpoints (run rev-0548), and the top's revision has 14 to 15 clock pins over 90 ps on the trunk and the free branch's gate copies, which only a tree built for 90 ps in the base can mend (``signoff/pending``; ``runs/eco.rst``). Idle power is over its limit (15.5% against 15%). The views of both revisions at every level were written from the final layouts of runs inc-2210 and rev-0548 (runs handoff-0546 and handoff-0813); the ECO revision's views are of layouts that are not signed off. Not yet delivered or measured, for either revision unless named:
 
-* the views above and the ECO revision's sign-off runs,
-* insertion and skew at TT, and any clock figure of the ECO revision,
+* insertion and skew at TT, and the ECO revision's clock figures by the own check,
 * the drop from the planned bumps,
-* idle power, and power of the ECO revision,
+* power of the ECO revision,
 * a scan shift simulation of the ECO revision.

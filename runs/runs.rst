@@ -177,6 +177,12 @@ inc-2210        dee659c   drf_top    ECO round 3      +8.9         0            
 inc-2210        206d9c4   drf_top    sign-off         +8.9         0            0         +5.3   --         0      PASS
 inc-2210        dee659c   drf_top    revision round 3 +10.5        0            0         +2.0   --         0      -- (5)
 inc-2210        206d9c4   drf_top    revision s-off   -2.1         -4.6         3         -7.2   --         0      FAIL (5)
+rev-0548        975925c   drf_slice  revision round 3 +10.4        0            0         +1.3   --         0      -- (5)
+rev-0548        ed3f647   drf_slice  revision s-off   +6.3         0            0         +1.8   --         0      PASS (16)
+rev-0548        975925c   drf_ctrl   revision round 3 -4.2         -23.2        8         +2.0   --         0      -- (5)
+rev-0548        975925c   drf_ctrl   revision s-off   -4.1         -23.2        8         +2.0   --         0      FAIL (16)
+trunk-0519      (tree)    drf_top    clock tree       +10.9        0            0         +5.2   --         --     (17)
+trunk-0519      (tree)    drf_top    global route     +2.3         0            0         +5.4   0          --     --
 =============== ========= ========== ================ ============ ============ ========= ====== ========== ====== ===================
 
 (12) Run ``clean-1545`` is ``make -k -j2 THREADS=7 signoff`` on a clean clone of commit 4f40391 with an empty build folder, on a new machine, begun at 15:44 on 2026-12-22. Every stage of every level ran at that one commit. The partitions' rows, base and revision, equal clean-0920's to the 0.1 ps, and the sign-off command wrote the same figures into ``signoff.csv``. The top's rounds ran commit 08827a6's halfway repeater for the first time: 17, 24 and 19 repeaters, and 34, 35 and 26 pins over 120 ps after the rounds (``top-setup.rst``). The fourth round, the top's final stage and sign-off, the top's revision and the own checks were still running when this was written.
@@ -186,6 +192,10 @@ inc-2210        206d9c4   drf_top    revision s-off   -2.1         -4.6         
 (14) Runs ``topfix-2118`` and ``topfix-2118b`` are the top's first revision repair step (``eco/eco.tcl`` with ``ECO_STEP=repair``, seven threads) in a scratch folder on clean-1545's inputs for that step (the top's final layout, its extraction, the partitions' revision views), with commits daf0350 and c4a665a. The first stopped with ``FLW-0074``; the second ended normally (``top-setup.rst``). No route followed.
 
 (15) Run ``inc-2210`` is ``make signoff`` on a clean clone of commit f5215f6 (``/var/cache/mirach-rf/src2``), brought to commit dee659c at 22:20, before any step that reads the one file changed between them (``eco/eco.tcl``, read by the revisions only), and to commit 206d9c4 (``signoff/pending`` only) before the top's sign-off. Its build folder was a copy of clean-1545's without the sign-off folder, so a stage whose inputs' content was unchanged was kept. The partitions' ECO rounds ran again (``flow/eco.tcl`` had changed in daf0350 and c4a665a) and wrote databases, netlists, parasitics and pictures byte for byte equal to clean-1545's; control's revision came out equal too. The make command was stopped and started again three times to order its jobs: with three jobs the router sessions (12 to 18 GB each) took more than the machine's 47 GB, and the kernel stopped a scratch route; with two, the partitions' revision and sign-off jobs held both slots while the top waited. The top's chain then ran as one ``make -j1 THREADS=7`` and the partitions' revisions and sign-offs as another, and the top's sign-off and own checks after both. Each level's rows give the round's own extraction (``FLW-0057``) or the sign-off command's figures; the top's fourth round, with no pin over the limit and setup met before it, added 2 hold buffers and nothing else.
+
+(16) Run ``rev-0548`` is the three revisions again, on a clean clone of commit 975925c in inc-2210's build folder, so that every base stage was kept and only the revisions ran (``runs/eco.rst``, "The revisions in run rev-0548"); begun 05:48 on 2026-12-23. The slice's sign-off first failed on a stale pending row only and ran again at commit ed3f647. The revisions' round rows are the route session's own report, which still reads the constraints before its extraction; ``runs/eco.rst`` gives the figures as the next round reads them.
+
+(17) Run ``trunk-0519`` is a trial of the top's base in a scratch folder (``/var/cache/mirach-rf/clean3``, the partitions' base layouts of inc-2210) with the trunk's repeaters at most 100 um apart instead of 160 um (``clock_repeater_distance`` in ``flow/drf_top.tcl``), from synthesis to global route and then through detailed routing (``runs/top-setup.rst``). Its tree stage put the slices' clock pins at 226.0 to 229.7 ps at SS by the placement estimate (211.7 to 224.3 ps in inc-2210).
 
 (1) Flops behind always-enabled clock gates were not timed: OpenSTA drops an ASAP7 ICG's clock arc once its enable is tied high. The flow now reads library copies without those arc conditions (``flow/kit.tcl``).
 

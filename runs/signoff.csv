@@ -23,18 +23,18 @@ drf_ctrl_eco,bench_idle_to_ns,1934.7
 drf_ctrl_eco,bench_steady_from_ns,1569.7
 drf_ctrl_eco,bench_steady_to_ns,4398.7
 drf_ctrl_eco,bench_throughput_pct,85.3
-drf_ctrl_eco,cell_area_um2,4367.4
+drf_ctrl_eco,cell_area_um2,4369
 drf_ctrl_eco,core_area_um2,8324.48
 drf_ctrl_eco,die_area_um2,8751.5
 drf_ctrl_eco,excepted_endpoints,0
 drf_ctrl_eco,exceptions,2
-drf_ctrl_eco,hold_slack_ns,0.00083
+drf_ctrl_eco,hold_slack_ns,0.00197
 drf_ctrl_eco,period_ns,0.943
-drf_ctrl_eco,power_mw,11.3295
-drf_ctrl_eco,setup_slack_ns,0.001553
+drf_ctrl_eco,power_mw,11.3315
+drf_ctrl_eco,setup_slack_ns,-0.004148
 drf_ctrl_eco,synth_cells,29131
 drf_ctrl_eco,timed_endpoints,18688
-drf_ctrl_eco,wire_length_um,203901
+drf_ctrl_eco,wire_length_um,203955
 drf_slice,bench_first_operand_cycles,6
 drf_slice,bench_idle_from_ns,48.7
 drf_slice,bench_idle_to_ns,1934.7
@@ -59,18 +59,18 @@ drf_slice_eco,bench_idle_to_ns,1934.7
 drf_slice_eco,bench_steady_from_ns,1569.7
 drf_slice_eco,bench_steady_to_ns,4398.7
 drf_slice_eco,bench_throughput_pct,85.3
-drf_slice_eco,cell_area_um2,5448.62
+drf_slice_eco,cell_area_um2,5449.8
 drf_slice_eco,core_area_um2,20677.7
 drf_slice_eco,die_area_um2,21303.8
 drf_slice_eco,excepted_endpoints,0
 drf_slice_eco,exceptions,2
-drf_slice_eco,hold_slack_ns,0.001856
+drf_slice_eco,hold_slack_ns,0.001795
 drf_slice_eco,period_ns,0.943
-drf_slice_eco,power_mw,34.4413
-drf_slice_eco,setup_slack_ns,0.007333
+drf_slice_eco,power_mw,34.4452
+drf_slice_eco,setup_slack_ns,0.006305
 drf_slice_eco,synth_cells,34390
 drf_slice_eco,timed_endpoints,22584
-drf_slice_eco,wire_length_um,378929
+drf_slice_eco,wire_length_um,378914
 drf_top,bench_first_operand_cycles,6
 drf_top,bench_idle_from_ns,48.7
 drf_top,bench_idle_to_ns,1934.7
@@ -96,16 +96,16 @@ drf_top_eco,bench_idle_to_ns,1934.7
 drf_top_eco,bench_steady_from_ns,1569.7
 drf_top_eco,bench_steady_to_ns,4398.7
 drf_top_eco,bench_throughput_pct,85.3
-drf_top_eco,cell_area_um2,3485.07
+drf_top_eco,cell_area_um2,3509.46
 drf_top_eco,core_area_um2,147172
 drf_top_eco,die_area_um2,148999
 drf_top_eco,excepted_endpoints,308
 drf_top_eco,exceptions,15
-drf_top_eco,hold_slack_ns,-0.00716
+drf_top_eco,hold_slack_ns,0.00202
 drf_top_eco,max_delays_ns,15.943
 drf_top_eco,period_ns,0.943
-drf_top_eco,power_mw,162.205
-drf_top_eco,setup_slack_ns,-0.002051
+drf_top_eco,power_mw,162.299
+drf_top_eco,setup_slack_ns,0.022243
 drf_top_eco,synth_cells,22976
 drf_top_eco,timed_endpoints,22184
-drf_top_eco,wire_length_um,325744
+drf_top_eco,wire_length_um,326090

@@ -436,3 +436,27 @@ four-state reset simulation                      no unknown over 300 cycles     
 ================================================ ============================== ========
 
 Against own-0628 (commit ca969b3, an older top layout), flat timing, skew and the top's tree to the slices' pins now pass; their causes were not read path by path here. The top's tree to the slices' pins came down from 256.5 to 269.4 ps to 220.3 to 238.4 ps with the trunk's wires now routed over control and the slices where its estimate had them (``runs/top-setup.rst``), which is the likely reason for the three; that was reasoned, not measured leg by leg. Idle power is still over, by 0.5 points of the block's share, with the top's own cells at 23.4%. The revision's own checks (``eco-own-checks``) were not run.
+
+Idle power: where the block's 15.5% goes
+-----------------------------------------
+
+Read from the power check's table of instances (``power/instances.tsv``) of inc-2210's own-check windows (``build/own_checks/power``, TT, standard cells only, macros out), grouped by instance name in a scratch script. The block idles at 12.30 mW against 79.17 mW at full load; 15% would be 11.87 mW, 0.43 mW less.
+
+=============================================================================== ===== =====
+Group (idle window)                                                             cells mW
+=============================================================================== ===== =====
+slice: leaf buffers of the free branch (``clkbuf_leaf_*_clk_free_root``, BUFx8) 86    0.937
+slice: upper buffers of the free branch                                         12    0.250
+slice: clock gates (leaf copies and partition gates)                            604   0.234
+slice: collector hit registers                                                  --    0.128
+slice: all standard cells (one of four copies)                                  --    1.818
+control: all standard cells                                                     --    1.215
+top: write-back capture registers (``writeback_data``)                          --    0.682
+top: free branch gate copies (``u_gate_free.u_icg_copy*``)                      --    0.523
+top: south regions' tree buffers (``clk_core_south*``)                          --    0.697
+top: all standard cells                                                         --    3.815
+=============================================================================== ===== =====
+
+Four slices take 7.27 mW of the 12.30 mW, and more than half of each slice's share is the free branch's tree, which toggles every cycle while every leaf gate below it is closed: 86 BUFx8 leaf buffers drive two or three leaf gate copies each (0.551 mW internal, 0.386 mW switching), beside 65 balancing loads (INVx4) that the tree builder added. In signoff-1831, before the leaf copies were grouped by location, the slice idled at 7.4% of its full load; it is 13.3% now. The top's own cells idle at 23.4%: its port capture registers are ungated by the plan (R17) and clock every cycle.
+
+Trial ``cts-0527`` built the slice's tree again from inc-2210's placed database in a scratch folder, once as the flow does and once with BUFx4 as the leaf buffer of the tree builder's sink clusters (``-sink_clustering_buffer``), and read the tree's power at TT with the placement estimate and OpenSTA's default activity: the free branch's buffers went from 0.637 to 0.480 mW, the balancing loads from 79 cells (0.050 mW) to 15 (0.012 mW), and the gated branch's buffers from 1.754 to 1.466 mW. Scaled to the window's figures that is some 0.25 mW a slice, about 1 mW for the block, enough for the target if it holds on the routed layout. Global route of that tree (the flow's stage in the same folder) gave setup **-28.0 ps** at SS (TNS -1,638 ps) against +0.6 ps for the flow's tree, so the change was not taken; its paths were not read. Idle power stays open.

@@ -233,3 +233,20 @@ after round 3: pins over 120 ps        26                 0
 The first extraction's setup was worse, and read on its worst path (a scratch session with the round's libraries, constraints and parasitics on both layouts): ``u_ctrl/opd_sel[3]`` through the crossing chain ``cross101`` and the operand stage's select fan-out to ``u_operand.g_entry[0].source[549]_reg``, -5.2 ps in clean-1545 and -59.7 ps here. Of the 54.5 ps, 22.0 ps is in the required time, since the capture clock comes 21.1 ps sooner: the trunk's wire from ``clkbuf_trunk_root`` at the clock pin to ``clkbuf_trunk_centre`` below control now runs straight over control (17.5 fF on the root's output against 35.0 fF, slew at the centre buffer 50.1 ps against 92.5 ps), so the south regions' clock comes 21.1 ps sooner while control's leg, which does not cross control, is as it was. The tree stage balances the trunk on the placement estimate of its wires, which does not see control's outline, so this wire is now closer to what the trunk was balanced on; how the trunk's balance came out is read by the own checks below. The other 32.6 ps is in the arrival: the data path is 35.7 ps slower, most of it on the crossing chain's legs (``cross101_4/A`` at 103.1 ps of slew and 32.8 ps of wire against 58.4 and 17.7 ps), and the launch clock 3.1 ps sooner. The first round's sizing mended it: setup -3.44 ps on 6 endpoints after it, and +8.53 ps after the second. The crossing nets of one load that made the slew open item went over control: 4 pins over 120 ps after the first round against 34 (``place11213/A`` at 149.3 ps, ``u_slice2/cmd_row[12]``, ``place11214/Y`` and ``place11098/A``; where their nets run was not read), and none after the third.
 
 The fourth round, with setup met and no pin over the limit before it, added 2 hold buffers and nothing else. The sign-off command on the final layout (inc-2210's sign-off step, ``signoff run signoff/drf_top.toml --record -j 4`` at commit 206d9c4, begun 02:07) gave **SIGNOFF PASS** for ``drf_top``, the first at the top: 28 items passed, among them electrical (13 of 13: no pin over 120 ps at SS, TT or FF in either mode), slack at every corner in both modes (setup +8.9 ps, hold +5.3 ps), routing (wire on M7 5,489 um, on M8 and M9 none), drc (0 violations on 300 of the die's 1,500 windows; 154,747 markers in 21 rules that stock blocks break too, not judged), lvs, ir (1.64%), equivalence, mutants and gatesim. A first sign-off of the same layout at commit dee659c was stopped after its electrical item failed on the pending row alone (``nothing fails under the pending row drf_top:electrical: remove the row``); commit 206d9c4 removed the row.
+
+Trial trunk-0519: the trunk's repeaters at most 100 um apart
+------------------------------------------------------------
+
+The top's revision keeps the base's clock tree, and its trunk pins and the free branch's gate copies stay over 90 ps (``runs/eco.rst``, "The revisions in run rev-0548"): ``clkbuf_trunk_west`` drives the north-west region's pad chain 145 um west, slice 0's and slice 1's legs and the strip's first repeater from one BUFx24, and ``clkbuf_trunk_centre`` drives both 151.6 um legs to the west and east junctions. Trial ``trunk-0519`` builds the top's base again in a scratch folder (``/var/cache/mirach-rf/clean3``, a clone of commit c715132 with inc-2210's partition layouts) with ``clock_repeater_distance`` at 100 um instead of 160 um in ``flow/drf_top.tcl``, so that the legs from the root to the centre (150.3 um), from the centre to the west and east junctions (151.6 um) and from the west junction to the north-west region (145 um) each take a repeater halfway. It ran from synthesis to global route (05:19 to 05:30), then detailed route (06:33 to 06:57).
+
+====================================== ==================== ====================
+Figure                                 inc-2210             trunk-0519
+====================================== ==================== ====================
+slices' clock pins, tree stage, SS     211.7 to 224.3 ps    226.0 to 229.7 ps
+control's clock pin, tree stage, SS    231.3 ps (7 pads)    237.7 ps (8 pads)
+pads on the trunk                      30                   22
+setup / hold, global route             +3.87 / +5.58 ps     +2.32 / +5.41 ps
+overflow, global route                 0                    0
+====================================== ==================== ====================
+
+Read on the detailed route with its extraction and a 85 ps limit (a scratch session), no trunk pin is over 85 ps; the free branch's gate copies still are, on ``clknet_2_3_0_clk_core_north`` (10 copies, 123.8 to 135.4 ps) and ``clknet_2_1_0_clk_core_north`` (9 copies, 104.1 to 121.7 ps), whose drivers stand some 70 um south of them. The base's rounds move such a buffer to the middle of its sinks only when a sink is over the base's 120 ps, which ``clknet_2_1_0`` never was. The trial's rounds therefore ran with a lower target for clock pins at the top (a buffer whose clock loads are over 81 ps, 10% under the next stepping's limit, moves to the middle of its sinks; a change to ``flow/eco.tcl`` in the scratch clone), and the first round moved both buffers, ``clkbuf_2_3_0_clk_core_north`` by 106 um and ``clkbuf_2_1_0_clk_core_north`` by 101 um (Manhattan), up to the copies. Before that round setup was -29.86 ps on 56 endpoints (TNS -513 ps) and hold -1.42 ps, against -59.7 ps on 428 endpoints at inc-2210's first extraction.

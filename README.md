@@ -10,23 +10,25 @@ The block is not signed off, and release 1.0 has not been made.
 
 ## Status
 
-Run `inc-2210` is `make signoff` on a clean clone of commit f5215f6, brought to dee659c before any step that reads the file changed between them and to 206d9c4 (`signoff/pending` only) before the top's sign-off, in a build folder copied from run clean-1545's, so that every stage whose inputs' content was unchanged was kept (`runs/runs.rst`, note (15)); it began at 22:10 on 2026-12-22. The partitions' layouts came out byte for byte as in clean-1545. It is not a run from an empty build folder. Verdicts of the sign-off command (`signoff run LEVEL.toml --record`), and what is open:
+The base is run `inc-2210` (2026-12-22/23): `make signoff` on a clean clone of commit f5215f6, brought to dee659c and 206d9c4 before the steps that read the files changed in them, in a copy of clean-1545's build folder, so every stage whose inputs' content was unchanged was kept (`runs/runs.rst`, note (15)). The revisions are run `rev-0548` (2026-12-23): the three revisions again on a clean clone of commit 975925c in inc-2210's build folder, every base stage kept (note (16)). Neither is a run from an empty build folder. Verdicts of the sign-off command (`signoff run LEVEL.toml --record`), and what is open:
 
 | Level | Verdict | Run, commit | Setup at SS / hold at FF | Open |
 |---|---|---|---|---|
 | `drf_ctrl` | **SIGNOFF PASS** | inc-2210, dee659c (clean-1545 at 4f40391 the same) | +2.1 / +5.1 ps | nothing |
 | `drf_slice` | **SIGNOFF PASS** | inc-2210, dee659c (clean-1545 the same) | +9.3 / +5.1 ps | nothing |
-| `drf_ctrl_eco` | **SIGNOFF PASS** | inc-2210, dee659c | +1.6 / +0.8 ps (10 ps uncertainty) | nothing |
-| `drf_slice_eco` | SIGNOFF OPEN | inc-2210, dee659c | +7.3 / +1.9 ps (10 ps uncertainty) | electrical: 2 pins over 90 ps at SS, 91.76 and 91.57 ps, on one clock net of the base (11 pins up to 120.5 ps in clean-1545) |
 | `drf_top` | **SIGNOFF PASS** | inc-2210, 206d9c4 | +8.9 / +5.3 ps | nothing (its drc item ran on 300 of the die's 1,500 windows) |
-| `drf_top_eco` | SIGNOFF FAIL (electrical, slack, clocks; levels open on the slice's revision) | inc-2210, 206d9c4 | -- | its three rounds ran to their end for the first time: setup +10.45 ps, hold +2.04 ps (10 ps) by the third round's extraction, 18 pins over 90 ps before that round, mostly clock pins that the revision keeps. Its sign-off: 15 clock pins over 90 ps (worst 128.9 ps), hold -7.16 ps at FF on 152 scan-port endpoints, output setup -2.05 ps on 3, port-register skew 47.35 ps against 47.15 ps (now in `signoff/pending`); drc, equivalence and frozen pass; 3.18% of 22,976 cells changed (353 added, 280 resized, 98 moved) |
+| `drf_slice_eco` | **SIGNOFF PASS** (first time) | rev-0548, ed3f647 | +6.3 / +1.8 ps (10 ps uncertainty) | nothing; worst slew 88.6 ps, 2.73% of cells changed |
+| `drf_ctrl_eco` | SIGNOFF OPEN (slack) | rev-0548, 04f56fc | **-4.15** / +2.0 ps | setup on 8 endpoints behind the third round's new buffers, timed without wire (`signoff/pending`); passed in inc-2210 at dee659c |
+| `drf_top_eco` | SIGNOFF FAIL (clocks, on the stale `drf_top_eco:clocks` pending row only; electrical and levels open) | rev-0548, 04f56fc | +22.2 / +2.0 ps (10 ps uncertainty) | electrical: **14 clock pins over 90 ps** (worst 136.9 ps); levels: control's revision OPEN; **4.73% of 22,976 cells changed** (680 added, 309 resized, 97 moved), over the stepping's 4%; port skew now within its limit, so the clocks row is removed in the commit that records this run |
 
-- **Closed in this run, the top's slew** (`runs/top-setup.rst`): the installed global router gave M7 no free track over the partitions while M7 was the top of its range, and took the nets from the band below control to its north side round control's ends. Commit f5215f6 gives every global route of the top M8 in its range at no capacity and keeps the detailed router to M2 to M7; the nets now run over control on M7, as the plan has it. Pins over 120 ps after the top's third round: 0, against 26 in clean-1545 (25 at its sign-off). The first extraction's setup was worse (-59.7 ps against -29.9 ps, partly the trunk's clock to the south regions now 21 ps sooner), and the first two rounds mended it (+8.9 ps after the third).
-- **Open, the slice's revision slew** (`runs/eco.rst`): the second round's load split (commit dee659c) mended net10715; 2 pins stay at 91.8 ps on `clknet_4_2__leaf_clk_slice`, a clock net of the base that the revision neither reroutes by design nor drives harder in its last round.
-- **Own checks of run inc-2210** (`runs/signoff.rst`): every one passes but idle power, **15.5% of full load against 15%** (slice 13.3%, control 14.8%, the top's own cells 23.4%). Flat timing now passes (setup +7.5 ps at SS, hold +5.1 ps at FF; -0.5 and -2.3 ps in own-0628), and so do skew through the hierarchy (89.9 ps at SS, 85.9 ps at FF; 111.3 ps before), the top's tree to the slices' pins (220.3 to 238.4 ps at SS against 250; 256.5 to 269.4 ps before) and the IR-drop split, which ran for the first time (top 1.64%, slice 0.36%, control 0.37%).
-- **Open, release 1.0 and the hand-off of the top**: `make release` has not run, and `make handoff` has written the partitions' views only (runs handoff-2319 and handoff-0115).
+- **Closed in rev-0548, the slice's revision**: its last two pins over 90 ps stood on one clock net whose driver sat beside four of its six loads, 90 um from the other two. Sizing the driver sent the net to the router again and it came back worse (run rev-0520, 105.1 ps); moving the driver to the middle of its loads in the first round (commit a639830, only a buffer that stands among its loads, commit 975925c) left no pin over the limit (`runs/eco.rst`).
+- **The rounds' reference register** (commit 90e4cda): the constraints set every port's budget against the register nearest the clock's mean arrival, chosen when they are read, and the revision's rounds now read the extraction first, as the sign-off does. In inc-2210 they had chosen a register 9.2 ps later, which is why their hold repair missed the scan-in ports by -7.16 ps at the sign-off; in rev-0548 the top's rounds repaired 250 such endpoints and its layout meets setup (+22.0 ps) and hold (+2.0 ps) by the sign-off's reading. The same change moved control's port budgets and rounds, and control's revision now misses setup by 4.15 ps: its third round's new buffers, timed without wire (`runs/eco.rst`).
+- **Open, the top's revision slew**: the trunk's pins and the free branch's gate copies, 99 to 137 ps, on nets that the revision may neither rebuffer nor, for the trunk, resize further; coupling from the revision's new nets adds to the trunk's load. The base must build its tree for 90 ps. Trial trunk-0519 (repeaters at most 100 um apart on the trunk, and the base's rounds moving a clock buffer whose loads are over 81 ps) was in its base rounds when this landed: no trunk pin over 85 ps after detailed route, and after its second round 0 pins over 120 ps, setup and hold within 6 ps of met (`runs/top-setup.rst`).
+- **Open, idle power** 15.5% against 15% (`runs/signoff.rst`, "Idle power: where the block's 15.5% goes"): four slices' free-branch trees take 4.7 mW of the block's 12.30 mW idle; BUFx4 leaf buffers cut that tree's power by a quarter in trial cts-0527 but lost 28 ps of setup at global route.
+- **Hand-off**: `make handoff` wrote every level of both revisions (runs handoff-0546 for the base, handoff-0813 for the revisions, in inc-2210's build folder); `doc/integration.rst` gives their use. The revision's views are of layouts that are not all signed off.
+- **Not made**: release 1.0, and one `make signoff` from an empty build folder at one commit with the changes above.
 
-The status and change lists as they stood before run clean-1545, and the status after it, are in `runs/history.md`.
+The status lists as they stood before run clean-1545, after it, and after run inc-2210 are in `runs/history.md`.
 
 
 **RTL freeze** was declared at commit e1e8c74. The changes after it, each with the report or review finding that called for it:
@@ -125,14 +127,15 @@ Hold uncertainty 10 ps and transition 90 ps, on each level's final base layout, 
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Setup at SS, control | no negative slack | +1.6 ps | signoff-2338 |
-| Hold at FF with 10 ps uncertainty, control | no negative slack | +0.8 ps | signoff-2338 |
-| Pin slew, control | at most 90 ps | 88.8 ps at worst, none over (846 pins over before the revision) | signoff-2338, ctrl-eco-2051 |
-| Instances changed, control | at most 4% | 1.64% of 29,131 (226 added, 186 resized, 65 moved), by the frozen check's figures | signoff-2338, eco-own-0021 |
-| Grid, macros and clock nets of control | unchanged | unchanged (24,038 grid shapes, 1 macro, 680 clock nets) | eco-own-0021 |
-| Slice | as above | setup +7.3 ps, hold +1.9 ps at FF with 10 ps, 2.65% of 34,390 cells changed (465 added, 314 resized, 134 moved), equivalence and frozen pass; **2 pins over 90 ps** (91.76 and 91.57 ps at SS, on one clock net of the base) | inc-2210 |
-| Top | as above | setup +10.45 ps, hold +2.04 ps with 10 ps by the third round's own extraction; its sign-off: **15 clock pins over 90 ps, hold -7.16 ps on 152 endpoints, 3 output setup misses to -2.05 ps, port skew 47.35 ps** | inc-2210 |
-| SIGNOFF PASS, every level | required for release | control only; the slice open on 2 clock pins at 91.8 ps; the top base passes, its revision fails electrical, slack and clocks | inc-2210 |
+| Setup at SS, control | no negative slack | **-4.15 ps on 8 endpoints** (rev-0548; +1.6 ps in inc-2210 and signoff-2338) | rev-0548 |
+| Hold at FF with 10 ps uncertainty, control | no negative slack | +2.0 ps | rev-0548 |
+| Pin slew, control | at most 90 ps | 87.1 ps at worst, none over (846 pins over before the revision) | rev-0548 |
+| Instances changed, control | at most 4% | 489 of 29,131 (235 added, 189 resized, 65 moved), 1.68%, by the frozen check's figures | rev-0548 |
+| Slice | as above | **SIGNOFF PASS**: setup +6.3 ps, hold +1.8 ps at FF with 10 ps, worst slew 88.6 ps, 938 of 34,390 cells changed (2.73%: 488 added, 314 resized, 136 moved), equivalence and frozen pass | rev-0548 (sign-off at ed3f647) |
+| Top | as above | setup +22.2 ps, hold +2.0 ps with 10 ps, port skew within its limit, equivalence, frozen and drc pass; **14 clock pins over 90 ps** (worst 136.9 ps); **1,086 of 22,976 cells changed, 4.73%, over the 4%** (349 hold buffers for the input ports' hold in the second round) | rev-0548 |
+| SIGNOFF PASS, every level | required for release | the base at all three levels (inc-2210) and the slice's revision (rev-0548); control's revision open on setup, the top's revision open on slew and over the share | inc-2210, rev-0548 |
+
+The revision's own checks (`make eco-own-checks`: constraints' targets, share, grid and macros) were not run on rev-0548's layouts; the share above is the frozen check's figures divided by the base's cells, by hand.
 
 ## Layouts
 

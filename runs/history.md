@@ -59,3 +59,23 @@ Run `clean-1545` is `make -k -j2 THREADS=7 signoff` on a clean clone of commit 4
 - **Open, the top's base sign-off and the top's revision**: clean-1545 signed off the top at one commit; by 21:10 every item it had reported passed except electrical (size, structure, design, grid, equivalence, rtl, crossings, placement, parasitics, slack, corners, macros, bench, constrained, clocks, exceptions, sdc, power, lvs, routing, coverage, ir, gatesim), and drc and the rest were still running. The top's revision stopped in its first round's repair on `invalid command name "NULL"`, a driver looked up by its escaped timing name in the halfway-repeater rule of commit 08827a6 (or a driver without an output net); commits daf0350 and c4a665a look cells up under the timing name, the name without escapes and the name with its brackets escaped, and stop with FLW-0074 when none is found. With them the same repair step on the same inputs ended normally in a scratch folder (run topfix-2118b: 285 slew drivers sized, 129 halfway repeaters, 105 slew and 64 hold buffers); its route was not run. The top's revision has never run to its end.
 - **Open, the own checks** (last run own-0628 at commit ca969b3): flat hold -2.3 ps at FF inside slice 1, skew 111.3 ps at SS against 100 ps, the top's tree to the slices' pins 256.5 to 269.4 ps against 250 ps, and idle power 15.6% against 15% fail; the IR-drop split has not run. None of these has had a fix since.
 - **Open, release 1.0 and the hand-off of the top**: `make release` has not run, and `make handoff` has written the partitions' views only (runs handoff-2319 and handoff-0115).
+
+## Status as it stood after run inc-2210 (before run rev-0548)
+
+Run `inc-2210` is `make signoff` on a clean clone of commit f5215f6, brought to dee659c before any step that reads the file changed between them and to 206d9c4 (`signoff/pending` only) before the top's sign-off, in a build folder copied from run clean-1545's, so that every stage whose inputs' content was unchanged was kept (`runs/runs.rst`, note (15)); it began at 22:10 on 2026-12-22. The partitions' layouts came out byte for byte as in clean-1545. It is not a run from an empty build folder. Verdicts of the sign-off command (`signoff run LEVEL.toml --record`), and what is open:
+
+| Level | Verdict | Run, commit | Setup at SS / hold at FF | Open |
+|---|---|---|---|---|
+| `drf_ctrl` | **SIGNOFF PASS** | inc-2210, dee659c (clean-1545 at 4f40391 the same) | +2.1 / +5.1 ps | nothing |
+| `drf_slice` | **SIGNOFF PASS** | inc-2210, dee659c (clean-1545 the same) | +9.3 / +5.1 ps | nothing |
+| `drf_ctrl_eco` | **SIGNOFF PASS** | inc-2210, dee659c | +1.6 / +0.8 ps (10 ps uncertainty) | nothing |
+| `drf_slice_eco` | SIGNOFF OPEN | inc-2210, dee659c | +7.3 / +1.9 ps (10 ps uncertainty) | electrical: 2 pins over 90 ps at SS, 91.76 and 91.57 ps, on one clock net of the base (11 pins up to 120.5 ps in clean-1545) |
+| `drf_top` | **SIGNOFF PASS** | inc-2210, 206d9c4 | +8.9 / +5.3 ps | nothing (its drc item ran on 300 of the die's 1,500 windows) |
+| `drf_top_eco` | SIGNOFF FAIL (electrical, slack, clocks; levels open on the slice's revision) | inc-2210, 206d9c4 | -- | its three rounds ran to their end for the first time: setup +10.45 ps, hold +2.04 ps (10 ps) by the third round's extraction, 18 pins over 90 ps before that round, mostly clock pins that the revision keeps. Its sign-off: 15 clock pins over 90 ps (worst 128.9 ps), hold -7.16 ps at FF on 152 scan-port endpoints, output setup -2.05 ps on 3, port-register skew 47.35 ps against 47.15 ps (now in `signoff/pending`); drc, equivalence and frozen pass; 3.18% of 22,976 cells changed (353 added, 280 resized, 98 moved) |
+
+- **Closed in this run, the top's slew** (`runs/top-setup.rst`): the installed global router gave M7 no free track over the partitions while M7 was the top of its range, and took the nets from the band below control to its north side round control's ends. Commit f5215f6 gives every global route of the top M8 in its range at no capacity and keeps the detailed router to M2 to M7; the nets now run over control on M7, as the plan has it. Pins over 120 ps after the top's third round: 0, against 26 in clean-1545 (25 at its sign-off). The first extraction's setup was worse (-59.7 ps against -29.9 ps, partly the trunk's clock to the south regions now 21 ps sooner), and the first two rounds mended it (+8.9 ps after the third).
+- **Open, the slice's revision slew** (`runs/eco.rst`): the second round's load split (commit dee659c) mended net10715; 2 pins stay at 91.8 ps on `clknet_4_2__leaf_clk_slice`, a clock net of the base that the revision neither reroutes by design nor drives harder in its last round.
+- **Own checks of run inc-2210** (`runs/signoff.rst`): every one passes but idle power, **15.5% of full load against 15%** (slice 13.3%, control 14.8%, the top's own cells 23.4%). Flat timing now passes (setup +7.5 ps at SS, hold +5.1 ps at FF; -0.5 and -2.3 ps in own-0628), and so do skew through the hierarchy (89.9 ps at SS, 85.9 ps at FF; 111.3 ps before), the top's tree to the slices' pins (220.3 to 238.4 ps at SS against 250; 256.5 to 269.4 ps before) and the IR-drop split, which ran for the first time (top 1.64%, slice 0.36%, control 0.37%).
+- **Open, release 1.0 and the hand-off of the top**: `make release` has not run, and `make handoff` has written the partitions' views only (runs handoff-2319 and handoff-0115).
+
+The status and change lists as they stood before run clean-1545, and the status after it, are in `runs/history.md`.
