@@ -250,3 +250,5 @@ overflow, global route                 0                    0
 ====================================== ==================== ====================
 
 Read on the detailed route with its extraction and a 85 ps limit (a scratch session), no trunk pin is over 85 ps; the free branch's gate copies still are, on ``clknet_2_3_0_clk_core_north`` (10 copies, 123.8 to 135.4 ps) and ``clknet_2_1_0_clk_core_north`` (9 copies, 104.1 to 121.7 ps), whose drivers stand some 70 um south of them. The base's rounds move such a buffer to the middle of its sinks only when a sink is over the base's 120 ps, which ``clknet_2_1_0`` never was. The trial's rounds therefore ran with a lower target for clock pins at the top (a buffer whose clock loads are over 81 ps, 10% under the next stepping's limit, moves to the middle of its sinks; a change to ``flow/eco.tcl`` in the scratch clone), and the first round moved both buffers, ``clkbuf_2_3_0_clk_core_north`` by 106 um and ``clkbuf_2_1_0_clk_core_north`` by 101 um (Manhattan), up to the copies. Before that round setup was -29.86 ps on 56 endpoints (TNS -513 ps) and hold -1.42 ps, against -59.7 ps on 428 endpoints at inc-2210's first extraction.
+
+After the first round setup was +4.02 ps and hold -0.24 ps on one endpoint, with 3 pins over 120 ps (inc-2210: -3.44 ps and 4 pins), and the second round moved ``clkbuf_2_0_0_clk_core_north`` too; after the second round's route 2 setup and 4 hold endpoints failed (TNS -6.1 and -4.3 ps) with no pin over 120 ps. The trial was stopped in its third round's route at 10:34 to end the session between runs; its final layout, its clock pins on the final extraction and its revision were not reached, and neither change is in the flow.

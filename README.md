@@ -23,7 +23,7 @@ The base is run `inc-2210` (2026-12-22/23): `make signoff` on a clean clone of c
 
 - **Closed in rev-0548, the slice's revision**: its last two pins over 90 ps stood on one clock net whose driver sat beside four of its six loads, 90 um from the other two. Sizing the driver sent the net to the router again and it came back worse (run rev-0520, 105.1 ps); moving the driver to the middle of its loads in the first round (commit a639830, only a buffer that stands among its loads, commit 975925c) left no pin over the limit (`runs/eco.rst`).
 - **The rounds' reference register** (commit 90e4cda): the constraints set every port's budget against the register nearest the clock's mean arrival, chosen when they are read, and the revision's rounds now read the extraction first, as the sign-off does. In inc-2210 they had chosen a register 9.2 ps later, which is why their hold repair missed the scan-in ports by -7.16 ps at the sign-off; in rev-0548 the top's rounds repaired 250 such endpoints and its layout meets setup (+22.0 ps) and hold (+2.0 ps) by the sign-off's reading. The same change moved control's port budgets and rounds, and control's revision now misses setup by 4.15 ps: its third round's new buffers, timed without wire (`runs/eco.rst`).
-- **Open, the top's revision slew**: the trunk's pins and the free branch's gate copies, 99 to 137 ps, on nets that the revision may neither rebuffer nor, for the trunk, resize further; coupling from the revision's new nets adds to the trunk's load. The base must build its tree for 90 ps. Trial trunk-0519 (repeaters at most 100 um apart on the trunk, and the base's rounds moving a clock buffer whose loads are over 81 ps) was in its base rounds when this landed: no trunk pin over 85 ps after detailed route, and after its second round 0 pins over 120 ps, setup and hold within 6 ps of met (`runs/top-setup.rst`).
+- **Open, the top's revision slew**: the trunk's pins and the free branch's gate copies, 99 to 137 ps, on nets that the revision may neither rebuffer nor, for the trunk, resize further; coupling from the revision's new nets adds to the trunk's load. The base must build its tree for 90 ps. Trial trunk-0519 (repeaters at most 100 um apart on the trunk, and the base's rounds moving a clock buffer whose loads are over 81 ps) was stopped in its third base round at landing: no trunk pin over 85 ps after detailed route, and after its second round 0 pins over 120 ps, setup and hold within 6 ps of met (`runs/top-setup.rst`).
 - **Open, idle power** 15.5% against 15% (`runs/signoff.rst`, "Idle power: where the block's 15.5% goes"): four slices' free-branch trees take 4.7 mW of the block's 12.30 mW idle; BUFx4 leaf buffers cut that tree's power by a quarter in trial cts-0527 but lost 28 ps of setup at global route.
 - **Hand-off**: `make handoff` wrote every level of both revisions (runs handoff-0546 for the base, handoff-0813 for the revisions, in inc-2210's build folder); `doc/integration.rst` gives their use. The revision's views are of layouts that are not all signed off.
 - **Not made**: release 1.0, and one `make signoff` from an empty build folder at one commit with the changes above.
