@@ -56,3 +56,5 @@ Run ``ci-1420`` (commit 08827a6: the ECO rounds' repeater rule for single-load n
 Run ``ci-2124`` (commit c4a665a: the slice revision's routing rule and the last-round clock-size rule of commit 83f84ae, the ECO rounds' cell lookup of commits daf0350 and c4a665a, all outside what CI runs, and the records; clean clone ``/var/cache/mirach-rf/ci2``, ``env -i`` with an empty HOME, on a new machine) passed every job and finished with exit 0 in 570 s (9 min 30 s), while the top's sign-off of run clean-1545 used eight more cores.
 
 Run ``ci-2306`` (commit dee659c: the top's global route with M8 in its range at no capacity and the detailed router kept to M7, the revision's load split in its second round, both outside what CI runs; clean clone ``/var/cache/mirach-rf/ci3``, ``env -i`` with an empty HOME) passed every job and finished with exit 0 in 684 s (11 min 24 s), while the make run inc-2210 used up to 14 of the 15 cores beside it.
+
+Run ``ci-1036`` ran ``.ci/run`` on a clean clone of commit 79075d5 with ``env -i`` and an empty HOME, begun 10:35 on 2026-12-23: exit 0 in 602 s.
