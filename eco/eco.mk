@@ -17,11 +17,14 @@ define eco_run
 	  { tail -30 build/eco/$(1)/logs/$(2)$(4).log; exit 1; }
 endef
 
-# the route session of a round, through the wrapper that retries a router stop on a pin without access
+# the route session of a round, through the wrapper that retries a router stop on a pin without access.
+# The access file's path is absolute, since eco/eco.tcl runs the session inside build/eco/LEVEL: with a
+# path from the checkout's root the session found no file, removed no wires, and stopped on the same pin
+# again (control's first round in run rev-0305)
 define eco_route
 	@mkdir -p build/eco/$(1)/logs
 	@echo "[$(1) eco] route$(3)"
-	@LEVEL=$(1) ECO_STEP=route $(2) scripts/eco_route.sh build/eco/$(1)/round/access$(3).txt \
+	@LEVEL=$(1) ECO_STEP=route $(2) scripts/eco_route.sh $(CURDIR)/build/eco/$(1)/round/access$(3).txt \
 	  build/eco/$(1)/logs/route$(3).log $(OPENROAD) eco/eco.tcl || { tail -30 build/eco/$(1)/logs/route$(3).log; exit 1; }
 endef
 
