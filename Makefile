@@ -114,6 +114,18 @@ endef
 # stamp was made before the list existed and left them out
 ECO_SCRIPTS := flow/eco_extract.tcl flow/eco.tcl flow/eco_route.tcl flow/eco_common.tcl scripts/eco_route.sh
 
+# the top's closing round after its fourth (flow/eco_close.tcl): the fourth round's database and
+# extraction are kept as 8_eco_4, and the closing round, as the last, writes 8_eco.odb. The partitions
+# have none, and their stamps name no such script
+ECO_CLOSE_drf_top := flow/eco_close.tcl
+define close_round
+	@mv build/$(1)/8_eco.odb build/$(1)/8_eco_4.odb
+	@mv build/$(1)/reports/8_eco_out.spef build/$(1)/reports/8_eco_4_out.spef
+	$(call run,$(1),8_eco_5,ECO_IN=8_eco_4.odb ECO_OUT=8_eco ECO_SPEF=reports/8_eco_4_out.spef $(OPENROAD) flow/eco_close.tcl)
+	$(call run,$(1),8_eco_5_route,ECO_OUT=8_eco scripts/eco_route.sh $(CURDIR)/build/$(1)/reports/8_eco_5_access.txt \
+	  build/$(1)/logs/8_eco_5_router.log $(OPENROAD) flow/eco_route.tcl)
+endef
+
 # clock tree, routing and the final layout of a level; the top's take the partitions' routed views
 define route_rules
 $(1)-cts: build/$(1)/6_cts.odb
@@ -147,7 +159,7 @@ build/$(1)/final.odb build/$(1)/final.gds build/$(1)/final.spef build/$(1)/repor
 # router. The final layout takes the fourth round's database
 $(1)-eco: build/$(1)/8_eco.odb
 build/$(1)/.eco.stamp: build/$(1)/7_route.odb $(KIT_LIBS) FORCE
-	$$(call stamp,$$(filter-out FORCE,$$^) constraints/$(1).func.sdc $(ECO_SCRIPTS) $(FLOW_COMMON) flow/$(1).tcl,$(OPENROAD_VERSION))
+	$$(call stamp,$$(filter-out FORCE,$$^) constraints/$(1).func.sdc $(ECO_SCRIPTS) $(ECO_CLOSE_$(1)) $(FLOW_COMMON) flow/$(1).tcl,$(OPENROAD_VERSION))
 build/$(1)/8_eco_1.odb: build/$(1)/.eco.stamp
 	$$(call run,$(1),8_eco_1_extract,ECO_OUT=8_eco_1 $(OPENROAD) flow/eco_extract.tcl)
 	$$(call run,$(1),8_eco_1,ECO_OUT=8_eco_1 $(OPENROAD) flow/eco.tcl)
@@ -165,6 +177,7 @@ build/$(1)/8_eco.odb: build/$(1)/8_eco_3.odb
 	$$(call run,$(1),8_eco_4,ECO_IN=8_eco_3.odb ECO_OUT=8_eco ECO_SPEF=reports/8_eco_3_out.spef $(OPENROAD) flow/eco.tcl)
 	$$(call run,$(1),8_eco_4_route,ECO_OUT=8_eco scripts/eco_route.sh build/$(1)/reports/8_eco_access.txt \
 	  build/$(1)/logs/8_eco_4_router.log $(OPENROAD) flow/eco_route.tcl)
+	$(if $(ECO_CLOSE_$(1)),$$(call close_round,$(1)))
 
 build/$(1)/.final_image.stamp: build/$(1)/final.odb $(KIT_LIBS) FORCE
 	$$(call stamp,$$(filter-out FORCE,$$^) flow/image.tcl $(FLOW_COMMON),$(OPENROAD_VERSION))
