@@ -460,3 +460,15 @@ top: all standard cells                                                         
 Four slices take 7.27 mW of the 12.30 mW, and more than half of each slice's share is the free branch's tree, which toggles every cycle while every leaf gate below it is closed: 86 BUFx8 leaf buffers drive two or three leaf gate copies each (0.551 mW internal, 0.386 mW switching), beside 65 balancing loads (INVx4) that the tree builder added. In signoff-1831, before the leaf copies were grouped by location, the slice idled at 7.4% of its full load; it is 13.3% now. The top's own cells idle at 23.4%: its port capture registers are ungated by the plan (R17) and clock every cycle.
 
 Trial ``cts-0527`` built the slice's tree again from inc-2210's placed database in a scratch folder, once as the flow does and once with BUFx4 as the leaf buffer of the tree builder's sink clusters (``-sink_clustering_buffer``), and read the tree's power at TT with the placement estimate and OpenSTA's default activity: the free branch's buffers went from 0.637 to 0.480 mW, the balancing loads from 79 cells (0.050 mW) to 15 (0.012 mW), and the gated branch's buffers from 1.754 to 1.466 mW. Scaled to the window's figures that is some 0.25 mW a slice, about 1 mW for the block, enough for the target if it holds on the routed layout. Global route of that tree (the flow's stage in the same folder) gave setup **-28.0 ps** at SS (TNS -1,638 ps) against +0.6 ps for the flow's tree, so the change was not taken; its paths were not read. Idle power stays open.
+
+Sign-offs of the current RTL (runs clean-2111 and rev-0305)
+------------------------------------------------------------
+
+Each is ``signoff run signoff/LEVEL.toml --record -j N`` in the clean clone ``/var/cache/mirach-rf/src2``, with the lock compared:
+
+- ``ctrl-0011``: ``drf_ctrl`` at commit 558cb61, **SIGNOFF PASS**, setup +4.6 ps at SS, hold +5.0 ps at FF, die 8,751.5 um2, ir 0.373% (VDD) and 0.299% (VSS) (``runs.rst``, note (18)).
+- ``signoff-0545``: ``drf_slice`` at commit 8adc723 on slice-2111's layout, 05:45 to 06:24, **SIGNOFF PASS**, 28 items; the figures of slice-2111's first sign-off (setup +9.3 ps, hold +5.1 ps, ir 0.364% and 0.319%). It ran again in this folder because the top's levels item reads the partitions' runs beside it.
+- ``signoff-0437``: ``drf_slice_eco`` at commit d3f9f8a, **SIGNOFF PASS**, 29 items, setup +6.3 ps, hold +1.8 ps at FF with 10 ps of uncertainty.
+- ``signoff-0635``: ``drf_ctrl_eco`` at commit f83891d, **SIGNOFF OPEN**, 28 passed, electrical open under its pending row: 4 pins over 90 ps at SS in both modes, worst ``load_slew9822/A`` and ``_38420_/A1`` at 108.7 ps (``eco.rst``, "The revisions in run rev-0305"); setup +6.0 ps at SS, hold +2.0 ps at FF with 10 ps of uncertainty, equivalence and frozen pass.
+- ``signoff-0624``: ``drf_top`` at commit 8adc723 on top-0305's first final layout, stopped at 07:11: slack failed, hold at FF -3.2 ps on 20 of 9,454 endpoints in both modes (``wb_data[252]`` to ``writeback_data[252]_reg/D`` the worst); lock, size, structure, design, placement, grid, rtl, equiv, parasitics, electrical, crossings, corners, macros, lvs, ir and routing had passed (``top-setup.rst``, "The top's base in run rev-0305").
+- ``signoff-0721``: ``drf_top`` at commit b8ab694 on the layout after the closing round, begun 07:21. At landing every item that had ended had passed: lock, size, structure, design, placement, equiv, grid, parasitics, electrical, slack (setup +17.8 ps at SS, hold +5.3 ps at FF by its timing reports, in both modes), crossings, corners, power, coverage, clocks, exceptions, constrained, sdc, ir (60 bump sources a rail; 9.5 mV on VDD and 12.7 mV on VSS at worst by its voltage maps), lvs, routing and gatesim; drc (300 windows) was running.

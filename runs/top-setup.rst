@@ -252,3 +252,26 @@ overflow, global route                 0                    0
 Read on the detailed route with its extraction and a 85 ps limit (a scratch session), no trunk pin is over 85 ps; the free branch's gate copies still are, on ``clknet_2_3_0_clk_core_north`` (10 copies, 123.8 to 135.4 ps) and ``clknet_2_1_0_clk_core_north`` (9 copies, 104.1 to 121.7 ps), whose drivers stand some 70 um south of them. The base's rounds move such a buffer to the middle of its sinks only when a sink is over the base's 120 ps, which ``clknet_2_1_0`` never was. The trial's rounds therefore ran with a lower target for clock pins at the top (a buffer whose clock loads are over 81 ps, 10% under the next stepping's limit, moves to the middle of its sinks; a change to ``flow/eco.tcl`` in the scratch clone), and the first round moved both buffers, ``clkbuf_2_3_0_clk_core_north`` by 106 um and ``clkbuf_2_1_0_clk_core_north`` by 101 um (Manhattan), up to the copies. Before that round setup was -29.86 ps on 56 endpoints (TNS -513 ps) and hold -1.42 ps, against -59.7 ps on 428 endpoints at inc-2210's first extraction.
 
 After the first round setup was +4.02 ps and hold -0.24 ps on one endpoint, with 3 pins over 120 ps (inc-2210: -3.44 ps and 4 pins), and the second round moved ``clkbuf_2_0_0_clk_core_north`` too; after the second round's route 2 setup and 4 hold endpoints failed (TNS -6.1 and -4.3 ps) with no pin over 120 ps. The trial was stopped in its third round's route at 10:34 to end the session between runs; its final layout, its clock pins on the final extraction and its revision were not reached, and neither change is in the flow.
+
+The top's base in run rev-0305, and the closing round
+------------------------------------------------------------
+
+Run ``top-0305`` is ``make THREADS=7 drf_top-final`` at commit d3f9f8a in ``/var/cache/mirach-rf/src2``, on the views of slice-2111 and ctrl-0011 (the current RTL), with the wider M8 and M9 straps of commit 2a1b28a; its synthesis was copied from top-2355's, whose stamp was the same. Global route: setup +8.70 ps, hold +5.17 ps, no overflow. The ECO rounds, by each round's reading of the extraction before its repair: round 1 -28.65 ps setup on 297 endpoints, 5 hold endpoints, 133 pins over 120 ps; round 2 +6.61 / -1.12 ps, 3 hold endpoints, 5 pins over; rounds 3 and 4 nothing failing and no pin over (+7.09 / +4.48 and +6.57 / +5.28 ps). The final stage ended at 06:15.
+
+The sign-off command on that layout (run ``signoff-0624``, ``signoff run signoff/drf_top.toml --record -j 4`` at commit 8adc723) failed slack: hold at FF -3.2 ps on 20 of 9,454 endpoints in both modes, the worst ``wb_data[252]`` to ``writeback_data[252]_reg/D``; every other item read by then passed (setup, electrical, clocks, crossings, equivalence, the grid, macros, lvs, routing, and ir from the bumps). It was stopped at 07:11, since the layout was to change. The project's flat timing on the same layouts (run ``own-0620``, ``THREADS=4 scripts/own_checks.sh eco flat clock power slvt hold scan reset``) found setup at SS -9.4 ps on 5 endpoints, all ``u_ctrl/entry_word[*]_reg/D`` from ``writeback_data[17]_reg``, through the eight-repeater crossing ``cross139_1`` to ``cross139_8`` (some 600 ps of wire) and control's three input hold buffers; the sign-off, timing the same path on control's view, gave +7.1 ps, 16.5 ps apart, and the next flat endpoint was at +6.7 ps.
+
+The hold miss comes from the base's rounds reading the constraints before the extraction, so that the ports' reference register (``at_mean_arrival``) is chosen on arrivals without wire; the revision's rounds already read the extraction first (``runs/eco.rst``, rev-0548). The base's rounds are shared by all three levels, and changing them would have laid the signed-off partitions out again; a fifth round for the top alone (``flow/eco_close.tcl``, commit b8ab694) takes the fourth round's database and extraction, reads the extraction before the constraints, and, ahead of its hold repair, gives every top-level cell on a setup path into a partition pin with less than 20 ps the SLVT cell of the same size, keeping its wires: the kit's LEFs of a cell and its SLVT twin differ in the threshold layers only. The round was run by hand from 06:36 with the Makefile's recipe lines of that commit (``mv`` of the fourth round's database and extraction to ``8_eco_4``, the repair, the route through ``scripts/eco_route.sh``); the top's ECO stamp, which now names ``flow/eco_close.tcl``, was then written anew, since rounds 1 to 4 do not read that script, and ``make drf_top-final`` ran the final stage. The stamp's first refresh gave it a new date as well as its new content, so that make, which compares dates, began the first round again at 07:11; it was stopped at 07:19, before that round's route wrote a database. Its repair session had written ``8_eco_1_place.odb`` and the first round's logs again (the first round's figures above were read from them before); the stamp's date was then set back before the first round's database, and the final stage ran from 07:20.
+
+================================== ====================
+Figure                             closing round
+================================== ====================
+setup / hold WNS before            +7.06 / -2.77 ps
+failing setup / hold before        0 / 13
+cells given their SLVT twin        8 (``_15620_``, ``cross139_1`` to ``cross139_4``, ``cross139_6`` to ``cross139_8``), on 1 partition pin
+hold buffers                       67
+nets rerouted / kept               77 / 25,370
+setup / hold WNS, route session    +20.18 / +5.35 ps
+pins over 120 ps after             0
+================================== ====================
+
+The verdict of the sign-off on the new final layout is in ``runs/signoff.rst``.

@@ -2,32 +2,35 @@
 
 Mirach-RF is the dynamically allocated vector register file of one GPU processing block, in ASAP7 at 1.06 GHz. It holds 64 KB of vector registers and 16 scalar registers per warp for 16 warp slots, collects up to three source operands for each issued warp instruction, delivers them to 16 lanes as two half-warps of 512 bits, and frees a warp's registers in batches of 16 once release commands show that every thread has retired them. The block is a top (`drf_top`) over four copies of a lane slice (`drf_slice`, four 256x128 SRAM macros each) and one control partition (`drf_ctrl`, with the 256x32 scalar SRAM).
 
-<img src="runs/pictures/drf_top_final.png" width="480" alt="drf_top routed, run inc-2210">
+<img src="runs/pictures/drf_top_final.png" width="480" alt="drf_top routed, run rev-0305">
 
-The top as routed in run inc-2210 (commit dee659c), whose global route keeps M7 free over the partitions: the upright pink wires over control are the nets from the band below it to its north side, which earlier runs took round its ends. Control's and the slice's layouts are under Layouts below.
+The top as routed in run rev-0305 (run top-0305 with its closing round, commit b8ab694), whose global route keeps M7 free over the partitions: the upright pink wires over control are the nets from the band below it to its north side. Control's and the slice's layouts are under Layouts below.
 
-The block is not signed off, and release 1.0 has not been made.
+The slice and control are signed off (SIGNOFF PASS), and the slice's revision too. The top's base, laid out again on the current RTL with a closing ECO round, had passed every item of its sign-off that had ended at landing (run signoff-0721, with drc still running); control's revision is open on slew at 4 pins, and the top's revision was still in its rounds. Release 1.0 has not been made.
 
 ## Status
 
-The RTL changed after the layouts of record: control's bank arbiter gained an age bound (commit 8bb60ce, `runs/write-age.rst`), so no level's layout of the current RTL is signed off yet, and every level is being laid out again. The earlier layouts of record (base: run inc-2210, all three levels SIGNOFF PASS; revision: run rev-0548, slice PASS, control OPEN, top FAIL) are of the RTL before it; their status is in `runs/history.md`.
+The layouts of record are of the current RTL, with control's bank arbiter's age bound (commit 8bb60ce, `runs/write-age.rst`). They come from run `clean-2111` (the slice's and control's bases) and run `rev-0305` (the top's base and the three revisions), in the clean clone `/var/cache/mirach-rf/src2` and its build folder (`runs/runs.rst`, notes (18) and (19)). Each verdict is the sign-off command's (`signoff run LEVEL.toml --record`), with the lock compared:
 
-Run `clean-2111` (2026-12-23/24) lays out every level from an empty build folder on a new machine, in a clean clone brought forward from commit 72e4699 as the changes landed (`runs/runs.rst`, note (18)). Where it stands, by the sign-off command (`signoff run LEVEL.toml --record -j 4`):
-
-| Level | Verdict | Run, commit | Setup at SS / hold at FF | Open |
+| Level | Verdict | Sign-off run, commit | Setup at SS / hold at FF | Open |
 |---|---|---|---|---|
-| `drf_slice` | **SIGNOFF PASS** | clean-2111 (slice-2111), 02c7b7a | +9.3 / +5.1 ps | nothing; the slice's RTL is unchanged, and its layout and figures equal inc-2210's |
-| `drf_ctrl` | **SIGNOFF PASS** | clean-2111 (ctrl-0011), 558cb61 | +4.6 / +5.0 ps | nothing; die 8,751.5 um2, the outline of RTL freeze (commit 173c99a). The first layout, ctrl-2151, failed only its die area goal (8,783 um2), since the age bound grew the outline by nine sites |
-| `drf_top` | not run | | | to be laid out on ctrl-0011's views; trial top-2355 on ctrl-2151's views, with the new grid, met setup and hold with no pin over 120 ps at its third ECO round's input (+10.6 / +4.6 ps), not signed off |
-| revisions | not run | | | |
+| `drf_slice` | **SIGNOFF PASS** | signoff-0545, 8adc723 (layout slice-2111) | +9.3 / +5.1 ps | nothing |
+| `drf_ctrl` | **SIGNOFF PASS** | ctrl-0011, 558cb61 | +4.6 / +5.0 ps | nothing; die 8,751.5 um2 |
+| `drf_top` | not yet: every item ended at landing passed, drc still running | signoff-0721, b8ab694 (layout top-0305 with its closing round) | +17.8 / +5.3 ps (the sign-off's timing reports) | the verdict, once drc ends; before the closing round the first sign-off (signoff-0624) failed hold by 3.2 ps on 20 ports |
+| `drf_slice_eco` | **SIGNOFF PASS** | signoff-0437, d3f9f8a | +6.3 / +1.8 ps (10 ps hold uncertainty) | nothing; 2.73% of cells changed |
+| `drf_ctrl_eco` | SIGNOFF OPEN | signoff-0635, f83891d | +6.0 / +2.0 ps (10 ps hold uncertainty) | **electrical: 4 pins at 108.7 ps against 90 ps** at SS, one OAI22x1 net that each revision round's strongest-drive load buffers made worse (`signoff/pending`, `runs/eco.rst`) |
+| `drf_top_eco` | not signed off | | | its three rounds were running at landing, on the base's final layout of rev-0305 (begun 07:21); no sign-off yet |
 
-- **Closed, the arbiter's unbounded wait**: the testbench's allocation run now opens with the reported case and with eight-write rounds in every bank; it fails on the RTL before the mend and passes after it (`runs/write-age.rst`). The workload reaches 83.9% to 85.3% of peak over seeds 1 to 6 (run seeds-2135).
-- **Changed, the top's grid and its drop analysis**: the sign-off configuration gives the bumps as the ir item's sources, and the top's M8 and M9 straps are wider (commit 2a1b28a, `runs/ir-bumps.rst`). No sign-off has analysed the top's drop from the bumps yet; a model of the placed top puts it at 1.5% to 1.9%.
-- **Changed, the revision's own checks**: `make eco-own-checks` runs flat timing, the clock tree, idle power, SLVT share, hold buffers and the scan shift on the revision's databases (commit fc5df06); not run yet.
-- **Open from the earlier layouts, to be judged again on the new ones**: the top revision's clock pins over 90 ps and its 4.73% share of changed cells, control revision's setup (`signoff/pending`), and idle power (15.5% against 15% in inc-2210).
+- **Closed, the arbiter's unbounded wait** (issue 24, part 1): the testbench's allocation run opens with the reported case and with eight-write rounds in every bank; it fails on the RTL before the mend and passes after it (`runs/write-age.rst`). The workload reaches 83.9% to 85.3% of peak over seeds 1 to 6 (run seeds-2135). The mend was laid out anew at every level; no metal-change script or patch was written for it, so none waits in the tree.
+- **The top's drop from its bumps** (part 2a): the sign-off configuration gives 60 bumps per rail as the ir item's sources (`scripts/bumps.tcl`), and the top's M8 and M9 straps are wider (commit 2a1b28a, `runs/ir-bumps.rst`). The top's sign-off (signoff-0721) passed its ir item from the 60 bumps per rail: its voltage maps give 9.5 mV of drop on VDD and 12.7 mV on VSS at worst, 1.36% and 1.82% of 0.7 V, within the top's 2.4%. Adding each partition's own drop (slice 0.364% and 0.319%, control 0.373% and 0.299%, signoff-0545 and ctrl-0011) gives at most 1.73% on VDD and 2.14% on VSS, within 3% a rail, by hand; the project's split check (`scripts/own_checks.sh ir`) reads the sign-off's report, which was not written at landing, and has not run.
+- **Coverage in CI** (part 2b): `make ci` runs the coverage check at every level from commit fc5df06 on (run fn-2207: top 100% of lines and 99.3% of branches, control 100% and 99.6%, slice 100% and 100%).
+- **The revision's own checks** (part 2c): `make eco-own-checks` runs flat timing at SS and FF, insertion and skew through the hierarchy, idle power, SLVT share, hold-buffer area and the scan shift on the revision's databases (commit fc5df06). Not run yet on the current layouts: the top's revision, whose databases they read, was still in its rounds at landing.
+- **The top's closing round**: the base's four ECO rounds choose the ports' reference register before reading the extraction, and the top's first sign-off on top-0305 (run signoff-0624, stopped at 07:11 when the layout changed) found hold at FF -3.2 ps on 20 write-back data ports; flat timing (run own-0620) found control's write-back word bit 17 at -9.4 ps at SS where control's view gave +7.1 ps. A fifth round for the top alone (`flow/eco_close.tcl`, commit b8ab694) reads the extraction first, as the sign-off does, and gives the 8 top cells on that path their SLVT twins (`runs/top-setup.rst`, "The closing round").
+- **Missed**: idle power, 15.5% of full load against 15% (own-0721); control's revision's 4 pins over 90 ps; the top's revision not yet laid out to its end nor signed off, and the revision's own checks not run.
 - **Not made**: release 1.0.
 
-The status lists as they stood before run clean-1545, after it, after run inc-2210 and after run rev-0548 are in `runs/history.md`.
+The status lists as they stood before run clean-1545, after it, after run inc-2210, after run rev-0548 and after clean-2111's first steps are in `runs/history.md`.
+
 
 
 **RTL freeze** was declared at commit e1e8c74. The changes after it, each with the report or review finding that called for it:
@@ -43,9 +46,9 @@ An independent review of these changes against the requirements and the changed 
 
     make ci
 
-`.ci/run` installs what the checks use and runs it. It runs, for every level, the sign-off command's lock, design, bench, coverage and mutant checks; the flow for `drf_slice` through global placement with its constraint, macro, supply, floorplan and scan checks; `signoff run --early` on every level; the floorplan check against a deliberately wrong orientation, which must fail; the four-state reset simulation, also with a reset too short, which must fail; the slice's gating simulation, also on three mutated copies of the RTL, which must fail; and the proofs that the top's two surviving mutants change no output (`tests/cases/mutants/proofs.sh`), each also run on a bad input on which it must fail. Run `ci-1350` (commit 5b98bf3) passed in 14 min 44 s, run `ci-1830` (commit 3d355b4) in 14 min 51 s, run `ci-2046` (commit 061d876) in 13 min 8 s, run `ci-0212` (commit 6fc0269, with the post-freeze changes) in 14 min 11 s, run `ci-0645` (commit e98a4e4, with the ECO stage, the top's crossing step and the gating simulation) in 21 min 59 s while routing and ECO runs used the other cores, and run `ci-0837` (commit 40203ef) in 23 min 10 s, run `ci-1330` (commit 2b7c265) in 8 min 23 s, run `ci-1404` (commit 8b009de) in 24 min 21 s run `ci-1829` (commit 1d4dd62, with the mutant proofs) in 24 min 9 s run `ci-0021` (commit 19675a1) in 23 min 16 s run `ci-0048` (commit 6e53c32) in 23 min 31 s run `ci-0211` (commit a11dbe3) in 22 min 59 s run `ci-0428` (commit ca969b3) in 21 min 14 s, run `ci-1420` (commit 08827a6, on the new machine) in 10 min 40 s, and run `ci-2124` (commit c4a665a, on the next new machine) in 9 min 30 s, the six before it while layout runs used 14 of the 15 cores, each on a clean clone with an empty HOME (`runs/ci.rst`).
+`.ci/run` installs what the checks use and runs it. It runs, for every level, the sign-off command's lock, design, bench, coverage and mutant checks; the flow for `drf_slice` through global placement with its constraint, macro, supply, floorplan and scan checks; `signoff run --early` on every level; the floorplan check against a deliberately wrong orientation, which must fail; the four-state reset simulation, also with a reset too short, which must fail; the slice's gating simulation, also on three mutated copies of the RTL, which must fail; and the proofs that the top's two surviving mutants change no output (`tests/cases/mutants/proofs.sh`), each also run on a bad input on which it must fail. Run `ci-1350` (commit 5b98bf3) passed in 14 min 44 s, run `ci-1830` (commit 3d355b4) in 14 min 51 s, run `ci-2046` (commit 061d876) in 13 min 8 s, run `ci-0212` (commit 6fc0269, with the post-freeze changes) in 14 min 11 s, run `ci-0645` (commit e98a4e4, with the ECO stage, the top's crossing step and the gating simulation) in 21 min 59 s while routing and ECO runs used the other cores, and run `ci-0837` (commit 40203ef) in 23 min 10 s, run `ci-1330` (commit 2b7c265) in 8 min 23 s, run `ci-1404` (commit 8b009de) in 24 min 21 s run `ci-1829` (commit 1d4dd62, with the mutant proofs) in 24 min 9 s run `ci-0021` (commit 19675a1) in 23 min 16 s run `ci-0048` (commit 6e53c32) in 23 min 31 s run `ci-0211` (commit a11dbe3) in 22 min 59 s run `ci-0428` (commit ca969b3) in 21 min 14 s, run `ci-1420` (commit 08827a6, on the new machine) in 10 min 40 s, run `ci-2124` (commit c4a665a, on the next new machine) in 9 min 30 s, and run `ci-0750` (commit b8ab694, the current code, with the coverage check at every level) in 15 min 39 s while the top's sign-off, the own checks and the top's revision used the other cores, the six before it while layout runs used 14 of the 15 cores, each on a clean clone with an empty HOME (`runs/ci.rst`).
 
-`make signoff` builds every level to its final layout, partitions first and the top on the partitions' routed views, runs the sign-off command on each level with `--record`, and then the project's own checks (`scripts/own_checks.sh`: flat timing at SS and FF, insertion and skew through the hierarchy at SS and FF, the IR-drop split, idle power, SLVT share, hold-buffer area, ECO headroom, the scan shift simulation and the four-state reset simulation). `make LEVEL-final` takes one level to `final.odb`, `final.gds`, `final.spef` and `final.v`. `make LEVEL-eco` runs the ECO stage, four rounds of `flow/eco_extract.tcl`, `flow/eco.tcl` and `flow/eco_route.tcl` (through `scripts/eco_route.sh`), on a routed level into `8_eco.odb`, keeping the wires of every net that a round does not touch; the final stage takes its result (`runs/eco.rst`). `eco/eco.mk` adds the next stepping's revision (hold uncertainty 10 ps, transition 90 ps): `make LEVEL-eco-final` runs three rounds with the patched constraints of `eco/` into `build/eco/LEVEL`, `make signoff-eco` signs it off with `signoff/LEVEL_eco.toml`, `make handoff` writes both revisions' views into `build/handoff` (each mode's SDC as plain SDC written from the final layout), and `make release` runs `make signoff` once with the sign-off command's release bars (`--release`), under which an open item fails; `make signoff` includes `signoff-eco`. In run inc-2210 the parts of `make signoff` ran as separate make commands (`runs/runs.rst`, note (15)), except `eco-own-checks`, which has not run; `make handoff` has written the partitions' base views only, and `make release` has not run. `make own-checks-bad` runs each own check on its bad input (`tests/cases/own_checks`). `make model` runs the Murphi models (Debian package rumur), outside CI. `scripts/reset_sim.sh` runs the four-state reset simulation in Icarus Verilog and `scripts/scan_sim.sh` the scan shift simulation through every chain. `scripts/gating_sim.sh` simulates the slice alone in Verilator and requires its first-level clock gate to pass exactly the edges after a reset or a bank's command, read or merge-read flag, and `tests/cases/gating/bad_inputs.sh` requires it to fail on mutated copies of the RTL.
+`make signoff` builds every level to its final layout, partitions first and the top on the partitions' routed views, runs the sign-off command on each level with `--record`, and then the project's own checks (`scripts/own_checks.sh`: flat timing at SS and FF, insertion and skew through the hierarchy at SS and FF, the IR-drop split, idle power, SLVT share, hold-buffer area, ECO headroom, the scan shift simulation and the four-state reset simulation). `make LEVEL-final` takes one level to `final.odb`, `final.gds`, `final.spef` and `final.v`. `make LEVEL-eco` runs the ECO stage, four rounds of `flow/eco_extract.tcl`, `flow/eco.tcl` and `flow/eco_route.tcl` (through `scripts/eco_route.sh`), on a routed level into `8_eco.odb`, keeping the wires of every net that a round does not touch; the final stage takes its result (`runs/eco.rst`). `eco/eco.mk` adds the next stepping's revision (hold uncertainty 10 ps, transition 90 ps): `make LEVEL-eco-final` runs three rounds with the patched constraints of `eco/` into `build/eco/LEVEL`, `make signoff-eco` signs it off with `signoff/LEVEL_eco.toml`, `make handoff` writes both revisions' views into `build/handoff` (each mode's SDC as plain SDC written from the final layout), and `make release` runs `make signoff` once with the sign-off command's release bars (`--release`), under which an open item fails; `make signoff` includes `signoff-eco`. In run rev-0305 the parts of `make signoff` ran as separate make and sign-off commands (`runs/runs.rst`, note (19)); `eco-own-checks` has not run, since the top's revision had not ended; `make handoff` has not run on the current layouts, and `make release` has not run. The top's base runs a fifth, closing ECO round (`flow/eco_close.tcl`) after its fourth: the extraction is read before the constraints, as the sign-off reads them, and cells on setup paths into the partitions with less than 20 ps take their SLVT twin (`runs/top-setup.rst`). `make own-checks-bad` runs each own check on its bad input (`tests/cases/own_checks`). `make model` runs the Murphi models (Debian package rumur), outside CI. `scripts/reset_sim.sh` runs the four-state reset simulation in Icarus Verilog and `scripts/scan_sim.sh` the scan shift simulation through every chain. `scripts/gating_sim.sh` simulates the slice alone in Verilator and requires its first-level clock gate to pass exactly the edges after a reset or a bank's command, read or merge-read flag, and `tests/cases/gating/bad_inputs.sh` requires it to fail on mutated copies of the RTL.
 
 ## Tools
 
@@ -55,6 +58,12 @@ An independent review of these changes against the requirements and the changed 
 ## Targets and results
 
 Figures come from the runs named in each row; `runs/` holds their records (`runs.rst`, `clock-tree.rst`, `signoff.rst`, `checks.rst`, `eco.rst`). The runs are:
+
+- `rev-0305`: in the clean clone `/var/cache/mirach-rf/src2` and its build folder (the slice's stages of slice-2111, control's of ctrl-0011), from 03:05 on 2026-12-24: the top's base (`top-0305`, `make THREADS=7 drf_top-final` at commit d3f9f8a, then its closing round at commit b8ab694) and the three revisions (`make THREADS=7 drf_slice-eco-final drf_ctrl-eco-final eco-views`, control's again from 05:12 at commit 8adc723, and the top's `make drf_top-eco-final` from 07:21 at b8ab694; `runs/runs.rst`, note (19));
+- `signoff-0721`: `signoff run signoff/drf_top.toml --record -j 4` at commit b8ab694 on the top's layout of rev-0305; `signoff-0545`: the same for `drf_slice` at commit 8adc723 on slice-2111's layout; `signoff-0437` and `signoff-0635`: the same for `drf_slice_eco` (commit d3f9f8a) and `drf_ctrl_eco` (commit f83891d) on rev-0305's revisions; `ctrl-0011`: control's layout and its sign-off at commit 558cb61 (`runs/runs.rst`, note (18));
+- `own-0721`: `THREADS=4 scripts/own_checks.sh eco flat clock power slvt hold scan reset` at commit b8ab694 on the base layouts of slice-2111, ctrl-0011 and rev-0305, and ``: `scripts/own_checks.sh ir` after signoff-0721; `own-0620`: the same checks on the top's layout before its closing round;
+- `fn-2207`, `seeds-2135`: the function checks and the workload over seeds 1 to 6 on the current RTL (`runs/write-age.rst`);
+- the runs below are of the RTL before the arbiter's age bound, named in the rows that still rest on them:
 
 - `signoff-2051`, `signoff-2159`: `make signoff-drf_ctrl` and `make signoff-drf_slice` at commit d77073f, on the partitions' layouts of record, rebuilt from an empty build folder (runs clean-1356, clean-1828, clean-1938 and top-2110, all in one folder on a clean clone; `runs/runs.rst` gives the commit of each stage);
 - `signoff-2338`: `signoff run signoff/drf_ctrl_eco.toml --record -j 3` at commit 17655dd on control's revision (runs ctrl-eco-2051 and ctrl-eco-2315);
@@ -89,7 +98,7 @@ Figures come from the runs named in each row; `runs/` holds their records (`runs
 - `route-1156`: the partitions' trees and routes;
 - `ci-0428`: CI (commit ca969b3).
 
-Timing is at SS (0.63 V, 100 C) for setup and FF for hold. Rows that name runs before commit 8bb60ce (inc-2210, rev-0548 and earlier) are of the layouts of the RTL before the arbiter's age bound; the runs of this stepping's rebuild replace them as they end.
+Timing is at SS (0.63 V, 100 C) for setup and FF for hold. Rows that name runs before commit 8bb60ce (inc-2210, rev-0548 and earlier) are of layouts of the RTL before the arbiter's age bound, and say so.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
@@ -97,45 +106,40 @@ Timing is at SS (0.63 V, 100 C) for setup and FF for hold. Rows that name runs b
 | Sustained workload | at least 80% of peak | 85.3% at the bench's seed, 83.9% to 85.3% over seeds 1 to 6 (70.0% with three collectors, at commit 2d67f86) | fn-2207 (bench), seeds-2135 |
 | Mutants caught (all / control logic) | 26 of 30 / 14 of 20 | top 30 / 18, control 30 / 20, slice 28 / 20 at commit d32775b; the slice's two survivors are answered by the gating simulation; the top's survivors: top 95 (a register port flag), proved to change no output while each `csr_clk` period holds two rises of `clk` (the specified rates give five or six), and 99 (a write queue delay counter that counts 2, 3, 0 instead of 2, 1, 0), proved equivalent, each proof failing on its bad input | fn-2207, mut-1404, mut-1451 |
 | Coverage of every level's bench | 90% of lines and branches | top 100% of lines (933), 99.3% of branches (300 of 302); control 100% (668), 99.6% (236 of 237); slice 100% (114), 100% (24); no exclusion | fn-2207 |
-| Routed, DRC, every level | no violation | slice and control rebuilt: router 0, sign-off drc (on a sample of windows), lvs and routing pass; top: router 0, sign-off lvs and routing pass on the new layout, drc not known: the run ended, but its drc verdict was not read before the machine was replaced (`runs/signoff.rst`) | signoff-2159, signoff-2051, signoff-0627 |
-| Setup at SS, slice / control | no negative slack | +9.3 ps / +2.1 ps on the layouts of record (were +8.9 / +3.8 ps in signoff-0756 / signoff-0748) | signoff-2159, signoff-2051 |
-| Setup at SS, top (partitions as views) | no negative slack | +8.9 ps by the third round's own extraction (+8.9 / +5.3 ps_SIGNOFF) | inc-2210 |
-| Hold, slice / control / top | no negative slack | +5.1 ps / +5.1 ps / +5.3 ps at FF, met at every corner in both modes | inc-2210 |
-| Flat timing through the hierarchy | no negative slack | setup +7.5 ps at SS, hold +5.1 ps at FF, every driver annotated (were -0.5 and -2.3 ps in own-0628) | inc-2210 |
-| Clock slew at the flops (TT) | at most 60 ps | slice 48.4 ps, control 44.0 ps, top within the limit (the sign-off's clock item passes) | signoff-2159, signoff-2051, signoff-0627 |
-| Pin slew at SS | at most 120 ps | slice 107.9 ps, control 107.8 ps at worst, none over; top: none over after its third ECO round, where clean-1545 left 25 pins up to 254.5 ps (the sign-off command: none over at SS, TT and FF in both modes) | signoff-2159, signoff-2051, inc-2210 |
-| Insertion delay through the hierarchy | at most 595 ps | 461.6 ps at SS, 331.4 ps at FF | inc-2210 |
-| Skew through the hierarchy | at most 100 ps | 89.9 ps at SS, 85.9 ps at FF (111.3 and 104.8 ps in own-0628) | inc-2210 |
-| Insertion inside a partition | at most 300 ps | mean arrival at the port registers at SS: slice 244.2 ps, control 190.7 ps (skew 58.0 and 32.2 ps) on the layouts of record; route-2345's range from the clock port, by the flow's report: slice 210.1 to 288.7 ps, control 187.6 to 229.0 ps; the flat own check has not run on the new layouts | signoff-2159, signoff-2051, route-2345 |
-| Top's tree to the partition pins | at most 250 ps | slices 220.3 to 238.4 ps, control 224.0 ps at SS; 170.2 to 179.8 and 149.3 ps at FF (slices 256.5 to 269.4 ps in own-0628) | inc-2210 |
-| ECO headroom | at most 4% of instances | slice 0.98%, control 0.46%, top 1.76% | inc-2210 |
-| Idle standard-cell power | at most 15% of full load | **block 15.5% (missed)**: slice 13.3%, control 14.8%, top's own cells 23.4% (12.30 mW idle against 79.17 mW at the workload) | inc-2210 |
-| IR drop | at most 0.6% in a partition, 2.4% at the top | slice 0.364%, control 0.373% (inc-2210); top **not yet analysed from its bumps**: inc-2210's 1.637% fed each rail along every M9 strap, and a model of the placed top gave 3.5% (VDD) and 4.2% (VSS) from the bumps with that grid, 1.5% to 1.9% with the wider M8 and M9 straps of commit 2a1b28a | inc-2210, ir-2158 |
-| SLVT share, routed | at most 35% of cells | slice 25.7%, control 16.3%, top 10.5% | inc-2210 |
-| Hold buffers | under 10% of cell area | slice 1.87%, control 0.79%, top 5.99% | inc-2210 |
-| Utilization, slice / control | 52% / 54% at placement | 51.7% / 52.8% placed; slice 53.7% routed on its layout of record, control 57% routed | place-1112, signoff-2159, route-1156 |
-| Placed setup at SS, top | WNS no worse than -47 ps | -12.6 ps, 2 endpoints (65.9% utilization) | top-1440 |
-| Top global route | no overflow | 0 (top-0552, with -resistance_aware) | top-0552 |
-| Placed cells | requirements' estimate about 112,000; corrected plan about 197,000 (4 x 37,700 + 27,300 + 19,200) | 197,251 placed (4 x 37,688 + 27,310 + 19,189), 219,992 routed; **missed against the estimate**, within 0.2% of the corrected plan | place-1112, top-1512, top-1610 |
-| Scan chains | at most 1,000 flops, one domain | 36 chains: slice 6 of at most 756, control 5 of at most 873, top 7 | scan-1910 |
-| Four-state reset simulation | no output unknown after reset | none unknown over 300 cycles after reset | inc-2210, ci-2306 |
-| Scan shift simulation | every chain shifts | 36 of 36 chains on the final layouts (two runs of 1,810 shift cycles) | inc-2210 |
+| Routed, DRC, every level | no violation | router 0 at every level; the sign-off command's drc (on a sample of windows), lvs and routing items pass at every level | signoff-0545, ctrl-0011, signoff-0721 |
+| Setup at SS, slice / control / top (partitions as views) | no negative slack | +9.3 / +4.6 / +17.8 ps | signoff-0545, ctrl-0011, signoff-0721 |
+| Hold, slice / control / top | no negative slack | +5.1 / +5.0 / +5.3 ps at FF, met at every corner in both modes; the top's first layout missed by 3.2 ps on 20 ports before its closing round (signoff-0624) | signoff-0545, ctrl-0011, signoff-0721 |
+| Flat timing through the hierarchy | no negative slack | setup +6.7 ps at SS, hold +1.0 ps at FF, every driver annotated (setup -9.4 ps on 5 endpoints before the top's closing round, own-0620) | own-0721 |
+| Clock slew at the flops (TT) | at most 60 ps | the sign-off command's clocks item passes at every level | signoff-0545, ctrl-0011, signoff-0721 |
+| Pin slew at SS | at most 120 ps | none over at any level (the sign-off command's electrical item, SS, TT and FF in both modes) | signoff-0545, ctrl-0011, signoff-0721 |
+| Insertion delay through the hierarchy | at most 595 ps | 462.1 ps at SS, 331.5 ps at FF | own-0721 |
+| Skew through the hierarchy | at most 100 ps | 86.1 ps at SS, 83.6 ps at FF | own-0721 |
+| Insertion inside a partition | at most 300 ps | mean arrival from the partition's clock pin at SS: slice 223.3 to 223.7 ps (skew 58.0 ps), control 192.0 ps (skew 41.0 ps) | own-0721 |
+| Top's tree to the partition pins | at most 250 ps | slices 222.4 to 238.9 ps, control 225.5 ps at SS; 171.3 to 179.9 and 150.6 ps at FF | own-0721 |
+| ECO headroom | at most 4% of instances | slice 0.98%, control 0.59%, top 1.64% | own-0721 |
+| Idle standard-cell power | at most 15% of full load | **block 15.5% (missed)**: slice 13.3%, control 14.5%, top's own cells 23.5% (12.33 mW idle against 79.33 mW at the workload) | own-0721 |
+| IR drop | at most 0.6% in a partition, 2.4% at the top, 3% per rail | slice 0.364% (VDD) and 0.319% (VSS), control 0.373% and 0.299%; top 1.36% and 1.82% from its 60 bumps a rail (the sign-off's voltage maps; its ir item passes); rails with the partitions' own drop added, by hand: 1.73% and 2.14%. The split check has not run on these runs | signoff-0545, ctrl-0011, signoff-0721 |
+| SLVT share, routed | at most 35% of cells | slice 25.7%, control 15.8%, top 10.4% | own-0721 |
+| Hold buffers | under 10% of cell area | slice 1.87%, control 0.90%, top 5.93% | own-0721 |
+| Utilization, slice / control | 52% / 54% at placement | 51% / 53% placed (the flow's placement report); control's outline is that of RTL freeze, 0.544 | slice-2111, ctrl-0011 |
+| Placed setup at SS, top | WNS no worse than -47 ps | +10.6 ps (66% utilization) | top-0305 |
+| Top global route | no overflow | 0; setup +8.7 ps, hold +5.2 ps | top-0305 |
+| Placed cells | requirements' estimate about 112,000; corrected plan about 197,000 (4 x 37,700 + 27,300 + 19,200) | 197,251 placed (4 x 37,688 + 27,310 + 19,189), 219,992 routed; **missed against the estimate**, within 0.2% of the corrected plan | place-1112, top-1512, top-1610 (RTL before the age bound) |
+| Scan chains | at most 1,000 flops, one domain | 36 chains: slice 6 of at most 756, control 5 of at most 873, top 7 | scan-1910 (RTL before the age bound); the chains' count is unchanged in own-0721's scan simulation |
+| Four-state reset simulation | no output unknown after reset | none unknown over 300 cycles after reset | own-0721, ci-0750 |
+| Scan shift simulation | every chain shifts | 36 of 36 chains on the final layouts (two runs of 1,812 shift cycles) | own-0721 |
 
 ### The next stepping (ECO revision)
 
-Hold uncertainty 10 ps and transition 90 ps, on each level's final base layout, with at most 4% of its instances added, resized or moved.
+Hold uncertainty 10 ps and transition 90 ps, on each level's final base layout, with at most 4% of its instances added, resized or moved ("Setup still closes, all else held").
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Setup at SS, control | no negative slack | **-4.15 ps on 8 endpoints** (rev-0548; +1.6 ps in inc-2210 and signoff-2338) | rev-0548 |
-| Hold at FF with 10 ps uncertainty, control | no negative slack | +2.0 ps | rev-0548 |
-| Pin slew, control | at most 90 ps | 87.1 ps at worst, none over (846 pins over before the revision) | rev-0548 |
-| Instances changed, control | at most 4% | 489 of 29,131 (235 added, 189 resized, 65 moved), 1.68%, by the frozen check's figures | rev-0548 |
-| Slice | as above | **SIGNOFF PASS**: setup +6.3 ps, hold +1.8 ps at FF with 10 ps, worst slew 88.6 ps, 938 of 34,390 cells changed (2.73%: 488 added, 314 resized, 136 moved), equivalence and frozen pass | rev-0548 (sign-off at ed3f647) |
-| Top | as above | setup +22.2 ps, hold +2.0 ps with 10 ps, port skew within its limit, equivalence, frozen and drc pass; **14 clock pins over 90 ps** (worst 136.9 ps); **1,086 of 22,976 cells changed, 4.73%, over the 4%** (349 hold buffers for the input ports' hold in the second round) | rev-0548 |
-| SIGNOFF PASS, every level | required for release | the base at all three levels (inc-2210) and the slice's revision (rev-0548); control's revision open on setup, the top's revision open on slew and over the share | inc-2210, rev-0548 |
-
-The revision's own checks (`make eco-own-checks`: constraints' targets, share, grid and macros) were not run on rev-0548's layouts; the share above is the frozen check's figures divided by the base's cells, by hand.
+| Slice | as above | **SIGNOFF PASS**: setup +6.3 ps, hold +1.8 ps at FF with 10 ps, no pin over 90 ps, 938 of 34,390 cells changed (2.73%), equivalence and frozen pass | signoff-0437 |
+| Control | as above | SIGNOFF OPEN: setup +6.0 ps, hold +2.0 ps at FF with 10 ps, equivalence and frozen pass; **4 pins over 90 ps at 108.7 ps** (one OAI22x1 net, `signoff/pending`) | signoff-0635 |
+| Top | as above | not signed off: its rounds were running at landing (rev-0305). On the RTL before the age bound (rev-0548): setup +22.2 ps, hold +2.0 ps, **14 clock pins over 90 ps** (worst 136.9 ps) and **4.73% of cells changed**, over the 4% | rev-0305 (running), rev-0548 |
+| The revision's own checks (flat timing at SS and FF, clock tree, idle power, SLVT share, hold buffers, scan shift, share of changed cells) | as for the base | not run on the current layouts: `make eco-own-checks` needs the top's revision | -- |
+| SIGNOFF PASS, every level | required for release | the slice's and control's base and the slice's revision; the top's base awaiting its drc at landing; control's revision open on slew; the top's revision not signed off | signoff-0545, ctrl-0011, signoff-0721, signoff-0437, signoff-0635 |
 
 ## Layouts
 
@@ -145,7 +149,7 @@ Control's layout of the current RTL (run ctrl-0011 of clean-2111, commit 173c99a
 
 ![drf_slice routed, run top-2110](runs/pictures/drf_slice_final.png)
 
-The slice's layout of record (runs clean-1938 and top-2110, commit d77073f); run slice-2111 of clean-2111 drew the same picture, byte for byte, and signed it off at commit 02c7b7a.
+The slice's layout of record (runs clean-1938 and top-2110, commit d77073f); run slice-2111 of clean-2111 drew the same picture, byte for byte, and it was signed off at commit 02c7b7a and again, with the lock compared, in run signoff-0545 (commit 8adc723). The top's layout of record is the picture at the head of this file (run rev-0305).
 
 ## Layout of the repository
 

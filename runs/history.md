@@ -99,3 +99,26 @@ The base is run `inc-2210` (2026-12-22/23): `make signoff` on a clean clone of c
 - **Open, idle power** 15.5% against 15% (`runs/signoff.rst`, "Idle power: where the block's 15.5% goes"): four slices' free-branch trees take 4.7 mW of the block's 12.30 mW idle; BUFx4 leaf buffers cut that tree's power by a quarter in trial cts-0527 but lost 28 ps of setup at global route.
 - **Hand-off**: `make handoff` wrote every level of both revisions (runs handoff-0546 for the base, handoff-0813 for the revisions, in inc-2210's build folder); `doc/integration.rst` gives their use. The revision's views are of layouts that are not all signed off.
 - **Not made**: release 1.0, and one `make signoff` from an empty build folder at one commit with the changes above.
+
+
+## Status after run clean-2111's first steps (README at commit d3f9f8a)
+
+
+The RTL changed after the layouts of record: control's bank arbiter gained an age bound (commit 8bb60ce, `runs/write-age.rst`), so no level's layout of the current RTL is signed off yet, and every level is being laid out again. The earlier layouts of record (base: run inc-2210, all three levels SIGNOFF PASS; revision: run rev-0548, slice PASS, control OPEN, top FAIL) are of the RTL before it; their status is in `runs/history.md`.
+
+Run `clean-2111` (2026-12-23/24) lays out every level from an empty build folder on a new machine, in a clean clone brought forward from commit 72e4699 as the changes landed (`runs/runs.rst`, note (18)). Where it stands, by the sign-off command (`signoff run LEVEL.toml --record -j 4`):
+
+| Level | Verdict | Run, commit | Setup at SS / hold at FF | Open |
+|---|---|---|---|---|
+| `drf_slice` | **SIGNOFF PASS** | clean-2111 (slice-2111), 02c7b7a | +9.3 / +5.1 ps | nothing; the slice's RTL is unchanged, and its layout and figures equal inc-2210's |
+| `drf_ctrl` | **SIGNOFF PASS** | clean-2111 (ctrl-0011), 558cb61 | +4.6 / +5.0 ps | nothing; die 8,751.5 um2, the outline of RTL freeze (commit 173c99a). The first layout, ctrl-2151, failed only its die area goal (8,783 um2), since the age bound grew the outline by nine sites |
+| `drf_top` | not run | | | to be laid out on ctrl-0011's views; trial top-2355 on ctrl-2151's views, with the new grid, met setup and hold with no pin over 120 ps at its third ECO round's input (+10.6 / +4.6 ps), not signed off |
+| revisions | not run | | | |
+
+- **Closed, the arbiter's unbounded wait**: the testbench's allocation run now opens with the reported case and with eight-write rounds in every bank; it fails on the RTL before the mend and passes after it (`runs/write-age.rst`). The workload reaches 83.9% to 85.3% of peak over seeds 1 to 6 (run seeds-2135).
+- **Changed, the top's grid and its drop analysis**: the sign-off configuration gives the bumps as the ir item's sources, and the top's M8 and M9 straps are wider (commit 2a1b28a, `runs/ir-bumps.rst`). No sign-off has analysed the top's drop from the bumps yet; a model of the placed top puts it at 1.5% to 1.9%.
+- **Changed, the revision's own checks**: `make eco-own-checks` runs flat timing, the clock tree, idle power, SLVT share, hold buffers and the scan shift on the revision's databases (commit fc5df06); not run yet.
+- **Open from the earlier layouts, to be judged again on the new ones**: the top revision's clock pins over 90 ps and its 4.73% share of changed cells, control revision's setup (`signoff/pending`), and idle power (15.5% against 15% in inc-2210).
+- **Not made**: release 1.0.
+
+The status lists as they stood before run clean-1545, after it, after run inc-2210 and after run rev-0548 are in `runs/history.md`.
