@@ -156,7 +156,7 @@ Pins on the north and south edges are on M5 and those on the west edge on M4. Th
 Power
 -----
 
-The supplies are ``VDD`` and ``VSS``, with the block's supply pins on M9. The block's grid has straps on M7 (0.544 um at a 10.8 um pitch), M8 (2.0 um at 10.8 um) and M9 (8.0 um at 21.6 um) above the partitions' own grids, which end on M6. The partitions' supply pins are on M6 and the memories' on M4. The ECO revision keeps the base's grid wire for wire.
+The supplies are ``VDD`` and ``VSS``, with the block's supply pins on M9. The block's grid has straps on M7 (0.544 um at a 10.8 um pitch), M8 (2.0 um at 10.8 um) and M9 (8.0 um at 21.6 um, over the kit's 2.0 um maximum width of M9: open) above the partitions' own grids, which end on M6. The partitions' supply pins are on M6 and the memories' on M4. The ECO revision keeps the base's grid wire for wire.
 
 The bump plan puts each rail's bumps on a grid 50 um apart, VSS's offset by 25 um in both directions from VDD's, 60 of each rail over the block, with four of each rail over every slice's macro row, the densest part of the block. Each bump lies on an M9 strap of its rail, and the top's sign-off configuration gives their places to the drop analysis as its sources (``scripts/bumps.tcl``). A model of the placed top put the drop from these bumps at 1.5% to 1.9% with the grid above, and at 3.5% on VDD and 4.2% on VSS with the earlier 1.6 um M8 and M9 straps (run ir-2158, ``runs/ir-bumps.rst``). The sign-off has not yet analysed the drop from the bumps.
 

@@ -512,7 +512,7 @@ Utilization is the area of standard cells and macros over the core area on the p
 Power grid
 ----------
 
-The partitions have rails on M1 and M2 and straps on M5 and M6, with their supply pins on M6. The top adds straps on M7, M8 and M9 and is fed from bumps on M9, which the drop analysis takes as pads. Each rail's bumps are 50 um apart, and a bump of each rail stands over every slice's macro row. The top's M8 straps are 2.0 um wide with a pair every 10.8 um, and its M9 straps 8.0 um wide with a pair every 21.6 um (Supply drop under Sizes and margins). The supplies are ``VDD`` and ``VSS``.
+The partitions have rails on M1 and M2 and straps on M5 and M6, with their supply pins on M6. The top adds straps on M7, M8 and M9 and is fed from bumps on M9, which the drop analysis takes as pads. Each rail's bumps are 50 um apart, and a bump of each rail stands over every slice's macro row. The top's M8 straps are 2.0 um wide with a pair every 10.8 um, and its M9 straps 8.0 um wide with a pair every 21.6 um (Supply drop under Sizes and margins). The kit allows M8 and M9 shapes at most 2.0 um wide (rules M8.W.5 and M9.W.5), so the M9 straps break that rule; this is open, and the grid is to carry the same metal in straps of at most 2.0 um. The supplies are ``VDD`` and ``VSS``.
 
 The static drop limit of 3% per rail is shared out as 2.4% for the top and 0.6% for each partition, because the drops add from bump to cell (Supply drop under Sizes and margins). Macro power is taken as 4 mW for each ``fakeram_256x128`` and 1 mW for the ``fakeram7_256x32``.
 

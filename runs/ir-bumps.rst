@@ -22,3 +22,8 @@ M8 2.0 / 1.0 / 10.8, M9 8.0 / 1.0 / 21.6        1.13→1.49 / 1.09→1.89 1.53 /
 The old grid missed the top's 2.4% on both rails. Widening M9 alone left VSS at about 2.7%, because the current reaches the bumps along M8. The grid now takes M8 at its maximum width of 2.0 um with a strap pair every 10.8 um and M9 at 8.0 um every 21.6 um (``flow/drf_top.tcl``), which the model puts at 1.5% to 1.9%. The top's signals stop at M7, so the wider straps take no routing. Straps over 1 um wide keep 1.0 um apart, as the technology's spacing table asks; the old 0.8 um did not, and no check had compared strap with strap.
 
 These are estimates from a model of the placed top, not the sign-off's figures. The ir item and the own split have not run with the bumps as sources yet.
+
+The sign-off with the bumps (run rev-0305)
+------------------------------------------
+
+The top's sign-off on the layout of run rev-0305 (``signoff-0721``, commit b8ab694) ran the ir item with the 60 bumps per rail as sources: 1.357% on VDD and 1.820% on VSS, within the top's 2.4%, close to the model's 1.5% to 1.9%; the split check (``own-ir-0900``) passes, at most 1.73% and 2.14% a rail with the partitions' own drop added. The same sign-off failed drc on rule M9.W.5: M9, like M8, may be at most 2.0 um wide, and the 8.0 um M9 straps gave 55 markers in the windows that the deck drew. The grid is to be laid out again with M9 straps of at most 2.0 um carrying about the same metal (for example four 2.0 um straps of each rail for each 8.0 um one, with the pitch that the M9 spacing rule allows), the bump sources written again by ``scripts/bumps.tcl``, and the drop judged again; none of that has run.

@@ -197,7 +197,7 @@ rev-0305        d3f9f8a   drf_top    ECO round 1 in   -28.7        --           
 rev-0305        d3f9f8a   drf_top    ECO round 4 in   +6.6         0            0         +5.3   --         0      (19)
 rev-0305        8adc723   drf_top    sign-off         +7.1         0            0         -3.2   --         0      FAIL (19)
 rev-0305        b8ab694   drf_top    closing round    +20.2        0            0         +5.4   --         0      (19)
-rev-0305        b8ab694   drf_top    sign-off         +17.8        0            0         +5.3   --         0      running (19)
+rev-0305        b8ab694   drf_top    sign-off         +17.8        0            0         +5.3   --         55 (20) FAIL (19)
 rev-0305        8adc723   drf_slice  sign-off         +9.3         0            0         +5.1   --         0      PASS (19)
 rev-0305        d3f9f8a   drf_slice  revision, s-o    +6.3         0            0         +1.8   --         0      PASS (5)(19)
 rev-0305        f83891d   drf_ctrl   revision, s-o    +6.0         0            0         +2.0   --         0      OPEN (5)(19)
@@ -258,3 +258,5 @@ Records: collector count (``collectors.rst``), control timing (``control-timing.
 (18) Run ``clean-2111`` lays out every level again after the arbiter's age bound, from an empty build folder on a new machine (the folder of rev-0548 was gone), in the clean clone ``/var/cache/mirach-rf/src`` with ``THREADS=7``, one make for each partition's base (``slice-2111`` from 21:11 at commit 72e4699, ``ctrl-2151`` from 21:51 at commit 80d3a8a) and the top's base on their views (``top-2355`` from 23:55 at commit 02c7b7a, with the wider M8 and M9 straps). The clone was pulled forward between the makes; a make reads the commit it starts at. A first control run, ``ctrl-2129`` at commit 8bb60ce, was stopped in its global route when the scalar store's bound was taken out. The slice's layout and sign-off figures equal inc-2210's, since its RTL is unchanged (the package's new constant is not read in the slice, and its synthesis gave the same netlist). Control met setup and hold in every ECO round and at sign-off (+5.4 / +5.0 ps), but its outline grew by nine sites with the age bound, and its sign-off failed the die area goal (8,783 um2 against 8,752 um2). Commit 173c99a keeps the outline of RTL freeze, and run ``ctrl-0011`` lays control out again with it in a second folder (``/var/cache/mirach-rf/src2``, the slice's stages copied), so that top-2355, on ctrl-2151's views, runs on as a trial of the new grid and of the drop from the bumps. The partitions' grid-stage stamps were refreshed by hand after commit 2a1b28a moved the top's strap sizes into ``flow/drf_top.tcl``: the partition part of ``flow/pdn.tcl`` is unchanged, and their floorplan stamps, which hold the netlists' content, were the same after synthesis ran again. The slice's sign-off and control's first ran in a clone without the lock folder beside it, so their lock items read N/A. Control's second (``ctrl-0011``, signed off at commit 558cb61 in ``src2``) compared the lock and gave SIGNOFF PASS, setup +4.6 ps, hold +5.0 ps, die 8,751.5 um2. Top-2355's round-2 row is the third round's input by the second round's extraction (nothing failing, no pin over the limit); the trial was in its third round at landing.
 
 (19) Run ``rev-0305`` (2026-12-24, from 03:05) takes clean-2111's second folder on (the clean clone ``/var/cache/mirach-rf/src2`` and its build folder: the slice's stages of slice-2111, control's of ctrl-0011), pulled to commit d3f9f8a: ``make THREADS=7 drf_top-final`` (``top-0305``, the top's base on those views, with top-2355's synthesis copied in, whose stamp was the same) beside ``make THREADS=7 drf_slice-eco-final drf_ctrl-eco-final eco-views`` (the partitions' revisions). Control's revision stopped in its first route (``runs/eco.rst``, "The revisions in run rev-0305") and ran again from 05:12 at commit 8adc723. The slice's base was signed off again in this folder (``signoff-0545``, commit 8adc723), since the top's levels item reads the partitions' runs beside it; it gave the figures of slice-2111's sign-off, and this time compared the lock. The top's first sign-off (``signoff-0624``) failed hold at FF by 3.2 ps on 20 ports, and flat timing (``own-0620``) failed setup at SS by 9.4 ps on 5 endpoints; the top's closing round (commit b8ab694, ``runs/top-setup.rst``) was run by hand from 06:36, the top's ECO stamp written anew, and the final stage run by make from 07:20. The top's revision, begun at 06:23 on the first final layout, was stopped at 06:30 and begun again on the new one. Runs ``signoff-0437`` and ``signoff-0635`` are the sign-offs of the slice's and control's revisions.
+
+(20) The sign-off command's drc on 300 of the die's 1,500 windows: 55 markers of M9.W.5 (M9 at most 2.0 um wide) on the top's 8.0 um M9 straps of commit 2a1b28a; the router reported no violation.

@@ -23,18 +23,18 @@ drf_ctrl_eco,bench_idle_to_ns,1934.7
 drf_ctrl_eco,bench_steady_from_ns,1569.7
 drf_ctrl_eco,bench_steady_to_ns,4398.7
 drf_ctrl_eco,bench_throughput_pct,85.3
-drf_ctrl_eco,cell_area_um2,4369
+drf_ctrl_eco,cell_area_um2,4418.34
 drf_ctrl_eco,core_area_um2,8324.48
 drf_ctrl_eco,die_area_um2,8751.5
 drf_ctrl_eco,excepted_endpoints,0
 drf_ctrl_eco,exceptions,2
-drf_ctrl_eco,hold_slack_ns,0.00197
+drf_ctrl_eco,hold_slack_ns,0.002044
 drf_ctrl_eco,period_ns,0.943
-drf_ctrl_eco,power_mw,11.3315
-drf_ctrl_eco,setup_slack_ns,-0.004148
-drf_ctrl_eco,synth_cells,29131
-drf_ctrl_eco,timed_endpoints,18688
-drf_ctrl_eco,wire_length_um,203955
+drf_ctrl_eco,power_mw,11.4567
+drf_ctrl_eco,setup_slack_ns,0.005963
+drf_ctrl_eco,synth_cells,29512
+drf_ctrl_eco,timed_endpoints,18708
+drf_ctrl_eco,wire_length_um,209776
 drf_slice,bench_first_operand_cycles,6
 drf_slice,bench_idle_from_ns,48.7
 drf_slice,bench_idle_to_ns,1934.7
@@ -77,19 +77,19 @@ drf_top,bench_idle_to_ns,1934.7
 drf_top,bench_steady_from_ns,1569.7
 drf_top,bench_steady_to_ns,4398.7
 drf_top,bench_throughput_pct,85.3
-drf_top,cell_area_um2,3391.29
+drf_top,cell_area_um2,3382.84
 drf_top,core_area_um2,147172
 drf_top,die_area_um2,148999
 drf_top,excepted_endpoints,308
 drf_top,exceptions,15
-drf_top,hold_slack_ns,0.005276
+drf_top,hold_slack_ns,0.005346
 drf_top,max_delays_ns,15.943
 drf_top,period_ns,0.943
-drf_top,power_mw,161.313
-drf_top,setup_slack_ns,0.008861
+drf_top,power_mw,161.478
+drf_top,setup_slack_ns,0.017764
 drf_top,synth_cells,12144
 drf_top,timed_endpoints,22184
-drf_top,wire_length_um,325963
+drf_top,wire_length_um,326260
 drf_top_eco,bench_first_operand_cycles,6
 drf_top_eco,bench_idle_from_ns,48.7
 drf_top_eco,bench_idle_to_ns,1934.7

@@ -6,7 +6,7 @@ Mirach-RF is the dynamically allocated vector register file of one GPU processin
 
 The top as routed in run rev-0305 (run top-0305 with its closing round, commit b8ab694), whose global route keeps M7 free over the partitions: the upright pink wires over control are the nets from the band below it to its north side. Control's and the slice's layouts are under Layouts below.
 
-The slice and control are signed off (SIGNOFF PASS), and the slice's revision too. The top's base, laid out again on the current RTL with a closing ECO round, had passed every item of its sign-off that had ended at landing (run signoff-0721, with drc still running); control's revision is open on slew at 4 pins, and the top's revision was still in its rounds. Release 1.0 has not been made.
+The slice and control are signed off (SIGNOFF PASS), and the slice's revision too. The top's base, laid out again on the current RTL with a closing ECO round, meets timing, drop and every other item of its sign-off but **fails drc**: its M9 straps are 8.0 um wide, and the kit's rule M9.W.5 allows 2.0 um (run signoff-0721, 55 markers in the sampled windows). Control's revision is open on slew at 4 pins, and the top's revision is not signed off. Release 1.0 has not been made.
 
 ## Status
 
@@ -16,17 +16,17 @@ The layouts of record are of the current RTL, with control's bank arbiter's age 
 |---|---|---|---|---|
 | `drf_slice` | **SIGNOFF PASS** | signoff-0545, 8adc723 (layout slice-2111) | +9.3 / +5.1 ps | nothing |
 | `drf_ctrl` | **SIGNOFF PASS** | ctrl-0011, 558cb61 | +4.6 / +5.0 ps | nothing; die 8,751.5 um2 |
-| `drf_top` | not yet: every item ended at landing passed, drc still running | signoff-0721, b8ab694 (layout top-0305 with its closing round) | +17.8 / +5.3 ps (the sign-off's timing reports) | the verdict, once drc ends; before the closing round the first sign-off (signoff-0624) failed hold by 3.2 ps on 20 ports |
+| `drf_top` | **SIGNOFF FAIL** | signoff-0721, b8ab694 (layout top-0305 with its closing round) | +17.8 / +5.3 ps | **drc: M9.W.5, 55 markers** (maximum width of M9, 2.0 um) on the 8.0 um M9 straps of commit 2a1b28a; 28 items pass. Before the closing round the first sign-off (signoff-0624) failed hold by 3.2 ps on 20 ports |
 | `drf_slice_eco` | **SIGNOFF PASS** | signoff-0437, d3f9f8a | +6.3 / +1.8 ps (10 ps hold uncertainty) | nothing; 2.73% of cells changed |
 | `drf_ctrl_eco` | SIGNOFF OPEN | signoff-0635, f83891d | +6.0 / +2.0 ps (10 ps hold uncertainty) | **electrical: 4 pins at 108.7 ps against 90 ps** at SS, one OAI22x1 net that each revision round's strongest-drive load buffers made worse (`signoff/pending`, `runs/eco.rst`) |
 | `drf_top_eco` | not signed off | | | its three rounds were running at landing, on the base's final layout of rev-0305 (begun 07:21); no sign-off yet |
 
 - **Closed, the arbiter's unbounded wait** (issue 24, part 1): the testbench's allocation run opens with the reported case and with eight-write rounds in every bank; it fails on the RTL before the mend and passes after it (`runs/write-age.rst`). The workload reaches 83.9% to 85.3% of peak over seeds 1 to 6 (run seeds-2135). The mend was laid out anew at every level; no metal-change script or patch was written for it, so none waits in the tree.
-- **The top's drop from its bumps** (part 2a): the sign-off configuration gives 60 bumps per rail as the ir item's sources (`scripts/bumps.tcl`), and the top's M8 and M9 straps are wider (commit 2a1b28a, `runs/ir-bumps.rst`). The top's sign-off (signoff-0721) passed its ir item from the 60 bumps per rail: its voltage maps give 9.5 mV of drop on VDD and 12.7 mV on VSS at worst, 1.36% and 1.82% of 0.7 V, within the top's 2.4%. Adding each partition's own drop (slice 0.364% and 0.319%, control 0.373% and 0.299%, signoff-0545 and ctrl-0011) gives at most 1.73% on VDD and 2.14% on VSS, within 3% a rail, by hand; the project's split check (`scripts/own_checks.sh ir`) reads the sign-off's report, which was not written at landing, and has not run.
+- **The top's drop from its bumps** (part 2a): the sign-off configuration gives 60 bumps per rail as the ir item's sources (`scripts/bumps.tcl`), and the top's M8 and M9 straps are wider (commit 2a1b28a, `runs/ir-bumps.rst`). The top's sign-off (signoff-0721) passed its ir item from the 60 bumps per rail, 1.357% on VDD and 1.820% on VSS, within the top's 2.4%, and the project's split check passes (run own-ir-0900: slice 0.364% and 0.319%, control 0.373% and 0.299%; with each partition's drop added, at most 1.73% on VDD and 2.14% on VSS, within 3% a rail). **But the wider straps break the kit's M9 width rule** (M9.W.5, at most 2.0 um; the straps are 8.0 um), and the same sign-off fails drc on them: the grid must take the same metal as 2.0 um straps at a quarter of the pitch, or a mix that keeps the drop, and the top be laid out again (not done).
 - **Coverage in CI** (part 2b): `make ci` runs the coverage check at every level from commit fc5df06 on (run fn-2207: top 100% of lines and 99.3% of branches, control 100% and 99.6%, slice 100% and 100%).
 - **The revision's own checks** (part 2c): `make eco-own-checks` runs flat timing at SS and FF, insertion and skew through the hierarchy, idle power, SLVT share, hold-buffer area and the scan shift on the revision's databases (commit fc5df06). Not run yet on the current layouts: the top's revision, whose databases they read, was still in its rounds at landing.
 - **The top's closing round**: the base's four ECO rounds choose the ports' reference register before reading the extraction, and the top's first sign-off on top-0305 (run signoff-0624, stopped at 07:11 when the layout changed) found hold at FF -3.2 ps on 20 write-back data ports; flat timing (run own-0620) found control's write-back word bit 17 at -9.4 ps at SS where control's view gave +7.1 ps. A fifth round for the top alone (`flow/eco_close.tcl`, commit b8ab694) reads the extraction first, as the sign-off does, and gives the 8 top cells on that path their SLVT twins (`runs/top-setup.rst`, "The closing round").
-- **Missed**: idle power, 15.5% of full load against 15% (own-0721); control's revision's 4 pins over 90 ps; the top's revision not yet laid out to its end nor signed off, and the revision's own checks not run.
+- **Missed**: the top's drc (M9 width, above); idle power, 15.5% of full load against 15% (own-0721); control's revision's 4 pins over 90 ps; the top's revision not yet laid out to its end nor signed off, and the revision's own checks not run.
 - **Not made**: release 1.0.
 
 The status lists as they stood before run clean-1545, after it, after run inc-2210, after run rev-0548 and after clean-2111's first steps are in `runs/history.md`.
@@ -61,7 +61,7 @@ Figures come from the runs named in each row; `runs/` holds their records (`runs
 
 - `rev-0305`: in the clean clone `/var/cache/mirach-rf/src2` and its build folder (the slice's stages of slice-2111, control's of ctrl-0011), from 03:05 on 2026-12-24: the top's base (`top-0305`, `make THREADS=7 drf_top-final` at commit d3f9f8a, then its closing round at commit b8ab694) and the three revisions (`make THREADS=7 drf_slice-eco-final drf_ctrl-eco-final eco-views`, control's again from 05:12 at commit 8adc723, and the top's `make drf_top-eco-final` from 07:21 at b8ab694; `runs/runs.rst`, note (19));
 - `signoff-0721`: `signoff run signoff/drf_top.toml --record -j 4` at commit b8ab694 on the top's layout of rev-0305; `signoff-0545`: the same for `drf_slice` at commit 8adc723 on slice-2111's layout; `signoff-0437` and `signoff-0635`: the same for `drf_slice_eco` (commit d3f9f8a) and `drf_ctrl_eco` (commit f83891d) on rev-0305's revisions; `ctrl-0011`: control's layout and its sign-off at commit 558cb61 (`runs/runs.rst`, note (18));
-- `own-0721`: `THREADS=4 scripts/own_checks.sh eco flat clock power slvt hold scan reset` at commit b8ab694 on the base layouts of slice-2111, ctrl-0011 and rev-0305, and ``: `scripts/own_checks.sh ir` after signoff-0721; `own-0620`: the same checks on the top's layout before its closing round;
+- `own-0721`: `THREADS=4 scripts/own_checks.sh eco flat clock power slvt hold scan reset` at commit b8ab694 on the base layouts of slice-2111, ctrl-0011 and rev-0305, and `own-ir-0900`: `THREADS=4 scripts/own_checks.sh ir` after signoff-0721; `own-0620`: the same checks on the top's layout before its closing round;
 - `fn-2207`, `seeds-2135`: the function checks and the workload over seeds 1 to 6 on the current RTL (`runs/write-age.rst`);
 - the runs below are of the RTL before the arbiter's age bound, named in the rows that still rest on them:
 
@@ -106,7 +106,7 @@ Timing is at SS (0.63 V, 100 C) for setup and FF for hold. Rows that name runs b
 | Sustained workload | at least 80% of peak | 85.3% at the bench's seed, 83.9% to 85.3% over seeds 1 to 6 (70.0% with three collectors, at commit 2d67f86) | fn-2207 (bench), seeds-2135 |
 | Mutants caught (all / control logic) | 26 of 30 / 14 of 20 | top 30 / 18, control 30 / 20, slice 28 / 20 at commit d32775b; the slice's two survivors are answered by the gating simulation; the top's survivors: top 95 (a register port flag), proved to change no output while each `csr_clk` period holds two rises of `clk` (the specified rates give five or six), and 99 (a write queue delay counter that counts 2, 3, 0 instead of 2, 1, 0), proved equivalent, each proof failing on its bad input | fn-2207, mut-1404, mut-1451 |
 | Coverage of every level's bench | 90% of lines and branches | top 100% of lines (933), 99.3% of branches (300 of 302); control 100% (668), 99.6% (236 of 237); slice 100% (114), 100% (24); no exclusion | fn-2207 |
-| Routed, DRC, every level | no violation | router 0 at every level; the sign-off command's drc (on a sample of windows), lvs and routing items pass at every level | signoff-0545, ctrl-0011, signoff-0721 |
+| Routed, DRC, every level | no violation | router 0 at every level; lvs and routing pass at every level; the sign-off command's drc (on a sample of windows) passes on the slice and control and **fails on the top: M9.W.5, 55 markers, the 8.0 um M9 straps** | signoff-0545, ctrl-0011, signoff-0721 |
 | Setup at SS, slice / control / top (partitions as views) | no negative slack | +9.3 / +4.6 / +17.8 ps | signoff-0545, ctrl-0011, signoff-0721 |
 | Hold, slice / control / top | no negative slack | +5.1 / +5.0 / +5.3 ps at FF, met at every corner in both modes; the top's first layout missed by 3.2 ps on 20 ports before its closing round (signoff-0624) | signoff-0545, ctrl-0011, signoff-0721 |
 | Flat timing through the hierarchy | no negative slack | setup +6.7 ps at SS, hold +1.0 ps at FF, every driver annotated (setup -9.4 ps on 5 endpoints before the top's closing round, own-0620) | own-0721 |
@@ -118,7 +118,7 @@ Timing is at SS (0.63 V, 100 C) for setup and FF for hold. Rows that name runs b
 | Top's tree to the partition pins | at most 250 ps | slices 222.4 to 238.9 ps, control 225.5 ps at SS; 171.3 to 179.9 and 150.6 ps at FF | own-0721 |
 | ECO headroom | at most 4% of instances | slice 0.98%, control 0.59%, top 1.64% | own-0721 |
 | Idle standard-cell power | at most 15% of full load | **block 15.5% (missed)**: slice 13.3%, control 14.5%, top's own cells 23.5% (12.33 mW idle against 79.33 mW at the workload) | own-0721 |
-| IR drop | at most 0.6% in a partition, 2.4% at the top, 3% per rail | slice 0.364% (VDD) and 0.319% (VSS), control 0.373% and 0.299%; top 1.36% and 1.82% from its 60 bumps a rail (the sign-off's voltage maps; its ir item passes); rails with the partitions' own drop added, by hand: 1.73% and 2.14%. The split check has not run on these runs | signoff-0545, ctrl-0011, signoff-0721 |
+| IR drop | at most 0.6% in a partition, 2.4% at the top, 3% per rail | slice 0.364% (VDD) and 0.319% (VSS), control 0.373% and 0.299%; top 1.357% and 1.820% from its 60 bumps a rail; the split check passes (at most 1.73% and 2.14% a rail with the partitions' drop added). The top's grid that gives these figures breaks M9's width rule (row above) | signoff-0545, ctrl-0011, signoff-0721, own-ir-0900 |
 | SLVT share, routed | at most 35% of cells | slice 25.7%, control 15.8%, top 10.4% | own-0721 |
 | Hold buffers | under 10% of cell area | slice 1.87%, control 0.90%, top 5.93% | own-0721 |
 | Utilization, slice / control | 52% / 54% at placement | 51% / 53% placed (the flow's placement report); control's outline is that of RTL freeze, 0.544 | slice-2111, ctrl-0011 |
@@ -139,7 +139,7 @@ Hold uncertainty 10 ps and transition 90 ps, on each level's final base layout, 
 | Control | as above | SIGNOFF OPEN: setup +6.0 ps, hold +2.0 ps at FF with 10 ps, equivalence and frozen pass; **4 pins over 90 ps at 108.7 ps** (one OAI22x1 net, `signoff/pending`) | signoff-0635 |
 | Top | as above | not signed off: its rounds were running at landing (rev-0305). On the RTL before the age bound (rev-0548): setup +22.2 ps, hold +2.0 ps, **14 clock pins over 90 ps** (worst 136.9 ps) and **4.73% of cells changed**, over the 4% | rev-0305 (running), rev-0548 |
 | The revision's own checks (flat timing at SS and FF, clock tree, idle power, SLVT share, hold buffers, scan shift, share of changed cells) | as for the base | not run on the current layouts: `make eco-own-checks` needs the top's revision | -- |
-| SIGNOFF PASS, every level | required for release | the slice's and control's base and the slice's revision; the top's base awaiting its drc at landing; control's revision open on slew; the top's revision not signed off | signoff-0545, ctrl-0011, signoff-0721, signoff-0437, signoff-0635 |
+| SIGNOFF PASS, every level | required for release | the slice's and control's base and the slice's revision; the top's base fails drc (M9 width); control's revision open on slew; the top's revision not signed off | signoff-0545, ctrl-0011, signoff-0721, signoff-0437, signoff-0635 |
 
 ## Layouts
 
