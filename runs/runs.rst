@@ -201,6 +201,8 @@ rev-0305        b8ab694   drf_top    sign-off         +17.8        0            
 rev-0305        8adc723   drf_slice  sign-off         +9.3         0            0         +5.1   --         0      PASS (19)
 rev-0305        d3f9f8a   drf_slice  revision, s-o    +6.3         0            0         +1.8   --         0      PASS (5)(19)
 rev-0305        f83891d   drf_ctrl   revision, s-o    +6.0         0            0         +2.0   --         0      OPEN (5)(19)
+rev-0305        b8ab694   drf_top    revision, rd 3   -1.1         --           1         +2.1   --         0      (5)(21)
+rev-0305        b8ab694   drf_top    revision, part.  +11.4        0            0         +2.1   --         --     partial (5)(21)
 =============== ========= ========== ================ ============ ============ ========= ====== ========== ====== ===================
 
 (12) Run ``clean-1545`` is ``make -k -j2 THREADS=7 signoff`` on a clean clone of commit 4f40391 with an empty build folder, on a new machine, begun at 15:44 on 2026-12-22. Every stage of every level ran at that one commit. The partitions' rows, base and revision, equal clean-0920's to the 0.1 ps, and the sign-off command wrote the same figures into ``signoff.csv``. The top's rounds ran commit 08827a6's halfway repeater for the first time: 17, 24 and 19 repeaters, and 34, 35 and 26 pins over 120 ps after the rounds (``top-setup.rst``). The fourth round, the top's final stage and sign-off, the top's revision and the own checks were still running when this was written.
@@ -260,3 +262,5 @@ Records: collector count (``collectors.rst``), control timing (``control-timing.
 (19) Run ``rev-0305`` (2026-12-24, from 03:05) takes clean-2111's second folder on (the clean clone ``/var/cache/mirach-rf/src2`` and its build folder: the slice's stages of slice-2111, control's of ctrl-0011), pulled to commit d3f9f8a: ``make THREADS=7 drf_top-final`` (``top-0305``, the top's base on those views, with top-2355's synthesis copied in, whose stamp was the same) beside ``make THREADS=7 drf_slice-eco-final drf_ctrl-eco-final eco-views`` (the partitions' revisions). Control's revision stopped in its first route (``runs/eco.rst``, "The revisions in run rev-0305") and ran again from 05:12 at commit 8adc723. The slice's base was signed off again in this folder (``signoff-0545``, commit 8adc723), since the top's levels item reads the partitions' runs beside it; it gave the figures of slice-2111's sign-off, and this time compared the lock. The top's first sign-off (``signoff-0624``) failed hold at FF by 3.2 ps on 20 ports, and flat timing (``own-0620``) failed setup at SS by 9.4 ps on 5 endpoints; the top's closing round (commit b8ab694, ``runs/top-setup.rst``) was run by hand from 06:36, the top's ECO stamp written anew, and the final stage run by make from 07:20. The top's revision, begun at 06:23 on the first final layout, was stopped at 06:30 and begun again on the new one. Runs ``signoff-0437`` and ``signoff-0635`` are the sign-offs of the slice's and control's revisions.
 
 (20) The sign-off command's drc on 300 of the die's 1,500 windows: 55 markers of M9.W.5 (M9 at most 2.0 um wide) on the top's 8.0 um M9 straps of commit 2a1b28a; the router reported no violation.
+
+(21) The top's revision of run rev-0305, on the base's layout after its closing round. The round-3 row is the route session's own reading, which chooses its reference register before the extraction; the partial row is ``partial-0912``, the sign-off command with ``--only slack,electrical,clocks,frozen,equiv,levels`` (no sign-off), with 14 pins over 90 ps (``eco.rst``).

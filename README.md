@@ -19,14 +19,14 @@ The layouts of record are of the current RTL, with control's bank arbiter's age 
 | `drf_top` | **SIGNOFF FAIL** | signoff-0721, b8ab694 (layout top-0305 with its closing round) | +17.8 / +5.3 ps | **drc: M9.W.5, 55 markers** (maximum width of M9, 2.0 um) on the 8.0 um M9 straps of commit 2a1b28a; 28 items pass. Before the closing round the first sign-off (signoff-0624) failed hold by 3.2 ps on 20 ports |
 | `drf_slice_eco` | **SIGNOFF PASS** | signoff-0437, d3f9f8a | +6.3 / +1.8 ps (10 ps hold uncertainty) | nothing; 2.73% of cells changed |
 | `drf_ctrl_eco` | SIGNOFF OPEN | signoff-0635, f83891d | +6.0 / +2.0 ps (10 ps hold uncertainty) | **electrical: 4 pins at 108.7 ps against 90 ps** at SS, one OAI22x1 net that each revision round's strongest-drive load buffers made worse (`signoff/pending`, `runs/eco.rst`) |
-| `drf_top_eco` | not signed off | | | its three rounds were running at landing, on the base's final layout of rev-0305 (begun 07:21); no sign-off yet |
+| `drf_top_eco` | not signed off | partial-0912, b8ab694 (`--only slack,electrical,clocks,frozen,equiv,levels`) | +11.4 / +2.1 ps (10 ps hold uncertainty) | **electrical: 14 pins over 90 ps at SS**, worst the clock trunk's `clkbuf_trunk_north_west_pad7/A` at 119.8 ps (`signoff/pending`); slack, clocks, frozen and equivalence pass, 3.48% of cells changed. Its base fails drc, so the full sign-off was not run |
 
 - **Closed, the arbiter's unbounded wait** (issue 24, part 1): the testbench's allocation run opens with the reported case and with eight-write rounds in every bank; it fails on the RTL before the mend and passes after it (`runs/write-age.rst`). The workload reaches 83.9% to 85.3% of peak over seeds 1 to 6 (run seeds-2135). The mend was laid out anew at every level; no metal-change script or patch was written for it, so none waits in the tree.
 - **The top's drop from its bumps** (part 2a): the sign-off configuration gives 60 bumps per rail as the ir item's sources (`scripts/bumps.tcl`), and the top's M8 and M9 straps are wider (commit 2a1b28a, `runs/ir-bumps.rst`). The top's sign-off (signoff-0721) passed its ir item from the 60 bumps per rail, 1.357% on VDD and 1.820% on VSS, within the top's 2.4%, and the project's split check passes (run own-ir-0900: slice 0.364% and 0.319%, control 0.373% and 0.299%; with each partition's drop added, at most 1.73% on VDD and 2.14% on VSS, within 3% a rail). **But the wider straps break the kit's M9 width rule** (M9.W.5, at most 2.0 um; the straps are 8.0 um), and the same sign-off fails drc on them: the grid must take the same metal as 2.0 um straps at a quarter of the pitch, or a mix that keeps the drop, and the top be laid out again (not done).
 - **Coverage in CI** (part 2b): `make ci` runs the coverage check at every level from commit fc5df06 on (run fn-2207: top 100% of lines and 99.3% of branches, control 100% and 99.6%, slice 100% and 100%).
-- **The revision's own checks** (part 2c): `make eco-own-checks` runs flat timing at SS and FF, insertion and skew through the hierarchy, idle power, SLVT share, hold-buffer area and the scan shift on the revision's databases (commit fc5df06). Not run yet on the current layouts: the top's revision, whose databases they read, was still in its rounds at landing.
+- **The revision's own checks** (part 2c): `make eco-own-checks` runs flat timing at SS and FF, insertion and skew through the hierarchy, idle power, SLVT share, hold-buffer area and the scan shift on the revision's databases (commit fc5df06). Run on rev-0305's revisions (run eco-own-0912, `REVISION=eco THREADS=4 scripts/own_checks.sh`, with `scripts/eco_share.py`, `eco_targets.py` and `eco_freeze.tcl` by hand): flat timing +7.1 ps at SS and +1.8 ps of hold at FF with 10 ps of uncertainty, insertion 467.4 / 326.4 ps and skew 91.0 / 80.9 ps at SS / FF, SLVT 25.5 / 15.7 / 10.5%, hold buffers 2.14 / 1.02 / 6.07%, 36 chains shift, share 2.73 / 1.80 / 3.48%, grid, macros and clock nets unchanged: all pass but idle power, **15.4% against 15%**.
 - **The top's closing round**: the base's four ECO rounds choose the ports' reference register before reading the extraction, and the top's first sign-off on top-0305 (run signoff-0624, stopped at 07:11 when the layout changed) found hold at FF -3.2 ps on 20 write-back data ports; flat timing (run own-0620) found control's write-back word bit 17 at -9.4 ps at SS where control's view gave +7.1 ps. A fifth round for the top alone (`flow/eco_close.tcl`, commit b8ab694) reads the extraction first, as the sign-off does, and gives the 8 top cells on that path their SLVT twins (`runs/top-setup.rst`, "The closing round").
-- **Missed**: the top's drc (M9 width, above); idle power, 15.5% of full load against 15% (own-0721); control's revision's 4 pins over 90 ps; the top's revision not yet laid out to its end nor signed off, and the revision's own checks not run.
+- **Missed**: the top's drc (M9 width, above); idle power, 15.5% of full load against 15% (own-0721; 15.4% on the revision, eco-own-0912); control's revision's 4 pins over 90 ps; the top's revision's 14 pins over 90 ps (its base's clock trunk) and no full sign-off of it.
 - **Not made**: release 1.0.
 
 The status lists as they stood before run clean-1545, after it, after run inc-2210, after run rev-0548 and after clean-2111's first steps are in `runs/history.md`.
@@ -48,7 +48,7 @@ An independent review of these changes against the requirements and the changed 
 
 `.ci/run` installs what the checks use and runs it. It runs, for every level, the sign-off command's lock, design, bench, coverage and mutant checks; the flow for `drf_slice` through global placement with its constraint, macro, supply, floorplan and scan checks; `signoff run --early` on every level; the floorplan check against a deliberately wrong orientation, which must fail; the four-state reset simulation, also with a reset too short, which must fail; the slice's gating simulation, also on three mutated copies of the RTL, which must fail; and the proofs that the top's two surviving mutants change no output (`tests/cases/mutants/proofs.sh`), each also run on a bad input on which it must fail. Run `ci-1350` (commit 5b98bf3) passed in 14 min 44 s, run `ci-1830` (commit 3d355b4) in 14 min 51 s, run `ci-2046` (commit 061d876) in 13 min 8 s, run `ci-0212` (commit 6fc0269, with the post-freeze changes) in 14 min 11 s, run `ci-0645` (commit e98a4e4, with the ECO stage, the top's crossing step and the gating simulation) in 21 min 59 s while routing and ECO runs used the other cores, and run `ci-0837` (commit 40203ef) in 23 min 10 s, run `ci-1330` (commit 2b7c265) in 8 min 23 s, run `ci-1404` (commit 8b009de) in 24 min 21 s run `ci-1829` (commit 1d4dd62, with the mutant proofs) in 24 min 9 s run `ci-0021` (commit 19675a1) in 23 min 16 s run `ci-0048` (commit 6e53c32) in 23 min 31 s run `ci-0211` (commit a11dbe3) in 22 min 59 s run `ci-0428` (commit ca969b3) in 21 min 14 s, run `ci-1420` (commit 08827a6, on the new machine) in 10 min 40 s, run `ci-2124` (commit c4a665a, on the next new machine) in 9 min 30 s, and run `ci-0750` (commit b8ab694, the current code, with the coverage check at every level) in 15 min 39 s while the top's sign-off, the own checks and the top's revision used the other cores, the six before it while layout runs used 14 of the 15 cores, each on a clean clone with an empty HOME (`runs/ci.rst`).
 
-`make signoff` builds every level to its final layout, partitions first and the top on the partitions' routed views, runs the sign-off command on each level with `--record`, and then the project's own checks (`scripts/own_checks.sh`: flat timing at SS and FF, insertion and skew through the hierarchy at SS and FF, the IR-drop split, idle power, SLVT share, hold-buffer area, ECO headroom, the scan shift simulation and the four-state reset simulation). `make LEVEL-final` takes one level to `final.odb`, `final.gds`, `final.spef` and `final.v`. `make LEVEL-eco` runs the ECO stage, four rounds of `flow/eco_extract.tcl`, `flow/eco.tcl` and `flow/eco_route.tcl` (through `scripts/eco_route.sh`), on a routed level into `8_eco.odb`, keeping the wires of every net that a round does not touch; the final stage takes its result (`runs/eco.rst`). `eco/eco.mk` adds the next stepping's revision (hold uncertainty 10 ps, transition 90 ps): `make LEVEL-eco-final` runs three rounds with the patched constraints of `eco/` into `build/eco/LEVEL`, `make signoff-eco` signs it off with `signoff/LEVEL_eco.toml`, `make handoff` writes both revisions' views into `build/handoff` (each mode's SDC as plain SDC written from the final layout), and `make release` runs `make signoff` once with the sign-off command's release bars (`--release`), under which an open item fails; `make signoff` includes `signoff-eco`. In run rev-0305 the parts of `make signoff` ran as separate make and sign-off commands (`runs/runs.rst`, note (19)); `eco-own-checks` has not run, since the top's revision had not ended; `make handoff` has not run on the current layouts, and `make release` has not run. The top's base runs a fifth, closing ECO round (`flow/eco_close.tcl`) after its fourth: the extraction is read before the constraints, as the sign-off reads them, and cells on setup paths into the partitions with less than 20 ps take their SLVT twin (`runs/top-setup.rst`). `make own-checks-bad` runs each own check on its bad input (`tests/cases/own_checks`). `make model` runs the Murphi models (Debian package rumur), outside CI. `scripts/reset_sim.sh` runs the four-state reset simulation in Icarus Verilog and `scripts/scan_sim.sh` the scan shift simulation through every chain. `scripts/gating_sim.sh` simulates the slice alone in Verilator and requires its first-level clock gate to pass exactly the edges after a reset or a bank's command, read or merge-read flag, and `tests/cases/gating/bad_inputs.sh` requires it to fail on mutated copies of the RTL.
+`make signoff` builds every level to its final layout, partitions first and the top on the partitions' routed views, runs the sign-off command on each level with `--record`, and then the project's own checks (`scripts/own_checks.sh`: flat timing at SS and FF, insertion and skew through the hierarchy at SS and FF, the IR-drop split, idle power, SLVT share, hold-buffer area, ECO headroom, the scan shift simulation and the four-state reset simulation). `make LEVEL-final` takes one level to `final.odb`, `final.gds`, `final.spef` and `final.v`. `make LEVEL-eco` runs the ECO stage, four rounds of `flow/eco_extract.tcl`, `flow/eco.tcl` and `flow/eco_route.tcl` (through `scripts/eco_route.sh`), on a routed level into `8_eco.odb`, keeping the wires of every net that a round does not touch; the final stage takes its result (`runs/eco.rst`). `eco/eco.mk` adds the next stepping's revision (hold uncertainty 10 ps, transition 90 ps): `make LEVEL-eco-final` runs three rounds with the patched constraints of `eco/` into `build/eco/LEVEL`, `make signoff-eco` signs it off with `signoff/LEVEL_eco.toml`, `make handoff` writes both revisions' views into `build/handoff` (each mode's SDC as plain SDC written from the final layout), and `make release` runs `make signoff` once with the sign-off command's release bars (`--release`), under which an open item fails; `make signoff` includes `signoff-eco`. In run rev-0305 the parts of `make signoff` ran as separate make and sign-off commands (`runs/runs.rst`, note (19)); `eco-own-checks` ran as its parts by hand (run eco-own-0912), since the top's revision has no full sign-off for it to follow; `make handoff` has not run on the current layouts, and `make release` has not run. The top's base runs a fifth, closing ECO round (`flow/eco_close.tcl`) after its fourth: the extraction is read before the constraints, as the sign-off reads them, and cells on setup paths into the partitions with less than 20 ps take their SLVT twin (`runs/top-setup.rst`). `make own-checks-bad` runs each own check on its bad input (`tests/cases/own_checks`). `make model` runs the Murphi models (Debian package rumur), outside CI. `scripts/reset_sim.sh` runs the four-state reset simulation in Icarus Verilog and `scripts/scan_sim.sh` the scan shift simulation through every chain. `scripts/gating_sim.sh` simulates the slice alone in Verilator and requires its first-level clock gate to pass exactly the edges after a reset or a bank's command, read or merge-read flag, and `tests/cases/gating/bad_inputs.sh` requires it to fail on mutated copies of the RTL.
 
 ## Tools
 
@@ -61,7 +61,7 @@ Figures come from the runs named in each row; `runs/` holds their records (`runs
 
 - `rev-0305`: in the clean clone `/var/cache/mirach-rf/src2` and its build folder (the slice's stages of slice-2111, control's of ctrl-0011), from 03:05 on 2026-12-24: the top's base (`top-0305`, `make THREADS=7 drf_top-final` at commit d3f9f8a, then its closing round at commit b8ab694) and the three revisions (`make THREADS=7 drf_slice-eco-final drf_ctrl-eco-final eco-views`, control's again from 05:12 at commit 8adc723, and the top's `make drf_top-eco-final` from 07:21 at b8ab694; `runs/runs.rst`, note (19));
 - `signoff-0721`: `signoff run signoff/drf_top.toml --record -j 4` at commit b8ab694 on the top's layout of rev-0305; `signoff-0545`: the same for `drf_slice` at commit 8adc723 on slice-2111's layout; `signoff-0437` and `signoff-0635`: the same for `drf_slice_eco` (commit d3f9f8a) and `drf_ctrl_eco` (commit f83891d) on rev-0305's revisions; `ctrl-0011`: control's layout and its sign-off at commit 558cb61 (`runs/runs.rst`, note (18));
-- `own-0721`: `THREADS=4 scripts/own_checks.sh eco flat clock power slvt hold scan reset` at commit b8ab694 on the base layouts of slice-2111, ctrl-0011 and rev-0305, and `own-ir-0900`: `THREADS=4 scripts/own_checks.sh ir` after signoff-0721; `own-0620`: the same checks on the top's layout before its closing round;
+- `own-0721`: `THREADS=4 scripts/own_checks.sh eco flat clock power slvt hold scan reset` at commit b8ab694 on the base layouts of slice-2111, ctrl-0011 and rev-0305, and `own-ir-0900`: `THREADS=4 scripts/own_checks.sh ir` after signoff-0721; `partial-0912`: `signoff run signoff/drf_top_eco.toml --only slack,electrical,clocks,frozen,equiv,levels -j 4` at commit b8ab694 on the top's revision of rev-0305 (no sign-off); `eco-own-0912`: `REVISION=eco THREADS=4 scripts/own_checks.sh` at b8ab694 on rev-0305's revisions, with `scripts/eco_share.py`, `scripts/eco_targets.py` and `scripts/eco_freeze.tcl` for each level; `own-0620`: the same checks on the top's layout before its closing round;
 - `fn-2207`, `seeds-2135`: the function checks and the workload over seeds 1 to 6 on the current RTL (`runs/write-age.rst`);
 - the runs below are of the RTL before the arbiter's age bound, named in the rows that still rest on them:
 
@@ -137,9 +137,9 @@ Hold uncertainty 10 ps and transition 90 ps, on each level's final base layout, 
 |---|---|---|---|
 | Slice | as above | **SIGNOFF PASS**: setup +6.3 ps, hold +1.8 ps at FF with 10 ps, no pin over 90 ps, 938 of 34,390 cells changed (2.73%), equivalence and frozen pass | signoff-0437 |
 | Control | as above | SIGNOFF OPEN: setup +6.0 ps, hold +2.0 ps at FF with 10 ps, equivalence and frozen pass; **4 pins over 90 ps at 108.7 ps** (one OAI22x1 net, `signoff/pending`) | signoff-0635 |
-| Top | as above | not signed off: its rounds were running at landing (rev-0305). On the RTL before the age bound (rev-0548): setup +22.2 ps, hold +2.0 ps, **14 clock pins over 90 ps** (worst 136.9 ps) and **4.73% of cells changed**, over the 4% | rev-0305 (running), rev-0548 |
-| The revision's own checks (flat timing at SS and FF, clock tree, idle power, SLVT share, hold buffers, scan shift, share of changed cells) | as for the base | not run on the current layouts: `make eco-own-checks` needs the top's revision | -- |
-| SIGNOFF PASS, every level | required for release | the slice's and control's base and the slice's revision; the top's base fails drc (M9 width); control's revision open on slew; the top's revision not signed off | signoff-0545, ctrl-0011, signoff-0721, signoff-0437, signoff-0635 |
+| Top | as above | not signed off; a partial sign-off: setup +11.4 ps, hold +2.1 ps at FF with 10 ps, clocks, frozen and equivalence pass, 799 of 22,932 cells changed (3.48%: 434 added, 268 resized, 97 moved; 4.73% in rev-0548); **14 pins over 90 ps at SS** (10 at FF), the base's clock trunk and free-branch gate copies, worst 119.8 ps (136.9 ps in rev-0548) | partial-0912 |
+| The revision's own checks (flat timing at SS and FF, clock tree, idle power, SLVT share, hold buffers, scan shift, share of changed cells, constraints' targets, grid and macros) | as for the base | flat timing +7.1 ps setup at SS, +1.8 ps hold at FF (10 ps uncertainty); insertion 467.4 / 326.4 ps, skew 91.0 / 80.9 ps at SS / FF; SLVT slice 25.5%, control 15.7%, top 10.5%; hold buffers 2.14%, 1.02%, 6.07%; 36 of 36 chains shift; share 2.73%, 1.80%, 3.48%; targets, grid, macros and clock nets pass; **idle power 15.4% (missed)** | eco-own-0912 |
+| SIGNOFF PASS, every level | required for release | the slice's and control's base and the slice's revision; the top's base fails drc (M9 width); control's revision open on slew; the top's revision not signed off (14 pins over 90 ps in its partial sign-off) | signoff-0545, ctrl-0011, signoff-0721, signoff-0437, signoff-0635 |
 
 ## Layouts
 
