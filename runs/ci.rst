@@ -64,3 +64,5 @@ Run ``ci-2232`` ran ``.ci/run`` on a clean clone of commit d32775b (the arbiter'
 Run ``ci-0022`` ran ``.ci/run`` on a clean clone of commit 6bdc200 (the top's straps and bump sources, control's outline utilization, the revision's own checks and their bad inputs, and records, none of them in what CI runs but the slice's grid stage) with ``env -i`` and an empty HOME, begun 00:22 on 2026-12-24: exit 0 in 1150 s (19 min 10 s), while the top's detailed route and control's layout used 14 of the 15 cores beside it.
 
 Run ``ci-0750`` ran ``.ci/run`` on a clean clone of commit b8ab694 (the revision's access-file path, control revision's pending row and the top's closing round, none of them in what CI runs but the Makefile that it reads) with ``env -i`` and an empty HOME, begun 07:45 on 2026-12-24: exit 0 in 939 s (15 min 39 s), while the top's sign-off, the own checks and the top's revision used 15 cores beside it. Every coverage check passed, and every bad input failed as it must.
+
+The commits after b8ab694 (a1871cb, 437842f, c7eb71f) change records, documents and ``signoff/pending`` only; no CI run was made on them.
