@@ -278,6 +278,65 @@ proc ::eco_load_splits {} {
   }
 }
 
+# In the revision's first and second rounds, a data net with a pin over the limit whose driver is a
+# logic cell with no stronger size hands all its loads to a BUFx12f beside that driver. The driver then
+# sees one input pin a few um away, and the new buffer, which has the strongest drive, takes the net's
+# wire. Without it repair_design puts load-isolation buffers on such a net and the rounds' rule that new
+# slew buffers take the strongest drive (FLW-0050) makes them BUFx12f, whose input pins load the driver
+# further: in run rev-0305 control's _38408_, an OAI22x1, went from 95.9 ps before the first round to
+# 103.3, 104.4 and 108.7 ps after the three rounds, on its three loads, and control's revision was left
+# open on them (sign-off signoff-0635). The last round adds none, since no round after it would time
+# the new nets; a clock net is left to the tree, and a net with a port to the port's budget
+proc ::eco_driver_isolation {} {
+  if {$::env(ECO_OUT) ni {8_eco_1 8_eco_2}} {
+    return
+  }
+  set block [ord::get_db_block]
+  with_output_to_variable report { report_check_types -max_slew -violators }
+  set nets {}
+  foreach line [split $report "\n"] {
+    if {![regexp {^(\S+)\s+[0-9.]+\s+[0-9.]+\s+-[0-9.]+ \(VIOLATED\)} $line -> pin_name]} {
+      continue
+    }
+    set pin [get_pins -quiet $pin_name]
+    if {$pin eq ""} {
+      continue
+    }
+    set net [get_nets -quiet -of_objects $pin]
+    if {$net ne ""} {
+      dict set nets [get_full_name $net] $net
+    }
+  }
+  set isolated 0
+  dict for {net_name net} $nets {
+    set db_net [sta::sta_to_db_net $net]
+    if {[$db_net getSigType] ne "SIGNAL" || [llength [$db_net getBTerms]]} {
+      continue
+    }
+    set drivers [get_pins -quiet -of_objects $net -filter "direction == output"]
+    set loads [get_pins -quiet -of_objects $net -filter "direction == input"]
+    if {[llength $drivers] != 1 || [llength $loads] < 1} {
+      continue
+    }
+    set driver [sta::sta_to_db_pin [lindex $drivers 0]]
+    set master [[[$driver getInst] getMaster] getName]
+    if {[regexp {^(BUF|INV)x} $master] || [llength [size_ladder $master]]} {
+      continue
+    }
+    lassign [$driver getAvgXY] found x y
+    if {!$found} {
+      lassign [[$driver getInst] getLocation] x y
+    }
+    set dbu [$block getDbUnitsPerMicron]
+    set vt [expr {[regexp {_ASAP7_75t_(\w+)$} $master -> found_vt] ? $found_vt : "R"}]
+    set buffer [insert_buffer -buffer_cell [lindex [get_lib_cells */BUFx12f_ASAP7_75t_$vt] 0] -net $net_name \
+      -load_pins $loads -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] -buffer_name eco_isolate]
+    incr isolated
+    utl::info FLW 85 "net $net_name of [[$driver getInst] getName] ($master, no stronger size) gives its [llength $loads] loads to [get_full_name $buffer] beside it"
+  }
+  utl::info FLW 86 "$isolated nets over the limit whose driver has no stronger size take a buffer beside that driver"
+}
+
 # In the slice's first round, a clock buffer that stands among its loads, on a net with a load over the
 # limit, moves to the middle of its loads. The slice's clkbuf_4_2__f_clk_slice, a BUFx12f, stands beside four of its six loads, and its
 # other two, a leaf buffer and bank 2's tag gate, are 90 um north on M5; they stayed at 91.6 and 91.8 ps
@@ -361,6 +420,7 @@ if {$step eq "repair" && [info commands ::flw_eco_repair_design] eq ""} {
   proc ::repair_design {args} {
     ::eco_port_clock_moves
     ::eco_clock_driver_moves
+    ::eco_driver_isolation
     if {$::env(ECO_OUT) eq "8_eco_2"} {
       ::eco_load_splits
     }
