@@ -512,7 +512,7 @@ Utilization is the area of standard cells and macros over the core area on the p
 Power grid
 ----------
 
-The partitions have rails on M1 and M2 and straps on M5 and M6, with their supply pins on M6. The top adds straps on M7, M8 and M9 and is fed from bumps on M9, which the drop analysis takes as pads. Each rail's bumps are 50 um apart, and a bump of each rail stands over every slice's macro row. The top's M8 straps are 2.0 um wide with a pair every 10.8 um, and its M9 straps 8.0 um wide with a pair every 21.6 um (Supply drop under Sizes and margins). The kit allows M8 and M9 shapes at most 2.0 um wide (rules M8.W.5 and M9.W.5), so the M9 straps break that rule; this is open, and the grid is to carry the same metal in straps of at most 2.0 um. The supplies are ``VDD`` and ``VSS``.
+The partitions have rails on M1 and M2 and straps on M5 and M6, with their supply pins on M6. The top adds straps on M7, M8 and M9 and is fed from bumps on M9, which the drop analysis takes as pads. Each rail's bumps are 50 um apart, and a bump of each rail stands over every slice's macro row. The top's M8 straps are 2.0 um wide with a pair every 10.8 um, and its M9 straps 2.0 um wide with a pair every 6.0 um (Supply drop under Sizes and margins). The kit allows M8 and M9 shapes at most 2.0 um wide (rules M8.W.5 and M9.W.5), and shapes that wide keep 1.0 um apart, so 6.0 um is the closest pitch of an M9 pair. The supplies are ``VDD`` and ``VSS``.
 
 The static drop limit of 3% per rail is shared out as 2.4% for the top and 0.6% for each partition, because the drops add from bump to cell (Supply drop under Sizes and margins). Macro power is taken as 4 mW for each ``fakeram_256x128`` and 1 mW for the ``fakeram7_256x32``.
 
@@ -603,7 +603,7 @@ Supply drop
 
 The drop at a cell is the top grid's drop from the bumps to its partition's supply pins plus the partition's own drop from those pins to the rail. The 3% limit per rail is therefore shared as 2.4% for the top and 0.6% for each partition. A partition's own drop is estimated near 0.2%, a third of its share.
 
-The slices' macros draw 4 x 4 = 16 mW in each slice and 64 mW in all. Over a macro's footprint that is 4 mW / 1,404.5 um² = 2.85 W/mm², and over the macro row of the four slices (4 x 130 um x 84 um = 43,680 um²) 1.47 W/mm², before any standard cell. A top grid of this kind with bumps 50 um apart is estimated to drop about 2.7% at 1.6 W/mm². Scaled to 1.47 W/mm² that is about 2.5%, above the top's share, which is why a bump of each rail stands over every slice's macro row. A model of the placed top with each partition's power at its sign-off figure put the drop from the bumps at 3.5% on VDD and 4.2% on VSS with 1.6 um M8 and M9 straps every 21.6 um, because the current reaches the bumps along M8 and M9. With M8 at 2.0 um every 10.8 um and M9 at 8.0 um every 21.6 um it gave 1.5% to 1.9% (run ir-2158). Each level's drop is analysed at its first routed database and recorded in runs/.
+The slices' macros draw 4 x 4 = 16 mW in each slice and 64 mW in all. Over a macro's footprint that is 4 mW / 1,404.5 um² = 2.85 W/mm², and over the macro row of the four slices (4 x 130 um x 84 um = 43,680 um²) 1.47 W/mm², before any standard cell. A top grid of this kind with bumps 50 um apart is estimated to drop about 2.7% at 1.6 W/mm². Scaled to 1.47 W/mm² that is about 2.5%, above the top's share, which is why a bump of each rail stands over every slice's macro row. A model of the placed top with each partition's power at its sign-off figure put the drop from the bumps at 3.5% on VDD and 4.2% on VSS with 1.6 um M8 and M9 straps every 21.6 um, because the current reaches the bumps along M8 and M9. With M8 at 2.0 um every 10.8 um it gave 1.5% to 1.9% with M9 at 8.0 um every 21.6 um (run ir-2158), which breaks M9's width rule, and 1.92% on VDD and 2.14% on VSS with M9 at 2.0 um every 6.0 um (run ir-0911), the grid that the top takes. Each level's drop is analysed at its first routed database and recorded in runs/.
 
 Scan chain capacity
 ~~~~~~~~~~~~~~~~~~~
