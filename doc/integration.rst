@@ -1,7 +1,7 @@
 Mirach-RF integration notes
 ===========================
 
-``drf_top`` is the vector register file of one processing block, delivered as a hard macro of 599.18 x 248.67 um (run inc-2210) with its four lane slices and its control partition inside. A chip with 132 SMs places 528 copies. Its ports and registers are specified in the interface document and its design in the specification. A measured figure here names the run that made it, and the records of those runs are kept with the project. Every other figure is a planned value.
+``drf_top`` is the vector register file of one processing block, delivered as a hard macro of 599.18 x 248.67 um (run top-1104) with its four lane slices and its control partition inside. A chip with 132 SMs places 528 copies. Its ports and registers are specified in the interface document and its design in the specification. A measured figure here names the run that made it, and the records of those runs are kept with the project. Every other figure is a planned value.
 
 Revisions
 ---------
@@ -58,16 +58,19 @@ Clock         Side     Source                                     ``func``     `
 ``csr_clk`` is asynchronous to ``clk``, and the register port's signals are timed to ``csr_clk``, which enters beside them on the west edge. Neither clock is divided inside the block. The insertion delay from ``clk`` to the block's sinks is planned at most 595 ps, with at most 100 ps of skew through the hierarchy.
 
 =============================================== ================== ================== ==================
-Base revision, ``clk`` (run inc-2210)           SS                 TT                 FF
+``clk``, base (run own-1407)                    SS                 TT                 FF
 =============================================== ================== ================== ==================
-insertion through the hierarchy, latest sink    461.6 ps           not measured       331.4 ps
-skew through the hierarchy                      89.9 ps            not measured       85.9 ps
-the top's tree to the slices' clock pins        220.3 to 238.4 ps  not measured       170.2 to 179.8 ps
-the top's tree to control's clock pin           224.0 ps           not measured       149.3 ps
-insertion inside a slice / control (mean)       223.5 / 190.1 ps   not measured       151.6 / 117.8 ps
+insertion through the hierarchy, latest sink    464.0 ps           not measured       333.1 ps
+skew through the hierarchy                      87.5 ps            not measured       84.7 ps
+the top's tree to the slices' clock pins        222.9 to 240.8 ps  not measured       171.8 to 181.5 ps
+the top's tree to control's clock pin           226.1 ps           not measured       151.0 ps
+insertion inside a slice / control (mean)       223.5 / 192.0 ps   not measured       151.7 / 121.5 ps
+``clk``, ECO revision (run eco-own-1548)
+insertion through the hierarchy, latest sink    463.8 ps           not measured       323.7 ps
+skew through the hierarchy                      87.3 ps            not measured       75.8 ps
 =============================================== ================== ================== ==================
 
-These are the own clock check's figures on inc-2210's layouts (``runs/signoff.rst``, "Own checks of run inc-2210"). The insertion is inside its 595 ps, the skew inside its 100 ps, and the top's tree reaches the slices inside its 250 ps budget at SS. The top's mean clock arrival at its port registers is 434.8 ps at SS in the base and 457.6 ps in the ECO revision, by each final stage's report (``reports/clock_latency.txt``). The ECO revision keeps the base's clock tree, whose wires on the trunk carry more coupling from the revision's new nets; its own clock figures have not been measured with the own check.
+These are the own clock check's figures on the layouts of record: the base's of run rev-1104 (run own-1407) and the ECO revision's of the same run (run eco-own-1548). The insertion is inside its 595 ps, the skew inside its 100 ps, and the top's tree reaches the slices inside its 250 ps budget at SS. The top's mean clock arrival at its port registers, by each final stage's report (``reports/clock_latency.txt``), is 446.3 ps at SS in the base and 452.7 ps in the ECO revision.
 
 The chip's tree should balance the block's ``clk`` pin against the other sinks of the SM with the insertion delay of the Liberty view at each corner. The block's constraints count every port delay from the mean clock arrival at the block's port registers, so skew between the chip's registers and the block's ``clk`` pin comes out of the outside budgets in the port timing table. The block's own skew is held inside the block and is not left to the chip.
 
@@ -156,29 +159,29 @@ Pins on the north and south edges are on M5 and those on the west edge on M4. Th
 Power
 -----
 
-The supplies are ``VDD`` and ``VSS``, with the block's supply pins on M9. The block's grid has straps on M7 (0.544 um at a 10.8 um pitch), M8 (2.0 um at 10.8 um) and M9 (8.0 um at 21.6 um, over the kit's 2.0 um maximum width of M9: open) above the partitions' own grids, which end on M6. The partitions' supply pins are on M6 and the memories' on M4. The ECO revision keeps the base's grid wire for wire.
+The supplies are ``VDD`` and ``VSS``, with the block's supply pins on M9. The block's grid has straps on M7 (0.544 um at a 10.8 um pitch), M8 (2.0 um at 10.8 um) and M9 (2.0 um at 6.0 um, the kit's maximum width of M9 and the closest pitch its spacing allows) above the partitions' own grids, which end on M6. The partitions' supply pins are on M6 and the memories' on M4. The ECO revision keeps the base's grid wire for wire.
 
-The bump plan puts each rail's bumps on a grid 50 um apart, VSS's offset by 25 um in both directions from VDD's, 60 of each rail over the block, with four of each rail over every slice's macro row, the densest part of the block. Each bump lies on an M9 strap of its rail, and the top's sign-off configuration gives their places to the drop analysis as its sources (``scripts/bumps.tcl``). A model of the placed top put the drop from these bumps at 1.5% to 1.9% with the grid above, and at 3.5% on VDD and 4.2% on VSS with the earlier 1.6 um M8 and M9 straps (run ir-2158, ``runs/ir-bumps.rst``). The sign-off has not yet analysed the drop from the bumps.
+The bump plan puts each rail's bumps on a grid 50 um apart, VSS's offset by 25 um in both directions from VDD's, 60 of each rail over the block, with four of each rail over every slice's macro row, the densest part of the block. Each bump lies on an M9 strap of its rail, and the top's sign-off configuration gives their places to the drop analysis as its sources (``scripts/bumps.tcl``). The top's sign-off analysed the drop from these bumps on the layout of run top-1104 (run signoff-1355): 2.03% on VDD and 1.89% on VSS at worst (14.2 and 13.2 mV), within the top's 2.4%; with the worse partition's own drop added, the project's split check gives 2.40% on VDD and 2.21% on VSS, within 3% a rail (run own-ir-1543). A model of the placed top had put it at 1.92% and 2.14% for this grid (run ir-0911, ``runs/ir-bumps.rst``).
 
-The block's static drop limit is 3% per rail, counted from its bumps to its cells, of which the top's grid takes 2.4% and each partition 0.6% (slice 0.345% and control 0.552% in run signoff-1405). The package and bump drop outside the block are the chip's. The macros are taken as 4 mW for each ``fakeram_256x128`` and 1 mW for the ``fakeram7_256x32``, 65 mW in all, an estimate. Power at the workload at TT was 161.3 mW in run inc-2210, partitions and the memories' estimates included. The idle figure is required at no more than 15% of full load for the block's standard cells; run inc-2210's own check gives 15.5%, over the requirement (``runs/signoff.rst``, "Idle power: where the block's 15.5% goes").
+The block's static drop limit is 3% per rail, counted from its bumps to its cells, of which the top's grid takes 2.4% and each partition 0.6% (slice 0.364% on VDD and 0.319% on VSS in run signoff-0545, control 0.373% and 0.299% in run ctrl-0011). The package and bump drop outside the block are the chip's. The macros are taken as 4 mW for each ``fakeram_256x128`` and 1 mW for the ``fakeram7_256x32``, 65 mW in all, an estimate. Power at the workload at TT was 161.5 mW by the top's sign-off (run signoff-1355), partitions and the memories' estimates included. The idle figure is required at no more than 15% of full load for the block's standard cells; run own-1407's own check gives 15.5%, over the requirement, and the ECO revision's 15.4% (run eco-own-1548) (``runs/signoff.rst``, "Idle power: where the block's 15.5% goes").
 
 Scan
 ----
 
 The block has 36 scan chains, from ``scan_in[35:0]`` to ``scan_out[35:0]``: 6 in each lane slice, 5 in control, 6 in the top on ``clk`` and 1 in the top on ``csr_clk``. Each chain holds at most 1,000 flops and stays in one clock domain. Shift runs at 100 MHz with ``scan_en`` and ``scan_mode`` at 1, and the functional mode holds both at 0.
 
-Every scan flop (``SDFHx1``) passes its data on inverted, so a chain inverts its data when it holds an odd number of flops. Run scan-1910 shifted patterns through all 36 chains of the routed base layout:
+Every scan flop (``SDFHx1``) passes its data on inverted, so a chain inverts its data when it holds an odd number of flops. Run own-1407's scan simulation shifted patterns through all 36 chains of the routed base layout (lengths and inversion as its report gives them):
 
 =========== ======== ==================== =========================
 Chains      Domain   Flops                Inverting
 =========== ======== ==================== =========================
-0 to 23     clk      755 or 756           the 756-flop chains
-24 to 28    clk      872 or 873           the 873-flop chain
-29 to 34    clk      646 or 647           30, 31, 33 and 34
+0 to 23     clk      815 or 816           the 815-flop chains
+24 to 28    clk      873 or 874           the 873-flop chains
+29 to 34    clk      649 or 650           the 649-flop chains
 35          csr_clk  38                   no
 =========== ======== ==================== =========================
 
-The partition chains include the top's two scan stage flops. The ECO revision keeps every register and its scan connection, because its netlist is proved equivalent to the base's with the chains included, and its chains have not been shifted in simulation yet.
+The partition chains include the top's two scan stage flops. The ECO revision keeps every register and its scan connection, because its netlist is proved equivalent to the base's with the chains included, and its 36 chains shift in the scan simulation of its layouts (run eco-own-1548).
 
 Register port
 -------------
@@ -188,9 +191,5 @@ The register port is a four-phase request and acknowledge on ``csr_clk``. The re
 Status, and what is not yet measured
 ------------------------------------
 
-The block is not signed off. By the sign-off command: the base revision passes at all three levels (run inc-2210: ``drf_ctrl``, ``drf_slice`` and ``drf_top`` SIGNOFF PASS). In the ECO revision the slice passes (run rev-0548), control misses setup by 4.15 ps on 8 endpoints (run rev-0548), and the top's revision has 14 to 15 clock pins over 90 ps on the trunk and the free branch's gate copies, which only a tree built for 90 ps in the base can mend (``signoff/pending``; ``runs/eco.rst``). Idle power is over its limit (15.5% against 15%). The views of both revisions at every level were written from the final layouts of runs inc-2210 and rev-0548 (runs handoff-0546 and handoff-0813); the ECO revision's views are of layouts that are not signed off. Not yet delivered or measured, for either revision unless named:
-
-* insertion and skew at TT, and the ECO revision's clock figures by the own check,
-* the drop from the bumps by the sign-off,
-* power of the ECO revision,
-* a scan shift simulation of the ECO revision.
+The layouts of record are those of runs slice-2111 and ctrl-0011 (the partitions' bases) and rev-1104 (the top's base and the three ECO revisions), all on the RTL with the bank arbiter's age bound. By the sign-off command: the base revision passes at all three levels (``drf_slice`` signoff-0545, ``drf_ctrl`` ctrl-0011, ``drf_top`` signoff-1355: SIGNOFF PASS). In the ECO revision the slice and control pass (slice-eco-1245, ctrl-eco-1245); the top's revision is open on 13 clock pins over its 90 ps transition at SS (10 at TT and FF), on the base's clock trunk and the free branch's gate copies, with slack, clocks, frozen and equivalence passing (run top-eco-1548, whose drc item was still running when this was written; ``signoff/pending``). The ECO revision's own checks (run eco-own-1548) pass but for two misses: flat hold at FF, -1.1 ps with 10 ps of uncertainty on 22 of the top's write-back data inputs (``wb_data`` to ``writeback_data[*]_reg``), which the sign-off, timing the partitions by their views, passes; and idle power, 15.4%. Idle power of the base is 15.5% (run own-1407), over its 15% limit. The views of both revisions at every level were written from these layouts (run handoff-1548, ``make THREADS=4 handoff`` at commit f750c66).
+Not yet measured, for either revision: insertion and skew at TT.

@@ -28,4 +28,6 @@ The sign-off with the bumps (run rev-0305)
 
 The top's sign-off on the layout of run rev-0305 (``signoff-0721``, commit b8ab694) ran the ir item with the 60 bumps per rail as sources: 1.357% on VDD and 1.820% on VSS, within the top's 2.4%, close to the model's 1.5% to 1.9%; the split check (``own-ir-0900``) passes, at most 1.73% and 2.14% a rail with the partitions' own drop added. The same sign-off failed drc on rule M9.W.5: M9, like M8, may be at most 2.0 um wide, and the 8.0 um M9 straps gave 55 markers in the windows that the deck drew. The grid is to be laid out again with M9 straps of at most 2.0 um carrying about the same metal (for example four 2.0 um straps of each rail for each 8.0 um one, with the pitch that the M9 spacing rule allows), the bump sources written again by ``scripts/bumps.tcl``, and the drop judged again; none of that has run.
 
-A model of the grid within the width rule (run ir-0911): the same PDNSim model as ir-2158 (the placed top of run top-2355 with its grid built again in a scratch folder, each partition's power at its sign-off figure, the bumps written by ``scripts/bumps.tcl`` from that grid), with M8 at 2.0 um every 10.8 um and M9 at 2.0 um with 1.0 um between the rails' straps and a pair every 6.0 um (the closest pitch that M9's 1.0 um spacing of wide shapes allows), gave 1.92% on VDD and 2.14% on VSS from the bumps, against 1.49% and 1.89% for the 8.0 um straps in the same model; the sign-off read 1.357% and 1.820% on those. The grid has not been changed in the flow; the top's layout, its bump sources and its sign-off are to follow it.
+A model of the grid within the width rule (run ir-0911): the same PDNSim model as ir-2158 (the placed top of run top-2355 with its grid built again in a scratch folder, each partition's power at its sign-off figure, the bumps written by ``scripts/bumps.tcl`` from that grid), with M8 at 2.0 um every 10.8 um and M9 at 2.0 um with 1.0 um between the rails' straps and a pair every 6.0 um (the closest pitch that M9's 1.0 um spacing of wide shapes allows), gave 1.92% on VDD and 2.14% on VSS from the bumps, against 1.49% and 1.89% for the 8.0 um straps in the same model; the sign-off read 1.357% and 1.820% on those. Commit 2af3a51 takes that grid into the flow (``top_straps`` in ``flow/drf_top.tcl``).
+
+The top laid out again with that grid (run ``top-1104``), with the bump sources of both top sign-off configurations written again by ``scripts/bumps.tcl`` from its grid stage (commit 45e70c3; each bump now lands on the nearest strap of its rail at the 6.0 um pitch, closer to its place on the 50 um grid than at 21.6 um). The top's sign-off ``signoff-1355`` passes ir and drc: 2.03% on VDD and 1.89% on VSS from the bumps (14.2 and 13.2 mV), against the model's 1.92% and 2.14%; the split check ``own-ir-1543`` passes, with the worse partition's drop added 2.40% on VDD and 2.21% on VSS, within 3% a rail.

@@ -23,18 +23,18 @@ drf_ctrl_eco,bench_idle_to_ns,1934.7
 drf_ctrl_eco,bench_steady_from_ns,1569.7
 drf_ctrl_eco,bench_steady_to_ns,4398.7
 drf_ctrl_eco,bench_throughput_pct,85.3
-drf_ctrl_eco,cell_area_um2,4418.34
+drf_ctrl_eco,cell_area_um2,4408.7
 drf_ctrl_eco,core_area_um2,8324.48
 drf_ctrl_eco,die_area_um2,8751.5
 drf_ctrl_eco,excepted_endpoints,0
 drf_ctrl_eco,exceptions,2
-drf_ctrl_eco,hold_slack_ns,0.002044
+drf_ctrl_eco,hold_slack_ns,0.00199
 drf_ctrl_eco,period_ns,0.943
-drf_ctrl_eco,power_mw,11.4567
-drf_ctrl_eco,setup_slack_ns,0.005963
+drf_ctrl_eco,power_mw,11.4543
+drf_ctrl_eco,setup_slack_ns,0.004586
 drf_ctrl_eco,synth_cells,29512
 drf_ctrl_eco,timed_endpoints,18708
-drf_ctrl_eco,wire_length_um,209776
+drf_ctrl_eco,wire_length_um,209703
 drf_slice,bench_first_operand_cycles,6
 drf_slice,bench_idle_from_ns,48.7
 drf_slice,bench_idle_to_ns,1934.7
@@ -59,37 +59,37 @@ drf_slice_eco,bench_idle_to_ns,1934.7
 drf_slice_eco,bench_steady_from_ns,1569.7
 drf_slice_eco,bench_steady_to_ns,4398.7
 drf_slice_eco,bench_throughput_pct,85.3
-drf_slice_eco,cell_area_um2,5449.8
+drf_slice_eco,cell_area_um2,5441.37
 drf_slice_eco,core_area_um2,20677.7
 drf_slice_eco,die_area_um2,21303.8
 drf_slice_eco,excepted_endpoints,0
 drf_slice_eco,exceptions,2
-drf_slice_eco,hold_slack_ns,0.001795
+drf_slice_eco,hold_slack_ns,0.001651
 drf_slice_eco,period_ns,0.943
-drf_slice_eco,power_mw,34.4452
-drf_slice_eco,setup_slack_ns,0.006305
+drf_slice_eco,power_mw,34.4158
+drf_slice_eco,setup_slack_ns,0.007246
 drf_slice_eco,synth_cells,34390
 drf_slice_eco,timed_endpoints,22584
-drf_slice_eco,wire_length_um,378914
+drf_slice_eco,wire_length_um,378953
 drf_top,bench_first_operand_cycles,6
 drf_top,bench_idle_from_ns,48.7
 drf_top,bench_idle_to_ns,1934.7
 drf_top,bench_steady_from_ns,1569.7
 drf_top,bench_steady_to_ns,4398.7
 drf_top,bench_throughput_pct,85.3
-drf_top,cell_area_um2,3382.84
+drf_top,cell_area_um2,3382.09
 drf_top,core_area_um2,147172
 drf_top,die_area_um2,148999
 drf_top,excepted_endpoints,308
 drf_top,exceptions,15
-drf_top,hold_slack_ns,0.005346
+drf_top,hold_slack_ns,0.005347
 drf_top,max_delays_ns,15.943
 drf_top,period_ns,0.943
-drf_top,power_mw,161.478
-drf_top,setup_slack_ns,0.017764
+drf_top,power_mw,161.469
+drf_top,setup_slack_ns,0.020108
 drf_top,synth_cells,12144
 drf_top,timed_endpoints,22184
-drf_top,wire_length_um,326260
+drf_top,wire_length_um,326266
 drf_top_eco,bench_first_operand_cycles,6
 drf_top_eco,bench_idle_from_ns,48.7
 drf_top_eco,bench_idle_to_ns,1934.7

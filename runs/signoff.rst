@@ -472,3 +472,29 @@ Each is ``signoff run signoff/LEVEL.toml --record -j N`` in the clean clone ``/v
 - ``signoff-0635``: ``drf_ctrl_eco`` at commit f83891d, **SIGNOFF OPEN**, 28 passed, electrical open under its pending row: 4 pins over 90 ps at SS in both modes, worst ``load_slew9822/A`` and ``_38420_/A1`` at 108.7 ps (``eco.rst``, "The revisions in run rev-0305"); setup +6.0 ps at SS, hold +2.0 ps at FF with 10 ps of uncertainty, equivalence and frozen pass.
 - ``signoff-0624``: ``drf_top`` at commit 8adc723 on top-0305's first final layout, stopped at 07:11: slack failed, hold at FF -3.2 ps on 20 of 9,454 endpoints in both modes (``wb_data[252]`` to ``writeback_data[252]_reg/D`` the worst); lock, size, structure, design, placement, grid, rtl, equiv, parasitics, electrical, crossings, corners, macros, lvs, ir and routing had passed (``top-setup.rst``, "The top's base in run rev-0305").
 - ``signoff-0721``: ``drf_top`` at commit b8ab694 on the layout after the closing round, begun 07:21. At landing every item that had ended had passed: lock, size, structure, design, placement, equiv, grid, parasitics, electrical, slack (setup +17.8 ps at SS, hold +5.3 ps at FF by its timing reports, in both modes), crossings, corners, power, coverage, clocks, exceptions, constrained, sdc, ir (60 bump sources a rail; 9.5 mV on VDD and 12.7 mV on VSS at worst by its voltage maps), lvs, routing and gatesim. It ended at 08:53 with **SIGNOFF FAIL** on drc alone: rule M9.W.5 (maximum width of M9, 2.0 um), 55 markers in the 300 windows that the deck drew of the die's 1,500, at y = 124.33 um and elsewhere on the M9 straps, which commit 2a1b28a made 8.0 um wide for the drop from the bumps. The earlier top layouts had 1.6 um straps and passed drc. 28 items passed, among them mutants, levels and goals; the run wrote the top's figures to ``signoff.csv`` (setup +17.8 ps, hold +5.3 ps). The project's split check on it (``own-ir-0900``, ``THREADS=4 scripts/own_checks.sh ir``) passes: top 1.357% on VDD and 1.820% on VSS, slice 0.364% and 0.319%, control 0.373% and 0.299%.
+
+Sign-offs of run rev-1104
+------------------------------------------------------------
+
+Each is ``signoff run signoff/LEVEL.toml --record -j N`` in the clean clone ``/var/cache/mirach-rf/src2`` at commit f750c66, with the lock compared:
+
+- ``signoff-1355``: ``drf_top`` on top-1104's layout (M9 straps 2.0 um every 6.0 um), 13:55 to 15:33, **SIGNOFF PASS**, 29 items: setup +20.1 ps at SS and hold +5.3 ps at FF in both modes, electrical, clocks, crossings, equivalence, lvs, routing, gatesim, mutants, levels and goals; drc on 300 of the die's 1,500 windows with no marker in a judged rule (210,896 markers in 19 rules that stock blocks break too, not judged); ir from the 60 bumps a rail, 14.2 mV (2.03%) on VDD and 13.2 mV (1.89%) on VSS at worst by its PDNSim logs; power 161.47 mW at TT. The project's split check on it (``own-ir-1543``, ``THREADS=4 scripts/own_checks.sh ir``) passes: top 2.026% and 1.890%, slice 0.364% and 0.319%, control 0.373% and 0.299%.
+- ``ctrl-eco-1245``: ``drf_ctrl_eco`` on rev-1104's control revision, **SIGNOFF PASS**, 29 items, setup +4.6 ps, hold +2.0 ps at FF with 10 ps of uncertainty, electrical 13 of 13 (no pin over 90 ps).
+- ``slice-eco-1245``: ``drf_slice_eco`` on rev-1104's slice revision, **SIGNOFF PASS**, 29 items, setup +7.2 ps, hold +1.7 ps at FF with 10 ps of uncertainty.
+
+Own checks of the base layouts of run rev-1104 (run ``own-1407``, ``THREADS=4 scripts/own_checks.sh eco flat clock power slvt hold scan reset`` at commit f750c66, 14:07 to 14:46):
+
+================================================ ========================== =======
+Own check                                        figure                     verdict
+================================================ ========================== =======
+ECO headroom (slice / control / top)             0.98% / 0.59% / 1.66%      pass
+flat timing, setup at SS / hold at FF            +6.7 / +1.2 ps             pass
+insertion through the hierarchy, SS / FF         464.0 / 333.1 ps           pass
+skew through the hierarchy, SS / FF              87.5 / 84.7 ps             pass
+idle power (block)                               15.5% of full load         **fail**
+SLVT share (slice / control / top)               25.7 / 15.8 / 10.4%        pass
+hold buffers (slice / control / top)             1.87 / 0.90 / 5.94%        pass
+scan shift simulation                            36 chains                  pass
+four-state reset simulation                      300 cycles                 pass
+IR-drop split (own-ir-1543; top, VDD / VSS)      2.026 / 1.890%             pass
+================================================ ========================== =======

@@ -275,3 +275,23 @@ pins over 120 ps after             0
 ================================== ====================
 
 The verdict of the sign-off on the new final layout is in ``runs/signoff.rst``.
+
+The top's base in run rev-1104: M9 within its width rule
+------------------------------------------------------------
+
+Run ``top-1104`` is ``make THREADS=7 drf_top-final`` at commit 2af3a51 in ``/var/cache/mirach-rf/src2`` (11:04 to 13:55), on the same partition views as top-0305, with the top's M9 straps at 2.0 um and a pair every 6.0 um (``flow/drf_top.tcl``); since that file changed, the top ran from synthesis on. The bump sources of both top sign-off configurations were written again by ``scripts/bumps.tcl`` from this run's grid stage (commit 45e70c3). Placement gave setup +10.6 ps and global route +8.70 / +5.17 ps with no overflow, as in top-0305, since the top's signals stop at M7. By each round's reading of the extraction before its repair, and the route session's after it:
+
+================================== ================ ================ ================ ================ ================
+Figure                             round 1          round 2          round 3          round 4          closing round
+================================== ================ ================ ================ ================ ================
+setup / hold WNS before            -27.88 / -1.77   +13.95 / -0.72   +21.90 / +4.99   +21.96 / +5.14   +19.99 / -2.78
+failing setup / hold before        292 / 4          0 / 2            0 / 0            0 / 0            0 / 13
+pins over 120 ps before            133              6                0                0                0
+slew drivers sized or moved        110              6                0                0                0
+halfway repeaters                  5                0                0                0                0
+hold buffers                       26               23               1                0                67
+nets routed                        578              78               4                2                134
+setup / hold WNS, route            +13.95 / -0.72   +21.90 / +4.99   +21.96 / +5.14   +21.99 / +5.07   +22.04 / +5.35
+================================== ================ ================ ================ ================ ================
+
+The closing round gave no cell its SLVT twin this time (``FLW-0082``: no partition pin under 20 ps by its reading), and the project's flat timing on the final layouts (run ``own-1407``, ``signoff.rst``) found setup +6.7 ps at SS, its worst path inside control (``u_ctrl/collector_new[0]_reg`` to ``u_ctrl/u_wqueue.wait_read[80]_reg``); top-0305's layout before its closing round had -9.4 ps on control's write-back word, which its closing round mended with 8 SLVT twins. Why this layout's rounds left that path over 20 ps was not read.

@@ -2,34 +2,34 @@
 
 Mirach-RF is the dynamically allocated vector register file of one GPU processing block, in ASAP7 at 1.06 GHz. It holds 64 KB of vector registers and 16 scalar registers per warp for 16 warp slots, collects up to three source operands for each issued warp instruction, delivers them to 16 lanes as two half-warps of 512 bits, and frees a warp's registers in batches of 16 once release commands show that every thread has retired them. The block is a top (`drf_top`) over four copies of a lane slice (`drf_slice`, four 256x128 SRAM macros each) and one control partition (`drf_ctrl`, with the 256x32 scalar SRAM).
 
-<img src="runs/pictures/drf_top_final.png" width="480" alt="drf_top routed, run rev-0305">
+<img src="runs/pictures/drf_top_final.png" width="480" alt="drf_top routed, run rev-1104">
 
-The top as routed in run rev-0305 (run top-0305 with its closing round, commit b8ab694), whose global route keeps M7 free over the partitions: the upright pink wires over control are the nets from the band below it to its north side. Control's and the slice's layouts are under Layouts below.
+The top as routed in run rev-1104 (run top-1104 with its closing round, commit 2af3a51), whose global route keeps M7 free over the partitions: the upright pink wires over control are the nets from the band below it to its north side. Control's and the slice's layouts are under Layouts below.
 
-The slice and control are signed off (SIGNOFF PASS), and the slice's revision too. The top's base, laid out again on the current RTL with a closing ECO round, meets timing, drop and every other item of its sign-off but **fails drc**: its M9 straps are 8.0 um wide, and the kit's rule M9.W.5 allows 2.0 um (run signoff-0721, 55 markers in the sampled windows). Control's revision is open on slew at 4 pins, and the top's revision is not signed off. Release 1.0 has not been made.
+Every base level is signed off (SIGNOFF PASS): the slice, control and the top, whose M9 straps now keep the kit's 2.0 um width rule (run signoff-1355). The slice's and control's ECO revisions pass too (slice-eco-1245, ctrl-eco-1245). The top's revision, laid out again on the new base, is open on 13 clock pins over its 90 ps transition limit on the base's clock trunk; its sign-off (run top-eco-1548) was running its drc item when this landed. Idle power (15.5%) and the revision's flat hold at FF (-1.1 ps on 22 ports) are missed. Release 1.0 has not been made.
 
 ## Status
 
-The layouts of record are of the current RTL, with control's bank arbiter's age bound (commit 8bb60ce, `runs/write-age.rst`). They come from run `clean-2111` (the slice's and control's bases) and run `rev-0305` (the top's base and the three revisions), in the clean clone `/var/cache/mirach-rf/src2` and its build folder (`runs/runs.rst`, notes (18) and (19)). Each verdict is the sign-off command's (`signoff run LEVEL.toml --record`), with the lock compared:
+The layouts of record are of the current RTL, with control's bank arbiter's age bound (commit 8bb60ce, `runs/write-age.rst`). They come from run `clean-2111` (the slice's and control's bases) and run `rev-1104` (the top's base with M9 straps within the width rule, and the three revisions), in the clean clone `/var/cache/mirach-rf/src2` and its build folder (`runs/runs.rst`, notes (18) and (22)). Each verdict is the sign-off command's (`signoff run LEVEL.toml --record`), with the lock compared:
 
 | Level | Verdict | Sign-off run, commit | Setup at SS / hold at FF | Open |
 |---|---|---|---|---|
 | `drf_slice` | **SIGNOFF PASS** | signoff-0545, 8adc723 (layout slice-2111) | +9.3 / +5.1 ps | nothing |
 | `drf_ctrl` | **SIGNOFF PASS** | ctrl-0011, 558cb61 | +4.6 / +5.0 ps | nothing; die 8,751.5 um2 |
-| `drf_top` | **SIGNOFF FAIL** | signoff-0721, b8ab694 (layout top-0305 with its closing round) | +17.8 / +5.3 ps | **drc: M9.W.5, 55 markers** (maximum width of M9, 2.0 um) on the 8.0 um M9 straps of commit 2a1b28a; 28 items pass. Before the closing round the first sign-off (signoff-0624) failed hold by 3.2 ps on 20 ports |
-| `drf_slice_eco` | **SIGNOFF PASS** | signoff-0437, d3f9f8a | +6.3 / +1.8 ps (10 ps hold uncertainty) | nothing; 2.73% of cells changed |
-| `drf_ctrl_eco` | SIGNOFF OPEN | signoff-0635, f83891d | +6.0 / +2.0 ps (10 ps hold uncertainty) | **electrical: 4 pins at 108.7 ps against 90 ps** at SS, one OAI22x1 net that each revision round's strongest-drive load buffers made worse (`signoff/pending`, `runs/eco.rst`) |
-| `drf_top_eco` | not signed off | partial-0912, b8ab694 (`--only slack,electrical,clocks,frozen,equiv,levels`) | +11.4 / +2.1 ps (10 ps hold uncertainty) | **electrical: 14 pins over 90 ps at SS**, worst the clock trunk's `clkbuf_trunk_north_west_pad7/A` at 119.8 ps (`signoff/pending`); slack, clocks, frozen and equivalence pass, 3.48% of cells changed. Its base fails drc, so the full sign-off was not run |
+| `drf_top` | **SIGNOFF PASS** | signoff-1355, f750c66 (layout top-1104 with its closing round) | +20.1 / +5.3 ps | nothing; 29 items pass, drc among them (M9 straps 2.0 um) |
+| `drf_slice_eco` | **SIGNOFF PASS** | slice-eco-1245, f750c66 | +7.2 / +1.7 ps (10 ps hold uncertainty) | nothing; 2.58% of cells changed |
+| `drf_ctrl_eco` | **SIGNOFF PASS** | ctrl-eco-1245, f750c66 | +4.6 / +2.0 ps (10 ps hold uncertainty) | nothing; 1.67% of cells changed; no pin over 90 ps with the buffer beside a driver that has no stronger size (commit b0ecbd9) |
+| `drf_top_eco` | sign-off running at landing | top-eco-1548, f750c66 (layout of rev-1104) | +4.2 / +0.8 ps by its timing reports (10 ps hold uncertainty) | **electrical: 13 pins over 90 ps at SS** (10 at TT and FF), the base's clock trunk and free-branch gate copies, worst `clkbuf_trunk_north_west_pad7/A` at 115.9 ps (`signoff/pending`); slack, clocks, frozen, equivalence, lvs, ir and every item ended so far pass; drc was running |
 
 - **Closed, the arbiter's unbounded wait** (issue 24, part 1): the testbench's allocation run opens with the reported case and with eight-write rounds in every bank; it fails on the RTL before the mend and passes after it (`runs/write-age.rst`). The workload reaches 83.9% to 85.3% of peak over seeds 1 to 6 (run seeds-2135). The mend was laid out anew at every level; no metal-change script or patch was written for it, so none waits in the tree.
-- **The top's drop from its bumps** (part 2a): the sign-off configuration gives 60 bumps per rail as the ir item's sources (`scripts/bumps.tcl`), and the top's M8 and M9 straps are wider (commit 2a1b28a, `runs/ir-bumps.rst`). The top's sign-off (signoff-0721) passed its ir item from the 60 bumps per rail, 1.357% on VDD and 1.820% on VSS, within the top's 2.4%, and the project's split check passes (run own-ir-0900: slice 0.364% and 0.319%, control 0.373% and 0.299%; with each partition's drop added, at most 1.73% on VDD and 2.14% on VSS, within 3% a rail). **But the wider straps break the kit's M9 width rule** (M9.W.5, at most 2.0 um; the straps are 8.0 um), and the same sign-off fails drc on them: the grid must take the same metal as 2.0 um straps at a quarter of the pitch, or a mix that keeps the drop, and the top be laid out again (not done).
+- **The top's drop from its bumps** (part 2a): the sign-off configuration gives 60 bumps per rail as the ir item's sources (`scripts/bumps.tcl`), and the top's grid takes M8 at 2.0 um every 10.8 um and M9 at 2.0 um every 6.0 um, both at the kit's maximum width (`runs/ir-bumps.rst`). The top's sign-off signoff-1355 passes its ir item: 2.03% on VDD and 1.89% on VSS, within the top's 2.4%; the split check passes (run own-ir-1543: slice 0.364% and 0.319%, control 0.373% and 0.299%; with the worse partition's drop added, 2.40% on VDD and 2.21% on VSS, within 3% a rail). The 8.0 um M9 straps of commit 2a1b28a, which broke rule M9.W.5 (signoff-0721), are gone.
 - **Coverage in CI** (part 2b): `make ci` runs the coverage check at every level from commit fc5df06 on (run fn-2207: top 100% of lines and 99.3% of branches, control 100% and 99.6%, slice 100% and 100%).
-- **The revision's own checks** (part 2c): `make eco-own-checks` runs flat timing at SS and FF, insertion and skew through the hierarchy, idle power, SLVT share, hold-buffer area and the scan shift on the revision's databases (commit fc5df06). Run on rev-0305's revisions (run eco-own-0912, `REVISION=eco THREADS=4 scripts/own_checks.sh`, with `scripts/eco_share.py`, `eco_targets.py` and `eco_freeze.tcl` by hand): flat timing +7.1 ps at SS and +1.8 ps of hold at FF with 10 ps of uncertainty, insertion 467.4 / 326.4 ps and skew 91.0 / 80.9 ps at SS / FF, SLVT 25.5 / 15.7 / 10.5%, hold buffers 2.14 / 1.02 / 6.07%, 36 chains shift, share 2.73 / 1.80 / 3.48%, grid, macros and clock nets unchanged: all pass but idle power, **15.4% against 15%**.
-- **The top's closing round**: the base's four ECO rounds choose the ports' reference register before reading the extraction, and the top's first sign-off on top-0305 (run signoff-0624, stopped at 07:11 when the layout changed) found hold at FF -3.2 ps on 20 write-back data ports; flat timing (run own-0620) found control's write-back word bit 17 at -9.4 ps at SS where control's view gave +7.1 ps. A fifth round for the top alone (`flow/eco_close.tcl`, commit b8ab694) reads the extraction first, as the sign-off does, and gives the 8 top cells on that path their SLVT twins (`runs/top-setup.rst`, "The closing round").
-- **Missed**: the top's drc (M9 width, above); idle power, 15.5% of full load against 15% (own-0721; 15.4% on the revision, eco-own-0912); control's revision's 4 pins over 90 ps; the top's revision's 14 pins over 90 ps (its base's clock trunk) and no full sign-off of it.
+- **The revision's own checks** (part 2c): `make eco-own-checks` runs flat timing at SS and FF, insertion and skew through the hierarchy, idle power, SLVT share, hold-buffer area and the scan shift on the revision's databases (commit fc5df06). On rev-1104's revisions (run eco-own-1548, `REVISION=eco THREADS=4 scripts/own_checks.sh flat clock power slvt hold scan`, with `scripts/eco_targets.py`, `scripts/eco_freeze.tcl` and `scripts/eco_share.py` by hand): flat setup +6.3 ps at SS; insertion 463.8 / 323.7 ps and skew 87.3 / 75.8 ps at SS / FF; SLVT 25.6 / 15.7 / 10.4%; hold buffers 2.12 / 1.03 / 5.98%; 36 chains shift; share 2.58% and 1.67% (the top's after its sign-off); constraints' targets, grid, macros and clock nets pass. **Two misses: flat hold at FF -1.1 ps** with 10 ps of uncertainty on 22 top input ports (`wb_data` to `writeback_data[*]_reg`, referred to a slice register's clock, which the sign-off passes on the partitions' views), and **idle power 15.4%**.
+- **The top's closing round**: a fifth ECO round for the top alone (`flow/eco_close.tcl`, commit b8ab694) reads the extraction before the constraints, as the sign-off does, and gives cells on setup paths into the partitions under 20 ps their SLVT twins; in top-1104 it added 67 hold buffers and took no twin (`runs/top-setup.rst`).
+- **Missed**: idle power, 15.5% of full load against 15% (own-1407; 15.4% on the revision, eco-own-1548); the revision's flat hold at FF, -1.1 ps on 22 ports (eco-own-1548); the top's revision's 13 pins over 90 ps (its base's clock trunk, `signoff/pending`).
 - **Not made**: release 1.0.
 
-The status lists as they stood before run clean-1545, after it, after run inc-2210, after run rev-0548 and after clean-2111's first steps are in `runs/history.md`.
+The status lists as they stood before run clean-1545, after it, after run inc-2210, after run rev-0548, after clean-2111's first steps and after run rev-0305 are in `runs/history.md`.
 
 
 
@@ -48,7 +48,7 @@ An independent review of these changes against the requirements and the changed 
 
 `.ci/run` installs what the checks use and runs it. It runs, for every level, the sign-off command's lock, design, bench, coverage and mutant checks; the flow for `drf_slice` through global placement with its constraint, macro, supply, floorplan and scan checks; `signoff run --early` on every level; the floorplan check against a deliberately wrong orientation, which must fail; the four-state reset simulation, also with a reset too short, which must fail; the slice's gating simulation, also on three mutated copies of the RTL, which must fail; and the proofs that the top's two surviving mutants change no output (`tests/cases/mutants/proofs.sh`), each also run on a bad input on which it must fail. Run `ci-1350` (commit 5b98bf3) passed in 14 min 44 s, run `ci-1830` (commit 3d355b4) in 14 min 51 s, run `ci-2046` (commit 061d876) in 13 min 8 s, run `ci-0212` (commit 6fc0269, with the post-freeze changes) in 14 min 11 s, run `ci-0645` (commit e98a4e4, with the ECO stage, the top's crossing step and the gating simulation) in 21 min 59 s while routing and ECO runs used the other cores, and run `ci-0837` (commit 40203ef) in 23 min 10 s, run `ci-1330` (commit 2b7c265) in 8 min 23 s, run `ci-1404` (commit 8b009de) in 24 min 21 s run `ci-1829` (commit 1d4dd62, with the mutant proofs) in 24 min 9 s run `ci-0021` (commit 19675a1) in 23 min 16 s run `ci-0048` (commit 6e53c32) in 23 min 31 s run `ci-0211` (commit a11dbe3) in 22 min 59 s run `ci-0428` (commit ca969b3) in 21 min 14 s, run `ci-1420` (commit 08827a6, on the new machine) in 10 min 40 s, run `ci-2124` (commit c4a665a, on the next new machine) in 9 min 30 s, and run `ci-0750` (commit b8ab694, the current code, with the coverage check at every level) in 15 min 39 s while the top's sign-off, the own checks and the top's revision used the other cores, the six before it while layout runs used 14 of the 15 cores, each on a clean clone with an empty HOME (`runs/ci.rst`).
 
-`make signoff` builds every level to its final layout, partitions first and the top on the partitions' routed views, runs the sign-off command on each level with `--record`, and then the project's own checks (`scripts/own_checks.sh`: flat timing at SS and FF, insertion and skew through the hierarchy at SS and FF, the IR-drop split, idle power, SLVT share, hold-buffer area, ECO headroom, the scan shift simulation and the four-state reset simulation). `make LEVEL-final` takes one level to `final.odb`, `final.gds`, `final.spef` and `final.v`. `make LEVEL-eco` runs the ECO stage, four rounds of `flow/eco_extract.tcl`, `flow/eco.tcl` and `flow/eco_route.tcl` (through `scripts/eco_route.sh`), on a routed level into `8_eco.odb`, keeping the wires of every net that a round does not touch; the final stage takes its result (`runs/eco.rst`). `eco/eco.mk` adds the next stepping's revision (hold uncertainty 10 ps, transition 90 ps): `make LEVEL-eco-final` runs three rounds with the patched constraints of `eco/` into `build/eco/LEVEL`, `make signoff-eco` signs it off with `signoff/LEVEL_eco.toml`, `make handoff` writes both revisions' views into `build/handoff` (each mode's SDC as plain SDC written from the final layout), and `make release` runs `make signoff` once with the sign-off command's release bars (`--release`), under which an open item fails; `make signoff` includes `signoff-eco`. In run rev-0305 the parts of `make signoff` ran as separate make and sign-off commands (`runs/runs.rst`, note (19)); `eco-own-checks` ran as its parts by hand (run eco-own-0912), since the top's revision has no full sign-off for it to follow; `make handoff` has not run on the current layouts, and `make release` has not run. The top's base runs a fifth, closing ECO round (`flow/eco_close.tcl`) after its fourth: the extraction is read before the constraints, as the sign-off reads them, and cells on setup paths into the partitions with less than 20 ps take their SLVT twin (`runs/top-setup.rst`). `make own-checks-bad` runs each own check on its bad input (`tests/cases/own_checks`). `make model` runs the Murphi models (Debian package rumur), outside CI. `scripts/reset_sim.sh` runs the four-state reset simulation in Icarus Verilog and `scripts/scan_sim.sh` the scan shift simulation through every chain. `scripts/gating_sim.sh` simulates the slice alone in Verilator and requires its first-level clock gate to pass exactly the edges after a reset or a bank's command, read or merge-read flag, and `tests/cases/gating/bad_inputs.sh` requires it to fail on mutated copies of the RTL.
+`make signoff` builds every level to its final layout, partitions first and the top on the partitions' routed views, runs the sign-off command on each level with `--record`, and then the project's own checks (`scripts/own_checks.sh`: flat timing at SS and FF, insertion and skew through the hierarchy at SS and FF, the IR-drop split, idle power, SLVT share, hold-buffer area, ECO headroom, the scan shift simulation and the four-state reset simulation). `make LEVEL-final` takes one level to `final.odb`, `final.gds`, `final.spef` and `final.v`. `make LEVEL-eco` runs the ECO stage, four rounds of `flow/eco_extract.tcl`, `flow/eco.tcl` and `flow/eco_route.tcl` (through `scripts/eco_route.sh`), on a routed level into `8_eco.odb`, keeping the wires of every net that a round does not touch; the final stage takes its result (`runs/eco.rst`). `eco/eco.mk` adds the next stepping's revision (hold uncertainty 10 ps, transition 90 ps): `make LEVEL-eco-final` runs three rounds with the patched constraints of `eco/` into `build/eco/LEVEL`, `make signoff-eco` signs it off with `signoff/LEVEL_eco.toml`, `make handoff` writes both revisions' views into `build/handoff` (each mode's SDC as plain SDC written from the final layout), and `make release` runs `make signoff` once with the sign-off command's release bars (`--release`), under which an open item fails; `make signoff` includes `signoff-eco`. In run rev-1104 the parts of `make signoff` ran as separate make and sign-off commands (`runs/runs.rst`, note (22)), `eco-own-checks` as its parts by hand (run eco-own-1548), and `make handoff` wrote both revisions' views (run handoff-1548); `make release` has not run. The top's base runs a fifth, closing ECO round (`flow/eco_close.tcl`) after its fourth: the extraction is read before the constraints, as the sign-off reads them, and cells on setup paths into the partitions with less than 20 ps take their SLVT twin (`runs/top-setup.rst`). `make own-checks-bad` runs each own check on its bad input (`tests/cases/own_checks`). `make model` runs the Murphi models (Debian package rumur), outside CI. `scripts/reset_sim.sh` runs the four-state reset simulation in Icarus Verilog and `scripts/scan_sim.sh` the scan shift simulation through every chain. `scripts/gating_sim.sh` simulates the slice alone in Verilator and requires its first-level clock gate to pass exactly the edges after a reset or a bank's command, read or merge-read flag, and `tests/cases/gating/bad_inputs.sh` requires it to fail on mutated copies of the RTL.
 
 ## Tools
 
@@ -59,9 +59,9 @@ An independent review of these changes against the requirements and the changed 
 
 Figures come from the runs named in each row; `runs/` holds their records (`runs.rst`, `clock-tree.rst`, `signoff.rst`, `checks.rst`, `eco.rst`). The runs are:
 
-- `rev-0305`: in the clean clone `/var/cache/mirach-rf/src2` and its build folder (the slice's stages of slice-2111, control's of ctrl-0011), from 03:05 on 2026-12-24: the top's base (`top-0305`, `make THREADS=7 drf_top-final` at commit d3f9f8a, then its closing round at commit b8ab694) and the three revisions (`make THREADS=7 drf_slice-eco-final drf_ctrl-eco-final eco-views`, control's again from 05:12 at commit 8adc723, and the top's `make drf_top-eco-final` from 07:21 at b8ab694; `runs/runs.rst`, note (19));
-- `signoff-0721`: `signoff run signoff/drf_top.toml --record -j 4` at commit b8ab694 on the top's layout of rev-0305; `signoff-0545`: the same for `drf_slice` at commit 8adc723 on slice-2111's layout; `signoff-0437` and `signoff-0635`: the same for `drf_slice_eco` (commit d3f9f8a) and `drf_ctrl_eco` (commit f83891d) on rev-0305's revisions; `ctrl-0011`: control's layout and its sign-off at commit 558cb61 (`runs/runs.rst`, note (18));
-- `own-0721`: `THREADS=4 scripts/own_checks.sh eco flat clock power slvt hold scan reset` at commit b8ab694 on the base layouts of slice-2111, ctrl-0011 and rev-0305, and `own-ir-0900`: `THREADS=4 scripts/own_checks.sh ir` after signoff-0721; `partial-0912`: `signoff run signoff/drf_top_eco.toml --only slack,electrical,clocks,frozen,equiv,levels -j 4` at commit b8ab694 on the top's revision of rev-0305 (no sign-off); `eco-own-0912`: `REVISION=eco THREADS=4 scripts/own_checks.sh` at b8ab694 on rev-0305's revisions, with `scripts/eco_share.py`, `scripts/eco_targets.py` and `scripts/eco_freeze.tcl` for each level; `own-0620`: the same checks on the top's layout before its closing round;
+- `rev-1104`: in the clean clone `/var/cache/mirach-rf/src2` and its build folder (the slice's stages of slice-2111, control's of ctrl-0011), from 11:04 on 2026-12-24: the top's base (`top-1104`, `make THREADS=7 drf_top-final` at commit 2af3a51, its closing round included), the partitions' revisions (`make THREADS=4 drf_ctrl-eco-final` and `make THREADS=4 drf_slice-eco-final` at commit b0ecbd9, then `make THREADS=4 eco-views`) and the top's revision (`make THREADS=7 drf_top-eco-final` at commit f750c66, 13:55 to 15:43; `runs/runs.rst`, note (22)); `rev-0305`: the same folder from 03:05, the layouts before the grid's change and the isolation rule (note (19));
+- `signoff-1355`: `signoff run signoff/drf_top.toml --record -j 4` at commit f750c66 on the top's layout of rev-1104; `slice-eco-1245` and `ctrl-eco-1245`: the same for `drf_slice_eco` and `drf_ctrl_eco` at commit f750c66 on rev-1104's revisions; `top-eco-1548`: the same for `drf_top_eco` at commit f750c66 on rev-1104's top revision; `signoff-0545`: `drf_slice` at commit 8adc723 on slice-2111's layout; `ctrl-0011`: control's layout and its sign-off at commit 558cb61 (`runs/runs.rst`, note (18)); `signoff-0721`: the top's layout of rev-0305, SIGNOFF FAIL on drc (M9.W.5);
+- `own-1407`: `THREADS=4 scripts/own_checks.sh eco flat clock power slvt hold scan reset` at commit f750c66 on the base layouts of slice-2111, ctrl-0011 and rev-1104, and `own-ir-1543`: `THREADS=4 scripts/own_checks.sh ir` after signoff-1355; `eco-own-1548`: `REVISION=eco THREADS=4 scripts/own_checks.sh flat clock power slvt hold scan` at f750c66 on rev-1104's revisions, with `scripts/eco_targets.py`, `scripts/eco_freeze.tcl` and `scripts/eco_share.py` for each level; `handoff-1548`: `make THREADS=4 handoff` at f750c66 on the layouts of rev-1104;
 - `fn-2207`, `seeds-2135`: the function checks and the workload over seeds 1 to 6 on the current RTL (`runs/write-age.rst`);
 - the runs below are of the RTL before the arbiter's age bound, named in the rows that still rest on them:
 
@@ -106,28 +106,28 @@ Timing is at SS (0.63 V, 100 C) for setup and FF for hold. Rows that name runs b
 | Sustained workload | at least 80% of peak | 85.3% at the bench's seed, 83.9% to 85.3% over seeds 1 to 6 (70.0% with three collectors, at commit 2d67f86) | fn-2207 (bench), seeds-2135 |
 | Mutants caught (all / control logic) | 26 of 30 / 14 of 20 | top 30 / 18, control 30 / 20, slice 28 / 20 at commit d32775b; the slice's two survivors are answered by the gating simulation; the top's survivors: top 95 (a register port flag), proved to change no output while each `csr_clk` period holds two rises of `clk` (the specified rates give five or six), and 99 (a write queue delay counter that counts 2, 3, 0 instead of 2, 1, 0), proved equivalent, each proof failing on its bad input | fn-2207, mut-1404, mut-1451 |
 | Coverage of every level's bench | 90% of lines and branches | top 100% of lines (933), 99.3% of branches (300 of 302); control 100% (668), 99.6% (236 of 237); slice 100% (114), 100% (24); no exclusion | fn-2207 |
-| Routed, DRC, every level | no violation | router 0 at every level; lvs and routing pass at every level; the sign-off command's drc (on a sample of windows) passes on the slice and control and **fails on the top: M9.W.5, 55 markers, the 8.0 um M9 straps** | signoff-0545, ctrl-0011, signoff-0721 |
-| Setup at SS, slice / control / top (partitions as views) | no negative slack | +9.3 / +4.6 / +17.8 ps | signoff-0545, ctrl-0011, signoff-0721 |
-| Hold, slice / control / top | no negative slack | +5.1 / +5.0 / +5.3 ps at FF, met at every corner in both modes; the top's first layout missed by 3.2 ps on 20 ports before its closing round (signoff-0624) | signoff-0545, ctrl-0011, signoff-0721 |
-| Flat timing through the hierarchy | no negative slack | setup +6.7 ps at SS, hold +1.0 ps at FF, every driver annotated (setup -9.4 ps on 5 endpoints before the top's closing round, own-0620) | own-0721 |
-| Clock slew at the flops (TT) | at most 60 ps | the sign-off command's clocks item passes at every level | signoff-0545, ctrl-0011, signoff-0721 |
-| Pin slew at SS | at most 120 ps | none over at any level (the sign-off command's electrical item, SS, TT and FF in both modes) | signoff-0545, ctrl-0011, signoff-0721 |
-| Insertion delay through the hierarchy | at most 595 ps | 462.1 ps at SS, 331.5 ps at FF | own-0721 |
-| Skew through the hierarchy | at most 100 ps | 86.1 ps at SS, 83.6 ps at FF | own-0721 |
-| Insertion inside a partition | at most 300 ps | mean arrival from the partition's clock pin at SS: slice 223.3 to 223.7 ps (skew 58.0 ps), control 192.0 ps (skew 41.0 ps) | own-0721 |
-| Top's tree to the partition pins | at most 250 ps | slices 222.4 to 238.9 ps, control 225.5 ps at SS; 171.3 to 179.9 and 150.6 ps at FF | own-0721 |
-| ECO headroom | at most 4% of instances | slice 0.98%, control 0.59%, top 1.64% | own-0721 |
-| Idle standard-cell power | at most 15% of full load | **block 15.5% (missed)**: slice 13.3%, control 14.5%, top's own cells 23.5% (12.33 mW idle against 79.33 mW at the workload) | own-0721 |
-| IR drop | at most 0.6% in a partition, 2.4% at the top, 3% per rail | slice 0.364% (VDD) and 0.319% (VSS), control 0.373% and 0.299%; top 1.357% and 1.820% from its 60 bumps a rail; the split check passes (at most 1.73% and 2.14% a rail with the partitions' drop added). The top's grid that gives these figures breaks M9's width rule (row above) | signoff-0545, ctrl-0011, signoff-0721, own-ir-0900 |
-| SLVT share, routed | at most 35% of cells | slice 25.7%, control 15.8%, top 10.4% | own-0721 |
-| Hold buffers | under 10% of cell area | slice 1.87%, control 0.90%, top 5.93% | own-0721 |
+| Routed, DRC, every level | no violation | router 0 at every level; lvs, routing and the sign-off command's drc (on a sample of windows) pass at every level | signoff-0545, ctrl-0011, signoff-1355 |
+| Setup at SS, slice / control / top (partitions as views) | no negative slack | +9.3 / +4.6 / +20.1 ps | signoff-0545, ctrl-0011, signoff-1355 |
+| Hold, slice / control / top | no negative slack | +5.1 / +5.0 / +5.3 ps at FF, met at every corner in both modes | signoff-0545, ctrl-0011, signoff-1355 |
+| Flat timing through the hierarchy | no negative slack | setup +6.7 ps at SS, hold +1.2 ps at FF, every driver annotated | own-1407 |
+| Clock slew at the flops (TT) | at most 60 ps | the sign-off command's clocks item passes at every level | signoff-0545, ctrl-0011, signoff-1355 |
+| Pin slew at SS | at most 120 ps | none over at any level (the sign-off command's electrical item, SS, TT and FF in both modes) | signoff-0545, ctrl-0011, signoff-1355 |
+| Insertion delay through the hierarchy | at most 595 ps | 464.0 ps at SS, 333.1 ps at FF | own-1407 |
+| Skew through the hierarchy | at most 100 ps | 87.5 ps at SS, 84.7 ps at FF | own-1407 |
+| Insertion inside a partition | at most 300 ps | mean arrival from the partition's clock pin at SS: slice 223.3 to 223.7 ps (skew 58.0 ps), control 192.0 ps (skew 41.0 ps) | own-1407 |
+| Top's tree to the partition pins | at most 250 ps | slices 222.9 to 240.8 ps, control 226.1 ps at SS; 171.8 to 181.5 and 151.0 ps at FF | own-1407 |
+| ECO headroom | at most 4% of instances | slice 0.98%, control 0.59%, top 1.66% | own-1407 |
+| Idle standard-cell power | at most 15% of full load | **block 15.5% (missed)**: slice 13.3%, control 14.5%, top's own cells 23.5% (12.33 mW idle against 79.32 mW at the workload) | own-1407 |
+| IR drop | at most 0.6% in a partition, 2.4% at the top, 3% per rail | slice 0.364% (VDD) and 0.319% (VSS), control 0.373% and 0.299%; top 2.03% and 1.89% from its 60 bumps a rail; the split check passes (2.40% and 2.21% a rail with the worse partition's drop added) | signoff-0545, ctrl-0011, signoff-1355, own-ir-1543 |
+| SLVT share, routed | at most 35% of cells | slice 25.7%, control 15.8%, top 10.4% | own-1407 |
+| Hold buffers | under 10% of cell area | slice 1.87%, control 0.90%, top 5.94% | own-1407 |
 | Utilization, slice / control | 52% / 54% at placement | 51% / 53% placed (the flow's placement report); control's outline is that of RTL freeze, 0.544 | slice-2111, ctrl-0011 |
-| Placed setup at SS, top | WNS no worse than -47 ps | +10.6 ps (66% utilization) | top-0305 |
-| Top global route | no overflow | 0; setup +8.7 ps, hold +5.2 ps | top-0305 |
+| Placed setup at SS, top | WNS no worse than -47 ps | +10.6 ps (66% utilization) | top-1104 |
+| Top global route | no overflow | 0; setup +8.7 ps, hold +5.2 ps | top-1104 |
 | Placed cells | requirements' estimate about 112,000; corrected plan about 197,000 (4 x 37,700 + 27,300 + 19,200) | 197,251 placed (4 x 37,688 + 27,310 + 19,189), 219,992 routed; **missed against the estimate**, within 0.2% of the corrected plan | place-1112, top-1512, top-1610 (RTL before the age bound) |
-| Scan chains | at most 1,000 flops, one domain | 36 chains: slice 6 of at most 756, control 5 of at most 873, top 7 | scan-1910 (RTL before the age bound); the chains' count is unchanged in own-0721's scan simulation |
-| Four-state reset simulation | no output unknown after reset | none unknown over 300 cycles after reset | own-0721, ci-0750 |
-| Scan shift simulation | every chain shifts | 36 of 36 chains on the final layouts (two runs of 1,812 shift cycles) | own-0721 |
+| Scan chains | at most 1,000 flops, one domain | 36 chains: slice 6 of at most 816, control 5 of at most 874, top 6 of at most 650 on `clk` and 1 of 38 on `csr_clk` | own-1407 (scan simulation's report) |
+| Four-state reset simulation | no output unknown after reset | none unknown over 300 cycles after reset | own-1407, ci-0750 |
+| Scan shift simulation | every chain shifts | 36 of 36 chains on the final layouts (two runs of 1,812 shift cycles) | own-1407 |
 
 ### The next stepping (ECO revision)
 
@@ -135,11 +135,11 @@ Hold uncertainty 10 ps and transition 90 ps, on each level's final base layout, 
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Slice | as above | **SIGNOFF PASS**: setup +6.3 ps, hold +1.8 ps at FF with 10 ps, no pin over 90 ps, 938 of 34,390 cells changed (2.73%), equivalence and frozen pass | signoff-0437 |
-| Control | as above | SIGNOFF OPEN: setup +6.0 ps, hold +2.0 ps at FF with 10 ps, equivalence and frozen pass; **4 pins over 90 ps at 108.7 ps** (one OAI22x1 net, `signoff/pending`) | signoff-0635 |
-| Top | as above | not signed off; a partial sign-off: setup +11.4 ps, hold +2.1 ps at FF with 10 ps, clocks, frozen and equivalence pass, 799 of 22,932 cells changed (3.48%: 434 added, 268 resized, 97 moved; 4.73% in rev-0548); **14 pins over 90 ps at SS** (10 at FF), the base's clock trunk and free-branch gate copies, worst 119.8 ps (136.9 ps in rev-0548) | partial-0912 |
-| The revision's own checks (flat timing at SS and FF, clock tree, idle power, SLVT share, hold buffers, scan shift, share of changed cells, constraints' targets, grid and macros) | as for the base | flat timing +7.1 ps setup at SS, +1.8 ps hold at FF (10 ps uncertainty); insertion 467.4 / 326.4 ps, skew 91.0 / 80.9 ps at SS / FF; SLVT slice 25.5%, control 15.7%, top 10.5%; hold buffers 2.14%, 1.02%, 6.07%; 36 of 36 chains shift; share 2.73%, 1.80%, 3.48%; targets, grid, macros and clock nets pass; **idle power 15.4% (missed)** | eco-own-0912 |
-| SIGNOFF PASS, every level | required for release | the slice's and control's base and the slice's revision; the top's base fails drc (M9 width); control's revision open on slew; the top's revision not signed off (14 pins over 90 ps in its partial sign-off) | signoff-0545, ctrl-0011, signoff-0721, signoff-0437, signoff-0635 |
+| Slice | as above | **SIGNOFF PASS**: setup +7.2 ps, hold +1.7 ps at FF with 10 ps, no pin over 90 ps, 886 of 34,390 cells changed (2.58%), equivalence and frozen pass | slice-eco-1245 |
+| Control | as above | **SIGNOFF PASS**: setup +4.6 ps, hold +2.0 ps at FF with 10 ps, no pin over 90 ps, 494 of 29,512 cells changed (1.67%), equivalence and frozen pass | ctrl-eco-1245 |
+| Top | as above | sign-off running at landing (top-eco-1548): slack passes (setup +4.2 ps, hold +0.8 ps at FF with 10 ps), clocks, frozen and equivalence pass; **13 pins over 90 ps at SS** (10 at TT and FF), the base's clock trunk and free-branch gate copies, worst 115.9 ps | top-eco-1548 |
+| The revision's own checks (flat timing at SS and FF, clock tree, idle power, SLVT share, hold buffers, scan shift, share of changed cells, constraints' targets, grid and macros) | as for the base | flat setup +6.3 ps at SS; **flat hold -1.1 ps at FF on 22 ports (missed)**; insertion 463.8 / 323.7 ps, skew 87.3 / 75.8 ps at SS / FF; SLVT 25.6%, 15.7%, 10.4%; hold buffers 2.12%, 1.03%, 5.98%; 36 of 36 chains shift; share 2.58% and 1.67% (the top's after its sign-off); targets, grid, macros and clock nets pass; **idle power 15.4% (missed)** | eco-own-1548 |
+| SIGNOFF PASS, every level | required for release | every base level and the slice's and control's revisions; the top's revision open on 13 pins over 90 ps (sign-off running at landing) | signoff-0545, ctrl-0011, signoff-1355, slice-eco-1245, ctrl-eco-1245, top-eco-1548 |
 
 ## Layouts
 
