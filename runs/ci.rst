@@ -66,3 +66,5 @@ Run ``ci-0022`` ran ``.ci/run`` on a clean clone of commit 6bdc200 (the top's st
 Run ``ci-0750`` ran ``.ci/run`` on a clean clone of commit b8ab694 (the revision's access-file path, control revision's pending row and the top's closing round, none of them in what CI runs but the Makefile that it reads) with ``env -i`` and an empty HOME, begun 07:45 on 2026-12-24: exit 0 in 939 s (15 min 39 s), while the top's sign-off, the own checks and the top's revision used 15 cores beside it. Every coverage check passed, and every bad input failed as it must.
 
 The commits after b8ab694 (a1871cb, 437842f, c7eb71f) change records, documents and ``signoff/pending`` only; no CI run was made on them.
+
+Run ``ci-1625`` ran ``.ci/run`` on a clean clone of commit 95c3e55 (the top's M9 straps and bump sources, the revision's buffer beside a driver with no stronger size, the specification and ``signoff/pending``; of these CI reads the sign-off configurations, through ``signoff run --early``, and not the flow's top or revision stages) with ``env -i`` and an empty HOME, begun 16:25 on 2026-12-24: exit 0 in 1006 s (16 min 46 s), while the top revision's sign-off and own checks used 8 cores beside it. The commits after 95c3e55 change records and documents only.
