@@ -191,5 +191,6 @@ The register port is a four-phase request and acknowledge on ``csr_clk``. The re
 Status, and what is not yet measured
 ------------------------------------
 
-The layouts of record are those of runs slice-2111 and ctrl-0011 (the partitions' bases) and rev-1104 (the top's base and the three ECO revisions), all on the RTL with the bank arbiter's age bound. By the sign-off command: the base revision passes at all three levels (``drf_slice`` signoff-0545, ``drf_ctrl`` ctrl-0011, ``drf_top`` signoff-1355: SIGNOFF PASS). In the ECO revision the slice and control pass (slice-eco-1245, ctrl-eco-1245); the top's revision is open on 13 clock pins over its 90 ps transition at SS (10 at TT and FF), on the base's clock trunk and the free branch's gate copies, with slack, clocks, frozen and equivalence passing (run top-eco-1548, whose drc item was still running when this was written; ``signoff/pending``). The ECO revision's own checks (run eco-own-1548) pass but for two misses: flat hold at FF, -1.1 ps with 10 ps of uncertainty on 22 of the top's write-back data inputs (``wb_data`` to ``writeback_data[*]_reg``), which the sign-off, timing the partitions by their views, passes; and idle power, 15.4%. Idle power of the base is 15.5% (run own-1407), over its 15% limit. The views of both revisions at every level were written from these layouts (run handoff-1548, ``make THREADS=4 handoff`` at commit f750c66).
+The block is not signed off as a whole, since the top's ECO revision is open. The layouts of record are those of runs slice-2111 and ctrl-0011 (the partitions' bases) and rev-1104 (the top's base and the three ECO revisions), all on the RTL with the bank arbiter's age bound. By the sign-off command: the base revision passes at all three levels (``drf_slice`` signoff-0545, ``drf_ctrl`` ctrl-0011, ``drf_top`` signoff-1355: SIGNOFF PASS). In the ECO revision the slice and control pass (slice-eco-1245, ctrl-eco-1245); the top's revision is open on 13 clock pins over its 90 ps transition at SS (10 at TT and FF), on the base's clock trunk and the free branch's gate copies, with its 29 other items passing, slack, clocks, frozen, equivalence and drc among them (run top-eco-1548: SIGNOFF OPEN; ``signoff/pending``). The ECO revision's own checks (run eco-own-1548) pass but for two misses: flat hold at FF, -1.1 ps with 10 ps of uncertainty on 22 of the top's write-back data inputs (``wb_data`` to ``writeback_data[*]_reg``), which the sign-off, timing the partitions by their views, passes; and idle power, 15.4%. Idle power of the base is 15.5% (run own-1407), over its 15% limit. The views of both revisions at every level were written from these layouts (run handoff-1548, ``make THREADS=4 handoff`` at commit f750c66).
+
 Not yet measured, for either revision: insertion and skew at TT.

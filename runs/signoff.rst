@@ -481,6 +481,7 @@ Each is ``signoff run signoff/LEVEL.toml --record -j N`` in the clean clone ``/v
 - ``signoff-1355``: ``drf_top`` on top-1104's layout (M9 straps 2.0 um every 6.0 um), 13:55 to 15:33, **SIGNOFF PASS**, 29 items: setup +20.1 ps at SS and hold +5.3 ps at FF in both modes, electrical, clocks, crossings, equivalence, lvs, routing, gatesim, mutants, levels and goals; drc on 300 of the die's 1,500 windows with no marker in a judged rule (210,896 markers in 19 rules that stock blocks break too, not judged); ir from the 60 bumps a rail, 14.2 mV (2.03%) on VDD and 13.2 mV (1.89%) on VSS at worst by its PDNSim logs; power 161.47 mW at TT. The project's split check on it (``own-ir-1543``, ``THREADS=4 scripts/own_checks.sh ir``) passes: top 2.026% and 1.890%, slice 0.364% and 0.319%, control 0.373% and 0.299%.
 - ``ctrl-eco-1245``: ``drf_ctrl_eco`` on rev-1104's control revision, **SIGNOFF PASS**, 29 items, setup +4.6 ps, hold +2.0 ps at FF with 10 ps of uncertainty, electrical 13 of 13 (no pin over 90 ps).
 - ``slice-eco-1245``: ``drf_slice_eco`` on rev-1104's slice revision, **SIGNOFF PASS**, 29 items, setup +7.2 ps, hold +1.7 ps at FF with 10 ps of uncertainty.
+- ``top-eco-1548``: ``drf_top_eco`` on rev-1104's top revision, 15:48 to 17:30, **SIGNOFF OPEN**, 29 items passed (drc among them) and electrical open under its pending row: 13 pins over 90 ps at SS, 10 at TT and 10 at FF, worst ``clkbuf_trunk_north_west_pad7/A`` at 115.9 ps; setup +4.2 ps at SS, hold +0.8 ps at FF with 10 ps of uncertainty; power 162.24 mW at TT.
 
 Own checks of the base layouts of run rev-1104 (run ``own-1407``, ``THREADS=4 scripts/own_checks.sh eco flat clock power slvt hold scan reset`` at commit f750c66, 14:07 to 14:46):
 
