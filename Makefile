@@ -23,6 +23,8 @@ rtl_files = $(shell python3 -c 'import glob, json; files = json.load(open("$(cal
 FLOW_COMMON := flow/config.tcl flow/open.tcl
 # the top's placement stage ends with repeaters on the wires across the slices' row
 PLACE_EXTRA_drf_top := flow/crossings.tcl
+# and its tree stage with its leaf clock buffers at the middle of their loads
+CTS_EXTRA_drf_top := flow/tree_leaves.tcl
 KIT_LIBS := $(foreach vt,LVT RVT SLVT,$(foreach corner,SS TT FF,build/kit/asap7sc7p5t_SEQ_$(vt)_$(corner)_nldm_220123.lib))
 OPENROAD := openroad -no_init -no_splash -exit
 IMAGE := QT_QPA_PLATFORM=offscreen timeout 600 openroad -no_init -no_splash -exit
@@ -133,9 +135,10 @@ $(1)-route: build/$(1)/7_route.odb
 $(1)-final: build/$(1)/final.odb build/$(1)/final.gds build/$(1)/reports/final.png
 
 build/$(1)/.cts.stamp: build/$(1)/5_place.odb $(2) $(KIT_LIBS) FORCE
-	$$(call stamp,$$(filter-out FORCE,$$^) constraints/$(1).func.sdc flow/cts.tcl $(FLOW_COMMON) flow/$(1).tcl,$(OPENROAD_VERSION))
+	$$(call stamp,$$(filter-out FORCE,$$^) constraints/$(1).func.sdc flow/cts.tcl $(CTS_EXTRA_$(1)) $(FLOW_COMMON) flow/$(1).tcl,$(OPENROAD_VERSION))
 build/$(1)/6_cts.odb: build/$(1)/.cts.stamp
 	$$(call run,$(1),6_cts,$(OPENROAD) flow/cts.tcl)
+	$(foreach script,$(CTS_EXTRA_$(1)),$$(call run,$(1),6_$(basename $(notdir $(script))),$(OPENROAD) $(script)))
 
 build/$(1)/.groute.stamp: build/$(1)/6_cts.odb $(KIT_LIBS) FORCE
 	$$(call stamp,$$(filter-out FORCE,$$^) constraints/$(1).func.sdc flow/global_route.tcl $(FLOW_COMMON) flow/$(1).tcl,$(OPENROAD_VERSION))

@@ -420,7 +420,9 @@ A leaf gate must also be clocked close to its flops, since its enable can come f
 * Trees are built only below the first-level gates, to the copies, and the first-level branches are balanced by buffers in front of the earlier gate.
 * Each bank macro's gate is hung on the slice's tree where it brings the macro clock about 40 ps ahead of the flops.
 
-The top keeps its first-level gate at the centre of its own sinks, since those lie mostly in the south strip, and splits its leaf gates into copies of 48 sinks with trees below them: copies of 12 would spread the operand stage's late enables over 550 um. Each partition's clock pin gets a net of its own from a buffer beside the top's clock port, and the top's own tree is delayed until its flops meet the partitions' flops, whose latency inside the partition is read from the partition's routed layout.
+The top keeps its first-level gate at the centre of its own sinks, since those lie mostly in the south strip, and splits its leaf gates into copies of 48 sinks with trees below them: copies of 12 would spread the operand stage's late enables over 550 um. Each partition's clock pin, and each region of the top's own sinks, hangs on a trunk of BUFx24 repeaters from the clock port, along the channel above the slices and down the channels between them, with a repeater at each junction, beside each load and at most 100 um apart on every leg. The top's own tree is delayed until its flops meet the partitions' flops, whose latency inside the partition is read from the partition's routed layout.
+
+Clock nets at the top are built for the next stepping's 90 ps transition, since its ECO may size and move clock cells but add none. With repeaters 160 um apart the trunk's pins reached 137 ps in the revision. The tree builder also sets each buffer of a region tree at a branch point of its own, and two of the north region's leaf buffers stood some 75 um from their gate copies, so a leaf buffer more than 20 um away from its loads is moved to their middle once the tree is built.
 
 =================================================== ================
 Budget                                              Limit

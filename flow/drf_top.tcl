@@ -59,6 +59,9 @@ set slice_fanout_registers {opd_stage_ready_reg writeback_valid_slices_reg}
 set first_gate_at_sinks 1
 # the top's clock wires run up to 550 um, estimated on M7, whose resistance is two thirds of M5's
 set clock_wire_layer M7
+# a leaf clock buffer more than 20 um away from its loads moves to their middle after the tree
+# stage (flow/tree_leaves.tcl)
+set tree_leaf_reach 20.0
 # clock nets route on M6 and M7 only. Given M4 to M7, global routing left the trunk off M7, its
 # legs came about 20 ps slower each at SS than estimated, and the top's flops 80 ps later
 set min_clock_layer M6
@@ -99,7 +102,13 @@ set clock_trunk_loads {
   south2 east_strip
   south3 east_strip
 }
-set clock_repeater_distance 160
+# Repeaters at most 100 um apart give each leg from the root to the centre (150.3 um), from the centre
+# to the west and east junctions (151.6 um) and from the west junction to the north-west region (145 um)
+# a repeater halfway. At 160 um one BUFx24 drove each of them whole, and the trunk's pins came to
+# 111.8 ps at SS on the final layout and to 136.9 ps in the revision, against the next stepping's
+# 90 ps, which the revision cannot mend without a new clock buffer (trial trunk-0519: no trunk pin
+# over 85 ps after detailed route)
+set clock_repeater_distance 100
 # BUFx24 repeaters reach the slices' pins 10 to 30 ps sooner at SS than BUFx12
 set clock_trunk_buffer BUFx24_ASAP7_75t_SL
 
@@ -204,3 +213,12 @@ set clock_pin_arrival_max 240.0
 # driver and its load (flow/eco.tcl). The channels' crossing repeater nets that the router detoured stay
 # over the slew limit otherwise (sign-off run signoff-0627: 29 pins, up to 325.9 ps)
 set eco_split_single_loads 1
+
+# The revision's rounds repair hold 2 ps over the stepping's uncertainty (eco/eco.tcl, which sets the
+# margin before this file is read). At the top that left 22 write-back data inputs 1.1 ps short of hold
+# at FF in the project's flat timing, which times the slices' registers on their own layouts rather
+# than on their views (run eco-own-1548), while the sign-off on the views passed them at +0.8 ps. The
+# top's revision keeps the base's 5 ps instead
+if {[info exists eco_hold_margin]} {
+  set eco_hold_margin $hold_margin_ps
+}
