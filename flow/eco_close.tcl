@@ -7,13 +7,16 @@
 #    hang on a register chosen on arrivals without wire. In run rev-0305 the top's fourth round ended
 #    with hold met by its own reading, and the sign-off command, which reads the extraction first, found
 #    -3.2 ps at FF on 20 input ports (wb_data to writeback_data[*]_reg).
-# 2. Before its hold repair, the round gives every top-level cell on a setup path into a partition
-#    with less than eco_close_flat_margin ps of slack the SLVT cell of the same size. The partitions'
-#    timing views read such paths more kindly than flat timing of the whole hierarchy does: in run
-#    own-0620 (scripts/flat_timing.tcl at SS) the write-back word bit 17 into control missed by 9.4 ps
-#    where the top, timed on control's view, had +7.1 ps, 16.5 ps apart, the next flat endpoint at
-#    +6.7 ps. An ASAP7 cell and its SLVT twin have the same outline and pins (the kit's LEFs differ
-#    in the threshold layers only), so a swapped cell keeps its wires, and its nets are not routed again.
+# 2. Before its hold repair, the round gives every top-level cell on a setup path into or out of a
+#    partition with less than eco_close_flat_margin ps of slack the SLVT cell of the same size. The
+#    partitions' timing views read such paths more kindly than flat timing of the whole hierarchy does:
+#    in run own-0620 (scripts/flat_timing.tcl at SS) the write-back word bit 17 into control missed by
+#    9.4 ps where the top, timed on control's view, had +7.1 ps, 16.5 ps apart, the next flat endpoint
+#    at +6.7 ps. Paths out of a partition count too: in run rev-1819 the fourth round left the top at
+#    +0.94 ps on control's opd_sel to the operand stage's source registers, with a dozen more of them
+#    under 6 ps, and the rounds repair setup only where it fails. An ASAP7 cell and its SLVT twin have the
+#    same outline and pins (the kit's LEFs differ in the threshold layers only), so a swapped cell keeps
+#    its wires, and its nets are not routed again.
 set build_dir $::env(BUILD_DIR)
 set eco_close_flat_margin 20
 
@@ -55,11 +58,17 @@ proc ::eco_close_flat_swaps {} {
     if {[catch {sta::sta_to_db_pin [get_property $path_end endpoint]} endpoint]} {
       set endpoint NULL
     }
-    if {$endpoint eq "NULL" || [$endpoint getInst] eq "NULL" || ![[[$endpoint getInst] getMaster] isBlock]} {
+    set points [get_property $path_end points]
+    if {[catch {sta::sta_to_db_pin [get_property [lindex $points 0] pin]} start]} {
+      set start NULL
+    }
+    set into [expr {$endpoint ne "NULL" && [$endpoint getInst] ne "NULL" && [[[$endpoint getInst] getMaster] isBlock]}]
+    set out_of [expr {$start ne "NULL" && [$start getInst] ne "NULL" && [[[$start getInst] getMaster] isBlock]}]
+    if {!$into && !$out_of} {
       continue
     }
     incr endpoints
-    foreach point [get_property $path_end points] {
+    foreach point $points {
       if {[catch {sta::sta_to_db_pin [get_property $point pin]} iterm] || $iterm eq "NULL"} {
         continue
       }
@@ -80,8 +89,8 @@ proc ::eco_close_flat_swaps {} {
       dict set ::cells [$inst getName] [list [[$inst getMaster] getName] $x $y $orient]
     }
   }
-  utl::info FLW 82 "[dict size $swapped] cells on setup paths into $endpoints partition pins under\
-    $::eco_close_flat_margin ps take their SLVT twin"
+  utl::info FLW 82 "[dict size $swapped] cells on setup paths into or out of the partitions at $endpoints\
+    endpoints under $::eco_close_flat_margin ps take their SLVT twin"
   dict for {name master} $swapped {
     utl::info FLW 83 "$name: $master to [[[$block findInst $name] getMaster] getName]"
   }
