@@ -213,12 +213,3 @@ set clock_pin_arrival_max 240.0
 # driver and its load (flow/eco.tcl). The channels' crossing repeater nets that the router detoured stay
 # over the slew limit otherwise (sign-off run signoff-0627: 29 pins, up to 325.9 ps)
 set eco_split_single_loads 1
-
-# The revision's rounds repair hold 2 ps over the stepping's uncertainty (eco/eco.tcl, which sets the
-# margin before this file is read). At the top that left 22 write-back data inputs 1.1 ps short of hold
-# at FF in the project's flat timing, which times the slices' registers on their own layouts rather
-# than on their views (run eco-own-1548), while the sign-off on the views passed them at +0.8 ps. The
-# top's revision keeps the base's 5 ps instead
-if {[info exists eco_hold_margin]} {
-  set eco_hold_margin $hold_margin_ps
-}
