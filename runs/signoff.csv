@@ -77,19 +77,19 @@ drf_top,bench_idle_to_ns,1934.7
 drf_top,bench_steady_from_ns,1569.7
 drf_top,bench_steady_to_ns,4398.7
 drf_top,bench_throughput_pct,85.3
-drf_top,cell_area_um2,3382.09
+drf_top,cell_area_um2,3385.3
 drf_top,core_area_um2,147172
 drf_top,die_area_um2,148999
 drf_top,excepted_endpoints,308
 drf_top,exceptions,15
-drf_top,hold_slack_ns,0.005347
+drf_top,hold_slack_ns,0.004847
 drf_top,max_delays_ns,15.943
 drf_top,period_ns,0.943
-drf_top,power_mw,161.469
-drf_top,setup_slack_ns,0.020108
+drf_top,power_mw,161.53
+drf_top,setup_slack_ns,0.019453
 drf_top,synth_cells,12144
 drf_top,timed_endpoints,22184
-drf_top,wire_length_um,326266
+drf_top,wire_length_um,326112
 drf_top_eco,bench_first_operand_cycles,6
 drf_top_eco,bench_idle_from_ns,48.7
 drf_top_eco,bench_idle_to_ns,1934.7

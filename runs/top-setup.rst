@@ -295,3 +295,28 @@ setup / hold WNS, route            +13.95 / -0.72   +21.90 / +4.99   +21.96 / +5
 ================================== ================ ================ ================ ================ ================
 
 The closing round gave no cell its SLVT twin this time (``FLW-0082``: no partition pin under 20 ps by its reading), and the project's flat timing on the final layouts (run ``own-1407``, ``signoff.rst``) found setup +6.7 ps at SS, its worst path inside control (``u_ctrl/collector_new[0]_reg`` to ``u_ctrl/u_wqueue.wait_read[80]_reg``); top-0305's layout before its closing round had -9.4 ps on control's write-back word, which its closing round mended with 8 SLVT twins. Why this layout's rounds left that path over 20 ps was not read.
+
+The top's base in run rev-1819: a tree built for 90 ps
+------------------------------------------------------------
+
+The top's revision may size and move clock cells but add none, and on rev-1104's base its clock pins stayed over the next stepping's 90 ps (``eco.rst``): the trunk's legs ran up to 150 um from one BUFx24, and the tree builder had set the north region's two leaf buffers some 75 um from the gate copies that they drive. Commit 3944625 builds the base's tree for 90 ps instead. The trunk's repeaters stand at most 100 um apart (``clock_repeater_distance`` in ``flow/drf_top.tcl``, 160 um before), as in trial trunk-0519, and a step after the tree stage (``flow/tree_leaves.tcl``, the top only) moves a leaf clock buffer that stands more than 20 um away from its loads to their middle. Commit 57cc78f widens the closing round's SLVT step to setup paths out of a partition.
+
+Run ``top-1819`` is ``make THREADS=12 drf_top-final`` in the clean clone ``/var/cache/mirach-rf/src3`` (build folder ``build3``, with copies of rev-1104's partition layouts and views) at commit 3944625, from 18:19. The stages before the tree do not read the changed settings, so their databases were kept from top-1104 and their stamps written anew by hand with their old dates. The tree stage placed 22 trunk repeaters and pads (30 in top-1104), with the slices' clock pins at 226.0 to 229.6 ps and control's at 237.9 ps at SS, and the new step moved ``clkbuf_2_1_0_clk_core_north`` and ``clkbuf_2_3_0_clk_core_north`` by 77.3 and 74.4 um to their eight and nine gate copies. Global route gave setup +8.51 ps and hold +5.01 ps with no overflow, and detailed route ended with no violation in 18 min.
+
+The fourth round ended with setup at +0.94 ps, on control's ``opd_sel[2]`` through the crossing ``cross101`` and a chain of five buffers to ``u_operand.g_entry[0].source[534]_reg``, and a dozen more of the operand stage's source registers under 6 ps (scratch session on the second round's database and extraction). The rounds repair setup only where it fails, and the closing round gave SLVT twins only on paths into a partition, so the run was stopped in its closing round's route at 19:44, the closing round was changed (commit 57cc78f), and it ran again by hand from the fourth round's database with the Makefile's recipe lines (19:46 to 20:09). The ECO stamp was then written anew with its old date, and ``make THREADS=12 drf_top-final`` wrote the final layout at 20:10.
+
+================================== ================ ================ ================ ================ ================
+Figure                             round 1          round 2          round 3          round 4          closing round
+================================== ================ ================ ================ ================ ================
+setup / hold WNS before            -10.35 / -3.81   +0.83 / +3.80    +0.94 / +5.07    +0.94 / +5.07    +0.94 / +2.52
+failing setup / hold before        5 / 10           0 / 0            0 / 0            0 / 0            0 / 0
+pins over 120 ps before            135              3                0                0                0
+slew drivers sized or moved        114              3                0                0                0
+halfway repeaters                  6                0                0                0                0
+hold buffers                       46               2                0                0                131
+cells given their SLVT twin        --               --               --               --               148, at 177 endpoints
+nets routed                        397              16               0                0                327
+setup / hold WNS, route            +0.83 / +3.80    +0.94 / +5.07    (not routed)     (not routed)     +14.87 / +5.14
+================================== ================ ================ ================ ================ ================
+
+Read with a 90 ps limit on the second round's database and extraction, 586 pins were over, all of them data pins and none a clock pin; on inc-2210's base the trunk's pins were at up to 111.8 ps on the final layout. The final stage's own report shows no negative setup or hold slack at SS and FF.
