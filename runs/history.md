@@ -145,3 +145,24 @@ The layouts of record are of the current RTL, with control's bank arbiter's age 
 - **Missed**: the top's drc (M9 width, above); idle power, 15.5% of full load against 15% (own-0721; 15.4% on the revision, eco-own-0912); control's revision's 4 pins over 90 ps; the top's revision's 14 pins over 90 ps (its base's clock trunk) and no full sign-off of it.
 - **Not made**: release 1.0.
 
+## Status after run rev-1104 (README at commit cc543b2)
+
+
+The layouts of record are of the current RTL, with control's bank arbiter's age bound (commit 8bb60ce, `runs/write-age.rst`). They come from run `clean-2111` (the slice's and control's bases) and run `rev-1104` (the top's base with M9 straps within the width rule, and the three revisions), in the clean clone `/var/cache/mirach-rf/src2` and its build folder (`runs/runs.rst`, notes (18) and (22)). Each verdict is the sign-off command's (`signoff run LEVEL.toml --record`), with the lock compared:
+
+| Level | Verdict | Sign-off run, commit | Setup at SS / hold at FF | Open |
+|---|---|---|---|---|
+| `drf_slice` | **SIGNOFF PASS** | signoff-0545, 8adc723 (layout slice-2111) | +9.3 / +5.1 ps | nothing |
+| `drf_ctrl` | **SIGNOFF PASS** | ctrl-0011, 558cb61 | +4.6 / +5.0 ps | nothing; die 8,751.5 um2 |
+| `drf_top` | **SIGNOFF PASS** | signoff-1355, f750c66 (layout top-1104 with its closing round) | +20.1 / +5.3 ps | nothing; 29 items pass, drc among them (M9 straps 2.0 um) |
+| `drf_slice_eco` | **SIGNOFF PASS** | slice-eco-1245, f750c66 | +7.2 / +1.7 ps (10 ps hold uncertainty) | nothing; 2.58% of cells changed |
+| `drf_ctrl_eco` | **SIGNOFF PASS** | ctrl-eco-1245, f750c66 | +4.6 / +2.0 ps (10 ps hold uncertainty) | nothing; 1.67% of cells changed; no pin over 90 ps with the buffer beside a driver that has no stronger size (commit b0ecbd9) |
+| `drf_top_eco` | SIGNOFF OPEN | top-eco-1548, f750c66 (layout of rev-1104) | +4.2 / +0.8 ps (10 ps hold uncertainty) | **electrical: 13 pins over 90 ps at SS** (10 at TT and FF), the base's clock trunk and free-branch gate copies, worst `clkbuf_trunk_north_west_pad7/A` at 115.9 ps (`signoff/pending`); 29 items pass, drc, slack, clocks, frozen and equivalence among them; 3.32% of cells changed |
+
+- **Closed, the arbiter's unbounded wait** (issue 24, part 1): the testbench's allocation run opens with the reported case and with eight-write rounds in every bank; it fails on the RTL before the mend and passes after it (`runs/write-age.rst`). The workload reaches 83.9% to 85.3% of peak over seeds 1 to 6 (run seeds-2135). The mend was laid out anew at every level; no metal-change script or patch was written for it, so none waits in the tree.
+- **The top's drop from its bumps** (part 2a): the sign-off configuration gives 60 bumps per rail as the ir item's sources (`scripts/bumps.tcl`), and the top's grid takes M8 at 2.0 um every 10.8 um and M9 at 2.0 um every 6.0 um, both at the kit's maximum width (`runs/ir-bumps.rst`). The top's sign-off signoff-1355 passes its ir item: 2.03% on VDD and 1.89% on VSS, within the top's 2.4%; the split check passes (run own-ir-1543: slice 0.364% and 0.319%, control 0.373% and 0.299%; with the worse partition's drop added, 2.40% on VDD and 2.21% on VSS, within 3% a rail). The 8.0 um M9 straps of commit 2a1b28a, which broke rule M9.W.5 (signoff-0721), are gone.
+- **Coverage in CI** (part 2b): `make ci` runs the coverage check at every level from commit fc5df06 on (run fn-2207: top 100% of lines and 99.3% of branches, control 100% and 99.6%, slice 100% and 100%).
+- **The revision's own checks** (part 2c): `make eco-own-checks` runs flat timing at SS and FF, insertion and skew through the hierarchy, idle power, SLVT share, hold-buffer area and the scan shift on the revision's databases (commit fc5df06). On rev-1104's revisions (run eco-own-1548, `REVISION=eco THREADS=4 scripts/own_checks.sh flat clock power slvt hold scan`, with `scripts/eco_targets.py`, `scripts/eco_freeze.tcl` and `scripts/eco_share.py` by hand): flat setup +6.3 ps at SS; insertion 463.8 / 323.7 ps and skew 87.3 / 75.8 ps at SS / FF; SLVT 25.6 / 15.7 / 10.4%; hold buffers 2.12 / 1.03 / 5.98%; 36 chains shift; share 2.58%, 1.67% and 3.32%; constraints' targets, grid, macros and clock nets pass. **Two misses: flat hold at FF -1.1 ps** with 10 ps of uncertainty on 22 top input ports (`wb_data` to `writeback_data[*]_reg`, referred to a slice register's clock, which the sign-off passes on the partitions' views), and **idle power 15.4%**.
+- **The top's closing round**: a fifth ECO round for the top alone (`flow/eco_close.tcl`, commit b8ab694) reads the extraction before the constraints, as the sign-off does, and gives cells on setup paths into the partitions under 20 ps their SLVT twins; in top-1104 it added 67 hold buffers and took no twin (`runs/top-setup.rst`).
+- **Missed**: idle power, 15.5% of full load against 15% (own-1407; 15.4% on the revision, eco-own-1548); the revision's flat hold at FF, -1.1 ps on 22 ports (eco-own-1548); the top's revision's 13 pins over 90 ps (its base's clock trunk, `signoff/pending`).
+- **Not made**: release 1.0.
