@@ -58,13 +58,13 @@ Clock         Side     Source                                     ``func``     `
 ``csr_clk`` is asynchronous to ``clk``, and the register port's signals are timed to ``csr_clk``, which enters beside them on the west edge. Neither clock is divided inside the block. The insertion delay from ``clk`` to the block's sinks is planned at most 595 ps, with at most 100 ps of skew through the hierarchy.
 
 =============================================== ================== ================== ==================
-``clk``, base (run own-1407)                    SS                 TT                 FF
+``clk``, base (run own-2010)                    SS                 TT                 FF
 =============================================== ================== ================== ==================
-insertion through the hierarchy, latest sink    464.0 ps           not measured       333.1 ps
-skew through the hierarchy                      87.5 ps            not measured       84.7 ps
-the top's tree to the slices' clock pins        222.9 to 240.8 ps  not measured       171.8 to 181.5 ps
-the top's tree to control's clock pin           226.1 ps           not measured       151.0 ps
-insertion inside a slice / control (mean)       223.5 / 192.0 ps   not measured       151.7 / 121.5 ps
+insertion through the hierarchy, latest sink    476.6 ps           not measured       341.0 ps
+skew through the hierarchy                      89.7 ps            not measured       88.2 ps
+the top's tree to the slices' clock pins        244.6 to 253.1 ps  not measured       182.2 to 189.3 ps
+the top's tree to control's clock pin           236.4 ps           not measured       155.4 ps
+insertion inside a slice / control (mean)       223.6 / 192.0 ps   not measured       151.7 / 121.5 ps
 ``clk``, ECO revision (run eco-own-1548)
 insertion through the hierarchy, latest sink    463.8 ps           not measured       323.7 ps
 skew through the hierarchy                      87.3 ps            not measured       75.8 ps
@@ -161,16 +161,16 @@ Power
 
 The supplies are ``VDD`` and ``VSS``, with the block's supply pins on M9. The block's grid has straps on M7 (0.544 um at a 10.8 um pitch), M8 (2.0 um at 10.8 um) and M9 (2.0 um at 6.0 um, the kit's maximum width of M9 and the closest pitch its spacing allows) above the partitions' own grids, which end on M6. The partitions' supply pins are on M6 and the memories' on M4. The ECO revision keeps the base's grid wire for wire.
 
-The bump plan puts each rail's bumps on a grid 50 um apart, VSS's offset by 25 um in both directions from VDD's, 60 of each rail over the block, with four of each rail over every slice's macro row, the densest part of the block. Each bump lies on an M9 strap of its rail, and the top's sign-off configuration gives their places to the drop analysis as its sources (``scripts/bumps.tcl``). The top's sign-off analysed the drop from these bumps on the layout of run top-1104 (run signoff-1355): 2.03% on VDD and 1.89% on VSS at worst (14.2 and 13.2 mV), within the top's 2.4%; with the worse partition's own drop added, the project's split check gives 2.40% on VDD and 2.21% on VSS, within 3% a rail (run own-ir-1543). A model of the placed top had put it at 1.92% and 2.14% for this grid (run ir-0911, ``runs/ir-bumps.rst``).
+The bump plan puts each rail's bumps on a grid 50 um apart, VSS's offset by 25 um in both directions from VDD's, 60 of each rail over the block, with four of each rail over every slice's macro row, the densest part of the block. Each bump lies on an M9 strap of its rail, and the top's sign-off configuration gives their places to the drop analysis as its sources (``scripts/bumps.tcl``). The top's sign-off analysed the drop from these bumps on the layout of run top-1819 (run signoff-2010): 2.03% on VDD at worst (14.2 mV), and the split check (run own-ir-2146) read 1.89% on VSS, within the top's 2.4%; with the worse partition's own drop added, the project's split check gives 2.40% on VDD and 2.21% on VSS, within 3% a rail (run own-ir-1543). A model of the placed top had put it at 1.92% and 2.14% for this grid (run ir-0911, ``runs/ir-bumps.rst``).
 
-The block's static drop limit is 3% per rail, counted from its bumps to its cells, of which the top's grid takes 2.4% and each partition 0.6% (slice 0.364% on VDD and 0.319% on VSS in run signoff-0545, control 0.373% and 0.299% in run ctrl-0011). The package and bump drop outside the block are the chip's. The macros are taken as 4 mW for each ``fakeram_256x128`` and 1 mW for the ``fakeram7_256x32``, 65 mW in all, an estimate. Power at the workload at TT was 161.5 mW by the top's sign-off (run signoff-1355), partitions and the memories' estimates included. The idle figure is required at no more than 15% of full load for the block's standard cells; run own-1407's own check gives 15.5%, over the requirement, and the ECO revision's 15.4% (run eco-own-1548) (``runs/signoff.rst``, "Idle power: where the block's 15.5% goes").
+The block's static drop limit is 3% per rail, counted from its bumps to its cells, of which the top's grid takes 2.4% and each partition 0.6% (slice 0.364% on VDD and 0.319% on VSS in run signoff-0545, control 0.373% and 0.299% in run ctrl-0011). The package and bump drop outside the block are the chip's. The macros are taken as 4 mW for each ``fakeram_256x128`` and 1 mW for the ``fakeram7_256x32``, 65 mW in all, an estimate. Power at the workload at TT was 161.5 mW by the top's sign-off (run signoff-2010), partitions and the memories' estimates included. The idle figure is required at no more than 15% of full load for the block's standard cells; run own-1407's own check gives 15.5%, over the requirement, and the ECO revision's 15.4% (run eco-own-1548) (``runs/signoff.rst``, "Idle power: where the block's 15.5% goes").
 
 Scan
 ----
 
 The block has 36 scan chains, from ``scan_in[35:0]`` to ``scan_out[35:0]``: 6 in each lane slice, 5 in control, 6 in the top on ``clk`` and 1 in the top on ``csr_clk``. Each chain holds at most 1,000 flops and stays in one clock domain. Shift runs at 100 MHz with ``scan_en`` and ``scan_mode`` at 1, and the functional mode holds both at 0.
 
-Every scan flop (``SDFHx1``) passes its data on inverted, so a chain inverts its data when it holds an odd number of flops. Run own-1407's scan simulation shifted patterns through all 36 chains of the routed base layout (lengths and inversion as its report gives them):
+Every scan flop (``SDFHx1``) passes its data on inverted, so a chain inverts its data when it holds an odd number of flops. Run own-2010's scan simulation shifted patterns through all 36 chains of the routed base layout (lengths and inversion as its report gives them):
 
 =========== ======== ==================== =========================
 Chains      Domain   Flops                Inverting

@@ -2,34 +2,35 @@
 
 Mirach-RF is the dynamically allocated vector register file of one GPU processing block, in ASAP7 at 1.06 GHz. It holds 64 KB of vector registers and 16 scalar registers per warp for 16 warp slots, collects up to three source operands for each issued warp instruction, delivers them to 16 lanes as two half-warps of 512 bits, and frees a warp's registers in batches of 16 once release commands show that every thread has retired them. The block is a top (`drf_top`) over four copies of a lane slice (`drf_slice`, four 256x128 SRAM macros each) and one control partition (`drf_ctrl`, with the 256x32 scalar SRAM).
 
-<img src="runs/pictures/drf_top_final.png" width="480" alt="drf_top routed, run rev-1104">
+<img src="runs/pictures/drf_top_final.png" width="480" alt="drf_top routed, run rev-1819">
 
-The top as routed in run rev-1104 (run top-1104 with its closing round, commit 2af3a51), whose global route keeps M7 free over the partitions: the upright pink wires over control are the nets from the band below it to its north side. Control's and the slice's layouts are under Layouts below.
+The top as routed in run rev-1819 (run top-1819 with its closing round, commits 3944625 and 57cc78f), whose global route keeps M7 free over the partitions: the upright pink wires over control are the nets from the band below it to its north side. Control's and the slice's layouts are under Layouts below.
 
-Every base level is signed off (SIGNOFF PASS): the slice, control and the top, whose M9 straps now keep the kit's 2.0 um width rule (run signoff-1355). The slice's and control's ECO revisions pass too (slice-eco-1245, ctrl-eco-1245). The top's revision, laid out again on the new base, is SIGNOFF OPEN on one item: 13 clock pins over its 90 ps transition limit on the base's clock trunk (run top-eco-1548); its 29 other items pass, drc among them. Idle power (15.5%) and the revision's flat hold at FF (-1.1 ps on 22 ports) are missed. Release 1.0 has not been made.
+Every base level is signed off (SIGNOFF PASS): the slice, control and the top, whose clock tree is now built for the next stepping's 90 ps transition (run signoff-2010). The slice's and control's ECO revisions pass too (slice-eco-1245, ctrl-eco-1245). The top's revision on the new base has no clock pin over 90 ps, and its sign-off (run top-eco-2314) is open on two data pins over it (115.7 ps at worst), with setup, hold, frozen and equivalence passing. Idle power (15.6%), the top's share of the insertion delay (253.1 ps against 250 ps) and the revision's flat hold at FF (-2.8 ps on one endpoint) are missed. Release 1.0 has not been made.
 
 ## Status
 
-The layouts of record are of the current RTL, with control's bank arbiter's age bound (commit 8bb60ce, `runs/write-age.rst`). They come from run `clean-2111` (the slice's and control's bases) and run `rev-1104` (the top's base with M9 straps within the width rule, and the three revisions), in the clean clone `/var/cache/mirach-rf/src2` and its build folder (`runs/runs.rst`, notes (18) and (22)). Each verdict is the sign-off command's (`signoff run LEVEL.toml --record`), with the lock compared:
+The layouts of record are of the current RTL, with control's bank arbiter's age bound (commit 8bb60ce, `runs/write-age.rst`). The slice's and control's bases come from run `clean-2111`, their revisions from run `rev-1104` (clean clone `/var/cache/mirach-rf/src2`), and the top's base and revision from run `rev-1819`, in a second clean clone (`/var/cache/mirach-rf/src3`) that holds copies of those partition layouts (`runs/runs.rst`, notes (18), (22) and (23)). Each verdict is the sign-off command's (`signoff run LEVEL.toml --record`), with the lock compared:
 
 | Level | Verdict | Sign-off run, commit | Setup at SS / hold at FF | Open |
 |---|---|---|---|---|
 | `drf_slice` | **SIGNOFF PASS** | signoff-0545, 8adc723 (layout slice-2111) | +9.3 / +5.1 ps | nothing |
 | `drf_ctrl` | **SIGNOFF PASS** | ctrl-0011, 558cb61 | +4.6 / +5.0 ps | nothing; die 8,751.5 um2 |
-| `drf_top` | **SIGNOFF PASS** | signoff-1355, f750c66 (layout top-1104 with its closing round) | +20.1 / +5.3 ps | nothing; 29 items pass, drc among them (M9 straps 2.0 um) |
+| `drf_top` | **SIGNOFF PASS** | signoff-2010, 57cc78f (layout top-1819 with its closing round) | +19.5 / +4.8 ps | nothing; 29 items pass, drc among them |
 | `drf_slice_eco` | **SIGNOFF PASS** | slice-eco-1245, f750c66 | +7.2 / +1.7 ps (10 ps hold uncertainty) | nothing; 2.58% of cells changed |
-| `drf_ctrl_eco` | **SIGNOFF PASS** | ctrl-eco-1245, f750c66 | +4.6 / +2.0 ps (10 ps hold uncertainty) | nothing; 1.67% of cells changed; no pin over 90 ps with the buffer beside a driver that has no stronger size (commit b0ecbd9) |
-| `drf_top_eco` | SIGNOFF OPEN | top-eco-1548, f750c66 (layout of rev-1104) | +4.2 / +0.8 ps (10 ps hold uncertainty) | **electrical: 13 pins over 90 ps at SS** (10 at TT and FF), the base's clock trunk and free-branch gate copies, worst `clkbuf_trunk_north_west_pad7/A` at 115.9 ps (`signoff/pending`); 29 items pass, drc, slack, clocks, frozen and equivalence among them; 3.32% of cells changed |
+| `drf_ctrl_eco` | **SIGNOFF PASS** | ctrl-eco-1245, f750c66 | +4.6 / +2.0 ps (10 ps hold uncertainty) | nothing; 1.67% of cells changed |
+| `drf_top_eco` | SIGNOFF OPEN (electrical), run not ended at this writing | top-eco-2314, 7c726ad (layout of rev-1819) | slack passes (+25.5 / +2.1 ps by the last round's route session) | **electrical: 2 pins over 90 ps at SS** (`place11338/A` 115.7 ps, `_15100_/B` 90.3 ps), 1 at TT and FF, data nets after the last round (`signoff/pending`); slack, frozen, equivalence, crossings, corners and grid pass; no clock pin over 90 ps |
 
-- **Closed, the arbiter's unbounded wait** (issue 24, part 1): the testbench's allocation run opens with the reported case and with eight-write rounds in every bank; it fails on the RTL before the mend and passes after it (`runs/write-age.rst`). The workload reaches 83.9% to 85.3% of peak over seeds 1 to 6 (run seeds-2135). The mend was laid out anew at every level; no metal-change script or patch was written for it, so none waits in the tree.
-- **The top's drop from its bumps** (part 2a): the sign-off configuration gives 60 bumps per rail as the ir item's sources (`scripts/bumps.tcl`), and the top's grid takes M8 at 2.0 um every 10.8 um and M9 at 2.0 um every 6.0 um, both at the kit's maximum width (`runs/ir-bumps.rst`). The top's sign-off signoff-1355 passes its ir item: 2.03% on VDD and 1.89% on VSS, within the top's 2.4%; the split check passes (run own-ir-1543: slice 0.364% and 0.319%, control 0.373% and 0.299%; with the worse partition's drop added, 2.40% on VDD and 2.21% on VSS, within 3% a rail). The 8.0 um M9 straps of commit 2a1b28a, which broke rule M9.W.5 (signoff-0721), are gone.
+- **The top's clock tree for the next stepping**: the revision may size and move clock cells but add none, and on rev-1104's base 13 of its clock pins stayed over 90 ps. The base now builds the tree for 90 ps (commit 3944625): the trunk's repeaters stand at most 100 um apart, and a leaf clock buffer more than 20 um from its loads moves to their middle after the tree stage (`flow/tree_leaves.tcl`). The base signs off (signoff-2010), and its revision's first round found no clock pin over 90 ps (`runs/top-setup.rst`, `runs/eco.rst`). The cost is the top's share of the insertion delay: its tree reaches slice 0's and slice 1's pins at 251.3 and 253.1 ps at SS against the specification's 250 ps (own-2010, `signoff/pending`), while the insertion through the hierarchy (476.6 ps) and the skew (89.7 ps) meet the requirement.
+- **The top's closing round**: a fifth ECO round for the top alone (`flow/eco_close.tcl`) reads the extraction before the constraints, as the sign-off does, and gives cells on setup paths into or out of the partitions under 20 ps their SLVT twins (paths out of a partition from commit 57cc78f). In top-1819 it took 148 cells at 177 endpoints from +0.94 to +14.87 ps by its route session's reading, and added 131 hold buffers.
+- **Closed, the arbiter's unbounded wait** (issue 24, part 1): the testbench's allocation run opens with the reported case and with eight-write rounds in every bank; it fails on the RTL before the mend and passes after it (`runs/write-age.rst`). The workload reaches 83.9% to 85.3% of peak over seeds 1 to 6 (run seeds-2135).
+- **The top's drop from its bumps** (part 2a): the sign-off configuration gives 60 bumps per rail as the ir item's sources (`scripts/bumps.tcl`), and the top's grid takes M8 at 2.0 um every 10.8 um and M9 at 2.0 um every 6.0 um (`runs/ir-bumps.rst`). signoff-2010 passes its ir item at 2.03% on VDD; the split check passes (own-ir-2146: top 2.027% and 1.890%, slice 0.364% and 0.319%, control 0.373% and 0.299%).
 - **Coverage in CI** (part 2b): `make ci` runs the coverage check at every level from commit fc5df06 on (run fn-2207: top 100% of lines and 99.3% of branches, control 100% and 99.6%, slice 100% and 100%).
-- **The revision's own checks** (part 2c): `make eco-own-checks` runs flat timing at SS and FF, insertion and skew through the hierarchy, idle power, SLVT share, hold-buffer area and the scan shift on the revision's databases (commit fc5df06). On rev-1104's revisions (run eco-own-1548, `REVISION=eco THREADS=4 scripts/own_checks.sh flat clock power slvt hold scan`, with `scripts/eco_targets.py`, `scripts/eco_freeze.tcl` and `scripts/eco_share.py` by hand): flat setup +6.3 ps at SS; insertion 463.8 / 323.7 ps and skew 87.3 / 75.8 ps at SS / FF; SLVT 25.6 / 15.7 / 10.4%; hold buffers 2.12 / 1.03 / 5.98%; 36 chains shift; share 2.58%, 1.67% and 3.32%; constraints' targets, grid, macros and clock nets pass. **Two misses: flat hold at FF -1.1 ps** with 10 ps of uncertainty on 22 top input ports (`wb_data` to `writeback_data[*]_reg`, referred to a slice register's clock, which the sign-off passes on the partitions' views), and **idle power 15.4%**.
-- **The top's closing round**: a fifth ECO round for the top alone (`flow/eco_close.tcl`, commit b8ab694) reads the extraction before the constraints, as the sign-off does, and gives cells on setup paths into the partitions under 20 ps their SLVT twins; in top-1104 it added 67 hold buffers and took no twin (`runs/top-setup.rst`).
-- **Missed**: idle power, 15.5% of full load against 15% (own-1407; 15.4% on the revision, eco-own-1548); the revision's flat hold at FF, -1.1 ps on 22 ports (eco-own-1548); the top's revision's 13 pins over 90 ps (its base's clock trunk, `signoff/pending`).
+- **The revision's own checks** (part 2c): `make eco-own-checks` runs flat timing at SS and FF, insertion and skew through the hierarchy, idle power, SLVT share, hold-buffer area and the scan shift on the revision's databases, with the share of changed cells, the constraints' targets and the freeze of grid, macros and clock nets. On rev-1819's top revision (run eco-own-2310, `REVISION=eco THREADS=3 scripts/own_checks.sh` at commit 21b141a, not ended at this writing): flat setup +6.3 ps at SS and **flat hold -2.8 ps at FF** on one endpoint (missed); the rest of its figures are in `runs/eco.rst` once read. rev-1104's revision figures (eco-own-1548) are in `runs/history.md`.
+- **Missed**: idle power, 15.6% of full load against 15% (own-2010); the top's tree to slice 0's and slice 1's pins, 251.3 and 253.1 ps against the specification's 250 ps (own-2010); the top revision's 2 data pins over 90 ps (top-eco-2314) and its flat hold at FF, -2.8 ps on one endpoint (eco-own-2310). Each stands in `signoff/pending`.
 - **Not made**: release 1.0.
 
-The status lists as they stood before run clean-1545, after it, after run inc-2210, after run rev-0548, after clean-2111's first steps and after run rev-0305 are in `runs/history.md`.
+The status lists as they stood before run clean-1545, after it, after run inc-2210, after run rev-0548, after clean-2111's first steps, after run rev-0305 and after run rev-1104 are in `runs/history.md`.
 
 
 
@@ -59,6 +60,7 @@ An independent review of these changes against the requirements and the changed 
 
 Figures come from the runs named in each row; `runs/` holds their records (`runs.rst`, `clock-tree.rst`, `signoff.rst`, `checks.rst`, `eco.rst`). The runs are:
 
+- `rev-1819`: in the clean clone `/var/cache/mirach-rf/src3` and its build folder, with copies of rev-1104's partition layouts, views and revisions, from 18:19 on 2026-12-24: the top's base built for 90 ps on its clock nets (`top-1819`, `make THREADS=12 drf_top-final` at commit 3944625, its closing round again by hand at commit 57cc78f) and the top's revision (`make THREADS=12 drf_top-eco-final` at commit 21b141a, from 22:01; a first revision at commit 3944625 with a 5 ps hold margin was stopped, `runs/eco.rst`; `runs/runs.rst`, note (23)); `signoff-2010`: `signoff run signoff/drf_top.toml --record -j 4` at commit 57cc78f on top-1819; `own-2010`: `THREADS=3 scripts/own_checks.sh eco flat clock power slvt hold scan reset` at 57cc78f on the base layouts of slice-2111, ctrl-0011 and rev-1819, and `own-ir-2146`: `THREADS=4 scripts/own_checks.sh ir` after signoff-2010; `handoff-2213`: `make THREADS=3` of the base's hand-off views at every level and the partitions' revisions' at commit 21b141a;
 - `rev-1104`: in the clean clone `/var/cache/mirach-rf/src2` and its build folder (the slice's stages of slice-2111, control's of ctrl-0011), from 11:04 on 2026-12-24: the top's base (`top-1104`, `make THREADS=7 drf_top-final` at commit 2af3a51, its closing round included), the partitions' revisions (`make THREADS=4 drf_ctrl-eco-final` and `make THREADS=4 drf_slice-eco-final` at commit b0ecbd9, then `make THREADS=4 eco-views`) and the top's revision (`make THREADS=7 drf_top-eco-final` at commit f750c66, 13:55 to 15:43; `runs/runs.rst`, note (22)); `rev-0305`: the same folder from 03:05, the layouts before the grid's change and the isolation rule (note (19));
 - `signoff-1355`: `signoff run signoff/drf_top.toml --record -j 4` at commit f750c66 on the top's layout of rev-1104; `slice-eco-1245` and `ctrl-eco-1245`: the same for `drf_slice_eco` and `drf_ctrl_eco` at commit f750c66 on rev-1104's revisions; `top-eco-1548`: the same for `drf_top_eco` at commit f750c66 on rev-1104's top revision; `signoff-0545`: `drf_slice` at commit 8adc723 on slice-2111's layout; `ctrl-0011`: control's layout and its sign-off at commit 558cb61 (`runs/runs.rst`, note (18)); `signoff-0721`: the top's layout of rev-0305, SIGNOFF FAIL on drc (M9.W.5);
 - `own-1407`: `THREADS=4 scripts/own_checks.sh eco flat clock power slvt hold scan reset` at commit f750c66 on the base layouts of slice-2111, ctrl-0011 and rev-1104, and `own-ir-1543`: `THREADS=4 scripts/own_checks.sh ir` after signoff-1355; `eco-own-1548`: `REVISION=eco THREADS=4 scripts/own_checks.sh flat clock power slvt hold scan` at f750c66 on rev-1104's revisions, with `scripts/eco_targets.py`, `scripts/eco_freeze.tcl` and `scripts/eco_share.py` for each level; `handoff-1548`: `make THREADS=4 handoff` at f750c66 on the layouts of rev-1104;
@@ -106,28 +108,28 @@ Timing is at SS (0.63 V, 100 C) for setup and FF for hold. Rows that name runs b
 | Sustained workload | at least 80% of peak | 85.3% at the bench's seed, 83.9% to 85.3% over seeds 1 to 6 (70.0% with three collectors, at commit 2d67f86) | fn-2207 (bench), seeds-2135 |
 | Mutants caught (all / control logic) | 26 of 30 / 14 of 20 | top 30 / 18, control 30 / 20, slice 28 / 20 at commit d32775b; the slice's two survivors are answered by the gating simulation; the top's survivors: top 95 (a register port flag), proved to change no output while each `csr_clk` period holds two rises of `clk` (the specified rates give five or six), and 99 (a write queue delay counter that counts 2, 3, 0 instead of 2, 1, 0), proved equivalent, each proof failing on its bad input | fn-2207, mut-1404, mut-1451 |
 | Coverage of every level's bench | 90% of lines and branches | top 100% of lines (933), 99.3% of branches (300 of 302); control 100% (668), 99.6% (236 of 237); slice 100% (114), 100% (24); no exclusion | fn-2207 |
-| Routed, DRC, every level | no violation | router 0 at every level; lvs, routing and the sign-off command's drc (on a sample of windows) pass at every level | signoff-0545, ctrl-0011, signoff-1355 |
-| Setup at SS, slice / control / top (partitions as views) | no negative slack | +9.3 / +4.6 / +20.1 ps | signoff-0545, ctrl-0011, signoff-1355 |
-| Hold, slice / control / top | no negative slack | +5.1 / +5.0 / +5.3 ps at FF, met at every corner in both modes | signoff-0545, ctrl-0011, signoff-1355 |
-| Flat timing through the hierarchy | no negative slack | setup +6.7 ps at SS, hold +1.2 ps at FF, every driver annotated | own-1407 |
-| Clock slew at the flops (TT) | at most 60 ps | the sign-off command's clocks item passes at every level | signoff-0545, ctrl-0011, signoff-1355 |
-| Pin slew at SS | at most 120 ps | none over at any level (the sign-off command's electrical item, SS, TT and FF in both modes) | signoff-0545, ctrl-0011, signoff-1355 |
-| Insertion delay through the hierarchy | at most 595 ps | 464.0 ps at SS, 333.1 ps at FF | own-1407 |
-| Skew through the hierarchy | at most 100 ps | 87.5 ps at SS, 84.7 ps at FF | own-1407 |
-| Insertion inside a partition | at most 300 ps | mean arrival from the partition's clock pin at SS: slice 223.3 to 223.7 ps (skew 58.0 ps), control 192.0 ps (skew 41.0 ps) | own-1407 |
-| Top's tree to the partition pins | at most 250 ps | slices 222.9 to 240.8 ps, control 226.1 ps at SS; 171.8 to 181.5 and 151.0 ps at FF | own-1407 |
-| ECO headroom | at most 4% of instances | slice 0.98%, control 0.59%, top 1.66% | own-1407 |
-| Idle standard-cell power | at most 15% of full load | **block 15.5% (missed)**: slice 13.3%, control 14.5%, top's own cells 23.5% (12.33 mW idle against 79.32 mW at the workload) | own-1407 |
-| IR drop | at most 0.6% in a partition, 2.4% at the top, 3% per rail | slice 0.364% (VDD) and 0.319% (VSS), control 0.373% and 0.299%; top 2.03% and 1.89% from its 60 bumps a rail; the split check passes (2.40% and 2.21% a rail with the worse partition's drop added) | signoff-0545, ctrl-0011, signoff-1355, own-ir-1543 |
-| SLVT share, routed | at most 35% of cells | slice 25.7%, control 15.8%, top 10.4% | own-1407 |
-| Hold buffers | under 10% of cell area | slice 1.87%, control 0.90%, top 5.94% | own-1407 |
+| Routed, DRC, every level | no violation | router 0 at every level; lvs, routing and the sign-off command's drc (on a sample of windows) pass at every level | signoff-0545, ctrl-0011, signoff-2010 |
+| Setup at SS, slice / control / top (partitions as views) | no negative slack | +9.3 / +4.6 / +19.5 ps | signoff-0545, ctrl-0011, signoff-2010 |
+| Hold, slice / control / top | no negative slack | +5.1 / +5.0 / +4.8 ps at FF, met at every corner in both modes | signoff-0545, ctrl-0011, signoff-2010 |
+| Flat timing through the hierarchy | no negative slack | setup +4.8 ps at SS, hold +0.4 ps at FF, every driver annotated | own-2010 |
+| Clock slew at the flops (TT) | at most 60 ps | the sign-off command's clocks item passes at every level | signoff-0545, ctrl-0011, signoff-2010 |
+| Pin slew at SS | at most 120 ps | none over at any level (the sign-off command's electrical item, SS, TT and FF in both modes) | signoff-0545, ctrl-0011, signoff-2010 |
+| Insertion delay through the hierarchy | at most 595 ps | 476.6 ps at SS, 341.0 ps at FF | own-2010 |
+| Skew through the hierarchy | at most 100 ps | 89.7 ps at SS, 88.2 ps at FF | own-2010 |
+| Insertion inside a partition | at most 300 ps | mean arrival from the partition's clock pin at SS: slice 223.6 ps (skew 58.0 ps), control 192.0 ps (skew 41.0 ps) | own-2010 |
+| Top's tree to the partition pins | at most 250 ps | **slices 244.6 to 253.1 ps (missed at u_slice0 and u_slice1)**, control 236.4 ps at SS; 182.2 to 189.3 and 155.4 ps at FF; the trunk's legs take a repeater halfway so that the revision can hold its clock pins under 90 ps (`runs/signoff.rst`) | own-2010 |
+| ECO headroom | at most 4% of instances | slice 0.98%, control 0.59%, top 1.68% | own-2010 |
+| Idle standard-cell power | at most 15% of full load | **block 15.6% (missed)**: slice 13.3%, control 14.5%, top's own cells 23.8% (12.38 mW idle against 79.39 mW at the workload) | own-2010 |
+| IR drop | at most 0.6% in a partition, 2.4% at the top, 3% per rail | slice 0.364% (VDD) and 0.319% (VSS), control 0.373% and 0.299%; top 2.03% and 1.89% from its 60 bumps a rail; the split check passes (2.40% and 2.21% a rail with the worse partition's drop added) | signoff-0545, ctrl-0011, signoff-2010, own-ir-2146 |
+| SLVT share, routed | at most 35% of cells | slice 25.7%, control 15.8%, top 10.9% | own-2010 |
+| Hold buffers | under 10% of cell area | slice 1.87%, control 0.90%, top 5.92% | own-2010 |
 | Utilization, slice / control | 52% / 54% at placement | 51% / 53% placed (the flow's placement report); control's outline is that of RTL freeze, 0.544 | slice-2111, ctrl-0011 |
-| Placed setup at SS, top | WNS no worse than -47 ps | +10.6 ps (66% utilization) | top-1104 |
-| Top global route | no overflow | 0; setup +8.7 ps, hold +5.2 ps | top-1104 |
+| Placed setup at SS, top | WNS no worse than -47 ps | +10.6 ps (66% utilization) | top-1104 (kept by top-1819) |
+| Top global route | no overflow | 0; setup +8.5 ps, hold +5.0 ps | top-1819 |
 | Placed cells | requirements' estimate about 112,000; corrected plan about 197,000 (4 x 37,700 + 27,300 + 19,200) | 197,251 placed (4 x 37,688 + 27,310 + 19,189), 219,992 routed; **missed against the estimate**, within 0.2% of the corrected plan | place-1112, top-1512, top-1610 (RTL before the age bound) |
-| Scan chains | at most 1,000 flops, one domain | 36 chains: slice 6 of at most 816, control 5 of at most 874, top 6 of at most 650 on `clk` and 1 of 38 on `csr_clk` | own-1407 (scan simulation's report) |
-| Four-state reset simulation | no output unknown after reset | none unknown over 300 cycles after reset | own-1407, ci-0750 |
-| Scan shift simulation | every chain shifts | 36 of 36 chains on the final layouts (two runs of 1,812 shift cycles) | own-1407 |
+| Scan chains | at most 1,000 flops, one domain | 36 chains: slice 6 of at most 816, control 5 of at most 874, top 6 of at most 650 on `clk` and 1 of 38 on `csr_clk` | own-1407 (scan simulation's report; the same netlists' chains in own-2010) |
+| Four-state reset simulation | no output unknown after reset | none unknown over 300 cycles after reset | own-2010, ci-1907 |
+| Scan shift simulation | every chain shifts | 36 of 36 chains on the final layouts (two runs of 1,812 shift cycles) | own-2010 |
 
 ### The next stepping (ECO revision)
 
