@@ -70,7 +70,7 @@ insertion through the hierarchy, latest sink    463.8 ps           not measured 
 skew through the hierarchy                      87.3 ps            not measured       75.8 ps
 =============================================== ================== ================== ==================
 
-These are the own clock check's figures on the layouts of record: the base's of run rev-1104 (run own-1407) and the ECO revision's of the same run (run eco-own-1548). The insertion is inside its 595 ps, the skew inside its 100 ps, and the top's tree reaches the slices inside its 250 ps budget at SS. The top's mean clock arrival at its port registers, by each final stage's report (``reports/clock_latency.txt``), is 446.3 ps at SS in the base and 452.7 ps in the ECO revision.
+These are the own clock check's figures on the layouts of record: the base's of run rev-1819 (run own-2010) and the ECO revision's of rev-1104 (run eco-own-1548), whose top is not the layout of record; the ECO revision of rev-1819 was being measured at this writing. The insertion is inside its 595 ps and the skew inside its 100 ps. The top's tree reaches slice 0's and slice 1's pins 1.3 and 3.1 ps after its 250 ps budget at SS, since the trunk's legs now take a repeater halfway so that the ECO revision, which may add no clock buffer, holds its clock pins under 90 ps. The top's mean clock arrival at its port registers, by the base's final stage's report (``reports/clock_latency.txt``), is 451.9 ps at SS.
 
 The chip's tree should balance the block's ``clk`` pin against the other sinks of the SM with the insertion delay of the Liberty view at each corner. The block's constraints count every port delay from the mean clock arrival at the block's port registers, so skew between the chip's registers and the block's ``clk`` pin comes out of the outside budgets in the port timing table. The block's own skew is held inside the block and is not left to the chip.
 
@@ -191,6 +191,6 @@ The register port is a four-phase request and acknowledge on ``csr_clk``. The re
 Status, and what is not yet measured
 ------------------------------------
 
-The block is not signed off as a whole, since the top's ECO revision is open. The layouts of record are those of runs slice-2111 and ctrl-0011 (the partitions' bases) and rev-1104 (the top's base and the three ECO revisions), all on the RTL with the bank arbiter's age bound. By the sign-off command: the base revision passes at all three levels (``drf_slice`` signoff-0545, ``drf_ctrl`` ctrl-0011, ``drf_top`` signoff-1355: SIGNOFF PASS). In the ECO revision the slice and control pass (slice-eco-1245, ctrl-eco-1245); the top's revision is open on 13 clock pins over its 90 ps transition at SS (10 at TT and FF), on the base's clock trunk and the free branch's gate copies, with its 29 other items passing, slack, clocks, frozen, equivalence and drc among them (run top-eco-1548: SIGNOFF OPEN; ``signoff/pending``). The ECO revision's own checks (run eco-own-1548) pass but for two misses: flat hold at FF, -1.1 ps with 10 ps of uncertainty on 22 of the top's write-back data inputs (``wb_data`` to ``writeback_data[*]_reg``), which the sign-off, timing the partitions by their views, passes; and idle power, 15.4%. Idle power of the base is 15.5% (run own-1407), over its 15% limit. The views of both revisions at every level were written from these layouts (run handoff-1548, ``make THREADS=4 handoff`` at commit f750c66).
+The block is not signed off as a whole, since the top's ECO revision is open. The layouts of record are those of runs slice-2111 and ctrl-0011 (the partitions' bases), rev-1104 (the partitions' ECO revisions) and rev-1819 (the top's base and ECO revision), all on the RTL with the bank arbiter's age bound. By the sign-off command: the base revision passes at all three levels (``drf_slice`` signoff-0545, ``drf_ctrl`` ctrl-0011, ``drf_top`` signoff-2010: SIGNOFF PASS). In the ECO revision the slice and control pass (slice-eco-1245, ctrl-eco-1245); the top's revision is open on two data pins over its 90 ps transition at SS (``place11338/A`` at 115.7 ps and ``_15100_/B`` at 90.3 ps; one at TT and FF), with slack, frozen, equivalence and grid passing and no clock pin over 90 ps (run top-eco-2314; ``signoff/pending``). The project's own checks miss three targets: idle power, 15.6% of full load (run own-2010); the top's tree to slice 0's and slice 1's clock pins, 251.3 and 253.1 ps at SS against the 250 ps share that the specification gives the top, with the insertion through the hierarchy at 476.6 ps and the skew at 89.7 ps (own-2010); and the ECO revision's flat hold at FF, -2.8 ps with 10 ps of uncertainty on one path from control's ``fill_slot[1]_reg`` to slice 1's ``u_wbuf.fill_target[1]_reg`` (run eco-own-2310), which the sign-off, timing the partitions by their views, passes. The base's views at every level and the partitions' revisions' views were written from these layouts (run handoff-2213); the top revision's views were being written at this writing.
 
 Not yet measured, for either revision: insertion and skew at TT.
