@@ -65,12 +65,13 @@ skew through the hierarchy                      89.7 ps            not measured 
 the top's tree to the slices' clock pins        244.6 to 253.1 ps  not measured       182.2 to 189.3 ps
 the top's tree to control's clock pin           236.4 ps           not measured       155.4 ps
 insertion inside a slice / control (mean)       223.6 / 192.0 ps   not measured       151.7 / 121.5 ps
-``clk``, ECO revision (run eco-own-1548)
-insertion through the hierarchy, latest sink    463.8 ps           not measured       323.7 ps
-skew through the hierarchy                      87.3 ps            not measured       75.8 ps
+``clk``, ECO revision (run eco-own-2310)
+insertion through the hierarchy, latest sink    474.6 ps           not measured       330.8 ps
+skew through the hierarchy                      86.7 ps            not measured       77.5 ps
+the top's tree to the slices' clock pins        232.7 to 239.0 ps  not measured       170.8 to 176.0 ps
 =============================================== ================== ================== ==================
 
-These are the own clock check's figures on the layouts of record: the base's of run rev-1819 (run own-2010) and the ECO revision's of rev-1104 (run eco-own-1548), whose top is not the layout of record; the ECO revision of rev-1819 was being measured at this writing. The insertion is inside its 595 ps and the skew inside its 100 ps. The top's tree reaches slice 0's and slice 1's pins 1.3 and 3.1 ps after its 250 ps budget at SS, since the trunk's legs now take a repeater halfway so that the ECO revision, which may add no clock buffer, holds its clock pins under 90 ps. The top's mean clock arrival at its port registers, by the base's final stage's report (``reports/clock_latency.txt``), is 451.9 ps at SS.
+These are the own clock check's figures on the layouts of record: the base's and the ECO revision's of run rev-1819 (runs own-2010 and eco-own-2310). The insertion is inside its 595 ps and the skew inside its 100 ps. In the base, the top's tree reaches slice 0's and slice 1's pins 1.3 and 3.1 ps after its 250 ps budget at SS (the ECO revision's reaches them inside it), since the trunk's legs now take a repeater halfway so that the ECO revision, which may add no clock buffer, holds its clock pins under 90 ps. The top's mean clock arrival at its port registers, by the base's final stage's report (``reports/clock_latency.txt``), is 451.9 ps at SS.
 
 The chip's tree should balance the block's ``clk`` pin against the other sinks of the SM with the insertion delay of the Liberty view at each corner. The block's constraints count every port delay from the mean clock arrival at the block's port registers, so skew between the chip's registers and the block's ``clk`` pin comes out of the outside budgets in the port timing table. The block's own skew is held inside the block and is not left to the chip.
 
@@ -191,6 +192,6 @@ The register port is a four-phase request and acknowledge on ``csr_clk``. The re
 Status, and what is not yet measured
 ------------------------------------
 
-The block is not signed off as a whole, since the top's ECO revision is open. The layouts of record are those of runs slice-2111 and ctrl-0011 (the partitions' bases), rev-1104 (the partitions' ECO revisions) and rev-1819 (the top's base and ECO revision), all on the RTL with the bank arbiter's age bound. By the sign-off command: the base revision passes at all three levels (``drf_slice`` signoff-0545, ``drf_ctrl`` ctrl-0011, ``drf_top`` signoff-2010: SIGNOFF PASS). In the ECO revision the slice and control pass (slice-eco-1245, ctrl-eco-1245); the top's revision is open on two data pins over its 90 ps transition at SS (``place11338/A`` at 115.7 ps and ``_15100_/B`` at 90.3 ps; one at TT and FF), with slack, frozen, equivalence and grid passing and no clock pin over 90 ps (run top-eco-2314; ``signoff/pending``). The project's own checks miss three targets: idle power, 15.6% of full load (run own-2010); the top's tree to slice 0's and slice 1's clock pins, 251.3 and 253.1 ps at SS against the 250 ps share that the specification gives the top, with the insertion through the hierarchy at 476.6 ps and the skew at 89.7 ps (own-2010); and the ECO revision's flat hold at FF, -2.8 ps with 10 ps of uncertainty on one path from control's ``fill_slot[1]_reg`` to slice 1's ``u_wbuf.fill_target[1]_reg`` (run eco-own-2310), which the sign-off, timing the partitions by their views, passes. The base's views at every level and the partitions' revisions' views were written from these layouts (run handoff-2213); the top revision's views were being written at this writing.
+The block is not signed off as a whole, since the top's ECO revision is open. The layouts of record are those of runs slice-2111 and ctrl-0011 (the partitions' bases), rev-1104 (the partitions' ECO revisions) and rev-1819 (the top's base and ECO revision), all on the RTL with the bank arbiter's age bound. By the sign-off command: the base revision passes at all three levels (``drf_slice`` signoff-0545, ``drf_ctrl`` ctrl-0011, ``drf_top`` signoff-2010: SIGNOFF PASS). In the ECO revision the slice and control pass (slice-eco-1245, ctrl-eco-1245); the top's revision is open on two data pins over its 90 ps transition at SS (``place11338/A`` at 115.7 ps and ``_15100_/B`` at 90.3 ps; one at TT and FF), with slack, frozen, equivalence and grid passing and no clock pin over 90 ps (run top-eco-2314; ``signoff/pending``). The project's own checks miss three targets: idle power, 15.6% of full load (run own-2010); the top's tree to slice 0's and slice 1's clock pins, 251.3 and 253.1 ps at SS against the 250 ps share that the specification gives the top, with the insertion through the hierarchy at 476.6 ps and the skew at 89.7 ps (own-2010); and the ECO revision's flat hold at FF, -2.8 ps with 10 ps of uncertainty on one path from control's ``fill_slot[1]_reg`` to slice 1's ``u_wbuf.fill_target[1]_reg`` (run eco-own-2310), which the sign-off, timing the partitions by their views, passes. The base's views at every level and the partitions' revisions' views were written from these layouts (run handoff-2213, ``make THREADS=3`` of those hand-off folders at commit 21b141a), and the top revision's views after it (run handoff-2313, at commit 7c726ad).
 
 Not yet measured, for either revision: insertion and skew at TT.
