@@ -192,6 +192,6 @@ The register port is a four-phase request and acknowledge on ``csr_clk``. The re
 Status, and what is not yet measured
 ------------------------------------
 
-The block is not signed off as a whole, since the top's ECO revision is open. The layouts of record are those of runs slice-2111 and ctrl-0011 (the partitions' bases), rev-1104 (the partitions' ECO revisions) and rev-1819 (the top's base and ECO revision), all on the RTL with the bank arbiter's age bound. By the sign-off command: the base revision passes at all three levels (``drf_slice`` signoff-0545, ``drf_ctrl`` ctrl-0011, ``drf_top`` signoff-2010: SIGNOFF PASS). In the ECO revision the slice and control pass (slice-eco-1245, ctrl-eco-1245); the top's revision is open on two data pins over its 90 ps transition at SS (``place11338/A`` at 115.7 ps and ``_15100_/B`` at 90.3 ps; one at TT and FF), with slack, frozen, equivalence and grid passing and no clock pin over 90 ps (run top-eco-2314; ``signoff/pending``). The project's own checks miss three targets: idle power, 15.6% of full load (run own-2010); the top's tree to slice 0's and slice 1's clock pins, 251.3 and 253.1 ps at SS against the 250 ps share that the specification gives the top, with the insertion through the hierarchy at 476.6 ps and the skew at 89.7 ps (own-2010); and the ECO revision's flat hold at FF, -2.8 ps with 10 ps of uncertainty on one path from control's ``fill_slot[1]_reg`` to slice 1's ``u_wbuf.fill_target[1]_reg`` (run eco-own-2310), which the sign-off, timing the partitions by their views, passes. The base's views at every level and the partitions' revisions' views were written from these layouts (run handoff-2213, ``make THREADS=3`` of those hand-off folders at commit 21b141a), and the top revision's views after it (run handoff-2313, at commit 7c726ad).
+The block is not signed off as a whole, since the top's ECO revision is open. The layouts of record are those of runs slice-2111 and ctrl-0011 (the partitions' bases), rev-1104 (the partitions' ECO revisions) and rev-1819 (the top's base and ECO revision), all on the RTL with the bank arbiter's age bound. By the sign-off command: the base revision passes at all three levels (``drf_slice`` signoff-0545, ``drf_ctrl`` ctrl-0011, ``drf_top`` signoff-2010: SIGNOFF PASS). In the ECO revision the slice and control pass (slice-eco-1245, ctrl-eco-1245); the top's revision is open on two data pins over its 90 ps transition at SS (``place11338/A`` at 115.7 ps and ``_15100_/B`` at 90.3 ps; one at TT and FF), with its 29 other items passing, drc, slack, frozen and equivalence among them, and no clock pin over 90 ps (run top-eco-2314: SIGNOFF OPEN; ``signoff/pending``). The project's own checks miss three targets: idle power, 15.6% of full load (run own-2010); the top's tree to slice 0's and slice 1's clock pins, 251.3 and 253.1 ps at SS against the 250 ps share that the specification gives the top, with the insertion through the hierarchy at 476.6 ps and the skew at 89.7 ps (own-2010); and the ECO revision's flat hold at FF, -2.8 ps with 10 ps of uncertainty on one path from control's ``fill_slot[1]_reg`` to slice 1's ``u_wbuf.fill_target[1]_reg`` (run eco-own-2310), which the sign-off, timing the partitions by their views, passes. The base's views at every level and the partitions' revisions' views were written from these layouts (run handoff-2213, ``make THREADS=3`` of those hand-off folders at commit 21b141a), and the top revision's views after it (run handoff-2313, at commit 7c726ad).
 
 Not yet measured, for either revision: insertion and skew at TT.

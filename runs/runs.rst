@@ -221,7 +221,7 @@ rev-1819        57cc78f   drf_top    closing round    +14.9        0            
 rev-1819        57cc78f   drf_top    sign-off         +19.5        0            0         +4.8   --         0      PASS (23)
 rev-1819        3944625   drf_top    revision, rd 3   +18.0        0            0         +4.0   --         0      stopped (5)(23)
 rev-1819        21b141a   drf_top    revision, rd 3   +25.5        0            0         +2.1   --         0      (5)(23)
-rev-1819        7c726ad   drf_top    revision, s-o    --           --           --        --     --         --     OPEN (5)(23)
+rev-1819        7c726ad   drf_top    revision, s-o    +19.8        0            0         +0.7   --         0      OPEN (5)(23)
 =============== ========= ========== ================ ============ ============ ========= ====== ========== ====== ===================
 
 (12) Run ``clean-1545`` is ``make -k -j2 THREADS=7 signoff`` on a clean clone of commit 4f40391 with an empty build folder, on a new machine, begun at 15:44 on 2026-12-22. Every stage of every level ran at that one commit. The partitions' rows, base and revision, equal clean-0920's to the 0.1 ps, and the sign-off command wrote the same figures into ``signoff.csv``. The top's rounds ran commit 08827a6's halfway repeater for the first time: 17, 24 and 19 repeaters, and 34, 35 and 26 pins over 120 ps after the rounds (``top-setup.rst``). The fourth round, the top's final stage and sign-off, the top's revision and the own checks were still running when this was written.

@@ -6,7 +6,7 @@ Mirach-RF is the dynamically allocated vector register file of one GPU processin
 
 The top as routed in run rev-1819 (run top-1819 with its closing round, commits 3944625 and 57cc78f), whose global route keeps M7 free over the partitions: the upright pink wires over control are the nets from the band below it to its north side. Control's and the slice's layouts are under Layouts below.
 
-Every base level is signed off (SIGNOFF PASS): the slice, control and the top, whose clock tree is now built for the next stepping's 90 ps transition (run signoff-2010). The slice's and control's ECO revisions pass too (slice-eco-1245, ctrl-eco-1245). The top's revision on the new base has no clock pin over 90 ps, and its sign-off (run top-eco-2314) is open on two data pins over it (115.7 ps at worst), with setup, hold, frozen and equivalence passing. Idle power (15.6%), the top's share of the insertion delay (253.1 ps against 250 ps) and the revision's flat hold at FF (-2.8 ps on one endpoint) are missed. Release 1.0 has not been made.
+Every base level is signed off (SIGNOFF PASS): the slice, control and the top, whose clock tree is now built for the next stepping's 90 ps transition (run signoff-2010). The slice's and control's ECO revisions pass too (slice-eco-1245, ctrl-eco-1245). The top's revision on the new base has no clock pin over 90 ps, and its sign-off (run top-eco-2314) is SIGNOFF OPEN on two data pins over it (115.7 ps at worst), with its 29 other items passing, drc, slack, frozen and equivalence among them. Idle power (15.6%), the top's share of the insertion delay (253.1 ps against 250 ps) and the revision's flat hold at FF (-2.8 ps on one endpoint) are missed. Release 1.0 has not been made.
 
 ## Status
 
@@ -19,14 +19,14 @@ The layouts of record are of the current RTL, with control's bank arbiter's age 
 | `drf_top` | **SIGNOFF PASS** | signoff-2010, 57cc78f (layout top-1819 with its closing round) | +19.5 / +4.8 ps | nothing; 29 items pass, drc among them |
 | `drf_slice_eco` | **SIGNOFF PASS** | slice-eco-1245, f750c66 | +7.2 / +1.7 ps (10 ps hold uncertainty) | nothing; 2.58% of cells changed |
 | `drf_ctrl_eco` | **SIGNOFF PASS** | ctrl-eco-1245, f750c66 | +4.6 / +2.0 ps (10 ps hold uncertainty) | nothing; 1.67% of cells changed |
-| `drf_top_eco` | SIGNOFF OPEN (electrical), run not ended at this writing | top-eco-2314, 7c726ad (layout of rev-1819) | slack passes (+25.5 / +2.1 ps by the last round's route session) | **electrical: 2 pins over 90 ps at SS** (`place11338/A` 115.7 ps, `_15100_/B` 90.3 ps), 1 at TT and FF, data nets after the last round (`signoff/pending`); slack, frozen, equivalence, crossings, corners and grid pass; no clock pin over 90 ps |
+| `drf_top_eco` | SIGNOFF OPEN | top-eco-2314, 7c726ad (layout of rev-1819) | +19.8 / +0.7 ps (10 ps hold uncertainty) | **electrical: 2 pins over 90 ps at SS** (`place11338/A` 115.7 ps, `_15100_/B` 90.3 ps), 1 at TT and FF, data nets after the last round (`signoff/pending`); 29 items pass, drc, slack, clocks, frozen and equivalence among them; no clock pin over 90 ps; 3.50% of cells changed |
 
 - **The top's clock tree for the next stepping**: the revision may size and move clock cells but add none, and on rev-1104's base 13 of its clock pins stayed over 90 ps. The base now builds the tree for 90 ps (commit 3944625): the trunk's repeaters stand at most 100 um apart, and a leaf clock buffer more than 20 um from its loads moves to their middle after the tree stage (`flow/tree_leaves.tcl`). The base signs off (signoff-2010), and its revision's first round found no clock pin over 90 ps (`runs/top-setup.rst`, `runs/eco.rst`). The cost is the top's share of the insertion delay: its tree reaches slice 0's and slice 1's pins at 251.3 and 253.1 ps at SS against the specification's 250 ps (own-2010, `signoff/pending`), while the insertion through the hierarchy (476.6 ps) and the skew (89.7 ps) meet the requirement.
 - **The top's closing round**: a fifth ECO round for the top alone (`flow/eco_close.tcl`) reads the extraction before the constraints, as the sign-off does, and gives cells on setup paths into or out of the partitions under 20 ps their SLVT twins (paths out of a partition from commit 57cc78f). In top-1819 it took 148 cells at 177 endpoints from +0.94 to +14.87 ps by its route session's reading, and added 131 hold buffers.
 - **Closed, the arbiter's unbounded wait** (issue 24, part 1): the testbench's allocation run opens with the reported case and with eight-write rounds in every bank; it fails on the RTL before the mend and passes after it (`runs/write-age.rst`). The workload reaches 83.9% to 85.3% of peak over seeds 1 to 6 (run seeds-2135).
 - **The top's drop from its bumps** (part 2a): the sign-off configuration gives 60 bumps per rail as the ir item's sources (`scripts/bumps.tcl`), and the top's grid takes M8 at 2.0 um every 10.8 um and M9 at 2.0 um every 6.0 um (`runs/ir-bumps.rst`). signoff-2010 passes its ir item at 2.03% on VDD; the split check passes (own-ir-2146: top 2.027% and 1.890%, slice 0.364% and 0.319%, control 0.373% and 0.299%).
 - **Coverage in CI** (part 2b): `make ci` runs the coverage check at every level from commit fc5df06 on (run fn-2207: top 100% of lines and 99.3% of branches, control 100% and 99.6%, slice 100% and 100%).
-- **The revision's own checks** (part 2c): `make eco-own-checks` runs flat timing at SS and FF, insertion and skew through the hierarchy, idle power, SLVT share, hold-buffer area and the scan shift on the revision's databases, with the share of changed cells, the constraints' targets and the freeze of grid, macros and clock nets. On rev-1819's revisions (run eco-own-2310, `REVISION=eco THREADS=3 scripts/own_checks.sh` at commit 21b141a): flat setup +6.3 ps at SS; insertion 474.6 / 330.8 ps and skew 86.7 / 77.5 ps at SS / FF, the top's tree to the slices' pins 232.7 to 239.0 ps; SLVT 25.6 / 15.7 / 11.0%; hold buffers 2.12 / 1.03 / 6.03%; 36 chains shift. **Two misses: flat hold at FF -2.8 ps** with 10 ps of uncertainty on one path between partitions (control's `fill_slot[1]_reg` to slice 1's `u_wbuf.fill_target[1]_reg`), which the sign-off passes on the partitions' views, and **idle power 15.5%**.
+- **The revision's own checks** (part 2c): `make eco-own-checks` runs flat timing at SS and FF, insertion and skew through the hierarchy, idle power, SLVT share, hold-buffer area and the scan shift on the revision's databases, with the share of changed cells, the constraints' targets and the freeze of grid, macros and clock nets. On rev-1819's revisions (run eco-own-2310, `REVISION=eco THREADS=3 scripts/own_checks.sh` at commit 21b141a): flat setup +6.3 ps at SS; insertion 474.6 / 330.8 ps and skew 86.7 / 77.5 ps at SS / FF, the top's tree to the slices' pins 232.7 to 239.0 ps; SLVT 25.6 / 15.7 / 11.0%; hold buffers 2.12 / 1.03 / 6.03%; 36 chains shift; share 2.58%, 1.67% and 3.50%, and the constraints' targets, grid, macros and clock nets pass at every level (eco-targets-2358: `scripts/eco_targets.py`, `scripts/eco_share.py` and `scripts/eco_freeze.tcl` after the sign-off). **Two misses: flat hold at FF -2.8 ps** with 10 ps of uncertainty on one path between partitions (control's `fill_slot[1]_reg` to slice 1's `u_wbuf.fill_target[1]_reg`), which the sign-off passes on the partitions' views, and **idle power 15.5%**.
 - **Missed**: idle power, 15.6% of full load against 15% (own-2010); the top's tree to slice 0's and slice 1's pins, 251.3 and 253.1 ps against the specification's 250 ps (own-2010); the top revision's 2 data pins over 90 ps (top-eco-2314), its flat hold at FF, -2.8 ps on one endpoint, and its idle power, 15.5% (eco-own-2310). Each stands in `signoff/pending`.
 - **Not made**: release 1.0.
 
@@ -60,7 +60,7 @@ An independent review of these changes against the requirements and the changed 
 
 Figures come from the runs named in each row; `runs/` holds their records (`runs.rst`, `clock-tree.rst`, `signoff.rst`, `checks.rst`, `eco.rst`). The runs are:
 
-- `rev-1819`: in the clean clone `/var/cache/mirach-rf/src3` and its build folder, with copies of rev-1104's partition layouts, views and revisions, from 18:19 on 2026-12-24: the top's base built for 90 ps on its clock nets (`top-1819`, `make THREADS=12 drf_top-final` at commit 3944625, its closing round again by hand at commit 57cc78f) and the top's revision (`make THREADS=12 drf_top-eco-final` at commit 21b141a, from 22:01; a first revision at commit 3944625 with a 5 ps hold margin was stopped, `runs/eco.rst`; `runs/runs.rst`, note (23)); `signoff-2010`: `signoff run signoff/drf_top.toml --record -j 4` at commit 57cc78f on top-1819; `own-2010`: `THREADS=3 scripts/own_checks.sh eco flat clock power slvt hold scan reset` at 57cc78f on the base layouts of slice-2111, ctrl-0011 and rev-1819, and `own-ir-2146`: `THREADS=4 scripts/own_checks.sh ir` after signoff-2010; `handoff-2213`: `make THREADS=3` of the base's hand-off views at every level and the partitions' revisions' at commit 21b141a, and `handoff-2313`: `make THREADS=2 build/handoff/eco/drf_top/.done` at commit 7c726ad on the top's revision;
+- `rev-1819`: in the clean clone `/var/cache/mirach-rf/src3` and its build folder, with copies of rev-1104's partition layouts, views and revisions, from 18:19 on 2026-12-24: the top's base built for 90 ps on its clock nets (`top-1819`, `make THREADS=12 drf_top-final` at commit 3944625, its closing round again by hand at commit 57cc78f) and the top's revision (`make THREADS=12 drf_top-eco-final` at commit 21b141a, from 22:01; a first revision at commit 3944625 with a 5 ps hold margin was stopped, `runs/eco.rst`; `runs/runs.rst`, note (23)); `signoff-2010`: `signoff run signoff/drf_top.toml --record -j 4` at commit 57cc78f on top-1819; `own-2010`: `THREADS=3 scripts/own_checks.sh eco flat clock power slvt hold scan reset` at 57cc78f on the base layouts of slice-2111, ctrl-0011 and rev-1819, and `own-ir-2146`: `THREADS=4 scripts/own_checks.sh ir` after signoff-2010; `handoff-2213`: `make THREADS=3` of the base's hand-off views at every level and the partitions' revisions' at commit 21b141a, and `handoff-2313`: `make THREADS=2 build/handoff/eco/drf_top/.done` at commit 7c726ad on the top's revision; `top-eco-2314`: `signoff run signoff/drf_top_eco.toml --record -j 10` at commit 7c726ad on the top's revision; `eco-own-2310`: `REVISION=eco THREADS=3 scripts/own_checks.sh` at 21b141a on the revisions (the partitions' of rev-1104, the top's of rev-1819), and `eco-targets-2358`: `scripts/eco_targets.py`, `scripts/eco_share.py` and `scripts/eco_freeze.tcl` for each level after top-eco-2314;
 - `rev-1104`: in the clean clone `/var/cache/mirach-rf/src2` and its build folder (the slice's stages of slice-2111, control's of ctrl-0011), from 11:04 on 2026-12-24: the top's base (`top-1104`, `make THREADS=7 drf_top-final` at commit 2af3a51, its closing round included), the partitions' revisions (`make THREADS=4 drf_ctrl-eco-final` and `make THREADS=4 drf_slice-eco-final` at commit b0ecbd9, then `make THREADS=4 eco-views`) and the top's revision (`make THREADS=7 drf_top-eco-final` at commit f750c66, 13:55 to 15:43; `runs/runs.rst`, note (22)); `rev-0305`: the same folder from 03:05, the layouts before the grid's change and the isolation rule (note (19));
 - `signoff-1355`: `signoff run signoff/drf_top.toml --record -j 4` at commit f750c66 on the top's layout of rev-1104; `slice-eco-1245` and `ctrl-eco-1245`: the same for `drf_slice_eco` and `drf_ctrl_eco` at commit f750c66 on rev-1104's revisions; `top-eco-1548`: the same for `drf_top_eco` at commit f750c66 on rev-1104's top revision; `signoff-0545`: `drf_slice` at commit 8adc723 on slice-2111's layout; `ctrl-0011`: control's layout and its sign-off at commit 558cb61 (`runs/runs.rst`, note (18)); `signoff-0721`: the top's layout of rev-0305, SIGNOFF FAIL on drc (M9.W.5);
 - `own-1407`: `THREADS=4 scripts/own_checks.sh eco flat clock power slvt hold scan reset` at commit f750c66 on the base layouts of slice-2111, ctrl-0011 and rev-1104, and `own-ir-1543`: `THREADS=4 scripts/own_checks.sh ir` after signoff-1355; `eco-own-1548`: `REVISION=eco THREADS=4 scripts/own_checks.sh flat clock power slvt hold scan` at f750c66 on rev-1104's revisions, with `scripts/eco_targets.py`, `scripts/eco_freeze.tcl` and `scripts/eco_share.py` for each level; `handoff-1548`: `make THREADS=4 handoff` at f750c66 on the layouts of rev-1104;
@@ -139,8 +139,8 @@ Hold uncertainty 10 ps and transition 90 ps, on each level's final base layout, 
 |---|---|---|---|
 | Slice | as above | **SIGNOFF PASS**: setup +7.2 ps, hold +1.7 ps at FF with 10 ps, no pin over 90 ps, 886 of 34,390 cells changed (2.58%), equivalence and frozen pass | slice-eco-1245 |
 | Control | as above | **SIGNOFF PASS**: setup +4.6 ps, hold +2.0 ps at FF with 10 ps, no pin over 90 ps, 494 of 29,512 cells changed (1.67%), equivalence and frozen pass | ctrl-eco-1245 |
-| Top | as above | SIGNOFF OPEN (sign-off not ended at this writing): **2 pins over 90 ps at SS** (`place11338/A` 115.7 ps, `_15100_/B` 90.3 ps), 1 at TT and FF, data nets after the last round; no clock pin over 90 ps; slack, frozen, equivalence, crossings, corners and grid pass; setup +25.5 ps and hold +2.1 ps with 10 ps by the last round's route session | top-eco-2314 |
-| The revision's own checks (flat timing at SS and FF, clock tree, idle power, SLVT share, hold buffers, scan shift, share of changed cells, constraints' targets, grid and macros) | as for the base | on rev-1819's revisions: flat setup +6.3 ps at SS; **flat hold -2.8 ps at FF on one endpoint (missed)**, control's `fill_slot[1]_reg` to slice 1's `u_wbuf.fill_target[1]_reg`; insertion 474.6 / 330.8 ps, skew 86.7 / 77.5 ps at SS / FF, the top's tree to the slices' pins 232.7 to 239.0 ps at SS; SLVT 25.6%, 15.7%, 11.0%; hold buffers 2.12%, 1.03%, 6.03%; 36 of 36 chains shift; **idle power 15.5% (missed)** | eco-own-2310 |
+| Top | as above | SIGNOFF OPEN: **2 pins over 90 ps at SS** (`place11338/A` 115.7 ps, `_15100_/B` 90.3 ps), 1 at TT and FF, data nets after the last round; no clock pin over 90 ps; 29 items pass, drc among them; setup +19.8 ps, hold +0.7 ps at FF with 10 ps; 803 of 22,926 cells changed (3.50%: 408 added, 283 resized, 112 moved) | top-eco-2314, eco-targets-2358 |
+| The revision's own checks (flat timing at SS and FF, clock tree, idle power, SLVT share, hold buffers, scan shift, share of changed cells, constraints' targets, grid and macros) | as for the base | on rev-1819's revisions: flat setup +6.3 ps at SS; **flat hold -2.8 ps at FF on one endpoint (missed)**, control's `fill_slot[1]_reg` to slice 1's `u_wbuf.fill_target[1]_reg`; insertion 474.6 / 330.8 ps, skew 86.7 / 77.5 ps at SS / FF, the top's tree to the slices' pins 232.7 to 239.0 ps at SS; SLVT 25.6%, 15.7%, 11.0%; hold buffers 2.12%, 1.03%, 6.03%; 36 of 36 chains shift; share 2.58%, 1.67% and 3.50%; constraints' targets, grid, macros and clock nets pass; **idle power 15.5% (missed)** | eco-own-2310, eco-targets-2358 |
 | SIGNOFF PASS, every level | required for release | every base level and the slice's and control's revisions; the top's revision open on 2 data pins over 90 ps | signoff-0545, ctrl-0011, signoff-2010, slice-eco-1245, ctrl-eco-1245, top-eco-2314 |
 
 ## Layouts
