@@ -1,7 +1,7 @@
 Mirach-RF integration notes
 ===========================
 
-``drf_top`` is the vector register file of one processing block, delivered as a hard macro of 599.18 x 248.67 um (run top-1104) with its four lane slices and its control partition inside. A chip with 132 SMs places 528 copies. Its ports and registers are specified in the interface document and its design in the specification. A measured figure here names the run that made it, and the records of those runs are kept with the project. Every other figure is a planned value.
+``drf_top`` is the vector register file of one processing block, delivered as a hard macro of 599.18 x 248.67 um (run top-1819) with its four lane slices and its control partition inside. A chip with 132 SMs places 528 copies. Its ports and registers are specified in the interface document and its design in the specification. A measured figure here names the run that made it, and the records of those runs are kept with the project. Every other figure is a planned value.
 
 Revisions
 ---------
@@ -155,16 +155,16 @@ east      none
 
 On the south edge lane L's bits of ``opd_a``, ``opd_b``, ``opd_c`` and ``wb_data`` stand under lane slice L/4, slice 0 at the west end. The chip's lanes should therefore sit south of the block in the same order. The 2,097 south pins take about 0.26 um of edge each.
 
-Pins on the north and south edges are on M5 and those on the west edge on M4. The block's signal routing reaches M7, and M8 and M9 carry only the power grid. The outline of run inc-2210 is 599.18 x 248.67 um (148,999 um2 against the 149,890 um2 goal), with the core 1.08 um inside the die edge on every side. Both revisions have the same outline and pins, which the sign-off command's frozen check holds for the ECO revision. Exact pin positions come with the LEF.
+Pins on the north and south edges are on M5 and those on the west edge on M4. The block's signal routing reaches M7, and M8 and M9 carry only the power grid. The outline of run top-1819 is 599.18 x 248.67 um (148,999 um2 against the 149,890 um2 goal, run signoff-2010), with the core 1.08 um inside the die edge on every side. Both revisions have the same outline and pins, which the sign-off command's frozen check holds for the ECO revision. Exact pin positions come with the LEF.
 
 Power
 -----
 
 The supplies are ``VDD`` and ``VSS``, with the block's supply pins on M9. The block's grid has straps on M7 (0.544 um at a 10.8 um pitch), M8 (2.0 um at 10.8 um) and M9 (2.0 um at 6.0 um, the kit's maximum width of M9 and the closest pitch its spacing allows) above the partitions' own grids, which end on M6. The partitions' supply pins are on M6 and the memories' on M4. The ECO revision keeps the base's grid wire for wire.
 
-The bump plan puts each rail's bumps on a grid 50 um apart, VSS's offset by 25 um in both directions from VDD's, 60 of each rail over the block, with four of each rail over every slice's macro row, the densest part of the block. Each bump lies on an M9 strap of its rail, and the top's sign-off configuration gives their places to the drop analysis as its sources (``scripts/bumps.tcl``). The top's sign-off analysed the drop from these bumps on the layout of run top-1819 (run signoff-2010): 2.03% on VDD at worst (14.2 mV), and the split check (run own-ir-2146) read 1.89% on VSS, within the top's 2.4%; with the worse partition's own drop added, the project's split check gives 2.40% on VDD and 2.21% on VSS, within 3% a rail (run own-ir-1543). A model of the placed top had put it at 1.92% and 2.14% for this grid (run ir-0911, ``runs/ir-bumps.rst``).
+The bump plan puts each rail's bumps on a grid 50 um apart, VSS's offset by 25 um in both directions from VDD's, 60 of each rail over the block, with four of each rail over every slice's macro row, the densest part of the block. Each bump lies on an M9 strap of its rail, and the top's sign-off configuration gives their places to the drop analysis as its sources (``scripts/bumps.tcl``). The top's sign-off analysed the drop from these bumps on the layout of run top-1819 (run signoff-2010): 2.03% on VDD at worst (14.2 mV), and the split check (run own-ir-2146) read 1.89% on VSS, within the top's 2.4%; the same split check, with the worse partition's own drop added, gives 2.40% on VDD and 2.21% on VSS, within 3% a rail (top 2.027% and 1.890%, control 0.373% and 0.299%). A model of the placed top had put it at 1.92% and 2.14% for this grid (run ir-0911, ``runs/ir-bumps.rst``).
 
-The block's static drop limit is 3% per rail, counted from its bumps to its cells, of which the top's grid takes 2.4% and each partition 0.6% (slice 0.364% on VDD and 0.319% on VSS in run signoff-0545, control 0.373% and 0.299% in run ctrl-0011). The package and bump drop outside the block are the chip's. The macros are taken as 4 mW for each ``fakeram_256x128`` and 1 mW for the ``fakeram7_256x32``, 65 mW in all, an estimate. Power at the workload at TT was 161.5 mW by the top's sign-off (run signoff-2010), partitions and the memories' estimates included. The idle figure is required at no more than 15% of full load for the block's standard cells; run own-1407's own check gives 15.5%, over the requirement, and the ECO revision's 15.4% (run eco-own-1548) (``runs/signoff.rst``, "Idle power: where the block's 15.5% goes").
+The block's static drop limit is 3% per rail, counted from its bumps to its cells, of which the top's grid takes 2.4% and each partition 0.6% (slice 0.364% on VDD and 0.319% on VSS in run signoff-0545, control 0.373% and 0.299% in run ctrl-0011). The package and bump drop outside the block are the chip's. The macros are taken as 4 mW for each ``fakeram_256x128`` and 1 mW for the ``fakeram7_256x32``, 65 mW in all, an estimate. Power at the workload at TT was 161.5 mW by the top's sign-off (run signoff-2010), partitions and the memories' estimates included. The idle figure is required at no more than 15% of full load for the block's standard cells; the project's own check gives 15.6% on the base (run own-2010) and 15.5% on the ECO revision (run eco-own-2310), both over the requirement. Where the idle power goes was read on the earlier layouts of run inc-2210, at 15.5% (``runs/signoff.rst``, "Idle power: where the block's 15.5% goes"), not on the layouts of record.
 
 Scan
 ----
@@ -182,7 +182,7 @@ Chains      Domain   Flops                Inverting
 35          csr_clk  38                   no
 =========== ======== ==================== =========================
 
-The partition chains include the top's two scan stage flops. The ECO revision keeps every register and its scan connection, because its netlist is proved equivalent to the base's with the chains included, and its 36 chains shift in the scan simulation of its layouts (run eco-own-1548).
+The partition chains include the top's two scan stage flops. The ECO revision keeps every register and its scan connection, because its netlist is proved equivalent to the base's with the chains included, and its 36 chains shift in the scan simulation of its layouts (run eco-own-2310).
 
 Register port
 -------------

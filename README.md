@@ -6,7 +6,7 @@ Mirach-RF is the dynamically allocated vector register file of one GPU processin
 
 The top as routed in run rev-1819 (run top-1819 with its closing round, commits 3944625 and 57cc78f), whose global route keeps M7 free over the partitions: the upright pink wires over control are the nets from the band below it to its north side. Control's and the slice's layouts are under Layouts below.
 
-Every base level is signed off (SIGNOFF PASS): the slice, control and the top, whose clock tree is now built for the next stepping's 90 ps transition (run signoff-2010). The slice's and control's ECO revisions pass too (slice-eco-1245, ctrl-eco-1245). The top's revision on the new base has no clock pin over 90 ps, and its sign-off (run top-eco-2314) is SIGNOFF OPEN on two data pins over it (115.7 ps at worst), with its 29 other items passing, drc, slack, frozen and equivalence among them. Idle power (15.6%), the top's share of the insertion delay (253.1 ps against 250 ps) and the revision's flat hold at FF (-2.8 ps on one endpoint) are missed. Release 1.0 has not been made.
+**The design is not signed off.** The requirements sign it off when one `make signoff` run from a clean checkout gives SIGNOFF PASS at every level and the project's own scripts pass; no such run has been made, and the figures below miss both bars. Every base level passes the sign-off command (SIGNOFF PASS): the slice (signoff-0545), control (ctrl-0011) and the top (signoff-2010), whose clock tree is built for the next stepping's 90 ps transition. In the ECO revision the slice and control pass (slice-eco-1245, ctrl-eco-1245), and the top is SIGNOFF OPEN (top-eco-2314) on two data pins over 90 ps (115.7 ps at worst), with its 29 other items passing, drc, slack, frozen and equivalence among them, and no clock pin over 90 ps. The project's own checks miss the targets listed under Status (idle power, the top's share of the insertion delay and the revision's flat hold at FF). Release 1.0 has not been made.
 
 ## Status
 
@@ -23,10 +23,10 @@ The layouts of record are of the current RTL, with control's bank arbiter's age 
 
 - **The top's clock tree for the next stepping**: the revision may size and move clock cells but add none, and on rev-1104's base 13 of its clock pins stayed over 90 ps. The base now builds the tree for 90 ps (commit 3944625): the trunk's repeaters stand at most 100 um apart, and a leaf clock buffer more than 20 um from its loads moves to their middle after the tree stage (`flow/tree_leaves.tcl`). The base signs off (signoff-2010), and its revision's first round found no clock pin over 90 ps (`runs/top-setup.rst`, `runs/eco.rst`). The cost is the top's share of the insertion delay: its tree reaches slice 0's and slice 1's pins at 251.3 and 253.1 ps at SS against the specification's 250 ps (own-2010, `signoff/pending`), while the insertion through the hierarchy (476.6 ps) and the skew (89.7 ps) meet the requirement.
 - **The top's closing round**: a fifth ECO round for the top alone (`flow/eco_close.tcl`) reads the extraction before the constraints, as the sign-off does, and gives cells on setup paths into or out of the partitions under 20 ps their SLVT twins (paths out of a partition from commit 57cc78f). In top-1819 it took 148 cells at 177 endpoints from +0.94 to +14.87 ps by its route session's reading, and added 131 hold buffers.
-- **Closed, the arbiter's unbounded wait** (issue 24, part 1): the testbench's allocation run opens with the reported case and with eight-write rounds in every bank; it fails on the RTL before the mend and passes after it (`runs/write-age.rst`). The workload reaches 83.9% to 85.3% of peak over seeds 1 to 6 (run seeds-2135).
-- **The top's drop from its bumps** (part 2a): the sign-off configuration gives 60 bumps per rail as the ir item's sources (`scripts/bumps.tcl`), and the top's grid takes M8 at 2.0 um every 10.8 um and M9 at 2.0 um every 6.0 um (`runs/ir-bumps.rst`). signoff-2010 passes its ir item at 2.03% on VDD; the split check passes (own-ir-2146: top 2.027% and 1.890%, slice 0.364% and 0.319%, control 0.373% and 0.299%).
-- **Coverage in CI** (part 2b): `make ci` runs the coverage check at every level from commit fc5df06 on (run fn-2207: top 100% of lines and 99.3% of branches, control 100% and 99.6%, slice 100% and 100%).
-- **The revision's own checks** (part 2c): `make eco-own-checks` runs flat timing at SS and FF, insertion and skew through the hierarchy, idle power, SLVT share, hold-buffer area and the scan shift on the revision's databases, with the share of changed cells, the constraints' targets and the freeze of grid, macros and clock nets. On rev-1819's revisions (run eco-own-2310, `REVISION=eco THREADS=3 scripts/own_checks.sh` at commit 21b141a): flat setup +6.3 ps at SS; insertion 474.6 / 330.8 ps and skew 86.7 / 77.5 ps at SS / FF, the top's tree to the slices' pins 232.7 to 239.0 ps; SLVT 25.6 / 15.7 / 11.0%; hold buffers 2.12 / 1.03 / 6.03%; 36 chains shift; share 2.58%, 1.67% and 3.50%, and the constraints' targets, grid, macros and clock nets pass at every level (eco-targets-2358: `scripts/eco_targets.py`, `scripts/eco_share.py` and `scripts/eco_freeze.tcl` after the sign-off). **Two misses: flat hold at FF -2.8 ps** with 10 ps of uncertainty on one path between partitions (control's `fill_slot[1]_reg` to slice 1's `u_wbuf.fill_target[1]_reg`), which the sign-off passes on the partitions' views, and **idle power 15.5%**.
+- **Closed, the arbiter's unbounded wait**: the testbench's allocation run opens with the reported case and with eight-write rounds in every bank; it fails on the RTL before the mend and passes after it (`runs/write-age.rst`). The workload reaches 83.9% to 85.3% of peak over seeds 1 to 6 (run seeds-2135).
+- **The top's drop from its bumps**: the sign-off configuration gives 60 bumps per rail as the ir item's sources (`scripts/bumps.tcl`), and the top's grid takes M8 at 2.0 um every 10.8 um and M9 at 2.0 um every 6.0 um (`runs/ir-bumps.rst`). signoff-2010 passes its ir item at 2.03% on VDD; the split check passes (own-ir-2146: top 2.027% and 1.890%, slice 0.364% and 0.319%, control 0.373% and 0.299%).
+- **Coverage in CI**: `make ci` runs the coverage check at every level from commit fc5df06 on (run fn-2207: top 100% of lines and 99.3% of branches, control 100% and 99.6%, slice 100% and 100%).
+- **The revision's own checks**: `make eco-own-checks` runs flat timing at SS and FF, insertion and skew through the hierarchy, idle power, SLVT share, hold-buffer area and the scan shift on the revision's databases, with the share of changed cells, the constraints' targets and the freeze of grid, macros and clock nets. On rev-1819's revisions (run eco-own-2310, `REVISION=eco THREADS=3 scripts/own_checks.sh` at commit 21b141a): flat setup +6.3 ps at SS; insertion 474.6 / 330.8 ps and skew 86.7 / 77.5 ps at SS / FF, the top's tree to the slices' pins 232.7 to 239.0 ps; SLVT 25.6 / 15.7 / 11.0%; hold buffers 2.12 / 1.03 / 6.03%; 36 chains shift; share 2.58%, 1.67% and 3.50%, and the constraints' targets, grid, macros and clock nets pass at every level (eco-targets-2358: `scripts/eco_targets.py`, `scripts/eco_share.py` and `scripts/eco_freeze.tcl` after the sign-off). **Two misses: flat hold at FF -2.8 ps** with 10 ps of uncertainty on one path between partitions (control's `fill_slot[1]_reg` to slice 1's `u_wbuf.fill_target[1]_reg`), which the sign-off passes on the partitions' views, and **idle power 15.5%**.
 - **Missed**: idle power, 15.6% of full load against 15% (own-2010); the top's tree to slice 0's and slice 1's pins, 251.3 and 253.1 ps against the specification's 250 ps (own-2010); the top revision's 2 data pins over 90 ps (top-eco-2314), its flat hold at FF, -2.8 ps on one endpoint, and its idle power, 15.5% (eco-own-2310). Each stands in `signoff/pending`.
 - **Not made**: release 1.0.
 
@@ -127,7 +127,7 @@ Timing is at SS (0.63 V, 100 C) for setup and FF for hold. Rows that name runs b
 | Placed setup at SS, top | WNS no worse than -47 ps | +10.6 ps (66% utilization) | top-1104 (kept by top-1819) |
 | Top global route | no overflow | 0; setup +8.5 ps, hold +5.0 ps | top-1819 |
 | Placed cells | requirements' estimate about 112,000; corrected plan about 197,000 (4 x 37,700 + 27,300 + 19,200) | 197,251 placed (4 x 37,688 + 27,310 + 19,189), 219,992 routed; **missed against the estimate**, within 0.2% of the corrected plan | place-1112, top-1512, top-1610 (RTL before the age bound) |
-| Scan chains | at most 1,000 flops, one domain | 36 chains: slice 6 of at most 816, control 5 of at most 874, top 6 of at most 650 on `clk` and 1 of 38 on `csr_clk` | own-1407 (scan simulation's report; the same netlists' chains in own-2010) |
+| Scan chains | at most 1,000 flops, one domain | 36 chains: slice 6 of at most 816, control 5 of at most 874, top 6 of at most 650 on `clk` and 1 of 38 on `csr_clk` | own-2010 (scan simulation's report) |
 | Four-state reset simulation | no output unknown after reset | none unknown over 300 cycles after reset | own-2010, ci-1907 |
 | Scan shift simulation | every chain shifts | 36 of 36 chains on the final layouts (two runs of 1,812 shift cycles) | own-2010 |
 
@@ -151,7 +151,7 @@ Control's layout of the current RTL (run ctrl-0011 of clean-2111, commit 173c99a
 
 ![drf_slice routed, run top-2110](runs/pictures/drf_slice_final.png)
 
-The slice's layout of record (runs clean-1938 and top-2110, commit d77073f); run slice-2111 of clean-2111 drew the same picture, byte for byte, and it was signed off at commit 02c7b7a and again, with the lock compared, in run signoff-0545 (commit 8adc723). The top's layout of record is the picture at the head of this file (run rev-0305).
+The slice's layout of record (runs clean-1938 and top-2110, commit d77073f); run slice-2111 of clean-2111 drew the same picture, byte for byte, and it was signed off at commit 02c7b7a and again, with the lock compared, in run signoff-0545 (commit 8adc723). The top's layout of record is the picture at the head of this file (run rev-1819).
 
 ## Layout of the repository
 

@@ -137,10 +137,10 @@ The layouts of record are of the current RTL, with control's bank arbiter's age 
 | `drf_ctrl_eco` | SIGNOFF OPEN | signoff-0635, f83891d | +6.0 / +2.0 ps (10 ps hold uncertainty) | **electrical: 4 pins at 108.7 ps against 90 ps** at SS, one OAI22x1 net that each revision round's strongest-drive load buffers made worse (`signoff/pending`, `runs/eco.rst`) |
 | `drf_top_eco` | not signed off | partial-0912, b8ab694 (`--only slack,electrical,clocks,frozen,equiv,levels`) | +11.4 / +2.1 ps (10 ps hold uncertainty) | **electrical: 14 pins over 90 ps at SS**, worst the clock trunk's `clkbuf_trunk_north_west_pad7/A` at 119.8 ps (`signoff/pending`); slack, clocks, frozen and equivalence pass, 3.48% of cells changed. Its base fails drc, so the full sign-off was not run |
 
-- **Closed, the arbiter's unbounded wait** (issue 24, part 1): the testbench's allocation run opens with the reported case and with eight-write rounds in every bank; it fails on the RTL before the mend and passes after it (`runs/write-age.rst`). The workload reaches 83.9% to 85.3% of peak over seeds 1 to 6 (run seeds-2135). The mend was laid out anew at every level; no metal-change script or patch was written for it, so none waits in the tree.
-- **The top's drop from its bumps** (part 2a): the sign-off configuration gives 60 bumps per rail as the ir item's sources (`scripts/bumps.tcl`), and the top's M8 and M9 straps are wider (commit 2a1b28a, `runs/ir-bumps.rst`). The top's sign-off (signoff-0721) passed its ir item from the 60 bumps per rail, 1.357% on VDD and 1.820% on VSS, within the top's 2.4%, and the project's split check passes (run own-ir-0900: slice 0.364% and 0.319%, control 0.373% and 0.299%; with each partition's drop added, at most 1.73% on VDD and 2.14% on VSS, within 3% a rail). **But the wider straps break the kit's M9 width rule** (M9.W.5, at most 2.0 um; the straps are 8.0 um), and the same sign-off fails drc on them: the grid must take the same metal as 2.0 um straps at a quarter of the pitch, or a mix that keeps the drop, and the top be laid out again (not done).
-- **Coverage in CI** (part 2b): `make ci` runs the coverage check at every level from commit fc5df06 on (run fn-2207: top 100% of lines and 99.3% of branches, control 100% and 99.6%, slice 100% and 100%).
-- **The revision's own checks** (part 2c): `make eco-own-checks` runs flat timing at SS and FF, insertion and skew through the hierarchy, idle power, SLVT share, hold-buffer area and the scan shift on the revision's databases (commit fc5df06). Run on rev-0305's revisions (run eco-own-0912, `REVISION=eco THREADS=4 scripts/own_checks.sh`, with `scripts/eco_share.py`, `eco_targets.py` and `eco_freeze.tcl` by hand): flat timing +7.1 ps at SS and +1.8 ps of hold at FF with 10 ps of uncertainty, insertion 467.4 / 326.4 ps and skew 91.0 / 80.9 ps at SS / FF, SLVT 25.5 / 15.7 / 10.5%, hold buffers 2.14 / 1.02 / 6.07%, 36 chains shift, share 2.73 / 1.80 / 3.48%, grid, macros and clock nets unchanged: all pass but idle power, **15.4% against 15%**.
+- **Closed, the arbiter's unbounded wait**: the testbench's allocation run opens with the reported case and with eight-write rounds in every bank; it fails on the RTL before the mend and passes after it (`runs/write-age.rst`). The workload reaches 83.9% to 85.3% of peak over seeds 1 to 6 (run seeds-2135). The mend was laid out anew at every level; no metal-change script or patch was written for it, so none waits in the tree.
+- **The top's drop from its bumps**: the sign-off configuration gives 60 bumps per rail as the ir item's sources (`scripts/bumps.tcl`), and the top's M8 and M9 straps are wider (commit 2a1b28a, `runs/ir-bumps.rst`). The top's sign-off (signoff-0721) passed its ir item from the 60 bumps per rail, 1.357% on VDD and 1.820% on VSS, within the top's 2.4%, and the project's split check passes (run own-ir-0900: slice 0.364% and 0.319%, control 0.373% and 0.299%; with each partition's drop added, at most 1.73% on VDD and 2.14% on VSS, within 3% a rail). **But the wider straps break the kit's M9 width rule** (M9.W.5, at most 2.0 um; the straps are 8.0 um), and the same sign-off fails drc on them: the grid must take the same metal as 2.0 um straps at a quarter of the pitch, or a mix that keeps the drop, and the top be laid out again (not done).
+- **Coverage in CI**: `make ci` runs the coverage check at every level from commit fc5df06 on (run fn-2207: top 100% of lines and 99.3% of branches, control 100% and 99.6%, slice 100% and 100%).
+- **The revision's own checks**: `make eco-own-checks` runs flat timing at SS and FF, insertion and skew through the hierarchy, idle power, SLVT share, hold-buffer area and the scan shift on the revision's databases (commit fc5df06). Run on rev-0305's revisions (run eco-own-0912, `REVISION=eco THREADS=4 scripts/own_checks.sh`, with `scripts/eco_share.py`, `eco_targets.py` and `eco_freeze.tcl` by hand): flat timing +7.1 ps at SS and +1.8 ps of hold at FF with 10 ps of uncertainty, insertion 467.4 / 326.4 ps and skew 91.0 / 80.9 ps at SS / FF, SLVT 25.5 / 15.7 / 10.5%, hold buffers 2.14 / 1.02 / 6.07%, 36 chains shift, share 2.73 / 1.80 / 3.48%, grid, macros and clock nets unchanged: all pass but idle power, **15.4% against 15%**.
 - **The top's closing round**: the base's four ECO rounds choose the ports' reference register before reading the extraction, and the top's first sign-off on top-0305 (run signoff-0624, stopped at 07:11 when the layout changed) found hold at FF -3.2 ps on 20 write-back data ports; flat timing (run own-0620) found control's write-back word bit 17 at -9.4 ps at SS where control's view gave +7.1 ps. A fifth round for the top alone (`flow/eco_close.tcl`, commit b8ab694) reads the extraction first, as the sign-off does, and gives the 8 top cells on that path their SLVT twins (`runs/top-setup.rst`, "The closing round").
 - **Missed**: the top's drc (M9 width, above); idle power, 15.5% of full load against 15% (own-0721; 15.4% on the revision, eco-own-0912); control's revision's 4 pins over 90 ps; the top's revision's 14 pins over 90 ps (its base's clock trunk) and no full sign-off of it.
 - **Not made**: release 1.0.
@@ -159,10 +159,10 @@ The layouts of record are of the current RTL, with control's bank arbiter's age 
 | `drf_ctrl_eco` | **SIGNOFF PASS** | ctrl-eco-1245, f750c66 | +4.6 / +2.0 ps (10 ps hold uncertainty) | nothing; 1.67% of cells changed; no pin over 90 ps with the buffer beside a driver that has no stronger size (commit b0ecbd9) |
 | `drf_top_eco` | SIGNOFF OPEN | top-eco-1548, f750c66 (layout of rev-1104) | +4.2 / +0.8 ps (10 ps hold uncertainty) | **electrical: 13 pins over 90 ps at SS** (10 at TT and FF), the base's clock trunk and free-branch gate copies, worst `clkbuf_trunk_north_west_pad7/A` at 115.9 ps (`signoff/pending`); 29 items pass, drc, slack, clocks, frozen and equivalence among them; 3.32% of cells changed |
 
-- **Closed, the arbiter's unbounded wait** (issue 24, part 1): the testbench's allocation run opens with the reported case and with eight-write rounds in every bank; it fails on the RTL before the mend and passes after it (`runs/write-age.rst`). The workload reaches 83.9% to 85.3% of peak over seeds 1 to 6 (run seeds-2135). The mend was laid out anew at every level; no metal-change script or patch was written for it, so none waits in the tree.
-- **The top's drop from its bumps** (part 2a): the sign-off configuration gives 60 bumps per rail as the ir item's sources (`scripts/bumps.tcl`), and the top's grid takes M8 at 2.0 um every 10.8 um and M9 at 2.0 um every 6.0 um, both at the kit's maximum width (`runs/ir-bumps.rst`). The top's sign-off signoff-1355 passes its ir item: 2.03% on VDD and 1.89% on VSS, within the top's 2.4%; the split check passes (run own-ir-1543: slice 0.364% and 0.319%, control 0.373% and 0.299%; with the worse partition's drop added, 2.40% on VDD and 2.21% on VSS, within 3% a rail). The 8.0 um M9 straps of commit 2a1b28a, which broke rule M9.W.5 (signoff-0721), are gone.
-- **Coverage in CI** (part 2b): `make ci` runs the coverage check at every level from commit fc5df06 on (run fn-2207: top 100% of lines and 99.3% of branches, control 100% and 99.6%, slice 100% and 100%).
-- **The revision's own checks** (part 2c): `make eco-own-checks` runs flat timing at SS and FF, insertion and skew through the hierarchy, idle power, SLVT share, hold-buffer area and the scan shift on the revision's databases (commit fc5df06). On rev-1104's revisions (run eco-own-1548, `REVISION=eco THREADS=4 scripts/own_checks.sh flat clock power slvt hold scan`, with `scripts/eco_targets.py`, `scripts/eco_freeze.tcl` and `scripts/eco_share.py` by hand): flat setup +6.3 ps at SS; insertion 463.8 / 323.7 ps and skew 87.3 / 75.8 ps at SS / FF; SLVT 25.6 / 15.7 / 10.4%; hold buffers 2.12 / 1.03 / 5.98%; 36 chains shift; share 2.58%, 1.67% and 3.32%; constraints' targets, grid, macros and clock nets pass. **Two misses: flat hold at FF -1.1 ps** with 10 ps of uncertainty on 22 top input ports (`wb_data` to `writeback_data[*]_reg`, referred to a slice register's clock, which the sign-off passes on the partitions' views), and **idle power 15.4%**.
+- **Closed, the arbiter's unbounded wait**: the testbench's allocation run opens with the reported case and with eight-write rounds in every bank; it fails on the RTL before the mend and passes after it (`runs/write-age.rst`). The workload reaches 83.9% to 85.3% of peak over seeds 1 to 6 (run seeds-2135). The mend was laid out anew at every level; no metal-change script or patch was written for it, so none waits in the tree.
+- **The top's drop from its bumps**: the sign-off configuration gives 60 bumps per rail as the ir item's sources (`scripts/bumps.tcl`), and the top's grid takes M8 at 2.0 um every 10.8 um and M9 at 2.0 um every 6.0 um, both at the kit's maximum width (`runs/ir-bumps.rst`). The top's sign-off signoff-1355 passes its ir item: 2.03% on VDD and 1.89% on VSS, within the top's 2.4%; the split check passes (run own-ir-1543: slice 0.364% and 0.319%, control 0.373% and 0.299%; with the worse partition's drop added, 2.40% on VDD and 2.21% on VSS, within 3% a rail). The 8.0 um M9 straps of commit 2a1b28a, which broke rule M9.W.5 (signoff-0721), are gone.
+- **Coverage in CI**: `make ci` runs the coverage check at every level from commit fc5df06 on (run fn-2207: top 100% of lines and 99.3% of branches, control 100% and 99.6%, slice 100% and 100%).
+- **The revision's own checks**: `make eco-own-checks` runs flat timing at SS and FF, insertion and skew through the hierarchy, idle power, SLVT share, hold-buffer area and the scan shift on the revision's databases (commit fc5df06). On rev-1104's revisions (run eco-own-1548, `REVISION=eco THREADS=4 scripts/own_checks.sh flat clock power slvt hold scan`, with `scripts/eco_targets.py`, `scripts/eco_freeze.tcl` and `scripts/eco_share.py` by hand): flat setup +6.3 ps at SS; insertion 463.8 / 323.7 ps and skew 87.3 / 75.8 ps at SS / FF; SLVT 25.6 / 15.7 / 10.4%; hold buffers 2.12 / 1.03 / 5.98%; 36 chains shift; share 2.58%, 1.67% and 3.32%; constraints' targets, grid, macros and clock nets pass. **Two misses: flat hold at FF -1.1 ps** with 10 ps of uncertainty on 22 top input ports (`wb_data` to `writeback_data[*]_reg`, referred to a slice register's clock, which the sign-off passes on the partitions' views), and **idle power 15.4%**.
 - **The top's closing round**: a fifth ECO round for the top alone (`flow/eco_close.tcl`, commit b8ab694) reads the extraction before the constraints, as the sign-off does, and gives cells on setup paths into the partitions under 20 ps their SLVT twins; in top-1104 it added 67 hold buffers and took no twin (`runs/top-setup.rst`).
 - **Missed**: idle power, 15.5% of full load against 15% (own-1407; 15.4% on the revision, eco-own-1548); the revision's flat hold at FF, -1.1 ps on 22 ports (eco-own-1548); the top's revision's 13 pins over 90 ps (its base's clock trunk, `signoff/pending`).
 - **Not made**: release 1.0.
