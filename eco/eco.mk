@@ -9,11 +9,11 @@ ECO_LAYOUTS := $(foreach p,$(PARTITIONS),build/eco/$(p)/final.gds)
 
 .PHONY: $(addsuffix -eco-final,$(LEVELS)) eco-views signoff-eco handoff eco-own-checks eco-own-checks-bad
 
-# run one step of the round in the level's ECO folder
+# run one step of the round in the level's ECO folder, by eco/eco.tcl or the script given as $(5)
 define eco_run
 	@mkdir -p build/eco/$(1)/logs
-	@echo "[$(1) eco] $(2)"
-	@LEVEL=$(1) ECO_STEP=$(2) $(3) $(OPENROAD) eco/eco.tcl > build/eco/$(1)/logs/$(2)$(4).log 2>&1 || \
+	@echo "[$(1) eco] $(2)$(4)"
+	@LEVEL=$(1) ECO_STEP=$(2) $(3) $(OPENROAD) $(or $(5),eco/eco.tcl) > build/eco/$(1)/logs/$(2)$(4).log 2>&1 || \
 	  { tail -30 build/eco/$(1)/logs/$(2)$(4).log; exit 1; }
 endef
 
@@ -44,7 +44,7 @@ build/eco/$(1)/constraints/$(1).func.sdc build/eco/$(1)/constraints/$(1).shift.s
 	@ln -sfn ../../../kit build/eco/$(1)/build/kit
 	@for module in $(2); do ln -sfn ../../$$$$module build/eco/$(1)/build/$$$$module; done
 
-# three rounds, as the base's stage has four: each later round repairs, on the extraction that the round
+# three rounds, four at the top, as the base's stage has four: each later round repairs, on the extraction that the round
 # before wrote after its route, what that round's new nets brought. One round alone left control at
 # -14.6 ps of setup (run eco-rev-1215), since its 148 slew and 66 hold buffers were timed without wire
 build/eco/$(1)/.round.stamp: build/$(1)/$(ECO_START) build/eco/$(1)/constraints/$(1).func.sdc \
@@ -60,9 +60,27 @@ build/eco/$(1)/round/8_eco_1.odb: build/eco/$(1)/.round.stamp
 build/eco/$(1)/round/8_eco_2.odb: build/eco/$(1)/round/8_eco_1.odb
 	$$(call eco_run,$(1),repair,ECO_IN=8_eco_1.odb ECO_OUT=8_eco_2 ECO_SPEF=reports/8_eco_1_out.spef,_2)
 	$$(call eco_route,$(1),ECO_OUT=8_eco_2,_2)
+ifeq ($(5),)
 build/eco/$(1)/round/8_eco.odb: build/eco/$(1)/round/8_eco_2.odb
 	$$(call eco_run,$(1),repair,ECO_IN=8_eco_2.odb ECO_OUT=8_eco ECO_SPEF=reports/8_eco_2_out.spef,_3)
 	$$(call eco_route,$(1),ECO_OUT=8_eco,_3)
+else
+# A level with a fourth round ($(5)) runs the third as a last round too, which moves no driver, and keeps
+# its database and extraction as 8_eco_3; the fourth then repairs, on that extraction, what the third
+# round's route brought. At the top, rev-1819's third round left place11338/A at 115.7 ps, on a BUFx3 net
+# that its route had changed, and _15100_/B at 90.3 ps, whose driver each round had sized against the
+# round before's extraction (sign-off run top-eco-2314)
+build/eco/$(1)/round/8_eco_3.odb: build/eco/$(1)/round/8_eco_2.odb
+	$$(call eco_run,$(1),repair,ECO_IN=8_eco_2.odb ECO_OUT=8_eco ECO_SPEF=reports/8_eco_2_out.spef,_3)
+	$$(call eco_route,$(1),ECO_OUT=8_eco,_3)
+	@mv build/eco/$(1)/round/8_eco.odb build/eco/$(1)/round/8_eco_3.odb
+	@mv build/eco/$(1)/round/reports/8_eco_out.spef build/eco/$(1)/round/reports/8_eco_3_out.spef
+# The fourth round's repair also gives a partition input that another partition drives a hold buffer when
+# the views give it less than 12 ps (eco/cross_hold.tcl)
+build/eco/$(1)/round/8_eco.odb: build/eco/$(1)/round/8_eco_3.odb eco/cross_hold.tcl
+	$$(call eco_run,$(1),repair,ECO_IN=8_eco_3.odb ECO_OUT=8_eco ECO_SPEF=reports/8_eco_3_out.spef,_4,eco/cross_hold.tcl)
+	$$(call eco_route,$(1),ECO_OUT=8_eco,_4)
+endif
 
 # finish.tcl takes 8_eco.odb, which here is the round's result
 build/eco/$(1)/.final.stamp: build/eco/$(1)/round/8_eco.odb build/eco/$(1)/constraints/$(1).func.sdc $(4) \
@@ -77,8 +95,8 @@ endef
 # the final stage writes the netlist with the database, which the base's rule does not name
 $(foreach l,$(LEVELS),$(eval build/$(l)/final.v: build/$(l)/final.odb ;))
 
-$(foreach p,$(PARTITIONS),$(eval $(call eco_rules,$(p),,,)))
-$(eval $(call eco_rules,drf_top,$(PARTITIONS),$(ECO_VIEWS),$(ECO_LAYOUTS)))
+$(foreach p,$(PARTITIONS),$(eval $(call eco_rules,$(p),,,,)))
+$(eval $(call eco_rules,drf_top,$(PARTITIONS),$(ECO_VIEWS),$(ECO_LAYOUTS),fourth))
 
 # timing views and LEF of a partition's ECO layout, one corner a session
 eco-views: $(ECO_VIEWS)
