@@ -65,13 +65,13 @@ skew through the hierarchy                      89.7 ps            not measured 
 the top's tree to the slices' clock pins        244.6 to 253.1 ps  not measured       182.2 to 189.3 ps
 the top's tree to control's clock pin           236.4 ps           not measured       155.4 ps
 insertion inside a slice / control (mean)       223.6 / 192.0 ps   not measured       151.7 / 121.5 ps
-``clk``, ECO revision (run eco-own-2310)
+``clk``, ECO revision (run eco-own-0108)
 insertion through the hierarchy, latest sink    474.6 ps           not measured       330.8 ps
 skew through the hierarchy                      86.7 ps            not measured       77.5 ps
 the top's tree to the slices' clock pins        232.7 to 239.0 ps  not measured       170.8 to 176.0 ps
 =============================================== ================== ================== ==================
 
-These are the own clock check's figures on the layouts of record: the base's and the ECO revision's of run rev-1819 (runs own-2010 and eco-own-2310). The insertion is inside its 595 ps and the skew inside its 100 ps. In the base, the top's tree reaches slice 0's and slice 1's pins 1.3 and 3.1 ps after its 250 ps budget at SS (the ECO revision's reaches them inside it), since the trunk's legs now take a repeater halfway so that the ECO revision, which may add no clock buffer, holds its clock pins under 90 ps. The top's mean clock arrival at its port registers, by the base's final stage's report (``reports/clock_latency.txt``), is 451.9 ps at SS.
+These are the own clock check's figures on the layouts of record: the base's and the ECO revision's of run rev-1819 (runs own-2010 and eco-own-0108). The insertion is inside its 595 ps and the skew inside its 100 ps. In the base, the top's tree reaches slice 0's and slice 1's pins 1.3 and 3.1 ps after its 250 ps budget at SS (the ECO revision's reaches them inside it), since the trunk's legs now take a repeater halfway so that the ECO revision, which may add no clock buffer, holds its clock pins under 90 ps. The top's mean clock arrival at its port registers, by the base's final stage's report (``reports/clock_latency.txt``), is 451.9 ps at SS.
 
 The chip's tree should balance the block's ``clk`` pin against the other sinks of the SM with the insertion delay of the Liberty view at each corner. The block's constraints count every port delay from the mean clock arrival at the block's port registers, so skew between the chip's registers and the block's ``clk`` pin comes out of the outside budgets in the port timing table. The block's own skew is held inside the block and is not left to the chip.
 
@@ -164,7 +164,7 @@ The supplies are ``VDD`` and ``VSS``, with the block's supply pins on M9. The bl
 
 The bump plan puts each rail's bumps on a grid 50 um apart, VSS's offset by 25 um in both directions from VDD's, 60 of each rail over the block, with four of each rail over every slice's macro row, the densest part of the block. Each bump lies on an M9 strap of its rail, and the top's sign-off configuration gives their places to the drop analysis as its sources (``scripts/bumps.tcl``). The top's sign-off analysed the drop from these bumps on the layout of run top-1819 (run signoff-2010): 2.03% on VDD at worst (14.2 mV), and the split check (run own-ir-2146) read 1.89% on VSS, within the top's 2.4%; the same split check, with the worse partition's own drop added, gives 2.40% on VDD and 2.21% on VSS, within 3% a rail (top 2.027% and 1.890%, control 0.373% and 0.299%). A model of the placed top had put it at 1.92% and 2.14% for this grid (run ir-0911, ``runs/ir-bumps.rst``).
 
-The block's static drop limit is 3% per rail, counted from its bumps to its cells, of which the top's grid takes 2.4% and each partition 0.6% (slice 0.364% on VDD and 0.319% on VSS in run signoff-0545, control 0.373% and 0.299% in run ctrl-0011). The package and bump drop outside the block are the chip's. The macros are taken as 4 mW for each ``fakeram_256x128`` and 1 mW for the ``fakeram7_256x32``, 65 mW in all, an estimate. Power at the workload at TT was 161.5 mW by the top's sign-off (run signoff-2010), partitions and the memories' estimates included. The idle figure is required at no more than 15% of full load for the block's standard cells; the project's own check gives 15.6% on the base (run own-2010) and 15.5% on the ECO revision (run eco-own-2310), both over the requirement. Where the idle power goes was read on the earlier layouts of run inc-2210, at 15.5% (``runs/signoff.rst``, "Idle power: where the block's 15.5% goes"), not on the layouts of record.
+The block's static drop limit is 3% per rail, counted from its bumps to its cells, of which the top's grid takes 2.4% and each partition 0.6% (slice 0.364% on VDD and 0.319% on VSS in run signoff-0545, control 0.373% and 0.299% in run ctrl-0011). The package and bump drop outside the block are the chip's. The macros are taken as 4 mW for each ``fakeram_256x128`` and 1 mW for the ``fakeram7_256x32``, 65 mW in all, an estimate. Power at the workload at TT was 161.5 mW by the top's sign-off (run signoff-2010), partitions and the memories' estimates included. The idle figure is required at no more than 15% of full load for the block's standard cells; the project's own check gives 15.6% on the base (run own-2010) and 15.5% on the ECO revision (run eco-own-0108), both over the requirement. Where the idle power goes was read on the earlier layouts of run inc-2210, at 15.5% (``runs/signoff.rst``, "Idle power: where the block's 15.5% goes"), not on the layouts of record.
 
 Scan
 ----
@@ -182,7 +182,7 @@ Chains      Domain   Flops                Inverting
 35          csr_clk  38                   no
 =========== ======== ==================== =========================
 
-The partition chains include the top's two scan stage flops. The ECO revision keeps every register and its scan connection, because its netlist is proved equivalent to the base's with the chains included, and its 36 chains shift in the scan simulation of its layouts (run eco-own-2310).
+The partition chains include the top's two scan stage flops. The ECO revision keeps every register and its scan connection, because its netlist is proved equivalent to the base's with the chains included, and its 36 chains shift in the scan simulation of its layouts (run eco-own-0108).
 
 Register port
 -------------
@@ -192,6 +192,6 @@ The register port is a four-phase request and acknowledge on ``csr_clk``. The re
 Status, and what is not yet measured
 ------------------------------------
 
-The block is not signed off as a whole, since the top's ECO revision is open. The layouts of record are those of runs slice-2111 and ctrl-0011 (the partitions' bases), rev-1104 (the partitions' ECO revisions) and rev-1819 (the top's base and ECO revision), all on the RTL with the bank arbiter's age bound. By the sign-off command: the base revision passes at all three levels (``drf_slice`` signoff-0545, ``drf_ctrl`` ctrl-0011, ``drf_top`` signoff-2010: SIGNOFF PASS). In the ECO revision the slice and control pass (slice-eco-1245, ctrl-eco-1245); the top's revision is open on two data pins over its 90 ps transition at SS (``place11338/A`` at 115.7 ps and ``_15100_/B`` at 90.3 ps; one at TT and FF), with its 29 other items passing, drc, slack, frozen and equivalence among them, and no clock pin over 90 ps (run top-eco-2314: SIGNOFF OPEN; ``signoff/pending``). The project's own checks miss three targets: idle power, 15.6% of full load (run own-2010); the top's tree to slice 0's and slice 1's clock pins, 251.3 and 253.1 ps at SS against the 250 ps share that the specification gives the top, with the insertion through the hierarchy at 476.6 ps and the skew at 89.7 ps (own-2010); and the ECO revision's flat hold at FF, -2.8 ps with 10 ps of uncertainty on one path from control's ``fill_slot[1]_reg`` to slice 1's ``u_wbuf.fill_target[1]_reg`` (run eco-own-2310), which the sign-off, timing the partitions by their views, passes. The base's views at every level and the partitions' revisions' views were written from these layouts (run handoff-2213, ``make THREADS=3`` of those hand-off folders at commit 21b141a), and the top revision's views after it (run handoff-2313, at commit 7c726ad).
+The block is not signed off as a whole: the requirements ask for one run that builds every level from a clean checkout and passes the sign-off command at each and the project's own checks, and the levels of record were laid out and signed off in separate runs, with two own checks missed. The layouts of record are those of runs slice-2111 and ctrl-0011 (the partitions' bases), rev-1104 (the partitions' ECO revisions) and rev-1819 (the top's base and ECO revision, the revision with its fourth round, run eco4-0041), all on the RTL with the bank arbiter's age bound. By the sign-off command every level of both revisions passes: the base's ``drf_slice`` signoff-0545, ``drf_ctrl`` ctrl-0011 and ``drf_top`` signoff-2010, and the ECO revision's slice-eco-1245, ctrl-eco-1245 and top-eco-0108 (SIGNOFF PASS; the top's revision with setup +19.5 ps at SS, hold +1.8 ps at FF with 10 ps of uncertainty and no pin over 90 ps). The project's own checks miss two targets: idle power, 15.6% of full load on the base (run own-2010) and 15.5% on the ECO revision (run eco-own-0108); and the top's tree to slice 0's and slice 1's clock pins in the base, 251.3 and 253.1 ps at SS against the 250 ps share that the specification gives the top, with the insertion through the hierarchy at 476.6 ps and the skew at 89.7 ps (own-2010). The ECO revision's flat timing passes (setup +6.3 ps at SS, hold +1.7 ps at FF with 10 ps, eco-own-0108). The base's views at every level and the partitions' revisions' views were written from these layouts (run handoff-2213, ``make THREADS=3`` of those hand-off folders at commit 21b141a), and the top revision's views after its fourth round (run handoff-0109, at commit dd1e908).
 
 Not yet measured, for either revision: insertion and skew at TT.

@@ -222,6 +222,8 @@ rev-1819        57cc78f   drf_top    sign-off         +19.5        0            
 rev-1819        3944625   drf_top    revision, rd 3   +18.0        0            0         +4.0   --         0      stopped (5)(23)
 rev-1819        21b141a   drf_top    revision, rd 3   +25.5        0            0         +2.1   --         0      (5)(23)
 rev-1819        7c726ad   drf_top    revision, s-o    +19.8        0            0         +0.7   --         0      OPEN (5)(23)
+eco4-0041       9db5837   drf_top    revision, rd 4   +25.4        0            0         +2.1   --         0      (5)(24)
+eco4-0041       dd1e908   drf_top    revision, s-o    +19.5        0            0         +1.8   --         0      PASS (5)(24)
 =============== ========= ========== ================ ============ ============ ========= ====== ========== ====== ===================
 
 (12) Run ``clean-1545`` is ``make -k -j2 THREADS=7 signoff`` on a clean clone of commit 4f40391 with an empty build folder, on a new machine, begun at 15:44 on 2026-12-22. Every stage of every level ran at that one commit. The partitions' rows, base and revision, equal clean-0920's to the 0.1 ps, and the sign-off command wrote the same figures into ``signoff.csv``. The top's rounds ran commit 08827a6's halfway repeater for the first time: 17, 24 and 19 repeaters, and 34, 35 and 26 pins over 120 ps after the rounds (``top-setup.rst``). The fourth round, the top's final stage and sign-off, the top's revision and the own checks were still running when this was written.
@@ -287,3 +289,5 @@ Records: collector count (``collectors.rst``), control timing (``control-timing.
 (22) Run ``rev-1104`` (2026-12-24) is in the same clean clone and build folder as rev-0305, pulled to each commit named: ``make THREADS=7 drf_top-final`` at commit 2af3a51 from 11:04 (``top-1104``, the top's base with its M9 straps at 2.0 um every 6.0 um; ``flow/drf_top.tcl`` changed, so the top ran from synthesis on; ended 13:55; the clone was pulled meanwhile to commits b0ecbd9, 45e70c3 and f750c66, which change ``eco/eco.tcl``, the sign-off configurations and ``signoff/pending``, none of them read by the base's stages), beside ``make THREADS=4 drf_ctrl-eco-final`` and ``make THREADS=4 drf_slice-eco-final`` at commit b0ecbd9 from 11:07 (the partitions' revisions with the buffer beside a driver that has no stronger size; ``eco/eco.tcl`` changed, so both ran again) and ``make THREADS=4 eco-views`` (to 12:45). Their sign-offs ran at commit f750c66 (``ctrl-eco-1245``, ``slice-eco-1245``, the top's ``signoff-1355`` and its revision's ``top-eco-1548``), and the top's revision ``make THREADS=7 drf_top-eco-final`` from 13:55 at commit f750c66. The partitions' bases are slice-2111's and ctrl-0011's, unchanged (``signoff-0545`` and ``ctrl-0011`` stand). The top's rows are each session's own reading (``top-setup.rst``, "The top's base in run rev-1104").
 
 (23) Run ``rev-1819`` (2026-12-24) is in a second clean clone, ``/var/cache/mirach-rf/src3`` with build folder ``build3``, which holds copies of rev-1104's partition layouts, views and revisions and of their sign-offs: ``make THREADS=12 drf_top-final`` at commit 3944625 from 18:19 (``top-1819``, the top's tree built for 90 ps: trunk repeaters at most 100 um apart and the leaf-buffer step ``flow/tree_leaves.tcl``). The stages before the tree were kept from top-1104, their stamps written anew by hand with their old dates, since they read none of the changed settings. The run was stopped in its closing round at 19:44; that round ran again by hand at commit 57cc78f (SLVT twins on paths out of a partition too), and the final stage at 20:10. The sign-off ``signoff-2010`` ran at commit 57cc78f. The top's revision ran first at commit 3944625 with a 5 ps hold margin (``make THREADS=8 drf_top-eco-final``, 20:10 to 21:44; its sign-off was stopped, ``eco.rst``; its row is its third round's reading before repair, since that round's route was not read), and again at commit 21b141a with the stepping's 2 ps (``make THREADS=12 drf_top-eco-final``, 22:01 to 23:10; its row is the last round's route session); the stages before the revision were kept, their stamps written anew by hand with their old dates, since only the revision reads the changed lines. Its sign-off ``top-eco-2314`` ran at commit 7c726ad. The rows are each session's own reading (``top-setup.rst``, "The top's base in run rev-1819"); the clock-tree row is the tree stage's own, before the leaf-buffer step.
+
+(24) Run ``eco4-0041`` (2026-12-25) is the top revision's fourth round, in rev-1819's clone and build folder, pulled to commit 9db5837: the third round's database and extraction, of the run at commit 21b141a, were renamed by hand to ``round/8_eco_3.odb`` and ``round/reports/8_eco_3_out.spef``, the names under which commit 9db5837's rule for the third round writes them from the same command on the same inputs, and ``make THREADS=12 drf_top-eco-final`` then began with the fourth round's repair (checked as the first step that it printed) and ran it and the final stage from 00:41 to 01:03. The revision's layout before the fourth round was kept in ``/var/cache/mirach-rf/keep2314``. The round-4 row is the route session's own reading; the sign-off row is ``top-eco-0108`` at commit dd1e908, which removed the electrical pending row.

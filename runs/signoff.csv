@@ -96,16 +96,16 @@ drf_top_eco,bench_idle_to_ns,1934.7
 drf_top_eco,bench_steady_from_ns,1569.7
 drf_top_eco,bench_steady_to_ns,4398.7
 drf_top_eco,bench_throughput_pct,85.3
-drf_top_eco,cell_area_um2,3486.65
+drf_top_eco,cell_area_um2,3487.1
 drf_top_eco,core_area_um2,147172
 drf_top_eco,die_area_um2,148999
 drf_top_eco,excepted_endpoints,308
 drf_top_eco,exceptions,15
-drf_top_eco,hold_slack_ns,0.000709
+drf_top_eco,hold_slack_ns,0.001793
 drf_top_eco,max_delays_ns,15.943
 drf_top_eco,period_ns,0.943
-drf_top_eco,power_mw,162.306
-drf_top_eco,setup_slack_ns,0.019843
+drf_top_eco,power_mw,162.307
+drf_top_eco,setup_slack_ns,0.019528
 drf_top_eco,synth_cells,22926
 drf_top_eco,timed_endpoints,22184
-drf_top_eco,wire_length_um,325904
+drf_top_eco,wire_length_um,325917

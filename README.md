@@ -6,11 +6,11 @@ Mirach-RF is the dynamically allocated vector register file of one GPU processin
 
 The top as routed in run rev-1819 (run top-1819 with its closing round, commits 3944625 and 57cc78f), whose global route keeps M7 free over the partitions: the upright pink wires over control are the nets from the band below it to its north side. Control's and the slice's layouts are under Layouts below.
 
-**The design is not signed off.** The requirements sign it off when one `make signoff` run from a clean checkout gives SIGNOFF PASS at every level and the project's own scripts pass; no such run has been made, and the figures below miss both bars. Every base level passes the sign-off command (SIGNOFF PASS): the slice (signoff-0545), control (ctrl-0011) and the top (signoff-2010), whose clock tree is built for the next stepping's 90 ps transition. In the ECO revision the slice and control pass (slice-eco-1245, ctrl-eco-1245), and the top is SIGNOFF OPEN (top-eco-2314) on two data pins over 90 ps (115.7 ps at worst), with its 29 other items passing, drc, slack, frozen and equivalence among them, and no clock pin over 90 ps. The project's own checks miss the targets listed under Status (idle power, the top's share of the insertion delay and the revision's flat hold at FF). Release 1.0 has not been made.
+**The design is not signed off.** The requirements sign it off when one `make signoff` run from a clean checkout gives SIGNOFF PASS at every level and the project's own scripts pass; no such run has been made, and the own checks miss two targets. Every base level passes the sign-off command (SIGNOFF PASS): the slice (signoff-0545), control (ctrl-0011) and the top (signoff-2010), whose clock tree is built for the next stepping's 90 ps transition. Every level of the ECO revision passes it too: the slice (slice-eco-1245), control (ctrl-eco-1245) and the top (top-eco-0108), whose revision now takes a fourth round. The two targets that the own checks miss are listed under Status: idle power and the top's share of the insertion delay. Release 1.0 has not been made.
 
 ## Status
 
-The layouts of record are of the current RTL, with control's bank arbiter's age bound (commit 8bb60ce, `runs/write-age.rst`). The slice's and control's bases come from run `clean-2111`, their revisions from run `rev-1104` (clean clone `/var/cache/mirach-rf/src2`), and the top's base and revision from run `rev-1819`, in a second clean clone (`/var/cache/mirach-rf/src3`) that holds copies of those partition layouts (`runs/runs.rst`, notes (18), (22) and (23)). Each verdict is the sign-off command's (`signoff run LEVEL.toml --record`), with the lock compared:
+The layouts of record are of the current RTL, with control's bank arbiter's age bound (commit 8bb60ce, `runs/write-age.rst`). The slice's and control's bases come from run `clean-2111`, their revisions from run `rev-1104` (clean clone `/var/cache/mirach-rf/src2`), and the top's base and revision from run `rev-1819`, the revision with its fourth round (run `eco4-0041`), in a second clean clone (`/var/cache/mirach-rf/src3`) that holds copies of those partition layouts (`runs/runs.rst`, notes (18), (22), (23) and (24)). Each verdict is the sign-off command's (`signoff run LEVEL.toml --record`), with the lock compared:
 
 | Level | Verdict | Sign-off run, commit | Setup at SS / hold at FF | Open |
 |---|---|---|---|---|
@@ -19,18 +19,20 @@ The layouts of record are of the current RTL, with control's bank arbiter's age 
 | `drf_top` | **SIGNOFF PASS** | signoff-2010, 57cc78f (layout top-1819 with its closing round) | +19.5 / +4.8 ps | nothing; 29 items pass, drc among them |
 | `drf_slice_eco` | **SIGNOFF PASS** | slice-eco-1245, f750c66 | +7.2 / +1.7 ps (10 ps hold uncertainty) | nothing; 2.58% of cells changed |
 | `drf_ctrl_eco` | **SIGNOFF PASS** | ctrl-eco-1245, f750c66 | +4.6 / +2.0 ps (10 ps hold uncertainty) | nothing; 1.67% of cells changed |
-| `drf_top_eco` | SIGNOFF OPEN | top-eco-2314, 7c726ad (layout of rev-1819) | +19.8 / +0.7 ps (10 ps hold uncertainty) | **electrical: 2 pins over 90 ps at SS** (`place11338/A` 115.7 ps, `_15100_/B` 90.3 ps), 1 at TT and FF, data nets after the last round (`signoff/pending`); 29 items pass, drc, slack, clocks, frozen and equivalence among them; no clock pin over 90 ps; 3.50% of cells changed |
+| `drf_top_eco` | **SIGNOFF PASS** | top-eco-0108, dd1e908 (layout of rev-1819 with its fourth round, eco4-0041) | +19.5 / +1.8 ps (10 ps hold uncertainty) | nothing; 30 items pass, drc and electrical among them (no pin over 90 ps); 3.52% of cells changed |
 
 - **The top's clock tree for the next stepping**: the revision may size and move clock cells but add none, and on rev-1104's base 13 of its clock pins stayed over 90 ps. The base now builds the tree for 90 ps (commit 3944625): the trunk's repeaters stand at most 100 um apart, and a leaf clock buffer more than 20 um from its loads moves to their middle after the tree stage (`flow/tree_leaves.tcl`). The base signs off (signoff-2010), and its revision's first round found no clock pin over 90 ps (`runs/top-setup.rst`, `runs/eco.rst`). The cost is the top's share of the insertion delay: its tree reaches slice 0's and slice 1's pins at 251.3 and 253.1 ps at SS against the specification's 250 ps (own-2010, `signoff/pending`), while the insertion through the hierarchy (476.6 ps) and the skew (89.7 ps) meet the requirement.
 - **The top's closing round**: a fifth ECO round for the top alone (`flow/eco_close.tcl`) reads the extraction before the constraints, as the sign-off does, and gives cells on setup paths into or out of the partitions under 20 ps their SLVT twins (paths out of a partition from commit 57cc78f). In top-1819 it took 148 cells at 177 endpoints from +0.94 to +14.87 ps by its route session's reading, and added 131 hold buffers.
+- **The top revision's fourth round**: the third round is a last round, which moves no driver, and left two data pins over 90 ps that no later extraction timed (sign-off top-eco-2314: `place11338/A` 115.7 ps and `_15100_/B` 90.3 ps). The top's revision now runs a fourth round on the third's extraction (commit 9db5837, `eco/eco.mk`): it sized the two drivers, and its route session read no pin over 90 ps. Its repair also gives a partition input that another partition drives a hold buffer when the views give it under 12 ps (`eco/cross_hold.tcl`): on such a wire the two views' errors add, and the flat timing of the three-round revision had found control's `fill_slot[1]_reg` to slice 1's `u_wbuf.fill_target[1]_reg` at -2.8 ps at FF where the views gave +8.1 ps. Two such inputs took a buffer (`runs/eco.rst`).
 - **Closed, the arbiter's unbounded wait**: the testbench's allocation run opens with the reported case and with eight-write rounds in every bank; it fails on the RTL before the mend and passes after it (`runs/write-age.rst`). The workload reaches 83.9% to 85.3% of peak over seeds 1 to 6 (run seeds-2135).
 - **The top's drop from its bumps**: the sign-off configuration gives 60 bumps per rail as the ir item's sources (`scripts/bumps.tcl`), and the top's grid takes M8 at 2.0 um every 10.8 um and M9 at 2.0 um every 6.0 um (`runs/ir-bumps.rst`). signoff-2010 passes its ir item at 2.03% on VDD; the split check passes (own-ir-2146: top 2.027% and 1.890%, slice 0.364% and 0.319%, control 0.373% and 0.299%).
 - **Coverage in CI**: `make ci` runs the coverage check at every level from commit fc5df06 on (run fn-2207: top 100% of lines and 99.3% of branches, control 100% and 99.6%, slice 100% and 100%).
-- **The revision's own checks**: `make eco-own-checks` runs flat timing at SS and FF, insertion and skew through the hierarchy, idle power, SLVT share, hold-buffer area and the scan shift on the revision's databases, with the share of changed cells, the constraints' targets and the freeze of grid, macros and clock nets. On rev-1819's revisions (run eco-own-2310, `REVISION=eco THREADS=3 scripts/own_checks.sh` at commit 21b141a): flat setup +6.3 ps at SS; insertion 474.6 / 330.8 ps and skew 86.7 / 77.5 ps at SS / FF, the top's tree to the slices' pins 232.7 to 239.0 ps; SLVT 25.6 / 15.7 / 11.0%; hold buffers 2.12 / 1.03 / 6.03%; 36 chains shift; share 2.58%, 1.67% and 3.50%, and the constraints' targets, grid, macros and clock nets pass at every level (eco-targets-2358: `scripts/eco_targets.py`, `scripts/eco_share.py` and `scripts/eco_freeze.tcl` after the sign-off). **Two misses: flat hold at FF -2.8 ps** with 10 ps of uncertainty on one path between partitions (control's `fill_slot[1]_reg` to slice 1's `u_wbuf.fill_target[1]_reg`), which the sign-off passes on the partitions' views, and **idle power 15.5%**.
-- **Missed**: idle power, 15.6% of full load against 15% (own-2010); the top's tree to slice 0's and slice 1's pins, 251.3 and 253.1 ps against the specification's 250 ps (own-2010); the top revision's 2 data pins over 90 ps (top-eco-2314), its flat hold at FF, -2.8 ps on one endpoint, and its idle power, 15.5% (eco-own-2310). Each stands in `signoff/pending`.
+- **The revision's own checks**: `make eco-own-checks` runs flat timing at SS and FF, insertion and skew through the hierarchy, idle power, SLVT share, hold-buffer area and the scan shift on the revision's databases, with the share of changed cells, the constraints' targets and the freeze of grid, macros and clock nets. On the revisions of record (run eco-own-0108, `REVISION=eco THREADS=3 scripts/own_checks.sh` at commit dd1e908): flat setup +6.3 ps at SS and hold +1.7 ps at FF with 10 ps of uncertainty; insertion 474.6 / 330.8 ps and skew 86.7 / 77.5 ps at SS / FF, the top's tree to the slices' pins 232.7 to 239.0 ps; SLVT 25.6 / 15.7 / 11.0%; hold buffers 2.12 / 1.03 / 6.03%; 36 chains shift; share 2.58%, 1.67% and 3.52%, and the constraints' targets, grid, macros and clock nets pass at every level (eco-targets-0210: `scripts/eco_targets.py`, `scripts/eco_share.py` and `scripts/eco_freeze.tcl` after the sign-off). **One miss: idle power 15.5%**.
+- **Missed**: idle power, 15.6% of full load against 15% (own-2010), and 15.5% on the revision (eco-own-0108); the top's tree to slice 0's and slice 1's pins, 251.3 and 253.1 ps against the specification's 250 ps (own-2010). Each stands in `signoff/pending`.
+- **Not run**: one `make signoff` from a clean checkout, which the requirements' sign-off asks for; the levels' layouts and sign-offs of record come from the runs named above, in three build folders.
 - **Not made**: release 1.0.
 
-The status lists as they stood before run clean-1545, after it, after run inc-2210, after run rev-0548, after clean-2111's first steps, after run rev-0305 and after run rev-1104 are in `runs/history.md`.
+The status lists as they stood before run clean-1545, after it, after run inc-2210, after run rev-0548, after clean-2111's first steps, after run rev-0305, after run rev-1104 and after rev-1819's three revision rounds are in `runs/history.md`.
 
 
 
@@ -49,7 +51,7 @@ An independent review of these changes against the requirements and the changed 
 
 `.ci/run` installs what the checks use and runs it. It runs, for every level, the sign-off command's lock, design, bench, coverage and mutant checks; the flow for `drf_slice` through global placement with its constraint, macro, supply, floorplan and scan checks; `signoff run --early` on every level; the floorplan check against a deliberately wrong orientation, which must fail; the four-state reset simulation, also with a reset too short, which must fail; the slice's gating simulation, also on three mutated copies of the RTL, which must fail; and the proofs that the top's two surviving mutants change no output (`tests/cases/mutants/proofs.sh`), each also run on a bad input on which it must fail. Run `ci-1350` (commit 5b98bf3) passed in 14 min 44 s, run `ci-1830` (commit 3d355b4) in 14 min 51 s, run `ci-2046` (commit 061d876) in 13 min 8 s, run `ci-0212` (commit 6fc0269, with the post-freeze changes) in 14 min 11 s, run `ci-0645` (commit e98a4e4, with the ECO stage, the top's crossing step and the gating simulation) in 21 min 59 s while routing and ECO runs used the other cores, and run `ci-0837` (commit 40203ef) in 23 min 10 s, run `ci-1330` (commit 2b7c265) in 8 min 23 s, run `ci-1404` (commit 8b009de) in 24 min 21 s run `ci-1829` (commit 1d4dd62, with the mutant proofs) in 24 min 9 s run `ci-0021` (commit 19675a1) in 23 min 16 s run `ci-0048` (commit 6e53c32) in 23 min 31 s run `ci-0211` (commit a11dbe3) in 22 min 59 s run `ci-0428` (commit ca969b3) in 21 min 14 s, run `ci-1420` (commit 08827a6, on the new machine) in 10 min 40 s, run `ci-2124` (commit c4a665a, on the next new machine) in 9 min 30 s, run `ci-0750` (commit b8ab694, with the coverage check at every level) in 15 min 39 s while the top's sign-off, the own checks and the top's revision used the other cores, run `ci-1625` (commit 95c3e55) in 16 min 46 s while the top revision's sign-off and own checks used 8 cores, run `ci-1907` (commit 3944625, the tree built for 90 ps) in 12 min 23 s and run `ci-2225` (commit 83416d8, whose code is that of commit 21b141a, the current code) in 17 min 12 s while the top's revision used 12 cores, the six before ci-1625 while layout runs used 14 of the 15 cores, each on a clean clone with an empty HOME (`runs/ci.rst`).
 
-`make signoff` builds every level to its final layout, partitions first and the top on the partitions' routed views, runs the sign-off command on each level with `--record`, and then the project's own checks (`scripts/own_checks.sh`: flat timing at SS and FF, insertion and skew through the hierarchy at SS and FF, the IR-drop split, idle power, SLVT share, hold-buffer area, ECO headroom, the scan shift simulation and the four-state reset simulation). `make LEVEL-final` takes one level to `final.odb`, `final.gds`, `final.spef` and `final.v`. `make LEVEL-eco` runs the ECO stage, four rounds of `flow/eco_extract.tcl`, `flow/eco.tcl` and `flow/eco_route.tcl` (through `scripts/eco_route.sh`), on a routed level into `8_eco.odb`, keeping the wires of every net that a round does not touch; the final stage takes its result (`runs/eco.rst`). `eco/eco.mk` adds the next stepping's revision (hold uncertainty 10 ps, transition 90 ps): `make LEVEL-eco-final` runs three rounds (four at the top) with the patched constraints of `eco/` into `build/eco/LEVEL`, `make signoff-eco` signs it off with `signoff/LEVEL_eco.toml`, `make handoff` writes both revisions' views into `build/handoff` (each mode's SDC as plain SDC written from the final layout), and `make release` runs `make signoff` once with the sign-off command's release bars (`--release`), under which an open item fails; `make signoff` includes `signoff-eco`. In run rev-1104 the parts of `make signoff` ran as separate make and sign-off commands (`runs/runs.rst`, note (22)), `eco-own-checks` as its parts by hand (run eco-own-1548), and `make handoff` wrote both revisions' views (run handoff-1548); In run rev-1819 the top's base and revision ran as `make drf_top-final` and `make drf_top-eco-final`, their sign-offs and own checks as separate commands (`runs/runs.rst`, note (23)). `make release` has not run. The top's base runs a fifth, closing ECO round (`flow/eco_close.tcl`) after its fourth: the extraction is read before the constraints, as the sign-off reads them, and cells on setup paths into the partitions with less than 20 ps take their SLVT twin (`runs/top-setup.rst`). `make own-checks-bad` runs each own check on its bad input (`tests/cases/own_checks`). `make model` runs the Murphi models (Debian package rumur), outside CI. `scripts/reset_sim.sh` runs the four-state reset simulation in Icarus Verilog and `scripts/scan_sim.sh` the scan shift simulation through every chain. `scripts/gating_sim.sh` simulates the slice alone in Verilator and requires its first-level clock gate to pass exactly the edges after a reset or a bank's command, read or merge-read flag, and `tests/cases/gating/bad_inputs.sh` requires it to fail on mutated copies of the RTL.
+`make signoff` builds every level to its final layout, partitions first and the top on the partitions' routed views, runs the sign-off command on each level with `--record`, and then the project's own checks (`scripts/own_checks.sh`: flat timing at SS and FF, insertion and skew through the hierarchy at SS and FF, the IR-drop split, idle power, SLVT share, hold-buffer area, ECO headroom, the scan shift simulation and the four-state reset simulation). `make LEVEL-final` takes one level to `final.odb`, `final.gds`, `final.spef` and `final.v`. `make LEVEL-eco` runs the ECO stage, four rounds of `flow/eco_extract.tcl`, `flow/eco.tcl` and `flow/eco_route.tcl` (through `scripts/eco_route.sh`), on a routed level into `8_eco.odb`, keeping the wires of every net that a round does not touch; the final stage takes its result (`runs/eco.rst`). `eco/eco.mk` adds the next stepping's revision (hold uncertainty 10 ps, transition 90 ps): `make LEVEL-eco-final` runs three rounds (four at the top) with the patched constraints of `eco/` into `build/eco/LEVEL`, `make signoff-eco` signs it off with `signoff/LEVEL_eco.toml`, `make handoff` writes both revisions' views into `build/handoff` (each mode's SDC as plain SDC written from the final layout), and `make release` runs `make signoff` once with the sign-off command's release bars (`--release`), under which an open item fails; `make signoff` includes `signoff-eco`. In run rev-1104 the parts of `make signoff` ran as separate make and sign-off commands (`runs/runs.rst`, note (22)), `eco-own-checks` as its parts by hand (run eco-own-1548), and `make handoff` wrote both revisions' views (run handoff-1548); In run rev-1819 the top's base and revision ran as `make drf_top-final` and `make drf_top-eco-final`, their sign-offs and own checks as separate commands (`runs/runs.rst`, notes (23) and (24)). `make release` has not run. The top's base runs a fifth, closing ECO round (`flow/eco_close.tcl`) after its fourth: the extraction is read before the constraints, as the sign-off reads them, and cells on setup paths into the partitions with less than 20 ps take their SLVT twin (`runs/top-setup.rst`). `make own-checks-bad` runs each own check on its bad input (`tests/cases/own_checks`). `make model` runs the Murphi models (Debian package rumur), outside CI. `scripts/reset_sim.sh` runs the four-state reset simulation in Icarus Verilog and `scripts/scan_sim.sh` the scan shift simulation through every chain. `scripts/gating_sim.sh` simulates the slice alone in Verilator and requires its first-level clock gate to pass exactly the edges after a reset or a bank's command, read or merge-read flag, and `tests/cases/gating/bad_inputs.sh` requires it to fail on mutated copies of the RTL.
 
 ## Tools
 
@@ -60,7 +62,7 @@ An independent review of these changes against the requirements and the changed 
 
 Figures come from the runs named in each row; `runs/` holds their records (`runs.rst`, `clock-tree.rst`, `signoff.rst`, `checks.rst`, `eco.rst`). The runs are:
 
-- `rev-1819`: in the clean clone `/var/cache/mirach-rf/src3` and its build folder, with copies of rev-1104's partition layouts, views and revisions, from 18:19 on 2026-12-24: the top's base built for 90 ps on its clock nets (`top-1819`, `make THREADS=12 drf_top-final` at commit 3944625, its closing round again by hand at commit 57cc78f) and the top's revision (`make THREADS=12 drf_top-eco-final` at commit 21b141a, from 22:01; a first revision at commit 3944625 with a 5 ps hold margin was stopped, `runs/eco.rst`; `runs/runs.rst`, note (23)); `signoff-2010`: `signoff run signoff/drf_top.toml --record -j 4` at commit 57cc78f on top-1819; `own-2010`: `THREADS=3 scripts/own_checks.sh eco flat clock power slvt hold scan reset` at 57cc78f on the base layouts of slice-2111, ctrl-0011 and rev-1819, and `own-ir-2146`: `THREADS=4 scripts/own_checks.sh ir` after signoff-2010; `handoff-2213`: `make THREADS=3` of the base's hand-off views at every level and the partitions' revisions' at commit 21b141a, and `handoff-2313`: `make THREADS=2 build/handoff/eco/drf_top/.done` at commit 7c726ad on the top's revision; `top-eco-2314`: `signoff run signoff/drf_top_eco.toml --record -j 10` at commit 7c726ad on the top's revision; `eco-own-2310`: `REVISION=eco THREADS=3 scripts/own_checks.sh` at 21b141a on the revisions (the partitions' of rev-1104, the top's of rev-1819), and `eco-targets-2358`: `scripts/eco_targets.py`, `scripts/eco_share.py` and `scripts/eco_freeze.tcl` for each level after top-eco-2314;
+- `rev-1819`: in the clean clone `/var/cache/mirach-rf/src3` and its build folder, with copies of rev-1104's partition layouts, views and revisions, from 18:19 on 2026-12-24: the top's base built for 90 ps on its clock nets (`top-1819`, `make THREADS=12 drf_top-final` at commit 3944625, its closing round again by hand at commit 57cc78f) and the top's revision (`make THREADS=12 drf_top-eco-final` at commit 21b141a, from 22:01; a first revision at commit 3944625 with a 5 ps hold margin was stopped, `runs/eco.rst`; `runs/runs.rst`, note (23)); `signoff-2010`: `signoff run signoff/drf_top.toml --record -j 4` at commit 57cc78f on top-1819; `own-2010`: `THREADS=3 scripts/own_checks.sh eco flat clock power slvt hold scan reset` at 57cc78f on the base layouts of slice-2111, ctrl-0011 and rev-1819, and `own-ir-2146`: `THREADS=4 scripts/own_checks.sh ir` after signoff-2010; `handoff-2213`: `make THREADS=3` of the base's hand-off views at every level and the partitions' revisions' at commit 21b141a, and `handoff-2313`: `make THREADS=2 build/handoff/eco/drf_top/.done` at commit 7c726ad on the top's revision; `top-eco-2314`: `signoff run signoff/drf_top_eco.toml --record -j 10` at commit 7c726ad on the top's revision; `eco-own-2310`: `REVISION=eco THREADS=3 scripts/own_checks.sh` at 21b141a on the revisions (the partitions' of rev-1104, the top's of rev-1819), and `eco-targets-2358`: `scripts/eco_targets.py`, `scripts/eco_share.py` and `scripts/eco_freeze.tcl` for each level after top-eco-2314; `eco4-0041`: the top revision's fourth round and final stage (`make THREADS=12 drf_top-eco-final` at commit 9db5837, 00:41 to 01:03 on 2026-12-25, the third round's database and extraction kept under their new names; note (24)); `top-eco-0108`: `signoff run signoff/drf_top_eco.toml --record -j 10` at commit dd1e908 on it; `eco-own-0108`: `REVISION=eco THREADS=3 scripts/own_checks.sh` at dd1e908 on the revisions, and `eco-targets-0210`: the three revision scripts for each level after top-eco-0108; `handoff-0109`: `make THREADS=2 build/handoff/eco/drf_top/.done` at dd1e908 on the top's revision;
 - `rev-1104`: in the clean clone `/var/cache/mirach-rf/src2` and its build folder (the slice's stages of slice-2111, control's of ctrl-0011), from 11:04 on 2026-12-24: the top's base (`top-1104`, `make THREADS=7 drf_top-final` at commit 2af3a51, its closing round included), the partitions' revisions (`make THREADS=4 drf_ctrl-eco-final` and `make THREADS=4 drf_slice-eco-final` at commit b0ecbd9, then `make THREADS=4 eco-views`) and the top's revision (`make THREADS=7 drf_top-eco-final` at commit f750c66, 13:55 to 15:43; `runs/runs.rst`, note (22)); `rev-0305`: the same folder from 03:05, the layouts before the grid's change and the isolation rule (note (19));
 - `signoff-1355`: `signoff run signoff/drf_top.toml --record -j 4` at commit f750c66 on the top's layout of rev-1104; `slice-eco-1245` and `ctrl-eco-1245`: the same for `drf_slice_eco` and `drf_ctrl_eco` at commit f750c66 on rev-1104's revisions; `top-eco-1548`: the same for `drf_top_eco` at commit f750c66 on rev-1104's top revision; `signoff-0545`: `drf_slice` at commit 8adc723 on slice-2111's layout; `ctrl-0011`: control's layout and its sign-off at commit 558cb61 (`runs/runs.rst`, note (18)); `signoff-0721`: the top's layout of rev-0305, SIGNOFF FAIL on drc (M9.W.5);
 - `own-1407`: `THREADS=4 scripts/own_checks.sh eco flat clock power slvt hold scan reset` at commit f750c66 on the base layouts of slice-2111, ctrl-0011 and rev-1104, and `own-ir-1543`: `THREADS=4 scripts/own_checks.sh ir` after signoff-1355; `eco-own-1548`: `REVISION=eco THREADS=4 scripts/own_checks.sh flat clock power slvt hold scan` at f750c66 on rev-1104's revisions, with `scripts/eco_targets.py`, `scripts/eco_freeze.tcl` and `scripts/eco_share.py` for each level; `handoff-1548`: `make THREADS=4 handoff` at f750c66 on the layouts of rev-1104;
@@ -139,9 +141,9 @@ Hold uncertainty 10 ps and transition 90 ps, on each level's final base layout, 
 |---|---|---|---|
 | Slice | as above | **SIGNOFF PASS**: setup +7.2 ps, hold +1.7 ps at FF with 10 ps, no pin over 90 ps, 886 of 34,390 cells changed (2.58%), equivalence and frozen pass | slice-eco-1245 |
 | Control | as above | **SIGNOFF PASS**: setup +4.6 ps, hold +2.0 ps at FF with 10 ps, no pin over 90 ps, 494 of 29,512 cells changed (1.67%), equivalence and frozen pass | ctrl-eco-1245 |
-| Top | as above | SIGNOFF OPEN: **2 pins over 90 ps at SS** (`place11338/A` 115.7 ps, `_15100_/B` 90.3 ps), 1 at TT and FF, data nets after the last round; no clock pin over 90 ps; 29 items pass, drc among them; setup +19.8 ps, hold +0.7 ps at FF with 10 ps; 803 of 22,926 cells changed (3.50%: 408 added, 283 resized, 112 moved) | top-eco-2314, eco-targets-2358 |
-| The revision's own checks (flat timing at SS and FF, clock tree, idle power, SLVT share, hold buffers, scan shift, share of changed cells, constraints' targets, grid and macros) | as for the base | on rev-1819's revisions: flat setup +6.3 ps at SS; **flat hold -2.8 ps at FF on one endpoint (missed)**, control's `fill_slot[1]_reg` to slice 1's `u_wbuf.fill_target[1]_reg`; insertion 474.6 / 330.8 ps, skew 86.7 / 77.5 ps at SS / FF, the top's tree to the slices' pins 232.7 to 239.0 ps at SS; SLVT 25.6%, 15.7%, 11.0%; hold buffers 2.12%, 1.03%, 6.03%; 36 of 36 chains shift; share 2.58%, 1.67% and 3.50%; constraints' targets, grid, macros and clock nets pass; **idle power 15.5% (missed)** | eco-own-2310, eco-targets-2358 |
-| SIGNOFF PASS, every level | required for release | every base level and the slice's and control's revisions; the top's revision open on 2 data pins over 90 ps | signoff-0545, ctrl-0011, signoff-2010, slice-eco-1245, ctrl-eco-1245, top-eco-2314 |
+| Top | as above | **SIGNOFF PASS**: setup +19.5 ps, hold +1.8 ps at FF with 10 ps, no pin over 90 ps; 30 items pass, drc among them; 808 of 22,926 cells changed (3.52%: 411 added, 284 resized, 113 moved) | top-eco-0108, eco-targets-0210 |
+| The revision's own checks (flat timing at SS and FF, clock tree, idle power, SLVT share, hold buffers, scan shift, share of changed cells, constraints' targets, grid and macros) | as for the base | on the revisions of record: flat setup +6.3 ps at SS, hold +1.7 ps at FF with 10 ps; insertion 474.6 / 330.8 ps, skew 86.7 / 77.5 ps at SS / FF, the top's tree to the slices' pins 232.7 to 239.0 ps at SS; SLVT 25.6%, 15.7%, 11.0%; hold buffers 2.12%, 1.03%, 6.03%; 36 of 36 chains shift; share 2.58%, 1.67% and 3.52%; constraints' targets, grid, macros and clock nets pass; **idle power 15.5% (missed)** | eco-own-0108, eco-targets-0210 |
+| SIGNOFF PASS, every level | required for release | every level of both revisions, in separate runs, not one `make signoff` | signoff-0545, ctrl-0011, signoff-2010, slice-eco-1245, ctrl-eco-1245, top-eco-0108 |
 
 ## Layouts
 
