@@ -163,6 +163,7 @@ The slice's layout of record (runs clean-1938 and top-2110, commit d77073f); run
 | `tb/`, `model/` | top-level testbench, its reference model, and the Murphi models |
 | `constraints/` | SDC by level and mode (`func`, `shift`) |
 | `flow/`, `scripts/` | Yosys and OpenROAD scripts by stage, and the project's own checks |
+| `eco/` | the next stepping's ECO revision: constraint patches by level, the round's step script (`eco.tcl`), the top's fourth-round rule (`cross_hold.tcl`) and the make rules (`eco.mk`) |
 | `signoff/` | sign-off configurations and the locked limits |
 | `doc/` | specification, interface, design review, models and integration notes |
 | `runs/` | run table, run records, layout pictures |
