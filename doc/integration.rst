@@ -71,7 +71,7 @@ skew through the hierarchy                      86.7 ps            not measured 
 the top's tree to the slices' clock pins        232.7 to 239.0 ps  not measured       170.8 to 176.0 ps
 =============================================== ================== ================== ==================
 
-These are the own clock check's figures on the layouts of record: the base's and the ECO revision's of run rev-1819 (runs own-2010 and eco-own-0108). The insertion is inside its 595 ps and the skew inside its 100 ps. In the base, the top's tree reaches slice 0's and slice 1's pins 1.3 and 3.1 ps after its 250 ps budget at SS (the ECO revision's reaches them inside it), since the trunk's legs now take a repeater halfway so that the ECO revision, which may add no clock buffer, holds its clock pins under 90 ps. The top's mean clock arrival at its port registers, by the base's final stage's report (``reports/clock_latency.txt``), is 451.9 ps at SS.
+These are the own clock check's figures on the layouts of record: the base's and the ECO revision's of run rev-1819 (runs own-2010 and eco-own-0108). The insertion is inside its 595 ps and the skew inside its 100 ps. In the base, the top's tree reaches slice 0's and slice 1's pins 1.3 and 3.1 ps after its 250 ps budget at SS (the ECO revision's reaches them inside it), since the trunk's legs now take a repeater halfway so that the ECO revision, which may add no clock buffer, holds its clock pins under 90 ps, and the base slice's wire from its clock port to its root cells loads the last trunk buffer; the slice's ECO revision moves those cells 37 um nearer the port, and the same top tree then reaches the slices' pins at 231.2 to 239.6 ps (trial mixed-0250). The top's mean clock arrival at its port registers, by the base's final stage's report (``reports/clock_latency.txt``), is 451.9 ps at SS.
 
 The chip's tree should balance the block's ``clk`` pin against the other sinks of the SM with the insertion delay of the Liberty view at each corner. The block's constraints count every port delay from the mean clock arrival at the block's port registers, so skew between the chip's registers and the block's ``clk`` pin comes out of the outside budgets in the port timing table. The block's own skew is held inside the block and is not left to the chip.
 

@@ -21,7 +21,7 @@ The layouts of record are of the current RTL, with control's bank arbiter's age 
 | `drf_ctrl_eco` | **SIGNOFF PASS** | ctrl-eco-1245, f750c66 | +4.6 / +2.0 ps (10 ps hold uncertainty) | nothing; 1.67% of cells changed |
 | `drf_top_eco` | **SIGNOFF PASS** | top-eco-0108, dd1e908 (layout of rev-1819 with its fourth round, eco4-0041) | +19.5 / +1.8 ps (10 ps hold uncertainty) | nothing; 30 items pass, drc and electrical among them (no pin over 90 ps); 3.52% of cells changed |
 
-- **The top's clock tree for the next stepping**: the revision may size and move clock cells but add none, and on rev-1104's base 13 of its clock pins stayed over 90 ps. The base now builds the tree for 90 ps (commit 3944625): the trunk's repeaters stand at most 100 um apart, and a leaf clock buffer more than 20 um from its loads moves to their middle after the tree stage (`flow/tree_leaves.tcl`). The base signs off (signoff-2010), and its revision's first round found no clock pin over 90 ps (`runs/top-setup.rst`, `runs/eco.rst`). The cost is the top's share of the insertion delay: its tree reaches slice 0's and slice 1's pins at 251.3 and 253.1 ps at SS against the specification's 250 ps (own-2010, `signoff/pending`), while the insertion through the hierarchy (476.6 ps) and the skew (89.7 ps) meet the requirement.
+- **The top's clock tree for the next stepping**: the revision may size and move clock cells but add none, and on rev-1104's base 13 of its clock pins stayed over 90 ps. The base now builds the tree for 90 ps (commit 3944625): the trunk's repeaters stand at most 100 um apart, and a leaf clock buffer more than 20 um from its loads moves to their middle after the tree stage (`flow/tree_leaves.tcl`). The base signs off (signoff-2010), and its revision's first round found no clock pin over 90 ps (`runs/top-setup.rst`, `runs/eco.rst`). The top's share of the insertion delay is missed in the base: its tree reaches slice 0's and slice 1's pins at 251.3 and 253.1 ps at SS against the specification's 250 ps (own-2010, `signoff/pending`), with the repeaters' delay and the base slice's own wire from its clock port to its root cells, which the slice's revision shortens (trial mixed-0250: 231.2 to 239.6 ps with the revision's slices); the insertion through the hierarchy (476.6 ps) and the skew (89.7 ps) meet the requirement.
 - **The top's closing round**: a fifth ECO round for the top alone (`flow/eco_close.tcl`) reads the extraction before the constraints, as the sign-off does, and gives cells on setup paths into or out of the partitions under 20 ps their SLVT twins (paths out of a partition from commit 57cc78f). In top-1819 it took 148 cells at 177 endpoints from +0.94 to +14.87 ps by its route session's reading, and added 131 hold buffers.
 - **The top revision's fourth round**: the third round is a last round, which moves no driver, and left two data pins over 90 ps that no later extraction timed (sign-off top-eco-2314: `place11338/A` 115.7 ps and `_15100_/B` 90.3 ps). The top's revision now runs a fourth round on the third's extraction (commit 9db5837, `eco/eco.mk`): it sized the two drivers, and its route session read no pin over 90 ps. Its repair also gives a partition input that another partition drives a hold buffer when the views give it under 12 ps (`eco/cross_hold.tcl`): on such a wire the two views' errors add, and the flat timing of the three-round revision had found control's `fill_slot[1]_reg` to slice 1's `u_wbuf.fill_target[1]_reg` at -2.8 ps at FF where the views gave +8.1 ps. Two such inputs took a buffer (`runs/eco.rst`).
 - **Closed, the arbiter's unbounded wait**: the testbench's allocation run opens with the reported case and with eight-write rounds in every bank; it fails on the RTL before the mend and passes after it (`runs/write-age.rst`). The workload reaches 83.9% to 85.3% of peak over seeds 1 to 6 (run seeds-2135).
@@ -119,7 +119,7 @@ Timing is at SS (0.63 V, 100 C) for setup and FF for hold. Rows that name runs b
 | Insertion delay through the hierarchy | at most 595 ps | 476.6 ps at SS, 341.0 ps at FF | own-2010 |
 | Skew through the hierarchy | at most 100 ps | 89.7 ps at SS, 88.2 ps at FF | own-2010 |
 | Insertion inside a partition | at most 300 ps | mean arrival from the partition's clock pin at SS: slice 223.6 ps (skew 58.0 ps), control 192.0 ps (skew 41.0 ps) | own-2010 |
-| Top's tree to the partition pins | at most 250 ps | **slices 244.6 to 253.1 ps (missed at u_slice0 and u_slice1)**, control 236.4 ps at SS; 182.2 to 189.3 and 155.4 ps at FF; the trunk's legs take a repeater halfway so that the revision can hold its clock pins under 90 ps (`runs/signoff.rst`) | own-2010 |
+| Top's tree to the partition pins | at most 250 ps | **slices 244.6 to 253.1 ps (missed at u_slice0 and u_slice1)**, control 236.4 ps at SS; 182.2 to 189.3 and 155.4 ps at FF; the trunk's legs take a repeater halfway so that the revision can hold its clock pins under 90 ps, and the base slice's wire from its clock port to its root cells loads the last trunk buffer: with the slices' revision netlists, whose root cells stand 37 um nearer the port, the same top tree reaches them at 231.2 to 239.6 ps (trial mixed-0250, `runs/signoff.rst`) | own-2010, mixed-0250 |
 | ECO headroom | at most 4% of instances | slice 0.98%, control 0.59%, top 1.68% | own-2010 |
 | Idle standard-cell power | at most 15% of full load | **block 15.6% (missed)**: slice 13.3%, control 14.5%, top's own cells 23.8% (12.38 mW idle against 79.39 mW at the workload) | own-2010 |
 | IR drop | at most 0.6% in a partition, 2.4% at the top, 3% per rail | slice 0.364% (VDD) and 0.319% (VSS), control 0.373% and 0.299%; top 2.03% and 1.89% from its 60 bumps a rail; the split check passes (2.40% and 2.21% a rail with the worse partition's drop added) | signoff-0545, ctrl-0011, signoff-2010, own-ir-2146 |
