@@ -62,7 +62,7 @@ An independent review of these changes against the requirements and the changed 
 
 Figures come from the runs named in each row; `runs/` holds their records (`runs.rst`, `clock-tree.rst`, `signoff.rst`, `checks.rst`, `eco.rst`). The runs are:
 
-- `rev-1819`: in the clean clone `/var/cache/mirach-rf/src3` and its build folder, with copies of rev-1104's partition layouts, views and revisions, from 18:19 on 2026-12-24: the top's base built for 90 ps on its clock nets (`top-1819`, `make THREADS=12 drf_top-final` at commit 3944625, its closing round again by hand at commit 57cc78f) and the top's revision (`make THREADS=12 drf_top-eco-final` at commit 21b141a, from 22:01; a first revision at commit 3944625 with a 5 ps hold margin was stopped, `runs/eco.rst`; `runs/runs.rst`, note (23)); `signoff-2010`: `signoff run signoff/drf_top.toml --record -j 4` at commit 57cc78f on top-1819; `own-2010`: `THREADS=3 scripts/own_checks.sh eco flat clock power slvt hold scan reset` at 57cc78f on the base layouts of slice-2111, ctrl-0011 and rev-1819, and `own-ir-2146`: `THREADS=4 scripts/own_checks.sh ir` after signoff-2010; `handoff-2213`: `make THREADS=3` of the base's hand-off views at every level and the partitions' revisions' at commit 21b141a, and `handoff-2313`: `make THREADS=2 build/handoff/eco/drf_top/.done` at commit 7c726ad on the top's revision; `top-eco-2314`: `signoff run signoff/drf_top_eco.toml --record -j 10` at commit 7c726ad on the top's revision; `eco-own-2310`: `REVISION=eco THREADS=3 scripts/own_checks.sh` at 21b141a on the revisions (the partitions' of rev-1104, the top's of rev-1819), and `eco-targets-2358`: `scripts/eco_targets.py`, `scripts/eco_share.py` and `scripts/eco_freeze.tcl` for each level after top-eco-2314; `eco4-0041`: the top revision's fourth round and final stage (`make THREADS=12 drf_top-eco-final` at commit 9db5837, 00:41 to 01:03 on 2026-12-25, the third round's database and extraction kept under their new names; note (24)); `top-eco-0108`: `signoff run signoff/drf_top_eco.toml --record -j 10` at commit dd1e908 on it; `eco-own-0108`: `REVISION=eco THREADS=3 scripts/own_checks.sh` at dd1e908 on the revisions, and `eco-targets-0210`: the three revision scripts for each level after top-eco-0108; `handoff-0109`: `make THREADS=2 build/handoff/eco/drf_top/.done` at dd1e908 on the top's revision;
+- `rev-1819`: in the clean clone `/var/cache/mirach-rf/src3` and its build folder, with copies of rev-1104's partition layouts, views and revisions, from 18:19 on 2026-12-24: the top's base built for 90 ps on its clock nets (`top-1819`, `make THREADS=12 drf_top-final` at commit 3944625, its closing round again by hand at commit 57cc78f) and the top's revision (`make THREADS=12 drf_top-eco-final` at commit 21b141a, from 22:01; a first revision at commit 3944625 with a 5 ps hold margin was stopped, `runs/eco.rst`; `runs/runs.rst`, note (23)); `signoff-2010`: `signoff run signoff/drf_top.toml --record -j 4` at commit 57cc78f on top-1819; `own-2010`: `THREADS=3 scripts/own_checks.sh eco flat clock power slvt hold scan reset` at 57cc78f on the base layouts of slice-2111, ctrl-0011 and rev-1819, and `own-ir-2146`: `THREADS=4 scripts/own_checks.sh ir` after signoff-2010; `handoff-2213`: `make THREADS=3` of the base's hand-off views at every level and the partitions' revisions' at commit 21b141a, and `handoff-2313`: `make THREADS=2 build/handoff/eco/drf_top/.done` at commit 7c726ad on the top's revision; `top-eco-2314`: `signoff run signoff/drf_top_eco.toml --record -j 10` at commit 7c726ad on the top's revision; `eco-own-2310`: `REVISION=eco THREADS=3 scripts/own_checks.sh` at 21b141a on the revisions (the partitions' of rev-1104, the top's of rev-1819), and `eco-targets-2358`: `scripts/eco_targets.py`, `scripts/eco_share.py` and `scripts/eco_freeze.tcl` for each level after top-eco-2314; `eco4-0041`: the top revision's fourth round and final stage (`make THREADS=12 drf_top-eco-final` at commit 9db5837, 00:41 to 01:03 on 2026-12-25, the third round's database and extraction kept under their new names; note (24)); `top-eco-0108`: `signoff run signoff/drf_top_eco.toml --record -j 10` at commit dd1e908 on it; `eco-own-0108`: `REVISION=eco THREADS=3 scripts/own_checks.sh` at dd1e908 on the revisions, and `eco-targets-0210`: the three revision scripts for each level after top-eco-0108; `handoff-0109`: `make THREADS=2 build/handoff/eco/drf_top/.done` at dd1e908 on the top's revision; `mixed-0250`: `scripts/clock_tree.tcl` at SS by hand at dd1e908 on the base top's netlist with the slices' revision netlists (`runs/signoff.rst`);
 - `rev-1104`: in the clean clone `/var/cache/mirach-rf/src2` and its build folder (the slice's stages of slice-2111, control's of ctrl-0011), from 11:04 on 2026-12-24: the top's base (`top-1104`, `make THREADS=7 drf_top-final` at commit 2af3a51, its closing round included), the partitions' revisions (`make THREADS=4 drf_ctrl-eco-final` and `make THREADS=4 drf_slice-eco-final` at commit b0ecbd9, then `make THREADS=4 eco-views`) and the top's revision (`make THREADS=7 drf_top-eco-final` at commit f750c66, 13:55 to 15:43; `runs/runs.rst`, note (22)); `rev-0305`: the same folder from 03:05, the layouts before the grid's change and the isolation rule (note (19));
 - `signoff-1355`: `signoff run signoff/drf_top.toml --record -j 4` at commit f750c66 on the top's layout of rev-1104; `slice-eco-1245` and `ctrl-eco-1245`: the same for `drf_slice_eco` and `drf_ctrl_eco` at commit f750c66 on rev-1104's revisions; `top-eco-1548`: the same for `drf_top_eco` at commit f750c66 on rev-1104's top revision; `signoff-0545`: `drf_slice` at commit 8adc723 on slice-2111's layout; `ctrl-0011`: control's layout and its sign-off at commit 558cb61 (`runs/runs.rst`, note (18)); `signoff-0721`: the top's layout of rev-0305, SIGNOFF FAIL on drc (M9.W.5);
 - `own-1407`: `THREADS=4 scripts/own_checks.sh eco flat clock power slvt hold scan reset` at commit f750c66 on the base layouts of slice-2111, ctrl-0011 and rev-1104, and `own-ir-1543`: `THREADS=4 scripts/own_checks.sh ir` after signoff-1355; `eco-own-1548`: `REVISION=eco THREADS=4 scripts/own_checks.sh flat clock power slvt hold scan` at f750c66 on rev-1104's revisions, with `scripts/eco_targets.py`, `scripts/eco_freeze.tcl` and `scripts/eco_share.py` for each level; `handoff-1548`: `make THREADS=4 handoff` at f750c66 on the layouts of rev-1104;
