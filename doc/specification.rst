@@ -706,6 +706,6 @@ Two Murphi models check, at the smallest size at which requests collide, the all
 ECO
 ---
 
-The next stepping tightens hold uncertainty to 10 ps and the maximum transition to 90 ps, and both revisions ship. The ECO is a script on each level's routed database. It freezes the macros, pins, power grid and clock-tree topology, adds, resizes or moves at most 4% of the level's instances, and is proved equivalent to the base netlist. Setup still closes and every other target holds.
+The next stepping tightens hold uncertainty to 10 ps and the maximum transition to 90 ps, and both revisions ship. The ECO is a script on each level's routed database. It freezes the macros, pins, power grid and clock-tree topology, adds, resizes or moves at most 4% of the level's instances, and is proved equivalent to the base netlist. Setup still closes and every other target holds. The partitions' revisions take three rounds and the top's four, each later round repairing on the extraction of the one before. In the top's last round a partition input that another partition drives takes a hold buffer at the top when the partitions' views give it under 12 ps of hold slack: on such a wire the two views' errors add, and flat timing read control's ``fill_slot`` inputs of slice 1 up to 10.9 ps worse than the views did in run rev-1819's revision.
 
 The base RTL and scripts stay as they are, so that make rebuilds the base database, and any RTL or test change for the ECO is a patch in eco/ that make applies to a copy. Each level's ECO has its own sign-off configuration with the same limits, a ``[frozen]`` table and the tighter targets. The base flow keeps the ECO possible, and the first routed database of each level is measured against the ECO targets.
