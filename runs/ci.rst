@@ -71,4 +71,4 @@ Run ``ci-1625`` ran ``.ci/run`` on a clean clone of commit 95c3e55 (the top's M9
 
 Run ``ci-1907`` ran ``.ci/run`` the same way on a clean clone of commit 3944625 (the top's tree built for 90 ps: ``flow/drf_top.tcl``, ``flow/tree_leaves.tcl`` and the Makefile's tree step for the top), with exit 0 in 743 s, while the top's layout used 12 cores. Run ``ci-2225`` ran it on commit 83416d8, whose code is that of commit 21b141a (the closing round's SLVT step on paths out of a partition, and the revision's hold margin back to 2 ps), with exit 0 in 1032 s, while the top's revision used 12 cores. CI reads none of the top's flow files beyond the sign-off configurations, which these commits leave as they were. The commits after 83416d8 change records, documents and ``signoff/pending`` only.
 
-Run ``ci-0226`` ran ``.ci/run`` the same way (clean clone ``/var/cache/mirach-rf/ci``, ``env -i`` with an empty HOME) on commit dd1e908, with the top revision's fourth round (``eco/eco.mk``, ``eco/cross_hold.tcl``) and ``signoff/pending`` without the electrical row, begun 02:26 on 2026-12-25: exit 0 in 1163 s (19 min 23 s), with no layout run beside it (a scratch session of about a minute read two databases). CI reads neither ECO file. The commits after dd1e908 change records, documents and ``signoff/pending`` only.
+Run ``ci-0226`` ran ``.ci/run`` the same way (clean clone ``/var/cache/mirach-rf/ci``, ``env -i`` with an empty HOME) on commit dd1e908, with the top revision's fourth round (``eco/eco.mk``, ``eco/cross_hold.tcl``) and ``signoff/pending`` without the electrical row, begun 02:26 on 2026-12-25: exit 0 in 1163 s (19 min 23 s), with no layout run beside it (a scratch session of about a minute read two databases). CI reads neither ECO file. Run ``ci-0253`` ran it the same way on commit ec7a482 (records, the specification and the own rows of ``signoff/pending`` after dd1e908), begun 02:53: exit 0 in 1020 s (17 min), with no layout run beside it. The commits after ec7a482 change records and ``signoff/pending``'s own rows only.

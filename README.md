@@ -49,7 +49,7 @@ An independent review of these changes against the requirements and the changed 
 
     make ci
 
-`.ci/run` installs what the checks use and runs it. It runs, for every level, the sign-off command's lock, design, bench, coverage and mutant checks; the flow for `drf_slice` through global placement with its constraint, macro, supply, floorplan and scan checks; `signoff run --early` on every level; the floorplan check against a deliberately wrong orientation, which must fail; the four-state reset simulation, also with a reset too short, which must fail; the slice's gating simulation, also on three mutated copies of the RTL, which must fail; and the proofs that the top's two surviving mutants change no output (`tests/cases/mutants/proofs.sh`), each also run on a bad input on which it must fail. Run `ci-1350` (commit 5b98bf3) passed in 14 min 44 s, run `ci-1830` (commit 3d355b4) in 14 min 51 s, run `ci-2046` (commit 061d876) in 13 min 8 s, run `ci-0212` (commit 6fc0269, with the post-freeze changes) in 14 min 11 s, run `ci-0645` (commit e98a4e4, with the ECO stage, the top's crossing step and the gating simulation) in 21 min 59 s while routing and ECO runs used the other cores, and run `ci-0837` (commit 40203ef) in 23 min 10 s, run `ci-1330` (commit 2b7c265) in 8 min 23 s, run `ci-1404` (commit 8b009de) in 24 min 21 s run `ci-1829` (commit 1d4dd62, with the mutant proofs) in 24 min 9 s run `ci-0021` (commit 19675a1) in 23 min 16 s run `ci-0048` (commit 6e53c32) in 23 min 31 s run `ci-0211` (commit a11dbe3) in 22 min 59 s run `ci-0428` (commit ca969b3) in 21 min 14 s, run `ci-1420` (commit 08827a6, on the new machine) in 10 min 40 s, run `ci-2124` (commit c4a665a, on the next new machine) in 9 min 30 s, run `ci-0750` (commit b8ab694, with the coverage check at every level) in 15 min 39 s while the top's sign-off, the own checks and the top's revision used the other cores, run `ci-1625` (commit 95c3e55) in 16 min 46 s while the top revision's sign-off and own checks used 8 cores, run `ci-1907` (commit 3944625, the tree built for 90 ps) in 12 min 23 s and run `ci-2225` (commit 83416d8, whose code is that of commit 21b141a) in 17 min 12 s while the top's revision used 12 cores, run `ci-0226` (commit dd1e908, the current code, with the top revision's fourth round) in 19 min 23 s, the six before ci-1625 while layout runs used 14 of the 15 cores, each on a clean clone with an empty HOME (`runs/ci.rst`).
+`.ci/run` installs what the checks use and runs it. It runs, for every level, the sign-off command's lock, design, bench, coverage and mutant checks; the flow for `drf_slice` through global placement with its constraint, macro, supply, floorplan and scan checks; `signoff run --early` on every level; the floorplan check against a deliberately wrong orientation, which must fail; the four-state reset simulation, also with a reset too short, which must fail; the slice's gating simulation, also on three mutated copies of the RTL, which must fail; and the proofs that the top's two surviving mutants change no output (`tests/cases/mutants/proofs.sh`), each also run on a bad input on which it must fail. Run `ci-1350` (commit 5b98bf3) passed in 14 min 44 s, run `ci-1830` (commit 3d355b4) in 14 min 51 s, run `ci-2046` (commit 061d876) in 13 min 8 s, run `ci-0212` (commit 6fc0269, with the post-freeze changes) in 14 min 11 s, run `ci-0645` (commit e98a4e4, with the ECO stage, the top's crossing step and the gating simulation) in 21 min 59 s while routing and ECO runs used the other cores, and run `ci-0837` (commit 40203ef) in 23 min 10 s, run `ci-1330` (commit 2b7c265) in 8 min 23 s, run `ci-1404` (commit 8b009de) in 24 min 21 s run `ci-1829` (commit 1d4dd62, with the mutant proofs) in 24 min 9 s run `ci-0021` (commit 19675a1) in 23 min 16 s run `ci-0048` (commit 6e53c32) in 23 min 31 s run `ci-0211` (commit a11dbe3) in 22 min 59 s run `ci-0428` (commit ca969b3) in 21 min 14 s, run `ci-1420` (commit 08827a6, on the new machine) in 10 min 40 s, run `ci-2124` (commit c4a665a, on the next new machine) in 9 min 30 s, run `ci-0750` (commit b8ab694, with the coverage check at every level) in 15 min 39 s while the top's sign-off, the own checks and the top's revision used the other cores, run `ci-1625` (commit 95c3e55) in 16 min 46 s while the top revision's sign-off and own checks used 8 cores, run `ci-1907` (commit 3944625, the tree built for 90 ps) in 12 min 23 s and run `ci-2225` (commit 83416d8, whose code is that of commit 21b141a) in 17 min 12 s while the top's revision used 12 cores, run `ci-0226` (commit dd1e908, with the top revision's fourth round) in 19 min 23 s, run `ci-0253` (commit ec7a482, the current code) in 17 min, the six before ci-1625 while layout runs used 14 of the 15 cores, each on a clean clone with an empty HOME (`runs/ci.rst`).
 
 `make signoff` builds every level to its final layout, partitions first and the top on the partitions' routed views, runs the sign-off command on each level with `--record`, and then the project's own checks (`scripts/own_checks.sh`: flat timing at SS and FF, insertion and skew through the hierarchy at SS and FF, the IR-drop split, idle power, SLVT share, hold-buffer area, ECO headroom, the scan shift simulation and the four-state reset simulation). `make LEVEL-final` takes one level to `final.odb`, `final.gds`, `final.spef` and `final.v`. `make LEVEL-eco` runs the ECO stage, four rounds of `flow/eco_extract.tcl`, `flow/eco.tcl` and `flow/eco_route.tcl` (through `scripts/eco_route.sh`), on a routed level into `8_eco.odb`, keeping the wires of every net that a round does not touch; the final stage takes its result (`runs/eco.rst`). `eco/eco.mk` adds the next stepping's revision (hold uncertainty 10 ps, transition 90 ps): `make LEVEL-eco-final` runs three rounds (four at the top) with the patched constraints of `eco/` into `build/eco/LEVEL`, `make signoff-eco` signs it off with `signoff/LEVEL_eco.toml`, `make handoff` writes both revisions' views into `build/handoff` (each mode's SDC as plain SDC written from the final layout), and `make release` runs `make signoff` once with the sign-off command's release bars (`--release`), under which an open item fails; `make signoff` includes `signoff-eco`. In run rev-1104 the parts of `make signoff` ran as separate make and sign-off commands (`runs/runs.rst`, note (22)), `eco-own-checks` as its parts by hand (run eco-own-1548), and `make handoff` wrote both revisions' views (run handoff-1548); In run rev-1819 the top's base and revision ran as `make drf_top-final` and `make drf_top-eco-final`, their sign-offs and own checks as separate commands (`runs/runs.rst`, notes (23) and (24)). `make release` has not run. The top's base runs a fifth, closing ECO round (`flow/eco_close.tcl`) after its fourth: the extraction is read before the constraints, as the sign-off reads them, and cells on setup paths into the partitions with less than 20 ps take their SLVT twin (`runs/top-setup.rst`). `make own-checks-bad` runs each own check on its bad input (`tests/cases/own_checks`). `make model` runs the Murphi models (Debian package rumur), outside CI. `scripts/reset_sim.sh` runs the four-state reset simulation in Icarus Verilog and `scripts/scan_sim.sh` the scan shift simulation through every chain. `scripts/gating_sim.sh` simulates the slice alone in Verilator and requires its first-level clock gate to pass exactly the edges after a reset or a bank's command, read or merge-read flag, and `tests/cases/gating/bad_inputs.sh` requires it to fail on mutated copies of the RTL.
 
